@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements, working concrete cases through it and recomputing its budgets.
+Faults DR1 to DR9 came from the first round and DR10 to DR13 from a second
+reading of the plan. Each row names the test or run that covers it. A test
+marked *open* is not yet in place or not yet passing, and the reason is given
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - Merge node over lanes 0 and 1 with heads 100 and 50: the rule let 100
+       leave first. Equal heads had no tie rule and a silent subtree gave
+       upper nodes no watermark.
+     - high
+     - Lower-lane head leaves on an equal or later other head or watermark,
+       higher-lane head only on a strictly later one. A node's watermark is
+       the earliest of its inputs' heads or watermarks.
+     - Murphi model ``merge_node``; bench run ``test=merge``; the bench's
+       order check at ``err_tdata`` in every run
+   * - DR2
+     - Full-duty 128b/150b with ``cap_tready`` low for 40 cycles after beat 10
+       of a 32-beat burst: the burst held the SRAM port for over 70 cycles and
+       38 dwords arrived into 32.
+     - high
+     - The port is arbitrated every cycle, reads need a readout credit, and
+       writes take the port from half full.
+     - bench run ``test=workload`` at the chosen depth and at
+       ``EB_ENTRIES`` 4 (open: the bounded occupancy proof is not written)
+   * - DR3
+     - Lane 0's event travels about 840 um to the east edge. At one partition
+       pitch a cycle ``xtrig_out`` came at edge 12 or later.
+     - high
+     - Top hops of up to 500 um on repeated M6/M7. The trigger uses two hops,
+       the second at x = 480 um.
+     - bench run ``test=xtrig``; STA of the ``u_lane0`` and ``u_lane7`` event
+       paths at SS on the first top placement
+   * - DR4
+     - Lane 0 holds a record 1 s after the last clear and lane 1 is silent.
+       After ``ts_sync`` lane 1's watermark restarts near 0, and lane 0's head
+       waits about 1 s. A plain compare stalls the same way at every wrap.
+     - high
+     - Replaced by DR11's markers: records compare only within a boundary
+       interval, and every stream carries the markers.
+     - bench run ``test=boundary``
+   * - DR5
+     - A slipped SAS-3 lane gives about 1.07 error records a cycle. The
+       single-port log either never drains or drops records uncounted.
+     - medium
+     - Runs of one class fold into a record with a count, log reads have the
+       port, and a full log counts and flags what it drops.
+     - bench run ``test=burst``
+   * - DR6
+     - A 32-bit configuration register behind a gate enabled only by its
+       write strobe is never clocked during reset, so ``xtrig_out`` can be X.
+     - medium
+     - A gate in front of registers with a reset is also enabled while the
+       reset is asserted.
+     - four-state Icarus reset run (open: not written yet)
+   * - DR7
+     - The back-to-back RAMs' halo boxes overlapped, so the blocked area was
+       4,926 um2, not 5,170, and 117.5 um was not a whole number of rows.
+     - medium
+     - Macros stand 2 um inside the core and 4 um apart, so halos are
+       disjoint. Heights are whole rows, derived from the first synthesis.
+     - floorplan target check (``make check-floorplan``)
+   * - DR8
+     - The partition sends 288 bits a beat and the chain was 256. With a skid
+       buffer in each of 8 stages the chain needs about 9,200 cells.
+     - medium
+     - The sideband rides on ``cap_tuser``. The chain is 288 bits with a stage
+       every second partition, credits and one output buffer.
+     - bench check of ``cap_tuser`` in ``test=workload``; cell count by unit
+       of ``lea_top``
+   * - DR9
+     - Setting ``EB_ENTRIES`` to reach a cell count was read as logic added
+       to reach a size.
+     - medium
+     - No change. The depth is the requirements' sizing parameter within 4 to
+       16, and DR2's arbitration keeps every depth free of overflow.
+     - DR2's runs at both depths
+   * - DR10
+     - SATA at offset 10: a character with a code error ends in word n, but
+       the aligned word that holds it forms only with word n+1, up to 4 cycles
+       later, and ``xtrig_out`` comes at edge 10.
+     - high
+     - The aligned word is the two characters that end in the newest word, so
+       every character is checked in the cycle after its last bit, at any
+       phase and duty, with running disparity carried between characters.
+     - bench run ``test=xtrig`` (all 20 offsets, both characters, SATA duty)
+   * - DR11
+     - A record stamped 0xFFFF_FFFE is still in the tree when the root sends
+       its wrap marker, so the host dates it 3.8 s late. With ``err_tready``
+       low across two clears, a later record of the same epoch leaves first.
+     - high
+     - Every partition puts a numbered marker into its own stream at each
+       boundary, folded and never dropped. Nodes compare times only within an
+       interval and pass one marker for both inputs.
+     - Murphi model ``merge_node``; bench run ``test=boundary``
+   * - DR12
+     - All lanes at 0.533 dwords a cycle rewrite a 2,048-dword window every
+       3,840 cycles. With ``cap_tready`` low for 4,000 cycles lane 7's
+       triggered window is overwritten before upload, with no flag.
+     - high
+     - Rows of a triggered window are protected until read, refused dwords
+       are counted and flagged, and the window rearms after its last row is
+       read.
+     - bench run ``test=protect``
+   * - DR13
+     - A core reset while ``reg_ack`` is high and ``reg_req`` still high drops
+       ``reg_ack`` early, and the cleared core takes the held request for a new
+       one and repeats the access.
+     - medium
+     - ``reg_ack`` and the completion state live in ``clk_reg``. The internal
+       request is withdrawn when the acknowledge arrives, and ``reg_ack``
+       falls only after ``reg_req``.
+     - bench run ``test=resets``

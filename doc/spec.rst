@@ -1,0 +1,512 @@
+Merzig-LEA specification
+========================
+
+Merzig-LEA is the link error analyzer for one x4 SAS/SATA wide port of the
+protocol-analyzer ASIC. It traces both directions of the port as eight
+lane-direction partitions. Each partition aligns and decodes one lane, strips
+the primitives that carry no trace information, stores the surviving dwords in
+a capture window and tags every line-code and FEC error with its frame and
+dword position. The top level holds the timestamp, the cross-triggers, a
+time-ordered merge of the error records and the upload of captured windows.
+
+The design is built for ASAP7 at 1.125 GHz (``clk_core`` at 888.8 ps), signed
+off at SS 0.63 V 100 C for setup and at FF for hold. The partition
+``lea_lane`` is hardened once and placed eight times, as ``u_lane0`` to
+``u_lane7``, in a row along the south edge under the top ``lea_top``.
+
+Ports, registers, formats and reset behaviour are given in the interface note
+(Merzig-LEA interface). This document gives the function, the pipeline, the
+clocks and the physical plan.
+
+Line codes
+----------
+
+A partition takes one 20-bit symbol word per cycle when ``ser_valid`` is high.
+Bit 0 of ``ser_sym`` is the first bit on the line. At 22.5 Gbaud a word comes
+every cycle. SAS-3 (12 Gbaud) and SATA (6 Gbaud) give the same words at lower
+duty, a word every 1.875 and 3.75 cycles on average.
+
+8b/10b
+~~~~~~
+
+A character is ten bits, first bit ``a`` at the lowest index. The decoder uses
+the standard 8b/10b tables with running disparity. After alignment the running
+disparity starts negative. A character that is in neither column is a code
+error. A character that is valid only in the other column than the current
+running disparity is a disparity error. After either error the running
+disparity is taken from the received character (negative after a character
+with more zeros, positive after more ones, unchanged for a balanced one).
+
+A dword is four characters. The character that carries a K code is byte 0 of
+its dword, and byte 0 is the first on the line. The 32-bit dword value puts
+byte ``i`` at bits ``8i+7:8i``.
+
+128b/150b
+~~~~~~~~~
+
+A codeword is 300 bits on the line, fifteen words at full duty. It is an
+RS(30,26) code over GF(2^10) with the field polynomial x^10 + x^3 + 1 and the
+generator polynomial (x - 1)(x - a)(x - a^2)(x - a^3), in systematic form.
+Symbol ``i`` of the codeword takes line bits ``10i`` to ``10i+9``, bit 0 of
+the symbol first, and symbol 0 is the coefficient of x^29. Symbols 0 to 25 are
+data and 26 to 29 parity.
+
+The 260 data bits are two blocks of 130 bits. Bits 1:0 of a block are its
+header and bits 129:2 its payload, dword 0 in payload bits 31:0. Header 01
+marks four data dwords, header 10 four primitive dwords, and 00 or 11 is a bad
+header. The dwords of a block with a bad header pass as data, and the block
+counts one code error.
+
+The payload is scrambled by the self-synchronizing polynomial
+x^58 + x^39 + 1 over the payload bits in line order, headers skipped and
+across block and codeword boundaries. Descrambled bit ``n`` is the received
+bit ``n`` XOR the received bits ``n-39`` and ``n-58``. The descrambler's
+history is zero after alignment, so the first 58 payload bits may be wrong.
+
+Dword scrambling
+~~~~~~~~~~~~~~~~
+
+In both line codes, data dwords of a frame, from the dword after SOF up to the
+dword before EOF, are scrambled with the 16-bit LFSR of polynomial
+x^16 + x^15 + x^13 + x^4 + 1, set to 0xFFFF at every SOF. For each data dword
+the LFSR steps 32 times. At each step the output bit is bit 15 of the state,
+the state shifts left by one, and if the output bit is 1 the state is XORed
+with 0xA011. Output bit ``k`` (step ``k``, from 0) is XORed into bit ``k`` of
+the dword. Primitives do not step the LFSR. Descrambling can be turned off
+(``LANE_CTRL`` bit 2), which also turns off the 128b/150b descrambler.
+
+Primitives
+~~~~~~~~~~
+
+A dword is a primitive if byte 0 is a K character (8b/10b) or it sits in a
+block with header 10 (128b/150b). The classifier knows the primitives of this
+table; every other primitive takes the sequence type of its first byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - value
+     - name
+     - class
+     - stripping
+   * - 0x7B4A_4ABC
+     - ALIGN
+     - ALIGN
+     - always removed
+   * - 0x7F7F_7FBC
+     - NOTIFY
+     - NOTIFY
+     - always removed
+   * - 0x9999_AA7C
+     - CONT
+     - CONT
+     - removed; data after it are junk
+   * - 0x3737_B57C, 0xF0F0_18BC
+     - SOF (SATA, SAS)
+     - SOF
+     - kept
+   * - 0xD5D5_B57C, 0x9AF0_18BC
+     - EOF (SATA, SAS)
+     - EOF
+     - kept
+   * - 0xEFEF_EFBC
+     - BROADCAST
+     - triple
+     - one kept in three
+   * - 0x4A4A_EFBC
+     - CLOSE
+     - triple
+     - one kept in three
+   * - 0x7676_76BC
+     - HARD_RESET
+     - redundant
+     - one kept in six
+   * - other, byte 0 0x7C (K28.3)
+     - SATA primitive
+     - repeated
+     - first kept
+   * - other, byte 0 0xBC or other K
+     - SAS primitive
+     - single
+     - every one kept
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 10
+
+   * - unit
+     - job
+     - cycles
+   * - ``lane_in``
+     - registers ``ser_sym``, ``ser_valid`` and ``ser_lock`` at the south edge
+     - 1
+   * - ``lane_align``
+     - comma search, 128b/150b block lock, barrel shift
+     - 1
+   * - ``dec_8b10b``
+     - two characters a word, code and disparity checks, K flags
+     - 1
+   * - ``rs_dec``
+     - syndromes, key equation, Chien search and Forney, data delay line
+     - about 45
+   * - ``descramble``
+     - block descrambler and dword descrambler
+     - 1
+   * - ``dword_class``
+     - each dword's class, one cycle ahead of the stripper
+     - 1
+   * - ``strip``
+     - sequence state and hold count
+     - 1
+   * - ``elastic_buf``
+     - ``EB_ENTRIES`` entries of four dwords
+     - 1
+   * - ``capture``
+     - capture window, sideband, trigger, SRAM port arbitration, readout
+     - 2
+   * - ``err_tag``
+     - run folding, time, frame and offset, markers, error log, watermark
+     - 2
+   * - ``lane_trig``
+     - lane event toward the cross-trigger
+     - 1
+   * - ``lane_regs``
+     - configuration, status and counters on the register bus
+     -
+
+Alignment
+~~~~~~~~~
+
+``lane_align`` keeps the previous word, so it sees a 40-bit window with the
+previous word in bits 19:0 and the newest in bits 39:20.
+
+In 8b/10b it searches a comma (0011111 or 1100000, in line order) at the 20
+start positions whose character ends in the newest word, bits 11 to 30. The
+first comma sets the character phase, and a comma at another phase moves it
+when it is seen twice in a row. The aligned word is then the two characters
+that end in the newest word, so a character is decoded in the cycle after its
+last bit arrives, at any phase and duty. ``ALIGN`` bits 4:0 give the phase,
+0 to 9.
+
+In 128b/150b the aligner hunts for the codeword boundary over 20 bit offsets
+and 15 word phases. A bad header at the candidate boundary slips it one bit
+later in the line. Eight codewords with good headers in a row give block lock;
+four codewords in a row with a bad header lose it and restart the hunt. Only
+locked codewords go to the decoder.
+
+Alignment is lost when ``ser_lock`` falls, when the lane is disabled and when
+the line code changes.
+
+Decoding and FEC
+~~~~~~~~~~~~~~~~
+
+``dec_8b10b`` decodes both characters of the aligned word in one cycle, with
+the running disparity carried from the first to the second. Its code and
+disparity flags are registered at edge 2 of the cross-trigger count.
+
+``rs_dec`` corrects up to two symbols in a codeword. It reports for each
+codeword the number of corrected symbols and whether the codeword could not be
+corrected. An uncorrectable codeword's data pass uncorrected. The decoder takes
+a word whenever one is valid and needs no gap between codewords.
+
+Stripping
+~~~~~~~~~
+
+Dwords reach the stripper at most one a cycle. ``dword_class`` registers each
+dword's class one cycle ahead: ALIGN, NOTIFY, CONT, SOF, EOF, other primitive
+with its sequence type, data, and junk (data after a CONT, up to the next
+primitive that is not ALIGN or NOTIFY). It also sets ``repeat`` on a primitive
+equal to the last primitive other than ALIGN, NOTIFY and CONT, with no data
+other than junk between them.
+
+The stripper's state is a hold count of three bits. It keeps or removes each
+dword as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - class
+     - action
+     - hold count
+   * - data
+     - keep
+     - 0
+   * - junk, ALIGN, NOTIFY, CONT
+     - remove
+     - unchanged
+   * - SOF, EOF, single, or any primitive without ``repeat``
+     - keep
+     - 0
+   * - triple with ``repeat``
+     - keep when the count is 2, else remove
+     - 0 when kept, else count + 1
+   * - redundant with ``repeat``
+     - keep when the count is 5, else remove
+     - 0 when kept, else count + 1
+   * - repeated with ``repeat``
+     - remove
+     - count + 1, saturating at 7
+
+The next state depends only on the registered count and the registered class,
+so the loop holds no decode or compare. With ``LANE_CTRL`` bit 3 low every
+dword is kept.
+
+Elastic buffer
+~~~~~~~~~~~~~~
+
+Kept dwords are packed in order into entries of four dwords, each with four
+primitive flags and the timestamp of its first dword. A full entry waits for
+the SRAM port. The buffer holds ``EB_ENTRIES`` entries, the one being filled
+included. A kept dword that finds no free entry is lost, counted in
+``CNT_EB_OVERFLOW`` and marked by bit 28 of the next row's sideband.
+
+Capture
+~~~~~~~
+
+The capture window is 256 rows of eight dwords in the two 256x128 banks. An
+entry is written to bank 0 and the next to bank 1 of the same row. The
+sideband word of the row goes to the 256x32 with the bank 1 write.
+
+The SRAM port is single and is given every cycle to one write or one read.
+Readout has it while the elastic buffer holds fewer than ``EB_ENTRIES/2`` full
+entries. From that point every full entry is written ahead of the next read.
+A read is issued only against a readout credit, so an upload stall never holds
+the port. At 0.533 dwords a cycle half the buffer fills in 30 cycles at eight
+entries, so a capture stall never reaches it.
+
+A trigger (the ``trig`` input) takes effect when capture is enabled and no
+window is filling or waiting. The row being written becomes the trigger row
+``t``. With ``CAP_CFG`` giving ``Q`` rows after the trigger and a length of
+``W`` rows, the window is rows ``t+Q-W+1`` to ``t+Q``, modulo 256. It fills
+until row ``t+Q`` is complete and then waits for upload. Rows of a waiting
+window are protected. An entry whose row is protected is refused, its dwords
+counted in ``CNT_CAP_REFUSED``, and the next written row carries bit 28. Each
+row is released when it has been read, and the next trigger is taken once the
+window's last row has been read. With ``W`` under 256, capture goes on in the
+free rows during the upload.
+
+Upload starts from the window's oldest row. The top grants a burst with
+``cap_grant`` and then sends one credit a beat; the partition reads one row a
+credit and sends it with ``cap_last`` on the 32nd beat or on the window's last
+row.
+
+Error tagging
+~~~~~~~~~~~~~
+
+Error flags travel with their dwords to ``err_tag``: code and disparity counts
+for each dword, one code error on the first dword of a block with a bad
+header, and the codeword's FEC result on its first dword. A dword's class is
+the first of code, disparity, FEC uncorrectable and FEC corrected that it has.
+Its count is the number of erroneous characters, or of corrected symbols, or 1
+for an uncorrectable codeword.
+
+A record opens at an error and takes the timestamp, frame number and dword
+offset of that dword. Errors of the record's class that follow within 16
+cycles of the previous one add to its count. The record closes at a count of
+63 (the excess opens a new record), at an error of another class, 16 cycles
+after its last error, and at a timestamp boundary. The frame number counts
+SOFs modulo 512 and the offset counts dwords since the last SOF.
+
+A closed record goes to the log's write register and then to the 256x64 log.
+Log reads have the port. A record that finds the write register full is
+dropped, counted in ``CNT_LOG_DROP``, and the next record of the lane carries
+the drop bit.
+
+At a boundary (``ts_mark``) the open record closes first, and then a marker
+follows it into the log. A marker is never dropped. If it cannot be written,
+it waits in a pending register ahead of all later records, and later
+boundaries fold into it: it keeps the newest sequence number, high time and
+clear flag. Records that arrive while the marker waits and the log is full are
+dropped as above. Each partition counts boundaries itself, from 0 at reset, and
+keeps the high time (0 after a clear, one more after a wrap).
+
+The watermark is the time of the oldest record that the partition has not yet
+sent, if no marker precedes it; 0xFFFF_FFFF if the next item to send is a
+marker; and the current ``ts_low`` if nothing is waiting.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - unit
+     - job
+     - placed
+   * - ``ts_gen``
+     - 64-bit timestamp, boundaries, taps to every partition through the same number of stages
+     - strip centre
+   * - ``xtrig``
+     - event registers, matrix to ``xtrig_out``, capture trigger broadcast
+     - strip, output at the east edge
+   * - ``err_merge``
+     - seven merge nodes in a tree
+     - each node between its sources
+   * - ``cap_read``
+     - burst grants, credits, 288-bit readout chain, output buffer
+     - strip, output at the centre
+   * - ``reg_port``
+     - 4-phase bridge between the clocks, register chain to the partitions
+     - west margin and strip
+   * - ``rst_sync``
+     - reset synchronizers and the pipelined partition reset
+     - west margin and strip
+
+Timestamp
+~~~~~~~~~
+
+``ts_gen`` counts ``clk_core`` cycles in 64 bits. A rising edge of ``ts_sync``,
+after its three-stage synchronizer, sets the count to 0 in the next cycle and
+marks a clear. A write to ``TS_LOW`` loads the count (the written value in the
+low half, 0 in the high half) and also marks a clear, so a test can start the
+count just below a wrap. A carry out of the low 32 bits marks a wrap. Each partition gets
+``ts_low``, ``ts_mark`` and ``ts_clear`` through the same number of registers,
+so all partitions see a boundary at the same count.
+
+Merge
+~~~~~
+
+The error streams of the eight partitions are merged by a tree of seven
+two-input nodes. Each node input has a queue of ``ERR_CREDITS`` items and the
+watermark of its source, delayed together with the items so that the
+watermark covers every item not yet in the queue. A node's current interval is
+the boundary interval of the last marker that it has passed. A node sends one
+item a cycle at most:
+
+- A record at the lower-lane input leaves when the other head is a marker, a
+  record with an equal or later time, or the other queue is empty with an equal
+  or later watermark.
+- A record at the higher-lane input leaves when the other head is a marker, a
+  record with a later time, or the other queue is empty with a later
+  watermark.
+- With markers at both heads, the lower sequence number leaves and is popped.
+  With equal numbers one marker leaves and both are popped.
+- A marker facing an empty queue waits.
+
+Times compare as unsigned numbers, because every record at a node's heads
+belongs to its current interval, and within an interval time does not wrap.
+Sequence numbers compare modulo 2^16 as serial numbers. The node's own
+watermark is the smallest over its inputs of the head's time for a record,
+0xFFFF_FFFF for a marker, and the input's watermark for an empty queue. The
+root's output goes to ``err_tdata``.
+
+Readout
+~~~~~~~
+
+``cap_read`` grants bursts to partitions with ``cap_pend`` in turn. It sends
+credits to the granted partition only for free places in the output buffer
+that no earlier credit has claimed, so a beat in flight always has a place.
+The chain is 288 bits (256 data, 32 sideband) with a register stage above every
+second partition. The burst's lane goes to ``cap_tid``.
+
+Cross-trigger
+~~~~~~~~~~~~~
+
+Latency is counted from the edge that samples, at the ``ser`` pins, the word
+that completes the erroneous character, to the edge that shows the event on
+``xtrig_out``. Every stage advances each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - register
+   * - 0
+     - partition input register (``lane_in``)
+   * - 1
+     - aligned word
+   * - 2
+     - code and disparity flags
+   * - 3
+     - partition event output ``evt``
+   * - 4
+     - top event register above the partition
+   * - 5
+     - matrix register in the strip at x = 480 um
+   * - 6
+     - ``xtrig_out`` register in the east margin
+
+This is 6 of the 8 cycles that the specification allows. Because the aligned
+word holds the two characters that end in the newest word, a character is
+checked in the cycle after its own last bit arrives, whichever phase and duty
+the lane has.
+
+Register port
+~~~~~~~~~~~~~
+
+``reg_port`` synchronizes the host's request into ``clk_core`` as a level with
+the held address and data qualified by it, performs the access on the register
+chain, and returns the acknowledge as a level into ``clk_reg``. The ``clk_reg``
+side withdraws its internal request as soon as the acknowledge arrives and
+raises ``reg_ack``. It lowers ``reg_ack`` only when ``reg_req`` is low. It
+starts the next internal request only when the core's acknowledge has been
+seen low. The register chain reaches each partition through the stages of the
+strip and returns ``rbus_ack`` with the read data.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 20 10
+
+   * - macro
+     - role
+     - size (um)
+     - per partition
+   * - ``fakeram_256x128``
+     - capture banks 0 and 1
+     - 16.72 x 84.0
+     - 2
+   * - ``fakeram7_256x32``
+     - sideband word per row
+     - 8.36 x 42.0
+     - 1
+   * - ``fakeram_256x64``
+     - error log
+     - 16.72 x 42.0
+     - 1
+
+Every macro has its pins on the left edge on M4 and obstructions on M1 to M4,
+so M5 runs over it. The kit gives a typical view only: clock to output is
+218 ps, 240 ps with the 10% derate that sign-off applies, and setup and hold
+are 50 ps each. Read data are registered with no logic in front and used only
+in the cycle after the read. Every macro sits behind a wrapper
+(``lea_sram_256x128``, ``lea_sram_256x64``, ``lea_sram_256x32``).
+
+Clocks, resets and modes
+------------------------
+
+``clk_core`` enters at the centre of the north edge. A balanced trunk in the
+strip reaches each partition's clock pin at the middle of its north edge and
+the top's own registers. Inside a partition the tree starts at that pin, and
+the SRAM clock pins hang on the register tree. ``clk_reg`` enters on the west
+edge and stays in the west margin with the register port's ``clk_reg`` side.
+
+``rst_core_n`` and ``ts_sync`` are synchronized by three flip-flops in
+``clk_core``, and ``rst_reg_n`` by three in ``clk_reg``. Past the
+synchronizers every register has a synchronous reset or none, because the
+kit's scan flip-flops have no asynchronous reset. The partitions get their
+reset ``rst_n`` through a pipeline in the strip. The only crossings between
+``clk_reg`` and ``clk_core`` are the register port's request and acknowledge
+levels, each through a synchronizer, and the held address and data, which are
+qualified by the synchronized request.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is high. Scan is full: every flip-flop is replaced by
+``SDFHx1`` after synthesis and stitched by placement. Chains stay in one clock
+domain, hold at most 700 flip-flops and never end on a synchronizer's first
+stage. Each partition has 16 chains on its south edge, straight above the
+top's ``scan_in`` and ``scan_out`` pins, and the top has 16 of its own.
+
+Clock gates are ``ICGx1`` behind ``lea_clk_gate``, on every register group of
+32 bits or more with a common enable, with ``scan_en`` on the test enable. A
+gate in front of registers with a reset is also enabled while the reset is
+asserted, so the synchronous reset reaches them.

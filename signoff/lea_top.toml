@@ -1,0 +1,53 @@
+include = "signoff/lea_top.limits.toml"
+design = "designs/lea_top.json"
+patience = 4
+
+[files]
+synth = "build/lea_top/results/1_synth.v"
+odb = "build/lea_top/final.odb"
+gds = "build/lea_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/lea_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lea_top.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "lea_lane"
+lef = "build/lea_lane/views/lea_lane.lef"
+gds = "build/lea_lane/final.gds"
+lib = { slow = "build/lea_lane/views/lea_lane_ss.lib", fast = "build/lea_lane/views/lea_lane_ff.lib", typical = "build/lea_lane/views/lea_lane_tt.lib" }
+report = "build/signoff/lea_lane/report.json"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "outside resets, each synchronized by three flip-flops in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ts_sync"]
+reason = "an outside pin with no clock; three flip-flops in clk_core"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched after placement"
