@@ -6,7 +6,7 @@ package lea_pkg;
 `define LEA_EB_ENTRIES 8
 `endif
   localparam int EB_ENTRIES = `LEA_EB_ENTRIES;   // elastic buffer entries of four dwords, 4 to 16
-  localparam int ERR_CREDITS = 8;     // error stream credits, one queue place each
+  localparam int ERR_CREDITS = 4;     // error stream credits, one queue place each
   localparam int CAP_BURST = 32;      // beats in a readout burst
   localparam int LANES = 8;
   localparam int LANE_CHAINS = 16;    // scan chains of one partition

@@ -1,0 +1,278 @@
+// Capture readout: burst grants, credits, readout chain and output buffer.
+module cap_read
+  import lea_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    rst_west_n,
+  input  logic                    rst_east_n,
+  input  logic                    rst_centre_n,
+  input  logic                    test_enable,
+
+  // PARTITIONS
+  input  logic [LANES-1:0]        lane_pend,
+  output logic [LANES-1:0]        lane_grant,
+  output logic [LANES-1:0]        lane_credit,
+  input  logic [LANES-1:0]        lane_valid,
+  input  logic [LANES-1:0][255:0] lane_data,
+  input  logic [LANES-1:0][31:0]  lane_user,
+  input  logic [LANES-1:0]        lane_last,
+
+  // STREAM
+  output logic [255:0]            cap_tdata,
+  output logic [31:0]             cap_tuser,
+  output logic [2:0]              cap_tid,
+  output logic                    cap_tlast,
+  output logic                    cap_tvalid,
+  input  logic                    cap_tready,
+
+  // COUNTER
+  output logic [31:0]             beats
+);
+
+  localparam int BEAT_BITS = 289;                      // {last, user, data}
+  localparam int PLACES = 8;                           // output buffer beats
+  localparam int PLACE_BITS = $clog2(PLACES + 1);
+
+  logic [LANES-1:0][BEAT_BITS-1:0] lane_beat;
+  logic                            pair0_valid;
+  logic [BEAT_BITS-1:0]            pair0_beat;
+  logic                            west_valid;
+  logic [BEAT_BITS-1:0]            west_beat;
+  logic                            pair3_valid;
+  logic [BEAT_BITS-1:0]            pair3_beat;
+  logic                            east_valid;
+  logic [BEAT_BITS-1:0]            east_beat;
+  logic [3:0]                      pend_first_west;
+  logic [3:0]                      pend_first_east;
+  logic [3:0]                      pend_west;
+  logic [3:0]                      pend_east;
+  logic                            arrive_valid;
+  logic [BEAT_BITS-1:0]            arrive_beat;
+  logic                            arrive_last;
+  logic                            sent;
+  logic [PLACE_BITS-1:0]           level;
+  logic                            out_fill_valid_unused;
+  logic [3+BEAT_BITS-1:0]          out_fill_unused;
+  logic [LANES-1:0]                eligible;
+  logic [2:0]                      pick;
+  logic                            start;
+  logic                            room;
+  logic                            credit_now;
+  logic                            burst_open;
+  logic [2:0]                      burst_lane;
+  logic [5:0]                      credits_sent;
+  logic [PLACE_BITS-1:0]           claimed;
+  logic                            grant_q;
+  logic                            credit_q;
+  logic [LANES-1:0]                lane_select;
+  logic [1:0]                      mid_west_grant;
+  logic [1:0]                      mid_west_credit;
+  logic [1:0]                      mid_east_grant;
+  logic [1:0]                      mid_east_credit;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_beat
+    assign lane_beat[k] = {lane_last[k], lane_user[k], lane_data[k]};
+  end
+
+  // WEST CHAIN
+  cap_stage #(
+    .SOURCES(2),
+    .WIDTH  (BEAT_BITS)
+  ) u_pair0 (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .test_enable(test_enable),
+    .in_valid   (lane_valid[1:0]),
+    .in_beat    (lane_beat[1:0]),
+    .out_valid  (pair0_valid),
+    .out_beat   (pair0_beat)
+  );
+
+  cap_stage #(
+    .SOURCES(3),
+    .WIDTH  (BEAT_BITS)
+  ) u_pair1 (
+    .clk        (clk),
+    .rst_n      (rst_west_n),
+    .test_enable(test_enable),
+    .in_valid   ({lane_valid[3:2], pair0_valid}),
+    .in_beat    ({lane_beat[3:2], pair0_beat}),
+    .out_valid  (west_valid),
+    .out_beat   (west_beat)
+  );
+
+  // EAST CHAIN
+  cap_stage #(
+    .SOURCES(2),
+    .WIDTH  (BEAT_BITS)
+  ) u_pair3 (
+    .clk        (clk),
+    .rst_n      (rst_east_n),
+    .test_enable(test_enable),
+    .in_valid   (lane_valid[7:6]),
+    .in_beat    (lane_beat[7:6]),
+    .out_valid  (pair3_valid),
+    .out_beat   (pair3_beat)
+  );
+
+  cap_stage #(
+    .SOURCES(3),
+    .WIDTH  (BEAT_BITS)
+  ) u_pair2 (
+    .clk        (clk),
+    .rst_n      (rst_east_n),
+    .test_enable(test_enable),
+    .in_valid   ({pair3_valid, lane_valid[5:4]}),
+    .in_beat    ({pair3_beat, lane_beat[5:4]}),
+    .out_valid  (east_valid),
+    .out_beat   (east_beat)
+  );
+
+  // PENDING WINDOWS
+  // Every lane's cap_pend takes two stages, so windows that become pending in
+  // one cycle are granted from the lowest lane. A partition lowers cap_pend by
+  // the beat of its window's last row, which is then no later than that beat
+  // here, so a finished window is never granted again.
+  always_ff @(posedge clk) begin
+    if (!rst_west_n) begin
+      pend_first_west <= '0;
+      pend_west <= '0;
+    end else begin
+      pend_first_west <= lane_pend[3:0];
+      pend_west <= pend_first_west;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_east_n) begin
+      pend_first_east <= '0;
+      pend_east <= '0;
+    end else begin
+      pend_first_east <= lane_pend[7:4];
+      pend_east <= pend_first_east;
+    end
+  end
+
+  // ARRIVAL AT THE CENTRE
+  assign arrive_valid = west_valid | east_valid;
+  assign arrive_beat = (west_beat & {BEAT_BITS{west_valid}}) | (east_beat & {BEAT_BITS{east_valid}});
+  assign arrive_last = arrive_valid & arrive_beat[BEAT_BITS-1];
+
+  // OUTPUT BUFFER
+  item_queue #(
+    .WIDTH(3 + BEAT_BITS),
+    .DEPTH(PLACES)
+  ) u_out_queue (
+    .clk        (clk),
+    .rst_n      (rst_centre_n),
+    .test_enable(test_enable),
+    .in_valid   (arrive_valid),
+    .in_data    ({burst_lane, arrive_beat}),
+    .pop        (sent),
+    .head_valid (cap_tvalid),
+    .head_data  ({cap_tid, cap_tlast, cap_tuser, cap_tdata}),
+    .fill_valid (out_fill_valid_unused),
+    .fill_data  (out_fill_unused),
+    .level      (level)
+  );
+
+  assign sent = cap_tvalid & cap_tready;
+
+  event_counter u_beats (
+    .clk        (clk),
+    .rst_n      (rst_centre_n),
+    .test_enable(test_enable),
+    .increment  (sent),
+    .value      (beats)
+  );
+
+  // BURST GRANT
+  assign eligible = {pend_east, pend_west};
+
+  always_comb begin
+    logic       found;
+    logic [2:0] candidate;
+
+    pick = burst_lane;
+    found = 1'b0;
+    for (int step = 1; step <= LANES; step++) begin
+      candidate = burst_lane + 3'(step);
+      if (!found && eligible[candidate]) begin
+        pick = candidate;
+        found = 1'b1;
+      end
+    end
+  end
+
+  assign start = ~burst_open & (|eligible);
+
+  // CREDITS
+  // A credit claims one buffer place until its beat has been sent on cap_t*.
+  // Claims left when the last beat arrives belong to beats that never come.
+  assign room = level + claimed < PLACE_BITS'(PLACES);
+  assign credit_now = burst_open & ~arrive_last & (credits_sent != 6'(CAP_BURST)) & room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_centre_n) begin
+      burst_open <= 1'b0;
+      burst_lane <= 3'd7;
+      credits_sent <= '0;
+      claimed <= '0;
+      grant_q <= 1'b0;
+      credit_q <= 1'b0;
+    end else begin
+      grant_q <= start;
+      credit_q <= credit_now;
+
+      if (start) begin
+        burst_open <= 1'b1;
+        burst_lane <= pick;
+        credits_sent <= '0;
+      end else if (arrive_last) begin
+        burst_open <= 1'b0;
+      end else begin
+        credits_sent <= credits_sent + 6'(credit_now);
+      end
+
+      if (arrive_last) begin
+        claimed <= '0;
+      end else begin
+        claimed <= claimed + PLACE_BITS'(credit_now) - PLACE_BITS'(arrive_valid);
+      end
+    end
+  end
+
+  // GRANT AND CREDIT DELIVERY
+  // Lanes 2 to 5 are driven from the centre, lanes 0, 1, 6 and 7 through one
+  // more stage on the way.
+  assign lane_select = LANES'(1) << burst_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_west_n) begin
+      mid_west_grant <= '0;
+      mid_west_credit <= '0;
+      lane_grant[3:0] <= '0;
+      lane_credit[3:0] <= '0;
+    end else begin
+      mid_west_grant <= lane_select[1:0] & {2{grant_q}};
+      mid_west_credit <= lane_select[1:0] & {2{credit_q}};
+      lane_grant[3:0] <= {lane_select[3:2] & {2{grant_q}}, mid_west_grant};
+      lane_credit[3:0] <= {lane_select[3:2] & {2{credit_q}}, mid_west_credit};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_east_n) begin
+      mid_east_grant <= '0;
+      mid_east_credit <= '0;
+      lane_grant[7:4] <= '0;
+      lane_credit[7:4] <= '0;
+    end else begin
+      mid_east_grant <= lane_select[7:6] & {2{grant_q}};
+      mid_east_credit <= lane_select[7:6] & {2{credit_q}};
+      lane_grant[7:4] <= {mid_east_grant, lane_select[5:4] & {2{grant_q}}};
+      lane_credit[7:4] <= {mid_east_credit, lane_select[5:4] & {2{credit_q}}};
+    end
+  end
+
+endmodule
