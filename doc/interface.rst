@@ -293,8 +293,9 @@ synchronous to it. Every output is driven by a register, and every input except
 The error stream and the readout use credits, so neither has a ready. The
 partition starts with ``ERR_CREDITS`` error credits (package ``lea_pkg``) and
 sends an item only while it holds a credit. The top returns a credit when the
-item leaves the merge node's input queue. Readout credits come only between
-``cap_grant`` and the beat that carries ``cap_last``, one for each beat.
+item leaves the merge node's input queue. Readout credits follow
+``cap_grant``, at most one a beat, and a partition ignores credits outside a
+burst.
 
 Register port
 -------------
@@ -598,6 +599,10 @@ Where requests meet
      - a record whose first error reached its partition's tagging stage before the boundary did keeps the old interval and leaves before the marker
    * - trigger while a window is filling or waiting
      - ignored, and counted in no register
+   * - ``TS_LOW`` write and a ``ts_sync`` edge in one cycle
+     - the write wins
+   * - two markers with equal sequence numbers at a node
+     - the lower-lane input's marker is sent
    * - lane events and ``xtrig_in`` in one cycle
      - all are ORed through the matrix
 
@@ -611,7 +616,7 @@ Resets
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - Every register in ``clk_core`` returns to its reset value, in the top and in every partition: configuration, counters, timestamp, merge queues, logs, capture windows and the readout chain. ``cap_tvalid``, ``err_tvalid`` and ``xtrig_out`` are low from the third core edge after the reset is asserted until the logic is out of reset. ``ser``, ``xtrig_in`` and ``ts_sync`` are ignored. A register request that is waiting or arrives meanwhile is performed after the reset, and ``reg_ack`` rises then. A request already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls.
+     - Every register in ``clk_core`` returns to its reset value, in the top and in every partition: configuration, counters, timestamp, merge queues, logs, capture windows and the readout chain. ``cap_tvalid``, ``err_tvalid`` and ``xtrig_out`` are low from the fourth core edge after the reset is asserted until the logic is out of reset. ``ser``, ``xtrig_in`` and ``ts_sync`` are ignored. A register request that is waiting or arrives meanwhile is performed after the reset, and ``reg_ack`` rises then. A request already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls.
    * - ``rst_reg_n`` alone
      - The register port's ``clk_reg`` side is reset: ``reg_ack`` falls and the internal request is withdrawn. An access already in the core may still take effect, but it is not acknowledged. After the reset the port waits to see ``reg_req`` low before it takes a request. Core state is untouched.
    * - both
@@ -630,7 +635,7 @@ Minimum lengths:
    * - ``rst_core_n``
      - 32
      - 6
-     - three synchronizer stages, four stages of partition reset pipeline, one cycle at every register, and the core acknowledge seen low in ``clk_reg``
+     - three synchronizer stages, three stages of partition reset pipeline, one cycle at every register, and the core acknowledge seen low in ``clk_reg``
    * - ``rst_reg_n``
      - 27
      - 5

@@ -72,7 +72,9 @@ x^16 + x^15 + x^13 + x^4 + 1, set to 0xFFFF at every SOF. For each data dword
 the LFSR steps 32 times. At each step the output bit is bit 15 of the state,
 the state shifts left by one, and if the output bit is 1 the state is XORed
 with 0xA011. Output bit ``k`` (step ``k``, from 0) is XORed into bit ``k`` of
-the dword. Primitives do not step the LFSR. Descrambling can be turned off
+the dword. Primitives and junk (data after a CONT) do not step the LFSR, a
+second SOF sets it to 0xFFFF again, and data outside a frame pass unchanged.
+Descrambling can be turned off
 (``LANE_CTRL`` bit 2), which also turns off the 128b/150b descrambler.
 
 Primitives
@@ -152,7 +154,7 @@ Partition pipeline
      - 1
    * - ``rs_dec``
      - syndromes, key equation, Chien search and Forney, data delay line
-     - about 45
+     - 27
    * - ``descramble``
      - block descrambler and dword descrambler
      - 1
@@ -185,9 +187,12 @@ Alignment
 previous word in bits 19:0 and the newest in bits 39:20.
 
 In 8b/10b it searches a comma (0011111 or 1100000, in line order) at the 20
-start positions whose character ends in the newest word, bits 11 to 30. The
-first comma sets the character phase, and a comma at another phase moves it
-when it is seen twice in a row. The aligned word is then the two characters
+start positions whose character ends in the newest word, bits 11 to 30, and
+the first comma in line order wins. The search result is registered, so the
+first comma sets the character phase from the second word after the word that
+holds it. A comma at another phase moves the phase when two commas in a row
+show the same new phase; a comma at the current phase cancels the candidate.
+Running disparity restarts negative after every phase change. The aligned word is then the two characters
 that end in the newest word, so a character is decoded in the cycle after its
 last bit arrives, at any phase and duty. ``ALIGN`` bits 4:0 give the phase,
 0 to 9.
@@ -195,11 +200,24 @@ last bit arrives, at any phase and duty. ``ALIGN`` bits 4:0 give the phase,
 In 128b/150b the aligner hunts for the codeword boundary over 20 bit offsets
 and 15 word phases. A bad header at the candidate boundary slips it one bit
 later in the line. Eight codewords with good headers in a row give block lock;
-four codewords in a row with a bad header lose it and restart the hunt. Only
-locked codewords go to the decoder.
+four codewords in a row with a bad header lose it and restart the hunt. A
+codeword is good when both block headers are, and it is judged at its word 6,
+where a slip also takes effect. A codeword goes to the decoder when lock holds
+at its word 0, so the codeword after the eighth good one is the first decoded
+and the four bad ones that lose lock are still decoded. The hunt starts at
+offset 0 of the first valid word after a restart. ``ALIGN`` bits 8:5 count
+valid words modulo 15 from the restart, taken at word 0 of the codeword.
 
 Alignment is lost when ``ser_lock`` falls, when the lane is disabled and when
-the line code changes.
+the line code changes. After a line code change the comma search waits 127
+cycles, so the decoder's last blocks leave before the first 8b/10b dword.
+Frame state, junk state, the last primitive and the hold count are kept over a
+loss of alignment, and only a reset clears them.
+
+After alignment, characters before the first K character are dropped, and a
+dword cut short by a K character is dropped. The errors of a dropped character
+are counted but not tagged. A character with a code error decodes as a data
+byte whose value is not specified.
 
 Decoding and FEC
 ~~~~~~~~~~~~~~~~
@@ -209,9 +227,16 @@ the running disparity carried from the first to the second. Its code and
 disparity flags are registered at edge 2 of the cross-trigger count.
 
 ``rs_dec`` corrects up to two symbols in a codeword. It reports for each
-codeword the number of corrected symbols and whether the codeword could not be
-corrected. An uncorrectable codeword's data pass uncorrected. The decoder takes
-a word whenever one is valid and needs no gap between codewords.
+codeword the number of corrected symbols, parity symbols included, and whether
+the codeword could not be corrected: the syndromes fit no error locator of
+degree two or less, or the locator's degree differs from the number of its
+roots among the 30 positions. An uncorrectable codeword's data pass unchanged
+with a count of 0. The decoder takes a word whenever one is valid and needs no
+gap between codewords. Block 0 leaves 27 cycles after the codeword's last word,
+and block 1 in the next cycle, with or without gaps. A word outside a codeword
+is dropped, and a new first word drops an unfinished codeword. A received word
+within two symbols of another codeword is corrected to it without a flag,
+which is a property of the code.
 
 Stripping
 ~~~~~~~~~
@@ -220,8 +245,8 @@ Dwords reach the stripper at most one a cycle. ``dword_class`` registers each
 dword's class one cycle ahead: ALIGN, NOTIFY, CONT, SOF, EOF, other primitive
 with its sequence type, data, and junk (data after a CONT, up to the next
 primitive that is not ALIGN or NOTIFY). It also sets ``repeat`` on a primitive
-equal to the last primitive other than ALIGN, NOTIFY and CONT, with no data
-other than junk between them.
+whose full 32 bits equal the last primitive other than ALIGN, NOTIFY and CONT
+(SOF and EOF included), with no data other than junk between them.
 
 The stripper's state is a hold count of three bits. It keeps or removes each
 dword as follows:
@@ -254,7 +279,7 @@ dword as follows:
 
 The next state depends only on the registered count and the registered class,
 so the loop holds no decode or compare. With ``LANE_CTRL`` bit 3 low every
-dword is kept.
+dword is kept, and the hold count still follows the rules.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -262,8 +287,9 @@ Elastic buffer
 Kept dwords are packed in order into entries of four dwords, each with four
 primitive flags and the timestamp of its first dword. A full entry waits for
 the SRAM port. The buffer holds ``EB_ENTRIES`` entries, the one being filled
-included. A kept dword that finds no free entry is lost, counted in
-``CNT_EB_OVERFLOW`` and marked by bit 28 of the next row's sideband.
+included. A kept dword that finds no free entry is lost, even if capture takes
+an entry in the same cycle, counted in ``CNT_EB_OVERFLOW`` and marked by bit 28
+of the next row's sideband. A partial entry is never offered to capture.
 
 Capture
 ~~~~~~~
@@ -280,20 +306,26 @@ the port. At 0.533 dwords a cycle half the buffer fills in 30 cycles at eight
 entries, so a capture stall never reaches it.
 
 A trigger (the ``trig`` input) takes effect when capture is enabled and no
-window is filling or waiting. The row being written becomes the trigger row
-``t``. With ``CAP_CFG`` giving ``Q`` rows after the trigger and a length of
+window is filling or waiting. The row that the next entry goes to becomes the
+trigger row ``t``. With ``CAP_CFG`` giving ``Q`` rows after the trigger and a length of
 ``W`` rows, the window is rows ``t+Q-W+1`` to ``t+Q``, modulo 256. It fills
 until row ``t+Q`` is complete and then waits for upload. Rows of a waiting
 window are protected. An entry whose row is protected is refused, its dwords
-counted in ``CNT_CAP_REFUSED``, and the next written row carries bit 28. Each
-row is released when it has been read, and the next trigger is taken once the
-window's last row has been read. With ``W`` under 256, capture goes on in the
-free rows during the upload.
+counted in ``CNT_CAP_REFUSED``, and the next written row carries bit 28. A
+refused entry does not advance the write row. Each row is released when it has
+been read, and the next trigger is taken once the window's last row has been
+read. With ``W`` under 256, capture goes on in the free rows during the upload.
+With capture off, entries are dropped uncounted, and a filling window resumes
+when capture is turned on again. Rows never written since reset upload what the
+SRAM holds.
 
 Upload starts from the window's oldest row. The top grants a burst with
-``cap_grant`` and then sends one credit a beat; the partition reads one row a
+``cap_grant`` and then sends credits, at most 32; the partition reads one row a
 credit and sends it with ``cap_last`` on the 32nd beat or on the window's last
-row.
+row. A credit in the grant's cycle counts, and credits outside a burst are
+ignored. A beat leaves three cycles after its credit when the port is free.
+``cap_pend`` is high while the window waits, and falls in the cycle after the
+read of its last row.
 
 Error tagging
 ~~~~~~~~~~~~~
@@ -305,12 +337,15 @@ the first of code, disparity, FEC uncorrectable and FEC corrected that it has.
 Its count is the number of erroneous characters, or of corrected symbols, or 1
 for an uncorrectable codeword.
 
-A record opens at an error and takes the timestamp, frame number and dword
-offset of that dword. Errors of the record's class that follow within 16
-cycles of the previous one add to its count. The record closes at a count of
-63 (the excess opens a new record), at an error of another class, 16 cycles
-after its last error, and at a timestamp boundary. The frame number counts
-SOFs modulo 512 and the offset counts dwords since the last SOF.
+A record opens at an error and takes the timestamp (``ts_low`` when the dword
+reaches the tagging stage), frame number and dword offset of that dword. A
+later dword adds its errors of the record's class to the count if it comes 16
+cycles or fewer after the previous error. The record closes at a count of 63,
+and a dword's excess opens a new record at that dword. It also closes at an
+error of another class, 16 quiet cycles after its last error, and at a
+timestamp boundary. The frame number counts SOFs modulo 512, and dwords before
+the first SOF are frame 0. The SOF dword has offset 0, and the offset counts
+every dword that enters the stripper, removed ones included.
 
 A closed record goes to the log's write register and then to the 256x64 log.
 Log reads have the port. A record that finds the write register full is
@@ -321,13 +356,18 @@ At a boundary (``ts_mark``) the open record closes first, and then a marker
 follows it into the log. A marker is never dropped. If it cannot be written,
 it waits in a pending register ahead of all later records, and later
 boundaries fold into it: it keeps the newest sequence number, high time and
-clear flag. Records that arrive while the marker waits and the log is full are
-dropped as above. Each partition counts boundaries itself, from 0 at reset, and
-keeps the high time (0 after a clear, one more after a wrap).
+clear flag. A record that arrives while a marker waits finds the write register taken and
+is dropped as above. Each partition numbers boundaries itself, the first after
+reset being 1, and keeps the high time (0 after a clear, one more after a
+wrap). ``LANE_CTRL`` bit 5 gates records only: markers always flow, because
+the merge waits for them.
 
 The watermark is the time of the oldest record that the partition has not yet
-sent, if no marker precedes it; 0xFFFF_FFFF if the next item to send is a
-marker; and the current ``ts_low`` if nothing is waiting.
+sent, the open run included, if no marker precedes it; 0xFFFF_FFFF if the next
+item to send is a marker; and the current ``ts_low`` if nothing is waiting.
+``err_wm`` is registered with ``err_data``, so it also covers the item sent in
+the same cycle. A credit on ``err_credit`` in cycle c allows ``err_valid`` in
+cycle c + 2.
 
 Top
 ---
@@ -361,13 +401,15 @@ Top
 Timestamp
 ~~~~~~~~~
 
-``ts_gen`` counts ``clk_core`` cycles in 64 bits. A rising edge of ``ts_sync``,
+``ts_gen`` counts ``clk_core`` cycles in 64 bits. The count is held at 0 in
+reset, and leaving reset marks no boundary. A rising edge of ``ts_sync``,
 after its three-stage synchronizer, sets the count to 0 in the next cycle and
 marks a clear. A write to ``TS_LOW`` loads the count (the written value in the
 low half, 0 in the high half) and also marks a clear, so a test can start the
-count just below a wrap. A carry out of the low 32 bits marks a wrap. Each partition gets
-``ts_low``, ``ts_mark`` and ``ts_clear`` through the same number of registers,
-so all partitions see a boundary at the same count.
+count just below a wrap. A write in the same cycle as a ``ts_sync`` edge wins. A carry out of the low 32 bits marks a wrap. Each partition gets
+``ts_low``, ``ts_mark`` and ``ts_clear`` through the same two register stages
+(a quarter point, then a tap above the partition), so all partitions see a
+boundary at the same count.
 
 Merge
 ~~~~~
@@ -389,12 +431,19 @@ item a cycle at most:
   With equal numbers one marker leaves and both are popped.
 - A marker facing an empty queue waits.
 
+With equal sequence numbers the lower-lane input's marker is the one sent. Each
+input keeps one registered time: its head record's time, 0xFFFF_FFFF for a
+marker, or its delayed watermark when the queue is empty. The two markers'
+order is also registered, so a pair of markers waits one cycle.
+
 Times compare as unsigned numbers, because every record at a node's heads
 belongs to its current interval, and within an interval time does not wrap.
 Sequence numbers compare modulo 2^16 as serial numbers. The node's own
 watermark is the smallest over its inputs of the head's time for a record,
 0xFFFF_FFFF for a marker, and the input's watermark for an empty queue. The
-root's output goes to ``err_tdata``.
+root's output goes to ``err_tdata`` through a buffer of four places. Leaves
+sit above partition pairs, the two middle nodes at the quarter points and the
+root at the centre, so no link is longer than 226 um.
 
 Readout
 ~~~~~~~
@@ -403,7 +452,12 @@ Readout
 credits to the granted partition only for free places in the output buffer
 that no earlier credit has claimed, so a beat in flight always has a place.
 The chain is 288 bits (256 data, 32 sideband) with a register stage above every
-second partition. The burst's lane goes to ``cap_tid``.
+second partition. The burst's lane goes to ``cap_tid``. The output buffer
+holds eight beats, because credits come back only as beats leave and the round
+trip is about ten cycles: four places would give 0.43 beats a cycle and eight
+give 0.77, against the 0.533 that eight lanes at full duty need. The next grant
+waits until the previous burst's last beat has arrived, so bursts never share
+the chain.
 
 Cross-trigger
 ~~~~~~~~~~~~~
@@ -433,7 +487,10 @@ that completes the erroneous character, to the edge that shows the event on
    * - 6
      - ``xtrig_out`` register in the east margin
 
-This is 6 of the 8 cycles that the specification allows. Because the aligned
+``xtrig_out[j]`` pulses for one cycle on each rising edge of its mapped level,
+so a held ``xtrig_in`` bit or an error burst gives one pulse; ``TOP_CTRL`` bit
+0 bypasses that edge detect. This is 6 of the 8 cycles that the specification
+allows. Because the aligned
 word holds the two characters that end in the newest word, a character is
 checked in the cycle after its own last bit arrives, whichever phase and duty
 the lane has.
@@ -447,8 +504,12 @@ chain, and returns the acknowledge as a level into ``clk_reg``. The ``clk_reg``
 side withdraws its internal request as soon as the acknowledge arrives and
 raises ``reg_ack``. It lowers ``reg_ack`` only when ``reg_req`` is low. It
 starts the next internal request only when the core's acknowledge has been
-seen low. The register chain reaches each partition through the stages of the
-strip and returns ``rbus_ack`` with the read data.
+seen low. A low ``reg_req`` seen during ``rst_reg_n`` counts, so an access may
+start in the first ``clk_reg`` cycle after the reset. The register chain
+reaches each partition through the stages of the strip. A partition answers two
+cycles after ``rbus_req`` with ``rbus_ack`` and ``rbus_rdata``, which is zero
+outside a read's acknowledge so that the top can OR the lanes. Counters lag
+their events by two cycles.
 
 Memories
 --------
@@ -510,3 +571,159 @@ Clock gates are ``ICGx1`` behind ``lea_clk_gate``, on every register group of
 32 bits or more with a common enable, with ``scan_en`` on the test enable. A
 gate in front of registers with a reset is also enabled while the reset is
 asserted, so the synchronous reset reaches them.
+
+Floorplan
+---------
+
+The outline is a row of eight partitions along the south edge, with the top's
+logic in a strip along the north edge. Partitions route on M1 to M5 and the
+top on M1 to M7, with its wires on M6 and M7 over the partitions.
+
+Utilization is the standard-cell area of the scan-inserted netlist of record
+over the core area less the union of the macros' 2 um halo boxes. Every macro
+stands 2 um inside the core edges and macros are at least 4 um apart, so the
+halo boxes are disjoint and their sum is the blocked area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - macro
+     - halo box (um)
+     - area (um2)
+     - per partition
+   * - ``fakeram_256x128``
+     - 20.72 x 88.0
+     - 1,823.4
+     - 2
+   * - ``fakeram_256x64``
+     - 20.72 x 46.0
+     - 953.1
+     - 1
+   * - ``fakeram7_256x32``
+     - 12.36 x 46.0
+     - 568.6
+     - 1
+   * - total
+     -
+     - 5,168.4
+     -
+
+The partition is 107 um wide. Its core height is
+
+    H = (A_cells / U + 5,168.4) / 107,
+
+rounded up to whole rows of 0.27 um, with ``A_cells`` the cell area and ``U``
+the utilization (0.50 in revision A, 0.55 in revision B). The partition's die
+is its core. The table below gives the planned figures, for 24,000 cells at
+about 0.155 um2 each (3,720 um2); the figures of record follow the first
+synthesis in the section on sizes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - revision A
+     - revision B
+   * - partition utilization
+     - 50%
+     - 55%
+   * - partition placeable area
+     - 7,440 um2
+     - 6,764 um2
+   * - partition core
+     - 107 x 117.99 um (437 rows)
+     - 107 x 111.51 um (413 rows)
+   * - channels between partitions
+     - 6 um
+     - 6 um
+   * - west and east margins
+     - 12 um
+     - 12 um
+   * - south margin
+     - 2 um
+     - 2 um
+   * - north strip
+     - 12 um
+     - 11.4 um
+   * - die
+     - 922 x 131.99 um (7.0:1)
+     - 922 x 124.91 um
+
+The die is 12 + 8 x 107 + 7 x 6 + 12 = 922 um wide, and partition ``k``
+starts at x = 12 + 113 k. Revision B gives up a full-length strip along the
+north edge: the partitions lose their height difference and the top strip its
+proportional 0.6 um. South, east and west pins stay, the east and west pins
+below the strip, and north pins keep their order and x positions on the moved
+edge. Revision B starts from revision A's scan-inserted netlist of record and
+is proved equal to it.
+
+In each partition, capture bank 0 sits at the west edge mirrored (MY) and bank
+1 at the east edge (R0), both 2 um inside the west, east and north edges, so
+both pin edges face the middle. The error log (R0) and the sideband RAM (MY)
+stand back to back, 4 um apart, in the middle, 2 um below the north edge.
+Logic flows from south to north: input, alignment and decoders in the band
+under the capture banks, the RS decoder across that band, then stripper,
+elastic buffer and capture in the middle column between the banks, with
+readout and error records leaving on the north edge.
+
+.. list-table:: Die pins
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - pins
+   * - south
+     - ``ser_`` and ``scan_in``, ``scan_out``, under their partitions
+   * - north
+     - ``cap_``, ``err_``, ``clk_core`` and ``rst_core_n``, in about 70 um at the centre
+   * - west
+     - ``reg_``, ``clk_reg``, ``rst_reg_n``, ``ts_sync``, ``scan_en``
+   * - east
+     - ``xtrig_``
+
+East and west pins stand between 60 and 105 um from the south edge, below the
+strip that revision B removes. Partition pins are on M5 and M3: the lane
+inputs and scan pins on the south edge, and the rest (readout, error stream and
+watermark, timestamp, register bus, event and trigger, reset and clock, about
+510 pins) on the north edge, with the clock at its middle.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, with 27 ps
+setup and 8 ps hold uncertainty and 5% derates. Every top port is registered
+within 20 um of its pin.
+
+- South: 888.8 - 320 - 27 = 541.8 ps remain for pin, wire and the partition's
+  input register. The die pin sits under the partition pin.
+- Partition ports: every partition port is driven and received by a register on
+  both sides. The partition takes half the period (444.4 ps) inside on each
+  port and the top the rest, except the south inputs, whose outside share is
+  380 ps (320 ps outside the die and 60 ps of pin and wire).
+- Top wires: a register-to-register path has 888.8 - 27 = 861.8 ps. Clock to
+  output and setup take about 90 ps at SS, logic about 150 ps and the 5%
+  derate about 40 ps, which leaves about 580 ps of wire, or about 960 um at an
+  estimated 60 ps per 100 um of repeated M6 and M7. We plan with 500 um, which
+  leaves room for detours, repeater placement in the strip and clock skew. The
+  readout chain, merge links, timestamp taps and register chain keep a stage
+  above every second partition (226 um). Only the cross-trigger uses a longer
+  span.
+- SRAM read: 888.8 - 240 - 27 - 30 (setup of the read register) leaves about
+  590 ps for wire to the read register.
+- Elastic buffer: readout holds the port until half the buffer is full, which
+  is 16 dwords at 8 entries. At 0.533 dwords a cycle that takes 30 cycles, and
+  one entry is still open, so a capture stall never overflows the buffer at any
+  depth from 4 to 16.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 straps, which are their supply pins,
+and nothing above M5. The top adds M6 and M7 straps over the whole die and M8
+and M9 under the bumps, which we assume put each rail on a 50 um pitch. Those
+points are given to sign-off as sources. The 3% drop is shared as 1.0% inside
+the partition and 2.0% from the bumps to the partition pins. SRAMs count 3 mW
+for each 256x128 and 1.5 mW for the others, 9 mW in each partition. With about
+20 mW of logic in each partition the block draws about 250 mW.

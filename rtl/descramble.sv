@@ -342,6 +342,9 @@ module descramble
   logic        sof;
   logic        eof;
   logic        in_frame;
+  logic        cont;
+  logic        after_cont;
+  logic        keeps_junk;
   logic        step;
   logic [15:0] lfsr;
   logic [15:0] lfsr_next;
@@ -349,7 +352,22 @@ module descramble
 
   assign sof = merged_prim && ((payload == PRIM_SOF_SATA) || (payload == PRIM_SOF_SAS));
   assign eof = merged_prim && ((payload == PRIM_EOF_SATA) || (payload == PRIM_EOF_SAS));
-  assign step = merged_valid && !merged_prim && in_frame;
+  assign cont = merged_prim && (payload == PRIM_CONT);
+  assign keeps_junk = (payload == PRIM_ALIGN) || (payload == PRIM_NOTIFY);
+
+  // Junk after a CONT is not scrambled with the frame, so it does not step the LFSR
+  assign step = merged_valid && !merged_prim && in_frame && !after_cont;
+
+  // JUNK STATE
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      after_cont <= 1'b0;
+    end else if (merged_valid && cont) begin
+      after_cont <= 1'b1;
+    end else if (merged_valid && merged_prim && !keeps_junk) begin
+      after_cont <= 1'b0;
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 32; k++) begin

@@ -1,7 +1,6 @@
 // Input register of the lane's symbol word at the south edge.
 module lane_in (
   input  logic        clk_core,
-  input  logic        rst_n,
 
   input  logic [19:0] ser_sym,
   input  logic        ser_valid,
@@ -12,18 +11,12 @@ module lane_in (
   output logic        in_lock
 );
 
+  // No reset here, so nothing stands between the pins and the registers. The
+  // aligner behind them is held in reset and ignores what they carry.
   always_ff @(posedge clk_core) begin
     in_sym <= ser_sym;
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_lock <= 1'b0;
-    end else begin
-      in_valid <= ser_valid;
-      in_lock <= ser_lock;
-    end
+    in_valid <= ser_valid;
+    in_lock <= ser_lock;
   end
 
 endmodule

@@ -108,7 +108,6 @@ module lea_lane
 
   lane_in u_lane_in (
     .clk_core (clk_core),
-    .rst_n    (reset_n),
     .ser_sym  (ser_sym),
     .ser_valid(ser_valid),
     .ser_lock (ser_lock),

@@ -3,7 +3,7 @@ package lea_pkg;
 
   // SIZING
 `ifndef LEA_EB_ENTRIES
-`define LEA_EB_ENTRIES 8
+`define LEA_EB_ENTRIES 16
 `endif
   localparam int EB_ENTRIES = `LEA_EB_ENTRIES;   // elastic buffer entries of four dwords, 4 to 16
   localparam int ERR_CREDITS = 4;     // error stream credits, one queue place each
