@@ -210,7 +210,7 @@ begin
 end;
 
 -- CYCLE
--- Both stages move on one edge: the stripper acts on the class registered in
+-- Both stages move on one edge. The stripper acts on the class registered in
 -- the cycle before, while dword_class registers the next dword's class.
 procedure cycle(valid: boolean; symbol: symbol_t);
 var keep: boolean;
