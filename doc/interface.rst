@@ -646,4 +646,6 @@ is 5.7 ``clk_reg`` cycles, so 6 ``clk_reg`` cycles (30 ns, 34 core cycles) sets
 the core reset. A reset port accepts no transfer in the cycles that follow the
 table's length until the logic behind it is out of reset. The first register
 access after either reset may start in the first ``clk_reg`` cycle after
-``rst_reg_n`` is high; it is performed once the core is out of reset.
+``rst_reg_n`` is high, provided ``reg_req`` was low at a ``clk_reg`` edge
+during or after the reset; it is performed once the core is out of reset.
+Write-only registers read 0.

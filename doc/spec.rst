@@ -436,6 +436,13 @@ input keeps one registered time: its head record's time, 0xFFFF_FFFF for a
 marker, or its delayed watermark when the queue is empty. The two markers'
 order is also registered, so a pair of markers waits one cycle.
 
+Sequence numbers are 16 bits, so the markers at a node's two heads must stay
+less than 32,768 boundaries apart. That holds unless a stall of ``err_tready``
+lets one partition fold 32,768 boundaries into one pending marker while another
+still holds an older marker, which takes about 0.23 ms of ``ts_sync`` pulses
+at their fastest. The host keeps to fewer boundaries than that while it stalls
+the error stream; the merge model shows the deadlock beyond it.
+
 Times compare as unsigned numbers, because every record at a node's heads
 belongs to its current interval, and within an interval time does not wrap.
 Sequence numbers compare modulo 2^16 as serial numbers. The node's own

@@ -161,7 +161,8 @@ module cap_read
   // OUTPUT BUFFER
   item_queue #(
     .WIDTH(3 + BEAT_BITS),
-    .DEPTH(PLACES)
+    .DEPTH(PLACES),
+    .RESET_HIGH_BITS(4)   // cap_tid and cap_tlast
   ) u_out_queue (
     .clk        (clk),
     .rst_n      (rst_centre_n),

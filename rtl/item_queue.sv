@@ -1,7 +1,8 @@
 // Queue of items with the oldest one held in a head register.
 module item_queue #(
   parameter int WIDTH = 64,
-  parameter int DEPTH = 8    // items, the head included, 3 or more
+  parameter int DEPTH = 8,   // items, the head included, 3 or more
+  parameter int RESET_HIGH_BITS = 0   // head bits, from the top, that reset to 0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -18,6 +19,8 @@ module item_queue #(
 
   localparam int SLOTS = DEPTH - 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int KEPT_BITS = WIDTH - RESET_HIGH_BITS;
+  localparam logic HEAD_RESET = RESET_HIGH_BITS > 0;
 
   logic [SLOTS-1:0]            write_slot;   // one-hot
   logic [SLOTS-1:0]            read_slot;    // one-hot
@@ -67,9 +70,11 @@ module item_queue #(
   end
 
   // HEAD
+  // Sideband bits at the top of the head reset, so a port that shows them is
+  // known from reset on. Their gate opens during reset for that.
   lea_clk_gate u_head_gate (
     .clk        (clk),
-    .enable     (head_load),
+    .enable     (head_load | (HEAD_RESET & ~rst_n)),
     .test_enable(test_enable),
     .gclk       (head_gclk)
   );
@@ -77,7 +82,17 @@ module item_queue #(
   assign fill_data = stored_any ? slot_head : in_data;
 
   always_ff @(posedge head_gclk) begin
-    head_data <= fill_data;
+    head_data[KEPT_BITS-1:0] <= fill_data[KEPT_BITS-1:0];
+  end
+
+  if (HEAD_RESET) begin : g_head_reset
+    always_ff @(posedge head_gclk) begin
+      if (!rst_n) begin
+        head_data[WIDTH-1:KEPT_BITS] <= '0;
+      end else begin
+        head_data[WIDTH-1:KEPT_BITS] <= fill_data[WIDTH-1:KEPT_BITS];
+      end
+    end
   end
 
   // POINTERS AND COUNT
