@@ -189,8 +189,9 @@ previous word in bits 19:0 and the newest in bits 39:20.
 In 8b/10b it searches a comma (0011111 or 1100000, in line order) at the 20
 start positions whose character ends in the newest word, bits 11 to 30, and
 the first comma in line order wins. The search result is registered, so the
-first comma sets the character phase from the second word after the word that
-holds it. A comma at another phase moves the phase when two commas in a row
+first comma sets the character phase for the first valid word that arrives two
+or more cycles after the word that holds it (at full duty, the second word
+after it). A comma at another phase moves the phase when two commas in a row
 show the same new phase; a comma at the current phase cancels the candidate.
 Running disparity restarts negative after every phase change. The aligned word is then the two characters
 that end in the newest word, so a character is decoded in the cycle after its
@@ -205,7 +206,9 @@ codeword is good when both block headers are, and it is judged at its word 6,
 where a slip also takes effect. A codeword goes to the decoder when lock holds
 at its word 0, so the codeword after the eighth good one is the first decoded
 and the four bad ones that lose lock are still decoded. The hunt starts at
-offset 0 of the first valid word after a restart. ``ALIGN`` bits 8:5 count
+offset 0 of the first valid word after a restart, which is word 0 of the
+first candidate codeword. The previous word is cleared at a restart, so no
+word from before it can hold a comma or a header. ``ALIGN`` bits 8:5 count
 valid words modulo 15 from the restart, taken at word 0 of the codeword.
 
 Alignment is lost when ``ser_lock`` falls, when the lane is disabled and when
@@ -622,7 +625,7 @@ The partition is 107 um wide. Its core height is
 
 rounded up to whole rows of 0.27 um, with ``A_cells`` the cell area and ``U``
 the utilization (0.50 in revision A, 0.55 in revision B). The partition's die
-is its core. The table below gives the planned figures, for 24,000 cells at
+is its core with one spare row at the south and the north edge. The table below gives the planned figures, for 24,000 cells at
 about 0.155 um2 each (3,720 um2); the figures of record follow the first
 synthesis in the section on sizes below.
 
@@ -724,6 +727,25 @@ within 20 um of its pin.
   one entry is still open, so a capture stall never overflows the buffer at any
   depth from 4 to 16.
 
+Constraints
+~~~~~~~~~~~
+
+Each level has a constraint file for each mode (``func``, ``shift``) and one
+file of port budgets that both read. ``scan_en`` is held by case analysis, 0 in
+``func`` and 1 in ``shift``; the flow leaves it free so that shift paths get
+hold repair. ``lane_id`` is timed like any other north input. The scan ports
+keep the normal budgets in both modes. ``rst_core_n``, ``rst_reg_n`` and
+``ts_sync`` get an input delay of 0 on the clock that samples them, a maximum
+delay of one core period with ``-ignore_clock_latency`` and a false path for
+hold. The fakeram macros carry a 10% derate, because the kit gives them a
+typical view only, and every other cell and net 5%.
+
+The partition's die has one spare row at its south and north edges, because
+the grid generator drops the vias of a rail that lies on the die edge. At the
+top, the cross-trigger registers are placed by script: each event register
+above its partition's ``evt`` pin, the matrix registers at x = 480 um, and the
+input and output registers in the east margin.
+
 Power
 -----
 
@@ -734,3 +756,118 @@ points are given to sign-off as sources. The 3% drop is shared as 1.0% inside
 the partition and 2.0% from the bumps to the partition pins. SRAMs count 3 mW
 for each 256x128 and 1.5 mW for the others, 9 mW in each partition. With about
 20 mW of logic in each partition the block draws about 250 mW.
+
+Sizes from the first synthesis
+------------------------------
+
+The first synthesis of the partition, with ``EB_ENTRIES`` at 8, gave 18,151
+cells. The elastic buffer costs about 490 cells an entry against the 300 that
+the plan assumed, so even 16 entries stay under the planned 24,000 cells. We
+set ``EB_ENTRIES`` to 16, the nearest to the plan within the accepted range of
+4 to 16, and correct the planned partition size to about 22,000 cells. The top's
+own logic came out at about 29,600 cells against the planned 11,600. The merge
+tree holds a queue of ``ERR_CREDITS`` 64-bit items at each of its 14 inputs, and
+the readout buffer holds eight 292-bit beats. Together with eight partitions the
+block is about 202,600 cells, near the 204,000 of the requirements. Counts are
+from ORFS synthesis before scan swap and repair (run ``lane-synth`` and
+``top-synth`` at the commit that records them in ``runs/``).
+
+.. list-table:: Partition cells by unit, ``EB_ENTRIES`` = 16
+   :header-rows: 1
+   :widths: 30 15 15
+
+   * - unit
+     - cells
+     - plan
+   * - ``elastic_buf``
+     - 7,330
+     - 2,500 (at 8 entries)
+   * - ``rs_dec``
+     - 4,145
+     - 7,000
+   * - ``lane_regs``
+     - 2,634
+     - 3,000
+   * - ``err_tag``
+     - 2,079
+     - 1,200
+   * - ``descramble``
+     - 1,963
+     - 1,200
+   * - ``lane_align``
+     - 1,132
+     - 2,000
+   * - ``capture``
+     - 1,133
+     - 1,500
+   * - ``dec_8b10b``
+     - 613
+     - 1,000
+   * - ``dword_class``
+     - 277
+     - 600
+   * - ``strip``
+     - 112
+     - 900
+   * - ``lane_in``, ``lane_trig``, ports
+     - 200
+     - 400
+   * - total
+     - 21,618
+     - 24,000
+
+.. list-table:: Top cells by unit
+   :header-rows: 1
+   :widths: 30 15 15
+
+   * - unit
+     - cells
+     - plan
+   * - ``err_merge``
+     - 15,826
+     - 4,000
+   * - ``cap_read``
+     - 9,553
+     - 4,100
+   * - ``reg_port``
+     - 2,016
+     - 1,500
+   * - ``ts_gen``
+     - 1,202
+     - 1,300
+   * - ``xtrig`` and ``rst_sync``
+     - 1,021
+     - 700
+   * - total
+     - 29,636
+     - 11,600
+
+With 21,618 cells the partition's cell area after the scan swap is 3,630 um2,
+so the core is 107 x 116.91 um (431 rows) at 49.9% utilization, and the die is
+922 x 130.95 um. The top strip holds about 5,200 um2 of cells, more than the
+plan allowed, so top logic also uses the channels and the side margins above
+60 um.
+
+Repeated M6 and M7 wire, measured on the first top placement with placement
+parasitics, is 78.9 ps per 100 um over 1,341 um of cross-trigger wire, against
+the 60 ps that the plan estimated. The two cross-trigger hops still pass at SS:
+
+.. list-table:: Cross-trigger hops at SS, first top placement
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - source
+     - event register
+     - to x = 480 um
+     - to ``xtrig_out`` register
+     - to the port
+   * - ``u_lane0``
+     - +698.1 ps
+     - +320.4 ps (406.8 um)
+     - +385.7 ps (479.1 um)
+     - +246.6 ps
+   * - ``u_lane7``
+     - +698.4 ps
+     - +388.5 ps (385.6 um)
+     - +396.8 ps (479.1 um)
+     - +242.9 ps

@@ -53,6 +53,12 @@ module err_node
   logic                        markers_ready;
   logic                        markers_go;
   logic                        low_first;
+  logic                        low_load;
+  logic                        high_load;
+  logic                        first_fill_fill;
+  logic                        first_fill_time;
+  logic                        first_time_fill;
+  logic                        first_time_time;
   logic [15:0]                 seq_diff;
   logic                        seq_equal;
   logic                        low_seq_first;
@@ -124,16 +130,19 @@ module err_node
     end
   end
 
+  assign low_load = low_pop | ~low_head_valid;
+  assign high_load = high_pop | ~high_head_valid;
+
   lea_clk_gate u_low_time_gate (
     .clk        (clk),
-    .enable     (low_pop | ~low_head_valid),
+    .enable     (low_load),
     .test_enable(test_enable),
     .gclk       (low_time_gclk)
   );
 
   lea_clk_gate u_high_time_gate (
     .clk        (clk),
-    .enable     (high_pop | ~high_head_valid),
+    .enable     (high_load),
     .test_enable(test_enable),
     .gclk       (high_time_gclk)
   );
@@ -153,7 +162,23 @@ module err_node
   assign high_marker = high_head_valid & high_head[REC_MARKER];
   assign both_markers = low_marker & high_marker;
 
-  assign low_first = low_time <= high_time;
+  // TIME ORDER
+  // The order of the two times is registered with them. All four pairs of the
+  // old and the refilled times are compared ahead of the pops, which then only
+  // select one, so the 32-bit compare stays out of the pop path.
+  assign first_fill_fill = low_fill_time <= high_fill_time;
+  assign first_fill_time = low_fill_time <= high_time;
+  assign first_time_fill = low_time <= high_fill_time;
+  assign first_time_time = low_time <= high_time;
+
+  always_ff @(posedge clk) begin
+    case ({low_load, high_load})
+      2'b11: low_first <= first_fill_fill;
+      2'b10: low_first <= first_fill_time;
+      2'b01: low_first <= first_time_fill;
+      default: low_first <= first_time_time;
+    endcase
+  end
 
   // SEQUENCE ORDER
   // Two markers at the heads are ordered from a compare registered in the cycle

@@ -55,8 +55,12 @@ module lane_align (
   end
 
   // WINDOW
+  // The previous word is cleared on a restart, so a comma from before the lock
+  // or the reset cannot set the phase.
   always_ff @(posedge clk_core) begin
-    if (in_valid) begin
+    if (!rst_n || restart) begin
+      prev_sym <= '0;
+    end else if (in_valid) begin
       prev_sym <= in_sym;
     end
   end
@@ -141,7 +145,7 @@ module lane_align (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || restart) begin
-      word_count <= '0;
+      word_count <= 4'd14;               // the first valid word is word 0
     end else if (in_valid) begin
       word_count <= (word_count == 4'd14) ? 4'd0 : word_count + 4'd1;
     end

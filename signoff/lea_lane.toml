@@ -17,19 +17,54 @@ name = "shift"
 sdc = ["constraints/lea_lane.shift.sdc"]
 
 # PORT BUDGETS
-# Every partition port is registered on both sides. The partition keeps half
-# the period on each port, and the south inputs leave 380 ps outside.
+# Every partition port is registered on both sides. The south inputs leave
+# 380 ps outside, and every other port leaves half the period to the top.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.4444]
+input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "ser_*"
-modes = ["func"]
-input_ns = [0.0, 0.380]
+name = "ts_*"
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rbus_*"
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "err_credit"
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cap_*"
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "trig"
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lane_id"
+input_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -16,6 +16,56 @@ sdc = ["constraints/lea_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/lea_top.shift.sdc"]
 
+# PORT BUDGETS
+# Scan ports in both modes, and the functional budgets again in shift, where
+# the locked limits give only drivers and loads.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ser*"
+modes = ["shift"]
+input_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "cap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "err_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "xtrig_*"
+modes = ["shift"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

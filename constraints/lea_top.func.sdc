@@ -1,0 +1,11 @@
+# CLOCKS
+create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_reg -period 5000 [get_ports clk_reg]
+set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_reg}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_reg}]
+
+# TEST CONTROL
+# scan_en is held low in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] lea_top.ports.sdc]

@@ -1,0 +1,115 @@
+{
+  "top": "lea_top",
+  "files": [
+    "rtl/lea_pkg.sv",
+    "rtl/rs_pkg.sv",
+    "rtl/cap_read.sv",
+    "rtl/cap_stage.sv",
+    "rtl/capture.sv",
+    "rtl/dec_8b10b.sv",
+    "rtl/descramble.sv",
+    "rtl/dword_class.sv",
+    "rtl/elastic_buf.sv",
+    "rtl/err_log.sv",
+    "rtl/err_merge.sv",
+    "rtl/err_node.sv",
+    "rtl/err_tag.sv",
+    "rtl/event_counter.sv",
+    "rtl/item_queue.sv",
+    "rtl/lane_align.sv",
+    "rtl/lane_counter.sv",
+    "rtl/lane_in.sv",
+    "rtl/lane_regs.sv",
+    "rtl/lane_trig.sv",
+    "rtl/lea_clk_gate.sv",
+    "rtl/lea_lane.sv",
+    "rtl/lea_sram_256x128.sv",
+    "rtl/lea_sram_256x32.sv",
+    "rtl/lea_sram_256x64.sv",
+    "rtl/lea_sync.sv",
+    "rtl/lea_top.sv",
+    "rtl/reg_port.sv",
+    "rtl/rs_chien.sv",
+    "rtl/rs_dec.sv",
+    "rtl/rs_forney.sv",
+    "rtl/rs_key_equation.sv",
+    "rtl/rs_syndrome.sv",
+    "rtl/rst_sync.sv",
+    "rtl/strip.sv",
+    "rtl/ts_gen.sv",
+    "rtl/xtrig.sv"
+  ],
+  "inc": [],
+  "spec": "doc/spec.rst",
+  "model": "model/lane.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "lea_lane"
+  ],
+  "platform": "asap7",
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lea_tb",
+    "files": [
+      "tb/lea_tb_pkg.sv",
+      "tb/lea_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=xtrig +seed=1",
+      "+test=prims +seed=1",
+      "+test=errors +seed=1",
+      "+test=burst +seed=1",
+      "+test=merge +seed=1",
+      "+test=boundary +seed=1",
+      "+test=protect +seed=1",
+      "+test=resets +seed=1",
+      "+test=transfer +seed=1",
+      "+test=registers +seed=1"
+    ]
+  },
+  "flow": {
+    "config": "flow/lea_top/config.mk",
+    "sdc": [
+      "constraints/lea_top.func.sdc"
+    ]
+  }
+}

@@ -1,0 +1,26 @@
+# FLOORPLAN
+set die_width 107.0
+set utilization 0.50
+set macro_halo 2.0
+set macro_inset 2.0
+set ram_gap 4.0
+
+# PLACEMENT
+set place_density 0.65
+
+# PINS
+set pin_layers {M5 M3}
+
+# POWER GRID
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+
+# ROUTING
+set signal_layers M2-M5
+set clock_layers M2-M5
+
+# SCAN
+set chain_ports [dict create clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}]
+set max_chain_length 700

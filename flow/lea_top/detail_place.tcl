@@ -1,0 +1,56 @@
+source flow/common.tcl
+source flow/lea_top/settings.tcl
+set level_dir $::env(LEVEL_DIR)
+set views $::env(VIEWS_DIR)
+
+load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
+  [dict create slow $views/lea_lane_ss.lib fast $views/lea_lane_ff.lib]
+read_db $level_dir/results/3_global_place.odb
+read_constraints constraints/lea_top.func.sdc
+free_scan_enable
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The partitions block M1 to M5, so every net that leaves the strip runs on M6
+# and M7. Their resistance and capacitance stand for all signal wires here.
+source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers {M6 M7}
+check_constrained
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# A pin that leads straight to a partition's pin gets no buffer here: the
+# partition buffers it on its own side.
+set feedthroughs {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "lea_lane"} {
+    lappend feedthroughs $net
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+buffer_ports
+repair_design
+# Repeaters on nets that cross a partition land over it, up to half its height from a row.
+detailed_placement -max_displacement $legal_displacement
+estimate_parasitics -placement
+report_stage repair_design
+
+# SETUP REPAIR
+# Hold waits for the clock tree, since the clocks are still ideal here.
+repair_timing -setup -setup_margin 0
+detailed_placement -max_displacement $legal_displacement
+check_placement -verbose
+foreach net $feedthroughs { $net setDoNotTouch 0 }
+
+global_connect
+check_constrained
+check_supplies legal
+
+estimate_parasitics -placement
+write_db $level_dir/results/4_detail_place.odb
+report_placed_timing $level_dir/reports
+source flow/lea_top/cross_trigger.tcl

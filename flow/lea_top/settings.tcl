@@ -1,0 +1,38 @@
+# FLOORPLAN
+set die_width 922.0
+set side_margin 12.0
+set south_margin 2.0
+set channel 6.0
+set strip_height 12.0
+set lanes 8
+
+# PLACEMENT
+set place_density 0.60
+set legal_displacement {40 80}
+
+# PINS
+set vertical_pin_layers {M5 M3}
+set horizontal_pin_layers {M4 M6}
+set north_pin_span 70.0
+set side_pin_window {60.0 105.0}
+
+# POWER GRID
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 2.976
+set strap_offset 1.5
+set upper_strap_width 0.544
+set upper_strap_spacing 0.096
+set upper_strap_pitch 10.8
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M2-M7
+
+# SCAN
+# The register port's few clk_reg flops fill one chain of their own.
+set chain_ports [dict create clk_reg {128} clk_core {129 130 131 132 133 134 135 136 137 138 139 140 141 142 143}]
+set max_chain_length 700
+
+# CROSS-TRIGGER
+set matrix_x 480.0
