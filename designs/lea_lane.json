@@ -82,7 +82,8 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=errors +seed=1",
-      "+test=resets +seed=1"
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
     ],
     "instance": "dut.u_lane0"
   },

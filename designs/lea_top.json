@@ -102,6 +102,7 @@
       "+test=boundary +seed=1",
       "+test=protect +seed=1",
       "+test=resets +seed=1",
+      "+test=resets +seed=2",
       "+test=transfer +seed=1",
       "+test=registers +seed=1"
     ]

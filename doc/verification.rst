@@ -18,7 +18,9 @@ writes: the symbol words of all eight lanes, the dwords that each lane keeps,
 the error records in their order on ``err_tdata``, the injected errors and the
 final counters. The bench writes the case's ``LANE_CTRL`` values, fires the
 capture trigger, drives one line of each ``sym<k>.hex`` a cycle and compares
-what comes out with the model.
+what comes out with the model. The model follows the alignment timing of the
+specification, so every final counter of a case is exact, ``CNT_DWORDS``
+included.
 
 Runs that need errors at chosen cycles (equal timestamps, boundaries, resets)
 use the bench's own 8b/10b line generator. It encodes dwords with running
@@ -27,13 +29,16 @@ error (the other column's character) into a chosen byte, restarts a lane with
 ``ser_lock`` low, filler bits for an alignment offset and a preamble, and paces
 the words at full (15/15), SAS-3 (8/15) or SATA (4/15) duty. The preamble is
 a K28.5 in its positive-disparity form, eleven D10.2 characters and then
-ALIGNs. The running disparity is then negative wherever the new phase takes
-effect, one or two words after the first comma, and its restart there finds
-no error. The generator notes the edge that samples each word that completes a
-character in error and each word that completes a dword in error.
+ALIGNs, the same lead-in that the model's cases use. The new phase takes
+effect at the first valid word two or more cycles after the word with the
+first comma, which always falls among the D10.2. The running disparity is
+negative there, so its restart finds no error. The generator notes the edge
+that samples each word that completes a character in error and each word that
+completes a dword in error.
 
 The bench keeps its own random generator, seeded from ``+seed``, so a run
-repeats exactly on any simulator.
+repeats exactly on any simulator. It judges no output before the core reset
+has acted, and it passes from the random start values of the sign-off build.
 
 Checks in every run
 -------------------
@@ -65,20 +70,24 @@ These checks are always on:
 - Case replays compare every record's fields with the model, require the
   time of each record to be a fixed number of cycles after its first error,
   compare every uploaded window row (dwords and primitive flags) with the
-  model's kept dwords, and compare the lane counters and ``ALIGN`` with the
+  model's kept dwords, and compare every lane counter and ``ALIGN`` with the
   model at the end. ``ERR_RECORDS``, ``ERR_MARKERS`` and ``CAP_BEATS`` must
   equal what the bench took.
 
 Runs
 ----
 
+CPU times are those of the sign-off build on this machine. The twelve runs
+take about 29 s together, within the 40 s that sign-off allows.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 14 52 20 14
 
    * - run
      - what it does and checks
      - design review
+     - CPU time
    * - ``test=workload``
      - Errors of both kinds in every byte on all lanes at full duty with the
        cross-trigger checked, then the ``sustained_150b`` case on all eight
@@ -87,32 +96,41 @@ Runs
        from each partition. Prints ``FIGURE line_rate_pct`` and
        ``FIGURE xtrig_latency_cycles``.
      - DR2, DR8, DR9
+     - 1.6 s
    * - ``test=xtrig``
      - The ``span_full`` and ``span_sata`` cases (alignment offsets 0 to 19,
-       a code error in a character that spans two words) on every lane, and
-       bench errors in both characters of a word at SATA duty. Prints
-       ``FIGURE xtrig_latency_cycles``.
+       each after a fall of ``ser_lock``, a code error in a character that
+       spans two words) on every lane, and bench errors in both characters of
+       a word at SATA duty. Prints ``FIGURE xtrig_latency_cycles``.
      - DR3, DR10
+     - 1.4 s
    * - ``test=prims``
      - The ``prims_8b10b`` case (every primitive class, CONT with junk, lanes
        0 to 3 at SAS-3 and 4 to 7 at SATA duty) with a ``CAP_CFG`` write and a
        second trigger while the windows fill, then ``nostrip_8b10b``.
      -
+     - 2.6 s
    * - ``test=errors``
      - The ``errors_8b10b`` and ``errors_150b`` cases: code, disparity and FEC
-       errors, correctable and not, bad headers, runs that fold.
+       errors, correctable and not, bad headers, runs that fold. In
+       ``errors_150b`` every lane loses ``ser_lock`` in the cycle after the
+       last word of a codeword, with codewords still in the decoder, and locks
+       again on a new preamble.
      -
+     - 2.5 s
    * - ``test=burst``
      - The ``burst_8b10b`` case: a code error on every character of lane 0
        for 5,000 cycles with sparse errors on the other lanes. Other lanes'
        records must leave within the latency bound, and lane 0's record counts
        must add up to the errors injected with nothing dropped.
      - DR5
+     - 1.7 s
    * - ``test=merge``
      - Lanes 0 to 3 in lockstep with errors at equal and crossing positions,
        so that lanes 1 and 2 meet at the second merge level with equal and
        crossing times, at full and SATA duty, with traffic on lanes 4 to 7.
      - DR1
+     - 0.3 s
    * - ``test=boundary``
      - ``ts_sync`` swept across a record in flight on lane 0 with lane 1
        silent, a ``TS_LOW`` load of 2^32 - 100 run through the wrap with
@@ -121,25 +139,32 @@ Runs
        boundary after reset is 1, then one marker a boundary) and the rebuilt
        time of every record are checked, with a latency bound.
      - DR4, DR11
+     - 0.6 s
    * - ``test=protect``
-     - The ``sustained_150b`` case twice over as one stream, with ``cap_tready``
-       low in lane 0's first burst long enough for every lane to come round
-       to its waiting window. The window must be uploaded intact, every lane
-       must count refused dwords in whole entries, and a later window must
-       still be taken. Only the first pass is compared with the model.
+     - The ``sustained_150b`` case with 16-row windows and ``cap_tready`` low
+       in lane 0's first burst until every lane has come round to its waiting
+       window and refused at least 16 dwords. The windows must be uploaded
+       intact. The second windows are 64 rows long and reach back over the
+       row with the loss flag, whose place in the model's kept dwords must
+       skip exactly the lane's ``CNT_CAP_REFUSED`` dwords, in whole entries.
      - DR12
-   * - ``test=resets``
+     - 1.1 s
+   * - ``test=resets``, seeds 1 and 2
      - Core reset and register port reset each alone in mid-traffic, with an
        access in the first ``clk_reg`` cycle after each, ``ts_sync`` and
        ``xtrig_in`` ignored during the core reset; a core reset while
        ``reg_ack`` and ``reg_req`` are high; a request held through a register
        port reset; both resets together and the core reset alone at their
        minimum lengths from a random state, then every register read back.
+       The seed moves the clock phase, the alignment offsets, the reset
+       instants and the random state.
      - DR13, DR6 (in part)
+     - 3.2 s, 3.9 s
    * - ``test=transfer``
      - A write cut by the core reset, the register port reset and both, at
        every core cycle of the transfer.
      - DR13
+     - 5.7 s
    * - ``test=registers``
      - Reset values, read and write, ignored address bits, unmapped and
        read-only addresses, the timestamp registers across a load, a wrap and
@@ -148,6 +173,51 @@ Runs
        in flight, lane disable, the three capture trigger sources and
        ``LANE_STATUS``.
      -
+     - 3.9 s
+
+Results on the current RTL
+--------------------------
+
+Eleven of the twelve runs pass. The workload run gives
+``FIGURE line_rate_pct 100.00`` and ``FIGURE xtrig_latency_cycles 6``, and the
+xtrig run also gives 6 cycles.
+
+``test=errors`` fails in ``errors_150b``: record 34 (lane 4) carries frame 34
+where the model has 35. The lane loses ``ser_lock`` at case line 3084 (edge
+21724 of the run). Three faults in ``lane_align`` and ``descramble`` account
+for every difference. With all three corrected in a local copy of the RTL in
+the build folder, all twelve runs pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - signal
+     - what the RTL does
+     - specification
+   * - ``descramble`` ``history_clear``
+     - The block descrambler's history is held at zero while ``aligned`` is
+       low. Blocks that leave ``rs_dec`` after ``ser_lock`` falls are
+       descrambled with zero history in every bit. In lane 4 the SOF of the
+       codeword that ends at line 3053 comes out as 0xDD71_F999, so a frame is
+       not counted.
+     - Decoding and FEC, "Descrambled bit n is the received bit n XOR the
+       received bits n-39 and n-58. The descrambler's history is zero after
+       alignment."
+   * - ``lane_align`` ``fec_valid``
+     - The last word of a codeword is dropped when ``ser_lock`` falls in the
+       next cycle, because the registered word is gated by that cycle's
+       restart. The codeword that ends at line 3083 in lane 4 never reaches
+       the decoder, and ``CNT_DWORDS`` is 8 short.
+     - Alignment, "A codeword goes to the decoder when lock holds at its word
+       0."
+   * - ``lane_align`` barrel shift at offset 0
+     - At bit offset 0 the aligned word is the previous word, so a codeword's
+       last word goes on only when the next valid word arrives. Its dwords
+       leave one cycle later than at other offsets, and when ``ser_lock``
+       falls after it (lane 5, offset 0) the codeword is lost.
+     - Decoding and FEC, "Block 0 leaves 27 cycles after the codeword's last
+       word, and block 1 in the next cycle, with or without gaps."
 
 Decisions
 ---------
@@ -165,15 +235,19 @@ The specification leaves some figures and cases to the testbench:
   so a record's time may differ by up to 8 cycles from that fixed latency.
   The model keeps first errors on different lanes 24 cycles apart in
   128b/150b, so the order of records does not depend on it.
-- When a case is replayed twice as one stream, the second pass starts with the
-  stripper and elastic buffer state that the first left, which the model does
-  not know. ``CNT_KEPT`` may then differ by up to 64 dwords a pass, and only
-  the first window is compared with the model.
 - A window's rows may overlap the rows of the lane's previous window, since
   rows are released once read, so later windows are searched for in all of the
   lane's kept dwords.
 - Case windows are sized from the kept dwords of each lane, a third of its
   rows and at most 128, so that the first window fills within the case.
+- The protect stall ends once a poll of ``CNT_CAP_REFUSED`` finds at least 16
+  dwords on every lane, rather than after a fixed time, so that every lane has
+  refused entries and enough of the case is left for the second windows.
+- When ``ser_lock`` falls, every 128b/150b codeword whose last word arrived
+  before the fall is expected in full, descrambled with the history of the
+  line. The other reading, that the codewords still in the decoder at a loss
+  of alignment are undefined, would leave the frame count and the kept dwords
+  after every fall of ``ser_lock`` unspecified.
 
 Not covered
 -----------
@@ -182,9 +256,12 @@ Not covered
 - ``EB_ENTRIES`` at 4: the bench cannot override the package, so the depth-4
   runs of DR2 and DR9 need a second build with ``LEA_EB_ENTRIES`` defined.
 - The scan ports, which are only stitched after placement.
-- The exact number of refused dwords: ``sustained_150b`` keeps fewer dwords a
-  lane than one turn of the 2,048-dword ring, so the protect run replays it
-  twice and checks only that every lane refuses whole entries.
+- A loss of block lock by four codewords with bad headers. The specification
+  can be read to go on hunting from the lost boundary (as the RTL and the
+  model do) or to restart the hunt at offset 0 of the next valid word, so no
+  case relies on it.
+- 128b/150b at less than full duty, and 8b/10b phase moves, which no case
+  drives.
 - A ``TS_LOW`` write in the same cycle as a ``ts_sync`` edge, and entries
   dropped while capture is off, which the bench cannot place in one cycle or
   observe.

@@ -19,6 +19,8 @@ HEADER_WORDS = 136
 LANE_WORDS = 16
 TAIL_CYCLES = 256
 PREAMBLE_8B10B = 16
+SUSTAINED_DWORDS = 3400
+SUSTAINED_KEPT = 2600            # more than one turn of the capture ring, for the protect run
 
 # Folding and ordering margins in cycles between reference cycles.
 NEAR_GAP = 8
@@ -207,6 +209,7 @@ class Case:
     cycles: int
     lanes: list
     every_kind: bool = False     # every lane must show every dword class
+    kept_least: int = 0          # kept dwords that every lane must reach
 
 
 def config_8b10b():
@@ -219,11 +222,11 @@ def config_150b():
 
 # CASES
 def sustained_150b():
-    cycles = 6000
+    cycles = 8100
     lanes = []
     for k in range(LANES):
         rng = random.Random(1000 + k)
-        traffic = pad_150b(Traffic(rng, 4).mixture(2250, FRAMES_ONLY | {"triple": 1, "redundant": 1, "other_k": 1}))
+        traffic = pad_150b(Traffic(rng, 4).mixture(SUSTAINED_DWORDS, FRAMES_ONLY | {"triple": 1, "redundant": 1, "other_k": 1}))
         segment = Segment(cycles, 4 + k, (3 * k + 1) % 20, traffic, transmit.PREAMBLE_CODEWORDS)
         candidates = data_codewords(traffic)
         for j in range(3):
@@ -232,7 +235,9 @@ def sustained_150b():
             if codeword is not None:
                 segment.fec_errors[codeword] = fec_pattern(rng, 1 + (j + k) % 2, True)
         lanes.append(LaneSpec(config_150b(), FULL_DUTY, 0, [segment]))
-    return Case("sustained_150b", cycles, lanes)
+    case = Case("sustained_150b", cycles, lanes)
+    case.kept_least = SUSTAINED_KEPT
+    return case
 
 
 def duty_of(k):
@@ -288,31 +293,48 @@ def errors_8b10b():
 
 
 def errors_150b():
-    cycles = 6000
+    cycles = 6600
+    rngs = [random.Random(4000 + k) for k in range(LANES)]
+    traffics = [[pad_150b(Traffic(rng, 4).mixture(1100, FRAMES_ONLY)) for _ in range(2)] for rng in rngs]
+
+    # Idle codewords ahead of the first stretch's traffic bring every lane to
+    # the same length, so the second stretches start together and the lanes'
+    # errors keep the same stagger in both.
+    longest = max(len(traffic[0]) for traffic in traffics)
+    for traffic in traffics:
+        traffic[0][:0] = [TxDword(lane_model.ALIGN, True, padding=True) for _ in range(longest - len(traffic[0]))]
+
     lanes = []
-    for k in range(LANES):
-        rng = random.Random(4000 + k)
-        traffic = pad_150b(Traffic(rng, 4).mixture(2250, FRAMES_ONLY))
-        segment = Segment(cycles, 4 + k, (7 * k + 5) % 20, traffic, transmit.PREAMBLE_CODEWORDS)
-        candidates = data_codewords(traffic)
-        for j in range(8):
-            target = 12 + 38 * j + 4 * k
-            codeword = min((c for c in candidates if c >= target), default=None)
-            if codeword is None:
-                continue
-            kind = (j + k) % 8
-            if kind in (0, 1):
-                segment.fec_errors[codeword] = fec_pattern(rng, 1, True)
-            elif kind in (2, 3):
-                segment.fec_errors[codeword] = fec_pattern(rng, 2, True)
-            elif kind in (4, 5):
-                segment.fec_errors[codeword] = fec_pattern(rng, 3 + kind % 2, False)
-            elif kind == 6:
-                segment.header_errors[(codeword, rng.randrange(2))] = rng.choice((0b00, 0b11))
-            else:
-                segment.header_errors[(codeword, 0)] = 0b00
-                segment.header_errors[(codeword, 1)] = 0b11
-        lanes.append(LaneSpec(config_150b(), FULL_DUTY, 0, [segment]))
+    for k, rng in enumerate(rngs):
+        segments = []
+        for half, traffic in enumerate(traffics[k]):
+            offset = (7 * k + 5 + 11 * half) % 20
+            codewords = transmit.PREAMBLE_CODEWORDS + len(traffic) // 8
+            # The first stretch ends with the last word of its last codeword,
+            # and ser_lock falls in the next cycle with codewords still in the decoder.
+            words = -(-(offset + codewords * lane_model.CODEWORD_BITS) // lane_model.WORD_BITS)
+            lock_low = 4 + k if half == 0 else 4
+            segment = Segment(lock_low + words, lock_low, offset, traffic, transmit.PREAMBLE_CODEWORDS)
+            candidates = data_codewords(traffic)
+            for j in range(4):
+                target = 20 + 30 * j + 3 * k
+                codeword = min((c for c in candidates if c >= target), default=None)
+                if codeword is None:
+                    continue
+                kind = (4 * half + j + k) % 8
+                if kind in (0, 1):
+                    segment.fec_errors[codeword] = fec_pattern(rng, 1, True)
+                elif kind in (2, 3):
+                    segment.fec_errors[codeword] = fec_pattern(rng, 2, True)
+                elif kind in (4, 5):
+                    segment.fec_errors[codeword] = fec_pattern(rng, 3 + kind % 2, False)
+                elif kind == 6:
+                    segment.header_errors[(codeword, rng.randrange(2))] = rng.choice((0b00, 0b11))
+                else:
+                    segment.header_errors[(codeword, 0)] = 0b00
+                    segment.header_errors[(codeword, 1)] = 0b11
+            segments.append(segment)
+        lanes.append(LaneSpec(config_150b(), FULL_DUTY, 0, segments))
     return Case("errors_150b", cycles, lanes)
 
 
@@ -438,6 +460,8 @@ def build_lane(case, k, spec):
     check_lane(case, k, spec)
     if case.every_kind:
         check_kinds(case, k, spec)
+    if spec.result.counters.kept < case.kept_least:
+        raise CaseError(f"{case.name} lane {k}: keeps {spec.result.counters.kept} dwords, fewer than {case.kept_least}")
 
 
 def check_lane(case, k, spec):
@@ -454,6 +478,14 @@ def check_lane(case, k, spec):
                 raise CaseError(f"{where}: block lock at bit {phase}")
         elif phase != segment.offset % 10:
             raise CaseError(f"{where}: character phase {phase}, expected {segment.offset % 10}")
+    if spec.config.line_150b:
+        check_false_locks(where, spec)
+
+    # no error but the injected ones, so none at alignment
+    expected = injected_errors(spec)
+    counted = (result.counters.code, result.counters.disp, result.counters.fec_corr, result.counters.fec_uncorr)
+    if counted != expected:
+        raise CaseError(f"{where}: code, disparity, corrected and uncorrectable errors {counted}, injected {expected}")
 
     # every dword received as sent
     received = set()
@@ -499,6 +531,54 @@ def check_lane(case, k, spec):
             raise CaseError(f"{where}: error before the first SOF")
 
 
+def check_false_locks(where, spec):
+    """No wrong boundary shows as many good codewords in a row as a lock needs."""
+    segment_bits = lane_bits(spec)
+    for number, segment in enumerate(spec.segments):
+        bits = segment_bits[number]
+        end = segment.offset + segment.preamble * lane_model.CODEWORD_BITS
+        runs = transmit.false_lock_runs(bits, segment.offset, end)
+        residue, longest = max(runs.items(), key=lambda item: item[1])
+        if longest >= lane_model.LOCK_GOOD_CODEWORDS:
+            raise CaseError(f"{where}: segment {number} shows {longest} good codewords in a row at bit {residue}")
+
+
+def lane_bits(spec):
+    """Line bits of each segment, from the first valid word after ser_lock rises."""
+    segments = []
+    locked = False
+    for lock, valid, sym in spec.words:
+        if not lock:
+            locked = False
+            continue
+        if not locked:
+            segments.append([])
+            locked = True
+        if valid:
+            segments[-1].extend((sym >> k) & 1 for k in range(lane_model.WORD_BITS))
+    return segments
+
+
+def injected_errors(spec):
+    """(code, disparity, corrected symbols, uncorrectable codewords) that the stimulus carries."""
+    code = disp = corrected = uncorrectable = 0
+    for segment in spec.segments:
+        for errors in segment.char_errors.values():
+            code += sum(1 for _, kind in errors if kind == CODE_ERROR)
+            disp += sum(1 for _, kind in errors if kind == DISP_ERROR)
+        code += len(segment.header_errors)
+        for errors in segment.fec_errors.values():
+            word = [0] * rs_code.N
+            for symbol, xor in errors.items():
+                word[symbol] = xor
+            _, count, failed = rs_code.decode(word)
+            if failed:
+                uncorrectable += 1
+            else:
+                corrected += count
+    return code, disp, corrected, uncorrectable
+
+
 def check_kinds(case, k, spec):
     seen = set()
     in_frame = False
@@ -538,9 +618,13 @@ def injection_of(spec, dword):
         segment.fec_errors.pop(codeword, None)
         segment.header_errors.pop((codeword, 0), None)
         segment.header_errors.pop((codeword, 1), None)
-    else:
-        segment.char_errors.pop(index - segment.preamble, None)
-    return True
+        return True
+    # A disparity error carried on from a byte with one character for both
+    # columns shows in a later dword than its injection.
+    for behind in range(index - segment.preamble, -1, -1):
+        if segment.char_errors.pop(behind, None) is not None:
+            return True
+    return False
 
 
 def timing_conflicts(case):
@@ -602,6 +686,11 @@ def write_hex(path, values, digits, comments=None):
 
 
 def cnt_dwords_range(spec):
+    """Lowest and highest CNT_DWORDS: traffic alone, and traffic with every preamble dword.
+
+    The model's own count, which follows the alignment timing of the
+    specification, must lie in this range, and it is what the case expects.
+    """
     received = {dword_index(spec, d): d for d in spec.result.dwords}
     preamble = 0
     low = 0
@@ -646,7 +735,7 @@ def write_case(case):
         sums = [sum(r.count for r in result.records if r.cls == c) for c in range(4)]
         lane_words = [
             spec.config.register(), counters.kept, counters.code, counters.disp,
-            counters.fec_corr, counters.fec_uncorr, low, high, *sums,
+            counters.fec_corr, counters.fec_uncorr, counters.dwords, counters.dwords, *sums,
             len(result.records), result.align, spec.duty, 0,
         ]
         base = 8 + LANE_WORDS * k

@@ -154,53 +154,69 @@ class LaneResult:
 class Front8b10b:
     """Comma search on the 40-bit window, decoding and dword assembly."""
 
+    phase_delay = 2                    # cycles from the comma's word to the first word at its phase
+
     def __init__(self, lane, counters, events):
         self.lane = lane
         self.counters = counters
         self.events = events
-        self.previous = 0
-        self.aligned = False
-        self.phase = 0
-        self.other_phases = set()
-        self.negative = True
-        self.partial = None
-        self.segment = -1
-        self.word_index = 0
         self.dwords = []
         self.locks = []
+        self.segment = -1
+        self.phase = 0
+        self.negative = True
+        self.partial = None
+        self.restart()
 
-    def lose(self):
-        self.aligned = False
+    def restart(self):
+        self.previous = 0
+        self.word_index = 0
+        self.aligned = False           # a phase has been decided
+        self.applied = False           # words are decoded at self.phase
+        self.decided = 0
+        self.candidate = None
+        self.pending = None            # (cycle of the comma's word, phase)
         self.partial = None
 
     def start_segment(self):
         self.segment += 1
-        self.word_index = 0
+        self.restart()
+
+    def search(self, cycle, window):
+        """Comma decisions in word order; a change takes effect two cycles on."""
+        commas = [s for s in range(11, 31) if code8b10b.has_comma((window >> s) & 0x7F)]
+        if not commas:
+            return
+        phase = commas[0] % 10
+        if not self.aligned:
+            self.aligned = True
+        elif phase == self.decided:
+            self.candidate = None
+            return
+        elif phase != self.candidate:
+            self.candidate = phase
+            return
+        self.decided = phase
+        self.candidate = None
+        self.pending = (cycle, phase)
 
     def word(self, cycle, sym):
         window = self.previous | (sym << WORD_BITS)
-        commas = [s for s in range(11, 31) if code8b10b.has_comma((window >> s) & 0x7F)]
 
-        if not self.aligned:
-            if commas:
-                self.aligned = True
-                self.phase = commas[0] % 10
-                self.negative = True
-                self.partial = None
-                self.other_phases = set()
-                self.locks.append((self.segment, cycle, self.phase))
-        else:
-            # Move the phase only for a comma seen at the same other phase in two words in a row.
-            others = {s % 10 for s in commas if s % 10 != self.phase}
-            moved = sorted(others & self.other_phases)
-            if moved:
-                self.phase = moved[0]
-                self.partial = None
-                self.locks.append((self.segment, cycle, self.phase))
-                others = set()
-            self.other_phases = others
+        # A decision from two or more cycles back applies to this word, which
+        # starts with negative running disparity and a new dword.
+        if self.pending is not None and cycle >= self.pending[0] + self.phase_delay:
+            self.phase = self.pending[1]
+            self.pending = None
+            self.applied = True
+            self.negative = True
+            self.partial = None
+            self.locks.append((self.segment, cycle, self.phase))
+        applied = self.applied
 
-        if self.aligned:
+        self.search(cycle, window)
+
+        if applied:
             for start in (s for s in range(11, 31) if s % 10 == self.phase):
                 char = (window >> start) & 0x3FF
                 position = WORD_BITS * (self.word_index - 1) + start
@@ -248,8 +264,6 @@ class Front8b10b:
         locked = False
         for cycle, (lock, valid, sym) in enumerate(words):
             if not lock:
-                if locked:
-                    self.lose()
                 locked = False
                 continue
             if not locked:
@@ -303,10 +317,9 @@ class Front150b:
                           cycles[(position + CODEWORD_BITS - 1) // WORD_BITS], descrambler)
             bad = 0 if good_headers else bad + 1
             if bad == LOCK_BAD_CODEWORDS:
+                # The hunt goes on from the lost boundary, so the next codeword is its first candidate.
                 locked = False
                 good = 0
-                position += CODEWORD_BITS + 1
-                continue
             position += CODEWORD_BITS
 
     def codeword(self, segment, bits, position, end_cycle, descrambler):
@@ -529,5 +542,5 @@ def run_lane(lane, config, words):
     if config.line_150b:
         align = front.align
     else:
-        align = front.phase if front.locks else 0
+        align = front.decided
     return LaneResult(dwords, kept, tagger.records, events, counters, align, front.locks)

@@ -457,6 +457,205 @@ class TestGeneratorChecks(unittest.TestCase):
             gen_cases.timing_conflicts(case)
 
 
+# ALIGNMENT
+def first_decoded_cycle(front_class, offset, duty):
+    """(cycle of the first word at the new phase, cycle the specification gives)."""
+    rng = random.Random(offset)
+    segment = transmit.Segment(400, 3, offset, [transmit.TxDword(lane_model.ALIGN, True)] * 4, 8)
+    words = transmit.build_lane([segment], duty, 0, 400, False, rng)
+    front = front_class(0, lane_model.Counters(), [])
+    front.run(words)
+    valid_cycles = [c for c, (_, valid, _) in enumerate(words) if valid]
+    comma_end = transmit.lead_bits(segment, False) + 9
+    comma_word = valid_cycles[comma_end // lane_model.WORD_BITS]
+    expected = next(c for c in valid_cycles if c >= comma_word + 2)
+    return front.locks[0][1], expected
+
+
+def check_phase_timing(front_class):
+    for offset in range(20):
+        for duty in (transmit.FULL_DUTY, transmit.SAS3_DUTY, transmit.SATA_DUTY):
+            got, expected = first_decoded_cycle(front_class, offset, duty)
+            assert got == expected, f"offset {offset} duty {duty}: first word at cycle {got}, not {expected}"
+
+
+class PhaseOneCycleOn(lane_model.Front8b10b):
+    phase_delay = 1
+
+
+def comma_window(*starts):
+    window = 0
+    for start in starts:
+        window |= 0b1111100 << start
+    return window
+
+
+# (cycle, comma starts in the window, decided phase, cycle of the last decision)
+PHASE_STEPS = [
+    (0, (13,), 3, 0),
+    (1, (25,), 3, 0),          # candidate 5
+    (2, (), 3, 0),             # a word without a comma keeps the candidate
+    (3, (15,), 5, 3),          # second comma at 5 moves the phase
+    (4, (27,), 5, 3),          # candidate 7
+    (5, (15,), 5, 3),          # a comma at the current phase cancels it
+    (6, (17,), 5, 3),          # candidate 7 again
+    (7, (12, 27), 5, 3),       # the first comma in line order, at 2, is the new candidate
+    (8, (22,), 2, 8),
+]
+
+
+def check_phase_moves(front_class):
+    front = front_class(0, lane_model.Counters(), [])
+    front.start_segment()
+    for cycle, starts, decided, decided_at in PHASE_STEPS:
+        if starts:
+            front.search(cycle, comma_window(*starts))
+        assert front.aligned and front.decided == decided, f"cycle {cycle}: phase {front.decided}, not {decided}"
+        assert front.pending[0] == decided_at, f"cycle {cycle}: last decision in cycle {front.pending[0]}"
+
+
+class MoveOnOneComma(lane_model.Front8b10b):
+    def search(self, cycle, window):
+        commas = [s for s in range(11, 31) if code8b10b.has_comma((window >> s) & 0x7F)]
+        if commas and self.aligned and commas[0] % 10 != self.decided:
+            self.decided = commas[0] % 10
+            self.pending = (cycle, self.decided)
+            return
+        super().search(cycle, window)
+
+
+def alignment_errors():
+    errors = 0
+    for offset in range(20):
+        for duty in (transmit.FULL_DUTY, transmit.SAS3_DUTY, transmit.SATA_DUTY):
+            rng = random.Random(offset)
+            segment = transmit.Segment(300, 3, offset, [transmit.TxDword(lane_model.ALIGN, True)] * 4, 8)
+            words = transmit.build_lane([segment], duty, 0, 300, False, rng)
+            counters = lane_model.run_lane(0, lane_model.LaneConfig(), words).counters
+            errors += counters.code + counters.disp
+    return errors
+
+
+class TestAlignment8b10b(unittest.TestCase):
+    def test_phase_timing(self):
+        check_phase_timing(lane_model.Front8b10b)
+        with self.assertRaises(AssertionError):
+            check_phase_timing(PhaseOneCycleOn)
+
+    def test_phase_moves(self):
+        check_phase_moves(lane_model.Front8b10b)
+        with self.assertRaises(AssertionError):
+            check_phase_moves(MoveOnOneComma)
+
+    def test_clean_alignment(self):
+        self.assertEqual(alignment_errors(), 0)
+
+        # ALIGNs from negative disparity, with no lead-in, meet the restarted disparity wrongly.
+        lead_in = transmit.lead_in_8b10b
+        encode = transmit.encode_8b10b
+        transmit.lead_in_8b10b = lambda: [transmit.TxDword(lane_model.ALIGN, True, True)] * transmit.LEAD_IN_DWORDS
+        transmit.encode_8b10b = lambda *args, negative=True: encode(*args, negative=True)
+        try:
+            self.assertGreater(alignment_errors(), 0)
+        finally:
+            transmit.lead_in_8b10b = lead_in
+            transmit.encode_8b10b = encode
+
+
+# BLOCK LOCK
+def longest_false_run(seeds):
+    longest = 0
+    for seed in seeds:
+        offset = seed % 20
+        rng = random.Random(seed)
+        segment = transmit.Segment(1000, 3, offset, [transmit.TxDword(lane_model.ALIGN, True)] * 8,
+                                   transmit.PREAMBLE_CODEWORDS)
+        bits = transmit.filler(offset) + transmit.build_segment_150b(segment, 20 * 900, rng)
+        end = offset + transmit.PREAMBLE_CODEWORDS * lane_model.CODEWORD_BITS
+        longest = max(longest, max(transmit.false_lock_runs(bits, offset, end).values()))
+    return longest
+
+
+def relock_position(extra_bad):
+    """Lock position after four bad codewords, and where the hunt from the lost boundary gives it."""
+    rng = random.Random(5)
+    traffic = gen_cases.pad_150b(gen_cases.Traffic(rng, 4).mixture(600, gen_cases.FRAMES_ONLY))
+    offset = 7
+    segment = transmit.Segment(2400, 3, offset, traffic, transmit.PREAMBLE_CODEWORDS)
+    for codeword in range(20, 24 + extra_bad):
+        segment.header_errors[(codeword, 0)] = 0b00
+    words = transmit.build_lane([segment], transmit.FULL_DUTY, 0, 2400, True, rng)
+    result = lane_model.run_lane(0, lane_model.LaneConfig(line_150b=True), words)
+    assert result.counters.code == 4, "the four codewords that lose lock are not decoded alone"
+    assert len(result.locks) == 2, f"{len(result.locks)} locks"
+    # eight good codewords from the one after the fourth bad, then the first decoded
+    expected = offset + (transmit.PREAMBLE_CODEWORDS + 24 + 8) * lane_model.CODEWORD_BITS
+    assert result.locks[1][2] == expected, f"relock at bit {result.locks[1][2]}, not {expected}"
+
+
+class TestBlockLock(unittest.TestCase):
+    def test_no_false_lock(self):
+        self.assertLessEqual(longest_false_run(range(12)), transmit.FALSE_RUN_LIMIT)
+
+        # The same primitive block in every codeword, with no redraws, leaves wrong boundaries that look locked.
+        primitives = transmit.preamble_primitives
+        limit = transmit.FALSE_RUN_LIMIT
+        transmit.preamble_primitives = lambda rng: [lane_model.ALIGN] * 3 + [lane_model.CONT]
+        transmit.FALSE_RUN_LIMIT = 1000
+        try:
+            self.assertGreaterEqual(longest_false_run(range(12)), lane_model.LOCK_GOOD_CODEWORDS)
+        finally:
+            transmit.preamble_primitives = primitives
+            transmit.FALSE_RUN_LIMIT = limit
+
+    def test_hunt_after_lock_loss(self):
+        relock_position(0)
+        with self.assertRaises(AssertionError):
+            relock_position(1)
+
+
+# DWORD SCRAMBLER AND JUNK
+def check_junk(frame_class):
+    rng = random.Random(6)
+    plain = [rng.getrandbits(32) for _ in range(10)]
+    stream = ([transmit.TxDword(lane_model.SOF_SAS, True)]
+              + [transmit.TxDword(v, False, in_frame=True) for v in plain[:3]]
+              + [transmit.TxDword(gen_cases.HOLD, True), transmit.TxDword(lane_model.CONT, True)]
+              + [transmit.TxDword(v, False) for v in plain[3:7]]
+              + [transmit.TxDword(gen_cases.HOLD, True)]
+              + [transmit.TxDword(v, False, in_frame=True) for v in plain[7:]]
+              + [transmit.TxDword(lane_model.EOF_SAS, True)])
+    line = transmit.frame_scramble(stream)
+
+    # Junk goes out as it is, and the data after it take the LFSR where it stood before the CONT.
+    assert line[6:10] == plain[3:7]
+    state = scramblers.DWORD_SEED
+    for _ in range(4):
+        mask, state = scramblers.dword_mask(state)
+    assert line[11] == plain[7] ^ mask
+
+    classifier = lane_model.Classifier()
+    frames = frame_class()
+    for tx, value in zip(stream, line):
+        cls, _ = classifier.classify(Dword(value, 0xF, tx.primitive, 0, ()))
+        assert value ^ frames.mask(cls) == tx.value, f"0x{tx.value:08X} received as 0x{value ^ frames.mask(cls):08X}"
+
+
+class FramesSteppedByJunk(lane_model.FrameScrambler):
+    def mask(self, cls):
+        if cls == JUNK and self.in_frame:
+            _, self.state = scramblers.dword_mask(self.state)
+            return 0
+        return super().mask(cls)
+
+
+class TestJunk(unittest.TestCase):
+    def test_junk_keeps_the_lfsr(self):
+        check_junk(lane_model.FrameScrambler)
+        with self.assertRaises(AssertionError):
+            check_junk(FramesSteppedByJunk)
+
+
 # MERGE
 def random_sources(seed, lanes=8, cycles=3000, boundaries=(900, 2000)):
     rng = random.Random(seed)

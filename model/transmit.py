@@ -2,7 +2,7 @@ from dataclasses import dataclass, field
 
 import code8b10b
 import rs_code
-from lane import (ALIGN, BLOCK_BITS, CODEWORD_BITS, CONT, HEADER_DATA, HEADER_PRIMITIVE, WORD_BITS,
+from lane import (ALIGN, BLOCK_BITS, CODEWORD_BITS, CONT, HEADER_DATA, HEADER_PRIMITIVE, NOTIFY, WORD_BITS,
                   Classifier, Dword, FrameScrambler)
 from scramblers import BlockScrambler
 
@@ -11,6 +11,12 @@ SAS3_DUTY = 8
 SATA_DUTY = 4
 DUTY_PERIOD = 15
 PREAMBLE_CODEWORDS = 48
+PREAMBLE_PRIMITIVES = (ALIGN, NOTIFY, CONT)
+PREAMBLE_DRAWS = 200
+FALSE_RUN_LIMIT = 4                  # good codewords in a row at a wrong boundary, against the 8 of a lock
+LEAD_IN_FIRST = 0x4A4A4ABC
+LEAD_IN_BALANCED = 0x4A4A4A4A
+LEAD_IN_DWORDS = 3
 CODE_ERROR = "code"
 DISP_ERROR = "disp"
 
@@ -61,38 +67,38 @@ def frame_scramble(stream):
 
 
 # 8B/10B LINE
-def encode_8b10b(line_values, stream, char_errors, error_choice):
+def encode_8b10b(line_values, stream, char_errors, error_choice, negative=True):
     """Characters of a segment, with injected errors.
 
     After an injected character the encoder carries on from the running
     disparity that a receiver takes from it, so each injection is one error.
     """
-    negative = True
     chars = []
+    carried = 0
     for index, (value, tx) in enumerate(zip(line_values, stream)):
         errors = dict(char_errors.get(index, []))
-        carry = False
         for byte_index in range(4):
             byte = (value >> (8 * byte_index)) & 0xFF
             is_k = tx.primitive and byte_index == 0
             kind = errors.get(byte_index)
-            if kind is None and carry:
-                kind = DISP_ERROR
-            carry = False
             if kind == CODE_ERROR:
                 char = error_choice(len(chars))
                 negative = code8b10b.disparity_after(char, negative)
-            elif kind == DISP_ERROR:
-                char, _ = code8b10b.encode_char(byte, is_k, not negative)
-                if char == code8b10b.encode_char(byte, is_k, negative)[0]:
-                    # A byte with one character for both columns passes the error to the next free byte.
-                    carry = True
-                    char, negative = code8b10b.encode_char(byte, is_k, negative)
-                else:
-                    negative = code8b10b.disparity_after(char, negative)
+                chars.append(char)
+                continue
+            normal, after = code8b10b.encode_char(byte, is_k, negative)
+            other, _ = code8b10b.encode_char(byte, is_k, not negative)
+            if kind == DISP_ERROR:
+                carried += 1
+            if carried and not is_k and other != normal:
+                # A byte with one character for both columns passes its error on
+                # to the next data byte whose columns differ, in this dword or a later one.
+                carried -= 1
+                chars.append(other)
+                negative = code8b10b.disparity_after(other, negative)
             else:
-                char, negative = code8b10b.encode_char(byte, is_k, negative)
-            chars.append(char)
+                chars.append(normal)
+                negative = after
     return chars
 
 
@@ -108,9 +114,17 @@ def _block_bits(values, primitive, header=None):
     return header, payload
 
 
+def preamble_primitives(rng):
+    """ALIGN, NOTIFY and CONT in a random order, with at least one CONT."""
+    while True:
+        values = [rng.choice(PREAMBLE_PRIMITIVES) for _ in range(4)]
+        if CONT in values:
+            return values
+
+
 def preamble_codeword(scrambler, rng):
-    """ALIGN x3 and CONT, then a junk block whose scrambled payload ends in 58 zeros."""
-    dwords = [TxDword(ALIGN, True, True)] * 3 + [TxDword(CONT, True, True)]
+    """A primitive block that ends in junk, then a junk block whose scrambled payload ends in 58 zeros."""
+    dwords = [TxDword(value, True, True) for value in preamble_primitives(rng)]
     header, payload = _block_bits([d.value for d in dwords], True)
     line0 = scrambler.scramble(payload)
 
@@ -166,9 +180,25 @@ def encode_codeword(data_bits, fec_errors):
 
 
 # SEGMENT BUILDERS
+def lead_in_8b10b():
+    """K28.5 and eleven D10.2, the first part of every 8b/10b preamble.
+
+    The receiver decodes from the first valid word two or more cycles after
+    the word that ends the first comma, with negative running disparity. The
+    K28.5 goes out in the form that leaves the line negative, and D10.2 is
+    balanced and the same in both columns, so decoding starts without an error
+    wherever it falls among them.
+    """
+    return ([TxDword(LEAD_IN_FIRST, True, True)]
+            + [TxDword(LEAD_IN_BALANCED, False, True) for _ in range(LEAD_IN_DWORDS - 1)])
+
+
 def build_segment_8b10b(segment, available_bits, rng):
     dwords_fit = available_bits // 40
-    stream = [TxDword(ALIGN, True, True) for _ in range(segment.preamble)] + list(segment.dwords)
+    if segment.preamble <= LEAD_IN_DWORDS:
+        raise ValueError(f"a preamble of {segment.preamble} dwords leaves no ALIGN after the lead-in")
+    aligns = [TxDword(ALIGN, True, True) for _ in range(segment.preamble - LEAD_IN_DWORDS)]
+    stream = lead_in_8b10b() + aligns + list(segment.dwords)
     if len(stream) > dwords_fit:
         raise ValueError(f"segment needs {len(stream)} dwords and has room for {dwords_fit}")
     stream += [TxDword(ALIGN, True, padding=True) for _ in range(dwords_fit - len(stream))]
@@ -182,8 +212,40 @@ def build_segment_8b10b(segment, available_bits, rng):
         picks[position] = choices[rng.randrange(len(choices))]
         return picks[position]
 
-    chars = encode_8b10b(segment.line_dwords, stream, shifted, error_choice)
+    chars = encode_8b10b(segment.line_dwords, stream, shifted, error_choice, negative=False)
     return char_bits(chars)
+
+
+class FalseLockGuard:
+    """Runs of good headers at every wrong boundary, extended as codewords are added."""
+
+    def __init__(self, lead, offset):
+        self.bits = list(lead)
+        self.offset = offset
+        self.runs = {r: 0 for r in range(CODEWORD_BITS) if r != offset % CODEWORD_BITS}
+        self.next = {r: r for r in self.runs}
+
+    def extend(self, bits, limit):
+        """Add bits; False, with nothing changed, if a run would pass limit."""
+        total = self.bits + bits
+        runs = dict(self.runs)
+        following = dict(self.next)
+        for residue in runs:
+            position = following[residue]
+            while position + BLOCK_BITS + 1 < len(total):
+                runs[residue] = runs[residue] + 1 if good_header_pair(total, position) else 0
+                if runs[residue] > limit:
+                    return False
+                position += CODEWORD_BITS
+            # A candidate whose second header comes with the next codeword must
+            # not depend on that codeword's draw.
+            if position + 1 < len(total) and total[position] != total[position + 1] and runs[residue] == limit:
+                return False
+            following[residue] = position
+        self.bits = total
+        self.runs = runs
+        self.next = following
+        return True
 
 
 def build_segment_150b(segment, available_bits, rng):
@@ -191,10 +253,22 @@ def build_segment_150b(segment, available_bits, rng):
     scrambler = BlockScrambler()
     stream = []
     bits = []
+
+    # Each preamble codeword is drawn again until no wrong boundary shows a
+    # run of good headers that could grow to a false lock.
+    guard = FalseLockGuard(filler(segment.offset), segment.offset)
     for _ in range(segment.preamble):
-        dwords, data = preamble_codeword(scrambler, rng)
+        for _ in range(PREAMBLE_DRAWS):
+            history = scrambler.history
+            dwords, data = preamble_codeword(scrambler, rng)
+            codeword_bits = encode_codeword(data, {})
+            if guard.extend(codeword_bits, FALSE_RUN_LIMIT):
+                break
+            scrambler.history = history
+        else:
+            raise ValueError("no preamble codeword keeps the wrong boundaries apart")
         stream += dwords
-        bits += encode_codeword(data, {})
+        bits += codeword_bits
 
     traffic = pad_primitive_runs(segment.dwords)
     if len(traffic) % 8:
@@ -223,9 +297,8 @@ def build_segment_150b(segment, available_bits, rng):
 def lead_bits(segment, line_150b):
     """Filler bits ahead of the stream in the first valid words of a segment.
 
-    An 8b/10b stream gets a whole word of filler more, so the character ahead
-    of the first comma is filler too. Alternating bits decode as D10.2 or
-    D21.5, so a receiver that decodes it sees no error.
+    An 8b/10b stream gets a whole word of filler more, so the first comma
+    never lies next to the cleared previous word of a restart.
     """
     return segment.offset if line_150b else segment.offset + WORD_BITS
 
@@ -264,7 +337,10 @@ def build_lane(segments, duty, phase, total_cycles, line_150b, rng):
 
 # COMMA CHECK
 def stray_commas(words, segments):
-    """Commas that a receiver could find at another phase than the stream's."""
+    """Commas that a receiver could find at another phase than the stream's.
+
+    The receiver's previous word is 0 at every rise of ser_lock.
+    """
     found = []
     previous = 0
     segment_index = -1
@@ -278,19 +354,43 @@ def stray_commas(words, segments):
             locked = True
             segment_index += 1
             word_index = 0
+            previous = 0
         if not valid:
             continue
         offset = lead_bits(segments[segment_index], False)
-        windows = [previous | (sym << WORD_BITS)]
-        if word_index == 0:
-            windows.append(sym << WORD_BITS)
-        for window in windows:
-            for start in range(11, 31):
-                if not code8b10b.has_comma((window >> start) & 0x7F):
-                    continue
-                position = WORD_BITS * (word_index - 1) + start
-                if position < offset or (position - offset) % 10:
-                    found.append((cycle, segment_index, position))
+        window = previous | (sym << WORD_BITS)
+        for start in range(11, 31):
+            if not code8b10b.has_comma((window >> start) & 0x7F):
+                continue
+            position = WORD_BITS * (word_index - 1) + start
+            if position < offset or (position - offset) % 10:
+                found.append((cycle, segment_index, position))
         previous = sym
         word_index += 1
     return found
+
+
+# BLOCK LOCK CHECK
+def good_header_pair(bits, position):
+    return (bits[position] != bits[position + 1]
+            and bits[position + BLOCK_BITS] != bits[position + BLOCK_BITS + 1])
+
+
+def false_lock_runs(bits, offset, end):
+    """Longest run of codewords with good headers at each wrong boundary before bit end.
+
+    Returns {bit position mod 300: run length} for every other boundary than offset.
+    """
+    runs = {}
+    for residue in range(CODEWORD_BITS):
+        if residue == offset % CODEWORD_BITS:
+            continue
+        longest = 0
+        run = 0
+        position = residue
+        while position + CODEWORD_BITS <= end:
+            run = run + 1 if good_header_pair(bits, position) else 0
+            longest = max(longest, run)
+            position += CODEWORD_BITS
+        runs[residue] = longest
+    return runs

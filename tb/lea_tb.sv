@@ -187,7 +187,7 @@ module lea_tb;
   // CASE DATA
   logic [31:0] case_header [HEADER_WORDS];
   logic [21:0] case_sym [LANES * CASE_CYCLES_MAX];
-  logic [37:0] case_kept [LANES * KEPT_MAX];   // bit 37: a place that a new pass leaves empty
+  logic [36:0] case_kept [LANES * KEPT_MAX];
   logic [63:0] case_records [RECORDS_MAX];
   logic [45:0] case_events [EVENTS_MAX];
   string case_name = "";
@@ -244,8 +244,6 @@ module lea_tb;
   bit case_running = 1'b0;
   longint case_edge0 = 0;      // edge that samples line 0
   int case_line = 0;
-  int case_passes = 1;
-  int case_pass = 0;
 
   // Bench line generator: 8b/10b characters, the bits on the line and marks
   // at the last bit of each character in error and of each dword in error.
@@ -448,10 +446,11 @@ module lea_tb;
   endfunction
 
   // Restart a lane: lock low for a few cycles, then filler bits for the
-  // offset and a preamble. The phase is taken one or two words after the word
-  // with the first comma, and the running disparity restarts negative there. So
-  // the first K28.5 is sent in its positive-disparity form, which leaves the
-  // disparity negative, and only balanced characters follow it up to the ALIGNs.
+  // offset and a preamble. The phase applies from the first valid word two or
+  // more cycles after the word with the first comma, and the running disparity
+  // restarts negative there. So the first K28.5 is sent in its positive-disparity
+  // form, which leaves the disparity negative, and only balanced characters
+  // follow it up to the ALIGNs.
   localparam logic [31:0] PREAMBLE_FIRST = 32'h4A4A_4ABC;
   localparam logic [31:0] PREAMBLE_BALANCED = 32'h4A4A_4A4A;
 
@@ -464,8 +463,8 @@ module lea_tb;
     gen_bits[lane] = '0;
     gen_char_mark[lane] = '0;
     gen_dword_mark[lane] = '0;
-    // A whole word of filler more, so that the character ahead of the first
-    // comma is alternating bits too and decodes without an error.
+    // A whole word of filler more, so that the first comma never lies next to
+    // the previous word that the partition clears at the rise of ser_lock.
     gen_count[lane] = offset + 20;
     for (int i = 0; i < offset + 20; i++)
       gen_bits[lane][i] = !i[0];
@@ -512,7 +511,6 @@ module lea_tb;
       case_start_request = 1'b0;
       case_running = 1'b1;
       case_line = 0;
-      case_pass = 0;
       case_edge0 = cycle + 1;
     end
 
@@ -577,12 +575,8 @@ module lea_tb;
 
     if (case_running) begin
       case_line++;
-      if (case_line >= case_cycles && case_pass + 1 < case_passes) begin
-        case_line = 0;
-        case_pass++;
-      end else if (case_line >= case_cycles) begin
+      if (case_line >= case_cycles)
         case_running = 1'b0;
-      end
     end
   endfunction
 
@@ -615,17 +609,14 @@ module lea_tb;
   int window_rows [LANES];
   int windows_checked [LANES];
   int window_expect_start [LANES];   // kept line of the window's first row, -1 to search
-  int window_search_from [LANES];
   logic [15:0] cap_cfg_shadow [LANES];
   logic [15:0] cap_cfg_window [LANES];
   logic [31:0] lane_ctrl_shadow [LANES];
   logic [287:0] window_data [LANES][256];
   bit check_kept = 1'b0;
   bit cap_loose = 1'b0;           // state unknown to the bench: check the stream's form only
-  bit match_later_windows = 1'b1;
   bit allow_loss_flag = 1'b0;
-  int window_found_start [LANES];
-  int window_loss_row [LANES];      // kept line of a row that carries the loss flag, -1 if none
+  int window_jump [LANES];          // kept dwords that the loss flag's row skips
 
   logic cap_previous_hold = 1'b0;
   logic [255:0] cap_previous_data = '0;
@@ -640,25 +631,21 @@ module lea_tb;
       window_rows[lane] = 0;
       windows_checked[lane] = 0;
       window_expect_start[lane] = -1;
-      window_search_from[lane] = 0;
       cap_cfg_shadow[lane] = CAP_CFG_RESET[15:0];
       cap_cfg_window[lane] = CAP_CFG_RESET[15:0];
       lane_ctrl_shadow[lane] = LANE_CTRL_RESET;
-      window_found_start[lane] = -1;
-      window_loss_row[lane] = -1;
+      window_jump[lane] = -1;
       stall_wanted[lane] = 1'b0;
     end
 
   function automatic bit row_matches(input int lane, input int row, input int start);
-    logic [37:0] kept;
+    logic [36:0] kept;
     logic [287:0] data;
     data = window_data[lane][row];
     if (start < 0 || start + 8 > case_kept_count[lane])
       return 1'b0;
     for (int d = 0; d < 8; d++) begin
       kept = case_kept[lane * KEPT_MAX + start + d];
-      if (kept[37])
-        continue;
       for (int b = 0; b < 4; b++)
         if (kept[32 + b] && data[32 * d + 8 * b +: 8] != kept[8 * b +: 8])
           return 1'b0;
@@ -685,11 +672,14 @@ module lea_tb;
   // which every row matches. A row with the loss flag may start later in the
   // kept dwords than the row before it, by whole entries.
   function automatic int window_fits(input int lane, input int start);
+    int first;
+    first = start;
+    window_jump[lane] = -1;
     for (int row = 0; row < window_rows[lane]; row++) begin
       if (row > 0 && window_data[lane][row][256 + 28]) begin
         while (start + 8 * row + 8 <= case_kept_count[lane] && !row_matches(lane, row, start + 8 * row))
           start += 4;
-        window_loss_row[lane] = start + 8 * row;
+        window_jump[lane] = start - first;
       end
       if (!row_matches(lane, row, start + 8 * row))
         return -1 - row;
@@ -707,7 +697,7 @@ module lea_tb;
     best_start = 0;
     if (window_data[lane][0][256 + 28] && !allow_loss_flag)
       fail($sformatf("lane %0d window %0d row 0: loss flag set with nothing lost", lane, windows_checked[lane]));
-    for (int start = window_expect_start[lane] >= 0 ? window_expect_start[lane] : window_search_from[lane];
+    for (int start = window_expect_start[lane] >= 0 ? window_expect_start[lane] : 0;
          start + 8 <= case_kept_count[lane]; start += 4) begin
       result = window_fits(lane, start);
       if (result >= 0) begin
@@ -724,9 +714,6 @@ module lea_tb;
     if (found < 0)
       fail($sformatf("lane %0d window %0d of %0d rows: no place in the model's kept dwords; best from line %0d fails at %s",
                      lane, windows_checked[lane], window_rows[lane], best_start, row_text(lane, best_row, best_start + 8 * best_row)));
-    window_found_start[lane] = found;
-    if (window_data[lane][0][256 + 28])
-      window_loss_row[lane] = found;
     void'(window_fits(lane, found));
   endfunction
 
@@ -762,7 +749,7 @@ module lea_tb;
       if (!allow_loss_flag && !cap_loose && window_data[lane][row][256 + 28])
         fail($sformatf("lane %0d window row %0d: loss flag set", lane, row));
     end
-    if (check_kept && (windows_checked[lane] == 0 || match_later_windows))
+    if (check_kept)
       match_window(lane);
     windows_checked[lane]++;
   endfunction
@@ -873,9 +860,9 @@ module lea_tb;
     logic [63:0] expected;
     logic [31:0] offset;
     longint latency;
-    if (record_index >= case_record_count * case_passes)
-      fail($sformatf("record %016h beyond the %0d of case %s", item, case_record_count * case_passes, case_name));
-    expected = case_record(record_index);
+    if (record_index >= case_record_count)
+      fail($sformatf("record %016h beyond the %0d of case %s", item, case_record_count, case_name));
+    expected = case_records[record_index];
     if (item[63:32] != expected[63:32])
       fail($sformatf("record %0d of case %s: %016h, model %016h (lane %0d class %0d drop %0d count %0d frame %0d offset %0d)",
                      record_index, case_name, item, expected, expected[62:60], expected[59:58], expected[57],
@@ -1348,85 +1335,39 @@ module lea_tb;
 
   // CASE RUNNER
   typedef struct {
-    int passes;              // the case back to back, as one long stream
     int window_rows;         // 0 for a third of the lane's rows, at most 128
     bit second_trigger;      // fire again once the first windows are in
+    int second_rows;         // length of the second windows, 0 to keep the first's
+    int second_lines;        // case lines that must be left for the second trigger, 0 for a third, at most 2000
     bit stall_plan;          // 500 cycles of cap_tready low in mid-burst from each lane
-    bit protect_stall;       // one long stall while the windows wait
+    bit protect_stall;       // cap_tready low in lane 0's first burst until every lane refuses dwords
     bit change_geometry;     // CAP_CFG write and an ignored trigger while the windows fill
-    int second_search_from;  // kept dword from which to look for later windows
     int cap_mode;
     int err_mode;
     bit allow_refused;
-    bit match_later_windows;
     int latency_excluded;
   } case_options_t;
 
   function automatic case_options_t default_options();
     case_options_t options;
-    options.passes = 1;
     options.window_rows = 0;
     options.second_trigger = 1'b1;
+    options.second_rows = 0;
+    options.second_lines = 0;
     options.stall_plan = 1'b0;
     options.protect_stall = 1'b0;
     options.change_geometry = 1'b0;
-    options.second_search_from = 0;
     options.cap_mode = READY_ON;
     options.err_mode = READY_ON;
     options.allow_refused = 1'b0;
-    options.match_later_windows = 1'b1;
     options.latency_excluded = -1;
     return options;
   endfunction
 
-  int case_frames_per_pass [LANES];
-  int case_kept_per_pass [LANES];
-  int case_kept_stride [LANES];
   bit case_windows_first [LANES];
   longint case_dwords [LANES];
   longint case_lost [LANES];
   longint case_refused [LANES];
-
-  // Later passes repeat the kept dwords and records; frame numbers go on
-  // counting. Each pass starts a new entry: what the elastic buffer does with a
-  // part-filled entry across a loss of lock is not specified, so the rest of
-  // that entry matches anything.
-  function automatic void extend_case(input int passes);
-    logic [37:0] kept;
-    int stride;
-    case_passes = passes;
-    for (int lane = 0; lane < LANES; lane++) begin
-      case_kept_per_pass[lane] = case_kept_count[lane];
-      stride = passes > 1 ? (case_kept_count[lane] + 3) / 4 * 4 : case_kept_count[lane];
-      case_kept_stride[lane] = stride;
-      case_frames_per_pass[lane] = 0;
-      for (int i = 0; i < case_kept_count[lane]; i++) begin
-        kept = case_kept[lane * KEPT_MAX + i];
-        if (kept[36] && (kept[31:0] == PRIM_SOF_SAS || kept[31:0] == PRIM_SOF_SATA))
-          case_frames_per_pass[lane]++;
-      end
-      if (stride * passes > KEPT_MAX)
-        fail($sformatf("bench: %0d passes of case %s do not fit the kept array", passes, case_name));
-      for (int i = case_kept_count[lane]; i < stride; i++)
-        case_kept[lane * KEPT_MAX + i] = {1'b1, 37'h0};
-      for (int pass = 1; pass < passes; pass++)
-        for (int i = 0; i < stride; i++)
-          case_kept[lane * KEPT_MAX + pass * stride + i] = case_kept[lane * KEPT_MAX + i];
-      case_kept_count[lane] = stride * (passes - 1) + case_kept_per_pass[lane];
-    end
-  endfunction
-
-  function automatic logic [63:0] case_record(input int index);
-    logic [63:0] record;
-    int pass;
-    int lane;
-    pass = index / case_record_count;
-    record = case_records[index % case_record_count];
-    lane = int'(record[62:60]);
-    record[50:42] = record[50:42] + 9'(pass * case_frames_per_pass[lane]);
-    record[31:0] = record[31:0] + 32'(pass * case_cycles);
-    return record;
-  endfunction
 
   task automatic configure_case(input case_options_t options);
     int rows;
@@ -1443,10 +1384,8 @@ module lea_tb;
       lane_write(lane, LREG_CAP_CFG, {16'h0, 8'(length - 1), 8'(length - 1)});
       case_windows_first[lane] = rows >= length && lane_ctrl_shadow[lane][4];
       window_expect_start[lane] = 0;
-      window_search_from[lane] = 0;
       windows_checked[lane] = 0;
-      window_loss_row[lane] = -1;
-      window_found_start[lane] = -1;
+      window_jump[lane] = -1;
       stall_wanted[lane] = 1'b0;
     end
     for (int j = 0; j < LANES; j++)
@@ -1456,43 +1395,36 @@ module lea_tb;
   function automatic void arm_case_events();
     logic [45:0] event_word;
     flush_events();
-    for (int pass = 0; pass < case_passes; pass++)
-      for (int i = 0; i < case_event_count; i++) begin
-        event_word = case_events[i];
-        if (event_word[37:36] <= 2'd1)
-          expect_event(int'(event_word[34:32]), case_edge0 + longint'(pass * case_cycles) + longint'(event_word[31:0]));
-      end
+    for (int i = 0; i < case_event_count; i++) begin
+      event_word = case_events[i];
+      if (event_word[37:36] <= 2'd1)
+        expect_event(int'(event_word[34:32]), case_edge0 + longint'(event_word[31:0]));
+    end
   endfunction
 
   task automatic check_case_counters(input bit allow_refused);
     logic [31:0] value;
-    longint passes;
-    passes = case_passes;
     for (int lane = 0; lane < LANES; lane++) begin
-      // A later pass starts with the stripper's state of the pass before, so
-      // its kept dwords may differ a little from the model's, which starts from reset.
       lane_read(lane, LREG_CNT_KEPT, value);
-      if (value < passes * header_lane(lane, 1) - (passes - 1) * 64 || value > passes * header_lane(lane, 1) + (passes - 1) * 64)
-        fail($sformatf("case %s lane %0d: CNT_KEPT %0d, model %0d", case_name, lane, value, passes * header_lane(lane, 1)));
+      if (value != header_lane(lane, 1))
+        fail($sformatf("case %s lane %0d: CNT_KEPT %0d, model %0d", case_name, lane, value, header_lane(lane, 1)));
       lane_read(lane, LREG_CNT_CODE, value);
-      if (value != passes * header_lane(lane, 2))
-        fail($sformatf("case %s lane %0d: CNT_CODE %0d, model %0d", case_name, lane, value, passes * header_lane(lane, 2)));
+      if (value != header_lane(lane, 2))
+        fail($sformatf("case %s lane %0d: CNT_CODE %0d, model %0d", case_name, lane, value, header_lane(lane, 2)));
       lane_read(lane, LREG_CNT_DISP, value);
-      if (value != passes * header_lane(lane, 3))
-        fail($sformatf("case %s lane %0d: CNT_DISP %0d, model %0d", case_name, lane, value, passes * header_lane(lane, 3)));
+      if (value != header_lane(lane, 3))
+        fail($sformatf("case %s lane %0d: CNT_DISP %0d, model %0d", case_name, lane, value, header_lane(lane, 3)));
       lane_read(lane, LREG_CNT_FEC_CORR, value);
-      if (value != passes * header_lane(lane, 4))
-        fail($sformatf("case %s lane %0d: CNT_FEC_CORR %0d, model %0d", case_name, lane, value,
-                       passes * header_lane(lane, 4)));
+      if (value != header_lane(lane, 4))
+        fail($sformatf("case %s lane %0d: CNT_FEC_CORR %0d, model %0d", case_name, lane, value, header_lane(lane, 4)));
       lane_read(lane, LREG_CNT_FEC_UNCORR, value);
-      if (value != passes * header_lane(lane, 5))
-        fail($sformatf("case %s lane %0d: CNT_FEC_UNCORR %0d, model %0d", case_name, lane, value,
-                       passes * header_lane(lane, 5)));
+      if (value != header_lane(lane, 5))
+        fail($sformatf("case %s lane %0d: CNT_FEC_UNCORR %0d, model %0d", case_name, lane, value, header_lane(lane, 5)));
       lane_read(lane, LREG_CNT_DWORDS, value);
       case_dwords[lane] = value;
-      if (value < passes * header_lane(lane, 6) || value > passes * header_lane(lane, 7))
-        fail($sformatf("case %s lane %0d: CNT_DWORDS %0d, model %0d to %0d", case_name, lane, value,
-                       passes * header_lane(lane, 6), passes * header_lane(lane, 7)));
+      if (value < header_lane(lane, 6) || value > header_lane(lane, 7))
+        fail($sformatf("case %s lane %0d: CNT_DWORDS %0d, model %0d to %0d", case_name, lane, value, header_lane(lane, 6),
+                       header_lane(lane, 7)));
       lane_read(lane, LREG_ALIGN, value);
       if (value != header_lane(lane, 13))
         fail($sformatf("case %s lane %0d: ALIGN %08h, model %08h", case_name, lane, value, header_lane(lane, 13)));
@@ -1524,8 +1456,21 @@ module lea_tb;
   endtask
 
   function automatic bit case_lines_left(input int lines);
-    return case_running && (case_passes - 1 - case_pass) * case_cycles + (case_cycles - case_line) > lines;
+    return case_running && case_cycles - case_line > lines;
   endfunction
+
+  // Ends the protect stall once every lane has refused this many dwords.
+  localparam int PROTECT_REFUSED = 16;
+
+  task automatic poll_refused(output bit all_refused);
+    logic [31:0] value;
+    all_refused = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_read(lane, LREG_CNT_CAP_REFUSED, value);
+      if (value < PROTECT_REFUSED)
+        all_refused = 1'b0;
+    end
+  endtask
 
   // Case replay against the model
   task automatic run_case(input string name, input case_options_t options);
@@ -1533,9 +1478,11 @@ module lea_tb;
     int round;
     bit second_fired;
     bit geometry_changed;
+    bit protect_done;
+    bit all_refused;
     int length;
+    int second_lines;
     load_case(name);
-    extend_case(options.passes);
     configure_case(options);
     @(negedge clk_reg);
     ts_read_start = cycle;
@@ -1545,7 +1492,6 @@ module lea_tb;
     cap_ready_mode = options.cap_mode;
     err_ready_mode = options.err_mode;
     check_kept = 1'b1;
-    match_later_windows = options.match_later_windows;
     allow_loss_flag = options.allow_refused;
     check_records = 1'b1;
     record_index = 0;
@@ -1556,6 +1502,7 @@ module lea_tb;
     latency_lane_excluded = options.latency_excluded;
     xtrig_mode = case_is_150b ? XT_OFF : XT_STRICT;
     stalls_done = 0;
+    second_lines = options.second_lines > 0 ? options.second_lines : case_cycles / 3 < 2000 ? case_cycles / 3 : 2000;
 
     fire_trigger();
     wait_core(4);
@@ -1572,6 +1519,7 @@ module lea_tb;
     round = 1;
     second_fired = 1'b0;
     geometry_changed = 1'b0;
+    protect_done = 1'b0;
     stall_beat = 4;
     stall_cycles = 500;
     if (options.stall_plan)
@@ -1579,9 +1527,8 @@ module lea_tb;
         stall_wanted[lane] = 1'b1;
     if (options.protect_stall) begin
       stall_beat = 5;
-      stall_cycles = protect_stall_cycles();
+      stall_cycles = 1000000;
       stall_wanted[0] = 1'b1;
-      $display("protect: cap_tready low for %0d cycles in lane 0's first burst", stall_cycles);
     end
     while (case_running) begin
       // Geometry change while filling
@@ -1606,26 +1553,40 @@ module lea_tb;
         round++;
       end
 
+      // The protect stall holds every waiting window until each lane has come
+      // round to it and refused whole entries.
+      if (options.protect_stall && !protect_done && stalls_done > 0) begin
+        poll_refused(all_refused);
+        if (all_refused) begin
+          cap_stall_left = 0;
+          protect_done = 1'b1;
+          note($sformatf("protect: cap_tready high again at case line %0d, every lane has refused dwords", case_line));
+        end
+      end
+
       if (!options.stall_plan && options.second_trigger && !second_fired && windows_idle() && cap_stall_left == 0 &&
-          case_lines_left(case_cycles * case_passes / 3 < 2000 ? case_cycles * case_passes / 3 : 2000) && case_line > 64) begin
+          case_lines_left(second_lines) && case_line > 64) begin
         for (int lane = 0; lane < LANES; lane++) begin
           window_expect_start[lane] = -1;
-          window_search_from[lane] = options.second_search_from;
+          if (options.second_rows > 0)
+            lane_write(lane, LREG_CAP_CFG, {16'h0, 8'(options.second_rows - 1), cap_cfg_window[lane][7:0]});
         end
         fire_trigger();
         second_fired = 1'b1;
       end
       wait_core(8);
     end
+    if (options.protect_stall && !protect_done)
+      fail($sformatf("case %s: the case ended before every lane had refused %0d dwords", name, PROTECT_REFUSED));
 
     // Drain and final checks
     cap_ready_mode = READY_ON;
     err_ready_mode = READY_ON;
     deadline = cycle + 30000;
-    while ((record_index < case_record_count * case_passes || cap_stall_left > 0) && cycle < deadline)
+    while ((record_index < case_record_count || cap_stall_left > 0) && cycle < deadline)
       wait_core(16);
-    if (record_index < case_record_count * case_passes)
-      fail($sformatf("case %s: %0d of %0d records arrived", name, record_index, case_record_count * case_passes));
+    if (record_index < case_record_count)
+      fail($sformatf("case %s: %0d of %0d records arrived", name, record_index, case_record_count));
     wait_core(600);
     for (int lane = 0; lane < LANES; lane++) begin
       if (case_windows_first[lane] && windows_checked[lane] == 0)
@@ -1644,8 +1605,8 @@ module lea_tb;
         if (xt_head[lane] != xt_tail[lane])
           fail($sformatf("case %s lane %0d: %0d errors gave no cross-trigger pulse", name, lane,
                          (xt_tail[lane] - xt_head[lane] + XT_RING) % XT_RING));
-    $display("case %s: %0d passes of %0d cycles, %0d records, record latency up to %0d cycles, windows %0d %0d %0d %0d %0d %0d %0d %0d",
-             name, case_passes, case_cycles, record_index, record_latency_max, windows_checked[0], windows_checked[1],
+    $display("case %s: %0d cycles, %0d records, record latency up to %0d cycles, windows %0d %0d %0d %0d %0d %0d %0d %0d",
+             name, case_cycles, record_index, record_latency_max, windows_checked[0], windows_checked[1],
              windows_checked[2], windows_checked[3], windows_checked[4], windows_checked[5], windows_checked[6],
              windows_checked[7]);
     xtrig_mode = XT_OFF;
@@ -1654,19 +1615,6 @@ module lea_tb;
     for (int lane = 0; lane < LANES; lane++)
       lane_mode[lane] = MODE_IDLE;
   endtask
-
-  // Long enough for every lane to write past its window's first row again.
-  function automatic int protect_stall_cycles();
-    real slowest;
-    real rate;
-    slowest = 1.0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      rate = real'(case_kept_per_pass[lane]) / real'(case_cycles);
-      if (rate < slowest)
-        slowest = rate;
-    end
-    return int'(real'(2048 + 256) / slowest);
-  endfunction
 
   // GENERATED RECORDS
   // Each record is compared with the dword in error that the generator sent,
@@ -1808,12 +1756,12 @@ module lea_tb;
     offered = 0.0;
     for (int lane = 0; lane < LANES; lane++) begin
       weight = 1.0;
-      if (case_dwords[lane] < case_passes * header_lane(lane, 6))
-        weight = real'(case_dwords[lane]) / real'(case_passes * header_lane(lane, 6));
+      if (case_dwords[lane] < header_lane(lane, 6))
+        weight = real'(case_dwords[lane]) / real'(header_lane(lane, 6));
       if (case_kept_count[lane] > 0)
         weight = weight * (1.0 - real'(case_lost[lane] + case_refused[lane]) / real'(case_kept_count[lane]));
-      done += weight * real'(case_offered[lane] * case_passes);
-      offered += real'(case_offered[lane] * case_passes);
+      done += weight * real'(case_offered[lane]);
+      offered += real'(case_offered[lane]);
     end
     rate = 100.0 * done / offered;
     $display("FIGURE line_rate_pct %0.2f", rate);
@@ -1855,33 +1803,31 @@ module lea_tb;
       $display("burst: lane 0 class %0d errors in records %0d", kind, header_lane(0, 8 + kind));
   endtask
 
+  // Every lane comes round to its waiting window and refuses whole entries.
+  // The second windows reach back over the row with the loss flag, whose
+  // place in the kept dwords must skip exactly the refused dwords.
   task automatic test_protect();
     case_options_t options;
-    int lanes_refused;
     options = default_options();
     options.window_rows = 16;
     options.protect_stall = 1'b1;
     options.allow_refused = 1'b1;
-    options.passes = 2;
-    options.second_search_from = 2048;
-    // The stripper's state runs on across the join of the two passes, so the
-    // second pass may keep other dwords than the model's: only the first window
-    // is compared with the model.
-    options.match_later_windows = 1'b0;
+    options.second_rows = 64;
+    options.second_lines = 400;
     run_case("sustained_150b", options);
 
-    lanes_refused = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (case_refused[lane] == 0)
-        continue;
-      lanes_refused++;
-      if (case_refused[lane] % 4 != 0)
-        fail($sformatf("lane %0d: CNT_CAP_REFUSED %0d is not whole entries", lane, case_refused[lane]));
+      if (case_refused[lane] < PROTECT_REFUSED || case_refused[lane] % 4 != 0)
+        fail($sformatf("lane %0d: CNT_CAP_REFUSED %0d, whole entries and at least %0d expected", lane, case_refused[lane],
+                       PROTECT_REFUSED));
       if (windows_checked[lane] < 2)
         fail($sformatf("lane %0d: no window was taken after the refused dwords", lane));
+      if (window_jump[lane] != case_refused[lane])
+        fail($sformatf("lane %0d: the row with the loss flag skips %0d kept dwords, CNT_CAP_REFUSED is %0d", lane,
+                       window_jump[lane], case_refused[lane]));
     end
-    if (lanes_refused != LANES)
-      fail($sformatf("protect: the stall refused dwords on %0d lanes, not all 8", lanes_refused));
+    $display("protect: refused dwords %0d %0d %0d %0d %0d %0d %0d %0d", case_refused[0], case_refused[1], case_refused[2],
+             case_refused[3], case_refused[4], case_refused[5], case_refused[6], case_refused[7]);
   endtask
 
   task automatic test_merge();

@@ -1,0 +1,87 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. WNS and TNS are setup
+at SS with the 5% derates and 27 ps uncertainty, hold is at FF with ideal
+clocks (before the clock tree, so it is only a record). Overflow and DRC count
+stay empty until a run reaches global and detailed routing. Area is the
+standard-cell area of the level's own cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 14 10 11 10 9 6 12 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - L1
+     - lea_lane
+     - detailed placement
+     - -20.0
+     - -1,119
+     - -11.3
+     -
+     -
+     - 2,623 (synthesis)
+     - `lane_place_a`_
+   * - L2
+     - lea_lane
+     - detailed placement
+     - +49.6
+     - 0
+     - -9.0
+     -
+     -
+     - 3,631
+     - `lane_place_a`_
+   * - T1
+     - lea_top
+     - detailed placement
+     - -1,013.4
+     - -110,510
+     - -51.1
+     -
+     -
+     -
+     - `top_place_a`_
+   * - T2
+     - lea_top
+     - detailed placement
+     - -37.2
+     - -138
+     - -52.8
+     -
+     -
+     -
+     - `top_place_a`_
+   * - T3
+     - lea_top
+     - detailed placement
+     - -112.4
+     - -801
+     - -51.1
+     -
+     -
+     -
+     - `top_place_a`_
+
+   * - T4
+     - lea_top
+     - detailed placement
+     - -11.3
+     - -11
+     - -51.1
+     -
+     -
+     -
+     - `top_place_a`_
+
+.. _lane_place_a: lane_place_a.rst
+.. _top_place_a: top_place_a.rst

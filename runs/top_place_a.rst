@@ -1,0 +1,59 @@
+Top placement, revision A
+=========================
+
+Runs T1 to T4 placed ``lea_top`` with the eight partitions as hardened
+instances, from the partition's abstract and a timing view of its placed
+database, one corner a session (``make top-place``, 8 threads).
+
+T1 missed setup by 1,013 ps at SS. Every miss ran from the register chain's
+centre stage through the address decode into the top's read data and the
+cross-trigger map registers, 20 to 28 levels with long wires::
+
+    -1013.4     23  u_reg_port/g_forward[2].request_q[32] -> u_reg_port/top_rdata[6]/D
+     -811.0     24  u_reg_port/g_forward[2].request_q[38] -> u_xtrig/map[84]/D
+
+Before T2 the flow placed the cross-trigger registers by script (event
+registers above each partition's ``evt`` pin, matrix registers at x = 480 um,
+input and output registers in the east margin), kept logic out of the side
+margins below 60 um, and wrote the partition's timing view with an estimated
+clock tree, without which the view carried 1 to 2 ns of clock latency. T2
+reached -37.2 ps. T3, after a change of scan order, missed by 112.4 ps, all in
+the merge tree root's lower queue, 15 to 18 levels from the head's marker bit
+through the time compare and the pop to the queue's pointers::
+
+    -112.4     17  u_err_merge/u_root/u_low_queue/head_data[63] -> u_err_merge/u_root/u_low_queue/stored[2]/D
+
+The merge node now registers the order of its two head times. All four pairs of
+old and refilled times are compared ahead of the pops, which then only select
+one, so the compare is out of the pop path. The node's unit test passes on ten
+seeds. T4 then met the placement target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T3
+     - T4
+   * - setup WNS at SS
+     - -112.4 ps
+     - -11.3 ps
+   * - setup TNS at SS
+     - -801 ps
+     - -11 ps
+   * - hold WNS at FF, ideal clocks
+     - -51.1 ps
+     - -51.1 ps
+   * - cross-trigger hop, ``u_lane0`` to x = 480 um
+     - +320.4 ps
+     - +307.9 ps
+   * - repeated M6/M7 wire
+     - 78.9 ps per 100 um
+     - 80.3 ps per 100 um
+
+The worst T4 path is now from the root queue's read slot to the registered
+order, 21 levels. Hold is not repaired before the clock tree; 2,165 of the
+hold misses run from a partition into a top register, which partly reflects
+the ideal clocks of the partition's view. The SLVT share after placement is
+27.0%, over the 25% target. T4 used the partition of run L2; ``lane_align``
+has changed since (two faults the bench found) and the partition placed again
+at +53.9 ps, but the top was not placed again on it.

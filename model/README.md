@@ -40,12 +40,12 @@ configuration and the line code are fixed for the whole case.
 
 | case | line code and duty | contents |
 |---|---|---|
-| ``sustained_150b`` | 128b/150b, full duty on every lane | frames and primitives on all lanes for about 6,000 cycles, a few corrected FEC errors |
+| ``sustained_150b`` | 128b/150b, full duty on every lane | frames and primitives on all lanes for 8,100 cycles, a few corrected FEC errors. Every lane keeps at least 2,600 dwords (2,941 to 3,082), more than one turn of the 2,048-dword capture ring |
 | ``prims_8b10b`` | 8b/10b, lanes 0 to 3 at SAS-3 duty, lanes 4 to 7 at SATA duty | every primitive kind: ALIGN, NOTIFY, SOF and EOF of both kinds, triple, redundant, repeated and single sequences, other K codes, CONT with junk inside and outside frames |
 | ``errors_8b10b`` | 8b/10b, SAS-3 and SATA duty as above | code and disparity errors, single and in runs that fold |
-| ``errors_150b`` | 128b/150b, full duty | corrected FEC errors of one and two symbols, uncorrectable codewords, bad block headers |
+| ``errors_150b`` | 128b/150b, full duty | corrected FEC errors of one and two symbols, uncorrectable codewords, bad block headers, in two stretches: ``ser_lock`` falls in the cycle after the last word of a traffic codeword, with codewords still in the decoder, and the lane locks again on a new preamble |
 | ``burst_8b10b`` | 8b/10b, SAS-3 duty | a code error on every character of lane 0 for 5,000 cycles, sparse errors on the other lanes |
-| ``span_full`` | 8b/10b, full duty | every lane runs through the alignment offsets 0 to 19, and at each offset has a code error in the character that ends a word (it spans two words unless the offset is 0 or 10) and one in the character that starts a word |
+| ``span_full`` | 8b/10b, full duty | every lane runs through the alignment offsets 0 to 19, each a stretch between falls of ``ser_lock``, and at each offset has a code error in the character that ends a word (it spans two words unless the offset is 0 or 10) and one in the character that starts a word |
 | ``span_sata`` | 8b/10b, SATA duty | as ``span_full`` |
 | ``nostrip_8b10b`` | 8b/10b, SAS-3 duty | ``LANE_CTRL`` with strip and descramble off, so every dword is kept as received |
 
@@ -82,7 +82,7 @@ a line. Unused bits are 0.
 | 8 + 16k + 3 | final ``CNT_DISP`` |
 | 8 + 16k + 4 | final ``CNT_FEC_CORR`` |
 | 8 + 16k + 5 | final ``CNT_FEC_UNCORR`` |
-| 8 + 16k + 6 | lowest final ``CNT_DWORDS`` |
+| 8 + 16k + 6 | lowest final ``CNT_DWORDS``, equal to word 7 |
 | 8 + 16k + 7 | highest final ``CNT_DWORDS`` |
 | 8 + 16k + 8 | sum of the record counts of class code |
 | 8 + 16k + 9 | sum of the record counts of class disparity |
@@ -95,9 +95,10 @@ a line. Unused bits are 0.
 
 ``CNT_EB_OVERFLOW``, ``CNT_CAP_REFUSED`` and ``CNT_LOG_DROP`` are expected to
 stay 0 when the testbench takes capture windows and error items as they come.
-``CNT_DWORDS`` has a range because the number of dwords of the idle preamble
-that reach the stripper depends on when alignment or block lock completes.
-Every other figure is exact.
+The specification fixes when alignment and block lock take effect, so the
+model's ``CNT_DWORDS`` is exact and words 6 and 7 both hold it. The generator
+still checks it against the range from the traffic alone to the traffic with
+every preamble dword. Every figure is exact.
 
 ### sym<k>.hex
 
@@ -170,20 +171,30 @@ The expected results rest on these rules of the stimulus.
 - A lane's line stream follows filler bits (alternating 1 and 0) after
   ``ser_lock`` rises. In 128b/150b the first codeword starts at bit
   ``offset`` of the first valid word. In 8b/10b the first character starts at
-  bit ``offset`` of the second valid word, so the character ahead of the
-  first comma is filler, which decodes as D10.2 or D21.5 without an error.
-  The offset is 0 to 19, and the filler never forms a comma.
-- 8b/10b streams start with negative running disparity and an idle preamble
-  of ALIGN primitives. No comma appears at any other phase, also when the
-  receiver's previous word is taken as 0 at a rise of ``ser_lock``.
+  bit ``offset`` of the second valid word, so the first comma never lies next
+  to the previous word that the receiver clears at the rise. The offset is 0
+  to 19, and the filler never forms a comma.
+- An 8b/10b preamble starts with a lead-in of three dwords: a K28.5 in its
+  positive-disparity form (sent from positive running disparity, it leaves the
+  line negative) and eleven D10.2. The receiver decodes from the first valid
+  word two or more cycles after the word that ends the first comma, with
+  negative running disparity and without a dword until the first K. That word
+  falls among the D10.2, which are balanced and the same in both columns, so
+  alignment gives no code or disparity error at any offset and duty. ALIGNs
+  follow, and the first of them starts the first dword. No comma appears at
+  any other phase, with the receiver's previous word taken as 0 at every rise
+  of ``ser_lock``.
 - 128b/150b streams start at a codeword boundary with a preamble of 48
-  codewords. Each holds a primitive block of three ALIGNs and a CONT,
-  then a data block of junk. The junk is chosen so that the scrambled payload
-  ends in 58 zero bits, so a descrambler that starts with zero history at any
-  codeword of the preamble decodes it exactly, and the preamble leaves no kept
-  dword. The hunt of the aligner is assumed to start at bit 0 of the first
-  valid word. The model then locks by cycle 540 in every case, and the
-  preamble lasts to cycle 724 at least.
+  codewords. Each holds a primitive block of ALIGN, NOTIFY and CONT in a random
+  order with at least one CONT, then a data block of junk. The junk is chosen
+  so that the scrambled payload ends in 58 zero bits, so a descrambler that
+  starts with zero history at any codeword of the preamble decodes it exactly,
+  and the preamble leaves no kept dword. Each preamble codeword is drawn again
+  until no wrong boundary has more than four codewords with good headers in a
+  row, so only the true boundary can show the eight of a lock. The hunt
+  starts at bit 0 of the first valid word after ``ser_lock`` rises. The model
+  then locks within 570 cycles of the rise in every case, and the preamble
+  lasts 720 cycles.
 - A code error replaces a data character, or in the burst every character
   of whole dwords, with one that is in neither column
   and is no K character under any decoding (its 6-bit part is
@@ -192,7 +203,8 @@ The expected results rest on these rules of the stimulus.
   character, so each injected character gives exactly one error.
 - A disparity error sends a character from the other column, and the
   transmit side then carries on from that character, so it is exactly one
-  error.
+  error. A byte with one character for both columns passes the error on to
+  the next data byte whose columns differ, in the same dword or a later one.
 - FEC errors hit data symbols of codewords whose two blocks are data blocks,
   and never a header. An uncorrectable codeword has three or four symbol
   errors and no codeword within two symbols of it, so a decoder flags it
@@ -201,8 +213,16 @@ The expected results rest on these rules of the stimulus.
 - Bad headers are put only on data blocks, so the class of every dword stays
   known.
 - Each ``span`` lane drops ``ser_lock`` for 4 cycles between its 20
-  stretches, one for each offset, and every stretch starts again with
-  negative running disparity and its own ALIGN preamble.
+  stretches, one for each offset, and every stretch starts again with its own
+  preamble. The first stretch of each ``errors_150b`` lane ends with the last
+  word of a codeword, so the codewords received up to the fall of
+  ``ser_lock`` are all complete.
+
+The generator refuses a case in which the counters differ from the errors
+injected (so no error arises at alignment), a wrong 128b/150b boundary shows
+eight good codewords in a row within a preamble, a lane aligns at another
+phase or offset than its stream's, or a lane keeps fewer dwords than its case
+requires.
 
 ## Choices where the specification is open
 
@@ -211,11 +231,13 @@ for the specification.
 
 | subject | choice in the model |
 |---|---|
-| first comma | The phase applies in the cycle that finds it, so both characters that end in that word are decoded. |
-| dword assembly | A K character always starts a dword. Characters before the first K after alignment, and a partial dword cut short by a K, are dropped and never reach the stripper, but their errors are counted. |
+| phase move | A candidate phase lives from one word with a comma to the next word with a comma; words without a comma leave it. Only the first comma in line order of each word counts, for a move as for the first phase. A move takes effect like the first phase, two or more cycles after the word that confirms it. |
+| dword assembly | A K character always starts a dword. Characters before the first K after alignment, and a partial dword cut short by a K, are dropped and never reach the stripper, but their errors are counted and raise the lane event. |
 | code error value | A character with a code error is decoded as a data byte, never K. Its value is left open. |
 | lock loss | The class state (junk, last primitive), the frame state, the hold count and the frame and offset counters are kept across a loss of alignment. Only a reset clears them. |
 | block lock | The first codeword passed on is the one after the eighth good one. Both headers of a codeword are checked, and a bad one at either slips the candidate. The four bad codewords that lose lock are still decoded. |
+| hunt after a lost lock | Four bad codewords do not move the boundary. The hunt goes on from it, so the next codeword is the first candidate, and only a bad header there slips it. The hunt starts again at bit 0 of a word only after a fall of ``ser_lock``, a disable or a change of line code. |
+| codewords at a loss of alignment | Every codeword whose last word arrived while ``ser_lock`` was high and that started under block lock is decoded, and its blocks are descrambled with the history of the line, also when they leave the decoder after the loss. The history is zero only from the next alignment. |
 | block descrambler | With descrambling off the history still follows the line, so turning it on needs no new lock. |
 | dword scrambler | Junk dwords do not step the LFSR, and data outside a frame is not descrambled. A second SOF inside a frame restarts the LFSR. |
 | hold count | For triple and redundant dwords the count wraps at 8. No sequence brings a count over 5 to such a dword, so the choice is free. |
