@@ -178,44 +178,40 @@ take about 29 s together, within the 40 s that sign-off allows.
 Results on the current RTL
 --------------------------
 
-Eleven of the twelve runs pass. The workload run gives
-``FIGURE line_rate_pct 100.00`` and ``FIGURE xtrig_latency_cycles 6``, and the
-xtrig run also gives 6 cycles.
+All twelve runs pass (``signoff run --only design,bench`` on ``lea_top``,
+run B2). The workload run gives ``FIGURE line_rate_pct 100.00`` and
+``FIGURE xtrig_latency_cycles 6``, and the xtrig run also gives 6 cycles.
 
-``test=errors`` fails in ``errors_150b``: record 34 (lane 4) carries frame 34
-where the model has 35. The lane loses ``ser_lock`` at case line 3084 (edge
-21724 of the run). Three faults in ``lane_align`` and ``descramble`` account
-for every difference. With all three corrected in a local copy of the RTL in
-the build folder, all twelve runs pass.
+The first run of the bench on the full RTL (run B1) failed ``test=errors`` in
+``errors_150b``. Record 34 (lane 4) carried frame 34 where the model has 35
+after the lane lost ``ser_lock``. Three faults in ``lane_align`` and
+``descramble`` accounted for every difference, and each was fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 46 32
 
    * - signal
-     - what the RTL does
+     - fault in run B1 and fix
      - specification
    * - ``descramble`` ``history_clear``
-     - The block descrambler's history is held at zero while ``aligned`` is
-       low. Blocks that leave ``rs_dec`` after ``ser_lock`` falls are
-       descrambled with zero history in every bit. In lane 4 the SOF of the
-       codeword that ends at line 3053 comes out as 0xDD71_F999, so a frame is
-       not counted.
+     - The block descrambler's history was held at zero while ``aligned`` was
+       low, so blocks that left ``rs_dec`` after ``ser_lock`` fell were
+       descrambled with zero history. The history is now cleared in the cycle
+       that ``aligned`` rises.
      - Decoding and FEC, "Descrambled bit n is the received bit n XOR the
        received bits n-39 and n-58. The descrambler's history is zero after
        alignment."
    * - ``lane_align`` ``fec_valid``
-     - The last word of a codeword is dropped when ``ser_lock`` falls in the
-       next cycle, because the registered word is gated by that cycle's
-       restart. The codeword that ends at line 3083 in lane 4 never reaches
-       the decoder, and ``CNT_DWORDS`` is 8 short.
+     - The last word of a codeword was dropped when ``ser_lock`` fell in the
+       next cycle, because the registered word was gated by that cycle's
+       restart. The gate was removed.
      - Alignment, "A codeword goes to the decoder when lock holds at its word
        0."
    * - ``lane_align`` barrel shift at offset 0
-     - At bit offset 0 the aligned word is the previous word, so a codeword's
-       last word goes on only when the next valid word arrives. Its dwords
-       leave one cycle later than at other offsets, and when ``ser_lock``
-       falls after it (lane 5, offset 0) the codeword is lost.
+     - At bit offset 0 the aligned word was the previous word, one cycle
+       later than at other offsets. Offset 0 now takes the newest word whole,
+       and its codeword position counts one word on.
      - Decoding and FEC, "Block 0 leaves 27 cycles after the codeword's last
        word, and block 1 in the next cycle, with or without gaps."
 

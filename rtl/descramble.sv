@@ -315,10 +315,22 @@ module descramble
   logic        history_gate;
   logic        history_clear;
   logic        history_shift;
+  logic        aligned_last;
   logic [57:0] history;                // received payload bits, newest in bit 57
   logic [31:0] payload;
 
-  assign history_clear = !rst_n || !aligned;
+  // The history is cleared when the lane aligns, not while it is unaligned,
+  // because codewords that rs_dec still holds after a fall of the lock must
+  // leave descrambled with the history they were sent with.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      aligned_last <= 1'b0;
+    end else begin
+      aligned_last <= aligned;
+    end
+  end
+
+  assign history_clear = !rst_n || (aligned && !aligned_last);
   assign history_shift = merged_valid && merged_block;
 
   lea_clk_gate u_history_gate (

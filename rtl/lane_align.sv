@@ -169,7 +169,9 @@ module lane_align (
   logic [20:0] shift_select;
   logic [19:0] shifted;
 
-  assign shift_select = cfg_code ? {1'b0, offset} : {char_phase[0], char_phase[9:1], 11'd0};
+  // Hunt offset 0 takes the newest word whole, as character phase 0 does, so
+  // every offset gives the word that ends in the newest symbol word.
+  assign shift_select = cfg_code ? {offset[0], offset[19:1], 1'b0} : {char_phase[0], char_phase[9:1], 11'd0};
 
   always_comb begin
     shifted = '0;
@@ -181,9 +183,12 @@ module lane_align (
   assign al_valid_next = in_valid && char_aligned && !cfg_code && !restart;
 
   // ALIGNED WORD
-  logic fec_word_valid;
-  logic word_first;
-  logic word_mid;
+  logic       fec_word_valid;
+  logic       word_first;
+  logic       word_mid;
+  logic [3:0] word_index;              // codeword position of the aligned word
+
+  assign word_index = (offset[0] && word_count == 4'd14) ? 4'd0 : word_count + 4'(offset[0]);
 
   always_ff @(posedge clk_core) begin
     al_word <= shifted;
@@ -200,8 +205,8 @@ module lane_align (
       al_valid <= al_valid_next;
       al_first <= al_valid_next && phase_new;
       fec_word_valid <= in_valid && cfg_code && !restart;
-      word_first <= word_count == phase;
-      word_mid <= word_count == phase_mid;
+      word_first <= word_index == phase;
+      word_mid <= word_index == phase_mid;
     end
   end
 
@@ -258,13 +263,15 @@ module lane_align (
     end
   end
 
+  // A restart in this cycle does not stop the word already aligned, which may
+  // be the last of a codeword.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       fec_valid <= 1'b0;
       fec_first <= 1'b0;
     end else begin
-      fec_valid <= fec_word_valid && sending_now && !restart;
-      fec_first <= fec_word_valid && word_first && block_locked && !restart;
+      fec_valid <= fec_word_valid && sending_now;
+      fec_first <= fec_word_valid && word_first && block_locked;
     end
   end
 

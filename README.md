@@ -43,7 +43,7 @@ Closed:
 - own checks: floorplan target check, scan shift simulation of both levels, four-state reset check (DR6)
 
 Open:
-- bench run `test=errors` fails on three RTL faults at a fall of `ser_lock` in 128b/150b (`tb/pending`, `doc/verification.rst`)
+- (closed) bench run `test=errors`: three RTL faults in `lane_align` and `descramble` fixed, all twelve runs pass (run B2)
 - clock trees, routing, GDS and the full sign-off run at both levels
 - SLVT share over 25% at both levels (no threshold-voltage recovery yet)
 - hold is not repaired before the clock tree
