@@ -14,10 +14,10 @@ COMMON := flow/common.tcl
 LANE := build/lea_lane
 TOP := build/lea_top
 
-.PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-views \
+.PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-route lane-final lane-views top-clock-tree \
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
         cases model model-test scan-lane scan-lane-bad scan-top reset-x reset-x-bad \
-        signoff-function signoff-early pictures ci FORCE
+        signoff-function signoff-function-top signoff-function-lane signoff-early pictures ci ci-serial FORCE
 .DELETE_ON_ERROR:
 
 all: lane-synth lane-place check-floorplan top-synth top-place
@@ -38,7 +38,7 @@ define run
 	@start=$$(date +%s); \
 	LEVEL_DIR=$(1) $(4) $(OPENROAD) $(2) > $(1)/logs/$(3).log 2>&1; status=$$?; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(1)/reports/run_times.txt; \
-	grep -E '^(Error|Floorplan|Scan|Stage|Timing|Check|Views)' $(1)/logs/$(3).log; \
+	grep -E '^(Error|Floorplan|Scan|Stage|Timing|Check|Views|Vt|Clock)' $(1)/logs/$(3).log; \
 	exit $$status
 endef
 
@@ -111,7 +111,7 @@ $(LANE)/stamps/detail_place: $(LANE)/results/3_global_place.odb flow/lea_lane/de
 $(LANE)/results/4_detail_place.odb: $(LANE)/stamps/detail_place
 	$(call run,$(LANE),flow/lea_lane/detail_place.tcl,detail_place)
 
-$(LANE)/stamps/views: $(LANE)/results/4_detail_place.odb flow/lea_lane/views.tcl $(LANE_STAGE) FORCE
+$(LANE)/stamps/views: $(LANE)/results/7_vt.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 LANE_VIEWS := $(addprefix $(LANE)/views/,lea_lane.lef lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib)
@@ -120,6 +120,54 @@ $(LANE_VIEWS) &: $(LANE)/stamps/views
 	$(call run,$(LANE),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss)
 	$(call run,$(LANE),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff)
 	$(call run,$(LANE),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt)
+
+$(LANE)/stamps/clock_tree: $(LANE)/results/4_detail_place.odb flow/lea_lane/clock_tree.tcl flow/clock_sram.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE)/results/5_clock_tree.odb: $(LANE)/stamps/clock_tree
+	$(call run,$(LANE),flow/lea_lane/clock_tree.tcl,clock_tree)
+
+$(LANE)/stamps/route: $(LANE)/results/5_clock_tree.odb flow/lea_lane/route.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE)/results/6_route.odb: $(LANE)/stamps/route
+	$(call run,$(LANE),flow/lea_lane/route.tcl,route)
+
+# THRESHOLD-VOLTAGE RECOVERY
+$(LANE)/stamps/vt: $(LANE)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+	$(call stamp)
+
+$(LANE)/results/7_vt.odb: $(LANE)/stamps/vt
+	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane)
+
+# GDS
+# KLayout streams the routed DEF with the kit's cell layouts. The fakerams
+# have no layout in the kit, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= /opt/eda/bin/python3
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach ram,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(ram).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define stream
+	@mkdir -p $(1)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/objects/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/results > $(1)/logs/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(CURDIR)/$(1)/results/7_vt.def \
+	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
+	  -rd tech_file=$(CURDIR)/$(1)/objects/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1 \
+	  || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+
+$(LANE)/final.gds: $(LANE)/results/7_vt.odb
+	$(call stream,$(LANE),lea_lane)
+
+$(LANE)/final.odb: $(LANE)/results/7_vt.odb
+	cp $< $@
+
+lane-clock-tree: $(LANE)/results/5_clock_tree.odb
+lane-route: $(LANE)/results/6_route.odb
+lane-final: $(LANE)/final.odb $(LANE)/final.gds
 
 lane-floorplan: $(LANE)/results/2_floorplan.odb
 lane-global-place: $(LANE)/results/3_global_place.odb
@@ -170,6 +218,14 @@ $(TOP)/stamps/detail_place: $(TOP)/results/3_global_place.odb flow/lea_top/detai
 $(TOP)/results/4_detail_place.odb: $(TOP)/stamps/detail_place
 	$(call run,$(TOP),flow/lea_top/detail_place.tcl,detail_place,VIEWS_DIR=$(LANE)/views)
 
+$(TOP)/stamps/clock_tree: $(TOP)/results/4_detail_place.odb flow/lea_top/clock_tree.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/results/5_clock_tree.odb: $(TOP)/stamps/clock_tree
+	$(call run,$(TOP),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(LANE)/views)
+
+top-clock-tree: $(TOP)/results/5_clock_tree.odb
+
 top-floorplan: $(TOP)/results/2_floorplan.odb
 top-place: $(TOP)/results/4_detail_place.odb
 
@@ -208,10 +264,14 @@ reset-x-bad:
 
 # SIGN-OFF
 # Function checks and the early constraint checks, each run in a folder of its own.
-SIGNOFF_FUNCTION := lock,design,bench
+SIGNOFF_FUNCTION := lock,design,bench,mutants
 
-signoff-function:
+signoff-function: signoff-function-top signoff-function-lane
+
+signoff-function-top:
 	signoff run signoff/lea_top.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_lea_top
+
+signoff-function-lane:
 	signoff run signoff/lea_lane.toml --only $(SIGNOFF_FUNCTION) --out build/signoff/ci_lea_lane
 
 signoff-early: $(LANE)/results/3_global_place.odb $(TOP)/results/1_synth.v
@@ -226,5 +286,111 @@ pictures: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_place.odb
 	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
 # CI
-# What CI runs on every landing, from a clean checkout.
-ci: model-test signoff-function ci-flow scan-lane scan-lane-bad reset-x reset-x-bad top-synth signoff-early
+# What CI runs on every landing, from a clean checkout. The mutants of the two
+# levels take about a quarter of an hour each, so the jobs run side by side.
+CI_SERIAL := model-test ci-flow scan-lane scan-lane-bad reset-x reset-x-bad top-synth signoff-early
+
+ci-serial:
+	$(MAKE) --no-print-directory $(CI_SERIAL)
+
+ci:
+	$(MAKE) --no-print-directory -j3 --output-sync=target signoff-function-top signoff-function-lane ci-serial
+
+# OWN TARGET CHECKS
+# The targets that sign-off does not measure, on each level's final database.
+# The partition's macros are judged by check_floorplan.tcl on that database,
+# and its utilization by the same script on the netlist of record.
+SCRIPTS := build/scripts
+LANE_FINAL ?= $(LANE)/final.odb
+TOP_FINAL ?= $(TOP)/final.odb
+TARGET_INPUTS := flow/check_targets.tcl flow/check_floorplan.tcl flow/lea_lane/settings.tcl $(COMMON)
+parasitics_dir = $(if $(wildcard build/signoff/$(1)/parasitics/SS.spef),PARASITICS_DIR=build/signoff/$(1)/parasitics)
+
+.PHONY: check-targets-lane check-targets-top check-targets-bad flat-timing flat-timing-bad flat-timing-placed
+
+check-targets-lane: $(LANE_FINAL) $(LANE)/reports/check_floorplan.txt $(TARGET_INPUTS)
+	@mkdir -p $(SCRIPTS)/lane
+	-@DATABASE=$(LANE_FINAL) $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane/floorplan_final.log 2>&1
+	@LEVEL=lea_lane DATABASE=$(LANE_FINAL) RECORD_FLOORPLAN=$(LANE)/reports/check_floorplan.txt \
+	  FINAL_FLOORPLAN=$(SCRIPTS)/lane/floorplan_final.log $(call parasitics_dir,lea_lane) \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/lane/targets.log 2>&1; status=$$?; \
+	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/lane/targets.log | tee $(SCRIPTS)/lane/targets.txt; \
+	grep -q '^Check targets' $(SCRIPTS)/lane/targets.log || tail -3 $(SCRIPTS)/lane/targets.log; exit $$status
+
+check-targets-top: $(TOP_FINAL) $(LANE_VIEWS) $(TARGET_INPUTS)
+	@mkdir -p $(SCRIPTS)/top
+	@LEVEL=lea_top DATABASE=$(TOP_FINAL) VIEWS_DIR=$(LANE)/views $(call parasitics_dir,lea_top) \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/top/targets.log 2>&1; status=$$?; \
+	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/top/targets.log | tee $(SCRIPTS)/top/targets.txt; \
+	grep -q '^Check targets' $(SCRIPTS)/top/targets.log || tail -3 $(SCRIPTS)/top/targets.log; exit $$status
+
+# The check must refuse a top whose xtrig_out[0] is moved to the west edge,
+# and name that pin.
+check-targets-bad: $(TOP_FINAL) $(LANE_VIEWS) $(TARGET_INPUTS) flow/bad_targets.tcl
+	@mkdir -p $(SCRIPTS)/bad
+	DATABASE=$(TOP_FINAL) BAD_DATABASE=$(SCRIPTS)/bad/moved_pin.odb $(OPENROAD) flow/bad_targets.tcl > $(SCRIPTS)/bad/bad_targets.log 2>&1
+	@if LEVEL=lea_top DATABASE=$(SCRIPTS)/bad/moved_pin.odb VIEWS_DIR=$(LANE)/views \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/bad/check.log 2>&1; then \
+	  echo "check_targets passed a pin on the wrong side"; exit 1; fi
+	@grep -q '^Target pin_sides: 1 pins off their side .* FAIL$$' $(SCRIPTS)/bad/check.log && \
+	  grep -q '^Error: pin xtrig_out\[0\] on W, not E$$' $(SCRIPTS)/bad/check.log || \
+	  { echo "check_targets failed for another reason"; grep -E '^(Target|Error)' $(SCRIPTS)/bad/check.log; exit 1; }
+	@grep -E '^(Error: pin|Target pin_sides)' $(SCRIPTS)/bad/check.log
+
+# FLAT TIMING
+# lea_top with the eight partitions as netlists, one session for each mode and
+# corner. Sign-off writes the netlists and parasitics of each level under
+# FLAT_DIR; flat-timing-placed lays out the placed levels the same way.
+FLAT_DIR ?= build/signoff
+FLAT_STAGE ?= final
+STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
+
+define flat_session
+MODE=$(1) CORNER=$(2) STAGE=$(FLAT_STAGE) REPORT_DIR=$(3) \
+  LANE_NETLIST=$(FLAT_DIR)/lea_lane/layout/final.v TOP_NETLIST=$(FLAT_DIR)/lea_top/layout/final.v \
+  LANE_SPEF=$(4)/$(2).spef TOP_SPEF=$(FLAT_DIR)/lea_top/parasitics/$(2).spef \
+  $(STA) flow/flat_timing.tcl > $(3).log 2>&1
+endef
+
+flat-timing: flow/flat_timing.tcl $(COMMON) constraints/lea_top.func.sdc constraints/lea_top.shift.sdc constraints/lea_top.ports.sdc
+	@mkdir -p $(SCRIPTS)/flat
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+	  $(call flat_session,$$mode,$$corner,$(SCRIPTS)/flat/$${mode}_$$corner,$(FLAT_DIR)/lea_lane/parasitics) || status=1; \
+	  grep -E '^(Error|Timing|Miss)' $(SCRIPTS)/flat/$${mode}_$$corner.log; \
+	done; done; exit $$status
+
+# The flat run must stop on a missing partition SPEF, and on one cut after its
+# first hundred nets, before it reports any slack.
+flat-timing-bad: flow/flat_timing.tcl $(COMMON)
+	@mkdir -p $(SCRIPTS)/flat_bad/missing $(SCRIPTS)/flat_bad/cut
+	@awk '/^\*D_NET/ { nets++ } nets <= 100' $(FLAT_DIR)/lea_lane/parasitics/SS.spef > $(SCRIPTS)/flat_bad/cut/SS.spef
+	@if $(call flat_session,func,SS,$(SCRIPTS)/flat_bad/missing_run,$(SCRIPTS)/flat_bad/missing); then \
+	  echo "flat timing ran without the partition's SPEF"; exit 1; fi
+	@grep -q '^Error: .*/missing/SS.spef can.t be read$$' $(SCRIPTS)/flat_bad/missing_run.log || \
+	  { echo "flat timing failed for another reason"; tail -5 $(SCRIPTS)/flat_bad/missing_run.log; exit 1; }
+	@if $(call flat_session,func,SS,$(SCRIPTS)/flat_bad/cut_run,$(SCRIPTS)/flat_bad/cut); then \
+	  echo "flat timing ran on a cut partition SPEF"; exit 1; fi
+	@grep -q '^Error: [0-9]* drivers lack parasitics' $(SCRIPTS)/flat_bad/cut_run.log || \
+	  { echo "flat timing failed for another reason"; tail -5 $(SCRIPTS)/flat_bad/cut_run.log; exit 1; }
+	@! grep -q 'worst slack' $(SCRIPTS)/flat_bad/cut_run.log || { echo "flat timing reported slack without parasitics"; exit 1; }
+	@grep -h '^Error' $(SCRIPTS)/flat_bad/missing_run.log $(SCRIPTS)/flat_bad/cut_run.log
+
+# Placed netlists with placement parasitics, for flat timing before routing.
+# The top's wires are estimated on M6 and M7, as its placement flow does. The
+# kit has one set of wire parasitics, so both corners share the estimate.
+PLACED := $(SCRIPTS)/placed
+
+flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_place.odb
+	@mkdir -p $(PLACED)/lea_lane/layout $(PLACED)/lea_lane/parasitics $(PLACED)/lea_top/layout $(PLACED)/lea_top/parasitics
+	printf '%s\n' 'source flow/common.tcl' 'load_libraries {slow SS}' 'read_db $(LANE)/results/4_detail_place.odb' \
+	  'source $$platform_dir/setRC.tcl' 'write_verilog $(PLACED)/lea_lane/layout/final.v' \
+	  'estimate_parasitics -placement -spef_file $(PLACED)/lea_lane/parasitics/SS.spef' \
+	  | $(OPENROAD) > $(PLACED)/lea_lane.log 2>&1
+	printf '%s\n' 'source flow/common.tcl' 'load_libraries {slow SS}' 'read_db $(TOP)/results/4_detail_place.odb' \
+	  'source $$platform_dir/setRC.tcl' 'set_wire_rc -signal -layers {M6 M7}' 'write_verilog $(PLACED)/lea_top/layout/final.v' \
+	  'estimate_parasitics -placement -spef_file $(PLACED)/lea_top/parasitics/SS.spef' \
+	  | $(OPENROAD) > $(PLACED)/lea_top.log 2>&1
+	cp $(PLACED)/lea_lane/parasitics/SS.spef $(PLACED)/lea_lane/parasitics/FF.spef
+	cp $(PLACED)/lea_top/parasitics/SS.spef $(PLACED)/lea_top/parasitics/FF.spef
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=$(PLACED) FLAT_STAGE=placed

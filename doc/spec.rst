@@ -697,7 +697,11 @@ East and west pins stand between 60 and 105 um from the south edge, below the
 strip that revision B removes. Partition pins are on M5 and M3: the lane
 inputs and scan pins on the south edge, and the rest (readout, error stream and
 watermark, timestamp, register bus, event and trigger, reset and clock, about
-510 pins) on the north edge, with the clock at its middle.
+510 pins) on the north edge, with the clock at its middle. The north pins stand
+between the halo boxes of the two capture banks (x = 21.2 to 85.8 um). The
+first routing of the partition with pins along the whole edge overflowed over
+the banks, where only M5 passes and the 2 um above them cannot take the jogs
+of the M3 pins (run L3).
 
 Timing budgets
 --------------

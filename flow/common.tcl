@@ -232,14 +232,20 @@ proc place_edge_pin {pin layer_name side position} {
 
 # Pins in order along an edge, spread evenly from one coordinate to another (um)
 # and alternated over the layers. A pin stays two tracks from the last one on its layer.
-proc place_edge_pins {pins side from to layers {blocked {}}} {
+# Within a span of {from to layer} (um) every pin takes that span's layer.
+proc place_edge_pins {pins side from to layers {blocked {}} {spans {}}} {
   set count [llength $pins]
   set step [expr {($to - $from) / $count}]
   set last {}
   set index 0
   foreach pin $pins {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set target [ord::microns_to_dbu [expr {$from + ($index + 0.5) * $step}]]
+    set along [expr {$from + ($index + 0.5) * $step}]
+    foreach span $spans {
+      lassign $span low high span_layer
+      if {$along >= $low && $along <= $high} { set layer $span_layer }
+    }
+    set target [ord::microns_to_dbu $along]
     if {[dict exists $last $layer]} {
       set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
       set target [expr {max($target, [dict get $last $layer] + 2 * $pitch)}]

@@ -82,6 +82,37 @@ standard-cell area of the level's own cells.
      -
      -
      - `top_place_a`_
+   * - L3
+     - lea_lane
+     - global route (failed)
+     - +53.5 (clock tree)
+     - 0
+     - +0.5 (clock tree)
+     - 1,319
+     -
+     -
+     - `lane_route_a`_
+   * - L4
+     - lea_lane
+     - global route (failed)
+     - +3.4 (clock tree)
+     - 0
+     - -5.5 (clock tree)
+     - 784
+     -
+     -
+     - `lane_route_a`_
+   * - L5
+     - lea_lane
+     - global route (failed)
+     - +122.2 (clock tree)
+     - 0
+     - -8.3 (clock tree)
+     - not finished (stopped)
+     -
+     -
+     - `lane_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
+.. _lane_route_a: lane_route_a.rst

@@ -149,14 +149,22 @@ place_edge_pins scan_en S [expr {$middle - 8}] [expr {$middle - 7}] M3
 
 # North: the clock at the middle, bank 0's readout and the error stream to the
 # west, the register chain, timestamp, sideband and bank 1's readout to the east.
+# The pins stay between the capture banks' halo boxes, and over the error log
+# and sideband RAMs they are on M5 alone. Over a RAM only M5 passes, and the
+# 2 um above it cannot take the jogs of a few hundred M3 pins.
 place_edge_pin clk_core M5 N [free_track M5 [ord::microns_to_dbu $middle] [dict get $blocked M5]]
+set north_from [expr {[ord::dbu_to_microns [[[$block findInst $bank0] getBBox] xMax]] + $macro_halo + 0.5}]
+set north_to [expr {[ord::dbu_to_microns [[[$block findInst $bank1] getBBox] xMin]] - $macro_halo - 0.5}]
 set west_pins [concat [bus cap_data 0 127] cap_valid cap_last cap_pend cap_grant cap_credit \
   err_credit err_valid [bus err_data 0 63] [bus err_wm 0 31]]
 set east_pins [concat rst_n [bus lane_id 0 2] evt trig ts_mark ts_clear [bus ts_low 0 31] \
   rbus_req rbus_we [bus rbus_addr 0 11] [bus rbus_wdata 0 31] rbus_ack [bus rbus_rdata 0 31] \
   [bus cap_user 0 31] [bus cap_data 128 255]]
-place_edge_pins $west_pins N 1.0 [expr {$middle - 0.5}] $pin_layers $blocked
-place_edge_pins $east_pins N [expr {$middle + 0.5}] [expr {$die_width - 1.0}] $pin_layers $blocked
+set ram_pair_from [expr {[ord::dbu_to_microns [[[$block findInst $error_log] getBBox] xMin]] - $macro_halo}]
+set ram_pair_to [expr {[ord::dbu_to_microns [[[$block findInst $sideband] getBBox] xMax]] + $macro_halo}]
+set over_rams [list [list $ram_pair_from $ram_pair_to M5]]
+place_edge_pins $west_pins N $north_from [expr {$middle - 0.5}] $pin_layers $blocked $over_rams
+place_edge_pins $east_pins N [expr {$middle + 0.5}] $north_to $pin_layers $blocked $over_rams
 
 check_pins_placed
 

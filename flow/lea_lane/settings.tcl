@@ -24,3 +24,17 @@ set clock_layers M2-M5
 # SCAN
 set chain_ports [dict create clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}]
 set max_chain_length 700
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# TIMING REPAIR
+# Hold inside a partition reads a few picoseconds worse in flat timing than
+# alone, so hold is repaired with a margin (ps).
+set hold_margin 10
+
+# FILL
+set fill_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -36,3 +36,12 @@ set max_chain_length 700
 
 # CROSS-TRIGGER
 set matrix_x 480.0
+
+# CLOCK TREE
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+
+# TIMING REPAIR
+set hold_margin 10

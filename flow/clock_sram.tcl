@@ -1,0 +1,74 @@
+# SRAM CLOCK PINS
+# The tree builder gives macros a tree of their own, which clocks the SRAMs
+# far ahead of the registers that they talk to. Their clock pins are taken off
+# the clock net before the tree is built and then put on the leaf net of the
+# nearest ungated leaf buffer, so they share the registers' insertion delay.
+
+proc sram_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match *fakeram* [$master getName]]} continue
+    lappend pins [$inst findITerm clk]
+  }
+  return $pins
+}
+
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach iterm [sram_clock_pins] {
+    lappend detached [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# A leaf buffer is ungated when the buffers above it lead to a port.
+proc ungated_leaf {inst} {
+  set seen 0
+  while {$seen < 32} {
+    set input {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq {} || [$input getNet] eq "NULL"} { return 0 }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+    incr seen
+  }
+  return 0
+}
+
+proc attach_sram_clocks {detached} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_leaf_* [$inst getName]] && [ungated_leaf $inst]} { lappend leaves $inst }
+  }
+  if {![llength $leaves]} { error "no ungated leaf buffer for the SRAM clocks" }
+
+  foreach entry $detached {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] found x y
+    set best {}
+    set best_distance {}
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq {} || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    foreach leaf_iterm [$best getITerms] {
+      if {[$leaf_iterm isOutputSignal]} { set net [$leaf_iterm getNet] }
+    }
+    $iterm connect $net
+    puts "Clock: [[$iterm getInst] getName]/clk on [$net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from [$best getName]"
+  }
+}

@@ -1,0 +1,59 @@
+source flow/common.tcl
+source flow/lea_lane/settings.tcl
+set level_dir $::env(LEVEL_DIR)
+
+load_libraries
+read_db $level_dir/results/5_clock_tree.odb
+set ::clock_tree_built 1
+read_constraints constraints/lea_lane.func.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL ROUTE
+# The partition routes on M5 and below, and the top owns M6 and up.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M5 0.3
+global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR AFTER GLOBAL ROUTE
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage repair
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules, so this finds nothing today.
+repair_antennas
+check_antennas
+
+# DETAILED ROUTE
+set_thread_count [ord::thread_count]
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+  -output_drc $level_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies legal
+
+write_db $level_dir/results/6_route.odb
+write_def $level_dir/results/6_route.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/6_route.v
+
+# REPORTS
+# The parasitics are those of the kit's extraction rules on the routed wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/results/6_route.spef
+report_placed_timing $level_dir/reports

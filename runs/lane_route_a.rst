@@ -1,0 +1,91 @@
+lea_lane clock tree and routing, revision A
+===========================================
+
+Runs L3 to L5 took the partition from detailed placement through the clock
+tree into global routing, with the RTL of commit a9f9b13. None of them passed
+global routing, so the partition has no detailed route, GDS or views from a
+routed database yet.
+
+Clock tree
+----------
+
+The tree starts at the clock pin in the middle of the north edge and is built
+with LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, root ``BUFx12f``), clock
+wires estimated on M5. The four SRAM clock pins are taken off the clock net
+before the tree is built and put on the nearest ungated leaf net afterwards,
+so that they do not get a macro tree of their own::
+
+  Clock: u_capture/u_bank0/u_ram/clk on clknet_leaf_13_clk_core_regs, 11.6 um from clkbuf_leaf_13_clk_core_regs
+  Clock: u_err_tag/u_log/u_log/u_ram/clk on clknet_leaf_15_clk_core_regs, 11.1 um from clkbuf_leaf_15_clk_core_regs
+
+The first tree (L3, without ``-balance_levels``) left 3,840 endpoints with
+hold misses, up to -66.5 ps, and hold repair stopped at its buffer limit
+(``RSZ-0060 Max buffer count reached``) after 4,993 buffers. With
+``-balance_levels`` and a 40% buffer limit, repair met hold within 0.5 ps
+but needed 5,543 buffers. The tree itself is the cause. The registers' clock
+arrivals at SS spread from about 127 ps to 330 ps, and two bits of one
+register (``err_wm[12]`` and ``err_wm[13]`` in ``err_log``) are 58 ps apart
+(L5, ``report_clock_skew``)::
+
+   127.00 source latency u_err_tag/u_log/err_wm[13]$_SDFF_PN0_/CLK ^
+  -185.34 target latency u_err_tag/u_log/err_wm[12]$_SDFF_PN0_/CLK ^
+   -82.07 hold skew
+
+The tree builder reports 107 sinks on a separate "macros" net, the clock gates
+among them, and balances the gated branches against the free ones only
+coarsely. The next run must bring the skew down before hold repair, with the
+gates' subtrees balanced, instead of adding more buffers.
+
+Global routing
+--------------
+
+L3 placed the 521 north pins along the whole north edge, alternating M5 and
+M3. Global routing overflowed (1,319 in total, 870 on M2) in the corners over
+the two capture banks::
+
+  M2              134592         71737           53.27%             5 /  0 / 870
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Over a bank only M5 passes, and an M3 pin there can only be reached through
+the 2 um between the bank and the edge. L4 kept the pins between the banks'
+halo boxes. The overflow fell to 784 and moved to the middle of the north
+edge, where the error log and sideband RAMs also stand 2 um below the edge.
+The nets in the overflowed cells were the readout (``cap_data``, 554 cells),
+``rbus_rdata``, ``err_data`` and ``ts_low``. L5 put every north pin over the
+RAM pair on M5 alone, and global routing still had overflow after 50 extra iterations and 12 more with the clock net's rule dropped (``GRT-0273``). The run was stopped there, without a final overflow figure, to free the cores for L6.
+
+The floorplan of the plan leaves the north edge blocked by macros except for
+two columns of about 16 um, through which about 520 north pins must reach the
+logic. Run L6 moves the RAM pair 20 um down from the north edge, which leaves
+a band above it for the pins (result below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - north pins
+     - hold buffers
+     - WNS after tree (ps)
+     - hold after repair (ps)
+     - overflow
+   * - L3
+     - whole edge, M3 and M5
+     - 5,543 (a first tree stopped at 4,993)
+     - +53.5
+     - +0.5
+     - 1,319
+   * - L4
+     - between the banks
+     - 5,522
+     - +3.4
+     - -5.5
+     - 784
+   * - L5
+     - between the banks, M5 over the RAM pair
+     - 5,731
+     - +122.2
+     - -8.3
+     - not finished (stopped)
+
+Not run: detailed routing, threshold-voltage recovery, GDS, views from the
+routed database and sign-off, since no run passed global routing.
