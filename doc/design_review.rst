@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 Faults DR1 to DR9 came from the first round and DR10 to DR13 from a second
-reading of the plan. Each row names the test or run that covers it. A test
+reading of the plan. DR14 was found by the partition's first routing runs and
+changes the floorplan, so it is listed here with the same columns. Each row names the test or run that covers it. A test
 marked *open* is not yet in place or not yet passing, and the reason is given
 in the last column.
 
@@ -124,3 +125,15 @@ in the last column.
        request is withdrawn when the acknowledge arrives, and ``reg_ack``
        falls only after ``reg_req``.
      - bench run ``test=resets``
+   * - DR14
+     - Partition with the error log and sideband RAMs 2 um below the north
+       edge: with the capture banks they block the north edge but for two
+       columns of about 16 um, and the 511 north pins cannot reach the logic.
+       Global routing overflowed by 1,319 (pins along the edge) and 784 (pins
+       between the banks).
+     - high
+     - The RAM pair stands 22 um below the north edge, and the north pins
+       stand between the banks' halo boxes, on M5 alone over the RAM pair.
+       Utilization is unchanged, since the halo boxes stay disjoint.
+     - runs L3 to L6 (``runs/lane_route_a.rst``); the floorplan check holds
+       the RAM pair at 22 um

@@ -672,7 +672,7 @@ is proved equal to it.
 In each partition, capture bank 0 sits at the west edge mirrored (MY) and bank
 1 at the east edge (R0), both 2 um inside the west, east and north edges, so
 both pin edges face the middle. The error log (R0) and the sideband RAM (MY)
-stand back to back, 4 um apart, in the middle, 2 um below the north edge.
+stand back to back, 4 um apart, in the middle, 22 um below the north edge.
 Logic flows from south to north: input, alignment and decoders in the band
 under the capture banks, the RS decoder across that band, then stripper,
 elastic buffer and capture in the middle column between the banks, with
@@ -698,10 +698,12 @@ strip that revision B removes. Partition pins are on M5 and M3: the lane
 inputs and scan pins on the south edge, and the rest (readout, error stream and
 watermark, timestamp, register bus, event and trigger, reset and clock, about
 510 pins) on the north edge, with the clock at its middle. The north pins stand
-between the halo boxes of the two capture banks (x = 21.2 to 85.8 um). The
-first routing of the partition with pins along the whole edge overflowed over
-the banks, where only M5 passes and the 2 um above them cannot take the jogs
-of the M3 pins (run L3).
+between the halo boxes of the two capture banks (x = 21.2 to 85.8 um), on M5
+alone over the error log and sideband RAMs. The band of 20 um between those
+RAMs and the north edge carries the pins' wires to the logic. With the RAMs 2
+um below the edge, as first planned, the north edge was blocked by macros
+except for two columns of about 16 um, and global routing overflowed there
+(runs L3 to L5, design review DR14).
 
 Timing budgets
 --------------

@@ -6,6 +6,7 @@ set target_width 107.0
 set target_utilization 0.50
 set target_halo 2.0
 set target_inset 2.0
+set pair_inset 22.0                    ;# error log and sideband RAMs, below the north edge
 set target_gap 4.0
 set target_chain_length 700
 set target_top_layer M5
@@ -115,7 +116,8 @@ if {[llength $macros] != 4 || $bank1 eq "" || $error_log eq "" || $sideband eq "
     }
     lassign [box_of [$macro getBBox]] x0 y0 x1 y1
     set north [expr {$core_y1 - $y1}]
-    if {$north < $target_inset || $north >= $target_inset + $tolerance} {
+    set inset [expr {$macro in [list $error_log $sideband] ? $pair_inset : $target_inset}]
+    if {$north < $inset || $north >= $inset + $tolerance} {
       lappend problems "[$macro getName] stands [format %.3f $north] um below the north edge"
     }
   }

@@ -17,6 +17,9 @@ proc sram_clock_pins {} {
 proc detach_sram_clocks {} {
   set detached {}
   foreach iterm [sram_clock_pins] {
+    if {![llength [[$iterm getNet] getBTerms]]} {
+      error "[[$iterm getInst] getName] is clocked by [[$iterm getNet] getName], not by a clock port"
+    }
     lappend detached [list $iterm [[$iterm getNet] getName]]
     $iterm disconnect
   }

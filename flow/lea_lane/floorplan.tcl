@@ -93,10 +93,11 @@ lassign [master_size $error_log] log_width log_height
 lassign [master_size $sideband] side_width side_height
 set pair_x [expr {($core_west + $core_east - $log_width - $ram_gap - $side_width) / 2}]
 set pair_x [expr {round($pair_x * 1000) / 1000.0}]
-place_macro -macro_name $error_log -orientation R0 \
-  -location [list $pair_x [below_edge [expr {$core_north - $macro_inset}] $log_height]]
-place_macro -macro_name $sideband -orientation MY \
-  -location [list [expr {$pair_x + $log_width + $ram_gap}] [below_edge [expr {$core_north - $macro_inset}] $side_height]]
+# The RAM pair stands below the north edge by more than the inset, so that the
+# north pins reach the logic over it.
+set pair_top [expr {$core_north - $macro_inset - $ram_pair_drop}]
+place_macro -macro_name $error_log -orientation R0 -location [list $pair_x [below_edge $pair_top $log_height]]
+place_macro -macro_name $sideband -orientation MY -location [list [expr {$pair_x + $log_width + $ram_gap}] [below_edge $pair_top $side_height]]
 
 foreach name [list $bank0 $bank1 $error_log $sideband] {
   [$block findInst $name] setPlacementStatus FIRM

@@ -30,6 +30,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage repair
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this finds nothing today.
@@ -38,7 +39,7 @@ check_antennas
 
 # DETAILED ROUTE
 set_thread_count [ord::thread_count]
-detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+detailed_route \
   -output_drc $level_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
 
 # FILL

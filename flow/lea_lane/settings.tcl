@@ -4,6 +4,7 @@ set utilization 0.50
 set macro_halo 2.0
 set macro_inset 2.0
 set ram_gap 4.0
+set ram_pair_drop 20.0
 
 # PLACEMENT
 set place_density 0.65
