@@ -17,7 +17,7 @@ TOP := build/lea_top
 .PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-route lane-final lane-views top-clock-tree \
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
         cases model model-test scan-lane scan-lane-bad scan-top reset-x reset-x-bad \
-        signoff-function signoff-function-top signoff-function-lane signoff-early pictures ci ci-serial FORCE
+        signoff-function signoff-function-top signoff-function-lane signoff-early pictures ci ci-serial formal formal-bad FORCE
 .DELETE_ON_ERROR:
 
 all: lane-synth lane-place check-floorplan top-synth top-place
@@ -262,6 +262,14 @@ reset-x:
 reset-x-bad:
 	tests/reset_x/run.sh --bad
 
+# FORMAL
+# Elastic buffer occupancy at EB_ENTRIES 4 and 16, and its bad inputs.
+formal:
+	tests/formal/run.sh
+
+formal-bad:
+	tests/formal/run.sh --bad
+
 # SIGN-OFF
 # Function checks and the early constraint checks, each run in a folder of its own.
 SIGNOFF_FUNCTION := lock,design,bench,mutants
@@ -288,7 +296,7 @@ pictures: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_place.odb
 # CI
 # What CI runs on every landing, from a clean checkout. The mutants of the two
 # levels take about a quarter of an hour each, so the jobs run side by side.
-CI_SERIAL := model-test ci-flow scan-lane scan-lane-bad reset-x reset-x-bad top-synth signoff-early
+CI_SERIAL := model-test formal formal-bad ci-flow scan-lane scan-lane-bad reset-x reset-x-bad top-synth signoff-early
 
 ci-serial:
 	$(MAKE) --no-print-directory $(CI_SERIAL)

@@ -35,8 +35,9 @@ in the last column.
      - high
      - The port is arbitrated every cycle, reads need a readout credit, and
        writes take the port from half full.
-     - bench run ``test=workload`` at the chosen depth and at
-       ``EB_ENTRIES`` 4 (open: the bounded occupancy proof is not written)
+     - bench run ``test=workload`` at the chosen depth (16), and again at
+       ``EB_ENTRIES`` 4 as an extra bench; the occupancy proof
+       ``tests/formal`` (PDR, unbounded) at depths 4 and 16
    * - DR3
      - Lane 0's event travels about 840 um to the east edge. At one partition
        pitch a cycle ``xtrig_out`` came at edge 12 or later.

@@ -306,7 +306,11 @@ Readout has it while the elastic buffer holds fewer than ``EB_ENTRIES/2`` full
 entries. From that point every full entry is written ahead of the next read.
 A read is issued only against a readout credit, so an upload stall never holds
 the port. At 0.533 dwords a cycle half the buffer fills in 30 cycles at eight
-entries, so a capture stall never reaches it.
+entries, so a capture stall never reaches it. In fact the buffer never holds
+more than ``EB_ENTRIES/2`` entries, the one being filled included, at any
+input rate, because from half full capture takes an entry every cycle. The
+occupancy proof (``make formal``) shows this at depths 4 and 16, with the
+readout grants and credits free.
 
 A trigger (the ``trig`` input) takes effect when capture is enabled and no
 window is filling or waiting. The row that the next entry goes to becomes the

@@ -215,6 +215,22 @@ after the lane lost ``ser_lock``. Three faults in ``lane_align`` and
      - Decoding and FEC, "Block 0 leaves 27 cycles after the codeword's last
        word, and block 1 in the next cycle, with or without gaps."
 
+Occupancy proof
+---------------
+
+``make formal`` runs ``tests/formal/run.sh``, which proves with SymbiYosys
+(``abc pdr``, unbounded) that ``elastic_buf`` in front of ``capture`` never
+holds more than ``EB_ENTRIES/2`` entries, never raises ``inc_eb_overflow`` and
+loses no dword, at depths 4 and 16. The stripper's output is limited to 8
+dwords in any 15 cycles, and the grants, credits, trigger and configuration
+are free, so readout may stall in any pattern. Two covers show that the
+half-full state and a read that holds the port while an entry waits are
+reached. ``make formal-bad`` moves the write-priority threshold to a full
+buffer, and the proof must then fail (at cycle 47, depth 4). The SRAMs and the
+clock gate are black boxes, and a cone check fails the run if one of them can
+reach a property. The bad case runs at depth 4 only, since at depth 16 the
+shortest overflow trace is longer than 160 cycles.
+
 Decisions
 ---------
 
@@ -249,8 +265,8 @@ Not covered
 -----------
 
 - Counter saturation at 0xFFFF_FFFF, which needs 2^32 events.
-- ``EB_ENTRIES`` at 4: the bench cannot override the package, so the depth-4
-  runs of DR2 and DR9 need a second build with ``LEA_EB_ENTRIES`` defined.
+- ``EB_ENTRIES`` at 4 is run only in ``test=workload`` (an extra bench built
+  with ``LEA_EB_ENTRIES=4``), since every depth-4 run doubles the bench's time.
 - The scan ports, which are only stitched after placement.
 - A loss of block lock by four codewords with bad headers. The specification
   can be read to go on hunting from the lost boundary (as the RTL and the
