@@ -84,3 +84,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after placement"
+
+# DEPTH 4
+# The workload run again with the elastic buffer at its smallest depth.
+[[extra_bench]]
+top = "lea_tb"
+files = ["rtl/cap_read.sv", "rtl/cap_stage.sv", "rtl/err_merge.sv", "rtl/err_node.sv", "rtl/event_counter.sv", "rtl/item_queue.sv", "rtl/lea_sync.sv", "rtl/lea_top.sv", "rtl/reg_port.sv", "rtl/rst_sync.sv", "rtl/ts_gen.sv", "rtl/xtrig.sv", "tb/lea_tb_pkg.sv", "tb/lea_tb.sv"]
+defines = ["LEA_EB_ENTRIES=4"]
+plusargs = ["+test=workload +seed=1"]
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "elastic_buf"
+text = ["if (st_valid && !accept) begin"]
+reason = "capture pops an entry in every cycle once half the entries are full, and an entry takes four cycles to fill, so no input fills every entry and no dword is lost"
+
+[[coverage.exclude]]
+module = "err_log"
+text = ["end else if (pending_valid) begin"]
+reason = "a marker waits in the pending register only while the write register holds an item, so the write register's branch above always comes first"
