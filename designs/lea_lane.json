@@ -81,9 +81,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
+      "+test=xtrig +seed=1",
+      "+test=prims +seed=1",
       "+test=errors +seed=1",
+      "+test=burst +seed=1",
+      "+test=merge +seed=1",
+      "+test=boundary +seed=1",
+      "+test=protect +seed=1",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=resets +seed=2",
+      "+test=transfer +seed=1",
+      "+test=registers +seed=1"
     ],
     "instance": "dut.u_lane0"
   },

@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. WNS and TNS are setup
-at SS with the 5% derates and 27 ps uncertainty, hold is at FF with ideal
-clocks (before the clock tree, so it is only a record). Overflow and DRC count
+at SS with the 5% derates and 27 ps uncertainty, hold is at FF. Before the
+clock tree the clocks are ideal and hold is only a record; rows marked
+"clock tree" give the figures after the tree and its repair. Overflow and DRC count
 stay empty until a run reaches global and detailed routing. Area is the
 standard-cell area of the level's own cells.
 

@@ -9,26 +9,29 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-This is revision A at detailed placement. Nothing is routed or signed off yet.
+This is revision A. Both levels are placed; the partition has a clock tree and
+has reached global routing, which still overflows at its north pins. Nothing
+is routed or signed off yet.
 
 ![lea_lane placed, run L2](runs/lane_place_a.png)
 
 ## Targets
 
-Figures are from commit f82d6e3 and the runs in `runs/runs.rst` unless noted.
+Figures are from commit 9fcb360 and the runs in `runs/runs.rst` unless noted.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, placed WNS at SS (placement target -44 ps) | 888.8 ps | lea_lane +49.6 ps, lea_top -11.3 ps | L2, T4 (before the last `lane_align` fix; the partition then placed at +53.9 ps) |
-| cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, `test=xtrig` |
-| line rate, sustained workload | 100% | 100.00% | bench `test=workload` |
-| partition utilization | 50% (A), 55% (B) | 49.87% (A); B not built | L2 |
+| clock period, WNS at SS | 888.8 ps | lea_lane +166.3 ps placed, +122.2 ps after the clock tree; lea_top -11.3 ps placed | L5; T4 (an older partition netlist) |
+| hold at FF | closes | lea_lane -8.3 ps after the clock tree and 5,731 hold buffers | L5 |
+| cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, `test=xtrig` (run B2) |
+| line rate, sustained workload | 100% | 100.00% | bench `test=workload` (run B2) |
+| partition utilization | 50% (A), 55% (B) | 49.90% (A); B not built | L5, `make check-floorplan` |
 | channels between partitions | at most 12 um | 6 um | T4 floorplan |
-| SLVT share | at most 25% of cells | 27.6% (lea_lane), 27.0% (lea_top): missed | L2, T4 |
+| SLVT share | at most 25% of cells | lea_lane 24.73% after the clock tree, only because 5,731 hold buffers add to the count (31.6% placed); lea_top 28.1% placed: missed | L5, T4, `flow/check_targets.tcl` |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels | |
 | port budgets | south 320, north 400, east 480, register 2,000 ps | in the constraints; sign-off timing not run | |
 | static IR drop | 3% per rail | not measured (no routed layout) | |
-| partition size | about 24,000 cells (plan) | 21,618 cells at `EB_ENTRIES` = 16 | first synthesis |
+| partition size | about 24,000 cells (plan) | 21,529 cells at `EB_ENTRIES` = 16 | synthesis of commit 9fcb360 |
 | top size | about 11,600 cells (plan) | 29,636 cells | first synthesis |
 
 ## Status
@@ -38,16 +41,17 @@ Closed:
 - Murphi models of the merge node and the stripper (`make model`, about 4 minutes)
 - Python reference model and generated cases (`model/`, `tests/cases/`)
 - RTL of both levels at full size: 8 partitions, 32 SRAMs, about 202,600 cells
-- top-level testbench: 11 of 12 runs pass on the RTL
+- top-level testbench: all twelve runs pass on the RTL (run B2), and the workload run again at `EB_ENTRIES` 4; mutants at both levels in CI
+- elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes; flow through detailed placement at both levels
-- own checks: floorplan target check, scan shift simulation of both levels, four-state reset check (DR6)
+- own checks: floorplan target check, scan shift simulation of both levels, four-state reset check (DR6), target check (`make check-targets-lane`, `check-targets-top`, with `check-targets-bad`) and flat timing (`make flat-timing`, with `flat-timing-bad`), the last two so far run only on placed databases
 
 Open:
-- (closed) bench run `test=errors`: three RTL faults in `lane_align` and `descramble` fixed, all twelve runs pass (run B2)
-- clock trees, routing, GDS and the full sign-off run at both levels
-- SLVT share over 25% at both levels (no threshold-voltage recovery yet)
-- hold is not repaired before the clock tree
-- mutants and coverage are not in CI yet
+- partition routing: with the RAM pair moved 20 um down (DR14) global routing has no overflow (run L6), but setup falls to -238.6 ps after the incremental reroute of the repairs, and GDS, views from the routed partition and the full sign-off run are not reached at either level (`runs/lane_route_a.rst`)
+- partition clock tree: register arrivals spread over about 200 ps, so hold repair adds about 5,700 buffers
+- top: clock tree, power grid on M6 to M9 with the bump points as sources, routing and GDS not run; the top was last placed (T4) on an older partition netlist
+- SLVT share over 25% at lea_top; the recovery stage (`flow/vt_recovery.tcl`) is written but has not run
+- coverage is not in CI yet, and RTL freeze is not declared
 - revision B
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 2.5 times the plan's size, mostly the merge queues and the readout buffer
@@ -64,7 +68,9 @@ Icarus Verilog 13, Python 3 and, for `make model`, rumur (Debian package).
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs the model self-test, the
-function checks of sign-off (lock, design, bench) at both levels, the partition
+function checks of sign-off (lock, design, bench, mutants) at both levels, the partition
 flow through global placement with the floorplan check and its failure
 demonstration, the scan shift simulation, the four-state reset check, the top's
-synthesis and `signoff run --early` at both levels.
+synthesis and `signoff run --early` at both levels. The two levels' mutant runs
+take about a quarter of an hour each and run beside the rest, three jobs at a
+time, so CI takes about 20 minutes.
