@@ -1,10 +1,10 @@
 lea_lane clock tree and routing, revision A
 ===========================================
 
-Runs L3 to L5 took the partition from detailed placement through the clock
-tree into global routing, with the RTL of commit a9f9b13. None of them passed
-global routing, so the partition has no detailed route, GDS or views from a
-routed database yet.
+Runs L3 to L6 took the partition from detailed placement through the clock
+tree into routing, with the RTL of commit a9f9b13. L3 to L5 overflowed in
+global routing. L6, with the error log and sideband RAMs 20 um lower, routed
+globally with no overflow and went on to detailed routing.
 
 Clock tree
 ----------
@@ -56,8 +56,29 @@ RAM pair on M5 alone, and global routing still had overflow after 50 extra itera
 
 The floorplan of the plan leaves the north edge blocked by macros except for
 two columns of about 16 um, through which about 520 north pins must reach the
-logic. Run L6 moves the RAM pair 20 um down from the north edge, which leaves
-a band above it for the pins (result below).
+logic. Run L6 moved the RAM pair 20 um down from the north edge, which leaves
+a band above it for the pins (design review DR14). Global routing then
+finished with no overflow::
+
+  M2              134622         60521           44.96%             0 /  0 /  0
+  M3              262377        130430           49.71%             0 /  0 /  0
+  M4              199908         58597           29.31%             0 /  0 /  0
+  M5              182600         47518           26.02%             0 /  0 /  0
+
+Repair after global routing met setup (+17.7 ps) and hold (135 more
+buffers). The incremental reroute of the repaired nets then gave -238.6 ps
+(``Stage repair``). The worst path runs from ``read_index[0]`` in
+``elastic_buf`` through a ``BUFx2`` that drives 56 fF with a 274 ps slew, to
+the write data of capture bank 1::
+
+   10   56.3  273.6   87.1  489.9 v u_elastic_buf/_07183_/Y (BUFx2_ASAP7_75t_L)
+   10   40.7  190.1  293.9  783.8 v u_elastic_buf/_09504_/Y (BUFx2_ASAP7_75t_SL)
+                            -238.6   slack (VIOLATED)
+
+The reroute also dropped the clock rule of a gated clock's root net to
+relieve congestion (``GRT-0273``). The route stage needs a second electrical
+and timing repair after the incremental reroute, and the write-data fan-out of
+the elastic buffer to the far bank needs buffering before the tree.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +107,14 @@ a band above it for the pins (result below).
      - +122.2
      - -8.3
      - not finished (stopped)
+   * - L6
+     - as L5, RAM pair 20 um lower
+     - 6,015
+     - +10.5
+     - -5.1
+     - 0
 
-Not run: detailed routing, threshold-voltage recovery, GDS, views from the
-routed database and sign-off, since no run passed global routing.
+Not run: GDS, views from the routed database and sign-off. L6 ran from a
+copy of the floorplan script with the RAM pair moved, in its own build
+folder; the committed floorplan script gives the same placement of the RAMs
+and is held to it by the floorplan check.

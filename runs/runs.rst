@@ -113,6 +113,16 @@ standard-cell area of the level's own cells.
      -
      -
      - `lane_route_a`_
+   * - L6
+     - lea_lane
+     - detailed route
+     - -238.6 (global route, after repair)
+     - -9,452
+     - +10.0 (repair target)
+     - 0
+     - L6_DRC
+     -
+     - `lane_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

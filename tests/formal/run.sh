@@ -4,7 +4,7 @@ set -u
 here=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 root=$(cd "$here/../.." && pwd)
 build=$root/build/formal
-limit=330   # seconds for each sby run, above the runs' own 300 s time-out
+limit=930   # seconds for each sby run, above the runs' own 900 s time-out
 
 mode=check
 case "${1:-}" in

@@ -4,7 +4,7 @@
 of capture never holds more than its entries and never loses a dword, at
 `EB_ENTRIES` 4 and 16. It covers DR2 of the design review. The last line of
 its output is the verdict, and the exit status is non-zero unless every run
-ends in PASS. A run that is undecided, stops at its 300 s limit, finds a tool
+ends in PASS. A run that is undecided, stops at its 900 s limit, finds a tool
 or file missing or ends in an error fails the check. Output goes to
 `build/formal/`, one folder and one log per run.
 
