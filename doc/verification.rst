@@ -215,6 +215,41 @@ after the lane lost ``ser_lock``. Three faults in ``lane_align`` and
      - Decoding and FEC, "Block 0 leaves 27 cycles after the codeword's last
        word, and block 1 in the next cycle, with or without gaps."
 
+Mutants
+-------
+
+CI runs ``signoff run --only lock,design,bench,mutants`` at both levels. The
+partition is tested where it stands (``dut.u_lane0``) by all twelve runs. In
+the CI run of commit 3d60d3d both levels met the bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - drawn over all modules
+     - drawn in control logic
+     - time
+   * - ``lea_top``
+     - 26 of 30 caught, 1 equivalent
+     - 16 of 20 caught, 1 equivalent
+     - 702 s
+   * - ``lea_lane``
+     - 29 of 30 caught, 1 equivalent, 1 set aside
+     - 16 of 20 caught
+     - 349 s
+
+The survivors are weaknesses of the bench and get better tests next:
+
+- ``reg_port`` bit 31 of the returned read data of the second source stuck at 0
+- ``u_ts_gen.u_sync.stage1`` inverted, and ``lane_ts_clear[1]`` stuck at 0 in ``ts_gen``
+- the error log RAM's write enable stuck at 1 (lane 0)
+- ``err_log`` read and credit terms (``credit_next``, ``head_valid_next``, ``read_q``, the credit constant, ``take_record`` in the drop term)
+- ``high_credit`` stuck at 1 in the second merge branch
+- ``log_drop_q`` stuck at 0 in ``lane_regs``
+- bit 2 of the block phase step in ``lane_align``, and ``active && !finish`` stuck at 1 in ``rs_chien``
+
+Coverage is not yet in CI.
+
 Occupancy proof
 ---------------
 

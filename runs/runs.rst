@@ -120,7 +120,7 @@ standard-cell area of the level's own cells.
      - -9,452
      - +10.0 (repair target)
      - 0
-     - L6_DRC
+     - 6,813 in the first iteration at 80%
      -
      - `lane_route_a`_
 
