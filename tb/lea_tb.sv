@@ -479,6 +479,15 @@ module lea_tb;
       gen_primitive(lane, PRIM_ALIGN);
   endfunction
 
+  // A bit slip: filler bits go out ahead of the bits still waiting, so every
+  // later character starts that many bits later on the line.
+  function automatic void gen_slip(input int lane, input int bits);
+    gen_bits[lane] = (gen_bits[lane] << bits) | 128'(20'h5_5555 >> (20 - bits));
+    gen_char_mark[lane] = gen_char_mark[lane] << bits;
+    gen_dword_mark[lane] = gen_dword_mark[lane] << bits;
+    gen_count[lane] += bits;
+  endfunction
+
   function automatic void gen_refill(input int lane);
     logic [12:0] entry;
     while (gen_count[lane] < 20) begin
@@ -1032,6 +1041,7 @@ module lea_tb;
   // TIMESTAMP SYNC AND CROSS-TRIGGER INPUT
   int ts_sync_left = 0;
   bit ts_sync_request = 1'b0;
+  bit ts_sync_hold = 1'b0;        // keep ts_sync high after its rise until this falls
   longint ts_sync_edges [$];      // edge that first samples each rising ts_sync
   logic [7:0] xtrig_in_request = '0;
   longint xtrig_in_edge = 0;
@@ -1042,7 +1052,8 @@ module lea_tb;
       xtrig_in_edge = cycle + 1;
     xtrig_in_request = '0;
     if (ts_sync_left > 0) begin
-      ts_sync_left--;
+      if (!(ts_sync_hold && ts_sync_left == 7))
+        ts_sync_left--;
       if (ts_sync_left == 6)
         ts_sync = 1'b0;
     end else if (ts_sync_request) begin
@@ -1747,6 +1758,7 @@ module lea_tb;
     options.err_mode = READY_RANDOM;
     cap_low_percent = 25;
     err_low_percent = 25;
+    $display("elastic buffer: %0d entries", EB_ENTRIES);
     $display("FIGURE sustained_start_ns %0d", longint'($realtime));
     run_case("sustained_150b", options);
     $display("FIGURE sustained_end_ns %0d", longint'($realtime));
@@ -1777,6 +1789,56 @@ module lea_tb;
     core_reset_only();
     latency_phase(4, 11, 8);
     $display("FIGURE xtrig_latency_cycles %0d", xtrig_max_latency);
+    core_reset_only();
+    phase_move(8);
+  endtask
+
+  // Every lane slips by 3 to 7 bits while it sends ALIGNs, so its commas show
+  // a new phase and the lane moves to it. The characters decoded around the
+  // move are not judged. Afterwards every error must give its record and its
+  // cross-trigger pulse again.
+  task automatic phase_move(input int duty);
+    logic [31:0] align_before [LANES];
+    logic [31:0] align_after;
+    int slip;
+    map_lanes_to_outputs();
+    xtrig_mode = XT_OFF;
+    for (int lane = 0; lane < LANES; lane++)
+      gen_restart(lane, duty, (5 * lane + 2) % 20);
+    wait_core(60 * 15 / duty);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_read(lane, LREG_ALIGN, align_before[lane]);
+    for (int lane = 0; lane < LANES; lane++)
+      gen_slip(lane, 3 + lane % 5);
+    wait_core(80 * 15 / duty);
+    for (int lane = 0; lane < LANES; lane++) begin
+      slip = 3 + lane % 5;
+      lane_read(lane, LREG_ALIGN, align_after);
+      if (align_after[4:0] > 5'd9 || (int'(align_after[4:0]) - int'(align_before[lane][4:0]) + 10) % 10 != slip)
+        fail($sformatf("lane %0d: ALIGN phase %0d after a slip of %0d bits from phase %0d", lane, align_after[4:0], slip,
+                       align_before[lane][4:0]));
+      $display("phase move: lane %0d from phase %0d to %0d", lane, align_before[lane][4:0], align_after[4:0]);
+    end
+    err_log.delete();
+    gen_expect.delete();
+    flush_events();
+    xtrig_mode = XT_STRICT;
+    for (int step = 0; step < 4; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        gen_data(lane, 1);
+        gen_error(lane, step % 2 == 0 ? 1 : 2, (step + lane) % 4);
+        gen_data(lane, 1);
+      end
+      wait_generators_idle();
+      wait_core(24 * 15 / duty);
+    end
+    wait_core(40);
+    for (int lane = 0; lane < LANES; lane++)
+      if (xt_head[lane] != xt_tail[lane])
+        fail($sformatf("lane %0d: %0d errors after the phase move gave no cross-trigger pulse", lane,
+                       (xt_tail[lane] - xt_head[lane] + XT_RING) % XT_RING));
+    check_gen_records("errors after a phase move", RECORD_LATENCY_8B10B);
+    xtrig_mode = XT_OFF;
   endtask
 
   task automatic test_prims();
@@ -2462,6 +2524,143 @@ module lea_tb;
       end
   endtask
 
+  // FULL ERROR LOGS
+  // Records before the clears are matched by time, which is a fixed number of
+  // cycles after each error, so the records that a full log dropped are known
+  // one by one. Each record that follows dropped ones carries the drop bit.
+  localparam int LOG_FILL_RECORDS = 320;
+
+  task automatic check_full_logs(input int fill_count, input logic [15:0] marker_base);
+    int expect_before [LANES][$];
+    int expect_after [LANES][$];
+    int next_before [LANES];
+    int next_after [LANES];
+    int dropped [LANES];
+    int markers;
+    int lane;
+    int skipped;
+    bit offset_valid;
+    logic [31:0] offset;
+    logic [31:0] value;
+    logic [63:0] item;
+    gen_expect_t expected;
+    for (int i = 0; i < gen_expect.size(); i++)
+      if (i < fill_count)
+        expect_before[gen_expect[i].lane].push_back(i);
+      else
+        expect_after[gen_expect[i].lane].push_back(i);
+    for (int k = 0; k < LANES; k++) begin
+      next_before[k] = 0;
+      next_after[k] = 0;
+      dropped[k] = 0;
+    end
+    markers = 0;
+    offset_valid = 1'b0;
+    offset = '0;
+
+    foreach (err_log[n]) begin
+      item = err_log[n].data;
+      if (item[REC_MARKER]) begin
+        markers++;
+        if (item[MARK_SEQ_HI:MARK_SEQ_LO] != marker_base + 16'(markers) || !item[MARK_CLEAR] || item[31:0] != 0)
+          fail($sformatf("full logs: marker %016h, expected a clear with sequence %0d and high time 0", item,
+                         marker_base + 16'(markers)));
+        continue;
+      end
+      lane = int'(item[62:60]);
+      if (markers == 1)
+        fail($sformatf("full logs: record %016h between the markers of two clears with no error between them", item));
+
+      if (markers == 0) begin
+        if (!offset_valid) begin
+          if (expect_before[lane].size() == 0)
+            fail($sformatf("full logs: record %016h from a lane that sent none", item));
+          offset_valid = 1'b1;
+          offset = item[31:0] - 32'(gen_expect[expect_before[lane][0]].edge0);
+        end
+        skipped = 0;
+        while (next_before[lane] < expect_before[lane].size() &&
+               32'(gen_expect[expect_before[lane][next_before[lane]]].edge0) + offset != item[31:0]) begin
+          skipped++;
+          next_before[lane]++;
+        end
+        if (next_before[lane] >= expect_before[lane].size())
+          fail($sformatf("full logs: record %016h of lane %0d has the time of no error sent", item, lane));
+        expected = gen_expect[expect_before[lane][next_before[lane]]];
+        next_before[lane]++;
+      end else begin
+        if (next_after[lane] >= expect_after[lane].size())
+          fail($sformatf("full logs: record %016h of lane %0d after the clears, beyond the %0d sent", item, lane,
+                         expect_after[lane].size()));
+        skipped = next_after[lane] == 0 ? expect_before[lane].size() - next_before[lane] : 0;
+        next_before[lane] = expect_before[lane].size();
+        expected = gen_expect[expect_after[lane][next_after[lane]]];
+        next_after[lane]++;
+      end
+
+      if (item[59:58] != expected.kind || item[REC_COUNT_HI:REC_COUNT_LO] != expected.count)
+        fail($sformatf("full logs: record %016h, expected class %0d count %0d from edge %0d", item, expected.kind,
+                       expected.count, expected.edge0));
+      if (item[REC_DROP] != (skipped != 0))
+        fail($sformatf("full logs: record %016h of lane %0d has drop bit %0d after %0d dropped records", item, lane,
+                       item[REC_DROP], skipped));
+      dropped[lane] += skipped;
+    end
+
+    if (markers != 2)
+      fail($sformatf("full logs: %0d markers for two clears", markers));
+    for (int k = 0; k < LANES; k++) begin
+      if (next_after[k] != expect_after[k].size())
+        fail($sformatf("full logs: lane %0d sent %0d of its %0d records after the clears", k, next_after[k],
+                       expect_after[k].size()));
+      lane_read(k, LREG_CNT_LOG_DROP, value);
+      if (value != 32'(dropped[k]))
+        fail($sformatf("full logs: lane %0d CNT_LOG_DROP %0d, %0d records were dropped", k, value, dropped[k]));
+      if (k != 1 && dropped[k] == 0)
+        fail($sformatf("full logs: lane %0d dropped no record, so its log never filled", k));
+    end
+    $display("full logs: dropped records %0d %0d %0d %0d %0d %0d %0d %0d", dropped[0], dropped[1], dropped[2],
+             dropped[3], dropped[4], dropped[5], dropped[6], dropped[7]);
+  endtask
+
+  // OVERLAPPING WINDOWS
+  // Rows are released once read, so a second window may reach back over the
+  // rows of the first, which were read and not written since. They must
+  // upload again as they were, sideband included.
+  task automatic overlap_window();
+    logic [287:0] first_rows [LANES][8];
+    bit found;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (window_rows[lane] != 8)
+        fail($sformatf("overlap: lane %0d's first window has %0d rows, not 8", lane, window_rows[lane]));
+      for (int row = 0; row < 8; row++)
+        first_rows[lane][row] = window_data[lane][row];
+      lane_write(lane, LREG_CAP_CFG, 32'h0000_3F00);
+    end
+    cap_loose = 1'b1;
+    fire_trigger();
+    for (int lane = 0; lane < LANES; lane++)
+      gen_data(lane, 8);
+    wait_generators_idle();
+    for (int i = 0; i < 40 && !windows_idle(); i++)
+      wait_core(100);
+    if (!windows_idle())
+      fail("overlap: not every second window was uploaded");
+    for (int lane = 0; lane < LANES; lane++) begin
+      found = 1'b0;
+      for (int start = 0; start + 8 <= window_rows[lane] && !found; start++) begin
+        found = 1'b1;
+        for (int row = 0; row < 8; row++)
+          if (window_data[lane][start + row][285:0] != first_rows[lane][row][285:0])
+            found = 1'b0;
+      end
+      if (window_rows[lane] != 64 || !found)
+        fail($sformatf("overlap: lane %0d's second window of %0d rows does not hold the 8 rows of its first", lane,
+                       window_rows[lane]));
+    end
+    cap_loose = 1'b0;
+  endtask
+
   // REGISTERS
   task automatic check_rw(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] restore);
     logic [31:0] patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
@@ -2497,6 +2696,8 @@ module lea_tb;
                                     16'h803C, 16'hB100, 16'hFFFC, 16'h9FF0};
     int pulses [LANES];
     int count;
+    int fill_count;
+    logic [15:0] marker_base;
 
     check_reset_values("after power-up", 1'b1);
 
@@ -2557,10 +2758,10 @@ module lea_tb;
     err_log.delete();
     @(negedge clk_reg);
     request_edge = cycle;
-    reg_write(ADDR_TS_LOW, 32'h1234_0000);
+    reg_write(ADDR_TS_LOW, 32'h9234_0000);
     reg_read(ADDR_TS_LOW, value);
-    if (value < 32'h1234_0000 || value > 32'h1234_0000 + 32'(cycle - request_edge))
-      fail($sformatf("TS_LOW reads %08h after a load of 12340000", value));
+    if (value < 32'h9234_0000 || value > 32'h9234_0000 + 32'(cycle - request_edge))
+      fail($sformatf("TS_LOW reads %08h after a load of 92340000", value));
     reg_expect(ADDR_TS_HIGH, 32'h0, 32'hFFFF_FFFF, "after a TS_LOW load");
     reg_write(ADDR_TS_LOW, 32'hFFFF_FF00);
     wait_core(400);
@@ -2587,6 +2788,20 @@ module lea_tb;
       fail($sformatf("%0d markers for two loads, one wrap and one ts_sync", count));
     err_log.delete();
     reg_expect(ADDR_ERR_MARKERS, 32'd4, 32'hFFFF_FFFF, "markers counted");
+
+    // The count restarts at the rise of ts_sync, so it is small while ts_sync
+    // is still held high after a load far from 0.
+    reg_write(ADDR_TS_LOW, 32'h4000_0000);
+    ts_sync_hold = 1'b1;
+    pulse_ts_sync();
+    wait_core(60);
+    reg_read(ADDR_TS_LOW, value);
+    if (value > 32'(cycle - ts_sync_edges[ts_sync_edges.size() - 1]))
+      fail($sformatf("TS_LOW reads %08h %0d cycles after the rise of ts_sync, which is still high", value,
+                     cycle - ts_sync_edges[ts_sync_edges.size() - 1]));
+    ts_sync_hold = 1'b0;
+    wait_core(20);
+    err_log.delete();
 
     note("registers: xtrig_in matrix");
     // Cross-trigger matrix from xtrig_in
@@ -2741,26 +2956,50 @@ module lea_tb;
       if (!windows_idle())
         fail($sformatf("trigger source %0d: not every window was uploaded", source));
       reg_expect(lane_address(6, LREG_STATUS), 32'h3, 32'h0F, "window uploaded");
+      if (source == 0)
+        overlap_window();
       stop_lanes();
       core_reset_only();
     end
 
-    note("registers: log status");
-    // Log not empty: records held back by err_tready.
-    for (int lane = 0; lane < LANES; lane++)
-      gen_restart(lane, 15, 0);
-    wait_core(80);
-    err_ready_mode = READY_OFF;
-    for (int i = 0; i < 60; i++) begin
-      for (int lane = 0; lane < LANES; lane++)
-        gen_error(lane, 1, i % 4);
-      wait_core(24);
+    note("registers: full error logs");
+    // With err_tready low, every lane but lane 1 sends a record for each dword,
+    // the classes alternating, until its log is full and records are dropped.
+    // Two clears then fold into one pending marker on those lanes, while lane
+    // 1 writes its markers apart, so the first marker out comes from lane 1.
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_restart(lane, 15, (3 * lane) % 20);
+      lane_write(lane, LREG_CNT_CLEAR, 32'h0);
     end
+    wait_core(80);
+    err_log.delete();
+    gen_expect.delete();
+    marker_base = marker_seen ? marker_sequence : 16'd0;
+    err_ready_mode = READY_OFF;
+    for (int i = 0; i < LOG_FILL_RECORDS; i++)
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != 1)
+          gen_error(lane, 1 + i % 2, i % 4);
+    wait_generators_idle();
     wait_core(100);
     reg_expect(lane_address(4, LREG_STATUS), 32'h13, 32'h13, "log holding records");
+    fill_count = gen_expect.size();
+    pulse_ts_sync();
+    wait_core(40);
+    pulse_ts_sync();
+    wait_core(40);
     err_ready_mode = READY_ON;
-    wait_core(3000);
+    wait_core(2600);
+    for (int i = 0; i < 4; i++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != 1)
+          gen_error(lane, 1, i);
+      wait_core(40);
+    end
+    wait_generators_idle();
+    wait_core(300);
     reg_expect(lane_address(4, LREG_STATUS), 32'h03, 32'h13, "log drained");
+    check_full_logs(fill_count, marker_base);
     stop_lanes();
     err_log.delete();
     gen_expect.delete();
