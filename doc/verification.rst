@@ -215,40 +215,121 @@ after the lane lost ``ser_lock``. Three faults in ``lane_align`` and
      - Decoding and FEC, "Block 0 leaves 27 cycles after the codeword's last
        word, and block 1 in the next cycle, with or without gaps."
 
-Mutants
--------
+Mutants and coverage
+--------------------
 
-CI runs ``signoff run --only lock,design,bench,mutants`` at both levels. The
-partition is tested where it stands (``dut.u_lane0``) by all twelve runs. In
-the CI run of commit 3d60d3d both levels met the bars:
+Both configurations run the same twelve runs of ``tb/lea_tb.sv``. The
+partition's configuration judges ``lea_lane`` where it stands as
+``dut.u_lane0``. Each configuration also has an ``[[extra_bench]]`` that
+builds the same bench with ``LEA_EB_ENTRIES=4`` and repeats ``test=workload``
+(design review DR2 at the smallest depth). The workload run prints the depth
+it was built with. At both depths it ends with ``CNT_EB_OVERFLOW`` at 0 on
+every lane and every uploaded row equal to the model, after the 500-cycle
+``cap_tready`` stall in mid-burst from each partition.
+
+The runs gained these checks against mutants that survived the first draw:
+
+- ``test=registers`` fills the error log of every lane but lane 1 with
+  ``err_tready`` low until records are dropped, then marks two clears. Records
+  before the clears are matched to their errors by time, so each dropped
+  record is known. Every record that follows dropped ones must carry the drop
+  bit, ``CNT_LOG_DROP`` must equal the records dropped, and both markers must
+  be clears with high time 0. The first of them comes from lane 1, because the
+  full lanes fold the two clears into one pending marker.
+- ``test=registers`` also takes a second capture window of 64 rows that
+  reaches back over the first window's rows, which were read and not written
+  since. They must upload again unchanged, sideband bits 29 to 0 included.
+  It holds ``ts_sync`` high after a ``TS_LOW`` load of 0x4000_0000 and reads
+  a small count before ``ts_sync`` falls, and it loads 0x9234_0000 so that bit
+  31 crosses the register return chain.
+- ``test=xtrig`` slips every lane by 3 to 7 bits while it sends ALIGNs. The
+  lane must move to the new comma phase (``ALIGN`` bits 4:0 advanced by the
+  slip, modulo 10), and every later error must give its record and its
+  cross-trigger pulse.
+
+The full-log check caught three of the first draw's survivors in the mutant
+runs of ``lea_top`` (``lane_ts_clear`` of lane 1 stuck at 0, ``log_drop_q`` of
+lane 6 stuck at 0, the read term of lane 4's log), and the held ``ts_sync``
+caught the inverted first stage of its synchronizer. A copy of the RTL in the
+build folder with the sideband RAM's write enable tied high fails the overlap
+check, and one whose comma search never moves an aligned phase fails the phase
+move. The 0x9234_0000 load has not been seen to fail, since no mutant of the
+draw sits on the top's own source. The phase move drives the 8b/10b phase
+moves that were listed as not covered.
+
+Two branches are excluded from coverage, each with its reason in the
+configuration. The elastic buffer never loses a dword, because capture pops an
+entry in every cycle once half the entries are full and an entry takes four
+cycles to fill. The occupancy proof (section Occupancy proof below)
+shows it at depths 4 and 16, and the mutant analysis found the overflow
+increment of a lane equivalent to 0. The error log's watermark never reaches
+its pending-marker branch, because a pending marker always has an item in the
+write register ahead of it. A k-induction proof of that invariant on
+``err_log`` alone, with all inputs free, passes, and the same proof of the
+stronger claim that no marker ever waits fails. That proof was run by hand in
+the build folder and is not part of ``make formal``.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 12 18 18 12 12 22
 
-   * - level
-     - drawn over all modules
-     - drawn in control logic
-     - time
+   * - configuration
+     - runs
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+     - run
    * - ``lea_top``
-     - 26 of 30 caught, 1 equivalent
-     - 16 of 20 caught, 1 equivalent
-     - 702 s
+     - 12 + 1
+     - 28 of 30
+     - 20 of 20
+     - 99.6%
+     - 99.1%
+     - sign-off of the bench of commit 9fbac7d (mutants, coverage)
    * - ``lea_lane``
-     - 29 of 30 caught, 1 equivalent, 1 set aside
-     - 16 of 20 caught
-     - 349 s
+     - 12 + 1
+     - 29 of 30
+     - 18 of 20
+     - 99.5%
+     - 98.8%
+     - sign-off of the bench of commit 9fbac7d (mutants, coverage)
 
-The survivors are weaknesses of the bench and get better tests next:
+The twelve runs take 25 s of simulation together at the top and 29 s at the
+partition, within the 40 s that sign-off allows. These mutants survive:
 
-- ``reg_port`` bit 31 of the returned read data of the second source stuck at 0
-- ``u_ts_gen.u_sync.stage1`` inverted, and ``lane_ts_clear[1]`` stuck at 0 in ``ts_gen``
-- the error log RAM's write enable stuck at 1 (lane 0)
-- ``err_log`` read and credit terms (``credit_next``, ``head_valid_next``, ``read_q``, the credit constant, ``take_record`` in the drop term)
-- ``high_credit`` stuck at 1 in the second merge branch
-- ``log_drop_q`` stuck at 0 in ``lane_regs``
-- bit 2 of the block phase step in ``lane_align``, and ``active && !finish`` stuck at 1 in ``rs_chien``
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-Coverage is not yet in CI.
+   * - mutant
+     - why no run catches it
+   * - ``reg_port`` return stage 1, bit 31 of one source stuck at 0
+     - The source is lane 3, whose registers give bit 31 only in a counter
+       at 2^31 or more. The top's own source at that stage is checked with
+       the 0x9234_0000 load.
+   * - ``err_log`` SRAM ``we`` stuck at 1 (lane 0 at the top)
+     - The extra write goes to the entry being read, which has left the log
+       and is written again before it is next read.
+   * - ``err_log`` ``read_q`` stuck at 0 in ``log_not_empty``
+     - It changes ``LANE_STATUS`` bit 4 only in the one cycle between a read
+       and the head register, which a register read cannot aim at.
+   * - ``lane_align`` hunt phase bit 2 stuck at 0
+     - Every 128b/150b case starts its first codeword in the first valid word,
+       so the hunt never leaves phase 0.
+   * - ``rs_chien`` ``active && !finish`` stuck at 1
+     - The search registers keep stepping after the result is taken, and the
+       next start loads them again, so only power changes.
+
+Not reached: the block hunt's move to the next word phase (``lane_align``,
+offset 19) and counter saturation at 0xFFFF_FFFF. The first needs a
+128b/150b stream whose codewords start after the first valid word, and the
+hunt would then take about 20 more codewords than the 48 of the preamble
+allow for. The second needs 2^32 events.
+
+CI runs ``signoff run --only lock,design,bench,mutants`` at both levels on
+every landing. Coverage is not yet in CI, so its figures above come from
+local sign-off runs only.
 
 Occupancy proof
 ---------------

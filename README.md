@@ -41,7 +41,7 @@ Closed:
 - Murphi models of the merge node and the stripper (`make model`, about 4 minutes)
 - Python reference model and generated cases (`model/`, `tests/cases/`)
 - RTL of both levels at full size: 8 partitions, 32 SRAMs, about 202,600 cells
-- top-level testbench: all twelve runs pass on the RTL (run B2), and the workload run again at `EB_ENTRIES` 4; mutants at both levels in CI
+- top-level testbench: all twelve runs pass on the RTL (run B2), and the workload run again at `EB_ENTRIES` 4; mutants at both levels in CI (lea_top 28 of 30 and 20 of 20 in control logic, lea_lane 29 of 30 and 18 of 20); coverage 99.6% of lines and 99.1% of branches at lea_top, 99.5% and 98.8% at lea_lane (local sign-off runs, `doc/verification.rst`)
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes; flow through detailed placement at both levels
 - own checks: floorplan target check, scan shift simulation of both levels, four-state reset check (DR6), target check (`make check-targets-lane`, `check-targets-top`, with `check-targets-bad`) and flat timing (`make flat-timing`, with `flat-timing-bad`), the last two so far run only on placed databases
@@ -52,6 +52,7 @@ Open:
 - top: clock tree, power grid on M6 to M9 with the bump points as sources, routing and GDS not run; the top was last placed (T4) on an older partition netlist
 - SLVT share over 25% at lea_top; the recovery stage (`flow/vt_recovery.tcl`) is written but has not run
 - coverage is not in CI yet, and RTL freeze is not declared
+- five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
 - revision B
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 2.5 times the plan's size, mostly the merge queues and the readout buffer
