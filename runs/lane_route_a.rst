@@ -76,9 +76,26 @@ the write data of capture bank 1::
                             -238.6   slack (VIOLATED)
 
 The reroute also dropped the clock rule of a gated clock's root net to
-relieve congestion (``GRT-0273``). The route stage needs a second electrical
-and timing repair after the incremental reroute, and the write-data fan-out of
-the elastic buffer to the far bank needs buffering before the tree.
+relieve congestion (``GRT-0273``).
+
+Detailed routing of L6 had 12,323 violations after its first iteration and
+2,230 after its second. This record was written before it finished, so L6
+has no final violation count, GDS or views.
+
+Run L7 repeated the route stage from L6's clock tree database with a second
+round of repair after the reroute. That round found 48 slew violations
+(81 buffers) and brought setup back to +1.6 ps, but its own incremental
+reroute then ended with congestion::
+
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+So the partition is short of routing room where the write data of the two
+capture banks meets their pins, and each repair of the long write-data nets
+moves the overflow elsewhere. The next step is to look at the congestion map
+around the banks' pin edges and to place the elastic buffer's write-data
+registers and their drivers near each bank, before the tree, rather than to
+add more repair rounds. The second repair round is not kept in the route
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +130,12 @@ the elastic buffer to the far bank needs buffering before the tree.
      - +10.5
      - -5.1
      - 0
+   * - L7
+     - as L6, second repair after the reroute
+     - 6,015
+     - +10.5
+     - -5.1
+     - congestion after the second repair
 
 Not run: GDS, views from the routed database and sign-off. L6 ran from a
 copy of the floorplan script with the RAM pair moved, in its own build

@@ -120,7 +120,17 @@ standard-cell area of the level's own cells.
      - -9,452
      - +10.0 (repair target)
      - 0
-     - 6,813 in the first iteration at 80%
+     - 2,230 after iteration 1 (not finished)
+     -
+     - `lane_route_a`_
+   * - L7
+     - lea_lane
+     - global route after a second repair (failed)
+     - +1.6 (before the reroute)
+     - 0
+     - +10.0 (repair target)
+     - congestion (GRT-0116)
+     -
      -
      - `lane_route_a`_
 
