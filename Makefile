@@ -272,7 +272,7 @@ formal-bad:
 
 # SIGN-OFF
 # Function checks and the early constraint checks, each run in a folder of its own.
-SIGNOFF_FUNCTION := lock,design,bench,mutants
+SIGNOFF_FUNCTION := lock,design,bench,coverage,mutants
 
 signoff-function: signoff-function-top signoff-function-lane
 

@@ -327,9 +327,8 @@ offset 19) and counter saturation at 0xFFFF_FFFF. The first needs a
 hunt would then take about 20 more codewords than the 48 of the preamble
 allow for. The second needs 2^32 events.
 
-CI runs ``signoff run --only lock,design,bench,mutants`` at both levels on
-every landing. Coverage is not yet in CI, so its figures above come from
-local sign-off runs only.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
+levels on every landing.
 
 Occupancy proof
 ---------------

@@ -51,7 +51,7 @@ Open:
 - partition clock tree: register arrivals spread over about 200 ps, so hold repair adds about 5,700 buffers
 - top: clock tree, power grid on M6 to M9 with the bump points as sources, routing and GDS not run; the top was last placed (T4) on an older partition netlist
 - SLVT share over 25% at lea_top; the recovery stage (`flow/vt_recovery.tcl`) is written but has not run
-- coverage is not in CI yet, and RTL freeze is not declared
+- RTL freeze is not declared
 - five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
 - revision B
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
@@ -69,7 +69,7 @@ Icarus Verilog 13, Python 3 and, for `make model`, rumur (Debian package).
     make ci
 
 `.ci/run` calls it on a clean checkout. It runs the model self-test, the
-function checks of sign-off (lock, design, bench, mutants) at both levels, the partition
+function checks of sign-off (lock, design, bench, coverage, mutants) at both levels, the partition
 flow through global placement with the floorplan check and its failure
 demonstration, the scan shift simulation, the four-state reset check, the top's
 synthesis and `signoff run --early` at both levels. The two levels' mutant runs
