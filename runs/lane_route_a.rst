@@ -91,10 +91,19 @@ reroute then ended with congestion::
 
 So the partition is short of routing room where the write data of the two
 capture banks meets their pins, and each repair of the long write-data nets
-moves the overflow elsewhere. The next step is to look at the congestion map
-around the banks' pin edges and to place the elastic buffer's write-data
-registers and their drivers near each bank, before the tree, rather than to
-add more repair rounds. The second repair round is not kept in the route
+moves the overflow elsewhere.
+
+.. image:: lane_route_a.png
+   :width: 360
+
+The picture of L6 after the clock tree shows why. The cells fill the middle
+column between the banks and the band below the RAM pair at the placement
+density of 0.65, while the south band's corners under the two banks stay
+almost empty. The 6,015 hold buffers added by the tree's repair sit in the
+same crowded middle. The next run should spread the cells over the whole core (a placement
+density nearer the utilization of 0.50), build a tree with less skew so that
+hold repair needs far fewer buffers, and place the elastic buffer's
+write-data drivers near each bank, rather than add more repair rounds. The second repair round is not kept in the route
 stage.
 
 .. list-table::

@@ -13,7 +13,7 @@ This is revision A. Both levels are placed; the partition has a clock tree and
 has reached global routing, which still overflows at its north pins. Nothing
 is routed or signed off yet.
 
-![lea_lane placed, run L2](runs/lane_place_a.png)
+![lea_lane after the clock tree, run L6](runs/lane_route_a.png)
 
 ## Targets
 
