@@ -133,6 +133,26 @@ standard-cell area of the level's own cells.
      -
      -
      - `lane_route_a`_
+   * - T5
+     - lea_top
+     - detailed placement
+     - -38.2
+     - -38
+     - -10.1
+     -
+     -
+     -
+     - `top_place_a`_
+   * - T6
+     - lea_top
+     - clock tree (repair not finished)
+     - -188.3 (clock tree)
+     - -2,249
+     - -281.3 (clock tree)
+     -
+     -
+     -
+     - `top_place_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

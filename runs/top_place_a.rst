@@ -57,3 +57,47 @@ the ideal clocks of the partition's view. The SLVT share after placement is
 27.0%, over the 25% target. T4 used the partition of run L2; ``lane_align``
 has changed since (two faults the bench found) and the partition placed again
 at +53.9 ps, but the top was not placed again on it.
+
+T5 placed the top again, on the partition of run L6 (RAM pair 20 um lower,
+north pins between the banks). The partition's views for it were written
+from L6's database after the clock tree, one corner a session, with wires
+estimated from the placement, since L6 had not finished detailed routing.
+The top's own netlist is unchanged since T4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T4
+     - T5
+   * - setup WNS at SS
+     - -11.3 ps
+     - -38.2 ps
+   * - setup TNS at SS
+     - -11 ps
+     - -38 ps
+   * - hold WNS at FF, ideal clocks
+     - -51.1 ps
+     - -10.1 ps
+   * - cross-trigger hop, ``u_lane0`` to x = 480 um
+     - +307.9 ps
+     - +361.1 ps
+   * - repeated M6/M7 wire
+     - 80.3 ps per 100 um
+     - 79.1 ps per 100 um
+   * - SLVT share
+     - 27.0%
+     - 28.15%
+
+The worst path is again in the merge root, from ``stored[0]`` of the root's
+low queue to the registered order ``low_first``, 22 levels. It is within the
+placement target of -44 ps. The target check (``flow/check_targets.tcl``) on
+T5 passes the one row of partitions, 6 um channels, 12 um side margins, the
+pin sides and the east and west pin window, and fails the SLVT share.
+
+A first clock tree of the top on T5 (run T6, ``flow/lea_top/clock_tree.tcl``)
+left setup at -188.3 ps and hold misses of up to -281.3 ps. The tree builder
+takes each partition's clock pin as a macro sink and does not allow for the
+latency inside the partition, so the trunk to the partitions still has to be
+balanced against their views' insertion delay.
+

@@ -21,13 +21,13 @@ Figures are from commit 9fcb360 and the runs in `runs/runs.rst` unless noted.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +166.3 ps placed, +122.2 ps after the clock tree; lea_top -11.3 ps placed | L5; T4 (an older partition netlist) |
+| clock period, WNS at SS | 888.8 ps | lea_lane +166.3 ps placed, +122.2 ps after the clock tree; lea_top -38.2 ps placed | L5; T5 |
 | hold at FF | closes | lea_lane -8.3 ps after the clock tree and 5,731 hold buffers | L5 |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, `test=xtrig` (run B2) |
 | line rate, sustained workload | 100% | 100.00% | bench `test=workload` (run B2) |
 | partition utilization | 50% (A), 55% (B) | 49.90% (A); B not built | L5, `make check-floorplan` |
-| channels between partitions | at most 12 um | 6 um | T4 floorplan |
-| SLVT share | at most 25% of cells | lea_lane 24.73% after the clock tree, only because 5,731 hold buffers add to the count (31.6% placed); lea_top 28.1% placed: missed | L5, T4, `flow/check_targets.tcl` |
+| channels between partitions | at most 12 um | 6 um | T5, `flow/check_targets.tcl` |
+| SLVT share | at most 25% of cells | lea_lane 24.73% after the clock tree, only because 5,731 hold buffers add to the count (31.6% placed); lea_top 28.15% placed: missed | L5, T5, `flow/check_targets.tcl` |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels | |
 | port budgets | south 320, north 400, east 480, register 2,000 ps | in the constraints; sign-off timing not run | |
 | static IR drop | 3% per rail | not measured (no routed layout) | |
@@ -49,7 +49,7 @@ Closed:
 Open:
 - partition routing: with the RAM pair moved 20 um down (DR14) global routing has no overflow (run L6), but setup falls to -238.6 ps after the incremental reroute of the repairs, and GDS, views from the routed partition and the full sign-off run are not reached at either level (`runs/lane_route_a.rst`)
 - partition clock tree: register arrivals spread over about 200 ps, so hold repair adds about 5,700 buffers
-- top: clock tree, power grid on M6 to M9 with the bump points as sources, routing and GDS not run; the top was last placed (T4) on an older partition netlist
+- top: placed on the current partition (T5, from the partition's views after its clock tree); a first clock tree (T6) leaves -188.3 ps setup and -281.3 ps hold because the trunk does not allow for the partitions' inner latency; power grid on M6 to M9 with the bump points as sources, routing and GDS not run
 - SLVT share over 25% at lea_top; the recovery stage (`flow/vt_recovery.tcl`) is written but has not run
 - RTL freeze is not declared
 - five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
