@@ -17,7 +17,7 @@ is routed or signed off yet.
 
 ## Targets
 
-Figures are from commit 9fcb360 and the runs in `runs/runs.rst` unless noted.
+Figures come from the runs in `runs/runs.rst`, with the RTL of commit a9f9b13 and the flow scripts of commit 6a41aaf, unless noted.
 
 | target | specification | measured | run |
 |---|---|---|---|
