@@ -370,6 +370,13 @@ The specification leaves some figures and cases to the testbench:
 - The protect stall ends once a poll of ``CNT_CAP_REFUSED`` finds at least 16
   dwords on every lane, rather than after a fixed time, so that every lane has
   refused entries and enough of the case is left for the second windows.
+- In 8b/10b, a slip of n bits later on the line moves ``ALIGN`` bits 4:0
+  forward by n, modulo 10.
+- A later capture window that reaches back over an earlier trigger row shows
+  sideband bit 29 on that row as well.
+- The drop bit goes on the lane's first accepted record after the drops, even
+  when a timestamp boundary lies between them, and records that the log
+  refuses while a marker is pending are counted in ``CNT_LOG_DROP``.
 - When ``ser_lock`` falls, every 128b/150b codeword whose last word arrived
   before the fall is expected in full, descrambled with the history of the
   line. The other reading, that the codewords still in the decoder at a loss
