@@ -79,8 +79,17 @@ The reroute also dropped the clock rule of a gated clock's root net to
 relieve congestion (``GRT-0273``).
 
 Detailed routing of L6 had 12,323 violations after its first iteration and
-2,230 after its second. This record was written before it finished, so L6
-has no final violation count, GDS or views.
+2,230 after its second, and ended with none, in 1 h 46 min on 8 threads
+beside other jobs (184,548 um of signal wire, none above M5)::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [ERROR DPL-0050] No fillers found for RVTN.
+
+Filler placement then stopped, because the fill list held only LVT fillers and
+RVT rows need fillers of their own implant. The stage saved nothing after
+the router, so L6 left no routed database, GDS or views. The fill list now
+holds the fillers of all three flavours, and the route stage saves its
+database before fill (``6_route_unfilled.odb``).
 
 Run L7 repeated the route stage from L6's clock tree database with a second
 round of repair after the reroute. That round found 48 slew violations

@@ -115,12 +115,12 @@ standard-cell area of the level's own cells.
      - `lane_route_a`_
    * - L6
      - lea_lane
-     - detailed route
+     - detailed route, 0 violations (fill failed)
      - -238.6 (global route, after repair)
      - -9,452
      - +10.0 (repair target)
      - 0
-     - 2,230 after iteration 1 (not finished)
+     - 0 (fill then failed, DPL-0050)
      -
      - `lane_route_a`_
    * - L7

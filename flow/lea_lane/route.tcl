@@ -41,6 +41,7 @@ check_antennas
 set_thread_count [ord::thread_count]
 detailed_route \
   -output_drc $level_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
+write_db $level_dir/results/6_route_unfilled.odb
 
 # FILL
 filler_placement $fill_cells

@@ -47,7 +47,7 @@ Closed:
 - own checks: floorplan target check, scan shift simulation of both levels, four-state reset check (DR6), target check (`make check-targets-lane`, `check-targets-top`, with `check-targets-bad`) and flat timing (`make flat-timing`, with `flat-timing-bad`), the last two so far run only on placed databases
 
 Open:
-- partition routing: with the RAM pair moved 20 um down (DR14) global routing has no overflow (run L6), but setup falls to -238.6 ps after the incremental reroute of the repairs, and GDS, views from the routed partition and the full sign-off run are not reached at either level (`runs/lane_route_a.rst`)
+- partition routing: with the RAM pair moved 20 um down (DR14) global routing has no overflow and detailed routing ends with no violations (run L6), but setup falls to -238.6 ps after the incremental reroute of the repairs, filler placement then stopped on a missing RVT filler (fixed, not rerun), and GDS, views from the routed partition and the full sign-off run are not reached at either level (`runs/lane_route_a.rst`)
 - partition clock tree: register arrivals spread over about 200 ps, so hold repair adds about 5,700 buffers
 - top: placed on the current partition (T5, from the partition's views after its clock tree); a first clock tree (T6) leaves -188.3 ps setup and -281.3 ps hold because the trunk does not allow for the partitions' inner latency; power grid on M6 to M9 with the bump points as sources, routing and GDS not run
 - SLVT share over 25% at lea_top; the recovery stage (`flow/vt_recovery.tcl`) is written but has not run
