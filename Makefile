@@ -141,8 +141,7 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 	$(call run,$(LANE),flow/lea_lane/route.tcl,route)
 
 # ECO
-# Hold repair on the routed database. It is not yet in the chain to GDS: its
-# detailed route stopped on a pin without an access point (DRT-1231, run L8).
+# Setup and hold repair on the routed database.
 $(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
@@ -150,11 +149,11 @@ $(LANE)/results/6_eco.odb: $(LANE)/stamps/eco
 	$(call run,$(LANE),flow/lea_lane/eco.tcl,eco)
 
 # THRESHOLD-VOLTAGE RECOVERY
-$(LANE)/stamps/vt: $(LANE)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE)/stamps/vt: $(LANE)/results/6_eco.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(LANE)/results/7_vt.odb: $(LANE)/stamps/vt
-	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
+	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_eco)
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The fakerams

@@ -891,3 +891,16 @@ it. From here on a change to ``rtl/`` needs a reason from a report, a review
 finding or a failing test, and its commit message names that reason. The
 revision B netlist is the scan-inserted netlist of record of revision A and
 is not synthesized again.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - The Chien search holds only bits 4 to 1 of its upper position, whose
+       bit 0 is always 1.
+     - Sign-off's ``rtl`` check (registers) on run L8: the bit had no reset,
+       synthesis tied it to 1, and four registers fed by it differed from the
+       RTL in a power-up state before the first codeword.

@@ -1,8 +1,8 @@
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own, which clocks the SRAMs
 # far ahead of the registers that they talk to. Their clock pins are taken off
-# the clock net before the tree is built and then put on the leaf net of the
-# nearest ungated leaf buffer, so they share the registers' insertion delay.
+# the clock net before the tree is built and then driven by a buffer beside
+# the nearest ungated leaf buffer, so they share the registers' insertion delay.
 
 proc sram_clock_pins {} {
   set pins {}
@@ -65,13 +65,18 @@ proc register_leaf {inst} {
 }
 
 proc attach_sram_clocks {detached} {
+  set block [ord::get_db_block]
   set leaves {}
-  foreach inst [[ord::get_db_block] getInsts] {
+  foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_* [$inst getName]]} continue
     if {[ungated_leaf $inst] && [register_leaf $inst]} { lappend leaves $inst }
   }
   if {![llength $leaves]} { error "no ungated leaf buffer for the SRAM clocks" }
 
+  # Each SRAM gets a buffer of its own beside the nearest register leaf, fed
+  # from the same branch net. On the leaf net itself, the macro's pin and its
+  # wire took a leaf of 21 registers over the clock slew limit at TT (run L8).
+  set index 0
   foreach entry $detached {
     set iterm [lindex $entry 0]
     lassign [$iterm getAvgXY] found x y
@@ -86,9 +91,25 @@ proc attach_sram_clocks {detached} {
       }
     }
     foreach leaf_iterm [$best getITerms] {
-      if {[$leaf_iterm isOutputSignal]} { set net [$leaf_iterm getNet] }
+      if {[$leaf_iterm isInputSignal]} { set branch [$leaf_iterm getNet] }
     }
+    set master [$best getMaster]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL"} continue
+      if {[$mterm getIoType] eq "INPUT"} {
+        [$buffer findITerm [$mterm getName]] connect $branch
+      } else {
+        [$buffer findITerm [$mterm getName]] connect $net
+      }
+    }
+    $buffer setLocation {*}[$best getLocation]
+    $buffer setPlacementStatus PLACED
     $iterm connect $net
-    puts "Clock: [[$iterm getInst] getName]/clk on [$net getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from [$best getName]"
+    puts "Clock: [[$iterm getInst] getName]/clk on [$net getName] from [$branch getName],\
+ [format %.1f [ord::dbu_to_microns $best_distance]] um from [$best getName]"
+    incr index
   }
 }

@@ -39,6 +39,7 @@ module rs_chien
   gf_t term1;           // sigma1 x
   gf_t term2;           // sigma2 x^2
   gf_t evaluator;       // omega0 / x
+  logic [3:0] pair;     // upper position, bits 4 to 1
   logic [4:0] position;
   logic [1:0] count;
   logic [4:0] slot1_position;
@@ -84,11 +85,13 @@ module rs_chien
   end
 
   // TWO POSITIONS A CYCLE
-  // The upper position is odd and the lower one is the position below it.
+  // The upper position is odd and the lower one is the position below it, so
+  // only the upper position's bits 4 to 1 are held.
+  assign position = {pair, 1'b1};
   assign search = degree_held != 2'd0;
   assign root_upper = search && (sigma0_held ^ term1 ^ term2) == 10'h000;
   assign root_lower = search && (sigma0_held ^ gf_linear(term1, DIVIDE_ALPHA) ^ gf_linear(term2, DIVIDE_ALPHA2)) == 10'h000;
-  assign position_lower = {position[4:1], 1'b0};
+  assign position_lower = {pair, 1'b0};
   assign numerator_upper = evaluator ^ omega1_held;
   assign numerator_lower = gf_linear(evaluator, TIMES_ALPHA) ^ omega1_held;
 
@@ -126,13 +129,13 @@ module rs_chien
       term1 <= sigma1;
       term2 <= sigma2;
       evaluator <= omega0;
-      position <= 5'd29;
+      pair <= 4'd14;
       count <= 2'd0;
     end else begin
       term1 <= gf_linear(term1, DIVIDE_ALPHA2);
       term2 <= gf_linear(term2, DIVIDE_ALPHA4);
       evaluator <= gf_linear(evaluator, TIMES_ALPHA2);
-      position <= position - 5'd2;
+      pair <= pair - 4'd1;
       count <= count_next;
     end
     slot1_position <= slot1_position_next;

@@ -34,4 +34,5 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/6_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/results/6_route.spef
+read_spef $level_dir/results/6_route.spef
 report_placed_timing $level_dir/reports
