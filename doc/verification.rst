@@ -388,12 +388,29 @@ Gate-level runs
 
 Sign-off runs every bench run on the partition's synthesized and final
 netlists, each from three random power-up states and from all ones. On the
-routed partition of run L8, 22 of the 24 runs pass. ``test=registers`` fails
-on both netlists from every start, with a loss flag set in row 0 of lane 2's
-capture window after the capture-trigger step, and passes on the RTL. The
-cause is not yet found. State that reset does not clear would show this way,
-and so would an ordering difference of the netlist simulation, which has no
-cell delays. The run stands in ``signoff/pending``.
+routed partition of run L8, 22 of the 24 runs pass. ``test=registers`` failed
+on both netlists from every start, with a flag set in row 0 of a capture
+window after the capture-trigger step.
+
+The RTL bench fails the same way when it is started from a random power-up
+state (``+verilator+rand+reset+2``). The step restarted the lanes after a core
+reset and triggered before four rows had been written, so the window reached
+back over rows never written since reset. The specification leaves their
+content to the SRAM, and the model SRAMs start at zero in a plain run, which
+hid the fault in the test. Each trigger step now writes the rows ahead of its
+trigger row first (64 rows before the overlapping window, which reaches 63
+rows back), and the overlapping window's 64 rows are now checked for their
+trigger, loss and time fields too. A copy of the bench that writes only eight
+rows before the overlapping window fails from every random start.
+
+The same series of random-start runs found a fault in the resets test. A
+register-port reset drawn before the bench had raised ``reg_req`` was lost,
+because each access clears the abort flag when it starts, so the bench held
+the request through the reset. The reset now waits for the request.
+
+Every bench test passes on the RTL plain, from all ones and from three random
+starts. The gate-level runs are repeated by the next sign-off run of the
+partition.
 
 Not covered
 -----------

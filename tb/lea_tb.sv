@@ -2336,6 +2336,9 @@ module lea_tb;
     fork
       reg_call(1'b1, lane_address(0, LREG_CAP_CFG), 32'h0000_0707, read_data, done);
       begin
+        // Wait for reg_req, as reg_access clears an abort raised before its request.
+        while (reg_req !== 1'b1)
+          @(negedge clk_core);
         wait_core(delay);
         aligned_release(1'b0, 1'b1, reg_reset_min());
       end
@@ -2629,7 +2632,9 @@ module lea_tb;
   // upload again as they were, sideband included.
   task automatic overlap_window();
     logic [287:0] first_rows [LANES][8];
-    bit found;
+    logic [19:0] step;
+    int place;
+    bit same;
     for (int lane = 0; lane < LANES; lane++) begin
       if (window_rows[lane] != 8)
         fail($sformatf("overlap: lane %0d's first window has %0d rows, not 8", lane, window_rows[lane]));
@@ -2637,6 +2642,8 @@ module lea_tb;
         first_rows[lane][row] = window_data[lane][row];
       lane_write(lane, LREG_CAP_CFG, 32'h0000_3F00);
     end
+
+    // The first window's trigger row keeps its flag, so the sideband is checked here.
     cap_loose = 1'b1;
     fire_trigger();
     for (int lane = 0; lane < LANES; lane++)
@@ -2646,17 +2653,36 @@ module lea_tb;
       wait_core(100);
     if (!windows_idle())
       fail("overlap: not every second window was uploaded");
+
+    // Rows of the first window
     for (int lane = 0; lane < LANES; lane++) begin
-      found = 1'b0;
-      for (int start = 0; start + 8 <= window_rows[lane] && !found; start++) begin
-        found = 1'b1;
+      place = -1;
+      for (int start = 0; start + 8 <= window_rows[lane] && place < 0; start++) begin
+        same = 1'b1;
         for (int row = 0; row < 8; row++)
           if (window_data[lane][start + row][285:0] != first_rows[lane][row][285:0])
-            found = 1'b0;
+            same = 1'b0;
+        if (same)
+          place = start;
       end
-      if (window_rows[lane] != 64 || !found)
+      if (window_rows[lane] != 64 || place < 0)
         fail($sformatf("overlap: lane %0d's second window of %0d rows does not hold the 8 rows of its first", lane,
                        window_rows[lane]));
+
+      // Sideband of every row
+      for (int row = 0; row < 64; row++) begin
+        if (window_data[lane][row][256 + 29] != (row == 63 || row == place + 4))
+          fail($sformatf("overlap: lane %0d row %0d: trigger flag %0d, the trigger rows are %0d and 63", lane, row,
+                         window_data[lane][row][256 + 29], place + 4));
+        if (window_data[lane][row][256 + 28])
+          fail($sformatf("overlap: lane %0d row %0d: loss flag set", lane, row));
+        if (row > 0) begin
+          step = window_data[lane][row][256 +: 20] - window_data[lane][row - 1][256 +: 20];
+          if (step[19])
+            fail($sformatf("overlap: lane %0d row %0d: sideband time %05h before the previous row's %05h", lane, row,
+                           window_data[lane][row][256 +: 20], window_data[lane][row - 1][256 +: 20]));
+        end
+      end
     end
     cap_loose = 1'b0;
   endtask
@@ -2928,13 +2954,19 @@ module lea_tb;
     note("registers: capture triggers");
     // Capture triggers from TOP_CTRL, from xtrig_in and from a lane event, with
     // the window state in LANE_STATUS.
+    // Reset leaves the SRAMs as they were, so every lane first writes more than
+    // the four rows that the window holds ahead of its trigger row. Source 0
+    // writes 64 rows, because the overlapping window after it reaches back 63.
     for (int source = 0; source < 3; source++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         lane_write(lane, LREG_CAP_CFG, 32'h0000_0703);
         gen_restart(lane, 4, lane);
+        gen_data(lane, source == 0 ? 512 : 64);
       end
       reg_write(ADDR_CAP_TRIG_MASK, source == 1 ? 32'h0000_0400 : source == 2 ? 32'h0000_0008 : 32'h0);
       wait_core(300);
+      wait_generators_idle();
+      wait_core(40);
       reg_expect(lane_address(6, LREG_STATUS), 32'h3, 32'h1F, "before the trigger");
       cap_ready_mode = READY_OFF;
       note_trigger();
