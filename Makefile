@@ -141,7 +141,9 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 	$(call run,$(LANE),flow/lea_lane/route.tcl,route)
 
 # ECO
-# Setup and hold repair on the routed database.
+# Setup and hold repair on the routed database. It is not in the chain to GDS:
+# on run L8 it left 541 spacing and short violations that detailed routing
+# could not clear (run E1).
 $(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
@@ -149,11 +151,11 @@ $(LANE)/results/6_eco.odb: $(LANE)/stamps/eco
 	$(call run,$(LANE),flow/lea_lane/eco.tcl,eco)
 
 # THRESHOLD-VOLTAGE RECOVERY
-$(LANE)/stamps/vt: $(LANE)/results/6_eco.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE)/stamps/vt: $(LANE)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(LANE)/results/7_vt.odb: $(LANE)/stamps/vt
-	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_eco)
+	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The fakerams
@@ -299,7 +301,7 @@ scan-lane-bad: $(LANE)/results/3_global_place.odb
 	@grep -q 'shows scan_in\[' $(LANE)/bad/scan.log || { echo "scan shift failed for another reason"; tail $(LANE)/bad/scan.log; exit 1; }
 	@grep -m1 'shows scan_in\[' $(LANE)/bad/scan.log
 
-scan-top: $(TOP)/results/3_global_place.odb $(LANE)/results/3_global_place.odb
+scan-top: $(TOP)/results/5_clock_tree.odb $(LANE)/results/3_global_place.odb
 	tests/scan/run.sh lea_top
 
 reset-x:

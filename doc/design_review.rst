@@ -5,7 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 Faults DR1 to DR9 came from the first round and DR10 to DR13 from a second
 reading of the plan. DR14 was found by the partition's first routing runs and
-changes the floorplan, so it is listed here with the same columns. Each row names the test or run that covers it. A test
+DR15 by the top's, and both change the floorplan, so they are listed here with
+the same columns. Each row names the test or run that covers it. A test
 marked *open* is not yet in place or not yet passing, and the reason is given
 in the last column.
 
@@ -138,3 +139,17 @@ in the last column.
        Utilization is unchanged, since the halo boxes stay disjoint.
      - runs L3 to L6 (``runs/lane_route_a.rst``); the floorplan check holds
        the RAM pair at 22 um
+   * - DR15
+     - Top with its logic in a 12 um strip: the synthesized top is 29,636
+       cells against 11,600 planned, and after its clock tree the strip holds
+       7,431 um2 of cells on 11,064 um2 (67%, over 90% in the densest 46 um
+       of its length). Over the partitions M6 is the only horizontal layer.
+       Global routing overflowed by 923,029 (M6 549,280) and did not converge
+       (runs T7 and T8).
+     - high
+     - The strip is 24 um tall, so the die is 922 x 142.83 um (6.5:1). East
+       and west pins keep their window from the south edge, below the strip
+       that revision B removes. M6 and M7 keep a 0.05 routing reserve, since
+       no cells lie under them over the partitions.
+     - runs T8 and T10 (``runs/top_route_a.rst``); the target check holds
+       the pin window, channels and sides

@@ -659,16 +659,18 @@ synthesis in the section on sizes below.
      - 2 um
      - 2 um
    * - north strip
-     - 12 um
-     - 11.4 um
+     - 24 um
+     - 22.7 um
    * - die
-     - 922 x 131.99 um (7.0:1)
-     - 922 x 124.91 um
+     - 922 x 143.99 um (6.4:1)
+     - 922 x 136.21 um
 
 The die is 12 + 8 x 107 + 7 x 6 + 12 = 922 um wide, and partition ``k``
 starts at x = 12 + 113 k. Revision B gives up a full-length strip along the
 north edge: the partitions lose their height difference and the top strip its
-proportional 0.6 um. South, east and west pins stay, the east and west pins
+proportional 1.3 um. The strip was 12 um tall in the plan. The top's logic came
+out at 2.5 times the planned size, its global routing did not converge in a
+12 um strip, and the strip is 24 um tall since then (design review, DR15). South, east and west pins stay, the east and west pins
 below the strip, and north pins keep their order and x positions on the moved
 edge. Revision B starts from revision A's scan-inserted netlist of record and
 is proved equal to it.
@@ -853,10 +855,10 @@ from ORFS synthesis before scan swap and repair (run ``lane-synth`` and
      - 11,600
 
 With 21,618 cells the partition's cell area after the scan swap is 3,630 um2,
-so the core is 107 x 116.91 um (431 rows) at 49.9% utilization, and the die is
-922 x 130.95 um. The top strip holds about 5,200 um2 of cells, more than the
-plan allowed, so top logic also uses the channels and the side margins above
-60 um.
+so the core is 107 x 116.91 um (431 rows) at 49.9% utilization. With the
+24 um strip of DR15 the die is 922 x 142.83 um. After the top's clock tree and
+its repair the strip held 7,431 um2 of cells (run T8), and the side margins
+above 60 um take some top logic too.
 
 Repeated M6 and M7 wire, measured on the first top placement with placement
 parasitics, is 78.9 ps per 100 um over 1,341 um of cross-trigger wire, against

@@ -325,3 +325,28 @@ Not run on this layout: the ECO stage to its end, flat timing (the top is not
 routed), and the scan shift simulation, which runs on the placed netlist. The
 floorplan check does not follow scan chains through the hold buffers that now
 sit in them, so it finds no flops on the chains of the final database.
+
+ECO run E1 on L8
+----------------
+
+The ECO stage now destroys the wires of a net whose pin loses its access
+point and starts detailed routing again. Run E1 repeated the stage on L8's
+routed database. Setup repair found nothing to do, and hold repair with the
+10 ps margin added 304 buffers, which left 948 nets to route again. The router
+stopped as before in its third pass, on the same pin, and the retry went
+through::
+
+  [ERROR DRT-1231] Pin u_rs_dec/_2570_/A does not have access point
+  Eco: wires of u_rs_dec/_1443_ destroyed for pin u_rs_dec/_2570_/A
+
+The second detailed route came down from 2,519 violations to 541 after five
+passes and then stayed at 541 through pass 64 (333 metal spacing, 92 shorts,
+82 end-of-line keep-out, 22 end-of-line spacing, 10 cut spacing, 2 cut
+shorts), mostly on M2, some with the supply rails. The flow's timing after the
+ECO read +6.8 ps of setup and -9.6 ps of hold at FF with one reading of the
+SPEF for both corners, against +6.2 and -11.0 before. A routed database with
+541 violations is no use, so the ECO stays out of the chain to GDS. The slack
+that it was to recover is now sought in the route stage itself. Not done: a
+comparison of the violations' places with the new buffers, and a reroute of
+every net from its guides, which would take about as long as the first
+detailed route.

@@ -29,7 +29,13 @@ repair_timing -setup -setup_margin 0
 # hard to undo once the wires are laid.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+# The incremental route stopped on congestion (GRT-0232), so every net is
+# routed again, which takes half a minute here. The repair buffers fill the
+# north pin field by one or two tracks more than the 0.3 reserve leaves (97
+# gcells, run L9), so the reserve above M2 is lowered for the reroutes.
+set_global_routing_layer_adjustment M3-M5 0.2
+global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage repair
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
@@ -41,7 +47,8 @@ global_route -start_incremental
 repair_design -slew_margin 30
 repair_timing -setup -setup_margin 0
 detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair2.rpt
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $level_dir/reports/congestion_repair2.rpt
 estimate_parasitics -global_routing
 report_stage repair2
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route2.txt

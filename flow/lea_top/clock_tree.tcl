@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_restitch.tcl
 source flow/lea_top/settings.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
@@ -296,6 +297,12 @@ detailed_placement -max_displacement $legal_displacement
 puts [format "Clock: %d delay buffers on the %s side, offset %+.1f ps at the slow corner and %+.1f ps at the fast corner" \
   $added $early [clock_offset slow] [clock_offset fast]]
 
+# SCAN ORDER
+# This netlist, with the chains in the order of the tree's leaves, is the
+# top's scan-inserted netlist of record.
+restitch_chains $chain_ports $level_dir/reports/scan_chains_clock.txt
+write_verilog -remove_cells {TAPCELL*} $level_dir/results/5_scan.v
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_constraints constraints/lea_top.func.sdc
@@ -304,13 +311,40 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage clock_tree
 
-# REPAIR
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
 repair_clock_nets
 repair_design
-repair_timing -setup -setup_margin 0
-# Scan shift paths between gated groups need hold buffers on most flops.
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
 detailed_placement -max_displacement $legal_displacement
+
+# CLOCK CELLS
+# In run T8, setup repair resized cells of the balanced clock network, which
+# took the top's registers from 16.6 to 44.2 ps ahead of the partitions' at the
+# slow corner, and legalizing the hold buffers moved clock cells under the
+# hold fixes. The clock buffers and gates are kept from repair, and held in
+# place while repair buffers are legalized. Their supplies are connected
+# first, since global_connect passes over cells that are not to be touched.
+global_connect
+estimate_parasitics -placement
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set clock [string match ICG* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+  }
+  if {$clock} {
+    $inst setDoNotTouch 1
+    lappend clock_cells $inst
+  }
+}
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations -max_buffer_percent 40
+foreach inst $clock_cells { $inst setPlacementStatus FIRM }
+detailed_placement -max_displacement $legal_displacement
+foreach inst $clock_cells { $inst setPlacementStatus PLACED }
+puts "Clock: [llength $clock_cells] clock buffers and gates held in place while repair buffers were legalized"
 check_placement -verbose
 
 global_connect

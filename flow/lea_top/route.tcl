@@ -22,10 +22,13 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # GLOBAL ROUTE
-# Over the partitions only M6 and M7 are free, so the lower layers are
-# reserved less than in the partition.
+# Over the partitions M6 is the only horizontal layer, and the grid's straps
+# take a sixth of it. With the partition's 0.3 reserve on M6 and M7 as well,
+# global routing did not converge (runs T7 and T8). M6 and M7 have no cells
+# under them there, so they keep almost no reserve.
 set_global_routing_layer_adjustment M2 $m2_adjustment
-set_global_routing_layer_adjustment M3-M7 $upper_adjustment
+set_global_routing_layer_adjustment M3-M5 $middle_adjustment
+set_global_routing_layer_adjustment M6-M7 $top_adjustment
 global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
@@ -38,7 +41,10 @@ repair_timing -setup -setup_margin 0
 # hard to undo once the wires are laid.
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement -max_displacement $legal_displacement
-global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
+# The incremental route can stop on congestion that a full route clears
+# (GRT-0232, partition run L9), so every net is routed again.
+global_route -end_incremental -allow_congestion
+global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage repair
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
@@ -70,4 +76,5 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/6_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/results/6_route.spef
+read_spef $level_dir/results/6_route.spef
 report_placed_timing $level_dir/reports

@@ -3,7 +3,7 @@ set die_width 922.0
 set side_margin 12.0
 set south_margin 2.0
 set channel 6.0
-set strip_height 12.0
+set strip_height 24.0
 set lanes 8
 
 # PLACEMENT
@@ -33,7 +33,8 @@ set bump_strap_offset 2.7
 set signal_layers M2-M7
 set clock_layers M2-M7
 set m2_adjustment 0.5
-set upper_adjustment 0.3
+set middle_adjustment 0.2
+set top_adjustment 0.05
 
 # SCAN
 # The register port's few clk_reg flops fill one chain of their own.

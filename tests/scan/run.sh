@@ -62,11 +62,20 @@ rm -rf "$work"
 mkdir -p "$work/logs" "$work/inputs" "$work/models"
 
 # The flow may rewrite its results during a run, so they are copied first.
+# The top's chains are put in the order of its clock tree's leaves when the
+# tree is built, so its netlist of record comes from that stage.
 for part in $parts; do
-  for file in "build/$part/results/3_scan.v" "build/$part/reports/scan_chains.txt"; do
+  netlist="build/$part/results/3_scan.v"
+  chains="build/$part/reports/scan_chains.txt"
+  if [ "$part" = lea_top ]; then
+    netlist="build/$part/results/5_scan.v"
+    chains="build/$part/reports/scan_chains_clock.txt"
+  fi
+  for file in "$netlist" "$chains"; do
     [ -s "$root/$file" ] || fail "$file is missing"
-    cp "$root/$file" "$work/inputs/${part}_$(basename "$file")"
   done
+  cp "$root/$netlist" "$work/inputs/${part}_3_scan.v"
+  cp "$root/$chains" "$work/inputs/${part}_scan_chains.txt"
 done
 
 # CELL MODELS
