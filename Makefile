@@ -14,7 +14,7 @@ COMMON := flow/common.tcl
 LANE := build/lea_lane
 TOP := build/lea_top
 
-.PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-global-route lane-route lane-eco lane-final lane-views top-clock-tree \
+.PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-global-route lane-route lane-eco lane-clock-reroute lane-final lane-views top-clock-tree \
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
         cases model model-test scan-lane scan-lane-bad scan-top reset-x reset-x-bad \
         signoff-function signoff-function-top signoff-function-lane signoff-early pictures ci ci-serial formal formal-bad FORCE
@@ -38,7 +38,7 @@ define run
 	@start=$$(date +%s); \
 	LEVEL_DIR=$(1) $(4) $(OPENROAD) $(2) > $(1)/logs/$(3).log 2>&1; status=$$?; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(1)/reports/run_times.txt; \
-	grep -E '^(Error|Floorplan|Scan|Stage|Timing|Check|Views|Vt|Clock|Eco)' $(1)/logs/$(3).log; \
+	grep -E '^(Error|Floorplan|Scan|Stage|Timing|Check|Views|Vt|Clock|Eco|Route)' $(1)/logs/$(3).log; \
 	exit $$status
 endef
 
@@ -150,12 +150,20 @@ $(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl $(LANE_STA
 $(LANE)/results/6_eco.odb: $(LANE)/stamps/eco
 	$(call run,$(LANE),flow/lea_lane/eco.tcl,eco)
 
+# CLOCK BRANCHES
+# The clock nets above the leaf buffers are routed again on M4 and M5.
+$(LANE)/stamps/clock_reroute: $(LANE)/results/6_route.odb flow/lea_lane/clock_reroute.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE)/results/6_clock.odb: $(LANE)/stamps/clock_reroute
+	$(call run,$(LANE),flow/lea_lane/clock_reroute.tcl,clock_reroute)
+
 # THRESHOLD-VOLTAGE RECOVERY
-$(LANE)/stamps/vt: $(LANE)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE)/stamps/vt: $(LANE)/results/6_clock.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(LANE)/results/7_vt.odb: $(LANE)/stamps/vt
-	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
+	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_clock)
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The fakerams
@@ -186,6 +194,7 @@ lane-clock-tree: $(LANE)/results/5_clock_tree.odb
 lane-global-route: $(LANE)/results/6_1_global_route.odb
 lane-route: $(LANE)/results/6_route.odb
 lane-eco: $(LANE)/results/6_eco.odb
+lane-clock-reroute: $(LANE)/results/6_clock.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds
 
 lane-floorplan: $(LANE)/results/2_floorplan.odb

@@ -335,3 +335,29 @@ proc report_placed_timing {dir {count 40}} {
   }
   close $summary
 }
+
+# DETAILED ROUTING OF A ROUTED DATABASE
+# A cell or wire changed beside a routed pin can leave that pin without an
+# access point (DRT-1231), although its own net was not touched (runs E1 and
+# E2). The wires of such a net are destroyed too, and the router starts again.
+proc detailed_route_again {report} {
+  set block [ord::get_db_block]
+  set_thread_count [ord::thread_count]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt == 4 || ![llength $pins]} { error "detailed route: $message" }
+    foreach {line pin} $pins {
+      set inst [$block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin" }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "Route: wires of [$net getName] destroyed for pin $pin"
+    }
+  }
+}
+

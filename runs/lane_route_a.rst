@@ -350,3 +350,40 @@ that it was to recover is now sought in the route stage itself. Not done: a
 comparison of the violations' places with the new buffers, and a reroute of
 every net from its guides, which would take about as long as the first
 detailed route.
+
+Run L9: rebuild from the floorplan
+----------------------------------
+
+L9 rebuilt the partition from synthesis with the floorplan that keeps M3 pins
+off the straps, the Chien search change of the RTL, and a buffer of its own for
+each SRAM clock pin. The incremental reroute after the first repair round
+stopped on congestion::
+
+  [WARNING GRT-0704] Try reduce the layer adjustment from 30.000002% to 16%
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+A full route after the repair then overflowed by one or two tracks in 97
+gcells of the north pin field. The global route stage now routes every net
+again after each repair round, with a reserve of 0.2 above M2, and reached
++52.7 ps of setup with no overflow. Detailed routing took 1 h 44 min and 30
+passes to reach 0 violations (178,315 um of wire), and Vt recovery left 0.3%
+SLVT.
+
+Sign-off of L9 (``signoff run signoff/lea_lane.toml`` from the rebuild's own
+checkout) found setup met, and hold broken on many endpoints::
+
+  fail hold/func/FF: -0.065018 ns (at least 0), u_elastic_buf/g_entry[4].g_dword[2].data[4]$_DFF_P_/QN to u_elastic_buf/g_entry[8].g_dword[2].data[13]$_DFF_P_/SI; 721 of 12135 endpoints miss, by 21.41 ns in all
+  fail slew/func/SS: 2 pins over; worst clkbuf_leaf_3_clk_core/A 0.3333 ns (at most 0.32), clkbuf_leaf_2_clk_core/A 0.3331 ns (at most 0.32)
+
+The late registers hang on two leaves of the clock gates' tree whose input net
+(``delaynet_6_clk_core``) spans about 40 x 45 um and is routed mostly on M2
+and M3. At FF the leaves' outputs switch 151 ps after that net's driver, where the
+flow's estimate after global routing had hold met within its margin. The L8
+flow rerouted only the nets that its repairs changed, so its clock nets kept
+their first global routes. Whether the full reroute moved this branch to the
+lower layers, or L9's placement alone gave the tree this net, was not checked.
+The SRAM clock buffer of the error log hangs on the same branch, since the
+nearest leaf that clocks registers there belongs to the gates' tree.
+
+So L8 stays the partition of record. Not done: a rebuild from L9's clock tree
+with the reroutes limited to the changed nets, which takes about 2 h 40 min.

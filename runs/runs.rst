@@ -185,7 +185,68 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `top_place_a`_
+   * - E1
+     - lea_lane
+     - ECO on L8's routed database (541 router violations left)
+     - +6.8 (flow, after the ECO)
+     - 0
+     - -9.6 (flow, after the ECO)
+     -
+     - 541 router
+     -
+     - `lane_route_a`_
+   * - T8
+     - lea_top
+     - global route (stopped at extra iteration 17 of 50)
+     - -77.6 (clock tree)
+     - -434
+     - -5.9 (clock tree)
+     - 1,067,130 after 2 extra iterations
+     -
+     -
+     - `top_route_a`_
+   * - T9
+     - lea_top
+     - clock tree (clock cells held in place, and a probe of each repair step)
+     - -78.4 (clock tree)
+     - -435
+     - +7.7 (clock tree)
+     -
+     -
+     -
+     - `top_route_a`_
+   * - T10
+     - lea_top
+     - global route, 24 um strip (stopped at extra iteration 29 of 50)
+     - -78.2 (clock tree)
+     - -158
+     - +7.0 (clock tree)
+     - 95,539 after 2 extra iterations
+     -
+     -
+     - `top_route_a`_
+   * - L9
+     - lea_lane
+     - GDS and sign-off (SIGNOFF FAIL, hold)
+     - +18.5 (sign-off)
+     - 0
+     - -65.0 (sign-off, 721 endpoints)
+     - 0
+     - 0 router, 0 DRC, 0 shorts
+     -
+     - `lane_route_a`_
+   * - T11
+     - lea_top
+     - global route (stopped at extra iteration 24 of 50); sign-off on the unrouted database
+     - -74.8 (clock tree)
+     - -188
+     - +8.2 (clock tree)
+     - 74,906 after 2 extra iterations
+     -
+     -
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
+.. _top_route_a: top_route_a.rst

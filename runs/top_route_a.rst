@@ -82,3 +82,60 @@ Taller strip (T10)
 The strip is now 24 um tall (design review DR15), so the die is 922 x 142.83
 um. East and west pins keep their window from the south edge, and the bump
 feed points of ``signoff/lea_top.toml`` came out unchanged.
+
+After its clock stage T10 missed setup only on three paths from the north
+ready inputs to the enables of the clock gates behind them (-78.2 ps for
+``cap_tready`` to the upload queue's head gate, -49.8 ps for ``err_tready``,
+-29.9 ps), with hold met (+7.0 ps) and the top's registers 6.3 ps ahead of
+the partitions' at SS. The taller strip also made the top's tree shorter: its
+registers are clocked at 417 to 439 ps at SS, against 581 to 602 ps in T8.
+Global routing cut to two extra iterations overflowed by 95,539 (M6 73,682),
+a tenth of T8's, all of it in the band 91 to 117 um over the middle four
+partitions, on the partitions' readout buses (``lane_cap_data``, 74,838 of the
+nets named in the congested gcells) that run along the north edge to the
+readout stages above every second partition. The full run reached its 29th
+extra iteration after about 65 minutes and was stopped.
+
+Narrower M6 straps (T11)
+------------------------
+
+T11 started again from the floorplan with M6 straps of 0.288 um, half the
+width of M7's, which gave M6 5.6% more routing resource. It placed and
+clocked like T10 (setup -74.8 ps on the same three paths, hold +8.2 ps,
+top registers 11.3 ps after the partitions' at SS). Two extra iterations of
+global routing left 74,906 of overflow (M6 58,184), and the full run was
+stopped at its 24th extra iteration after 37 minutes, so the top is still not
+routed. Ways on from here, none of them tried yet: readout stages above every
+partition so that no readout bus runs along a partition's edge, partition pins
+for readout on the side that faces their stage, with every second partition
+mirrored, or a top routing layer above M7.
+
+Sign-off of the unrouted top
+----------------------------
+
+To find the rest of the top's closure work, ``signoff run
+signoff/lea_top.toml`` ran in full on T11's clock tree database with fill
+added and streamed to GDS with the partition's L8 layout (SIGNOFF FAIL,
+13 checks pass: placement, size, grid, equivalence, design, macros, bench,
+coverage, mutants, rtl, gate-level simulation, DRC and goals). It found two
+faults of the configuration and one of the floorplan:
+
+- ``reg_addr[0]`` and ``reg_addr[1]`` are unread (byte addresses of 32-bit
+  registers) and were not listed under ``[[allow]]``;
+- the register port's handshake and its held address, data and read data
+  cross between ``clk_reg`` and ``clk_core`` and had no ``[[crossing]]``
+  entries (81 crossings);
+- three north pins on M3 (``cap_tdata[129]``, ``cap_tdata[145]``,
+  ``err_tdata[16]`` and others) sit over M5 straps and short to VSS.
+
+The first two are now in ``signoff/lea_top.toml`` and both checks pass on the
+same database. The floorplan keeps M3 pins off the M5 straps, as the
+partition's does, which is not yet run. The partition report that the top
+reads predates the Chien search change of the RTL, so ``levels`` fails too.
+Every check that needs extracted wires (parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, corners, power, IR drop) could not
+run, and routing and LVS find every signal net open. The netlist that sign-off
+wrote failed to load at first, because the clock stage named each of its
+buffers and the net that it drives alike (``clk_balance0``). The stage now
+names such nets with a ``_net`` suffix, and the nets of T11 were renamed by
+hand before this run.

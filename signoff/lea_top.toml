@@ -200,6 +200,29 @@ scheme = "synchroniser"
 from = ["ts_sync"]
 reason = "an outside pin with no clock; three flip-flops in clk_core"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.done", "u_reg_port.requesting"]
+reason = "request and acknowledge of the register port's four-phase handshake, each into three flip-flops of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold"]
+to = ["u_reg_port.g_forward[*].prev_request"]
+reason = "address and write data held in clk_reg from the request until the acknowledge, and taken in clk_core only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.rdata_hold"]
+to = ["u_reg_port.reg_rdata"]
+reason = "read data held in clk_core from the end of the access until the request falls, and taken in clk_reg only on the synchronized acknowledge"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "register addresses are byte addresses of 32-bit registers, so their two low bits are ignored"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -67,26 +67,7 @@ global_route -end_incremental
 report_stage eco_global_route
 
 # DETAILED ROUTE
-# A cell placed beside a routed pin can leave that pin without an access point
-# (DRT-1231), although its net was not touched (run L8). The wires of such a
-# net are destroyed too, and the router is started again.
-set_thread_count [ord::thread_count]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $level_dir/reports/eco_drc.rpt -verbose 1} message]
-  set text [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {$attempt == 4 || ![llength $pins]} { error "detailed route: $message" }
-  foreach {line pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} { error "detailed route: no instance for pin $pin" }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "Eco: wires of [$net getName] destroyed for pin $pin"
-  }
-}
+detailed_route_again $level_dir/reports/eco_drc.rpt
 write_db $level_dir/results/6_eco_unfilled.odb
 
 # FILL

@@ -32,6 +32,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_gate_cluster_size 10
+set clock_branch_layers M4-M5
 
 # TIMING REPAIR
 # Hold inside a partition reads a few picoseconds worse in flat timing than

@@ -45,11 +45,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter
 
-# A buffer at a point (um), on an input net, driving a new net of the same name.
+# A buffer at a point (um), on an input net, driving a new net named after it.
+# The net's name must differ from the cell's, or the written netlist declares
+# one name twice.
 proc add_buffer {name master x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output

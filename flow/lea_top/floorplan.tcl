@@ -80,8 +80,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
-foreach layer {M6 M7} {
-  add_pdn_stripe -grid core -layer $layer -width $upper_strap_width -spacing $upper_strap_spacing \
+# M6 is the only horizontal routing layer over the partitions, so its straps
+# are half as wide as M7's (run T10).
+foreach layer {M6 M7} width [list $m6_strap_width $upper_strap_width] {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $upper_strap_spacing \
     -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}] -extend_to_boundary
 }
 foreach layer {M8 M9} {
@@ -145,8 +147,9 @@ foreach gap [lrange $gaps 1 end] {
 }
 
 # North: the upload and error streams, with the core clock at the middle and
-# its reset beside it.
-set blocked [dict create M5 [strap_intervals M5] M6 [strap_intervals M6]]
+# its reset beside it. An M3 pin over an M5 strap shorts to the via stack from
+# the edge row's rail (run T11), so M3 pins keep off the M5 straps too.
+set blocked [dict create M5 [strap_intervals M5] M3 [strap_intervals M5] M6 [strap_intervals M6]]
 set middle [expr {$die_width / 2}]
 place_edge_pin clk_core M5 N [free_track M5 [ord::microns_to_dbu $middle] [dict get $blocked M5]]
 set west_pins [bus cap_tdata 0 179]

@@ -22,6 +22,7 @@ set strap_spacing 0.072
 set strap_pitch 2.976
 set strap_offset 1.5
 set upper_strap_width 0.544
+set m6_strap_width 0.288
 set upper_strap_spacing 0.096
 set upper_strap_pitch 10.8
 set v6_cut_pitch 0.078
