@@ -151,7 +151,10 @@ $(LANE)/results/6_eco.odb: $(LANE)/stamps/eco
 	$(call run,$(LANE),flow/lea_lane/eco.tcl,eco)
 
 # CLOCK BRANCHES
-# The clock nets above the leaf buffers are routed again on M4 and M5.
+# The clock nets above the leaf buffers are routed again on M4 and M5. It is
+# not in the chain to GDS: on L9's routed database its detailed route stalled
+# at about 1,150 violations (run E2). Clock nets now route on M4 and M5 from
+# global routing on.
 $(LANE)/stamps/clock_reroute: $(LANE)/results/6_route.odb flow/lea_lane/clock_reroute.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
@@ -159,11 +162,11 @@ $(LANE)/results/6_clock.odb: $(LANE)/stamps/clock_reroute
 	$(call run,$(LANE),flow/lea_lane/clock_reroute.tcl,clock_reroute)
 
 # THRESHOLD-VOLTAGE RECOVERY
-$(LANE)/stamps/vt: $(LANE)/results/6_clock.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE)/stamps/vt: $(LANE)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(LANE)/results/7_vt.odb: $(LANE)/stamps/vt
-	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_clock)
+	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The fakerams

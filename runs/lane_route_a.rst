@@ -385,5 +385,16 @@ lower layers, or L9's placement alone gave the tree this net, was not checked.
 The SRAM clock buffer of the error log hangs on the same branch, since the
 nearest leaf that clocks registers there belongs to the gates' tree.
 
-So L8 stays the partition of record. Not done: a rebuild from L9's clock tree
-with the reroutes limited to the changed nets, which takes about 2 h 40 min.
+So L8 stays the partition of record.
+
+Run E2 tried to mend L9 on its routed database with a new stage
+(``flow/lea_lane/clock_reroute.tcl``): the 232 clock nets between the root and
+the leaf buffers lost their wires and were routed again on M4 and M5. Its
+detailed route stopped once on a pin without an access point, on a branch of
+the scan enable that it had not touched, and went on after that net's wires
+were destroyed too (``detailed_route_again`` in ``flow/common.tcl``). It then
+came down from 4,186 violations to 1,154 and stayed there through pass 64,
+so it was stopped, and the stage is out of the chain to GDS. The
+flow now routes every clock net on M4 and M5 from global routing on, which is
+not yet run. Not done either: a rebuild from L9's clock tree with the reroutes
+limited to the changed nets.

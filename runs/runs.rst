@@ -245,6 +245,26 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `top_route_a`_
+   * - E2
+     - lea_lane
+     - clock branches routed again on L9's database (stopped at 1,154 router violations)
+     -
+     -
+     -
+     -
+     - 1,154 router
+     -
+     - `lane_route_a`_
+   * - T12
+     - lea_top
+     - clock tree, committed scripts
+     - -28.2 (clock tree)
+     - -49
+     - +8.0 (clock tree)
+     -
+     -
+     -
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

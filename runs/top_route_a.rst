@@ -139,3 +139,15 @@ wrote failed to load at first, because the clock stage named each of its
 buffers and the net that it drives alike (``clk_balance0``). The stage now
 names such nets with a ``_net`` suffix, and the nets of T11 were renamed by
 hand before this run.
+
+Committed scripts through the clock tree (T12)
+----------------------------------------------
+
+T12 ran the committed top scripts from the floorplan through the clock stage,
+with the M3 pin rule and the new net names (3 threads). After the clock stage
+setup misses by 28.2 ps and 19.6 ps on two paths from ``cap_tready`` to clock
+gate enables, and hold is met (+8.0 ps). The balance needed no delay buffer,
+and the top's registers end 7.9 ps ahead of the partitions' at SS and 11.0 ps
+at FF. The scan shift simulation passes on T12's netlist of record
+(``5_scan.v``) as written, 144 chains in 1,392 cycles. Not run on T12: global
+and detailed routing, and sign-off.

@@ -35,9 +35,9 @@ foreach net [$block getNets] {
   if {$loads == 0 || $buffers != $loads} continue
   lappend branches $net
 }
-puts "Clock: [llength $branches] branch nets routed again on $clock_branch_layers"
+puts "Clock: [llength $branches] branch nets routed again on $clock_layers"
 
-set_routing_layers -signal $signal_layers -clock $clock_branch_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 foreach net $branches {
   set wire [$net getWire]

@@ -20,7 +20,9 @@ set strap_offset 1.5
 
 # ROUTING
 set signal_layers M2-M5
-set clock_layers M2-M5
+# The clock tree is estimated on M5. Routed on M2 and M3, a branch of the
+# gates' tree came 151 ps late at FF (run L9), so clock nets route on M4 and M5.
+set clock_layers M4-M5
 
 # SCAN
 set chain_ports [dict create clk_core {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}]
@@ -32,7 +34,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_gate_cluster_size 10
-set clock_branch_layers M4-M5
 
 # TIMING REPAIR
 # Hold inside a partition reads a few picoseconds worse in flat timing than

@@ -11,7 +11,7 @@ set timing_model 1
 set ::clock_tree_built 1
 read_constraints constraints/lea_lane.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $level_dir/results/6_clock.spef
+read_spef $level_dir/results/6_route.spef
 
 write_timing_model -library_name lea_lane_$corner -cell_name lea_lane $level_dir/views/lea_lane_$corner.lib
 # CLOCK LATENCY

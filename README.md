@@ -26,12 +26,14 @@ search, for the sign-off `rtl` check).
 Figures for `lea_lane` come from `signoff run signoff/lea_lane.toml` on the
 routed partition of run L8 (RTL of commit a9f9b13, flow scripts of commit
 c312856) unless L9 is named, and for `lea_top` from the runs named, as listed
-in `runs/runs.rst`.
+in `runs/runs.rst`. L9 ran the scripts and RTL of commit 330fe35 with the
+global route stage of commit 9c55b69, and T12 the top scripts of commit
+685b115.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane -0.4 ps (1 of 12,135 endpoints, an input port path), +18.5 ps in L9; lea_top +3.6 ps placed, -74.8 ps after its clock tree (three paths from the north ready inputs to clock-gate enables) | L8 and L9 sign-off; T11 |
-| hold at FF | closes | lea_lane -0.45 ps (1 endpoint, a scan input), -65.0 ps on 721 endpoints in L9; lea_top +8.2 ps after its clock tree | L8 and L9 sign-off; T11 |
+| clock period, WNS at SS | 888.8 ps | lea_lane -0.4 ps (1 of 12,135 endpoints, an input port path), +18.5 ps in L9; lea_top +4.4 ps placed, -28.2 ps after its clock tree (two paths from `cap_tready` to clock-gate enables) | L8 and L9 sign-off; T12 |
+| hold at FF | closes | lea_lane -0.45 ps (1 endpoint, a scan input), -65.0 ps on 721 endpoints in L9; lea_top +8.0 ps after its clock tree | L8 and L9 sign-off; T12 |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L8 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L8 sign-off |
 | partition utilization | 50% (A), 55% (B) | 49.90% (A); B not built | L8, `make check-floorplan` |
@@ -54,12 +56,12 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L8's sign-off passes placement, grid, structure, crossings, design, equivalence, parasitics, electrical, corners, DRC, IR drop, power, macros, mutants and coverage; L9's also passes routing, LVS, the clock slew at TT, the gate-level runs and the `rtl` check
-- top back end through the clock tree: 24 um strip (DR15), power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers with the partitions' registers within 12 ps, and scan chains re-stitched along the tree's leaves (3,255 hold buffers where there were 14,754); on the unrouted top, sign-off passes placement, size, grid, structure, crossings, equivalence, design, macros, bench, coverage, mutants, `rtl`, gate-level runs and DRC
-- own checks: floorplan target check, scan shift simulation (both levels; the top's on its clock-stage netlist), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case, so far run only on placed databases); `make signoff` runs the whole chain
+- top back end through the clock tree: 24 um strip (DR15), power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers with the partitions' registers within 11 ps (T12), and scan chains re-stitched along the tree's leaves (3,255 hold buffers where there were 14,754); on the unrouted top, sign-off passes placement, size, grid, structure, crossings, equivalence, design, macros, bench, coverage, mutants, `rtl`, gate-level runs and DRC
+- own checks: floorplan target check, scan shift simulation (both levels; the top's on its netlist of record from the clock stage, T12), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case, so far run only on placed databases); `make signoff` runs the whole chain
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- lea_lane: L8 misses setup by 0.4 ps and hold by 0.45 ps on one endpoint each, has three M3 pins shorted to the grid, clock slew at TT of 73.2 ps, a gate-level bench run that read unwritten SRAM rows, and the Chien bit; the fixes are in, and L9 shows them cleared, but L9 misses hold by 65 ps behind one clock branch that the router laid on M2 and M3. A stage that routes the clock branches again on M4 and M5 (`flow/lea_lane/clock_reroute.tcl`) is in the chain and was not finished on L9. The ECO stage leaves router violations (run E1) and is out of the chain
-- lea_top: global routing does not converge (74,906 overflow after two extra iterations, T11), on the partitions' readout buses that run along the north edge to the readout stages; every sign-off check that needs routed wires is open, and three north M3 pins short to VSS (floorplan fixed, not rerun); setup misses by 74.8 ps from the ready inputs to clock-gate enables
+- lea_lane: L8 misses setup by 0.4 ps and hold by 0.45 ps on one endpoint each, has three M3 pins shorted to the grid, clock slew at TT of 73.2 ps, a gate-level bench run that read unwritten SRAM rows, and the Chien bit; the fixes are in, and L9 shows them cleared, but L9 misses hold by 65 ps behind one clock branch that the router laid on M2 and M3. Clock nets now route on M4 and M5 from global routing on, which is not yet run. Rerouting the clock branches on L9's routed database stalled at 1,154 router violations (run E2), and the ECO stage at 541 (run E1), so both stages stay out of the chain
+- lea_top: global routing does not converge (74,906 overflow after two extra iterations, T11), on the partitions' readout buses that run along the north edge to the readout stages; every sign-off check that needs routed wires is open, and three north M3 pins short to VSS (floorplan fixed, not rerun); after the clock tree setup misses by 28.2 ps from `cap_tready` to clock-gate enables (T12)
 - flat timing and the target check on final databases (the top is not routed)
 - SLVT share of the top, and Vt recovery there
 - revision B
