@@ -151,5 +151,6 @@ in the last column.
        and west pins keep their window from the south edge, below the strip
        that revision B removes. M6 and M7 keep a 0.05 routing reserve, since
        no cells lie under them over the partitions.
-     - runs T8 and T10 (``runs/top_route_a.rst``); the target check holds
-       the pin window, channels and sides
+     - runs T8 and T10 to T12 (``runs/top_route_a.rst``), where global
+       routing still does not converge (*open*); the target check holds the
+       pin window, channels and sides

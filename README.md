@@ -56,7 +56,7 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L8's sign-off passes placement, grid, structure, crossings, design, equivalence, parasitics, electrical, corners, DRC, IR drop, power, macros, mutants and coverage; L9's also passes routing, LVS, the clock slew at TT, the gate-level runs and the `rtl` check
-- top back end through the clock tree: 24 um strip (DR15), power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers with the partitions' registers within 11 ps (T12), and scan chains re-stitched along the tree's leaves (3,255 hold buffers where there were 14,754); on the unrouted top, sign-off passes placement, size, grid, structure, crossings, equivalence, design, macros, bench, coverage, mutants, `rtl`, gate-level runs and DRC
+- top back end through the clock tree: 24 um strip (DR15), power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers with the partitions' registers within 11 ps (T12), and scan chains re-stitched along the tree's leaves (3,255 hold buffers where there were 14,754); on the unrouted top (T11), sign-off passes placement, size, grid, equivalence, design, macros, bench, coverage, mutants, `rtl`, gate-level runs and DRC, and structure and crossings once their configuration was completed
 - own checks: floorplan target check, scan shift simulation (both levels; the top's on its netlist of record from the clock stage, T12), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case, so far run only on placed databases); `make signoff` runs the whole chain
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
