@@ -10,6 +10,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_CELLS
 
 RTL := $(sort $(wildcard rtl/*.sv))
+LANE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/lea_lane.json'))['files']))")
 COMMON := flow/common.tcl
 LANE := build/lea_lane
 TOP := build/lea_top
@@ -67,7 +68,7 @@ define count_cells
 	@cat $@
 endef
 
-$(LANE)/stamps/synth: $(RTL) flow/lea_lane/config.mk constraints/lea_lane.func.sdc FORCE
+$(LANE)/stamps/synth: $(LANE_RTL) designs/lea_lane.json flow/lea_lane/config.mk constraints/lea_lane.func.sdc FORCE
 	$(call stamp,$(DONT_USE_CELLS))
 
 $(LANE)/results/1_synth.v: $(LANE)/stamps/synth

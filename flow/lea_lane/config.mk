@@ -2,7 +2,8 @@ export PLATFORM = asap7
 export DESIGN_NAME = lea_lane
 export DESIGN_NICKNAME = lea_lane
 
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# The partition's own sources, as listed for sign-off.
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/designs/lea_lane.json'))['files']))"))
 export SDC_FILE = $(PROJECT_DIR)/constraints/lea_lane.func.sdc
 
 # SYNTHESIS
