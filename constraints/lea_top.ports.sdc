@@ -23,7 +23,7 @@ set_input_delay {*}$core -min 0 [get_ports scan_en]
 # Chain 128 holds the register port's clk_reg flops, every other chain clk_core flops.
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 144} {incr chain} {
+for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
   if {$chain == 128} continue
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"

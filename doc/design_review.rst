@@ -5,8 +5,8 @@ The plan was reviewed before design work by reading it against the
 requirements, working concrete cases through it and recomputing its budgets.
 Faults DR1 to DR9 came from the first round and DR10 to DR13 from a second
 reading of the plan. DR14 was found by the partition's first routing runs and
-DR15 by the top's, and both change the floorplan, so they are listed here with
-the same columns. Each row names the test or run that covers it. A test
+DR15 and DR16 by the top's. DR14 and DR15 change the floorplan and DR16 the
+readout chain, so they are listed here with the same columns. Each row names the test or run that covers it. A test
 marked *open* is not yet in place or not yet passing, and the reason is given
 in the last column.
 
@@ -154,3 +154,17 @@ in the last column.
      - runs T8 and T10 to T12 (``runs/top_route_a.rst``), where global
        routing still does not converge (*open*); the target check holds the
        pin window, channels and sides
+   * - DR16
+     - Readout with a stage above every second partition: each partition's
+       288-bit beat runs along the partitions' north edge to the stage above
+       its pair. Over the middle of the die about 1,000 nets cross each
+       vertical cut of the strip, 290 of them readout beats, and global
+       routing overflowed by 74,906 in the band 91 to 117 um over the middle
+       partitions (run T11).
+     - high
+     - A readout stage stands above every partition, so that beats rise
+       straight into the strip and only the 289-bit chain runs along it. The
+       longest round trip grows by two cycles (lanes 0 and 7), and the eight
+       output places still give 0.67 beats a cycle against 0.533 needed.
+     - bench (every test, line rate 100% in ``test=workload``); run T13
+       (``runs/top_route_a.rst``)

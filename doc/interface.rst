@@ -161,12 +161,12 @@ Top ports
      - scan shift enable, also the clock gates' test enable
    * - ``scan_in``
      - in
-     - 144
+     - 145
      - shift
-     - chain inputs, ``[16k+15:16k]`` for partition ``k``, ``[143:128]`` for the top
+     - chain inputs, ``[16k+15:16k]`` for partition ``k``, ``[144:128]`` for the top
    * - ``scan_out``
      - out
-     - 144
+     - 145
      - shift
      - chain outputs, numbered as ``scan_in``
 

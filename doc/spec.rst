@@ -466,10 +466,13 @@ Readout
 credits to the granted partition only for free places in the output buffer
 that no earlier credit has claimed, so a beat in flight always has a place.
 The chain is 288 bits (256 data, 32 sideband) with a register stage above every
-second partition. The burst's lane goes to ``cap_tid``. The output buffer
-holds eight beats, because credits come back only as beats leave and the round
-trip is about ten cycles: four places would give 0.43 beats a cycle and eight
-give 0.77, against the 0.533 that eight lanes at full duty need. The next grant
+partition, so that each partition's beats rise straight into the strip and only
+the chain runs along it. The west chain runs from lane 0 to lane 3 and the east
+chain from lane 7 to lane 4, each into the output buffer at the centre. The
+burst's lane goes to ``cap_tid``. The output buffer holds eight beats, because
+credits come back only as beats leave. The round trip is about ten cycles for
+lanes 3 and 4 and two more for lanes 0 and 7, so eight places give 0.77 to
+0.67 beats a cycle, against the 0.533 that eight lanes at full duty need. The next grant
 waits until the previous burst's last beat has arrived, so bursts never share
 the chain.
 
@@ -579,7 +582,7 @@ and ``scan_en`` is high. Scan is full: every flip-flop is replaced by
 ``SDFHx1`` after synthesis and stitched by placement. Chains stay in one clock
 domain, hold at most 700 flip-flops and never end on a synchronizer's first
 stage. Each partition has 16 chains on its south edge, straight above the
-top's ``scan_in`` and ``scan_out`` pins, and the top has 16 of its own.
+top's ``scan_in`` and ``scan_out`` pins, and the top has 17 of its own.
 
 Clock gates are ``ICGx1`` behind ``lea_clk_gate``, on every register group of
 32 bits or more with a common enable, with ``scan_en`` on the test enable. A
@@ -729,9 +732,9 @@ within 20 um of its pin.
   derate about 40 ps, which leaves about 580 ps of wire, or about 960 um at an
   estimated 60 ps per 100 um of repeated M6 and M7. We plan with 500 um, which
   leaves room for detours, repeater placement in the strip and clock skew. The
-  readout chain, merge links, timestamp taps and register chain keep a stage
-  above every second partition (226 um). Only the cross-trigger uses a longer
-  span.
+  merge links, timestamp taps and register chain keep a stage above every
+  second partition (226 um), and the readout chain one above every partition.
+  Only the cross-trigger uses a longer span.
 - SRAM read: 888.8 - 240 - 27 - 30 (setup of the read register) leaves about
   590 ps for wire to the read register.
 - Elastic buffer: readout holds the port until half the buffer is full, which
@@ -906,3 +909,8 @@ Changes after the freeze:
      - Sign-off's ``rtl`` check (registers) on run L8: the bit had no reset,
        synthesis tied it to 1, and four registers fed by it differed from the
        RTL in a power-up state before the first codeword.
+   * - The readout chain has a stage above every partition, in place of one
+       above every second partition (design review DR16).
+     - Global routing of the top (runs T10 and T11): the overflow lay over
+       the partitions' north edge, on readout beats running along it to the
+       stage above their pair.

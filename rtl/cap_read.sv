@@ -34,12 +34,10 @@ module cap_read
   localparam int PLACE_BITS = $clog2(PLACES + 1);
 
   logic [LANES-1:0][BEAT_BITS-1:0] lane_beat;
-  logic                            pair0_valid;
-  logic [BEAT_BITS-1:0]            pair0_beat;
+  logic [LANES-1:0]                stage_valid;
+  logic [LANES-1:0][BEAT_BITS-1:0] stage_beat;
   logic                            west_valid;
   logic [BEAT_BITS-1:0]            west_beat;
-  logic                            pair3_valid;
-  logic [BEAT_BITS-1:0]            pair3_beat;
   logic                            east_valid;
   logic [BEAT_BITS-1:0]            east_beat;
   logic [3:0]                      pend_first_west;
@@ -50,6 +48,7 @@ module cap_read
   logic [BEAT_BITS-1:0]            arrive_beat;
   logic                            arrive_last;
   logic                            sent;
+  logic                            sent_q;
   logic [PLACE_BITS-1:0]           level;
   logic                            out_fill_valid_unused;
   logic [3+BEAT_BITS-1:0]          out_fill_unused;
@@ -74,59 +73,70 @@ module cap_read
     assign lane_beat[k] = {lane_last[k], lane_user[k], lane_data[k]};
   end
 
-  // WEST CHAIN
+  // READOUT CHAIN
+  // A stage stands above every partition, so that a partition's beats rise
+  // straight into the strip and only the chain runs along it. The west chain
+  // runs from lane 0 to lane 3, the east chain from lane 7 to lane 4.
   cap_stage #(
-    .SOURCES(2),
+    .SOURCES(1),
     .WIDTH  (BEAT_BITS)
-  ) u_pair0 (
+  ) u_stage0 (
     .clk        (clk),
     .rst_n      (rst_west_n),
     .test_enable(test_enable),
-    .in_valid   (lane_valid[1:0]),
-    .in_beat    (lane_beat[1:0]),
-    .out_valid  (pair0_valid),
-    .out_beat   (pair0_beat)
+    .in_valid   (lane_valid[0]),
+    .in_beat    (lane_beat[0]),
+    .out_valid  (stage_valid[0]),
+    .out_beat   (stage_beat[0])
   );
 
-  cap_stage #(
-    .SOURCES(3),
-    .WIDTH  (BEAT_BITS)
-  ) u_pair1 (
-    .clk        (clk),
-    .rst_n      (rst_west_n),
-    .test_enable(test_enable),
-    .in_valid   ({lane_valid[3:2], pair0_valid}),
-    .in_beat    ({lane_beat[3:2], pair0_beat}),
-    .out_valid  (west_valid),
-    .out_beat   (west_beat)
-  );
-
-  // EAST CHAIN
-  cap_stage #(
-    .SOURCES(2),
-    .WIDTH  (BEAT_BITS)
-  ) u_pair3 (
-    .clk        (clk),
-    .rst_n      (rst_east_n),
-    .test_enable(test_enable),
-    .in_valid   (lane_valid[7:6]),
-    .in_beat    (lane_beat[7:6]),
-    .out_valid  (pair3_valid),
-    .out_beat   (pair3_beat)
-  );
+  for (genvar k = 1; k < LANES / 2; k++) begin : g_west
+    cap_stage #(
+      .SOURCES(2),
+      .WIDTH  (BEAT_BITS)
+    ) u_stage (
+      .clk        (clk),
+      .rst_n      (rst_west_n),
+      .test_enable(test_enable),
+      .in_valid   ({lane_valid[k], stage_valid[k-1]}),
+      .in_beat    ({lane_beat[k], stage_beat[k-1]}),
+      .out_valid  (stage_valid[k]),
+      .out_beat   (stage_beat[k])
+    );
+  end
 
   cap_stage #(
-    .SOURCES(3),
+    .SOURCES(1),
     .WIDTH  (BEAT_BITS)
-  ) u_pair2 (
+  ) u_stage7 (
     .clk        (clk),
     .rst_n      (rst_east_n),
     .test_enable(test_enable),
-    .in_valid   ({pair3_valid, lane_valid[5:4]}),
-    .in_beat    ({pair3_beat, lane_beat[5:4]}),
-    .out_valid  (east_valid),
-    .out_beat   (east_beat)
+    .in_valid   (lane_valid[LANES-1]),
+    .in_beat    (lane_beat[LANES-1]),
+    .out_valid  (stage_valid[LANES-1]),
+    .out_beat   (stage_beat[LANES-1])
   );
+
+  for (genvar k = LANES / 2; k < LANES - 1; k++) begin : g_east
+    cap_stage #(
+      .SOURCES(2),
+      .WIDTH  (BEAT_BITS)
+    ) u_stage (
+      .clk        (clk),
+      .rst_n      (rst_east_n),
+      .test_enable(test_enable),
+      .in_valid   ({lane_valid[k], stage_valid[k+1]}),
+      .in_beat    ({lane_beat[k], stage_beat[k+1]}),
+      .out_valid  (stage_valid[k]),
+      .out_beat   (stage_beat[k])
+    );
+  end
+
+  assign west_valid = stage_valid[LANES/2-1];
+  assign west_beat = stage_beat[LANES/2-1];
+  assign east_valid = stage_valid[LANES/2];
+  assign east_beat = stage_beat[LANES/2];
 
   // PENDING WINDOWS
   // Every lane's cap_pend takes two stages, so windows that become pending in
@@ -179,11 +189,21 @@ module cap_read
 
   assign sent = cap_tvalid & cap_tready;
 
+  // The beat count follows one cycle late, so cap_tready reaches only the
+  // output buffer within its cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_centre_n) begin
+      sent_q <= 1'b0;
+    end else begin
+      sent_q <= sent;
+    end
+  end
+
   event_counter u_beats (
     .clk        (clk),
     .rst_n      (rst_centre_n),
     .test_enable(test_enable),
-    .increment  (sent),
+    .increment  (sent_q),
     .value      (beats)
   );
 

@@ -42,6 +42,8 @@ module err_merge
   logic [63:0]       out_fill_unused;
   logic [2:0]        out_level_unused;
   logic              sent;
+  logic              record_sent;
+  logic              marker_sent;
 
   // LEAF NODES ABOVE PARTITION PAIRS
   for (genvar j = 0; j < 4; j++) begin : g_leaf
@@ -134,11 +136,17 @@ module err_merge
 
   assign sent = err_tvalid & err_tready;
 
+  // The counters follow one cycle late, so err_tready reaches only the
+  // output buffer within its cycle.
   always_ff @(posedge clk) begin
     if (!rst_centre_n) begin
       root_credit <= 1'b0;
+      record_sent <= 1'b0;
+      marker_sent <= 1'b0;
     end else begin
       root_credit <= sent;
+      record_sent <= sent & ~err_tdata[REC_MARKER];
+      marker_sent <= sent & err_tdata[REC_MARKER];
     end
   end
 
@@ -147,7 +155,7 @@ module err_merge
     .clk        (clk),
     .rst_n      (rst_centre_n),
     .test_enable(test_enable),
-    .increment  (sent & ~err_tdata[REC_MARKER]),
+    .increment  (record_sent),
     .value      (records)
   );
 
@@ -155,7 +163,7 @@ module err_merge
     .clk        (clk),
     .rst_n      (rst_centre_n),
     .test_enable(test_enable),
-    .increment  (sent & err_tdata[REC_MARKER]),
+    .increment  (marker_sent),
     .value      (markers)
   );
 

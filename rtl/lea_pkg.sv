@@ -10,7 +10,7 @@ package lea_pkg;
   localparam int CAP_BURST = 32;      // beats in a readout burst
   localparam int LANES = 8;
   localparam int LANE_CHAINS = 16;    // scan chains of one partition
-  localparam int TOP_CHAINS = 16;     // scan chains of the top's own registers
+  localparam int TOP_CHAINS = 17;     // scan chains of the top's own registers
   localparam int SCAN_PORTS = LANES * LANE_CHAINS + TOP_CHAINS;
 
   // ERROR CLASSES

@@ -58,8 +58,8 @@ module lea_tb;
   logic reg_ack;
   logic ts_sync = 1'b0;
   logic scan_en = 1'b0;
-  logic [143:0] scan_in = '0;
-  logic [143:0] scan_out;
+  logic [SCAN_PORTS-1:0] scan_in = '0;
+  logic [SCAN_PORTS-1:0] scan_out;
 
   lea_top dut (
     .clk_core  (clk_core),

@@ -39,7 +39,7 @@ set top_adjustment 0.05
 
 # SCAN
 # The register port's few clk_reg flops fill one chain of their own.
-set chain_ports [dict create clk_reg {128} clk_core {129 130 131 132 133 134 135 136 137 138 139 140 141 142 143}]
+set chain_ports [dict create clk_reg {128} clk_core {129 130 131 132 133 134 135 136 137 138 139 140 141 142 143 144}]
 set max_chain_length 700
 
 # CROSS-TRIGGER

@@ -49,8 +49,8 @@ module reset_x_tb;
   logic reg_ack;
   logic ts_sync;
   logic scan_en = 1'b0;
-  logic [143:0] scan_in;
-  logic [143:0] scan_out;
+  logic [lea_pkg::SCAN_PORTS-1:0] scan_in;
+  logic [lea_pkg::SCAN_PORTS-1:0] scan_out;
 
   lea_top dut (
     .clk_core  (clk_core),
