@@ -914,3 +914,15 @@ Changes after the freeze:
      - Global routing of the top (runs T10 and T11): the overflow lay over
        the partitions' north edge, on readout beats running along it to the
        stage above their pair.
+   * - The top has 17 scan chains of its own, in place of 16.
+     - The readout stages above every partition added 1,160 flip-flops, and
+       the top's scan stitching stopped: 15 ``clk_core`` chains would hold
+       more than 700 each (run T13).
+   * - The beat, record and marker counters count one cycle after the
+       transfer, and the head of the output buffers has a clock gate for
+       every 64 bits.
+     - Setup after the top's clock tree (run T12): ``cap_tready`` missed the
+       enables of the beat counter's gate by 28.2 ps and of the readout
+       buffer's head gate by 19.6 ps, and ``err_tready`` the marker
+       counter's by 0.9 ps. The head gate drove 292 registers and stood
+       182 ps ahead of them in the tree.
