@@ -53,6 +53,21 @@ estimate_parasitics -global_routing
 report_stage repair2
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route2.txt
 
+# FINAL REPAIR
+# Each full reroute gives some long nets new layers. In run L10 the second
+# reroute left 47 write-data paths to the capture banks up to 77 ps short, so
+# timing is repaired once more on the final routes, and the route is finished
+# incrementally.
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_stage repair3
+report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route3.txt
+report_checks -path_delay min -corner fast -digits 1 > $level_dir/reports/checks_global_route3_hold.txt
+
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this finds nothing today.
 repair_antennas
