@@ -919,10 +919,12 @@ Changes after the freeze:
        the top's scan stitching stopped: 15 ``clk_core`` chains would hold
        more than 700 each (run T13).
    * - The beat, record and marker counters count one cycle after the
-       transfer, and the head of the output buffers has a clock gate for
-       every 64 bits.
+       transfer. The heads of the two output buffers open their clock gate
+       for any waiting item and keep their value by a multiplexer until the
+       pop, so the ready inputs no longer reach a gate's enable.
      - Setup after the top's clock tree (run T12): ``cap_tready`` missed the
        enables of the beat counter's gate by 28.2 ps and of the readout
        buffer's head gate by 19.6 ps, and ``err_tready`` the marker
        counter's by 0.9 ps. The head gate drove 292 registers and stood
-       182 ps ahead of them in the tree.
+       182 ps ahead of them in the tree. A gate for every 64 bits of the
+       head (run T13) still missed by 41.2 ps.

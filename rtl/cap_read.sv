@@ -172,7 +172,8 @@ module cap_read
   item_queue #(
     .WIDTH(3 + BEAT_BITS),
     .DEPTH(PLACES),
-    .RESET_HIGH_BITS(4)   // cap_tid and cap_tlast
+    .RESET_HIGH_BITS(4),  // cap_tid and cap_tlast
+    .LATE_POP(1)
   ) u_out_queue (
     .clk        (clk),
     .rst_n      (rst_centre_n),

@@ -119,7 +119,8 @@ module err_merge
   // OUTPUT BUFFER
   item_queue #(
     .WIDTH(64),
-    .DEPTH(ROOT_PLACES)
+    .DEPTH(ROOT_PLACES),
+    .LATE_POP(1)
   ) u_out_queue (
     .clk        (clk),
     .rst_n      (rst_centre_n),

@@ -2,7 +2,8 @@
 module item_queue #(
   parameter int WIDTH = 64,
   parameter int DEPTH = 8,   // items, the head included, 3 or more
-  parameter int RESET_HIGH_BITS = 0   // head bits, from the top, that reset to 0
+  parameter int RESET_HIGH_BITS = 0,  // head bits, from the top, that reset to 0
+  parameter bit LATE_POP = 0          // pop follows a port's ready, late in the cycle
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -21,8 +22,6 @@ module item_queue #(
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int KEPT_BITS = WIDTH - RESET_HIGH_BITS;
   localparam logic HEAD_RESET = RESET_HIGH_BITS > 0;
-  localparam int GROUP_BITS = 64;                      // head bits behind one clock gate
-  localparam int GROUPS = (WIDTH + GROUP_BITS - 1) / GROUP_BITS;
 
   logic [SLOTS-1:0]            write_slot;   // one-hot
   logic [SLOTS-1:0]            read_slot;    // one-hot
@@ -33,7 +32,9 @@ module item_queue #(
   logic                        store;
   logic                        advance;
   logic                        head_load;
-  logic                        head_enable;
+  logic                        head_open;
+  logic [WIDTH-1:0]            head_next;
+  logic                        head_gclk;
 
   // SLOT WRITE AND HEAD REFILL
   // An item that meets a pop of the last head is written to its slot and also
@@ -74,31 +75,36 @@ module item_queue #(
   // HEAD
   // Sideband bits at the top of the head reset, so a port that shows them is
   // known from reset on. Their gate opens during reset for that.
-  // A wide head has a gate for every 64 bits. pop comes late in the cycle, and
-  // a gate that drives fewer registers is clocked later in the tree.
-  assign head_enable = head_load | (HEAD_RESET & ~rst_n);
+  // With a late pop, the gate opens for any waiting item and a multiplexer
+  // keeps the head until the pop, so the ready reaches only data inputs and
+  // not the gate's enable, which is clocked well ahead of the registers.
+  if (LATE_POP) begin : g_late_pop
+    assign head_open = fill_valid;
+    assign head_next = head_load ? fill_data : head_data;
+  end else begin : g_early_pop
+    assign head_open = head_load;
+    assign head_next = fill_data;
+  end
+
+  lea_clk_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_open | (HEAD_RESET & ~rst_n)),
+    .test_enable(test_enable),
+    .gclk       (head_gclk)
+  );
+
   assign fill_data = stored_any ? slot_head : in_data;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_head
-    localparam int LOW = g * GROUP_BITS;
-    localparam int HIGH = (LOW + GROUP_BITS < WIDTH) ? LOW + GROUP_BITS - 1 : WIDTH - 1;
+  always_ff @(posedge head_gclk) begin
+    head_data[KEPT_BITS-1:0] <= head_next[KEPT_BITS-1:0];
+  end
 
-    logic group_gclk;
-
-    lea_clk_gate u_gate (
-      .clk        (clk),
-      .enable     (head_enable),
-      .test_enable(test_enable),
-      .gclk       (group_gclk)
-    );
-
-    always_ff @(posedge group_gclk) begin
-      for (int index = LOW; index <= HIGH; index++) begin
-        if (HEAD_RESET && index >= KEPT_BITS && !rst_n) begin
-          head_data[index] <= 1'b0;
-        end else begin
-          head_data[index] <= fill_data[index];
-        end
+  if (HEAD_RESET) begin : g_head_reset
+    always_ff @(posedge head_gclk) begin
+      if (!rst_n) begin
+        head_data[WIDTH-1:KEPT_BITS] <= '0;
+      end else begin
+        head_data[WIDTH-1:KEPT_BITS] <= head_next[WIDTH-1:KEPT_BITS];
       end
     end
   end
