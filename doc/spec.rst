@@ -839,23 +839,28 @@ from ORFS synthesis before scan swap and repair (run ``lane-synth`` and
      - cells
      - plan
    * - ``err_merge``
-     - 15,826
+     - 19,124
      - 4,000
    * - ``cap_read``
-     - 9,553
+     - 13,811
      - 4,100
    * - ``reg_port``
-     - 2,016
+     - 2,001
      - 1,500
    * - ``ts_gen``
-     - 1,202
+     - 1,185
      - 1,300
    * - ``xtrig`` and ``rst_sync``
      - 1,021
      - 700
    * - total
-     - 29,636
+     - 37,161
      - 11,600
+
+The top's counts are from the synthesis of the RTL with a readout stage above
+every partition (``make top-synth``, ``reports/cells_by_unit.txt``). The first
+synthesis, with a stage above every second partition, gave 29,636 cells, of
+which ``cap_read`` 9,553.
 
 With 21,618 cells the partition's cell area after the scan swap is 3,630 um2,
 so the core is 107 x 116.91 um (431 rows) at 49.9% utilization. With the

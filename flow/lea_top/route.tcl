@@ -29,7 +29,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 set_global_routing_layer_adjustment M2 $m2_adjustment
 set_global_routing_layer_adjustment M3-M5 $middle_adjustment
 set_global_routing_layer_adjustment M6-M7 $top_adjustment
-global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
+# After two extra iterations run T13 had 1,545 gcell overflows left, one
+# track each, scattered along the strip, and it was still at them after 30
+# iterations. The router stops after 20 and leaves the rest to detailed
+# routing.
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
@@ -44,7 +48,7 @@ detailed_placement -max_displacement $legal_displacement
 # The incremental route can stop on congestion that a full route clears
 # (GRT-0232, partition run L9), so every net is routed again.
 global_route -end_incremental -allow_congestion
-global_route -congestion_report_file $level_dir/reports/congestion_repair.rpt
+global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_stage repair
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
