@@ -22,6 +22,18 @@ set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
 # GLOBAL ROUTE
+# The tree's non-default rules are taken off. With overflow left, the router
+# drops them one clock net at a time and runs its extra iterations again for
+# each, which took over an hour in run T14.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Route: non-default rules taken off $ndr_nets clock nets"
+
 # Over the partitions M6 is the only horizontal layer, and the grid's straps
 # take a sixth of it. With the partition's 0.3 reserve on M6 and M7 as well,
 # global routing did not converge (runs T7 and T8). M6 and M7 have no cells
@@ -30,14 +42,20 @@ set_global_routing_layer_adjustment M2 $m2_adjustment
 set_global_routing_layer_adjustment M3-M5 $middle_adjustment
 set_global_routing_layer_adjustment M6-M7 $top_adjustment
 # After two extra iterations run T13 had 1,545 gcell overflows left, one
-# track each, scattered along the strip, and it was still at them after 30
-# iterations. The router stops after 20 and leaves the rest to detailed
-# routing.
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $level_dir/reports/congestion.rpt -verbose
+# track each, scattered along the strip. The router stops after five and
+# leaves the rest to detailed routing. Twenty took the overflow to 10, but the
+# estimated setup slack fell to -1,201 ps, against -147 ps after five (run T14).
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR AFTER GLOBAL ROUTE
+# The clock gates stay dont_touch from the clock stage, so repair_design could
+# not buffer the scan enable in front of them (RSZ-3006, run T14). Every other
+# ICG is on the don't-use list, so a released gate keeps its size.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
@@ -48,7 +66,7 @@ detailed_placement -max_displacement $legal_displacement
 # The incremental route can stop on congestion that a full route clears
 # (GRT-0232, partition run L9), so every net is routed again.
 global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 20 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt -verbose
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_stage repair
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
