@@ -48,6 +48,7 @@ set_global_routing_layer_adjustment M6-M7 $top_adjustment
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
+write_db $level_dir/results/6_0_global_route.odb
 
 # REPAIR AFTER GLOBAL ROUTE
 # The clock gates stay dont_touch from the clock stage, so repair_design could
@@ -56,8 +57,10 @@ report_stage global_route
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
 }
+# Slew repair runs outside the incremental route, which stopped making
+# progress after 4,000 of 47,297 nets (run T14). Alone it took two minutes.
+repair_design -verbose
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0
 # Hold repair may not cost setup here, since a buffer in the wrong place is
 # hard to undo once the wires are laid.

@@ -32,7 +32,10 @@ set bump_strap_offset 2.7
 
 # ROUTING
 set signal_layers M2-M7
-set clock_layers M2-M7
+# Routed on M2 to M7, the clock nets' global routes put 100 to 300 ps on the
+# tree's latency against the placement estimate, and hold failed on 4,427
+# endpoints (run T14).
+set clock_layers M4-M7
 set m2_adjustment 0.5
 set middle_adjustment 0.2
 set top_adjustment 0.05
