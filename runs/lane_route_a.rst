@@ -398,3 +398,73 @@ so it was stopped, and the stage is out of the chain to GDS. The
 flow now routes every clock net on M4 and M5 from global routing on, which is
 not yet run. Not done either: a rebuild from L9's clock tree with the reroutes
 limited to the changed nets.
+
+Run L10: clock nets on M4 and M5
+--------------------------------
+
+L10 rebuilt the partition with every clock net routed on M4 and M5 from global
+routing on (8 threads). After the second repair round the full reroute left
+47 write-data paths to the capture banks short::
+
+  Stage repair: 5.8 ps worst setup slack, 0.0 ps total
+  Stage repair2: -77.2 ps worst setup slack, -1418.9 ps total
+
+The worst ran from the elastic buffer's read index to ``wd_in[120]`` of capture
+bank 1, through a BUFx2 with 53 fF on its output and 367 ps to the next
+buffer. Each full reroute gives some long nets other layers, and the script
+ended on one without repairing after it. The run was stopped in detailed
+routing, and a last round of setup and hold repair was added, finished by an
+incremental route. From the same clock tree database it gave +11.7 ps of
+setup and +8.3 ps of hold at global route (201 hold buffers), and L10 went on
+from global routing with it. Detailed routing took 1 h 11 min to 0 violations
+(186,278 um of wire), and Vt recovery left 0.5% SLVT.
+
+``signoff run signoff/lea_lane.toml`` (SIGNOFF FAIL, 19 checks pass) finds the
+clock branch of L9 mended and two misses of the new round::
+
+  PASS  clocks: clock_slew_ps 50.7 (TT limit 60), port_skew 43.1 ps
+  hold_slack_func_FF_ns 0.005906
+  fail setup/func/SS: -0.032049 ns (at least 0), rbus_wdata[1] to rbus_wdata_q[1]$_DFF_P_/D; 2 of 12135 endpoints miss
+  fail slew/func/SS: 40 pins over; worst u_strip/_136_/A 0.4299 ns (at most 0.32), u_err_tag/_0956_/A 0.4298 ns (at most 0.32)
+
+The two register-bus inputs carry four hold buffers each, which the last hold
+repair put in at global route with setup still met by its own estimate. The
+slew misses sit on high-fanout data nets (the elastic buffer's broadcast of
+dword bit 3, the stripper's class bits) whose buffering the second round had
+fixed and the last round's placement moves undid, since it repaired no slew.
+Everything else that L8 and L9 missed passes: routing and LVS without shorts,
+hold at FF (+5.9 ps), clock slew at TT, the gate-level runs and ``rtl``. L10
+is the partition of record from here on, since it is built from the current
+RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - L8
+     - L9
+     - L10
+   * - setup WNS at SS
+     - -0.4 ps
+     - +18.5 ps
+     - -32.0 ps (2 endpoints)
+   * - hold WNS at FF
+     - -0.45 ps
+     - -65.0 ps (721 endpoints)
+     - +5.9 ps
+   * - clock slew at TT
+     - 73.2 ps
+     - passes
+     - 50.7 ps
+   * - pins over the slew limit at SS
+     - 0
+     - 2 (clock)
+     - 40 (data)
+   * - shorts
+     - 3
+     - 0
+     - 0
+   * - IR drop
+     - 0.36%
+     - not read
+     - 0.71%

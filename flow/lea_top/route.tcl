@@ -50,28 +50,12 @@ estimate_parasitics -global_routing
 report_stage global_route
 write_db $level_dir/results/6_0_global_route.odb
 
-# REPAIR AFTER GLOBAL ROUTE
-# The clock gates stay dont_touch from the clock stage, so repair_design could
-# not buffer the scan enable in front of them (RSZ-3006, run T14). Every other
-# ICG is on the don't-use list, so a released gate keeps its size.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 0 }
-}
-# Slew repair runs outside the incremental route, which stopped making
-# progress after 4,000 of 47,297 nets (run T14). Alone it took two minutes.
-repair_design -verbose
-global_route -start_incremental
-repair_timing -setup -setup_margin 0
-# Hold repair may not cost setup here, since a buffer in the wrong place is
-# hard to undo once the wires are laid.
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $legal_displacement
-# The incremental route can stop on congestion that a full route clears
-# (GRT-0232, partition run L9), so every net is routed again.
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt -verbose
-estimate_parasitics -global_routing
-report_stage repair
+# NO REPAIR AFTER GLOBAL ROUTE
+# Timing repair after global routing is left out at the top. Slew repair took
+# the estimated setup slack from -102.7 to -357 ps, and setup repair in the
+# incremental route then made no progress in half an hour (run T14). The
+# clock stage met setup and hold on placement parasitics, and the routed top
+# is judged by sign-off on extracted wires.
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route_hold.txt
 
