@@ -43,12 +43,20 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort -dictionary $partitions]
 if {[llength $partitions] != $lanes} { error "found [llength $partitions] partitions, not $lanes" }
+# Each partition stands on the top's M3 and M5 tracks, so that its pins on
+# those layers are on track too. Off track, detailed routing found no access
+# point for one M3 pin in seven of the eight partitions (DRT-0073, run T14).
+proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
+set m3_pitch [[[ord::get_db_tech] findLayer M3] getPitch]
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set track_step [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch]}]
 set index 0
 foreach name $partitions {
-  set x [expr {$side_margin + $index * ($lane_width + $channel)}]
+  set x [ord::microns_to_dbu [expr {$side_margin + $index * ($lane_width + $channel)}]]
+  set x [expr {round(double($x) / $track_step) * $track_step}]
   set inst [$block findInst $name]
   $inst setOrient R0
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $south_margin]
+  $inst setLocation $x [ord::microns_to_dbu $south_margin]
   $inst setPlacementStatus FIRM
   incr index
 }
