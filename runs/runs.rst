@@ -58,7 +58,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - lea_top
      - detailed placement
      - -37.2
-     - -138
+     - -145
      - -52.8
      -
      -
@@ -262,6 +262,36 @@ figures of the last full sign-off run of each level, as ``signoff run
      - -49
      - +8.0 (clock tree)
      -
+     -
+     -
+     - `top_route_a`_
+   * - T13
+     - lea_top
+     - global route, two extra iterations (stage above every partition)
+     - -41.2 (clock tree)
+     - -145
+     - +5.6 (clock tree)
+     - 1,545 after 2 extra iterations
+     -
+     -
+     - `top_route_a`_
+   * - L10
+     - lea_lane
+     - GDS, sign-off (clock nets on M4 and M5, last repair round)
+     - -32.0 (sign-off, 2 endpoints)
+     - -45
+     - +5.9 (sign-off)
+     - 0
+     - 0 router, 0 DRC, 0 shorts
+     - 4,490 (sign-off)
+     - `lane_route_a`_
+   * - T14
+     - lea_top
+     - global route; detailed route stopped on DRT-0073
+     - +7.5 (clock tree); -102.7 (global route)
+     - -533 (global route)
+     - +7.1 (clock tree)
+     - 984 after 5 extra iterations
      -
      -
      - `top_route_a`_

@@ -151,3 +151,71 @@ and the top's registers end 7.9 ps ahead of the partitions' at SS and 11.0 ps
 at FF. The scan shift simulation passes on T12's netlist of record
 (``5_scan.v``) as written, 144 chains in 1,392 cycles. Not run on T12: global
 and detailed routing, and sign-off.
+
+A readout stage above every partition (T13)
+-------------------------------------------
+
+The congestion of T10 and T11 came from the readout. Counted over the placed
+T12 database, the nets whose pins span each vertical cut of the strip reach
+about 1,070 in the middle of the die, and about 290 of them are partitions'
+beats on their way along the north edge to the stage above their pair
+(design review DR16). The readout chain now has a stage above every
+partition (``rtl/cap_read.sv``), so each beat rises straight into the strip
+and only the chain runs along it. The added stages brought the top to 11,206
+flip-flops, and scan stitching stopped with 15 ``clk_core`` chains of at most
+700, so the top has 17 chains of its own. In T13 the widest cut of the placed
+database fell to about 850 nets, and global routing cut to two extra
+iterations left 1,545 overflows against T11's 74,906::
+
+  M2     559379   224239   40.09%   3 / 0 / 361
+  M4     841701   411737   48.92%   3 / 0 / 480
+  M6    1553504   381438   24.55%   2 / 0 / 702
+  Total 7602888  1354913   17.82%   9 / 0 / 1545
+
+T13 also gave the readout buffer's head a clock gate for every 64 bits, to
+clock the gates later in the tree. ``cap_tready`` still missed the five gates'
+enables by up to 41.2 ps after the clock stage, so the two output buffers now
+open their head's gate for any waiting item and hold the head by a
+multiplexer until the pop, and their counters count one cycle late. With that
+RTL (T14) the clock stage meets setup (+7.5 ps) and hold (+7.1 ps).
+
+Global routing of the top (T14)
+-------------------------------
+
+T14's route stage met four faults of its own, each fixed in
+``flow/lea_top/route.tcl`` or the settings before the next attempt:
+
+- With overflow left after its extra iterations, the router takes the
+  non-default rule off one clock net and runs the iterations again, once for
+  each of 246 clock nets (``GRT-0273``, over an hour). The rules are now taken
+  off before global routing.
+- Twenty extra iterations took the overflow to 10 but the estimated setup
+  slack to -1,201 ps, and five left 982 overflows at -147.2 ps. The router
+  now stops after five.
+- ``repair_design`` could not buffer the scan enable ahead of the clock gates,
+  which the clock stage marks as not to be touched (``RSZ-3006``). Inside the
+  incremental route it then made no progress for 25 minutes at 4,000 of
+  47,297 nets; alone it took two minutes (481 slew violations, 836 buffers).
+- After that repair, hold at FF failed on 4,427 endpoints by up to 136 ps,
+  from readout stage to readout stage: on the global routes the tree's
+  latency rose by 100 to 300 ps against the placement estimate (the stage
+  registers at 625 to 836 ps at SS, against 521 to 542). The clock nets' guides
+  lay mostly on M2 (43,216 um) and M3 (27,839 um), and M4 to M7 took 23,753 um.
+  Clock nets now route on M4 to M7. With that, global routing left 984
+  overflows at -102.7 ps of setup.
+
+Slew repair then took the estimate to -357 ps, and setup repair inside the
+incremental route made no progress in half an hour, so the route stage now
+goes from global to detailed routing without repair, and sign-off judges the
+routed top. Detailed routing of T14 then stopped at once::
+
+  [ERROR DRT-0073] No access point for u_lane1/cap_data[101] (lea_lane).
+
+in seven of the eight partitions. The partitions stood 12 + 113k um from the
+die's west edge, which is off the M3 track grid by a different fraction of a
+pitch for each, and this M3 pin was off track in seven. The floorplan now
+puts each partition on a multiple of both the M3 and the M5 pitch (0.144 um),
+so that its pins are on the top's tracks. T14 also used the views of run L8, in
+whose LEF 12 pins stand where they were before the partition's floorplan kept
+M3 pins off its straps. Run T15 starts again from the floorplan with the views
+of run L10.
