@@ -58,7 +58,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - lea_top
      - detailed placement
      - -37.2
-     - -145
+     - -138
      - -52.8
      -
      -
