@@ -468,3 +468,26 @@ RTL.
      - 0.36%
      - not read
      - 0.71%
+
+Run L11: slew repair in the last round
+--------------------------------------
+
+L11 went on from L10's clock tree database with slew repair (margin 30 ps)
+ahead of the last round's setup repair, and with hold repair that keeps 30 ps
+of setup. The round fixed 23 slew violations (44 buffers) and put in 202 hold
+buffers, and global routing ended at -7.7 ps, on the input ``ts_low[30]``.
+Sign-off (SIGNOFF FAIL, 19 checks pass)::
+
+  fail setup/func/SS: -0.045142 ns (at least 0), ts_low[30] to ts_low_q[30]$_DFF_P_/D; 1 of 12135 endpoints miss
+  fail hold/func/FF: -0.005628 ns (at least 0), u_err_tag/high_time[7]$_SDFFE_PN0P_/QN to u_err_tag/u_log/pending_high[7]$_DFF_P_/D; 43 of 12135 endpoints miss
+  fail slew/func/SS: 5 pins over; worst u_lane_regs/_1149_/B 0.4807 ns (at most 0.32)
+  fail port_skew/func/SS/clk_core: 0.059225 ns (at most 0.04444), u_err_tag/u_log/write_item[60]$_DFF_P_/CLK at 0.3217, mean 0.2624; 67 of 542 port registers over
+
+Slew came down from 40 pins to 5, but setup on a north input is worse, hold
+and the port skew of the error log's registers now fail, so L10 stays the
+partition of record. In both runs the input registers of north ports carry
+chains of hold buffers: the inputs' minimum delay is 0 ps from the mean clock
+arrival, the port registers are clocked up to 44 ps after it, and every hold
+buffer counts about twice as much at SS as at FF. Not tried yet: placing the
+north input registers on the earliest leaves of the tree, or building the
+last round's hold repair on the detailed routes.
