@@ -487,7 +487,7 @@ Slew came down from 40 pins to 5, but setup on a north input is worse, hold
 and the port skew of the error log's registers now fail, so L10 stays the
 partition of record. In both runs the input registers of north ports carry
 chains of hold buffers: the inputs' minimum delay is 0 ps from the mean clock
-arrival, the port registers are clocked up to 44 ps after it, and every hold
+arrival, the port registers may be clocked up to 44 ps after it, and every hold
 buffer counts about twice as much at SS as at FF. Not tried yet: placing the
 north input registers on the earliest leaves of the tree, or building the
 last round's hold repair on the detailed routes.

@@ -295,6 +295,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `top_route_a`_
+   * - L11
+     - lea_lane
+     - GDS, sign-off (slew repair in the last round)
+     - -45.1 (sign-off, 1 endpoint)
+     - -45
+     - -5.6 (sign-off, 43 endpoints)
+     - 0
+     - 0 router, 0 DRC
+     -
+     - `lane_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
