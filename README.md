@@ -35,8 +35,8 @@ and RTL of commit 3bc034e, T15 those of commit 0f443bf.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane -32.0 ps (2 of 12,135 endpoints, register-bus inputs behind hold buffers); lea_top +7.5 ps after its clock tree, -138.9 ps estimated after global routing | L10 sign-off; T14, T15 |
-| hold at FF | closes | lea_lane +5.9 ps; lea_top +7.1 ps after its clock tree | L10 sign-off; T14 |
+| clock period, WNS at SS | 888.8 ps | lea_lane -32.0 ps (2 of 12,135 endpoints, register-bus inputs behind hold buffers); lea_top 0.0 ps after its clock tree, -138.9 ps estimated after global routing | L10 sign-off; T15 |
+| hold at FF | closes | lea_lane +5.9 ps; lea_top +8.1 ps after its clock tree | L10 sign-off; T15 |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L10 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L10 sign-off |
 | partition utilization | 50% (A), 55% (B) | 49.90% (A); B not built | L8, `make check-floorplan` |
