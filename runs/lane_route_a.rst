@@ -419,8 +419,10 @@ setup and +8.3 ps of hold at global route (201 hold buffers), and L10 went on
 from global routing with it. Detailed routing took 1 h 11 min to 0 violations
 (186,278 um of wire), and Vt recovery left 0.5% SLVT.
 
-``signoff run signoff/lea_lane.toml`` (SIGNOFF FAIL, 19 checks pass) finds the
-clock branch of L9 mended and two misses of the new round::
+``signoff run signoff/lea_lane.toml`` (SIGNOFF FAIL, 19 checks pass, with the
+pending rows of L8 still listed; SIGNOFF OPEN with 24 passing once they were
+replaced by L10's misses and the record renewed) finds the clock branch of L9
+mended and two misses of the new round::
 
   PASS  clocks: clock_slew_ps 50.7 (TT limit 60), port_skew 43.1 ps
   hold_slack_func_FF_ns 0.005906

@@ -11,7 +11,7 @@ capture upload.
 
 This is revision A, and it is not signed off. The partition of record is
 routed to GDS from the current RTL with its scan chains and clock tree, and
-`signoff` has run on it in full (run L10, SIGNOFF FAIL: setup misses by
+`signoff` has run on it in full (run L10, SIGNOFF OPEN: setup misses by
 32.0 ps on two register-bus inputs and 40 pins exceed the slew limit; hold,
 routing, LVS, clocks and the gate-level runs pass). The top has a readout
 stage above every partition since its global routing overflowed on the
