@@ -60,12 +60,12 @@ Closed:
 - constraints for both levels and both modes
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L10's sign-off passes placement, grid, size, structure, crossings, design, equivalence, parasitics, corners, macros, routing, LVS, DRC, IR drop, power, clocks (clock slew 50.7 ps at TT, port skew 43.1 ps), hold, `rtl`, the gate-level runs, bench, coverage and mutants
 - top back end through the clock tree and global routing: 24 um strip (DR15), readout stage above every partition (DR16), partitions on the M3 and M5 track grid, power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers within 3 ps of the partitions' registers (T15), scan chains re-stitched along the tree's leaves
-- own checks: floorplan target check, scan shift simulation (both levels; the top's on its netlist of record from the clock stage), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case, so far run only on placed databases); `make signoff` runs the whole chain
+- own checks: floorplan target check, scan shift simulation (both levels: the partition's 16 chains on L10, the top's 145 chains on the netlist of record of T15's clock stage), four-state reset check (DR6), target check (passes on L10's final database: SLVT 0.52%, utilization 49.91%, macro placement) and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_lane: setup -32.0 ps on two register-bus inputs and 40 pins over the slew limit (L10). A last repair round with slew repair (L11) left 5 slew pins but missed setup by 45.1 ps on a timestamp input, hold by 5.6 ps and port skew by 14.8 ps. The ECO stage (E1) and the clock reroute stage (E2) stalled in detailed routing and stay out of the chain
 - lea_top: detailed routing, GDS and sign-off of the routed top (T15); timing repair after global routing is left out of the flow (it stalled in T14)
-- flat timing, the scan shift simulation and the target check on final databases
+- flat timing and the top's target check on final databases
 - SLVT share of the top, and Vt recovery there
 - revision B
 - five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
