@@ -354,6 +354,10 @@ pictures: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_place.odb
 	ODB=$(TOP)/results/4_detail_place.odb PNG=$(TOP)/reports/placed.png RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
+# The routed top drawn from its GDS, all layers.
+top-picture: $(TOP)/final.gds
+	$(PYTHON_EXE) flow/gds_picture.py $< runs/top_final_a.png 2340 380
+
 # CI
 # What CI runs on every landing, from a clean checkout. The mutants of the two
 # levels take about a quarter of an hour each, so the jobs run side by side.
