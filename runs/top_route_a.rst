@@ -219,3 +219,31 @@ so that its pins are on the top's tracks. T14 also used the views of run L8, in
 whose LEF 12 pins stand where they were before the partition's floorplan kept
 M3 pins off its straps. Run T15 starts again from the floorplan with the views
 of run L10.
+
+The first routed top (T15)
+--------------------------
+
+T15 ran the committed top scripts from the floorplan (7 threads, the views of
+run L10, the partitions on the track grid). After the clock stage setup was
+met (0.0 ps) with hold at +8.1 ps, and the top's registers stood within 3 ps
+of the partitions' registers at SS and FF. Global routing stopped after five
+extra iterations with 930 overflows (M6 414, M4 311, M2 199), and detailed
+routing cleared them all in eight passes and 64 minutes::
+
+  Number of violations: 25956, 5323, 3765, 162, 33, 23, 23, 0
+  Total wire length = 791635 um.
+
+Vt recovery took SLVT from 28.0% to 7.1% of the top's cells (9,223 cells to
+LVT), and the top was streamed with the partition's GDS of run L10. The
+flow's own timing on the routed top, from its extracted parasitics::
+
+  Timing: setup at slow, worst slack -147.9 ps, total negative slack -5901.9 ps
+  Timing: hold at fast, worst slack -76.9 ps, total negative slack -45335.6 ps
+
+The worst setup paths run from the core reset synchronizer's output to the
+eight ``xtrig_out`` registers in the east margin (-95 to -148 ps), then the
+merge root's queue (-94 ps) and register-chain writes into the partitions
+(-77 ps). The worst hold paths are inside the merge leaves, from a queue's
+count and slot registers to its head registers (-77 ps). The route stage has
+no repair since T14, so these are the work of a post-route repair or ECO,
+which was not run.
