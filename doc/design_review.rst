@@ -151,9 +151,9 @@ in the last column.
        and west pins keep their window from the south edge, below the strip
        that revision B removes. M6 and M7 keep a 0.05 routing reserve, since
        no cells lie under them over the partitions.
-     - runs T8 and T10 to T12 (``runs/top_route_a.rst``), where global
-       routing still does not converge (*open*); the target check holds the
-       pin window, channels and sides
+     - runs T8 and T10 to T15 (``runs/top_route_a.rst``); with DR16 the
+       top routes (T15); the target check holds the pin window, channels and
+       sides
    * - DR16
      - Readout with a stage above every second partition: each partition's
        288-bit beat runs along the partitions' north edge to the stage above
@@ -166,5 +166,6 @@ in the last column.
        straight into the strip and only the 289-bit chain runs along it. The
        longest round trip grows by two cycles (lanes 0 and 7), and the eight
        output places still give 0.67 beats a cycle against 0.533 needed.
-     - bench (every test, line rate 100% in ``test=workload``); run T13
-       (``runs/top_route_a.rst``)
+     - bench (every test, line rate 100% in ``test=workload``); runs T13
+       (1,545 overflows after two extra iterations) and T15 (routed with 0
+       violations, ``runs/top_route_a.rst``)
