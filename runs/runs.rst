@@ -305,6 +305,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      -
      - `lane_route_a`_
+   * - T15
+     - lea_top
+     - GDS, sign-off (partitions on the track grid, views of L10)
+     - -147.9 (sign-off)
+     - -7,554
+     - -76.2 (sign-off, 3,584 endpoints)
+     - 930 after 5 extra iterations
+     - 0 router, 0 DRC
+     - 7,658 (sign-off)
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

@@ -247,3 +247,25 @@ merge root's queue (-94 ps) and register-chain writes into the partitions
 count and slot registers to its head registers (-77 ps). The route stage has
 no repair since T14, so these are the work of a post-route repair or ECO,
 which was not run.
+
+``signoff run signoff/lea_top.toml`` on T15 passes placement, size,
+structure, crossings, design, equivalence, bench, grid, macros, coverage,
+``rtl``, the gate-level runs, mutants, goals, parasitics, corners, power,
+exceptions, constrained, sdc, IR drop (1.58%, 11.1 mV), routing, LVS and DRC
+(1,503 s). Open::
+
+  fail setup/func/SS: -0.14791 ns (at least 0), u_rst_sync/u_core_sync/q$_SDFF_PN0_/QN to u_xtrig/xtrig_out[1]$_SDFF_PN0_/D; 160 of 23366 endpoints miss
+  fail hold/func/FF: -0.076174 ns (at least 0), u_err_merge/g_leaf[3].u_node/u_low_queue/head_valid$_SDFF_PN0_/QN to u_err_merge/g_leaf[3].u_node/u_low_queue/g_slot[2].slot_data[11]$_DFF_P_/SI; 3584 of 23316 endpoints miss
+  fail slew/func/SS: 2557 pins over; worst u_reg_port/_2266_/A 1.598 ns (at most 0.32)
+  fail port_skew/func/SS/clk_core: 0.092927 ns (at most 0.04444), u_err_merge/g_leaf[3].u_node/out_wm[25]$_DFF_P_/CLK at 0.5612, mean 0.6541; 43 of 427 port registers over
+  fail slew/func/TT: 151.36 ps (at most 60), u_cap_read/lane_credit[3]$_SDFF_PN0_/CLK; 153 of 11206 pins over
+
+``levels`` stays open while the partition's verdict is OPEN. Of the own
+scripts, the scan shift simulation passes on T15's netlist of record (145
+chains, 1,454 cycles), and the target check passes on the final top except
+the side margins (11.952 and 12.056 um against the plan's 12.0, from the
+track grid). Flat timing does not run on sign-off's SPEFs: they use ``|`` as
+divider, which ``flow/flat_timing.tcl`` refuses, and with that accepted in a
+trial, joining the partition's boundary nets stopped on a node
+(``cap_data[230]`` of net ``cap_data[232]``) that is neither a pin nor
+internal. Not run: a post-route repair or ECO of the top.

@@ -15,9 +15,11 @@ routed to GDS from the current RTL with its scan chains and clock tree, and
 32.0 ps on two register-bus inputs and 40 pins exceed the slew limit; hold,
 routing, LVS, clocks and the gate-level runs pass). The top has a readout
 stage above every partition since its global routing overflowed on the
-readout beats (DR16). It is placed and clocked with setup and hold met, its
-global routing leaves 930 overflows for the detailed router, and its
-detailed routing is run T15. `signoff/pending` lists every miss. The RTL
+readout beats (DR16). It is routed to GDS with 0 router and DRC violations
+(run T15), and its sign-off passes routing, LVS, DRC, IR drop, power and the
+constraint checks, but misses setup by 147.9 ps and hold by 76.2 ps, port
+skew and clock slew, and the slew limit on 2,557 pins, and its route stage
+does no timing repair yet. `signoff/pending` lists every miss. The RTL
 froze at commit a9f9b13. The changes since, each with its reason, are listed
 in `doc/spec.rst` (RTL freeze): the Chien search, and in the top the readout
 stages, a 17th top scan chain and the ready inputs kept off clock-gate
@@ -29,22 +31,22 @@ enables.
 
 Figures for `lea_lane` come from `signoff run signoff/lea_lane.toml` on the
 routed partition of run L10 (RTL and flow scripts of commit b4f7741; the
-partition's sources are unchanged since), and for `lea_top` from the runs
-named, as listed in `runs/runs.rst`. T14's clock stage ran the top scripts
+partition's sources are unchanged since), and for `lea_top` from the sign-off of run T15 or
+the runs named, as listed in `runs/runs.rst`. T14's clock stage ran the top scripts
 and RTL of commit 3bc034e, T15 those of commit 0f443bf.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane -32.0 ps (2 of 12,135 endpoints, register-bus inputs behind hold buffers); lea_top 0.0 ps after its clock tree, -138.9 ps estimated after global routing | L10 sign-off; T15 |
-| hold at FF | closes | lea_lane +5.9 ps; lea_top +8.1 ps after its clock tree | L10 sign-off; T15 |
+| clock period, WNS at SS | 888.8 ps | lea_lane -32.0 ps (2 of 12,135 endpoints, register-bus inputs behind hold buffers); lea_top -147.9 ps (160 of 23,366 endpoints, from the core reset synchronizer to `xtrig_out`), 0.0 ps after its clock tree | L10 and T15 sign-off |
+| hold at FF | closes | lea_lane +5.9 ps; lea_top -76.2 ps (3,584 endpoints, inside the merge leaves), +8.1 ps after its clock tree | L10 and T15 sign-off |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L10 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L10 sign-off |
 | partition utilization | 50% (A), 55% (B) | 49.90% (A); B not built | L8, `make check-floorplan` |
-| channels between partitions | at most 12 um | 5.90 to 6.04 um on the track grid | T5, `flow/check_targets.tcl`; T15 floorplan |
-| SLVT share | at most 25% of cells | lea_lane 0.5% after Vt recovery; lea_top 28.15% placed (T5), recovery not yet run on a routed top | L10, T5 |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um | T15, `flow/check_targets.tcl` on the final top |
+| SLVT share | at most 25% of cells | lea_lane 0.52%, lea_top 7.06% after Vt recovery (28.0% before) | L10, T15, `flow/check_targets.tcl` |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off at lea_lane | L10 sign-off |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane port registers within 43.1 ps of the mean clock arrival (limit 44.4); the two inputs above miss; top not timed on routed data | L10 sign-off |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.71% (4.9 mV); top not routed | L10 sign-off |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane port registers within 43.1 ps of the mean clock arrival (limit 44.4), the two inputs above miss; lea_top port registers within 92.9 ps (43 of 427 over) | L10 and T15 sign-off |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.71% (4.9 mV); lea_top 1.58% (11.1 mV) | L10 and T15 sign-off |
 | partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,298 placed with clock, hold and repair buffers | L10 sign-off |
 | top size | about 11,600 cells (plan) | 37,161 cells after synthesis with a readout stage above every partition (29,636 with one above every second) | `make top-synth` of commit 3bc034e |
 
@@ -59,14 +61,13 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L10's sign-off passes placement, grid, size, structure, crossings, design, equivalence, parasitics, corners, macros, routing, LVS, DRC, IR drop, power, clocks (clock slew 50.7 ps at TT, port skew 43.1 ps), hold, `rtl`, the gate-level runs, bench, coverage and mutants
-- top back end through the clock tree and global routing: 24 um strip (DR15), readout stage above every partition (DR16), partitions on the M3 and M5 track grid, power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers within 3 ps of the partitions' registers (T15), scan chains re-stitched along the tree's leaves
+- top back end to GDS (T15, 0 router and DRC violations, 791,635 um of wire): 24 um strip (DR15), readout stage above every partition (DR16), partitions on the M3 and M5 track grid, power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers within 3 ps of the partitions' registers (T15), scan chains re-stitched along the tree's leaves
 - own checks: floorplan target check, scan shift simulation (both levels: the partition's 16 chains on L10, the top's 145 chains on the netlist of record of T15's clock stage), four-state reset check (DR6), target check (passes on L10's final database: SLVT 0.52%, utilization 49.91%, macro placement) and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_lane: setup -32.0 ps on two register-bus inputs and 40 pins over the slew limit (L10). A last repair round with slew repair (L11) left 5 slew pins but missed setup by 45.1 ps on a timestamp input, hold by 5.6 ps and port skew by 14.8 ps. The ECO stage (E1) and the clock reroute stage (E2) stalled in detailed routing and stay out of the chain
-- lea_top: detailed routing, GDS and sign-off of the routed top (T15); timing repair after global routing is left out of the flow (it stalled in T14)
-- flat timing and the top's target check on final databases
-- SLVT share of the top, and Vt recovery there
+- lea_top: setup -147.9 ps, hold -76.2 ps, port skew 92.9 ps, clock slew 151.4 ps at TT and 2,557 pins over the slew limit on the routed top (T15); the route stage has no timing repair since it stalled in T14, and no post-route repair or ECO has run; the partition's OPEN verdict keeps `levels` open
+- flat timing does not run on sign-off's SPEFs (divider `|`, then a boundary node it cannot join); the top's target check fails only the side margins (11.952 and 12.056 um against the plan's 12.0, from the track grid)
 - revision B
 - five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
