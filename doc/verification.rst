@@ -403,6 +403,9 @@ rows back), and the overlapping window's 64 rows are now checked for their
 trigger, loss and time fields too. A copy of the bench that writes only eight
 rows before the overlapping window fails from every random start.
 
+With the fixed bench every gate-level run passes on the partition of run L10
+(26 items) and on the routed top of run T15 (24 items).
+
 The same series of random-start runs found a fault in the resets test. A
 register-port reset drawn before the bench had raised ``reg_req`` was lost,
 because each access clears the abort flag when it starts, so the bench held
