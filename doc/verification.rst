@@ -404,7 +404,7 @@ trigger, loss and time fields too. A copy of the bench that writes only eight
 rows before the overlapping window fails from every random start.
 
 With the fixed bench every gate-level run passes on the partition of run L10
-(26 items) and on the routed top of run T15 (24 items).
+(24 items) and on the routed top of run T15 (24 items).
 
 The same series of random-start runs found a fault in the resets test. A
 register-port reset drawn before the bench had raised ``reg_req`` was lost,
