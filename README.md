@@ -16,8 +16,8 @@ routed to GDS from the current RTL with its scan chains and clock tree, and
 routing, LVS, clocks and the gate-level runs pass). The top has a readout
 stage above every partition since its global routing overflowed on the
 readout beats (DR16). It is routed to GDS with 0 router and DRC violations
-(run T15), and its sign-off passes routing, LVS, DRC, IR drop, power and the
-constraint checks, but misses setup by 147.9 ps and hold by 76.2 ps, port
+(run T15), and its sign-off (SIGNOFF OPEN, 24 checks pass) passes routing,
+LVS, DRC, IR drop, power and the constraint checks, but misses setup by 147.9 ps and hold by 76.2 ps, port
 skew and clock slew, and the slew limit on 2,557 pins, and its route stage
 does no timing repair yet. `signoff/pending` lists every miss. The RTL
 froze at commit a9f9b13. The changes since, each with its reason, are listed
