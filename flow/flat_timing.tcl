@@ -62,7 +62,7 @@ proc spef_units {path} {
     }
   }
   close $file
-  if {[dict get $units DIVIDER] ne "/" || [dict get $units DELIMITER] ne ":"} {
+  if {[dict get $units DIVIDER] ni {/ |} || [dict get $units DELIMITER] ne ":"} {
     error "$path uses [dict get $units DIVIDER] and [dict get $units DELIMITER] as divider and delimiter"
   }
   return $units
@@ -108,8 +108,12 @@ proc spef_nets {path pattern} {
             if {[llength $fields] == 3} {
               dict lappend record caps [list [spef_name $names [lindex $fields 1]] [lindex $fields 2]]
             } else {
-              # Coupling is grounded at the local node, as read_spef does by default.
-              dict lappend record caps [list [spef_name $names [lindex $fields 1]] [lindex $fields 3]]
+              # Coupling is grounded at the local node, as read_spef does by
+              # default. Either of the two nodes can be the local one.
+              set node [spef_name $names [lindex $fields 1]]
+              if {![spef_local $net $record $node]} { set node [spef_name $names [lindex $fields 2]] }
+              if {![spef_local $net $record $node]} { error "coupling capacitor [lindex $fields 0] of $net has no node on it" }
+              dict lappend record caps [list $node [lindex $fields 3]]
             }
           }
           res {
@@ -123,6 +127,18 @@ proc spef_nets {path pattern} {
   return $nets
 }
 
+# A node is on a net when it is one of the net's connections or one of its
+# numbered internal nodes.
+proc spef_local {net record node} {
+  if {[string first "$net:" $node] == 0 && [string is digit -strict [string range $node [string length "$net:"] end]]} {
+    return 1
+  }
+  foreach conn [dict get $record conns] {
+    if {[lindex $conn 1] eq $node} { return 1 }
+  }
+  return 0
+}
+
 proc spef_name {names token} {
   if {[regexp {^\*(\d+)(.*)$} $token -> index rest]} {
     if {![dict exists $names $index]} { error "name *$index is not in the name map" }
@@ -134,7 +150,7 @@ proc spef_name {names token} {
 # A partition's node, renamed into the joined top net. Internal nodes are
 # renumbered past the top's, and the partition's pin becomes the top's node of
 # the instance pin.
-proc lane_node {token lane_net ports inst offset} {
+proc lane_node {token lane_net ports inst offset divider} {
   if {[string first "$lane_net:" $token] == 0} {
     set index [string range $token [string length "$lane_net:"] end]
     if {[string is digit -strict $index]} { return [list internal [expr {$offset + $index}]] }
@@ -142,13 +158,16 @@ proc lane_node {token lane_net ports inst offset} {
   if {$token in $ports} { return [list pin $inst:$token] }
   set split [string last : $token]
   if {$split < 0} { error "node $token of $lane_net is neither a pin nor internal" }
-  regsub -all {(^|[^\\])/} [string range $token 0 $split-1] {\1\\/} name
-  return [list pin $inst/$name[string range $token $split end]]
+  set name [string range $token 0 $split-1]
+  if {$divider eq "/"} { regsub -all {(^|[^\\])/} $name {\1\\/} name }
+  return [list pin $inst$divider$name[string range $token $split end]]
 }
 
 proc join_boundary {top_path lane_path lanes out_path} {
   set top_units [spef_units $top_path]
   set lane_units [spef_units $lane_path]
+  set divider [dict get $top_units DIVIDER]
+  if {[dict get $lane_units DIVIDER] ne $divider} { error "$top_path and $lane_path use different dividers" }
   set top_cap [expr {[dict get $top_units C_UNIT] / 1e-15}]
   set top_res [dict get $top_units R_UNIT]
   set lane_cap [expr {[dict get $lane_units C_UNIT] / 1e-15}]
@@ -170,7 +189,7 @@ proc join_boundary {top_path lane_path lanes out_path} {
   puts $out "*PROGRAM \"flat_timing.tcl\""
   puts $out "*VERSION \"\""
   puts $out "*DESIGN_FLOW \"NAME_SCOPE LOCAL\" \"PIN_CAP NONE\""
-  puts $out "*DIVIDER /"
+  puts $out "*DIVIDER $divider"
   puts $out "*DELIMITER :"
   puts $out "*BUS_DELIMITER \[\]"
   puts $out "*T_UNIT 1 PS"
@@ -209,12 +228,12 @@ proc join_boundary {top_path lane_path lanes out_path} {
       set top_index $offset
       foreach lane_conn [dict get $lane_record conns] {
         if {[lindex $lane_conn 0] eq "*P"} continue
-        lassign [lane_node [lindex $lane_conn 1] $lane_net $ports $inst 0] kind name
+        lassign [lane_node [lindex $lane_conn 1] $lane_net $ports $inst 0 $divider] kind name
         lappend conns [join [concat [lindex $lane_conn 0] [list $name] [lindex $lane_conn 2]]]
       }
       foreach cap [dict get $lane_record caps] {
         lassign $cap node value
-        lassign [lane_node $node $lane_net $ports $inst $offset] kind name
+        lassign [lane_node $node $lane_net $ports $inst $offset $divider] kind name
         if {$kind eq "internal"} { set top_index [expr {max($top_index, $name + 1)}]; set name $net:$name }
         lappend caps [list $name [expr {$value * $lane_cap}]]
       }
@@ -222,7 +241,7 @@ proc join_boundary {top_path lane_path lanes out_path} {
         lassign $res node1 node2 value
         set names {}
         foreach node [list $node1 $node2] {
-          lassign [lane_node $node $lane_net $ports $inst $offset] kind name
+          lassign [lane_node $node $lane_net $ports $inst $offset $divider] kind name
           if {$kind eq "internal"} { set top_index [expr {max($top_index, $name + 1)}]; set name $net:$name }
           lappend names $name
         }

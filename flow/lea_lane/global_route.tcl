@@ -57,13 +57,12 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >
 # Each full reroute gives some long nets new layers. In run L10 the second
 # reroute left 47 write-data paths to the capture banks up to 77 ps short, so
 # timing is repaired once more on the final routes, and the route is finished
-# incrementally. Without slew repair here L10 ended with 40 pins over the
-# slew limit, and its hold buffers left two register-bus inputs 32 ps short
-# of setup at sign-off, so hold repair keeps a setup margin.
+# incrementally. Slew repair and a setup margin on hold repair in this round
+# (run L11) cut the pins over the slew limit from 40 to 5, but setup, hold
+# and port skew then missed at sign-off, so the round repairs timing only.
 global_route -start_incremental
-repair_design -slew_margin 30
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin $hold_margin -setup_margin 30
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
