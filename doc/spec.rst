@@ -669,7 +669,10 @@ synthesis in the section on sizes below.
      - 922 x 136.21 um
 
 The die is 12 + 8 x 107 + 7 x 6 + 12 = 922 um wide, and partition ``k``
-starts at x = 12 + 113 k. Revision B gives up a full-length strip along the
+starts at the multiple of 0.144 um nearest to x = 12 + 113 k. That step is the
+least common multiple of the M3 and M5 track pitches, so the partition's pins
+stand on the top's tracks. The channels are then 5.90 to 6.04 um wide, and the
+west and east margins 11.952 and 12.056 um, within half a step of the plan. Revision B gives up a full-length strip along the
 north edge: the partitions lose their height difference and the top strip its
 proportional 1.3 um. The strip was 12 um tall in the plan. The top's logic came
 out at 2.5 times the planned size, its global routing did not converge in a

@@ -8,6 +8,7 @@ set south_margin 2.0
 set side_pin_window {60.0 105.0}
 set lanes 8
 set tolerance 0.001
+set track_step 0.144
 
 proc fail {message} {
   puts "Error: $message"
@@ -109,8 +110,12 @@ if {$level eq "lea_top"} {
   set west [expr {[um [[[lindex $partitions 0] getBBox] xMin]] - [um [$die xMin]]}]
   set east [expr {[um [$die xMax]] - [um [[[lindex $partitions end] getBBox] xMax]]}]
   set south [expr {[lindex $rows 0] - [um [$die yMin]]}]
-  foreach {name value wanted} [list west_margin $west $side_margin east_margin $east $side_margin south_margin $south $south_margin] {
-    target $name [format "%.3f um (plan %.1f um)" $value $wanted] [expr {abs($value - $wanted) <= $tolerance}]
+  # The floorplan puts each partition on the nearest multiple of the M3 and
+  # M5 track pitch, so a side margin can differ from the plan by half of it.
+  foreach {name value wanted allowed} [list west_margin $west $side_margin [expr {$track_step / 2}] \
+    east_margin $east $side_margin [expr {$track_step / 2}] south_margin $south $south_margin $tolerance] {
+    target $name [format "%.3f um (plan %.1f um, within %.3f um)" $value $wanted $allowed] \
+      [expr {abs($value - $wanted) <= $allowed + $tolerance}]
   }
 
   # PINS
