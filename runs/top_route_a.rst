@@ -269,3 +269,32 @@ divider, which ``flow/flat_timing.tcl`` refuses, and with that accepted in a
 trial, joining the partition's boundary nets stopped on a node
 (``cap_data[230]`` of net ``cap_data[232]``) that is neither a pin nor
 internal. Not run: a post-route repair or ECO of the top.
+
+Flat timing and the target check on the final levels (T15 with L10)
+--------------------------------------------------------------------
+
+In sign-off's SPEFs a coupling capacitor is listed under both of its nets,
+sometimes with the other net's node first, and the divider is ``|``.
+``flow/flat_timing.tcl`` now takes either divider and grounds each coupling
+capacitor at whichever of its two nodes lies on the net, and the join of the
+partition's boundary nets went through (4,384 partition pins). Each session
+took about six minutes with sign-off's netlists and SPEFs of T15 and L10::
+
+  Timing: setup func SS, worst slack -147.9 ps, total negative slack -5564.7 ps
+  Timing: hold func SS, worst slack -56.7 ps, total negative slack -9412.9 ps
+  Timing: hold func FF, worst slack -76.2 ps, total negative slack -68990.3 ps
+  Timing: hold shift SS, worst slack -16.2 ps, total negative slack -20.8 ps
+  Timing: hold shift FF, worst slack -60.3 ps, total negative slack -1189.9 ps
+
+Setup at FF (+146.5 ps) and in shift (+512.8 ps at SS) is met. The worst
+paths are the top's own, as at the top's sign-off: the reset synchronizer to
+``xtrig_out`` for setup, the merge leaves at FF and the timestamp taps in
+shift for hold. The worst path that crosses a partition's edge misses hold
+by 34.4 ps at func SS, from lane 1's error log into the first merge leaf. Of
+the 40 worst paths that each session lists, none that misses lies inside a
+partition. Paths inside a partition show up only in shift mode, at +30.6 ps
+of hold at SS.
+
+The target check now holds the west and east margins to the plan within half
+of the 0.144 um step on which the floorplan places the partitions, and passes
+every target on T15's final database (west 11.952 um, east 12.056 um).
