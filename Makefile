@@ -142,10 +142,10 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 	$(call run,$(LANE),flow/lea_lane/route.tcl,route)
 
 # ECO
-# Setup and hold repair on the routed database. It is not in the chain to GDS:
-# on run L8 it left 541 spacing and short violations that detailed routing
-# could not clear (run E1).
-$(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
+# Slew, setup and hold repair on the routed database. It is not in the chain
+# to GDS: detailed routing could not clear 541 spacing and short violations on
+# run L8 (run E1), nor about 775 on run L10 (run E3), in any of three rounds.
+$(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl flow/eco_route.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE)/results/6_eco.odb: $(LANE)/stamps/eco
@@ -250,7 +250,7 @@ $(TOP)/stamps/detail_place: $(TOP)/results/3_global_place.odb flow/lea_top/detai
 $(TOP)/results/4_detail_place.odb: $(TOP)/stamps/detail_place
 	$(call run,$(TOP),flow/lea_top/detail_place.tcl,detail_place,VIEWS_DIR=$(LANE)/views)
 
-$(TOP)/stamps/clock_tree: $(TOP)/results/4_detail_place.odb $(LANE_VIEWS) flow/lea_top/clock_tree.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/clock_tree: $(TOP)/results/4_detail_place.odb $(LANE_VIEWS) flow/lea_top/clock_tree.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/5_clock_tree.odb: $(TOP)/stamps/clock_tree
@@ -262,12 +262,21 @@ $(TOP)/stamps/route: $(TOP)/results/5_clock_tree.odb flow/lea_top/route.tcl $(TO
 $(TOP)/results/6_route.odb: $(TOP)/stamps/route
 	$(call run,$(TOP),flow/lea_top/route.tcl,route,VIEWS_DIR=$(LANE)/views)
 
+# ECO
+# The clock groups balanced again on the extracted wires, then slew, setup
+# and hold repair, on the routed top.
+$(TOP)/stamps/eco: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/eco_route.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/results/6_eco.odb: $(TOP)/stamps/eco
+	$(call run,$(TOP),flow/lea_top/eco.tcl,eco,VIEWS_DIR=$(LANE)/views)
+
 # The top's Vt recovery times the partitions by their views.
-$(TOP)/stamps/vt: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
+$(TOP)/stamps/vt: $(TOP)/results/6_eco.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/results/7_vt.odb: $(TOP)/stamps/vt
-	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
+	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_eco VIEWS_DIR=$(LANE)/views)
 
 # The partitions come in as the partition's own GDS, under its abstract.
 $(TOP)/final.gds: $(TOP)/results/7_vt.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
@@ -276,9 +285,10 @@ $(TOP)/final.gds: $(TOP)/results/7_vt.odb $(LANE)/final.gds $(LANE)/views/lea_la
 $(TOP)/final.odb: $(TOP)/results/7_vt.odb
 	cp $< $@
 
-.PHONY: top-route top-final
+.PHONY: top-route top-eco top-final
 top-clock-tree: $(TOP)/results/5_clock_tree.odb
 top-route: $(TOP)/results/6_route.odb
+top-eco: $(TOP)/results/6_eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 top-floorplan: $(TOP)/results/2_floorplan.odb

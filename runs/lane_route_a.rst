@@ -493,3 +493,43 @@ arrival, the port registers may be clocked up to 44 ps after it, and every hold
 buffer counts about twice as much at SS as at FF. Not tried yet: placing the
 north input registers on the earliest leaves of the tree, or building the
 last round's hold repair on the detailed routes.
+
+Rebuild of the partition of record
+----------------------------------
+
+The route stage's last repair round is L10's again (timing only, no slew
+repair), so that ``make`` rebuilds the partition of record. ``make
+lane-final lane-views`` ran in a clean checkout of commit adb2be8 (8 threads,
+1 h 46 min, detailed routing 87 minutes of it) and gave L10's figures
+exactly: the flow's own setup at -7.0 ps and hold at -4.7 ps on the routed
+database, 7,039 of 7,198 SLVT cells swapped to LVT, and the same clock
+latency in each view (227.3 ps at SS, 173.4 ps at TT, 142.7 ps at FF).
+``signoff run signoff/lea_lane.toml`` on it gave SIGNOFF OPEN with 25 checks
+passed (L10's 24 and the record, which now holds L10's figures), and L10's
+misses: setup -32.0 ps on
+``rbus_wdata[1]`` and ``rbus_wdata[5]``, and 40 pins over the slew limit at
+SS (worst 429.9 ps).
+
+ECO run E3 on L10
+-----------------
+
+E3 ran the partition's ECO stage (``flow/lea_lane/eco.tcl``) on L10's routed
+database, now with slew repair first. On the extracted wires it found 15 slew
+violations (8 buffers, 1 resize), one setup endpoint and 219 hold endpoints
+within the 10 ps margin (231 hold buffers), and left 464 nets to route again.
+Its detailed route now runs twelve passes a round, and the signal nets named
+in the violations left lose their wires before the next round
+(``flow/eco_route.tcl``). It did not converge::
+
+  Route: round 1, wires of 1 nets destroyed      (DRT-1231, a pin without access)
+  [INFO DRT-0199]   Number of violations = 772.
+  Route: round 2, wires of 533 nets destroyed
+  [INFO DRT-0199]   Number of violations = 773.
+  Route: round 3, wires of 533 nets destroyed
+
+Of the 773 violations of round 3, 332 are metal spacing, 238 shorts and 153
+end-of-line keep-outs, 217 of them against the VDD and VSS rails and straps,
+spread across the partition. The run was stopped in its fourth round (1 h 20
+min), and the ECO stays out of the chain to GDS, as after E1. Not done: a
+look at where the new cells stand against the straps, and a detailed route of
+every net from the ECO's guides.

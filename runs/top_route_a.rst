@@ -298,3 +298,39 @@ of hold at SS.
 The target check now holds the west and east margins to the plan within half
 of the 0.144 um step on which the floorplan places the partitions, and passes
 every target on T15's final database (west 11.952 um, east 12.056 um).
+
+ECO of the routed top (E4, stopped)
+-----------------------------------
+
+On T15's extracted wires the clock tree no longer matched what the clock stage
+had balanced on placement estimates. At SS the gated registers came at 594 to
+694 ps against 481 to 504 estimated, the free registers at 616 ps against
+480, and the partitions' clock pins spread over 44 ps instead of 0.7::
+
+  Clock: routed, slow, free registers 615.8 ps, gated from 593.9 to 693.8 ps, partitions' registers from 604.2 to 647.8 ps
+  Clock: routed, fast, free registers 392.6 ps, gated from 381.7 to 455.0 ps, partitions' registers from 385.4 to 428.5 ps
+
+No wire setting of the placement estimate comes near: with M5's values in
+place of M7's the gated registers came at 525 to 563 ps and the partition pins
+at 311 ps against 377 to 420 routed. This spread is what fails hold in the
+merge leaves and the port skew, so the top's ECO stage
+(``flow/lea_top/eco.tcl``) balances the clock groups again on the extracted
+wires. It aims every group at the latest arrival that some group cannot
+leave, 656.7 ps at SS, and adds BUFx2 delay buffers in front of the early
+groups (a clock gate, a partition's clock pin, the free registers' tree) or
+takes the clock stage's delay buffers out in front of late gates.
+
+E4 ran that balance (79 delay buffers in, 37 out) with slew, setup and hold
+repair on T15's routed database. Slew repair put 1,639 buffers on 1,351 nets,
+setup repair met its estimate, and hold repair inserted 110 buffers and left
+-48.3 ps. Legalizing the new cells among the locked ones added 8% to the
+half-perimeter wire length, and 9,910 nets were left to route again. The
+incremental global route of those nets had not ended after 25 minutes with
+the router's 50 extra iterations, nor after 14 with five. A full global
+route in its place (two minutes) gave every net new guides, and the detailed
+router then routed the whole top again rather than the changed nets
+(violations 40,425, 2,709 and 42,187 after its first three passes, 67
+minutes). E4 was stopped there. A test on T15's database with one delay
+buffer in front of each of 100 clock gates (200 changed nets) ended its
+incremental route in one second, so the ECO stage now leaves slew repair out
+and routes incrementally.

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/eco_route.tcl
 source flow/lea_lane/settings.tcl
 set level_dir $::env(LEVEL_DIR)
 
@@ -27,8 +28,12 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Setup comes first, and hold repair may not cost it.
+# Slew first, then setup, and hold repair may not cost setup. The route
+# stage's last repair round leaves slew alone (run L11), so the pins over the
+# limit are mended here on the extracted wires.
 global_route -start_incremental
+set slew_margin 10
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 
@@ -67,7 +72,7 @@ global_route -end_incremental
 report_stage eco_global_route
 
 # DETAILED ROUTE
-detailed_route_again $level_dir/reports/eco_drc.rpt
+eco_detailed_route $level_dir/reports/eco_drc.rpt
 write_db $level_dir/results/6_eco_unfilled.odb
 
 # FILL

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scan_restitch.tcl
 source flow/lea_top/settings.tcl
+source flow/lea_top/clock_cells.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
 
@@ -45,46 +46,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter
 
-# A buffer at a point (um), on an input net, driving a new net named after it.
-# The net's name must differ from the cell's, or the written netlist declares
-# one name twice.
-proc add_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-proc move_loads {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
 # CLOCK GATES
 # The gates' own tree reaches them far apart, so each gate gets delay buffers
 # in front of its clock pin until its registers are clocked with the latest
 # gated group at the slow corner. The free registers then follow that group.
-proc clock_gate_of {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set level 0} {$level < 32} {incr level} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} { return $inst }
-    if {![string match BUF* $master]} { return "" }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 # Mean slow-corner arrival (ps) of the registers behind each clock gate, and
 # of the free ones under the key "free".
 proc group_arrivals {} {
@@ -100,16 +65,6 @@ proc group_arrivals {} {
     dict lappend times $gate [sta::time_sta_ui [dict get $corners slow]]
   }
   return [dict map {group values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-}
-
-proc delay_chain {prefix count loads feed x y} {
-  global delay_buffer
-  for {set index 0} {$index < $count} {incr index} {
-    set net [add_buffer $prefix$index $delay_buffer $x $y $feed]
-    move_loads $loads $net
-    set feed $net
-  }
-  return $feed
 }
 
 set_propagated_clock [all_clocks]
@@ -151,26 +106,6 @@ puts [format "Clock: %d delay buffers at the clock gates, gated registers now fr
 # The free registers' tree starts behind the tree builder's own delay
 # buffers. Some are taken out where the free registers come late, and more
 # delay goes in front where they come early.
-proc buffers_above {pin} {
-  set buffers {}
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {![llength [$net getBTerms]]} {
-    set inst [[$net getFirstOutput] getInst]
-    set buffers [linsert $buffers 0 $inst]
-    set net [[$inst findITerm A] getNet]
-  }
-  return $buffers
-}
-
-proc remove_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm Y] getNet]
-  set loads [lmap iterm [$output getITerms] { expr {[$iterm getInst] eq $inst ? [continue] : $iterm} }]
-  odb::dbInst_destroy $inst
-  move_loads $loads $input
-  odb::dbNet_destroy $output
-}
-
 set offset [expr {[dict get $groups free] - $target}]
 set removed 0
 while {$offset > $step / 2} {
@@ -254,8 +189,6 @@ proc pin_arrivals {} {
   }
   return $result
 }
-
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 
 # Top register arrival less partition register arrival (ps) at one corner.
 proc clock_offset {corner} {

@@ -63,6 +63,10 @@ set gate_cluster_size 10
 # TIMING REPAIR
 set hold_margin 10
 
+# ECO
+# A BUFx2 with its short wire delays a clock by about 18 ps at SS.
+set eco_delay_step 18.0
+
 # FILL
 # Each Vt flavour has its own implant, so every flavour's fillers are listed.
 set fill_cells {}
