@@ -315,6 +315,46 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      - 7,658 (sign-off)
      - `top_route_a`_
+   * - L10 rebuilt
+     - lea_lane
+     - GDS, sign-off (make from a clean checkout of adb2be8)
+     - -32.0 (sign-off, 2 endpoints)
+     - -45
+     - +5.9 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 4,490 (sign-off)
+     - `lane_route_a`_
+   * - E3
+     - lea_lane
+     - ECO on L10 (slew, setup and hold repair), stopped in detailed routing
+     - -7.0 (flow, before the ECO)
+     -
+     -
+     -
+     - 773 router after three rounds
+     -
+     - `lane_route_a`_
+   * - E4
+     - lea_top
+     - ECO on T15 (clock balance, slew, setup and hold repair), stopped in detailed routing
+     - -149.2 (flow, before the ECO); -214.9 (global route)
+     -
+     -
+     -
+     - 42,187 router after three passes
+     -
+     - `top_route_a`_
+   * - E5
+     - lea_top
+     - ECO on T15 (clock balance, setup and hold repair), GDS, sign-off
+     - -236.5 (sign-off, 281 endpoints)
+     -
+     - -31.8 (sign-off, 1,162 endpoints)
+     -
+     - 0 router
+     -
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

@@ -334,3 +334,62 @@ minutes). E4 was stopped there. A test on T15's database with one delay
 buffer in front of each of 100 clock gates (200 changed nets) ended its
 incremental route in one second, so the ECO stage now leaves slew repair out
 and routes incrementally.
+
+ECO without slew repair (E5)
+----------------------------
+
+E5 ran the ECO stage on T15's routed database as it now stands: the same
+clock balance (79 delay buffers in, 37 out), setup repair (140 cells resized,
+10 cloned) and hold repair (71 buffers, -48.3 ps left on its estimate), and no
+slew repair. Legalization moved 3,538 cells, and 6,617 nets were routed
+again. The incremental global route took seconds, and detailed routing
+reached 0 violations in its first round (11,140, 1,157, 913, 36, 0; 42
+minutes on 8 threads). The fill step then stopped on the new delay buffers'
+supplies, since global_connect passes over cells that are not to be touched.
+The stage now connects them before it keeps them, and E5's routed database
+was filled and extracted by the stage's last steps alone. Vt recovery left
+7.2% SLVT.
+
+On the extracted wires the gated groups now come within 25 ps of each other
+at SS, but the partitions' clock pins still spread over 46 ps, since their
+new delay buffers are routed anew::
+
+  T15  free 615.8 ps, gated 593.9 to 693.8 ps, partition pins 376.9 to 420.5 ps
+  E5   free 675.6 ps, gated 679.8 to 705.3 ps, partition pins 435.8 to 481.9 ps
+
+``signoff run signoff/lea_top.toml`` on E5, against T15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - T15
+     - E5
+   * - setup at SS
+     - -147.9 ps, 160 endpoints
+     - -236.5 ps, 281 endpoints
+   * - hold at FF
+     - -76.2 ps, 3,584 endpoints
+     - -31.8 ps, 1,162 endpoints
+   * - port skew at SS
+     - 92.9 ps, 43 of 427 registers
+     - 77.9 ps, 8 of 427 registers
+   * - clock slew at TT
+     - 151.4 ps, 153 pins
+     - 175.8 ps, 161 pins
+   * - pins over the slew limit at SS
+     - 2,557
+     - 2,586, and one pin over its capacitance limit
+
+Hold, port skew and the gated groups improved, but setup got worse. The
+worst path now runs from ``u_lane2/rbus_ack`` into the register chain
+(-236.5 ps), whose launch the two delay buffers at lane 2's clock pin moved
+70 ps later. Next come the paths from ``cap_tready`` into the readout
+buffer's head (-190 ps), since the input delays count from the mean clock
+arrival, which the balance raised from 654 to 693 ps at SS. Setup repair had
+judged these paths on estimated wires for the changed clock nets and ended at
++0.1 ps. So T15 stays the top of record, and the ECO stage stays out of the
+chain to GDS. Next for the ECO: balance with each
+group's setup and hold slack in view rather than to one target, measure the
+tap buffers' routed delay before adding more, and repair slew in the route
+stage, where it can be routed in full.

@@ -166,6 +166,9 @@ if {$count > 0} {
     {*}[lmap value [$first getLocation] { ord::dbu_to_microns $value }]
   incr added $count
 }
+# global_connect passes over cells that are not to be touched, so the new
+# buffers get their supplies first.
+global_connect
 foreach inst $kept {
   if {![string match ICG* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
 }

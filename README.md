@@ -10,30 +10,36 @@ timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
 This is revision A, and it is not signed off. The partition of record is
-routed to GDS from the current RTL with its scan chains and clock tree, and
-`signoff` has run on it in full (run L10, SIGNOFF OPEN: setup misses by
-32.0 ps on two register-bus inputs and 40 pins exceed the slew limit; hold,
-routing, LVS, clocks and the gate-level runs pass). The top has a readout
-stage above every partition since its global routing overflowed on the
-readout beats (DR16). It is routed to GDS with 0 router and DRC violations
-(run T15), and its sign-off (SIGNOFF OPEN, 24 checks pass) passes routing,
-LVS, DRC, IR drop, power and the constraint checks, but misses setup by 147.9 ps and hold by 76.2 ps, port
-skew and clock slew, and the slew limit on 2,557 pins, and its route stage
-does no timing repair yet. `signoff/pending` lists every miss. The RTL
-froze at commit a9f9b13. The changes since, each with its reason, are listed
-in `doc/spec.rst` (RTL freeze): the Chien search, and in the top the readout
-stages, a 17th top scan chain and the ready inputs kept off clock-gate
-enables.
+routed to GDS from the current RTL with its scan chains and clock tree (run
+L10), and `make lane-final lane-views` rebuilds it exactly from a clean
+checkout. `signoff` on it says SIGNOFF OPEN: setup misses by 32.0 ps on two
+register-bus inputs and 40 pins exceed the slew limit, while hold, routing,
+LVS, clocks and the gate-level runs pass. The top has a readout stage above
+every partition since its global routing overflowed on the readout beats
+(DR16). It is routed to GDS with 0 router and DRC violations (run T15), and
+its sign-off (SIGNOFF OPEN, 24 checks pass) passes routing, LVS, DRC, IR
+drop, power and the constraint checks, but misses setup by 147.9 ps and hold
+by 76.2 ps, port skew and clock slew, and the slew limit on 2,557 pins. Flat
+timing over both final levels runs and finds the same misses. The top's ECO
+stage balances the clock tree again on the extracted wires and repairs setup
+and hold. On T15 it routed clean and cut hold at FF to -31.8 ps and port skew
+to 77.9 ps, but setup fell to -236.5 ps (run E5), so T15 stays the top of
+record and the ECO is not in the chain to GDS. `signoff/pending` lists every
+miss. The RTL froze at commit a9f9b13. The changes since, each with its
+reason, are listed in `doc/spec.rst` (RTL freeze): the Chien search, and in
+the top the readout stages, a 17th top scan chain and the ready inputs kept
+off clock-gate enables.
 
 ![lea_lane routed and filled, run L10](runs/lane_final_a.png)
 
 ## Targets
 
 Figures for `lea_lane` come from `signoff run signoff/lea_lane.toml` on the
-routed partition of run L10 (RTL and flow scripts of commit b4f7741; the
-partition's sources are unchanged since), and for `lea_top` from the sign-off of run T15 or
-the runs named, as listed in `runs/runs.rst`. T14's clock stage ran the top scripts
-and RTL of commit 3bc034e, T15 those of commit 0f443bf.
+routed partition of run L10 (RTL and flow scripts of commit b4f7741), which
+`make` rebuilt with the same figures in a clean checkout of commit adb2be8,
+and for `lea_top` from the sign-off of run T15 or the runs named, as listed in
+`runs/runs.rst`. T14's clock stage ran the top scripts and RTL of commit
+3bc034e, T15 those of commit 0f443bf.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -62,12 +68,12 @@ Closed:
 - constraints for both levels and both modes
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L10's sign-off passes placement, grid, size, structure, crossings, design, equivalence, parasitics, corners, macros, routing, LVS, DRC, IR drop, power, clocks (clock slew 50.7 ps at TT, port skew 43.1 ps), hold, `rtl`, the gate-level runs, bench, coverage and mutants
 - top back end to GDS (T15, 0 router and DRC violations, 791,635 um of wire): 24 um strip (DR15), readout stage above every partition (DR16), partitions on the M3 and M5 track grid, power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers within 3 ps of the partitions' registers (T15), scan chains re-stitched along the tree's leaves
-- own checks: floorplan target check, scan shift simulation (both levels: the partition's 16 chains on L10, the top's 145 chains on the netlist of record of T15's clock stage), four-state reset check (DR6), target check (passes on L10's final database: SLVT 0.52%, utilization 49.91%, macro placement) and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
+- own checks: floorplan target check, scan shift simulation (both levels: the partition's 16 chains on L10, the top's 145 chains on the netlist of record of T15's clock stage), four-state reset check (DR6), target check (passes on L10's and T15's final databases: SLVT 0.52% and 7.06%, utilization 49.91%, macro placement, channels, margins on the track grid, pin sides) and flat timing, which runs on sign-off's netlists and SPEFs of L10 and T15 (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- lea_lane: setup -32.0 ps on two register-bus inputs and 40 pins over the slew limit (L10). A last repair round with slew repair (L11) left 5 slew pins but missed setup by 45.1 ps on a timestamp input, hold by 5.6 ps and port skew by 14.8 ps. The ECO stage (E1) and the clock reroute stage (E2) stalled in detailed routing and stay out of the chain
-- lea_top: setup -147.9 ps, hold -76.2 ps, port skew 92.9 ps, clock slew 151.4 ps at TT and 2,557 pins over the slew limit on the routed top (T15); the route stage has no timing repair since it stalled in T14, and no post-route repair or ECO has run; the partition's OPEN verdict keeps `levels` open
-- flat timing does not run on sign-off's SPEFs (divider `|`, then a boundary node it cannot join); the top's target check fails only the side margins (11.952 and 12.056 um against the plan's 12.0, from the track grid)
+- lea_lane: setup -32.0 ps on two register-bus inputs and 40 pins over the slew limit (L10). A last repair round with slew repair (L11) left 5 slew pins but missed setup by 45.1 ps on a timestamp input, hold by 5.6 ps and port skew by 14.8 ps. The ECO stage stalled in detailed routing on L8 (E1) and on L10 (E3, about 775 violations in three rounds), and the clock reroute stage on L9 (E2); both stay out of the chain
+- lea_top: setup -147.9 ps, hold -76.2 ps, port skew 92.9 ps, clock slew 151.4 ps at TT and 2,557 pins over the slew limit on the routed top (T15); on the extracted wires the gated registers spread over 100 ps and the partitions' clock pins over 44 ps at SS. The ECO stage that balances them again (E5) gave hold -31.8 ps, port skew 77.9 ps and setup -236.5 ps (partition outputs and `cap_tready`, whose clocks the balance moved), and the route stage has no timing repair since it stalled in T14; the partition's OPEN verdict keeps `levels` open
+- flat timing on the final levels misses as the top does: setup -147.9 ps at SS, hold -76.2 ps at FF, and partition boundary paths down to -34.4 ps of hold at SS (T15 with L10)
 - revision B
 - five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
