@@ -357,7 +357,10 @@ new delay buffers are routed anew::
   T15  free 615.8 ps, gated 593.9 to 693.8 ps, partition pins 376.9 to 420.5 ps
   E5   free 675.6 ps, gated 679.8 to 705.3 ps, partition pins 435.8 to 481.9 ps
 
-``signoff run signoff/lea_top.toml`` on E5, against T15:
+``signoff run signoff/lea_top.toml`` on E5 passes routing, LVS, DRC, IR drop,
+power and the constraint checks as on T15 (24 checks), and fails the record
+check only because the recorded figures are T15's (850,710 um of wire against
+791,635, 7,907.9 um2 of cells against 7,657.6). Against T15:
 
 .. list-table::
    :header-rows: 1
