@@ -1,7 +1,7 @@
 # DETAILED ROUTE OF AN ECO
 # The router keeps the wires of the nets that the ECO did not touch. Where a
 # new or moved cell stands among them it can stall on the same violations pass
-# after pass (541 in run E1, 789 in run E3). It therefore runs a limited number
+# after pass (541 in run E1, 773 in run E3). It therefore runs a limited number
 # of passes, and the signal nets named in the violations left lose their
 # wires and are routed again, up to a number of rounds.
 proc violation_nets {report} {
