@@ -29,3 +29,9 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram_256x128 = 3.0, fakeram_256x64 = 1.5, fakeram7_256x32 = 1.5 }
+
+# REVISION A OUTLINE
+# 107 x 116.64 um at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 12481

@@ -96,3 +96,9 @@ min = 100
 [[goal]]
 figure = "bench_max_xtrig_latency_cycles"
 max = 8
+
+# REVISION A OUTLINE
+# 922 x 142.83 um
+[[goal]]
+figure = "die_area_um2"
+max = 131690
