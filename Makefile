@@ -91,7 +91,7 @@ lane-synth: $(LANE)/results/1_synth.v $(LANE)/reports/cells_by_unit.txt
 top-synth: $(TOP)/results/1_synth.v $(TOP)/reports/cells_by_unit.txt
 
 # LEA_LANE
-LANE_SDC := constraints/lea_lane.func.sdc constraints/lea_lane.ports.sdc
+LANE_SDC := constraints/lea_lane.func.sdc constraints/lea_lane.ports.sdc constraints/lea_lane.repair.sdc
 LANE_STAGE := $(COMMON) flow/lea_lane/settings.tcl $(LANE_SDC)
 
 $(LANE)/stamps/floorplan: $(LANE)/results/1_synth.v flow/lea_lane/floorplan.tcl flow/scan_swap.tcl $(LANE_STAGE) FORCE

@@ -36,9 +36,14 @@ set_output_delay {*}$core -max 444.4 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # NORTH: RESET, TIMESTAMP, TRIGGER AND REGISTER CHAIN
+# A north input comes from a top register clocked with this partition's
+# registers, whose clock-to-output takes 33 ps at FF. The top keeps its
+# register no more than 18 ps ahead of the partition's mean arrival, so an
+# input changes no earlier than 15 ps after it.
+set north_hold 15
 set north_inputs [get_ports {rst_n ts_low[*] ts_mark ts_clear trig rbus_req rbus_we rbus_addr[*] rbus_wdata[*]}]
 set_input_delay {*}$core -max 444.4 $north_inputs
-set_input_delay {*}$core -min 0 $north_inputs
+set_input_delay {*}$core -min $north_hold $north_inputs
 
 set north_outputs [get_ports {evt rbus_ack rbus_rdata[*]}]
 set_output_delay {*}$core -max 444.4 $north_outputs
@@ -46,7 +51,7 @@ set_output_delay {*}$core -min 0 $north_outputs
 
 # NORTH: ERROR STREAM
 set_input_delay {*}$core -max 444.4 [get_ports err_credit]
-set_input_delay {*}$core -min 0 [get_ports err_credit]
+set_input_delay {*}$core -min $north_hold [get_ports err_credit]
 set error_outputs [get_ports {err_valid err_data[*] err_wm[*]}]
 set_output_delay {*}$core -max 444.4 $error_outputs
 set_output_delay {*}$core -min 0 $error_outputs
@@ -54,7 +59,7 @@ set_output_delay {*}$core -min 0 $error_outputs
 # NORTH: CAPTURE READOUT
 set capture_inputs [get_ports {cap_grant cap_credit}]
 set_input_delay {*}$core -max 444.4 $capture_inputs
-set_input_delay {*}$core -min 0 $capture_inputs
+set_input_delay {*}$core -min $north_hold $capture_inputs
 set capture_outputs [get_ports {cap_pend cap_valid cap_data[*] cap_user[*] cap_last}]
 set_output_delay {*}$core -max 444.4 $capture_outputs
 set_output_delay {*}$core -min 0 $capture_outputs

@@ -19,6 +19,8 @@ sdc = ["constraints/lea_lane.shift.sdc"]
 # PORT BUDGETS
 # Every partition port is registered on both sides. The south inputs leave
 # 380 ps outside, and every other port leaves half the period to the top.
+# Inputs from the top's registers change no earlier than 15 ps after the
+# mean clock arrival.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.380]
@@ -28,31 +30,31 @@ load_ff = 10
 
 [[timing.port]]
 name = "ts_*"
-input_ns = [0.0, 0.4444]
+input_ns = [0.015, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "rbus_*"
-input_ns = [0.0, 0.4444]
+input_ns = [0.015, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "err_credit"
-input_ns = [0.0, 0.4444]
+input_ns = [0.015, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "cap_*"
-input_ns = [0.0, 0.4444]
+input_ns = [0.015, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "trig"
-input_ns = [0.0, 0.4444]
+input_ns = [0.015, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -6,14 +6,11 @@ set level_dir $::env(LEVEL_DIR)
 load_libraries
 read_db $level_dir/results/4_detail_place.odb
 read_constraints constraints/lea_lane.func.sdc
+read_constraints constraints/lea_lane.repair.sdc
 free_scan_enable
-source $platform_dir/setRC.tcl
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# The platform estimates clock wires at M2's resistance. The tree is routed
-# on M4 and M5, so it is estimated on M5.
-set_wire_rc -clock -layer M5
 
 # CLOCK TREE
 # The tree starts at the clock pin in the middle of the north edge.
@@ -30,6 +27,7 @@ attach_sram_clocks $detached
 # constraints are read again.
 set ::clock_tree_built 1
 read_constraints constraints/lea_lane.func.sdc
+read_constraints constraints/lea_lane.repair.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

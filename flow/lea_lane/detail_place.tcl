@@ -5,8 +5,9 @@ set level_dir $::env(LEVEL_DIR)
 load_libraries
 read_db $level_dir/results/3_global_place.odb
 read_constraints constraints/lea_lane.func.sdc
+read_constraints constraints/lea_lane.repair.sdc
 free_scan_enable
-source $platform_dir/setRC.tcl
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -10,8 +10,7 @@ read_constraints constraints/lea_lane.func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 read_spef $level_dir/results/6_route.spef
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 report_stage routed

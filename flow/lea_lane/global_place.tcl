@@ -6,7 +6,7 @@ load_libraries
 read_db $level_dir/results/2_floorplan.odb
 read_constraints constraints/lea_lane.func.sdc
 free_scan_enable
-source $platform_dir/setRC.tcl
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained open

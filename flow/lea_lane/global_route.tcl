@@ -6,10 +6,10 @@ load_libraries
 read_db $level_dir/results/5_clock_tree.odb
 set ::clock_tree_built 1
 read_constraints constraints/lea_lane.func.sdc
+read_constraints constraints/lea_lane.repair.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -42,9 +42,9 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >
 
 # SECOND ROUND
 # The first round's hold buffers and moves leave some long write-data nets to
-# the capture banks on weak drivers, so slews are repaired with a margin.
+# the capture banks on weak drivers, so slews are repaired again.
 global_route -start_incremental
-repair_design -slew_margin 30
+repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement
 global_route -end_incremental -allow_congestion

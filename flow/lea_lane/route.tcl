@@ -8,8 +8,7 @@ set ::clock_tree_built 1
 read_constraints constraints/lea_lane.func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -73,3 +73,15 @@ set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
 }
+
+# WIRE ESTIMATE
+# Per micron of Steiner length (kohm, fF). Estimated on M6 and M7, the top's
+# stage delays came 28 to 36% short of the extracted ones on nets over 50 um,
+# and its clock 164 ps early at the registers (run T15). These values are the
+# median resistance and capacitance per micron of pin span of T15's extracted
+# two-pin nets over 50 um, detours and lower layers included.
+proc set_estimate_rc {} {
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -signal -resistance 0.022 -capacitance 0.25
+  set_wire_rc -clock -resistance 0.025 -capacitance 0.25
+}
