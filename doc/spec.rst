@@ -632,9 +632,11 @@ The partition is 107 um wide. Its core height is
 
 rounded up to whole rows of 0.27 um, with ``A_cells`` the cell area and ``U``
 the utilization (0.50 in revision A, 0.55 in revision B). The partition's die
-is its core with one spare row at the south and the north edge. The table below gives the planned figures, for 24,000 cells at
-about 0.155 um2 each (3,720 um2); the figures of record follow the first
-synthesis in the section on sizes below.
+is its core with one spare row at the south and the north edge. The table
+below gives the planned figures, for 24,000 cells at about 0.155 um2 each
+(3,720 um2). Revision A's figures of record follow the first synthesis in the
+section on sizes below, and revision B's are derived from revision A's netlist
+of record at the end of this section.
 
 .. list-table::
    :header-rows: 1
@@ -672,14 +674,10 @@ The die is 12 + 8 x 107 + 7 x 6 + 12 = 922 um wide, and partition ``k``
 starts at the multiple of 0.144 um nearest to x = 12 + 113 k. That step is the
 least common multiple of the M3 and M5 track pitches, so the partition's pins
 stand on the top's tracks. The channels are then 5.90 to 6.04 um wide, and the
-west and east margins 11.952 and 12.056 um, within half a step of the plan. Revision B gives up a full-length strip along the
-north edge: the partitions lose their height difference and the top strip its
-proportional 1.3 um. The strip was 12 um tall in the plan. The top's logic came
-out at 2.5 times the planned size, its global routing did not converge in a
-12 um strip, and the strip is 24 um tall since then (design review, DR15). South, east and west pins stay, the east and west pins
-below the strip, and north pins keep their order and x positions on the moved
-edge. Revision B starts from revision A's scan-inserted netlist of record and
-is proved equal to it.
+west and east margins 11.952 and 12.056 um, within half a step of the plan.
+The strip was 12 um tall in the plan. The top's logic came out at 2.5 times the
+planned size, its global routing did not converge in a 12 um strip, and the
+strip is 24 um tall since then (design review, DR15).
 
 In each partition, capture bank 0 sits at the west edge mirrored (MY) and bank
 1 at the east edge (R0), both 2 um inside the west, east and north edges, so
@@ -716,6 +714,197 @@ RAMs and the north edge carries the pins' wires to the logic. With the RAMs 2
 um below the edge, as first planned, the north edge was blocked by macros
 except for two columns of about 16 um, and global routing overflowed there
 (runs L3 to L5, design review DR14).
+
+Revision B
+~~~~~~~~~~
+
+Revision B gives the trace-memory controller a full-length strip along the
+north edge and keeps the rest of revision A. It takes revision A's netlists of
+record as they are: the partition's scan-inserted netlist of run L10, written
+after scan stitching in global placement, and the top's of run T15, written
+with its chains in the order of the clock tree's leaves. B runs no synthesis,
+no scan swap and no stitching, and its flow keeps the chains of these
+netlists. B's final netlists, with their own clock trees and repair buffers,
+are proved equivalent to A's netlists of record. The figures below come from
+``flow/revision_b.tcl``, which reads those netlists and A's final databases and
+prints each figure on a ``Revision B:`` line.
+
+The partition's netlist of record holds 3,618.8 um2 of cells without taps, the
+figure that the floorplan check gives for run L10. At 55% the height formula
+gives (3,618.8 / 0.55 + 5,168.4) / 107 = 109.79 um, or 406.6 rows, so the core
+takes 407 rows and the die 409. Over the core's 106.974 um of whole sites, less
+the halo boxes, the placeable area is 6,587.0 um2 and the utilization 54.9%.
+
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - revision A (run L10)
+     - revision B
+   * - cell area
+     - 3,618.8 um2
+     - 3,618.8 um2
+   * - core
+     - 107 x 116.10 um (430 rows)
+     - 107 x 109.89 um (407 rows)
+   * - die
+     - 107 x 116.64 um
+     - 107 x 110.43 um
+   * - placeable area
+     - 7,251.3 um2
+     - 6,587.0 um2
+   * - utilization
+     - 49.9%
+     - 54.9%
+   * - capture banks, lower edge
+     - y = 30.336 um
+     - y = 24.144 um
+   * - error log and sideband RAMs, lower edge
+     - y = 52.368 um
+     - y = 46.128 um
+   * - band above the RAM pair's halo boxes
+     - 20.00 um
+     - 20.03 um
+   * - band below the capture banks' halo boxes
+     - 28.07 um
+     - 21.87 um
+
+The macros keep their x positions, which depend only on the core's width, and
+follow A's rules in y. The capture banks stand 2 um inside the north edge and
+the RAM pair 22 um, each rounded down to the M4 pitch of their pins. The band
+between the RAM pair's halo boxes and the north edge keeps its 20 um and does
+not shrink, because it carries the same 511 pins as in A. The 6.21 um that the
+partition gives up comes out of the logic under the macros. The band under the
+capture banks drops from 28.07 to 21.87 um, and the column under the RAM pair
+from 50.10 to 43.86 um.
+
+The 511 north pins (385 on M5, 126 on M3) keep their x and layer. The banks and
+the M5 straps do not move in x, so every pin stays between the banks' halo
+boxes (x = 20.72 to 86.25 um), on a track clear of the straps and two tracks
+from its neighbour on its layer, as in A. A track is free when it clears the
+M5 straps by the layer's spacing. M3 pins keep clear of the straps too,
+because of the straps' via stacks.
+
+.. list-table:: Partition north pins against free tracks
+   :header-rows: 1
+   :widths: 40 12 12 16 20
+
+   * - span
+     - layer
+     - pins
+     - free tracks
+     - pins that fit two tracks apart
+   * - over the RAM pair's halo boxes (x = 36.95 to 70.03 um)
+     - M5
+     - 257
+     - 620
+     - 321
+   * - between the banks' halo boxes
+     - M5
+     - 385
+     - 1,233
+     - 638
+   * - beside the RAM pair
+     - M3
+     - 126
+     - 803
+     - 408
+
+The partitions give up 116.64 - 110.43 = 6.21 um, or 23 rows. The strip's
+share is in proportion to the heights that the partitions and the strip give
+to the die, so the strip gives up the same fraction of its 24 um as the
+partitions of their 116.64 um, which is 24 x 6.21 / 116.64 = 1.28 um. The
+strip is therefore set to 22.72 um. The south margin of 2 um stays with the
+south pins. As in A, the die is rounded up to whole
+rows: 2 + 110.43 + 22.72 = 135.15 um takes 501 rows (135.27 um), where A's
+142.64 um took 529 rows (142.83 um). B thus gives up 7.56 um (28 rows) along
+the whole north edge, 6.21 um from the partitions and 1.35 um from the strip,
+which stands 22.84 um above the partitions against 24.19 um in A.
+
+.. list-table:: Die
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - revision A (run T15)
+     - revision B
+   * - die
+     - 922 x 142.83 um (529 rows)
+     - 922 x 135.27 um (501 rows)
+   * - partitions' north edge
+     - y = 118.64 um
+     - y = 112.43 um
+   * - strip above the partitions
+     - 24.19 um, 22,303 um2
+     - 22.84 um, 21,058 um2
+   * - top's cells, netlist of record
+     - 7,442 um2 (33.4% of the strip)
+     - 7,442 um2 (35.3% of the strip)
+   * - top's cells, final database
+     - 7,658 um2 (34.3% of the strip)
+     - 36.4% of the strip at A's area
+   * - M6 tracks over the partitions
+     - 1,822
+     - 1,725
+   * - M2, M4 and M6 tracks in the strip
+     - 671, 503 and 377
+     - 634, 475 and 356
+
+Every pin keeps its layer. South, east and west pins stay where they are, and
+north pins keep their order and x on the moved edge:
+
+.. list-table:: Pins in revision B
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - pins
+     - count
+     - place in revision B
+   * - partition, south
+     - 55
+     - as in A
+   * - partition, north
+     - 511
+     - A's x on the edge at y = 110.43 um, 6.21 um lower
+   * - die, south
+     - 466
+     - as in A, under the partitions' pins
+   * - die, west
+     - 87
+     - as in A, 60.29 to 104.76 um from the south edge
+   * - die, east
+     - 16
+     - as in A, 61.44 to 103.65 um from the south edge
+   * - die, north
+     - 362
+     - A's x (426.10 to 495.96 um) on the edge at y = 135.27 um, 7.56 um lower
+
+The partitions keep their origins, x = 11.952 to 802.944 um on the 0.144 um
+step and y = 2 um, so their pins stay on the top's M3 and M5 tracks. North pins
+of both levels are vertical M3 and M5 pins, which need only their x on a track,
+and both north edges stay on whole rows. The highest side pin ends at
+104.76 um, 7.67 um under the partitions' north edge, so the east and west pins
+stay below the strip.
+
+The power grid keeps its layers, widths and pitches. Vertical straps (M5, M7
+and M9) keep their x and become shorter. Horizontal straps (the rails, M6 and
+M8) keep their pitch from the core's south edge, and the shorter core drops the
+top M6 and M8 strap of each rail, leaving 12 of A's 13. The bumps keep their
+50 um pitch. Feed points stand in rows at y = 15.3, 65.3 and 115.3 um for VDD
+and 40.3 and 90.3 um for VSS, and the next rows (VSS at 140.3 um, VDD at
+165.3 um) fit a 16 um pad on neither die. So all three VDD rows and both VSS
+rows remain, with 57 and 36 bumps and 300 and 192 feed points, and the
+top's sign-off sources are the same as in A. Inside the partition the M5 straps
+carry the same current over a span 6.21 um shorter, so we expect no more drop
+there than in A. That is an estimate until B's IR-drop check has run.
+
+The top's cells take about a third of the strip in both revisions, against 67%
+of the 12 um strip that did not route (DR15), so placement has room. Routing
+is tighter. M6 is the only horizontal layer over the partitions and has 5.3%
+fewer tracks across them, and the strip loses 5 rows. A's top routed with an
+overflow of 930 left after five extra iterations of global routing (run T15),
+so the top's routing is where B is most likely to need work.
 
 Timing budgets
 --------------
@@ -763,6 +952,97 @@ the grid generator drops the vias of a rail that lies on the die edge. At the
 top, the cross-trigger registers are placed by script: each event register
 above its partition's ``evt`` pin, the matrix registers at x = 480 um, and the
 input and output registers in the east margin.
+
+Top clock distribution
+----------------------
+
+The top's own registers and the partitions share one trunk. On run T15 the
+top's registers hung on one tree that the tree builder spread over the whole
+922 um strip, and the partitions on a separate trunk delayed to match it. The
+registers saw 600 to 700 ps of insertion delay at SS, near a whole period,
+the gated groups spread over 100 ps once the wires were extracted, and the 5%
+derate acted on the unshared part of every path. The distribution below keeps
+the unshared part short and balances it by construction.
+
+Trunk
+~~~~~
+
+``clk_core`` enters at the centre of the north edge. A binary trunk in the
+strip, at mid-height between the partitions' north edge and the die edge,
+runs from a root buffer at the die centre to the quarter points, then to a
+point between each pair of partitions, then to a tap above each partition's
+clock pin. Every branch has the same lengths and the same buffers
+(``BUFx12f``), with a repeater at least every 57 um, so that no trunk net is
+longer than half a partition pitch. At the estimated 25 ohm and 0.25 fF per
+micron (section Wire estimate below) a 57 um run with its load has an Elmore
+delay of about 15 ps, and its slew stays under 40 ps at SS. The root reaches
+each tap through seven such stages, about 200 ps at SS.
+
+Regions
+~~~~~~~
+
+Each tap drives two loads: the partition's clock pin, through a short wire
+straight down, and the root of a region branch. Region ``k`` holds every top
+register and clock gate whose cell lies above partition ``k`` (from the middle
+of the channel on its west to the middle of the channel on its east); the
+west margin belongs to region 0 and the east margin to region 7. A region
+branch splits into a tree over the region's free registers and a tree over
+its clock gates, and each gate drives a tree over its own registers. The tree
+builder builds those trees (``clock_tree_synthesis -clk_nets``) and is given
+no net of the trunk.
+
+Balance
+~~~~~~~
+
+Every register group is brought to the same target at SS: the partitions'
+registers (the clock pin's arrival plus the partition's own latency, 227.3 ps
+at SS, 173.4 ps at TT and 142.7 ps at FF on the partition of record, run L10),
+the free registers of each region, and the registers behind each clock gate.
+The target is the latest of these groups. Each group is raised to it with
+``BUFx2`` delay buffers, about 18 ps each at SS: in front of the region
+branch for what the whole region lacks, then in front of the free tree or a
+gate for the rest, and between the tap and the clock pin for a partition.
+Delay is only added, so the latest group sets the insertion delay, which is
+the trunk (about 200 ps) plus the partition's latency, about 430 ps at SS.
+The top's register trees are far shorter than the partition's, so each region
+branch carries about 130 ps of delay buffers. Those buffers and the
+partition's own tree are both chains of buffers, and scale alike between
+corners.
+
+The balance is done twice: in the clock tree stage on the placement estimate,
+and again in the route stage on the global routes, before detailed routing.
+There the groups are measured with the global-route parasitics, delay
+buffers are added or taken out at the same points, and only the changed clock
+nets are routed again. The aim is port registers within 44.4 ps of their
+mean at every corner and mode, which leaves room for the difference in
+scaling between corners, and clock slew at most 60 ps at TT at every pin of
+the tree.
+
+Wire estimate
+~~~~~~~~~~~~~
+
+Placement, the tree and every repair before routing see the wires through the
+estimate of ``set_estimate_rc`` in each level's settings. On run T15 the
+top's estimate (M6 and M7 values) put long signal stages 28 to 36% short
+and the clock 164 ps early at the registers. The top is now estimated at 22
+ohm and 0.25 fF per micron for signals and 25 ohm and 0.25 fF per micron for
+clocks, the median per micron of pin span of T15's extracted two-pin nets,
+which brings the median stage delay of nets over 50 um within 1% of the
+extracted one (``flow/estimate_compare.tcl``). The partition's estimate came
+within 3% on nets up to 100 um (run L10) and stays as it was.
+
+Hold budgets at the partition boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition input from a top register changes no earlier than the top
+register's clock-to-output after its clock, 33 ps for ``SDFHx1`` at FF. With
+the top's registers of a region balanced to the partition's mean register
+arrival, the partition counts 15 ps of that as its minimum input delay on
+every north input, and the top keeps its launching registers no more than
+18 ps ahead of the partition's mean arrival at FF. The south inputs come from
+the die pins and keep a minimum input delay of 0. Partition outputs keep a
+minimum output delay of 0, so the top's receiving registers own those hold
+paths. Flat timing over both levels shows the sum.
 
 Power
 -----

@@ -1,0 +1,348 @@
+source flow/common.tcl
+source flow/lea_lane/settings.tcl
+set lane_utilization 0.55
+source flow/lea_top/settings.tcl
+
+# INPUTS
+foreach variable {LANE_NETLIST LANE_DATABASE TOP_NETLIST TOP_DATABASE} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    error "$variable names no readable file"
+  }
+}
+
+proc figure {name value} { puts "Revision B: $name $value" }
+
+proc um {dbu} { expr {$dbu / 1000.0} }
+
+proc dbu {um} { expr {round($um * 1000)} }
+
+proc read_database {file} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $file
+  return $db
+}
+
+# Cell area of a netlist written by write_verilog, without macros, partitions and taps.
+proc netlist_area {db file} {
+  set area 0.0
+  set cells 0
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_]*)\s*\(} $line -> master_name]} continue
+    if {$master_name eq "module"} continue
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} { error "$file: $master_name is not a master of the database" }
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    incr cells
+  }
+  close $channel
+  if {!$cells} { error "$file holds no standard cells" }
+  return $area
+}
+
+proc strap_boxes {block layer_name} {
+  set boxes {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+        lappend boxes [list [$net getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# PARTITION OF RECORD
+set lane_db [read_database $::env(LANE_DATABASE)]
+set lane [[$lane_db getChip] getBlock]
+set tech [$lane_db getTech]
+set lane_die [$lane getDieArea]
+set lane_core [$lane getCoreArea]
+set core_width [um [$lane_core dx]]
+set lane_height_a [um [$lane_die dy]]
+set core_rows_a [expr {round([um [$lane_core dy]] / $row_height)}]
+
+set macros [dict create]
+foreach inst [$lane getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { dict lappend macros [$master getName] $inst }
+}
+set names [lsort -dictionary [lmap inst [dict get $macros fakeram_256x128] { $inst getName }]]
+set bank0 [$lane findInst [lindex $names 0]]
+set bank1 [$lane findInst [lindex $names 1]]
+set error_log [lindex [dict get $macros fakeram_256x64] 0]
+set sideband [lindex [dict get $macros fakeram7_256x32] 0]
+set halo_area 0.0
+foreach inst [list $bank0 $bank1 $error_log $sideband] {
+  set box [$inst getBBox]
+  set halo_area [expr {$halo_area + ([um [$box getDX]] + 2 * $macro_halo) * ([um [$box getDY]] + 2 * $macro_halo)}]
+}
+
+set cell_area [netlist_area $lane_db $::env(LANE_NETLIST)]
+figure lane_cell_area_um2 [format %.3f $cell_area]
+figure lane_halo_area_um2 [format %.1f $halo_area]
+figure lane_core_rows_a $core_rows_a
+figure lane_die_height_a_um [format %.3f $lane_height_a]
+
+# PARTITION SIZE
+set core_rows [expr {int(ceil(($cell_area / $lane_utilization + $halo_area) / $core_width / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_top [expr {($core_rows + 1) * $row_height}]
+set lane_height [expr {($core_rows + 2) * $row_height}]
+set lane_given_up [expr {$lane_height_a - $lane_height}]
+figure lane_core_rows $core_rows
+figure lane_core_height_um [format %.3f $core_height]
+figure lane_die_height_um [format %.3f $lane_height]
+figure lane_utilization_pct [format %.2f [expr {100 * $cell_area / ($core_width * $core_height - $halo_area)}]]
+figure lane_height_given_up_um [format %.3f $lane_given_up]
+
+# PARTITION MACROS
+# The macros keep their x positions, which depend on the core width alone. Their
+# y follows the floorplan's rule: below the moved edge, on the M4 pitch.
+set m4_pitch [[$tech findLayer M4] getPitch]
+proc below_edge {top height} {
+  global m4_pitch
+  return [expr {int(floor(double([dbu [expr {$top - $height}]]) / $m4_pitch)) * $m4_pitch}]
+}
+set bank_y [below_edge [expr {$core_top - $macro_inset}] [um [[$bank0 getBBox] getDY]]]
+set pair_y [below_edge [expr {$core_top - $macro_inset - $ram_pair_drop}] [um [[$error_log getBBox] getDY]]]
+set pair_top [expr {$pair_y + [[$error_log getBBox] getDY]}]
+set band_a [expr {[um [expr {[$lane_core yMax] - [[$error_log getBBox] yMax]}]] - $macro_halo}]
+set band [expr {$core_top - [um $pair_top] - $macro_halo}]
+figure bank_y_um [format %.3f [um $bank_y]]
+figure pair_y_um [format %.3f [um $pair_y]]
+figure north_band_a_um [format %.3f $band_a]
+figure north_band_um [format %.3f $band]
+figure south_band_a_um [format %.3f [expr {[um [expr {[[$bank0 getBBox] yMin] - [$lane_core yMin]}]] - $macro_halo}]]
+figure south_band_um [format %.3f [expr {[um $bank_y] - $row_height - $macro_halo}]]
+
+# PARTITION NORTH PINS
+# The pins keep their x and layer. Each stays between the banks' halo boxes,
+# on M5 over the RAM pair's halo boxes, clear of the M5 straps (M3 pins too,
+# because of the straps' via stacks), and two tracks from its neighbour on its layer.
+set pins_from [expr {[[$bank0 getBBox] xMax] + [dbu $macro_halo]}]
+set pins_to [expr {[[$bank1 getBBox] xMin] - [dbu $macro_halo]}]
+set pair_from [expr {[[$error_log getBBox] xMin] - [dbu $macro_halo]}]
+set pair_to [expr {[[$sideband getBBox] xMax] + [dbu $macro_halo]}]
+set lane_straps [lmap box [strap_boxes $lane M5] { list [lindex $box 1] [lindex $box 3] }]
+
+proc free_tracks {layer_name from to} {
+  global lane tech lane_straps
+  set layer [$tech findLayer $layer_name]
+  lassign [[$lane findTrackGrid $layer] getGridPatternX 0] origin count step
+  set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+  set tracks {}
+  for {set index 0} {$index < $count} {incr index} {
+    set track [expr {$origin + $index * $step}]
+    if {$track < $from || $track > $to} continue
+    set free 1
+    foreach strap $lane_straps {
+      lassign $strap low high
+      if {$track > $low - $clearance && $track < $high + $clearance} { set free 0; break }
+    }
+    if {$free} { lappend tracks $track }
+  }
+  return $tracks
+}
+
+# Pins that a list of free tracks takes with two tracks between pins.
+proc capacity {layer_name tracks} {
+  global tech
+  set pitch [[$tech findLayer $layer_name] getPitch]
+  set count 0
+  set last {}
+  foreach track $tracks {
+    if {$last ne "" && $track - $last < 2 * $pitch} continue
+    incr count
+    set last $track
+  }
+  return $count
+}
+
+set north [dict create M3 {} M5 {}]
+set south 0
+set problems {}
+foreach bterm [$lane getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] == [$lane_die yMin]} { incr south }
+      if {[$box yMax] != [$lane_die yMax]} continue
+      set layer [[$box getTechLayer] getName]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {![dict exists $north $layer]} { lappend problems "[$bterm getName] is on $layer" ; continue }
+      dict lappend north $layer [list $x [$bterm getName]]
+      if {$x < $pins_from || $x > $pins_to} { lappend problems "[$bterm getName] leaves the gap between the banks" }
+      if {$layer ne "M5" && $x >= $pair_from && $x <= $pair_to} { lappend problems "[$bterm getName] is on $layer over the RAM pair" }
+      set tracks [free_tracks $layer [$box xMin] [$box xMax]]
+      if {$x ni $tracks} { lappend problems "[$bterm getName] is on no free $layer track" }
+    }
+  }
+}
+foreach layer {M3 M5} {
+  set pitch [[$tech findLayer $layer] getPitch]
+  set previous {}
+  foreach pin [lsort -integer -index 0 [dict get $north $layer]] {
+    lassign $pin x name
+    if {$previous ne "" && $x - $previous < 2 * $pitch} { lappend problems "$name is within two $layer tracks of its neighbour" }
+    set previous $x
+  }
+}
+if {[llength $problems]} {
+  foreach problem [lrange $problems 0 19] { puts "Error: $problem" }
+  error "the north pins do not fit between the banks ([llength $problems] problems)"
+}
+set over_pair 0
+foreach pin [dict get $north M5] {
+  if {[lindex $pin 0] >= $pair_from && [lindex $pin 0] <= $pair_to} { incr over_pair }
+}
+set m5_tracks [free_tracks M5 $pins_from $pins_to]
+set m3_tracks [concat [free_tracks M3 $pins_from [expr {$pair_from - 1}]] [free_tracks M3 [expr {$pair_to + 1}] $pins_to]]
+set pair_tracks [free_tracks M5 $pair_from $pair_to]
+figure lane_south_pins $south
+figure lane_north_pins [expr {[llength [dict get $north M3]] + [llength [dict get $north M5]]}]
+figure lane_north_pins_m5 [llength [dict get $north M5]]
+figure lane_north_pins_m3 [llength [dict get $north M3]]
+figure lane_north_pins_over_pair $over_pair
+figure north_gap_from_um [format %.3f [um $pins_from]]
+figure north_gap_to_um [format %.3f [um $pins_to]]
+figure m5_free_tracks [llength $m5_tracks]
+figure m3_free_tracks [llength $m3_tracks]
+figure m5_free_tracks_over_pair [llength $pair_tracks]
+figure m5_pin_capacity [capacity M5 $m5_tracks]
+figure m3_pin_capacity [capacity M3 $m3_tracks]
+figure m5_pin_capacity_over_pair [capacity M5 $pair_tracks]
+
+# TOP OF RECORD
+set top_db [read_database $::env(TOP_DATABASE)]
+set top [[$top_db getChip] getBlock]
+set top_die [$top getDieArea]
+set top_height_a [um [$top_die dy]]
+set top_rows_a [expr {int(ceil(($south_margin + $lane_height_a + $strip_height) / $row_height))}]
+if {abs($top_rows_a * $row_height - $top_height_a) > 0.001} {
+  error "a strip of $strip_height um gives a die of [expr {$top_rows_a * $row_height}] um, not $top_height_a um"
+}
+
+# STRIP AND DIE
+# The strip gives up the same share of its height as the partition does of its own.
+set strip_share [expr {$strip_height * $lane_given_up / $lane_height_a}]
+set strip_b [expr {$strip_height - $strip_share}]
+set top_rows [expr {int(ceil(($south_margin + $lane_height + $strip_b) / $row_height))}]
+set top_height [expr {$top_rows * $row_height}]
+set lane_top_a [expr {$south_margin + $lane_height_a}]
+set lane_top [expr {$south_margin + $lane_height}]
+figure strip_height_a_um [format %.3f $strip_height]
+figure strip_share_um [format %.3f $strip_share]
+figure strip_height_um [format %.3f $strip_b]
+figure die_rows_a $top_rows_a
+figure die_height_a_um [format %.3f $top_height_a]
+figure die_rows $top_rows
+figure die_height_um [format %.3f $top_height]
+figure die_height_given_up_um [format %.3f [expr {$top_height_a - $top_height}]]
+figure strip_above_partitions_a_um [format %.3f [expr {$top_height_a - $lane_top_a}]]
+figure strip_above_partitions_um [format %.3f [expr {$top_height - $lane_top}]]
+figure partition_north_edge_a_um [format %.3f $lane_top_a]
+figure partition_north_edge_um [format %.3f $lane_top]
+
+# TOP PINS
+set m3_pitch [[$tech findLayer M3] getPitch]
+set m5_pitch [[$tech findLayer M5] getPitch]
+proc gcd {a b} { while {$b} { lassign [list $b [expr {$a % $b}]] a b }; return $a }
+set track_step [expr {$m3_pitch * $m5_pitch / [gcd $m3_pitch $m5_pitch]}]
+set origins {}
+foreach inst [$top getInsts] {
+  if {[[$inst getMaster] getName] ne "lea_lane"} continue
+  lassign [$inst getOrigin] x y
+  if {$x % $track_step} { error "[$inst getName] stands off the $track_step DBU step" }
+  lappend origins [list [$inst getName] [format %.3f [um $x]]]
+}
+foreach pair [lsort -dictionary -index 0 $origins] {
+  figure [lindex $pair 0]_x_um [lindex $pair 1]
+}
+
+set sides [dict create N 0 S 0 E 0 W 0]
+set side_top 0
+foreach bterm [$top getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMax] == [$top_die yMax]} {
+        dict incr sides N
+      } elseif {[$box yMin] == [$top_die yMin]} {
+        dict incr sides S
+      } else {
+        dict incr sides [expr {[$box xMin] == [$top_die xMin] ? "W" : "E"}]
+        set side_top [expr {max($side_top, [$box yMax])}]
+      }
+    }
+  }
+}
+if {[um $side_top] >= $lane_top} {
+  error "an east or west pin reaches [um $side_top] um, above the partitions' north edge at $lane_top um"
+}
+foreach side {N S E W} { figure die_pins_[string tolower $side] [dict get $sides $side] }
+figure side_pins_top_um [format %.3f [um $side_top]]
+
+# POWER
+# Horizontal straps start from the core's south edge, so B keeps those below its core top.
+set core_top_b [dbu [expr {$top_height - $row_height}]]
+foreach layer {M6 M8} {
+  set kept 0
+  set layer_straps [strap_boxes $top $layer]
+  foreach box $layer_straps {
+    if {[lindex $box 4] <= $core_top_b} { incr kept }
+  }
+  figure [string tolower $layer]_straps_a [llength $layer_straps]
+  figure [string tolower $layer]_straps $kept
+}
+
+# Bumps on a 50 um grid with 16 um pads, as the sign-off sources place them.
+set m9_straps [strap_boxes $top M9]
+foreach net {VDD VSS} x0 {11.0 36.0} y0 {15.3 40.3} {
+  foreach {suffix height} [list _a $top_height_a {} $top_height] {
+    set rows 0
+    set points 0
+    for {set y $y0} {$y + 8.0 <= $height} {set y [expr {$y + 50.0}]} {
+      incr rows
+      for {set x $x0} {$x + 8.0 <= [um [$top_die dx]]} {set x [expr {$x + 50.0}]} {
+        foreach box $m9_straps {
+          lassign $box strap_net low bottom high
+          if {$strap_net eq $net && [um $low] >= $x - 8.0 && [um $high] <= $x + 8.0} { incr points 4 }
+        }
+      }
+    }
+    figure bump_rows_[string tolower $net]$suffix $rows
+    figure feed_points_[string tolower $net]$suffix $points
+  }
+}
+
+# TOP CELLS
+set top_cells [netlist_area $top_db $::env(TOP_NETLIST)]
+set final_cells 0.0
+foreach inst [$top getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+  set final_cells [expr {$final_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set width [um [$top_die dx]]
+set strip_area_a [expr {$width * ($top_height_a - $lane_top_a)}]
+set strip_area [expr {$width * ($top_height - $lane_top)}]
+figure top_cell_area_um2 [format %.1f $top_cells]
+figure top_final_cell_area_um2 [format %.1f $final_cells]
+figure strip_area_a_um2 [format %.1f $strip_area_a]
+figure strip_area_um2 [format %.1f $strip_area]
+figure strip_density_a_pct [format %.1f [expr {100 * $final_cells / $strip_area_a}]]
+figure strip_density_pct [format %.1f [expr {100 * $final_cells / $strip_area}]]
+
+# Horizontal tracks over the partitions (M6 alone) and in the strip (M2, M4, M6).
+set m6_pitch [[$tech findLayer M6] getPitch]
+figure m6_tracks_over_partitions_a [expr {[dbu $lane_height_a] / $m6_pitch}]
+figure m6_tracks_over_partitions [expr {[dbu $lane_height] / $m6_pitch}]
+foreach layer {M2 M4 M6} {
+  set step [[$tech findLayer $layer] getPitch]
+  figure [string tolower $layer]_tracks_in_strip_a [expr {[dbu [expr {$top_height_a - $lane_top_a}]] / $step}]
+  figure [string tolower $layer]_tracks_in_strip [expr {[dbu [expr {$top_height - $lane_top}]] / $step}]
+}
