@@ -230,7 +230,7 @@ check-floorplan-bad: $(LANE)/results/3_global_place.odb $(CHECK_INPUTS) flow/bad
 ci-flow: lane-synth lane-global-place check-floorplan check-floorplan-bad
 
 # LEA_TOP
-TOP_SDC := constraints/lea_top.func.sdc constraints/lea_top.ports.sdc
+TOP_SDC := constraints/lea_top.func.sdc constraints/lea_top.ports.sdc constraints/lea_top.repair.sdc
 TOP_STAGE := $(COMMON) flow/lea_top/settings.tcl $(TOP_SDC)
 $(TOP)/stamps/floorplan: $(TOP)/results/1_synth.v $(LANE_VIEWS) flow/lea_top/floorplan.tcl flow/scan_swap.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
@@ -462,18 +462,18 @@ flat-timing-bad: flow/flat_timing.tcl $(COMMON)
 	@grep -h '^Error' $(SCRIPTS)/flat_bad/missing_run.log $(SCRIPTS)/flat_bad/cut_run.log
 
 # Placed netlists with placement parasitics, for flat timing before routing.
-# The top's wires are estimated on M6 and M7, as its placement flow does. The
-# kit has one set of wire parasitics, so both corners share the estimate.
+# Each level's wires are estimated as its placement flow does. The kit has one
+# set of wire parasitics, so both corners share the estimate.
 PLACED := $(SCRIPTS)/placed
 
 flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_place.odb
 	@mkdir -p $(PLACED)/lea_lane/layout $(PLACED)/lea_lane/parasitics $(PLACED)/lea_top/layout $(PLACED)/lea_top/parasitics
-	printf '%s\n' 'source flow/common.tcl' 'load_libraries {slow SS}' 'read_db $(LANE)/results/4_detail_place.odb' \
-	  'source $$platform_dir/setRC.tcl' 'write_verilog $(PLACED)/lea_lane/layout/final.v' \
+	printf '%s\n' 'source flow/common.tcl' 'source flow/lea_lane/settings.tcl' 'load_libraries {slow SS}' 'read_db $(LANE)/results/4_detail_place.odb' \
+	  'set_estimate_rc' 'write_verilog $(PLACED)/lea_lane/layout/final.v' \
 	  'estimate_parasitics -placement -spef_file $(PLACED)/lea_lane/parasitics/SS.spef' \
 	  | $(OPENROAD) > $(PLACED)/lea_lane.log 2>&1
-	printf '%s\n' 'source flow/common.tcl' 'load_libraries {slow SS}' 'read_db $(TOP)/results/4_detail_place.odb' \
-	  'source $$platform_dir/setRC.tcl' 'set_wire_rc -signal -layers {M6 M7}' 'write_verilog $(PLACED)/lea_top/layout/final.v' \
+	printf '%s\n' 'source flow/common.tcl' 'source flow/lea_top/settings.tcl' 'load_libraries {slow SS}' 'read_db $(TOP)/results/4_detail_place.odb' \
+	  'set_estimate_rc' 'write_verilog $(PLACED)/lea_top/layout/final.v' \
 	  'estimate_parasitics -placement -spef_file $(PLACED)/lea_top/parasitics/SS.spef' \
 	  | $(OPENROAD) > $(PLACED)/lea_top.log 2>&1
 	cp $(PLACED)/lea_lane/parasitics/SS.spef $(PLACED)/lea_lane/parasitics/FF.spef
@@ -496,3 +496,135 @@ signoff:
 	for level in lea_lane lea_top; do signoff run signoff/$$level.toml || status=1; done; \
 	$(MAKE) --no-print-directory -k own-scripts || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# The views for chip integration, from one revision's final databases and
+# their sign-off, in build/handoff/REVISION. Revision B's folders and sign-off
+# configurations carry the suffix _b.
+REVISION ?= A
+HANDOFF_SUFFIX := $(if $(filter A,$(REVISION)),,_$(shell echo '$(REVISION)' | tr A-Z a-z))
+HANDOFF := build/handoff/$(REVISION)
+HANDOFF_LOGS := build/handoff/logs/$(REVISION)
+HANDOFF_LANE_NAME := lea_lane$(HANDOFF_SUFFIX)
+HANDOFF_TOP_NAME := lea_top$(HANDOFF_SUFFIX)
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_OPENROAD := openroad -exit -no_init -threads 2
+
+# The inputs are named by absolute path, so that make does not reach the
+# stages' rules behind them and takes a final build as it stands.
+HANDOFF_LANE := $(CURDIR)/build/$(HANDOFF_LANE_NAME)
+HANDOFF_TOP := $(CURDIR)/build/$(HANDOFF_TOP_NAME)
+HANDOFF_SIGNOFF := $(CURDIR)/build/signoff
+HANDOFF_REPORTS := $(HANDOFF_SIGNOFF)/$(HANDOFF_LANE_NAME)/report.json $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/report.json
+HANDOFF_CONFIGS := signoff/$(HANDOFF_LANE_NAME).toml signoff/$(HANDOFF_TOP_NAME).toml
+
+# A missing input stops the hand-off with its name.
+$(CURDIR)/build/%:
+	@echo "Error: $@ is missing"; exit 1
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $< $@
+endef
+
+define handoff_run
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "$(2): $(1)"
+	@$(3) $(HANDOFF_OPENROAD) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1; status=$$?; \
+	grep -E '^(Error|Check|Views)' $(HANDOFF_LOGS)/$(2).log; \
+	test $$status -eq 0 || { tail -3 $(HANDOFF_LOGS)/$(2).log; exit 1; }
+endef
+
+# Sign-off names its corners in capitals.
+define handoff_spef
+	@mkdir -p $(@D)
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(HANDOFF_SIGNOFF)/$(2)/parasitics/$$(echo $$corner | tr a-z A-Z).spef $(@D)/$(1)_$$corner.spef || exit 1; \
+	done
+endef
+
+# PARTITION VIEWS
+HANDOFF_LANE_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lea_lane/lea_lane_$(corner).lib)
+HANDOFF_LANE_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lea_lane/lea_lane_$(corner).spef)
+HANDOFF_LANE_FILES := $(addprefix $(HANDOFF)/lea_lane/,lea_lane.gds lea_lane.lef lea_lane.v lea_lane_pins.csv) \
+  $(HANDOFF_LANE_LIBS) $(HANDOFF_LANE_SPEF)
+
+$(HANDOFF)/lea_lane/lea_lane.gds: $(HANDOFF_LANE)/final.gds
+	$(handoff_copy)
+
+$(HANDOFF)/lea_lane/lea_lane.lef: $(HANDOFF_LANE)/views/lea_lane.lef
+	$(handoff_copy)
+
+$(HANDOFF_LANE_LIBS): $(HANDOFF)/lea_lane/lea_lane_%.lib: $(HANDOFF_LANE)/views/lea_lane_%.lib
+	$(handoff_copy)
+
+$(HANDOFF_LANE_SPEF) &: $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(HANDOFF_LANE_NAME)/parasitics/$(corner).spef)
+	$(call handoff_spef,lea_lane,$(HANDOFF_LANE_NAME))
+
+$(HANDOFF)/lea_lane/lea_lane.v $(HANDOFF)/lea_lane/lea_lane_pins.csv &: $(HANDOFF_LANE)/final.odb $(HANDOFF)/lea_lane/lea_lane.lef \
+  flow/handoff/layout.tcl
+	$(call handoff_run,flow/handoff/layout.tcl,layout_lea_lane,DATABASE=$(HANDOFF_LANE)/final.odb \
+	  ABSTRACT=$(HANDOFF)/lea_lane/lea_lane.lef NETLIST=$(HANDOFF)/lea_lane/lea_lane.v PINS=$(HANDOFF)/lea_lane/lea_lane_pins.csv)
+
+# BLOCK VIEWS
+# Each corner's model is written in a session of its own, with the partitions
+# timed by their handed-off views.
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lea_top/lea_top_$(corner).lib)
+HANDOFF_TOP_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lea_top/lea_top_$(corner).spef)
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF)/lea_top/,lea_top.gds lea_top.lef lea_top.v lea_top_pins.csv) \
+  $(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SPEF)
+
+$(HANDOFF)/lea_top/lea_top.gds: $(HANDOFF_TOP)/final.gds
+	$(handoff_copy)
+
+$(HANDOFF_TOP_SPEF) &: $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/parasitics/$(corner).spef)
+	$(call handoff_spef,lea_top,$(HANDOFF_TOP_NAME))
+
+$(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_top/lea_top.v $(HANDOFF)/lea_top/lea_top_pins.csv &: $(HANDOFF_TOP)/final.odb \
+  flow/handoff/layout.tcl
+	$(call handoff_run,flow/handoff/layout.tcl,layout_lea_top,DATABASE=$(HANDOFF_TOP)/final.odb WRITE_ABSTRACT=1 \
+	  ABSTRACT=$(HANDOFF)/lea_top/lea_top.lef NETLIST=$(HANDOFF)/lea_top/lea_top.v PINS=$(HANDOFF)/lea_top/lea_top_pins.csv)
+
+$(HANDOFF_TOP_LIBS): $(HANDOFF)/lea_top/lea_top_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF)/lea_lane/lea_lane.lef \
+  $(HANDOFF)/lea_lane/lea_lane_%.lib $(HANDOFF)/lea_top/lea_top_%.spef flow/handoff/timing_model.tcl $(TOP_SDC) $(COMMON)
+	$(call handoff_run,flow/handoff/timing_model.tcl,timing_model_$*,CORNER=$* DATABASE=$(HANDOFF_TOP)/final.odb \
+	  VIEWS_DIR=$(HANDOFF)/lea_lane SDC=constraints/lea_top.func.sdc SPEF=$(HANDOFF)/lea_top/lea_top_$*.spef LIBRARY=$@)
+
+# HAND-OFF
+# The constraints by mode as sign-off reads them, sign-off's verdicts and
+# figures, and a checksum of every file. The handed-off databases and views
+# must be those that sign-off judged.
+.PHONY: handoff handoff-bad
+
+handoff: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORTS) $(HANDOFF_CONFIGS) runs/signoff.csv \
+  flow/handoff/constraints.py flow/handoff/results.py
+	python3 flow/handoff/constraints.py signoff/$(HANDOFF_LANE_NAME).toml $(HANDOFF)/lea_lane/constraints
+	python3 flow/handoff/constraints.py signoff/$(HANDOFF_TOP_NAME).toml $(HANDOFF)/lea_top/constraints
+	@mkdir -p $(HANDOFF)/signoff
+	python3 flow/handoff/results.py $(HANDOFF)/signoff/results.csv $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	  --judged build/$(HANDOFF_LANE_NAME)/final.odb=$(HANDOFF_LANE)/final.odb \
+	  --judged build/$(HANDOFF_LANE_NAME)/final.gds=$(HANDOFF)/lea_lane/lea_lane.gds \
+	  --judged build/$(HANDOFF_LANE_NAME)/views/lea_lane.lef=$(HANDOFF)/lea_lane/lea_lane.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--judged build/$(HANDOFF_LANE_NAME)/views/lea_lane_$(corner).lib=$(HANDOFF)/lea_lane/lea_lane_$(corner).lib) \
+	  --judged build/$(HANDOFF_TOP_NAME)/final.odb=$(HANDOFF_TOP)/final.odb \
+	  --judged build/$(HANDOFF_TOP_NAME)/final.gds=$(HANDOFF)/lea_top/lea_top.gds
+	cp runs/signoff.csv $(HANDOFF)/signoff/signoff.csv
+	cd $(HANDOFF) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "Hand-off: $(HANDOFF), $$(find $(HANDOFF) -type f | wc -l) files, $$(du -sh $(HANDOFF) | cut -f1)"
+
+# The abstract check must refuse a block pin moved to another layer, and the
+# results must refuse a GDS that sign-off did not judge.
+handoff-bad: $(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_lane/lea_lane.gds $(HANDOFF_REPORTS) flow/handoff/layout.tcl flow/handoff/results.py
+	@mkdir -p $(HANDOFF_LOGS)/bad
+	@sed '/^  PIN xtrig_out\[0\]$$/,/^  END xtrig_out\[0\]$$/ s/LAYER M4 ;/LAYER M2 ;/' $(HANDOFF)/lea_top/lea_top.lef > $(HANDOFF_LOGS)/bad/lea_top.lef
+	@if DATABASE=$(HANDOFF_TOP)/final.odb ABSTRACT=$(HANDOFF_LOGS)/bad/lea_top.lef NETLIST=$(HANDOFF_LOGS)/bad/lea_top.v \
+	  PINS=$(HANDOFF_LOGS)/bad/lea_top_pins.csv $(HANDOFF_OPENROAD) flow/handoff/layout.tcl > $(HANDOFF_LOGS)/bad/layout.log 2>&1; then \
+	  echo "the abstract check passed a pin on the wrong layer"; exit 1; fi
+	@grep -q '^Error: pin xtrig_out\[0\] has no shape on M4 ' $(HANDOFF_LOGS)/bad/layout.log || \
+	  { echo "the abstract check failed for another reason"; tail -5 $(HANDOFF_LOGS)/bad/layout.log; exit 1; }
+	@if python3 flow/handoff/results.py $(HANDOFF_LOGS)/bad/results.csv $(addprefix --report ,$(HANDOFF_REPORTS)) \
+	  --judged build/$(HANDOFF_TOP_NAME)/final.gds=$(HANDOFF)/lea_lane/lea_lane.gds > $(HANDOFF_LOGS)/bad/results.log 2>&1; then \
+	  echo "the results passed a GDS that sign-off did not judge"; exit 1; fi
+	@grep -q '^Error: .*lea_lane.gds is not the build/$(HANDOFF_TOP_NAME)/final.gds that sign-off judged$$' $(HANDOFF_LOGS)/bad/results.log || \
+	  { echo "the results failed for another reason"; cat $(HANDOFF_LOGS)/bad/results.log; exit 1; }
+	@grep -h '^Error' $(HANDOFF_LOGS)/bad/layout.log $(HANDOFF_LOGS)/bad/results.log

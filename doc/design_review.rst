@@ -6,7 +6,10 @@ requirements, working concrete cases through it and recomputing its budgets.
 Faults DR1 to DR9 came from the first round and DR10 to DR13 from a second
 reading of the plan. DR14 was found by the partition's first routing runs and
 DR15 and DR16 by the top's. DR14 and DR15 change the floorplan and DR16 the
-readout chain, so they are listed here with the same columns. Each row names the test or run that covers it. A test
+readout chain, so they are listed here with the same columns. DR17 to DR21
+come from a reading of the top's new clock distribution and the partition's
+hold budget, and DR22 to DR24 from a reading of the revision B plan, each
+before its first run. Each row names the test or run that covers it. A test
 marked *open* is not yet in place or not yet passing, and the reason is given
 in the last column.
 
@@ -169,3 +172,83 @@ in the last column.
      - bench (every test, line rate 100% in ``test=workload``); runs T13
        (1,545 overflows after two extra iterations) and T15 (routed with 0
        violations, ``runs/top_route_a.rst``)
+   * - DR17
+     - Top groups balanced to the partitions at SS: a ``BUFx2`` chain takes
+       0.49 to 0.53 of its SS delay at FF, the partition's tree 0.63. With
+       130 ps of delay buffers in a region, the top's registers come 12 to
+       19 ps ahead of the partition's mean at FF, and flat hold into the
+       partition's north inputs misses by 2.5 to 8.5 ps. The split of 15 ps
+       to the partition and 18 ps to the top left out the early derate on
+       the unshared clock and on the clock-to-output, which leave 9.7 ps.
+     - high
+     - The clock stage balances the top's groups once more, to a target
+       later than the partitions' registers at SS by the top's shortfall at
+       FF over the buffers' ratio of FF to SS delay, so the top is level with
+       the partitions at FF and later at SS, where the top's paths into the
+       partitions have about 300 ps to spare. The route stage does the same
+       on the global routes. The top's own hold repair, which times the
+       partitions by their views, closes what remains.
+     - clock stage report (offset of the top's registers at SS and FF);
+       flat timing at FF, boundary paths (*open* until the closure run)
+   * - DR18
+     - Clock slew at SS: a trunk buffer where the trunk splits drives two
+       56.5 um runs and reaches 56.6 ps (LVT) or 63.7 ps (RVT) at their far
+       ends. A ``BUFx2`` driving 40 um into a ``BUFx12f`` gives 76.6 ps.
+     - high
+     - The buffers at the splits are ``BUFx16f``, every trunk and delay
+       buffer is LVT, and each delay buffer stands at its load.
+     - sign-off's clock slew check (*open* until the closure run)
+   * - DR19
+     - The plan's 15 ps a trunk stage counted only the wire. With the cells
+       the seven stages take 290 to 370 ps at SS, and the insertion delay is
+       about 550 ps with LVT buffers, not 430.
+     - medium
+     - The plan's figures are corrected from the clock stage's measurement.
+     - clock stage report
+   * - DR20
+     - Registers at x = 460 and 462 um share only the root. At FF each side
+       has about 330 ps of clock of its own, and the derates and uncertainty
+       take 41 to 44 ps against 31.4 ps of clock-to-output, so a direct hop
+       across the centre misses hold by about 12 ps. The north port cluster
+       straddles the centre.
+     - medium
+     - The north port cluster belongs wholly to the region west of the
+       centre. The remaining hops across it (merge root and readout links of
+       226 um or more, scan links) take hold repair.
+     - sign-off hold at FF in both modes (*open* until the closure run)
+   * - DR21
+     - A single budget file counted from one mean arrival would be wrong at
+       one of the two corners: the partition's mean arrival is 227.3 ps at
+       SS and 142.7 ps at FF.
+     - medium
+     - No change. The budgets are set relative to the mean arrival measured
+       in each corner's own session, with one corner loaded, and the 15 ps
+       minimum counts from that mean, not from the clock pin.
+     - sign-off's port budget check at SS and FF (partition)
+   * - DR22
+     - Revision B's top keeps A's netlist and pins with 5.5% fewer
+       horizontal tracks in the strip and 97 fewer M6 tracks over the
+       partitions, while A's top ended global routing with 930 overflows
+       (run T15).
+     - high
+     - B's outline is not handed off until B's top routes globally with no
+       overflow. A's overflow is cleared first.
+     - B's top global route (*open*: B has not been run)
+   * - DR23
+     - "Shared in proportion" took the partitions' fraction from their die
+       height and applied it to the strip's 24 um setting rather than its
+       built 24.19 um, and a share by placeable area would give a die three
+       rows lower.
+     - medium
+     - We read the requirement as a share of height: the partitions and the
+       strip each give up the same fraction of their height in A. The
+       generator states that basis, and the die is rounded up to whole rows.
+     - ``flow/revision_b.tcl`` (its figures in the specification, Floorplan,
+       Revision B)
+   * - DR24
+     - The planning table's revision B column gave a 413-row core where the
+       formula needs 414, and die heights that are not whole rows.
+     - low
+     - The planning table gives estimates from before the first synthesis;
+       the figures of record are those of the Revision B section.
+     - ``flow/revision_b.tcl``

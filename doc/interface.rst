@@ -616,7 +616,7 @@ Resets
    * - reset
      - effect
    * - ``rst_core_n`` alone
-     - Every register in ``clk_core`` returns to its reset value, in the top and in every partition: configuration, counters, timestamp, merge queues, logs, capture windows and the readout chain. ``cap_tvalid``, ``err_tvalid`` and ``xtrig_out`` are low from the fourth core edge after the reset is asserted until the logic is out of reset. ``ser``, ``xtrig_in`` and ``ts_sync`` are ignored. A register request that is waiting or arrives meanwhile is performed after the reset, and ``reg_ack`` rises then. A request already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls.
+     - Every register in ``clk_core`` returns to its reset value, in the top and in every partition: configuration, counters, timestamp, merge queues, logs, capture windows and the readout chain. ``cap_tvalid``, ``err_tvalid`` and ``xtrig_out`` are low from the sixth core edge after the reset is asserted until the logic is out of reset. The top's registers take their first value out of reset at the sixth core edge after the reset is released, and those of the partitions at the seventh. ``ser``, ``xtrig_in`` and ``ts_sync`` are ignored. A register request that is waiting or arrives meanwhile is performed after the reset, and ``reg_ack`` rises then. A request already acknowledged keeps ``reg_ack`` high until ``reg_req`` falls.
    * - ``rst_reg_n`` alone
      - The register port's ``clk_reg`` side is reset: ``reg_ack`` falls and the internal request is withdrawn. An access already in the core may still take effect, but it is not acknowledged. After the reset the port waits to see ``reg_req`` low before it takes a request. Core state is untouched.
    * - both
@@ -635,7 +635,7 @@ Minimum lengths:
    * - ``rst_core_n``
      - 32
      - 6
-     - three synchronizer stages, three stages of partition reset pipeline, one cycle at every register, and the core acknowledge seen low in ``clk_reg``
+     - three synchronizer stages, the two stages of the strip's reset tree and the partition's own reset register, one cycle at every register, and the core acknowledge seen low in ``clk_reg``
    * - ``rst_reg_n``
      - 27
      - 5

@@ -571,11 +571,69 @@ edge and stays in the west margin with the register port's ``clk_reg`` side.
 ``rst_core_n`` and ``ts_sync`` are synchronized by three flip-flops in
 ``clk_core``, and ``rst_reg_n`` by three in ``clk_reg``. Past the
 synchronizers every register has a synchronous reset or none, because the
-kit's scan flip-flops have no asynchronous reset. The partitions get their
-reset ``rst_n`` through a pipeline in the strip. The only crossings between
+kit's scan flip-flops have no asynchronous reset. The only crossings between
 ``clk_reg`` and ``clk_core`` are the register port's request and acknowledge
 levels, each through a synchronizer, and the held address and data, which are
 qualified by the synchronized request.
+
+The core reset's synchronizer stands at the centre of the strip, beside the
+``rst_core_n`` pin, and its output is spread by a tree of two register stages
+in ``rst_sync``. The first stage has a copy for each half of the strip. The
+second has a copy for each place where the strip's logic stands, and every
+register of the strip takes the copy of its own place. Each partition's
+``rst_n`` has a copy of its own in the second stage. The copies are kept apart
+in synthesis.
+
+.. list-table:: Second stage of the core reset tree
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - copy
+     - count
+     - loads
+     - drives
+   * - west margin
+     - 1
+     - 6
+     - the register port's request synchronizer and access state
+   * - above partition ``k``
+     - 8
+     - 7 to 39
+     - the event, trigger, readout stage, pending window, grant, credit and
+       register request registers of partition ``k``
+   * - partition ``k``
+     - 8
+     - 1
+     - the partition's ``rst_n``
+   * - centre
+     - 10
+     - 12 to 48
+     - the timestamp, the cross-trigger map and mask (three copies), the
+       matrix with the top register access, the merge root with its output
+       buffer, the record, marker and beat counters (a copy each), and the
+       readout buffer with its grant and credit logic
+   * - east margin
+     - 1
+     - 8
+     - the ``xtrig_out`` registers
+
+Loads are the gate inputs that each copy drives after synthesis
+(``make top-synth``), counted through the inverters that follow the
+flip-flops. Logic shared by a pair of partitions, a merge leaf and a register
+chain stage, takes the copy of the pair's partition nearer the centre. The merge branches take the
+copies of partitions 2 and 5, on the centre side of the quarter points, and so
+do the readout's extra grant and credit stages for lanes 0, 1, 6 and 7. Each
+half feeds five of the centre copies.
+
+No net of the tree carries logic. A half's copy drives loads from the centre to
+the end of its half, so none is more than about 230 um away with the copy near
+the quarter point, against the 500 um that we plan for a top wire in a cycle.
+The copies of the second stage drive their own place only. All copies are two
+stages behind the synchronizer, so the whole strip enters and leaves reset on
+the same edge. Its registers are reset from the sixth core edge after
+``rst_core_n`` falls and take their first value out of reset at the sixth edge
+after it rises. The partitions' units follow one edge later, behind the
+partition's own reset register.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 and ``scan_en`` is high. Scan is full: every flip-flop is replaced by
@@ -1216,3 +1274,15 @@ Changes after the freeze:
        counter's by 0.9 ps. The head gate drove 292 registers and stood
        182 ps ahead of them in the tree. A gate for every 64 bits of the
        head (run T13) still missed by 41.2 ps.
+   * - The core reset reaches the strip through a tree of two register stages
+       after its synchronizer, with a copy for each half and then one for
+       each margin, for the logic above each partition, for each partition's
+       ``rst_n`` and ten at the centre. Every strip register takes the copy
+       of its place. The strip's outputs are now low from the sixth core
+       edge of a reset, two edges later than before.
+     - Sign-off of the routed top (run T15) at SS in ``func`` mode: the
+       worst setup path, -147.9 ps with 160 failing endpoints, ran in one
+       cycle from the synchronizer's output register
+       ``u_rst_sync/u_core_sync`` through an inverter with a fanout of 21,
+       a long buffered wire and the cross-trigger's logic to the
+       ``xtrig_out`` registers in the east margin, about 450 um away.

@@ -3,9 +3,9 @@ module cap_read
   import lea_pkg::*;
 (
   input  logic                    clk,
-  input  logic                    rst_west_n,
-  input  logic                    rst_east_n,
-  input  logic                    rst_centre_n,
+  input  logic [LANES-1:0]        rst_region_n,   // above each partition
+  input  logic                    rst_centre_n,   // output buffer, grants and credits
+  input  logic                    rst_beats_n,
   input  logic                    test_enable,
 
   // PARTITIONS
@@ -40,10 +40,7 @@ module cap_read
   logic [BEAT_BITS-1:0]            west_beat;
   logic                            east_valid;
   logic [BEAT_BITS-1:0]            east_beat;
-  logic [3:0]                      pend_first_west;
-  logic [3:0]                      pend_first_east;
-  logic [3:0]                      pend_west;
-  logic [3:0]                      pend_east;
+  logic [LANES-1:0]                pend_first;
   logic                            arrive_valid;
   logic [BEAT_BITS-1:0]            arrive_beat;
   logic                            arrive_last;
@@ -68,6 +65,8 @@ module cap_read
   logic [1:0]                      mid_west_credit;
   logic [1:0]                      mid_east_grant;
   logic [1:0]                      mid_east_credit;
+  logic [LANES-1:0]                lane_grant_next;
+  logic [LANES-1:0]                lane_credit_next;
 
   for (genvar k = 0; k < LANES; k++) begin : g_beat
     assign lane_beat[k] = {lane_last[k], lane_user[k], lane_data[k]};
@@ -82,7 +81,7 @@ module cap_read
     .WIDTH  (BEAT_BITS)
   ) u_stage0 (
     .clk        (clk),
-    .rst_n      (rst_west_n),
+    .rst_n      (rst_region_n[0]),
     .test_enable(test_enable),
     .in_valid   (lane_valid[0]),
     .in_beat    (lane_beat[0]),
@@ -96,7 +95,7 @@ module cap_read
       .WIDTH  (BEAT_BITS)
     ) u_stage (
       .clk        (clk),
-      .rst_n      (rst_west_n),
+      .rst_n      (rst_region_n[k]),
       .test_enable(test_enable),
       .in_valid   ({lane_valid[k], stage_valid[k-1]}),
       .in_beat    ({lane_beat[k], stage_beat[k-1]}),
@@ -110,7 +109,7 @@ module cap_read
     .WIDTH  (BEAT_BITS)
   ) u_stage7 (
     .clk        (clk),
-    .rst_n      (rst_east_n),
+    .rst_n      (rst_region_n[LANES-1]),
     .test_enable(test_enable),
     .in_valid   (lane_valid[LANES-1]),
     .in_beat    (lane_beat[LANES-1]),
@@ -124,7 +123,7 @@ module cap_read
       .WIDTH  (BEAT_BITS)
     ) u_stage (
       .clk        (clk),
-      .rst_n      (rst_east_n),
+      .rst_n      (rst_region_n[k]),
       .test_enable(test_enable),
       .in_valid   ({lane_valid[k], stage_valid[k+1]}),
       .in_beat    ({lane_beat[k], stage_beat[k+1]}),
@@ -143,23 +142,21 @@ module cap_read
   // one cycle are granted from the lowest lane. A partition lowers cap_pend by
   // the beat of its window's last row, which is then no later than that beat
   // here, so a finished window is never granted again.
-  always_ff @(posedge clk) begin
-    if (!rst_west_n) begin
-      pend_first_west <= '0;
-      pend_west <= '0;
-    end else begin
-      pend_first_west <= lane_pend[3:0];
-      pend_west <= pend_first_west;
+  for (genvar k = 0; k < LANES; k++) begin : g_pend
+    always_ff @(posedge clk) begin
+      if (!rst_region_n[k]) begin
+        pend_first[k] <= 1'b0;
+      end else begin
+        pend_first[k] <= lane_pend[k];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_east_n) begin
-      pend_first_east <= '0;
-      pend_east <= '0;
+    if (!rst_centre_n) begin
+      eligible <= '0;
     end else begin
-      pend_first_east <= lane_pend[7:4];
-      pend_east <= pend_first_east;
+      eligible <= pend_first;
     end
   end
 
@@ -202,15 +199,13 @@ module cap_read
 
   event_counter u_beats (
     .clk        (clk),
-    .rst_n      (rst_centre_n),
+    .rst_n      (rst_beats_n),
     .test_enable(test_enable),
     .increment  (sent_q),
     .value      (beats)
   );
 
   // BURST GRANT
-  assign eligible = {pend_east, pend_west};
-
   always_comb begin
     logic       found;
     logic [2:0] candidate;
@@ -266,34 +261,40 @@ module cap_read
 
   // GRANT AND CREDIT DELIVERY
   // Lanes 2 to 5 are driven from the centre, lanes 0, 1, 6 and 7 through one
-  // more stage on the way.
+  // more stage on the way, which stands above lane 2 or lane 5.
   assign lane_select = LANES'(1) << burst_lane;
+  assign lane_grant_next = {mid_east_grant, lane_select[5:2] & {4{grant_q}}, mid_west_grant};
+  assign lane_credit_next = {mid_east_credit, lane_select[5:2] & {4{credit_q}}, mid_west_credit};
 
   always_ff @(posedge clk) begin
-    if (!rst_west_n) begin
+    if (!rst_region_n[2]) begin
       mid_west_grant <= '0;
       mid_west_credit <= '0;
-      lane_grant[3:0] <= '0;
-      lane_credit[3:0] <= '0;
     end else begin
       mid_west_grant <= lane_select[1:0] & {2{grant_q}};
       mid_west_credit <= lane_select[1:0] & {2{credit_q}};
-      lane_grant[3:0] <= {lane_select[3:2] & {2{grant_q}}, mid_west_grant};
-      lane_credit[3:0] <= {lane_select[3:2] & {2{credit_q}}, mid_west_credit};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_east_n) begin
+    if (!rst_region_n[5]) begin
       mid_east_grant <= '0;
       mid_east_credit <= '0;
-      lane_grant[7:4] <= '0;
-      lane_credit[7:4] <= '0;
     end else begin
       mid_east_grant <= lane_select[7:6] & {2{grant_q}};
       mid_east_credit <= lane_select[7:6] & {2{credit_q}};
-      lane_grant[7:4] <= {mid_east_grant, lane_select[5:4] & {2{grant_q}}};
-      lane_credit[7:4] <= {mid_east_credit, lane_select[5:4] & {2{credit_q}}};
+    end
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_deliver
+    always_ff @(posedge clk) begin
+      if (!rst_region_n[k]) begin
+        lane_grant[k] <= 1'b0;
+        lane_credit[k] <= 1'b0;
+      end else begin
+        lane_grant[k] <= lane_grant_next[k];
+        lane_credit[k] <= lane_credit_next[k];
+      end
     end
   end
 

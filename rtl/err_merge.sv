@@ -3,9 +3,9 @@ module err_merge
   import lea_pkg::*;
 (
   input  logic                  clk,
-  input  logic                  rst_west_n,
-  input  logic                  rst_east_n,
-  input  logic                  rst_centre_n,
+  input  logic [LANES-1:0]       rst_region_n,   // above each partition
+  input  logic                  rst_root_n,     // root and output buffer
+  input  logic [1:0]            rst_counts_n,   // records, markers
   input  logic                  test_enable,
 
   // PARTITIONS
@@ -46,10 +46,11 @@ module err_merge
   logic              marker_sent;
 
   // LEAF NODES ABOVE PARTITION PAIRS
+  // A leaf takes the reset of its pair's partition nearer the centre.
   for (genvar j = 0; j < 4; j++) begin : g_leaf
     logic node_rst_n;
 
-    assign node_rst_n = j < 2 ? rst_west_n : rst_east_n;
+    assign node_rst_n = rst_region_n[j < 2 ? 2*j+1 : 2*j];
 
     err_node u_node (
       .clk        (clk),
@@ -71,10 +72,11 @@ module err_merge
   end
 
   // BRANCH NODES AT THE QUARTER POINTS
+  // A branch takes the reset of the partition on the centre side of its quarter point.
   for (genvar j = 0; j < 2; j++) begin : g_branch
     logic node_rst_n;
 
-    assign node_rst_n = j == 0 ? rst_west_n : rst_east_n;
+    assign node_rst_n = rst_region_n[j == 0 ? 2 : 5];
 
     err_node u_node (
       .clk        (clk),
@@ -100,7 +102,7 @@ module err_merge
     .OUT_CREDITS(ROOT_PLACES)
   ) u_root (
     .clk        (clk),
-    .rst_n      (rst_centre_n),
+    .rst_n      (rst_root_n),
     .test_enable(test_enable),
     .low_valid  (branch_valid[0]),
     .low_data   (branch_data[0]),
@@ -123,7 +125,7 @@ module err_merge
     .LATE_POP(1)
   ) u_out_queue (
     .clk        (clk),
-    .rst_n      (rst_centre_n),
+    .rst_n      (rst_root_n),
     .test_enable(test_enable),
     .in_valid   (root_valid),
     .in_data    (root_data),
@@ -140,7 +142,7 @@ module err_merge
   // The counters follow one cycle late, so err_tready reaches only the
   // output buffer within its cycle.
   always_ff @(posedge clk) begin
-    if (!rst_centre_n) begin
+    if (!rst_root_n) begin
       root_credit <= 1'b0;
       record_sent <= 1'b0;
       marker_sent <= 1'b0;
@@ -154,7 +156,7 @@ module err_merge
   // COUNTERS
   event_counter u_records (
     .clk        (clk),
-    .rst_n      (rst_centre_n),
+    .rst_n      (rst_counts_n[0]),
     .test_enable(test_enable),
     .increment  (record_sent),
     .value      (records)
@@ -162,7 +164,7 @@ module err_merge
 
   event_counter u_markers (
     .clk        (clk),
-    .rst_n      (rst_centre_n),
+    .rst_n      (rst_counts_n[1]),
     .test_enable(test_enable),
     .increment  (marker_sent),
     .value      (markers)

@@ -46,11 +46,15 @@ module lea_top
   output logic [SCAN_PORTS-1:0] scan_out
 );
 
-  logic                    rst_centre_n;
-  logic                    rst_west_n;
-  logic                    rst_east_n;
-  logic [LANES-1:0]        rst_lane_n;
-  logic                    rst_host_n;
+  localparam int CENTRE_COPIES = 10;
+
+  logic                     rst_west_margin_n;
+  logic [LANES-1:0]         rst_region_n;
+  logic [LANES-1:0]         rst_lane_n;
+  logic [CENTRE_COPIES-1:0] rst_centre_n;
+  logic                     rst_east_margin_n;
+  logic                     rst_host_n;
+
   logic [LANES-1:0][31:0]  lane_ts_low;
   logic [LANES-1:0]        lane_ts_mark;
   logic [LANES-1:0]        lane_ts_clear;
@@ -94,22 +98,28 @@ module lea_top
   assign unused_inputs = {scan_in[SCAN_PORTS-1:LANES*LANE_CHAINS], reg_addr[1:0]};
 
   // RESETS
-  rst_sync u_rst_sync (
-    .clk_core    (clk_core),
-    .clk_reg     (clk_reg),
-    .rst_core_n  (rst_core_n),
-    .rst_reg_n   (rst_reg_n),
-    .rst_centre_n(rst_centre_n),
-    .rst_west_n  (rst_west_n),
-    .rst_east_n  (rst_east_n),
-    .rst_lane_n  (rst_lane_n),
-    .rst_host_n  (rst_host_n)
+  // Centre copies: 0 timestamp, 1 to 3 cross-trigger map, 4 matrix and top
+  // register access, 5 merge root, 6 and 7 merge counters, 8 readout buffer
+  // and grants, 9 beat counter.
+  rst_sync #(
+    .CENTRE_COPIES(CENTRE_COPIES)
+  ) u_rst_sync (
+    .clk_core         (clk_core),
+    .clk_reg          (clk_reg),
+    .rst_core_n       (rst_core_n),
+    .rst_reg_n        (rst_reg_n),
+    .rst_west_margin_n(rst_west_margin_n),
+    .rst_region_n     (rst_region_n),
+    .rst_lane_n       (rst_lane_n),
+    .rst_centre_n     (rst_centre_n),
+    .rst_east_margin_n(rst_east_margin_n),
+    .rst_host_n       (rst_host_n)
   );
 
   // TIMESTAMP
   ts_gen u_ts_gen (
     .clk          (clk_core),
-    .rst_n        (rst_centre_n),
+    .rst_n        (rst_centre_n[0]),
     .test_enable  (scan_en),
     .ts_sync      (ts_sync),
     .load         (ts_load),
@@ -125,9 +135,10 @@ module lea_top
   // CROSS-TRIGGER
   xtrig u_xtrig (
     .clk         (clk_core),
-    .rst_west_n  (rst_west_n),
-    .rst_east_n  (rst_east_n),
-    .rst_centre_n(rst_centre_n),
+    .rst_region_n(rst_region_n),
+    .rst_map_n   (rst_centre_n[3:1]),
+    .rst_matrix_n(rst_centre_n[4]),
+    .rst_out_n   (rst_east_margin_n),
     .lane_evt    (lane_evt),
     .lane_trig   (lane_trig),
     .xtrig_in    (xtrig_in),
@@ -143,9 +154,9 @@ module lea_top
   // ERROR RECORD MERGE
   err_merge u_err_merge (
     .clk         (clk_core),
-    .rst_west_n  (rst_west_n),
-    .rst_east_n  (rst_east_n),
-    .rst_centre_n(rst_centre_n),
+    .rst_region_n(rst_region_n),
+    .rst_root_n  (rst_centre_n[5]),
+    .rst_counts_n(rst_centre_n[7:6]),
     .test_enable (scan_en),
     .lane_valid  (lane_err_valid),
     .lane_data   (lane_err_data),
@@ -161,9 +172,9 @@ module lea_top
   // CAPTURE READOUT
   cap_read u_cap_read (
     .clk         (clk_core),
-    .rst_west_n  (rst_west_n),
-    .rst_east_n  (rst_east_n),
-    .rst_centre_n(rst_centre_n),
+    .rst_region_n(rst_region_n),
+    .rst_centre_n(rst_centre_n[8]),
+    .rst_beats_n (rst_centre_n[9]),
     .test_enable (scan_en),
     .lane_pend   (lane_cap_pend),
     .lane_grant  (lane_cap_grant),
@@ -192,9 +203,9 @@ module lea_top
     .reg_rdata   (reg_rdata),
     .reg_ack     (reg_ack),
     .clk         (clk_core),
-    .rst_west_n  (rst_west_n),
-    .rst_east_n  (rst_east_n),
-    .rst_centre_n(rst_centre_n),
+    .rst_margin_n(rst_west_margin_n),
+    .rst_region_n(rst_region_n),
+    .rst_centre_n(rst_centre_n[4]),
     .test_enable (scan_en),
     .lane_req    (lane_rbus_req),
     .lane_we     (lane_rbus_we),

@@ -14,9 +14,9 @@ module reg_port
 
   // CORE SIDE
   input  logic                   clk,
-  input  logic                   rst_west_n,
-  input  logic                   rst_east_n,
-  input  logic                   rst_centre_n,
+  input  logic                   rst_margin_n,   // west margin
+  input  logic [LANES-1:0]       rst_region_n,   // above each partition
+  input  logic                   rst_centre_n,   // top register access
   input  logic                   test_enable,
 
   // PARTITIONS
@@ -152,11 +152,11 @@ module reg_port
 
   // CORE SIDE IN CLK_CORE
   // The request synchronizer restarts with the core reset, so a request held
-  // through the reset reaches a partition three cycles after the partition has
-  // left reset.
+  // through the reset reaches a partition only after the partition has left
+  // reset.
   lea_sync u_req_sync (
     .clk  (clk),
-    .rst_n(rst_west_n),
+    .rst_n(rst_margin_n),
     .d    (requesting),
     .q    (req_seen)
   );
@@ -164,7 +164,7 @@ module reg_port
   assign issue = req_seen & ~busy & ~done;
 
   always_ff @(posedge clk) begin
-    if (!rst_west_n) begin
+    if (!rst_margin_n) begin
       busy <= 1'b0;
       done <= 1'b0;
       issue_valid <= 1'b0;
@@ -207,7 +207,9 @@ module reg_port
 
   // FORWARD CHAIN, ONE STAGE ABOVE EACH PARTITION PAIR
   // A request goes on only as far as its target, the top registers being
-  // served from the third stage at the centre.
+  // served from the third stage at the centre. A stage takes the reset of its
+  // pair's partition nearer the centre, and each request register that of
+  // its own partition.
   for (genvar j = 0; j < PAIRS; j++) begin : g_forward
     logic                    prev_valid;
     logic [REQUEST_BITS-1:0] prev_request;
@@ -243,19 +245,9 @@ module reg_port
 
     assign fwd_request[j] = request_q;
 
-    always_ff @(posedge clk) begin
-      if (!(j < PAIRS / 2 ? rst_west_n : rst_east_n)) begin
-        lane_req[2*j] <= 1'b0;
-        lane_req[2*j+1] <= 1'b0;
-      end else begin
-        lane_req[2*j] <= prev_valid & prev_lane_space & (prev_lane == 3'(2*j));
-        lane_req[2*j+1] <= prev_valid & prev_lane_space & (prev_lane == 3'(2*j+1));
-      end
-    end
-
     if (j < PAIRS - 1) begin : g_valid
       always_ff @(posedge clk) begin
-        if (!(j < PAIRS / 2 ? rst_west_n : rst_east_n)) begin
+        if (!rst_region_n[j < PAIRS / 2 ? 2*j+1 : 2*j]) begin
           fwd_valid[j] <= 1'b0;
         end else begin
           fwd_valid[j] <= prev_valid & needed;
@@ -264,6 +256,14 @@ module reg_port
     end
 
     for (genvar i = 0; i < 2; i++) begin : g_lane
+      always_ff @(posedge clk) begin
+        if (!rst_region_n[2*j+i]) begin
+          lane_req[2*j+i] <= 1'b0;
+        end else begin
+          lane_req[2*j+i] <= prev_valid & prev_lane_space & (prev_lane == 3'(2*j+i));
+        end
+      end
+
       assign lane_we[2*j+i] = fwd_request[j][REQUEST_BITS-1];
       assign lane_addr[2*j+i] = {fwd_request[j][41:32], 2'b00};
       assign lane_wdata[2*j+i] = fwd_request[j][31:0];
@@ -272,6 +272,7 @@ module reg_port
 
   // RETURN CHAIN
   // Only the addressed partition answers, so the stages OR the masked answers.
+  // Each stage resets with the forward stage of its pair.
   assign chain_valid = {1'b0, ret_valid[PAIRS-1:1]};
   assign ret_data[PAIRS] = '0;
 
@@ -306,7 +307,7 @@ module reg_port
     assign ret_data[j] = data_q;
 
     always_ff @(posedge clk) begin
-      if (!(j < PAIRS / 2 ? rst_west_n : rst_east_n)) begin
+      if (!rst_region_n[j < PAIRS / 2 ? 2*j+1 : 2*j]) begin
         ret_valid[j] <= 1'b0;
       end else begin
         ret_valid[j] <= |source_valid;

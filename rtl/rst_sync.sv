@@ -1,17 +1,24 @@
-// Reset synchronizers and the pipelined resets of the strip and the partitions.
+// Reset synchronizers and the pipelined core reset tree along the strip.
 module rst_sync
   import lea_pkg::*;
-(
-  input  logic             clk_core,
-  input  logic             clk_reg,
-  input  logic             rst_core_n,     // asynchronous pin
-  input  logic             rst_reg_n,      // asynchronous pin
-  output logic             rst_centre_n,   // strip centre and the port registers
-  output logic             rst_west_n,     // west half of the strip
-  output logic             rst_east_n,     // east half of the strip
-  output logic [LANES-1:0] rst_lane_n,     // partition rst_n
-  output logic             rst_host_n      // clk_reg side of the register port
+#(
+  parameter int CENTRE_COPIES = 10
+) (
+  input  logic                     clk_core,
+  input  logic                     clk_reg,
+  input  logic                     rst_core_n,          // asynchronous pin
+  input  logic                     rst_reg_n,           // asynchronous pin
+  output logic                     rst_west_margin_n,   // core side of the register port
+  output logic [LANES-1:0]         rst_region_n,        // strip logic above each partition
+  output logic [LANES-1:0]         rst_lane_n,          // partition rst_n
+  output logic [CENTRE_COPIES-1:0] rst_centre_n,        // strip centre, the lower half from the west
+  output logic                     rst_east_margin_n,   // xtrig_out registers
+  output logic                     rst_host_n           // clk_reg side of the register port
 );
+
+  logic core_n;
+  logic west_half_n;
+  logic east_half_n;
 
   // SYNCHRONIZERS
   // The raw pin is only the data input of the three flops, which shift its level in.
@@ -19,7 +26,7 @@ module rst_sync
     .clk  (clk_core),
     .rst_n(1'b1),
     .d    (rst_core_n),
-    .q    (rst_centre_n)
+    .q    (core_n)
   );
 
   lea_sync u_reg_sync (
@@ -29,21 +36,41 @@ module rst_sync
     .q    (rst_host_n)
   );
 
-  // PIPELINE
-  // Quarter points, then a tap above each partition. The copies are kept apart
-  // in synthesis, because each drives its own part of the strip.
+  // HALVES
+  // Every copy of the tree is kept apart in synthesis, because each drives its
+  // own part of the strip. All outputs are two stages behind the synchronizer,
+  // so the whole strip enters and leaves reset on the same edge.
   (* keep *) always_ff @(posedge clk_core) begin
-    rst_west_n <= rst_centre_n;
+    west_half_n <= core_n;
   end
 
   (* keep *) always_ff @(posedge clk_core) begin
-    rst_east_n <= rst_centre_n;
+    east_half_n <= core_n;
   end
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
+  // REGIONS
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_west_margin_n <= west_half_n;
+  end
+
+  for (genvar k = 0; k < LANES; k++) begin : g_region
     (* keep *) always_ff @(posedge clk_core) begin
-      rst_lane_n[k] <= k < LANES / 2 ? rst_west_n : rst_east_n;
+      rst_region_n[k] <= k < LANES / 2 ? west_half_n : east_half_n;
     end
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      rst_lane_n[k] <= k < LANES / 2 ? west_half_n : east_half_n;
+    end
+  end
+
+  for (genvar i = 0; i < CENTRE_COPIES; i++) begin : g_centre
+    (* keep *) always_ff @(posedge clk_core) begin
+      rst_centre_n[i] <= i < CENTRE_COPIES / 2 ? west_half_n : east_half_n;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    rst_east_margin_n <= east_half_n;
   end
 
 endmodule

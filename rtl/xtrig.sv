@@ -3,9 +3,10 @@ module xtrig
   import lea_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_west_n,
-  input  logic                   rst_east_n,
-  input  logic                   rst_centre_n,
+  input  logic [LANES-1:0]       rst_region_n,   // above each partition
+  input  logic [2:0]             rst_map_n,      // three map and mask words each
+  input  logic                   rst_matrix_n,
+  input  logic                   rst_out_n,      // xtrig_out in the east margin
 
   // PARTITIONS
   input  logic [LANES-1:0]       lane_evt,
@@ -37,7 +38,7 @@ module xtrig
   // EVENT REGISTERS ABOVE THE PARTITIONS (EDGE 4)
   for (genvar k = 0; k < LANES; k++) begin : g_event
     always_ff @(posedge clk) begin
-      if (!(k < LANES / 2 ? rst_west_n : rst_east_n)) begin
+      if (!rst_region_n[k]) begin
         event_q[k] <= 1'b0;
       end else begin
         event_q[k] <= lane_evt[k];
@@ -51,19 +52,21 @@ module xtrig
   end
 
   // MAP REGISTERS
+  for (genvar j = 0; j < 8; j++) begin : g_map
+    always_ff @(posedge clk) begin
+      if (!rst_map_n[j / 3]) begin
+        map[j] <= '0;
+      end else if (map_write[j]) begin
+        map[j] <= write_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_centre_n) begin
-      map <= '0;
+    if (!rst_map_n[2]) begin
       mask <= '0;
-    end else begin
-      for (int j = 0; j < 8; j++) begin
-        if (map_write[j]) begin
-          map[j] <= write_data;
-        end
-      end
-      if (mask_write) begin
-        mask <= write_data;
-      end
+    end else if (mask_write) begin
+      mask <= write_data;
     end
   end
 
@@ -86,7 +89,7 @@ module xtrig
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_centre_n) begin
+    if (!rst_matrix_n) begin
       out_pulse <= '0;
       trig_pulse <= 1'b0;
     end else begin
@@ -97,7 +100,7 @@ module xtrig
 
   // XTRIG_OUT REGISTER AT THE EAST EDGE (EDGE 6)
   always_ff @(posedge clk) begin
-    if (!rst_centre_n) begin
+    if (!rst_out_n) begin
       xtrig_out <= '0;
     end else begin
       xtrig_out <= out_pulse;
@@ -108,7 +111,7 @@ module xtrig
   // The copies are kept apart in synthesis, because each drives its own partition.
   for (genvar k = 0; k < LANES; k++) begin : g_trig
     (* keep *) always_ff @(posedge clk) begin
-      if (!(k < LANES / 2 ? rst_west_n : rst_east_n)) begin
+      if (!rst_region_n[k]) begin
         lane_trig[k] <= 1'b0;
       end else begin
         lane_trig[k] <= trig_pulse;

@@ -984,12 +984,13 @@ module lea_tb;
     flush_events();
   endfunction
 
-  // The three-flop synchronizer reaches the output registers at the fourth
-  // edge after rst_core_n falls, and they stay low until three edges after it rises.
+  // The synchronizer and two stages of the reset tree reach the output
+  // registers at the sixth edge after rst_core_n falls, and they stay low
+  // until at least three edges after it rises.
   function automatic void watch_outputs();
     bit quiet;
-    quiet = (!rst_core_n && core_reset_edges >= 4) || (rst_core_n && core_release_edges < 3);
-    if (!rst_core_n && core_reset_edges == 3)
+    quiet = (!rst_core_n && core_reset_edges >= 6) || (rst_core_n && core_release_edges < 3);
+    if (!rst_core_n && core_reset_edges == 5)
       reset_monitors();
     if (quiet && (cap_tvalid !== 1'b0 || err_tvalid !== 1'b0 || xtrig_out !== 8'h00))
       fail($sformatf("core reset: cap_tvalid %b err_tvalid %b xtrig_out %b not low, %0d edges after rst_core_n fell, %0d after it rose",

@@ -12,12 +12,11 @@ foreach corner {ss ff tt} {
 }
 read_db $level_dir/results/4_detail_place.odb
 read_constraints constraints/lea_top.func.sdc
+read_constraints constraints/lea_top.repair.sdc
 free_scan_enable
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M6 M7}
-set_wire_rc -clock -layer M7
+set_estimate_rc
 set block [ord::get_db_block]
 
 # PARTITION CLOCK PINS
@@ -39,103 +38,11 @@ foreach inst $partitions {
   $iterm disconnect
 }
 
-# REGISTER TREE
-# The tree builder gives the clock gates a tree of their own, as it does
-# macros, and clusters them as registers are clustered here.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -macro_clustering_size $gate_cluster_size -macro_clustering_max_diameter $clock_cluster_diameter
-
-# CLOCK GATES
-# The gates' own tree reaches them far apart, so each gate gets delay buffers
-# in front of its clock pin until its registers are clocked with the latest
-# gated group at the slow corner. The free registers then follow that group.
-# Mean slow-corner arrival (ps) of the registers behind each clock gate, and
-# of the free ones under the key "free".
-proc group_arrivals {} {
-  estimate_parasitics -placement
-  lassign [::clock_arrival::measure clk_core] name pins means
-  set times {}
-  dict for {pin corners} $pins {
-    set gate [clock_gate_of $pin]
-    if {$gate eq ""} {
-      set gate free
-      set ::free_register $pin
-    }
-    dict lappend times $gate [sta::time_sta_ui [dict get $corners slow]]
-  }
-  return [dict map {group values} $times { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
-}
-
-set_propagated_clock [all_clocks]
-set groups [group_arrivals]
-set target [tcl::mathfunc::max {*}[dict values [dict remove $groups free]]]
-puts [format "Clock: %d clock gates, their registers from %.1f to %.1f ps, free registers %.1f ps at the slow corner" \
-  [expr {[dict size $groups] - 1}] [tcl::mathfunc::min {*}[dict values [dict remove $groups free]]] $target [dict get $groups free]]
-set gates [lsort -dictionary [dict keys [dict remove $groups free]]]
-set step $delay_step
-set added 0
-# The first pass stops short of the target, since a buffer's delay is only
-# known once some are in. The second rounds to the nearest buffer.
-foreach pass {1 2} share {0.8 1.0} {
-  set index 0
-  foreach gate $gates {
-    set count [expr {int(round($share * ($target - [dict get $groups $gate]) / $step))}]
-    if {$count > 0} {
-      lassign [$gate getLocation] x y
-      set clock_pin [$gate findITerm CLK]
-      delay_chain clk_gate_delay${pass}_${index}_ $count [list $clock_pin] [$clock_pin getNet] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
-      incr added $count
-    }
-    incr index
-  }
-  set before $groups
-  set groups [group_arrivals]
-  set moved {}
-  foreach gate $gates {
-    set count [expr {int(round($share * ($target - [dict get $before $gate]) / $step))}]
-    if {$count > 0} { lappend moved [expr {([dict get $groups $gate] - [dict get $before $gate]) / $count}] }
-  }
-  if {[llength $moved]} { set step [expr {[tcl::mathop::+ {*}$moved] / [llength $moved]}] }
-}
-set spread [lmap gate $gates { dict get $groups $gate }]
-puts [format "Clock: %d delay buffers at the clock gates, gated registers now from %.1f to %.1f ps, %.1f ps a buffer" \
-  $added [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $step]
-
-# The free registers' tree starts behind the tree builder's own delay
-# buffers. Some are taken out where the free registers come late, and more
-# delay goes in front where they come early.
-set offset [expr {[dict get $groups free] - $target}]
-set removed 0
-while {$offset > $step / 2} {
-  set first [lindex [buffers_above $::free_register] 0]
-  set fanout [llength [[[$first findITerm Y] getNet] getITerms]]
-  if {![string match delaybuf* [$first getName]] || $fanout != 2} break
-  remove_buffer $first
-  incr removed
-  set groups [group_arrivals]
-  set next [expr {[dict get $groups free] - $target}]
-  if {$next < -$offset} break
-  set offset $next
-}
-if {$offset < -$step / 2} {
-  set first [lindex [buffers_above $::free_register] 0]
-  set count [expr {int(round(-$offset / $step))}]
-  delay_chain clk_free_delay $count [list [$first findITerm A]] $port_net \
-    {*}[lmap value [$first getLocation] { ord::dbu_to_microns $value }]
-  set groups [group_arrivals]
-  set offset [expr {[dict get $groups free] - $target}]
-  puts "Clock: $count delay buffers added in front of the free registers' tree"
-}
-puts [format "Clock: free registers %+.1f ps from the gated ones, %d of the tree builder's delay buffers taken out" $offset $removed]
-set register_roots [$port_net getITerms]
-
-# PARTITION TRUNK
+# TRUNK
 # A binary tree along the strip: the centre of the die, the quarter points
 # midway between the pair centres, a pair centre between each two partitions,
 # and a tap above each partition's clock pin. Every branch has the same
-# lengths and buffers. The 226 um runs from the centre get a repeater halfway.
+# lengths and buffers, with a repeater at least every trunk_step um.
 set pins_x {}
 foreach inst $partitions {
   lassign [$inst getOrigin] origin_x origin_y
@@ -145,28 +52,119 @@ foreach inst $partitions {
 }
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set trunk_y [expr {($pin_y + $die_height) / 2}]
-set tap_y [expr {$pin_y + $row_height}]
 set pairs_x [lmap {west east} $pins_x { expr {($west + $east) / 2} }]
 set quarters_x [lmap {west east} $pairs_x { expr {($west + $east) / 2} }]
 set centre_x [expr {([lindex $quarters_x 0] + [lindex $quarters_x 1]) / 2}]
 
-set trunk_root [add_buffer clk_trunk $trunk_buffer $centre_x $trunk_y $port_net]
+# Repeaters evenly along a run, the last one at its end. A buffer where the
+# trunk splits drives two runs, so it is the larger one.
+proc trunk_run {name from_x to_x input end_buffer} {
+  global trunk_buffer trunk_step trunk_y
+  set count [expr {max(1, int(ceil(abs($to_x - $from_x) / $trunk_step)))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$from_x + ($to_x - $from_x) * $index / $count}]
+    set master [expr {$index == $count ? $end_buffer : $trunk_buffer}]
+    set input [add_buffer ${name}_$index $master $x $trunk_y $input]
+  }
+  return $input
+}
+
+set trunk_root [add_buffer clk_trunk $split_buffer $centre_x $trunk_y $port_net]
+set taps {}
 foreach quarter_x $quarters_x side {west east} half {0 1} {
-  set middle [add_buffer clk_trunk_${side}_middle $trunk_buffer [expr {($centre_x + $quarter_x) / 2}] $trunk_y $trunk_root]
-  set quarter [add_buffer clk_trunk_$side $trunk_buffer $quarter_x $trunk_y $middle]
+  set quarter [trunk_run clk_trunk_$side $centre_x $quarter_x $trunk_root $split_buffer]
   foreach pair [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
-    set pair_net [add_buffer clk_trunk_pair$pair $trunk_buffer [lindex $pairs_x $pair] $trunk_y $quarter]
+    set pair_net [trunk_run clk_trunk_pair$pair $quarter_x [lindex $pairs_x $pair] $quarter $split_buffer]
     foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
-      set tap [add_buffer clk_trunk_tap$lane $tap_buffer [lindex $pins_x $lane] $tap_y $pair_net]
-      [[lindex $partitions $lane] findITerm clk_core] connect $tap
+      lappend taps [trunk_run clk_trunk_tap$lane [lindex $pairs_x $pair] [lindex $pins_x $lane] $pair_net $trunk_buffer]
     }
   }
 }
-detailed_placement -max_displacement $legal_displacement
 
-# ARRIVALS
-# Clock arrivals (ps) at the top's registers and at the partitions' clock
-# pins, as lists by corner. The partitions' own latency comes on top of the second.
+# REGIONS
+# Each tap drives its partition's clock pin and a region branch, which splits
+# into a tree over the region's free registers and one over its clock gates.
+# A cell belongs to the region of the nearest partition clock pin, so the
+# boundaries lie in the middle of the channels and the margins join the end
+# regions. Two registers on either side of the die's centre share only the
+# root, and the derates on the rest of their clocks take more than a
+# register's clock-to-output at FF, so the north port cluster at the centre
+# belongs wholly to the region west of it.
+proc region_of {inst} {
+  global pins_x centre_x north_pin_span
+  set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  if {abs($x - $centre_x) < $north_pin_span / 2 + 10.0} { set x [expr {min($x, $centre_x - 1.0)}] }
+  set best 0
+  for {set lane 1} {$lane < [llength $pins_x]} {incr lane} {
+    if {abs($x - [lindex $pins_x $lane]) < abs($x - [lindex $pins_x $best])} { set best $lane }
+  }
+  return $best
+}
+
+set sinks [$port_net getITerms]
+set points {}
+set regions {}
+set region_of_register {}
+set free_loads [lrepeat [llength $partitions] {}]
+set gate_loads [lrepeat [llength $partitions] {}]
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if {[$inst getName] eq "clk_trunk"} continue
+  set lane [region_of $inst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lset gate_loads $lane [concat [lindex $gate_loads $lane] [list $iterm]]
+    dict set points gate:[$inst getName] $iterm
+    dict set regions gate:[$inst getName] region$lane
+  } else {
+    lset free_loads $lane [concat [lindex $free_loads $lane] [list $iterm]]
+    dict set region_of_register [$inst getName] $lane
+  }
+}
+
+set tree_nets {}
+set lane 0
+foreach inst $partitions tap $taps pin_x $pins_x {
+  set iterm [$inst findITerm clk_core]
+  $iterm connect $tap
+  dict set points lane$lane $iterm
+  set region [add_buffer clk_region$lane $trunk_buffer $pin_x $trunk_y $tap]
+  dict set points region$lane [[$block findInst clk_region$lane] findITerm A]
+  if {[llength [lindex $free_loads $lane]]} {
+    set free [add_buffer clk_free$lane $trunk_buffer $pin_x $trunk_y $region]
+    move_loads [lindex $free_loads $lane] $free
+    lappend tree_nets [$free getName]
+    dict set points free$lane [[$block findInst clk_free$lane] findITerm A]
+    dict set regions free$lane region$lane
+  }
+  if {[llength [lindex $gate_loads $lane]]} {
+    set gates [add_buffer clk_gates$lane $trunk_buffer $pin_x $trunk_y $region]
+    move_loads [lindex $gate_loads $lane] $gates
+    lappend tree_nets [$gates getName]
+  }
+  incr lane
+}
+puts [format "Clock: trunk of %d buffers, %d free registers and %d clock gates in %d regions" \
+  [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clk_trunk*]] \
+  [dict size $region_of_register] [llength [dict keys $points gate:*]] [llength $partitions]]
+
+# LOCAL TREES
+# The tree builder gets the region nets, every clock gate's output and the
+# register port's clock, and no net of the trunk.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} { lappend tree_nets [$gated getName] }
+  }
+}
+lappend tree_nets [[[$block findBTerm clk_reg] getNet] getName]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -clk_nets [join $tree_nets " "]
+
+# BALANCE
+# Every group reaches the latest group at the slow corner: each partition's
+# registers (clock pin and the partition's own latency), each region's free
+# registers and the registers behind each clock gate.
 set corner_keys {slow ss fast ff}
 set_propagated_clock [all_clocks]
 
@@ -179,68 +177,55 @@ proc top_arrivals {} {
   return $result
 }
 
-proc pin_arrivals {} {
-  global partitions
-  set result {}
-  foreach inst $partitions {
-    set pin [get_pins [$inst getName]/clk_core]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    dict for {corner time} [dict get $times clk_core] { dict lappend result $corner [sta::time_sta_ui $time] }
-  }
-  return $result
-}
-
-# Top register arrival less partition register arrival (ps) at one corner.
-proc clock_offset {corner} {
-  global partition_clock_latency corner_keys
+# The delay buffers go in stacked at their pin, so the groups are measured
+# once the buffers stand on legal sites with their wires.
+proc placed_groups {} {
+  global legal_displacement
+  legalize_delay_buffers $legal_displacement
   estimate_parasitics -placement
-  set top [mean [dict get [top_arrivals] $corner]]
-  set lanes [mean [dict get [pin_arrivals] $corner]]
-  return [expr {$top - $lanes - [dict get $partition_clock_latency [dict get $corner_keys $corner]]}]
+  return [clock_groups slow]
 }
 
-# BALANCE
-# The branch that is early at the slow corner gets delay buffers at the centre,
-# one at a time while each brings the two sides closer.
-set offset [clock_offset slow]
-puts [format "Clock: top registers %+.1f ps from the partitions' registers at the slow corner before balancing" $offset]
-if {$offset < 0} {
-  set early register
-  set loads $register_roots
-} else {
-  set early partition
-  set loads [list [[$block findInst clk_trunk] findITerm A]]
+proc spread {groups} {
+  set values [dict values $groups]
+  return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-set feed $port_net
-set added 0
-while {$added < $max_delay_buffers} {
-  set name clk_balance$added
-  set net [add_buffer $name $delay_buffer [expr {$centre_x + ($added + 1) * 8 * $site_width}] $trunk_y $feed]
-  move_loads $loads $net
-  set next [clock_offset slow]
-  if {abs($next) >= abs($offset)} {
-    move_loads $loads $feed
-    odb::dbInst_destroy [$block findInst $name]
-    odb::dbNet_destroy $net
-    break
-  }
-  set feed $net
-  set offset $next
-  incr added
+
+lassign [clock_points] points regions
+set groups [placed_groups]
+puts "Clock: [dict size $groups] groups from [spread $groups] at the slow corner before balancing"
+lassign [balance_clock_groups placed_groups $points $regions clk_delay $delay_step] added step groups
+
+# The delay buffers scale less between corners than the partitions' trees,
+# so a top balanced at SS runs early at FF, and the partitions' north inputs
+# lose hold. The top's groups are balanced once more to a target later than
+# the partitions' registers at SS by what brings them level at FF.
+estimate_parasitics -placement
+set ::partition_bias [partition_bias $fast_delay_ratio]
+if {$::partition_bias > 0} {
+  lassign [balance_clock_groups placed_groups $points $regions clk_delay_fast $step] more step groups
+  incr added $more
 }
 detailed_placement -max_displacement $legal_displacement
-puts [format "Clock: %d delay buffers on the %s side, offset %+.1f ps at the slow corner and %+.1f ps at the fast corner" \
-  $added $early [clock_offset slow] [clock_offset fast]]
+set groups [placed_groups]
+puts [format "Clock: %d delay buffers, %.1f ps a buffer, partitions counted %.1f ps later at SS, groups from %s at the slow corner" \
+  $added $step $::partition_bias [spread $groups]]
+estimate_parasitics -placement
+puts "Clock: groups from [spread [clock_groups fast]] at the fast corner"
 
 # SCAN ORDER
 # This netlist, with the chains in the order of the tree's leaves, is the
 # top's scan-inserted netlist of record.
-restitch_chains $chain_ports $level_dir/reports/scan_chains_clock.txt
-write_verilog -remove_cells {TAPCELL*} $level_dir/results/5_scan.v
+# A revision that starts from this netlist keeps its chain order.
+if {![info exists ::env(KEEP_SCAN_ORDER)]} {
+  restitch_chains $chain_ports $level_dir/reports/scan_chains_clock.txt
+  write_verilog -remove_cells {TAPCELL*} $level_dir/results/5_scan.v
+}
 
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_constraints constraints/lea_top.func.sdc
+read_constraints constraints/lea_top.repair.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

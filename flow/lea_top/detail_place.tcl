@@ -7,15 +7,13 @@ load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
   [dict create slow $views/lea_lane_ss.lib fast $views/lea_lane_ff.lib]
 read_db $level_dir/results/3_global_place.odb
 read_constraints constraints/lea_top.func.sdc
+read_constraints constraints/lea_top.repair.sdc
 free_scan_enable
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The partitions block M1 to M5, so every net that leaves the strip runs on M6
-# and M7. Their resistance and capacitance stand for all signal wires here.
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M6 M7}
+set_estimate_rc
 check_constrained
 
 # PORT BUFFERS AND ELECTRICAL REPAIR

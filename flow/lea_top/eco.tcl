@@ -15,9 +15,7 @@ set ::clock_tree_built 1
 read_constraints constraints/lea_top.func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M6 M7}
-set_wire_rc -clock -layer M7
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

@@ -12,10 +12,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-# The partitions block M1 to M5, so every net that leaves the strip runs on M6
-# and M7. Their resistance and capacitance stand for all signal wires here.
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M6 M7}
+set_estimate_rc
 check_constrained open
 
 # GLOBAL PLACEMENT

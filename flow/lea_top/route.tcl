@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/lea_top/settings.tcl
+source flow/lea_top/clock_cells.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
 
@@ -8,11 +9,10 @@ load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
 read_db $level_dir/results/5_clock_tree.odb
 set ::clock_tree_built 1
 read_constraints constraints/lea_top.func.sdc
+read_constraints constraints/lea_top.repair.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -signal -layers {M6 M7}
-set_wire_rc -clock -layer M7
+set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -48,6 +48,66 @@ set_global_routing_layer_adjustment M6-M7 $top_adjustment
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
+write_db $level_dir/results/6_0_global_route.odb
+
+# CLOCK BALANCE ON GLOBAL ROUTES
+# The clock stage balanced the groups on the placement estimate. They are
+# measured again on the global routes, and delay buffers go in at the same
+# points where a group is early. Only the changed nets are routed again. The
+# clock cells are free while buffers go in, with their supplies connected
+# first, since global_connect passes over cells that are not to be touched.
+foreach corner {ss ff tt} {
+  source $views/lea_lane_clock_$corner.tcl
+}
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "lea_lane"} { lappend partitions $inst }
+}
+set partitions [lsort -command {apply {{a b} { expr {[lindex [$a getOrigin] 0] - [lindex [$b getOrigin] 0]} }}} $partitions]
+global_connect
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+
+proc routed_groups {} {
+  global legal_displacement
+  legalize_delay_buffers $legal_displacement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  set groups [clock_groups slow]
+  global_route -start_incremental
+  return $groups
+}
+
+proc spread {groups} {
+  set values [dict values $groups]
+  return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+lassign [clock_points] points regions
+estimate_parasitics -global_routing
+set ::partition_bias [partition_bias $fast_delay_ratio]
+global_route -start_incremental
+set groups [routed_groups]
+puts [format "Clock: %d groups from %s at the slow corner on the global routes, partitions counted %.1f ps later" \
+  [dict size $groups] [spread $groups] $::partition_bias]
+lassign [balance_clock_groups routed_groups $points $regions clk_route_delay $delay_step] added step groups
+detailed_placement -max_displacement $legal_displacement
+global_route -end_incremental -allow_congestion
+global_connect
+foreach inst $held { $inst setDoNotTouch 1 }
+foreach inst [$block getInsts] {
+  if {[string match clk_route_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+estimate_parasitics -global_routing
+puts [format "Clock: %d delay buffers on the global routes, groups from %s at the slow corner and %s at the fast corner" \
+  $added [spread $groups] [spread [clock_groups fast]]]
+report_stage clock_balance
 write_db $level_dir/results/6_0_global_route.odb
 
 # NO REPAIR AFTER GLOBAL ROUTE

@@ -54,11 +54,12 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_cluster_size 20
 set clock_cluster_diameter 40
 set trunk_buffer BUFx12f_ASAP7_75t_L
-set tap_buffer BUFx8_ASAP7_75t_L
+set split_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 57.0
 set delay_buffer BUFx2_ASAP7_75t_L
-set max_delay_buffers 40
-set delay_step 15.0
-set gate_cluster_size 10
+set delay_step 18.0
+# A BUFx2 in a chain takes about 0.55 of its SS delay at FF.
+set fast_delay_ratio 0.55
 
 # TIMING REPAIR
 set hold_margin 10

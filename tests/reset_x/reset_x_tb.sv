@@ -21,6 +21,7 @@ module reset_x_tb;
 
   // Edges from a reset pin to the logic behind its synchronizer.
   localparam int SYNC_EDGES = 3;
+  localparam int TREE_EDGES = 5;      // synchronizer and two stages of the core reset tree
 
   // PORTS
   logic clk_core = 1'b0;
@@ -284,14 +285,14 @@ module reset_x_tb;
 
   // OUTPUT WATCH IN CLK_CORE
   // The core is out of reset when the synchronized reset has risen, three
-  // edges after the pin. From the fourth edge after the pin falls the valids
+  // edges after the pin. From the sixth edge after the pin falls the valids
   // and xtrig_out are low. cap_tdata, cap_tuser and err_tdata are data and
   // are checked only while their valid is high.
   bit core_watch = 1'b0;
   int core_known_edges = 0;
 
   always @(negedge clk_core) begin
-    if (core_low_core_edges > SYNC_EDGES && (!core_released || core_high_edges < SYNC_EDGES)) begin
+    if (core_low_core_edges > TREE_EDGES && (!core_released || core_high_edges < SYNC_EDGES)) begin
       if (cap_tvalid !== 1'b0)
         fail("cap_tvalid in reset", $sformatf("cap_tvalid is %b in reset", cap_tvalid));
       if (err_tvalid !== 1'b0)
