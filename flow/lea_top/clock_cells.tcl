@@ -73,7 +73,9 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 # CLOCK GROUPS
 # Delay buffers go in front of each group's point (a clock gate, a region's
 # free tree, a partition's clock pin) until the group reaches the target at
-# the slow corner, the latest group at the start. The groups of one region
+# the slow corner: the latest group at the start that has no delay buffers
+# in front of it, so that a group that came out late on new wires loses
+# buffers rather than lifting every other group. The groups of one region
 # first share buffers in front of the region's root. A group that comes out
 # late loses buffers of its own again. measure returns the groups' mean
 # arrivals (ps), points maps each group and region to the input pin that
@@ -83,7 +85,14 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 proc balance_clock_groups {measure points regions prefix step} {
   set added 0
   set groups [{*}$measure]
-  set target [tcl::mathfunc::max {*}[dict values $groups]]
+  set natural {}
+  dict for {key arrival} $groups {
+    set buffers [delay_in_front [dict get $points $key]]
+    if {[dict exists $regions $key]} { incr buffers [delay_in_front [dict get $points [dict get $regions $key]]] }
+    if {$buffers == 0} { lappend natural $arrival }
+  }
+  if {![llength $natural]} { set natural [dict values $groups] }
+  set target [tcl::mathfunc::max {*}$natural]
   foreach pass {1 2 3 4} share {0.8 1.0 1.0 1.0} {
     set members {}
     dict for {key region} $regions {
