@@ -1029,12 +1029,14 @@ Trunk
 strip, at mid-height between the partitions' north edge and the die edge,
 runs from a root buffer at the die centre to the quarter points, then to a
 point between each pair of partitions, then to a tap above each partition's
-clock pin. Every branch has the same lengths and the same buffers
-(``BUFx12f``), with a repeater at least every 57 um, so that no trunk net is
-longer than half a partition pitch. At the estimated 25 ohm and 0.25 fF per
-micron (section Wire estimate below) a 57 um run with its load has an Elmore
-delay of about 15 ps, and its slew stays under 40 ps at SS. The root reaches
-each tap through seven such stages, about 200 ps at SS.
+clock pin. Every branch has the same lengths and the same LVT buffers, with
+a repeater at least every 57 um, so that no trunk net is longer than half a
+partition pitch. The buffers where the trunk splits drive two runs and are
+``BUFx16f``, the others ``BUFx12f``. At the estimated 25 ohm and 0.25 fF per
+micron (section Wire estimate below) a 57 um run adds about 12 ps of wire to
+its buffer's delay, and its slew stays under 60 ps at SS. The root reaches each
+partition's clock pin through eight stages, in about 380 ps at SS on the
+placement estimate (run T16).
 
 Regions
 ~~~~~~~
@@ -1056,19 +1058,30 @@ Every register group is brought to the same target at SS: the partitions'
 registers (the clock pin's arrival plus the partition's own latency, 227.3 ps
 at SS, 173.4 ps at TT and 142.7 ps at FF on the partition of record, run L10),
 the free registers of each region, and the registers behind each clock gate.
-The target is the latest of these groups. Each group is raised to it with
-``BUFx2`` delay buffers, about 18 ps each at SS: in front of the region
-branch for what the whole region lacks, then in front of the free tree or a
-gate for the rest, and between the tap and the clock pin for a partition.
-Delay is only added, so the latest group sets the insertion delay, which is
-the trunk (about 200 ps) plus the partition's latency, about 430 ps at SS.
-The top's register trees are far shorter than the partition's, so each region
-branch carries about 130 ps of delay buffers. Those buffers and the
-partition's own tree are both chains of buffers, and scale alike between
-corners.
+The target is the latest of the groups that have no delay buffers in front
+of them. Each group is brought to it with LVT ``BUFx2`` delay buffers, about
+18 ps each at SS: in front of the region branch for what the whole region
+lacks, then in front of the free tree or a gate for the rest, and between the
+tap and the clock pin for a partition. A group that comes out late loses
+buffers of its own. The latest group sets the insertion delay, which is the
+trunk plus the partition's latency, about 610 ps at SS on the placement
+estimate (run T16). The top's register trees are far shorter than the
+partition's, so the regions carry about 560 delay buffers in all.
+
+A delay buffer takes about 0.55 of its SS delay at FF, the partition's tree
+0.63, so a top balanced at SS would run 12 to 19 ps early at FF, which the
+partitions' north inputs cannot take (design review DR17). After the first
+balance the top's groups are balanced once more to a target later than the
+partitions' registers at SS by the top's shortfall at FF over that ratio. On
+run T16 that put the top 17.7 ps after the partitions at SS and 3.8 ps after
+them at FF. The top's paths into the partitions have about 300 ps to spare at
+SS, so the later top costs them nothing that matters.
 
 The balance is done twice: in the clock tree stage on the placement estimate,
 and again in the route stage on the global routes, before detailed routing.
+On run T16 the groups that the placement estimate had within 36 ps spread
+over 110 ps on the global routes, because some branches were routed with
+detours that the estimate cannot see.
 There the groups are measured with the global-route parasitics, delay
 buffers are added or taken out at the same points, and only the changed clock
 nets are routed again. The aim is port registers within 44.4 ps of their
@@ -1096,8 +1109,11 @@ A partition input from a top register changes no earlier than the top
 register's clock-to-output after its clock, 33 ps for ``SDFHx1`` at FF. With
 the top's registers of a region balanced to the partition's mean register
 arrival, the partition counts 15 ps of that as its minimum input delay on
-every north input, and the top keeps its launching registers no more than
-18 ps ahead of the partition's mean arrival at FF. The south inputs come from
+every north input. The early derate on the top's own clock and on the
+clock-to-output leaves the top about 10 ps of the rest, so the top's
+registers are balanced to be level with the partition's mean arrival at FF
+or later (section Balance above), and the top's hold repair, which times the
+partitions by their views, closes what remains. The south inputs come from
 the die pins and keep a minimum input delay of 0. Partition outputs keep a
 minimum output delay of 0, so the top's receiving registers own those hold
 paths. Flat timing over both levels shows the sum.

@@ -260,10 +260,11 @@ proc clock_points {} {
 
 # Legalizes new delay buffers with the rest of the clock network held, so
 # that a measurement sees the buffers on legal sites and the tree unmoved.
-proc legalize_delay_buffers {displacement} {
+# With all set, the delay buffers are held too.
+proc legalize_delay_buffers {displacement {all 0}} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^clk_(route_)?delay} [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {(!$all && [regexp {^clk_(route_)?delay} [$inst getName]]) || [$inst getPlacementStatus] ne "PLACED"} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
         $inst setPlacementStatus FIRM

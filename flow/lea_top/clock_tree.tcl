@@ -206,7 +206,6 @@ if {$::partition_bias > 0} {
   lassign [balance_clock_groups placed_groups $points $regions clk_delay_fast $step] more step groups
   incr added $more
 }
-detailed_placement -max_displacement $legal_displacement
 set groups [placed_groups]
 puts [format "Clock: %d delay buffers, %.1f ps a buffer, partitions counted %.1f ps later at SS, groups from %s at the slow corner" \
   $added $step $::partition_bias [spread $groups]]
@@ -235,7 +234,7 @@ report_stage clock_tree
 estimate_parasitics -placement
 repair_clock_nets
 repair_design
-detailed_placement -max_displacement $legal_displacement
+legalize_delay_buffers $legal_displacement 1
 
 # CLOCK CELLS
 # In run T8, setup repair resized cells of the balanced clock network, which

@@ -97,7 +97,7 @@ set groups [routed_groups]
 puts [format "Clock: %d groups from %s at the slow corner on the global routes, partitions counted %.1f ps later" \
   [dict size $groups] [spread $groups] $::partition_bias]
 lassign [balance_clock_groups routed_groups $points $regions clk_route_delay $delay_step] added step groups
-detailed_placement -max_displacement $legal_displacement
+legalize_delay_buffers $legal_displacement
 global_route -end_incremental -allow_congestion
 global_connect
 foreach inst $held { $inst setDoNotTouch 1 }
