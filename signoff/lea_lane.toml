@@ -23,8 +23,19 @@ sdc = ["constraints/lea_lane.shift.sdc"]
 # mean clock arrival.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.380]
 output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "ser_*"
+input_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.015, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
