@@ -628,3 +628,235 @@ handoff-bad: $(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_lane/lea_lane.gds $(H
 	@grep -q '^Error: .*lea_lane.gds is not the build/$(HANDOFF_TOP_NAME)/final.gds that sign-off judged$$' $(HANDOFF_LOGS)/bad/results.log || \
 	  { echo "the results failed for another reason"; cat $(HANDOFF_LOGS)/bad/results.log; exit 1; }
 	@grep -h '^Error' $(HANDOFF_LOGS)/bad/layout.log $(HANDOFF_LOGS)/bad/results.log
+
+# REVISION B
+# Revision B lays out revision A's netlists of record in the lower outline of
+# flow/revision_b.tcl. Its own floorplan and global placement take every pin
+# from A's final database, and from detailed placement on it runs A's stage
+# scripts in its own folders. A's netlists and final databases are named by
+# absolute path, so that make takes them as they stand and does not reach A's
+# stages behind them.
+LANE_B := build/lea_lane_b
+TOP_B := build/lea_top_b
+PLAN_B := build/revision_b/plan.txt
+B_OUTLINE := flow/revision_b/outline.tcl
+A_LANE_NETLIST := $(CURDIR)/$(LANE)/results/3_scan.v
+A_LANE_RECORD := $(CURDIR)/$(LANE)/final.odb
+A_TOP_NETLIST := $(CURDIR)/$(TOP)/results/5_scan.v
+A_TOP_RECORD := $(CURDIR)/$(TOP)/final.odb
+
+.PHONY: b-plan b-lane-floorplan b-lane-global-place b-lane-place b-lane-clock-tree b-lane-route b-lane-final b-lane-views \
+  b-lane-early-views b-top-floorplan b-top-global-place b-top-place b-top-clock-tree b-top-route b-top-final \
+  b-check-pins b-check-pins-lane b-check-pins-top b-check-pins-bad b-top-overflow b-top-overflow-bad b-handoff
+
+# PLAN
+$(PLAN_B): flow/revision_b.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.tcl $(COMMON) \
+  $(A_LANE_NETLIST) $(A_LANE_RECORD) $(A_TOP_NETLIST) $(A_TOP_RECORD)
+	@mkdir -p $(@D)
+	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_RECORD) TOP_NETLIST=$(A_TOP_NETLIST) TOP_DATABASE=$(A_TOP_RECORD) \
+	  $(OPENROAD) flow/revision_b.tcl > $(@D)/plan.log 2>&1 || { tail -5 $(@D)/plan.log; exit 1; }
+	@grep '^Revision B:' $(@D)/plan.log > $@
+	@grep -E '^Revision B: (basis|[a-z_]*fraction_given_up_pct|lane_core_rows|die_rows|[a-z_]*die_height_um|[a-z_]*die_area_um2) ' $@
+
+b-plan: $(PLAN_B)
+
+# LEA_LANE_B
+$(LANE_B)/stamps/floorplan: $(PLAN_B) $(A_LANE_NETLIST) $(A_LANE_RECORD) flow/revision_b/lea_lane/floorplan.tcl $(B_OUTLINE) \
+  $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/2_floorplan.odb: $(LANE_B)/stamps/floorplan
+	$(call run,$(LANE_B),flow/revision_b/lea_lane/floorplan.tcl,floorplan,PLAN=$(PLAN_B) NETLIST=$(A_LANE_NETLIST) RECORD=$(A_LANE_RECORD))
+
+$(LANE_B)/stamps/global_place: $(LANE_B)/results/2_floorplan.odb flow/revision_b/lea_lane/global_place.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/3_global_place.odb: $(LANE_B)/stamps/global_place
+	$(call run,$(LANE_B),flow/revision_b/lea_lane/global_place.tcl,global_place)
+
+$(LANE_B)/stamps/detail_place: $(LANE_B)/results/3_global_place.odb flow/lea_lane/detail_place.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/4_detail_place.odb: $(LANE_B)/stamps/detail_place
+	$(call run,$(LANE_B),flow/lea_lane/detail_place.tcl,detail_place)
+
+$(LANE_B)/stamps/clock_tree: $(LANE_B)/results/4_detail_place.odb flow/lea_lane/clock_tree.tcl flow/clock_sram.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/5_clock_tree.odb: $(LANE_B)/stamps/clock_tree
+	$(call run,$(LANE_B),flow/lea_lane/clock_tree.tcl,clock_tree)
+
+$(LANE_B)/stamps/global_route: $(LANE_B)/results/5_clock_tree.odb flow/lea_lane/global_route.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/6_1_global_route.odb: $(LANE_B)/stamps/global_route
+	$(call run,$(LANE_B),flow/lea_lane/global_route.tcl,global_route)
+
+$(LANE_B)/stamps/route: $(LANE_B)/results/6_1_global_route.odb flow/lea_lane/route.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/6_route.odb: $(LANE_B)/stamps/route
+	$(call run,$(LANE_B),flow/lea_lane/route.tcl,route)
+
+$(LANE_B)/stamps/vt: $(LANE_B)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/7_vt.odb: $(LANE_B)/stamps/vt
+	$(call run,$(LANE_B),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
+
+$(LANE_B)/stamps/views: $(LANE_B)/results/7_vt.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
+	$(call stamp)
+
+LANE_B_VIEWS := $(addprefix $(LANE_B)/views/,lea_lane.lef lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib \
+  lea_lane_clock_ss.tcl lea_lane_clock_ff.tcl lea_lane_clock_tt.tcl)
+
+$(LANE_B_VIEWS) &: $(LANE_B)/stamps/views
+	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss)
+	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff)
+	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt)
+
+$(LANE_B)/final.gds: $(LANE_B)/results/7_vt.odb
+	$(call stream,$(LANE_B),lea_lane)
+
+$(LANE_B)/final.odb: $(LANE_B)/results/7_vt.odb
+	cp $< $@
+
+b-lane-floorplan: $(LANE_B)/results/2_floorplan.odb
+b-lane-global-place: $(LANE_B)/results/3_global_place.odb
+b-lane-place: $(LANE_B)/results/4_detail_place.odb
+b-lane-clock-tree: $(LANE_B)/results/5_clock_tree.odb
+b-lane-route: $(LANE_B)/results/6_route.odb
+b-lane-final: $(LANE_B)/final.odb $(LANE_B)/final.gds
+b-lane-views: $(LANE_B_VIEWS)
+
+# EARLY VIEWS
+# The abstract of B's placed partition with A's timing views, whose ports are
+# the same. They let B's top be laid out before B's partition is routed
+# (B_VIEWS=$(LANE_B)/early_views). B's top is not handed off on them.
+LANE_B_EARLY := $(LANE_B)/early_views
+A_LANE_TIMING := $(addprefix $(CURDIR)/$(LANE)/views/,lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib \
+  lea_lane_clock_ss.tcl lea_lane_clock_ff.tcl lea_lane_clock_tt.tcl)
+
+$(addprefix $(LANE_B_EARLY)/,$(notdir $(LANE_B_VIEWS))) &: $(LANE_B)/results/3_global_place.odb flow/revision_b/early_views.tcl \
+  $(A_LANE_TIMING) $(COMMON)
+	$(call run,$(LANE_B),flow/revision_b/early_views.tcl,early_views,VIEWS_DIR=$(LANE_B_EARLY))
+	cp $(A_LANE_TIMING) $(LANE_B_EARLY)/
+
+b-lane-early-views: $(addprefix $(LANE_B_EARLY)/,$(notdir $(LANE_B_VIEWS)))
+
+# LEA_TOP_B
+# A's clock stage keeps the chain order of the netlist of record.
+B_VIEWS ?= $(LANE_B)/views
+B_VIEW_FILES := $(addprefix $(B_VIEWS)/,$(notdir $(LANE_B_VIEWS)))
+
+$(TOP_B)/stamps/floorplan: $(PLAN_B) $(A_TOP_NETLIST) $(A_TOP_RECORD) $(B_VIEW_FILES) flow/revision_b/lea_top/floorplan.tcl \
+  $(B_OUTLINE) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/2_floorplan.odb: $(TOP_B)/stamps/floorplan
+	$(call run,$(TOP_B),flow/revision_b/lea_top/floorplan.tcl,floorplan,VIEWS_DIR=$(B_VIEWS) PLAN=$(PLAN_B) \
+	  NETLIST=$(A_TOP_NETLIST) RECORD=$(A_TOP_RECORD))
+
+$(TOP_B)/stamps/global_place: $(TOP_B)/results/2_floorplan.odb flow/revision_b/lea_top/global_place.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/3_global_place.odb: $(TOP_B)/stamps/global_place
+	$(call run,$(TOP_B),flow/revision_b/lea_top/global_place.tcl,global_place,VIEWS_DIR=$(B_VIEWS))
+
+$(TOP_B)/stamps/detail_place: $(TOP_B)/results/3_global_place.odb flow/lea_top/detail_place.tcl flow/lea_top/cross_trigger.tcl \
+  $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/4_detail_place.odb: $(TOP_B)/stamps/detail_place
+	$(call run,$(TOP_B),flow/lea_top/detail_place.tcl,detail_place,VIEWS_DIR=$(B_VIEWS))
+
+$(TOP_B)/stamps/clock_tree: $(TOP_B)/results/4_detail_place.odb $(B_VIEW_FILES) flow/lea_top/clock_tree.tcl flow/lea_top/clock_cells.tcl \
+  $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/5_clock_tree.odb: $(TOP_B)/stamps/clock_tree
+	$(call run,$(TOP_B),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(B_VIEWS) KEEP_SCAN_ORDER=1)
+
+$(TOP_B)/stamps/route: $(TOP_B)/results/5_clock_tree.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/6_route.odb: $(TOP_B)/stamps/route
+	$(call run,$(TOP_B),flow/lea_top/route.tcl,route,VIEWS_DIR=$(B_VIEWS))
+
+$(TOP_B)/stamps/vt: $(TOP_B)/results/6_route.odb $(B_VIEW_FILES) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/7_vt.odb: $(TOP_B)/stamps/vt
+	$(call run,$(TOP_B),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(B_VIEWS))
+
+$(TOP_B)/final.gds: $(TOP_B)/results/7_vt.odb $(LANE_B)/final.gds $(B_VIEWS)/lea_lane.lef
+	$(call stream,$(TOP_B),lea_top,$(CURDIR)/$(B_VIEWS)/lea_lane.lef,$(CURDIR)/$(LANE_B)/final.gds)
+
+$(TOP_B)/final.odb: $(TOP_B)/results/7_vt.odb
+	cp $< $@
+
+b-top-floorplan: $(TOP_B)/results/2_floorplan.odb
+b-top-global-place: $(TOP_B)/results/3_global_place.odb
+b-top-place: $(TOP_B)/results/4_detail_place.odb
+b-top-clock-tree: $(TOP_B)/results/5_clock_tree.odb
+b-top-route: $(TOP_B)/results/6_route.odb
+b-top-final: $(TOP_B)/final.odb $(TOP_B)/final.gds
+
+# PIN CHECK
+# Every die and partition pin of a B database against A's final database. The
+# databases are named by absolute path, so that the check takes them as built.
+B_LANE_CHECKED ?= $(LANE_B)/final.odb
+B_TOP_CHECKED ?= $(TOP_B)/final.odb
+B_PINS := $(SCRIPTS)/revision_b
+B_PIN_INPUTS := flow/revision_b/check_pins.tcl $(B_OUTLINE)
+
+define check_pins
+	@mkdir -p $(B_PINS)
+	@DATABASE=$(1) RECORD=$(2) $(OPENROAD) flow/revision_b/check_pins.tcl > $(B_PINS)/$(3).log 2>&1; status=$$?; \
+	grep -E '^(Check|Error)' $(B_PINS)/$(3).log | tee $(B_PINS)/$(3).txt; \
+	grep -q '^Check pins' $(B_PINS)/$(3).log || tail -3 $(B_PINS)/$(3).log; exit $$status
+endef
+
+b-check-pins-lane: $(CURDIR)/$(B_LANE_CHECKED) $(A_LANE_RECORD) $(B_PIN_INPUTS)
+	$(call check_pins,$(B_LANE_CHECKED),$(A_LANE_RECORD),lane)
+
+b-check-pins-top: $(CURDIR)/$(B_TOP_CHECKED) $(A_TOP_RECORD) $(B_PIN_INPUTS)
+	$(call check_pins,$(B_TOP_CHECKED),$(A_TOP_RECORD),top)
+
+b-check-pins: b-check-pins-lane b-check-pins-top
+
+# The check must refuse a partition whose north pin err_valid stands two
+# tracks east of A's x, and name that pin.
+b-check-pins-bad: $(LANE_B)/results/2_floorplan.odb $(A_LANE_RECORD) $(B_PIN_INPUTS) flow/revision_b/bad_pins.tcl
+	@mkdir -p $(B_PINS)/bad
+	DATABASE=$< BAD_DATABASE=$(B_PINS)/bad/moved_pin.odb BAD_PIN=err_valid $(OPENROAD) flow/revision_b/bad_pins.tcl \
+	  > $(B_PINS)/bad/bad_pins.log 2>&1 || { tail -3 $(B_PINS)/bad/bad_pins.log; exit 1; }
+	@if DATABASE=$(B_PINS)/bad/moved_pin.odb RECORD=$(A_LANE_RECORD) $(OPENROAD) flow/revision_b/check_pins.tcl \
+	  > $(B_PINS)/bad/check.log 2>&1; then echo "the pin check passed a moved pin"; exit 1; fi
+	@grep -q '^Check pins: FAIL (1 error)$$' $(B_PINS)/bad/check.log && \
+	  grep -q '^Error: pin err_valid on N is ' $(B_PINS)/bad/check.log || \
+	  { echo "the pin check failed for another reason"; grep -E '^(Check|Error)' $(B_PINS)/bad/check.log; tail -3 $(B_PINS)/bad/check.log; exit 1; }
+	@grep -E '^(Check|Error)' $(B_PINS)/bad/check.log
+
+# GLOBAL ROUTING OF B'S TOP
+# B's outline is handed off only once B's top routes globally with no
+# overflow (design review, DR22). The figure is the total overflow of the
+# route stage's first global route.
+B_ROUTE_LOG ?= $(TOP_B)/logs/route.log
+
+b-top-overflow: $(CURDIR)/$(B_ROUTE_LOG)
+	@overflow=$$(awk '/Final congestion report/ { report = 1 } report && $$1 == "Total" { print $$NF; exit }' $<); \
+	test -n "$$overflow" || { echo "Error: $(B_ROUTE_LOG) holds no congestion report"; exit 1; }; \
+	echo "Check overflow: $$overflow after global routing in $(B_ROUTE_LOG)"; test "$$overflow" -eq 0
+
+# The gate must refuse A's top of record, which ended global routing with 930 overflows.
+b-top-overflow-bad: $(CURDIR)/$(TOP)/logs/route.log
+	@mkdir -p $(B_PINS)
+	@if $(MAKE) --no-print-directory b-top-overflow B_ROUTE_LOG=$(TOP)/logs/route.log > $(B_PINS)/overflow_bad.log 2>&1; then \
+	  echo "the overflow gate passed A's top"; exit 1; fi
+	@grep -q '^Check overflow: 930 after global routing' $(B_PINS)/overflow_bad.log || \
+	  { echo "the overflow gate failed for another reason"; cat $(B_PINS)/overflow_bad.log; exit 1; }
+	@grep '^Check overflow' $(B_PINS)/overflow_bad.log
+
+b-handoff: b-top-overflow
+	$(MAKE) --no-print-directory handoff REVISION=B

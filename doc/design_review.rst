@@ -226,14 +226,16 @@ in the last column.
        minimum counts from that mean, not from the clock pin.
      - sign-off's port budget check at SS and FF (partition)
    * - DR22
-     - Revision B's top keeps A's netlist and pins with 5.5% fewer
-       horizontal tracks in the strip and 97 fewer M6 tracks over the
-       partitions, while A's top ended global routing with 930 overflows
-       (run T15).
+     - Revision B's top keeps A's netlist and pins with fewer horizontal
+       tracks in the strip (641, 481 and 361 on M2, M4 and M6 against 671,
+       503 and 377 in A) and fewer M6 tracks over the partitions, while A's
+       top ended global routing with 930 overflows (run T15).
      - high
      - B's outline is not handed off until B's top routes globally with no
        overflow. A's overflow is cleared first.
-     - B's top global route (*open*: B has not been run)
+     - ``make b-top-overflow``, which fails on any overflow left in B's top
+       global route and refuses A's T15 log (*open*: B's top has not been
+       routed)
    * - DR23
      - "Shared in proportion" took the partitions' fraction from their die
        height and applied it to the strip's 24 um setting rather than its
@@ -241,8 +243,10 @@ in the last column.
        rows lower.
      - medium
      - We read the requirement as a share of height: the partitions and the
-       strip each give up the same fraction of their height in A. The
-       generator states that basis, and the die is rounded up to whole rows.
+       strip each give up the same fraction of their height as built in A
+       (116.64 and 24.19 um). The generator prints that basis and both
+       fractions, and the die is rounded up to whole rows (502 rows, 922 x
+       135.54 um).
      - ``flow/revision_b.tcl`` (its figures in the specification, Floorplan,
        Revision B)
    * - DR24

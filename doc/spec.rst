@@ -869,16 +869,20 @@ because of the straps' via stacks.
      - 803
      - 408
 
-The partitions give up 116.64 - 110.43 = 6.21 um, or 23 rows. The strip's
-share is in proportion to the heights that the partitions and the strip give
-to the die, so the strip gives up the same fraction of its 24 um as the
-partitions of their 116.64 um, which is 24 x 6.21 / 116.64 = 1.28 um. The
-strip is therefore set to 22.72 um. The south margin of 2 um stays with the
-south pins. As in A, the die is rounded up to whole
-rows: 2 + 110.43 + 22.72 = 135.15 um takes 501 rows (135.27 um), where A's
-142.64 um took 529 rows (142.83 um). B thus gives up 7.56 um (28 rows) along
-the whole north edge, 6.21 um from the partitions and 1.35 um from the strip,
-which stands 22.84 um above the partitions against 24.19 um in A.
+The partitions give up 116.64 - 110.43 = 6.21 um, or 23 rows, which is 5.32%
+of their height. The strip gives up the same fraction of its own height, and
+that height is the 24.19 um that the strip has in A between the partitions'
+north edge and the die's, not its setting of 24 um, since A's die was rounded
+up to whole rows (design review, DR23). Its share is 24.19 x 6.21 / 116.64 =
+1.29 um, which leaves 22.90 um. The south margin of 2 um stays with the south
+pins. As in A, the die is rounded up to whole rows: 2 + 110.43 + 22.90 =
+135.33 um takes 502 rows (135.54 um), where A's die has 529 rows (142.83 um).
+The rounding gives the strip 0.21 um back, so it stands 23.11 um above the
+partitions and gives up 4.47% of its height. B thus gives up 7.29 um (27 rows)
+along the whole north edge, 5.10% of A's die height, 6.21 um from the
+partitions and 1.08 um from the strip. ``flow/revision_b.tcl`` prints this
+basis and the fractions of both levels on its ``basis`` and ``*_fraction_*``
+lines.
 
 .. list-table:: Die
    :header-rows: 1
@@ -889,25 +893,28 @@ which stands 22.84 um above the partitions against 24.19 um in A.
      - revision B
    * - die
      - 922 x 142.83 um (529 rows)
-     - 922 x 135.27 um (501 rows)
+     - 922 x 135.54 um (502 rows)
+   * - die area
+     - 131,689 um2
+     - 124,968 um2
    * - partitions' north edge
      - y = 118.64 um
      - y = 112.43 um
    * - strip above the partitions
      - 24.19 um, 22,303 um2
-     - 22.84 um, 21,058 um2
+     - 23.11 um, 21,307 um2
    * - top's cells, netlist of record
      - 7,442 um2 (33.4% of the strip)
-     - 7,442 um2 (35.3% of the strip)
+     - 7,442 um2 (34.9% of the strip)
    * - top's cells, final database
      - 7,658 um2 (34.3% of the strip)
-     - 36.4% of the strip at A's area
+     - 35.9% of the strip at A's area
    * - M6 tracks over the partitions
      - 1,822
      - 1,725
    * - M2, M4 and M6 tracks in the strip
      - 671, 503 and 377
-     - 634, 475 and 356
+     - 641, 481 and 361
 
 Every pin keeps its layer. South, east and west pins stay where they are, and
 north pins keep their order and x on the moved edge:
@@ -936,7 +943,7 @@ north pins keep their order and x on the moved edge:
      - as in A, 61.44 to 103.65 um from the south edge
    * - die, north
      - 362
-     - A's x (426.10 to 495.96 um) on the edge at y = 135.27 um, 7.56 um lower
+     - A's x (426.10 to 495.96 um) on the edge at y = 135.54 um, 7.29 um lower
 
 The partitions keep their origins, x = 11.952 to 802.944 um on the 0.144 um
 step and y = 2 um, so their pins stay on the top's M3 and M5 tracks. North pins
@@ -947,22 +954,102 @@ stay below the strip.
 
 The power grid keeps its layers, widths and pitches. Vertical straps (M5, M7
 and M9) keep their x and become shorter. Horizontal straps (the rails, M6 and
-M8) keep their pitch from the core's south edge, and the shorter core drops the
-top M6 and M8 strap of each rail, leaving 12 of A's 13. The bumps keep their
-50 um pitch. Feed points stand in rows at y = 15.3, 65.3 and 115.3 um for VDD
-and 40.3 and 90.3 um for VSS, and the next rows (VSS at 140.3 um, VDD at
-165.3 um) fit a 16 um pad on neither die. So all three VDD rows and both VSS
-rows remain, with 57 and 36 bumps and 300 and 192 feed points, and the
-top's sign-off sources are the same as in A. Inside the partition the M5 straps
-carry the same current over a span 6.21 um shorter, so we expect no more drop
-there than in A. That is an estimate until B's IR-drop check has run.
+M8) keep their pitch from the core's south edge, so the shorter core drops the
+northmost straps. B's top floorplan has 24 of A's 26 M6 straps and 25 of its
+26 M8 straps. The bumps keep their 50 um pitch. Feed points stand in rows at
+y = 15.3, 65.3 and 115.3 um for VDD and 40.3 and 90.3 um for VSS, and the next
+rows (VSS at 140.3 um, VDD at 165.3 um) fit a 16 um pad on neither die. So all
+three VDD rows and both VSS rows remain, with 57 and 36 bumps and 300 and 192
+feed points, and the top's sign-off sources are the same as in A. Inside the
+partition the M5 straps carry the same current over a span 6.21 um shorter, so
+we expect no more drop there than in A. That is an estimate until B's IR-drop
+check has run.
 
 The top's cells take about a third of the strip in both revisions, against 67%
 of the 12 um strip that did not route (DR15), so placement has room. Routing
 is tighter. M6 is the only horizontal layer over the partitions and has 5.3%
-fewer tracks across them, and the strip loses 5 rows. A's top routed with an
+fewer tracks across them, and the strip loses 4 rows. A's top routed with an
 overflow of 930 left after five extra iterations of global routing (run T15),
-so the top's routing is where B is most likely to need work.
+so the top's routing is where B is most likely to need work. B's outline is
+not handed off until B's top routes globally with no overflow (DR22).
+
+The planning table above gives estimates from before the first synthesis. The
+figures of record for B are those of this section.
+
+The stages of revision B are Makefile targets named ``b-*``, which build into
+``build/lea_lane_b`` and ``build/lea_top_b``. Each level has a floorplan and a
+global placement of its own. From detailed placement on, B runs A's stage
+scripts in its own folders.
+
+.. list-table:: Revision B stages
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - stage
+     - partition
+     - top
+   * - plan
+     - ``flow/revision_b.tcl`` (``make b-plan``)
+     - the same
+   * - floorplan
+     - ``flow/revision_b/lea_lane/floorplan.tcl``
+     - ``flow/revision_b/lea_top/floorplan.tcl``
+   * - global placement
+     - ``flow/revision_b/lea_lane/global_place.tcl``, no stitching
+     - ``flow/revision_b/lea_top/global_place.tcl``, no stitching
+   * - detailed placement to GDS
+     - A's scripts
+     - A's scripts, the clock stage with ``KEEP_SCAN_ORDER``
+   * - views
+     - A's ``views.tcl``
+     - none
+
+Each floorplan reads its level's netlist of record and A's final database of
+that level. It takes its rows from the plan, places the macros or partitions
+by A's rules and stops if one does not come out at A's x, builds A's power
+grid, and copies every signal pin from A's final database with its layer and
+shape, north pins moved down with the edge. A's floorplan scripts run from the
+synthesized netlist to the database in one piece and have no part that can be
+sourced alone, so B's floorplans repeat A's commands for the macros, the
+partitions, the top's cross-trigger registers and the grid.
+
+The top's netlist of record was written in A's clock stage, after A's port
+buffers, repair buffers, clock tree and delay buffers had gone in. A's clock
+stage needs every partition's clock pin on the clock port's net. B's top
+floorplan therefore takes every buffer out of the netlist, 6,503 in all,
+synthesis buffers included, and the 392 dummy loads of A's tree. That leaves
+6,321 um2 of the top's cells, against 7,442 um2 in the netlist of record. B's
+own stages put in its buffers and its clock tree again. Read back from the flat
+netlists of record, instance names carry escaped hierarchy dividers
+(``u_capture\/u_bank0\/u_ram``), while A's databases have plain ones.
+
+Until B's partition is routed, B's top can be laid out on early views, the
+abstract of B's placed partition with A's timing views, whose ports are the
+same (``make b-lane-early-views``, then ``B_VIEWS=build/lea_lane_b/early_views``).
+The outline and pins of that abstract are final from the floorplan on. B's top
+is not handed off on early views.
+
+.. list-table:: Revision B checks
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - check
+   * - ``b-check-pins``
+     - Every die pin and partition pin of a B database against A's final
+       database (``flow/revision_b/check_pins.tcl``). South, east and west
+       shapes must be unchanged. North shapes keep layer, x, height and
+       order, and end on the moved edge. Any other pin, or a missing one,
+       fails by name. ``b-check-pins-bad`` moves the partition's
+       ``err_valid`` two tracks east and expects the check to name it.
+   * - ``b-top-overflow``
+     - The total overflow of the first global route of B's top must be 0.
+       ``b-handoff`` runs it before the hand-off of revision B.
+       ``b-top-overflow-bad`` expects it to refuse A's top (930).
+   * - ``signoff/lea_lane_b.toml``, ``signoff/lea_top_b.toml``
+     - A's sign-off configurations on B's files, with the locked limits of
+       each level. Each holds B's final netlist to its level's netlist of
+       record in logic (``[frozen]``) and B's die area as a goal.
 
 Timing budgets
 --------------

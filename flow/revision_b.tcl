@@ -98,6 +98,8 @@ figure lane_core_height_um [format %.3f $core_height]
 figure lane_die_height_um [format %.3f $lane_height]
 figure lane_utilization_pct [format %.2f [expr {100 * $cell_area / ($core_width * $core_height - $halo_area)}]]
 figure lane_height_given_up_um [format %.3f $lane_given_up]
+figure lane_die_area_a_um2 [format %.3f [expr {[um [$lane_die dx]] * $lane_height_a}]]
+figure lane_die_area_um2 [format %.3f [expr {[um [$lane_die dx]] * $lane_height}]]
 
 # PARTITION MACROS
 # The macros keep their x positions, which depend on the core width alone. Their
@@ -227,23 +229,35 @@ if {abs($top_rows_a * $row_height - $top_height_a) > 0.001} {
 }
 
 # STRIP AND DIE
-# The strip gives up the same share of its height as the partition does of its own.
-set strip_share [expr {$strip_height * $lane_given_up / $lane_height_a}]
-set strip_b [expr {$strip_height - $strip_share}]
-set top_rows [expr {int(ceil(($south_margin + $lane_height + $strip_b) / $row_height))}]
-set top_height [expr {$top_rows * $row_height}]
+# Each level gives up the same fraction of the height it has in A. The
+# partition's height is its die's. The strip's is the height between the
+# partitions' north edge and the die's as built, not the strip setting, since
+# A's die was rounded up to whole rows. B's die is rounded up the same way.
 set lane_top_a [expr {$south_margin + $lane_height_a}]
 set lane_top [expr {$south_margin + $lane_height}]
-figure strip_height_a_um [format %.3f $strip_height]
+set strip_a [expr {$top_height_a - $lane_top_a}]
+set fraction [expr {$lane_given_up / $lane_height_a}]
+set strip_share [expr {$strip_a * $fraction}]
+set strip_b [expr {$strip_a - $strip_share}]
+set top_rows [expr {int(ceil(($lane_top + $strip_b) / $row_height))}]
+set top_height [expr {$top_rows * $row_height}]
+set strip_built [expr {$top_height - $lane_top}]
+figure basis "each level gives up the same fraction of its height in A, the die rounded up to whole rows"
+figure lane_fraction_given_up_pct [format %.3f [expr {100 * $fraction}]]
+figure strip_height_setting_a_um [format %.3f $strip_height]
+figure strip_height_a_um [format %.3f $strip_a]
 figure strip_share_um [format %.3f $strip_share]
-figure strip_height_um [format %.3f $strip_b]
+figure strip_height_target_um [format %.3f $strip_b]
+figure strip_height_um [format %.3f $strip_built]
+figure strip_fraction_given_up_pct [format %.3f [expr {100 * ($strip_a - $strip_built) / $strip_a}]]
 figure die_rows_a $top_rows_a
 figure die_height_a_um [format %.3f $top_height_a]
 figure die_rows $top_rows
 figure die_height_um [format %.3f $top_height]
+figure die_fraction_given_up_pct [format %.3f [expr {100 * ($top_height_a - $top_height) / $top_height_a}]]
 figure die_height_given_up_um [format %.3f [expr {$top_height_a - $top_height}]]
-figure strip_above_partitions_a_um [format %.3f [expr {$top_height_a - $lane_top_a}]]
-figure strip_above_partitions_um [format %.3f [expr {$top_height - $lane_top}]]
+figure die_area_a_um2 [format %.3f [expr {[um [$top_die dx]] * $top_height_a}]]
+figure die_area_um2 [format %.3f [expr {[um [$top_die dx]] * $top_height}]]
 figure partition_north_edge_a_um [format %.3f $lane_top_a]
 figure partition_north_edge_um [format %.3f $lane_top]
 

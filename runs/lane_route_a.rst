@@ -533,3 +533,60 @@ spread across the partition. The run was stopped in its fourth round (1 h 20
 min), and the ECO stays out of the chain to GDS, as after E1. Not done: a
 look at where the new cells stand against the straps, and a detailed route of
 every net from the ECO's guides.
+
+Run L12: repair limits at placement and the hold budget
+-------------------------------------------------------
+
+L12 rebuilt the partition with ``make lane-final lane-views`` from commit
+760a594 (8 threads, 1 h 36 min from the floorplan, 73 min of it in detailed routing). Three
+things changed against L10:
+
+- ``constraints/lea_lane.repair.sdc`` sets a 250 ps transition and a fanout
+  of 20 for the flow's repairs, which start at placement. There the repair
+  found 68 slew, 35 fanout and 5 capacitance violations and added 599 buffers
+  on 67 nets. The second repair round after global routing no longer adds a
+  30% slew margin, since the margin now lies in the limits.
+- The north inputs from top registers have a minimum input delay of 15 ps
+  (specification, Hold budgets at the partition boundary), so hold repair no
+  longer buys the delay that the top's launching registers give.
+- Every stage estimates the wires through ``set_estimate_rc``, with the same
+  values as before (``runs/estimate_a.rst``).
+
+The flow's own figures::
+
+  Stage repair_design: 171.7 ps worst setup slack, 0.0 ps total
+  Stage repair3: 17.1 ps worst setup slack, 0.0 ps total
+  Vt: threshold 150 ps, 6946 swapped to LVT, 0 undone, SLVT 0.8%, worst setup 39.1 ps
+  Timing: hold at fast, worst slack 0.6 ps, total negative slack 0.0 ps
+
+Sign-off (``signoff run signoff/lea_lane.toml`` in the build of L12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L10
+     - L12
+   * - setup at SS
+     - -32.0 ps (2 endpoints)
+     - +39.1 ps
+   * - hold
+     - +5.9 ps
+     - +1.5 ps
+   * - pins over the slew limit at SS / TT / FF
+     - 40 / 29 / 27
+     - 18 / 1 / 1
+   * - cells
+     - 30,298
+     - 30,666
+   * - detailed route violations
+     - 0
+     - 0
+
+Setup is met, so its pending row is removed. Of the 18 slew pins, one is the
+input of a fanout buffer (``fanout2294/A``, 673 ps at SS): the BUFx2 in front
+of it drives 54 fF, the 16 entries of one elastic-buffer bit and a 40 um
+branch to it. The other 17 are on that same net. The sign-off's constraint
+check first refused the 15 ps budget, because the configuration's catch-all
+port entry still gave every input a minimum of 0; the configuration now gives
+each interface its own entry.
