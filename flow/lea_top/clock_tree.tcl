@@ -161,6 +161,10 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -clk_nets [join $tree_nets " "]
 
+# The trunk and the trees are legalized once, so that every later
+# legalization can hold them where they stand.
+detailed_placement -max_displacement $legal_displacement
+
 # BALANCE
 # Every group reaches the latest group at the slow corner: each partition's
 # registers (clock pin and the partition's own latency), each region's free
