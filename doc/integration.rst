@@ -31,23 +31,23 @@ only.
    * - die
      - 922 x 142.83 um
      - 922 x 143.99 um
-     - 922 x 136.21 um
+     - 922 x 135.54 um (502 rows)
    * - north edge and north pins, y
      - 142.83 um
      - 143.99 um
-     - 136.21 um
+     - 135.54 um
    * - partition height
      - 116.64 um die, 430 core rows
      - 117.99 um core, 437 rows
-     - 111.51 um core, 413 rows
+     - 110.43 um die, 407 core rows
    * - partition width
      - 107 um
      - 107 um
      - 107 um
-   * - north strip
+   * - north strip above the partitions
+     - 24.19 um
      - 24 um
-     - 24 um
-     - 22.7 um
+     - 23.11 um
    * - south margin
      - 2 um
      - 2 um
@@ -264,8 +264,11 @@ margin.
 The plan for revision B keeps the south, west and east pins in their places. The west and
 east pins stay between 60 and 105 um from the south edge, below the strip. The
 north pins keep their order and x positions and move down with the north edge,
-from y = 142.83 um to the planned 136.21 um (Merzig-LEA specification,
-Floorplan).
+from y = 142.83 um to the planned 135.54 um (Merzig-LEA specification,
+Floorplan, Revision B). The revision B figures come from
+``flow/revision_b.tcl`` on revision A's netlists of record, and B's
+floorplans and global placements have been run from them, but B has not been
+routed.
 
 Power
 -----

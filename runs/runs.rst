@@ -355,8 +355,29 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router
      -
      - `top_route_a`_
+   * - L12
+     - lea_lane
+     - GDS, views, sign-off (SIGNOFF OPEN, 26 checks pass)
+     - +39.1 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 4,459 (sign-off)
+     - `lane_route_a`_
+   * - T16
+     - lea_top
+     - clock tree (six tries), balance on the global routes; stopped in detailed routing
+     - -88.0 (flow, clock tree v6, 40 endpoints from ``cap_tready``)
+     - -14,757 (flow, scan inputs included)
+     - +9.9 (flow)
+     - 1,040 (global route)
+     -
+     -
+     - `top_clock_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
 .. _top_route_a: top_route_a.rst
+.. _top_clock_a: top_clock_a.rst
