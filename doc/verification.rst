@@ -64,6 +64,10 @@ These checks are always on:
   gives no pulse of its own.
 - Core reset: ``cap_tvalid``, ``err_tvalid`` and ``xtrig_out`` are low from
   the fourth edge after ``rst_core_n`` falls until three edges after it rises.
+  These edge numbers and the minimum reset lengths are named constants of
+  ``tb/lea_tb_pkg.sv`` (``OUTPUTS_LOW_EDGE``, ``OUTPUTS_RELEASE_EDGES``,
+  ``CORE_RESET_CORE_CYCLES`` and the others), set from the interface note,
+  section Resets.
 - Register port: ``reg_ack`` rises only with ``reg_req`` high, falls only
   with ``reg_req`` low (outside a ``rst_reg_n`` reset), and ``reg_rdata``
   holds while ``reg_ack`` is high.
@@ -77,8 +81,12 @@ These checks are always on:
 Runs
 ----
 
-CPU times are those of the sign-off build on this machine. The twelve runs
-take about 29 s together, within the 40 s that sign-off allows.
+CPU times are those of the sign-off build on this machine, from the top's
+sign-off of the bench of the working tree on 2026-12-25. The twelve runs take
+17.7 s together at the top and 18.4 s at the partition, within the 40 s that
+sign-off allows. The sign-off of commit 9fbac7d gave 25 s and 29 s. CPU
+time on this machine varies with its other load by as much as a third, so the
+two pairs of figures do not compare the benches closely.
 
 .. list-table::
    :header-rows: 1
@@ -96,41 +104,43 @@ take about 29 s together, within the 40 s that sign-off allows.
        from each partition. Prints ``FIGURE line_rate_pct`` and
        ``FIGURE xtrig_latency_cycles``.
      - DR2, DR8, DR9
-     - 1.6 s
+     - 0.9 s
    * - ``test=xtrig``
      - The ``span_full`` and ``span_sata`` cases (alignment offsets 0 to 19,
        each after a fall of ``ser_lock``, a code error in a character that
        spans two words) on every lane, and bench errors in both characters of
        a word at SATA duty. Prints ``FIGURE xtrig_latency_cycles``.
      - DR3, DR10
-     - 1.4 s
+     - 1.3 s
    * - ``test=prims``
      - The ``prims_8b10b`` case (every primitive class, CONT with junk, lanes
        0 to 3 at SAS-3 and 4 to 7 at SATA duty) with a ``CAP_CFG`` write and a
        second trigger while the windows fill, then ``nostrip_8b10b``.
      -
-     - 2.6 s
+     - 1.3 s
    * - ``test=errors``
      - The ``errors_8b10b`` and ``errors_150b`` cases: code, disparity and FEC
        errors, correctable and not, bad headers, runs that fold. In
        ``errors_150b`` every lane loses ``ser_lock`` in the cycle after the
        last word of a codeword, with codewords still in the decoder, and locks
-       again on a new preamble.
+       again on a new preamble. Then the ``hunt_150b`` case, whose first
+       codewords start 26 to 99 bits after the start of the first valid word,
+       so the block hunt moves through word phases 1 to 4.
      -
-     - 2.5 s
+     - 2.1 s
    * - ``test=burst``
      - The ``burst_8b10b`` case: a code error on every character of lane 0
        for 5,000 cycles with sparse errors on the other lanes. Other lanes'
        records must leave within the latency bound, and lane 0's record counts
        must add up to the errors injected with nothing dropped.
      - DR5
-     - 1.7 s
+     - 0.7 s
    * - ``test=merge``
      - Lanes 0 to 3 in lockstep with errors at equal and crossing positions,
        so that lanes 1 and 2 meet at the second merge level with equal and
        crossing times, at full and SATA duty, with traffic on lanes 4 to 7.
      - DR1
-     - 0.3 s
+     - 0.2 s
    * - ``test=boundary``
      - ``ts_sync`` swept across a record in flight on lane 0 with lane 1
        silent, a ``TS_LOW`` load of 2^32 - 100 run through the wrap with
@@ -139,7 +149,7 @@ take about 29 s together, within the 40 s that sign-off allows.
        boundary after reset is 1, then one marker a boundary) and the rebuilt
        time of every record are checked, with a latency bound.
      - DR4, DR11
-     - 0.6 s
+     - 0.3 s
    * - ``test=protect``
      - The ``sustained_150b`` case with 16-row windows and ``cap_tready`` low
        in lane 0's first burst until every lane has come round to its waiting
@@ -148,7 +158,7 @@ take about 29 s together, within the 40 s that sign-off allows.
        row with the loss flag, whose place in the model's kept dwords must
        skip exactly the lane's ``CNT_CAP_REFUSED`` dwords, in whole entries.
      - DR12
-     - 1.1 s
+     - 0.8 s
    * - ``test=resets``, seeds 1 and 2
      - Core reset and register port reset each alone in mid-traffic, with an
        access in the first ``clk_reg`` cycle after each, ``ts_sync`` and
@@ -159,21 +169,21 @@ take about 29 s together, within the 40 s that sign-off allows.
        The seed moves the clock phase, the alignment offsets, the reset
        instants and the random state.
      - DR13, DR6 (in part)
-     - 3.2 s, 3.9 s
+     - 2.5 s, 2.3 s
    * - ``test=transfer``
      - A write cut by the core reset, the register port reset and both, at
        every core cycle of the transfer.
      - DR13
-     - 5.7 s
+     - 2.6 s
    * - ``test=registers``
      - Reset values, read and write, ignored address bits, unmapped and
        read-only addresses, the timestamp registers across a load, a wrap and
        ``ts_sync``, the ``xtrig_in`` and lane event matrix, ``TRIG_MASK``, the
        error log enable, counter reads and ``CNT_CLEAR`` against the errors
-       in flight, lane disable, the three capture trigger sources and
-       ``LANE_STATUS``.
+       in flight, lane disable, the three capture trigger sources,
+       ``LANE_STATUS`` and the timing of its bit 4 around one record.
      -
-     - 3.9 s
+     - 2.8 s
 
 Results on the current RTL
 --------------------------
@@ -227,7 +237,7 @@ it was built with. At both depths it ends with ``CNT_EB_OVERFLOW`` at 0 on
 every lane and every uploaded row equal to the model, after the 500-cycle
 ``cap_tready`` stall in mid-burst from each partition.
 
-The runs gained these checks against mutants that survived the first draw:
+The runs gained these checks against mutants that survived earlier draws:
 
 - ``test=registers`` fills the error log of every lane but lane 1 with
   ``err_tready`` low until records are dropped, then marks two clears. Records
@@ -246,6 +256,23 @@ The runs gained these checks against mutants that survived the first draw:
   lane must move to the new comma phase (``ALIGN`` bits 4:0 advanced by the
   slip, modulo 10), and every later error must give its record and its
   cross-trigger pulse.
+- ``test=errors`` replays ``hunt_150b``. Its first codewords start after the
+  first valid word, lane 0's at bit 87 (word phase 4, offset 7), so every lane
+  must hunt past offset 19 into later word phases before it locks. ``ALIGN``,
+  ``LANE_STATUS`` bits 1:0, the counters, the records and the uploaded rows
+  are compared with the model. A stuck bit of the hunt's word phase leaves
+  the lane on a wrong boundary.
+- ``test=registers`` reads lane 0's ``LANE_STATUS`` around one record,
+  which keeps the log not empty for a short run of cycles. Each read starts at
+  a ``clk_reg`` falling edge that lies between 0.35 and 0.45 of the
+  ``clk_core`` period after a rising edge, so it samples the status a fixed
+  number of core cycles after its start. The record's error is placed so that
+  the reads step through its stay in the log one cycle at a time, from four
+  cycles before the first read that sees bit 4 high to four after the last.
+  Bit 4 must read as one unbroken run. The RTL gives ``000011110000`` over 12
+  offsets in 22 reads.
+- Every case replay ends with ``LANE_STATUS`` bits 1:0 read as 11 on every
+  lane.
 
 The full-log check caught three of the first draw's survivors in the mutant
 runs of ``lea_top`` (``lane_ts_clear`` of lane 1 stuck at 0, ``log_drop_q`` of
@@ -256,6 +283,15 @@ check, and one whose comma search never moves an aligned phase fails the phase
 move. The 0x9234_0000 load has not been seen to fail, since no mutant of the
 draw sits on the top's own source. The phase move drives the 8b/10b phase
 moves that were listed as not covered.
+
+Against the second draw's survivors, a copy of the RTL in the build folder
+with bit 2 of lane 0's hunt phase held at 0 fails ``test=errors`` in
+``hunt_150b``, where lane 0 never locks at its boundary and the first record
+comes from another lane. A copy with ``read_q`` dropped from lane 0's
+``log_not_empty`` fails ``test=registers``, whose status reads give
+``000011010000``. Copies with lane 0's log SRAM ``we`` held at 1, or with the
+Chien search's ``active && !finish`` held at 1, pass all twelve runs, as the
+survivors table below explains.
 
 Two branches are excluded from coverage, each with its reason in the
 configuration. The elastic buffer never loses a dword, because capture pops an
@@ -282,21 +318,48 @@ the build folder and is not part of ``make formal``.
      - run
    * - ``lea_top``
      - 12 + 1
-     - 28 of 30
+     - 29 of 30
      - 20 of 20
-     - 99.6%
-     - 99.1%
-     - sign-off of the bench of commit 9fbac7d (mutants, coverage)
+     - 99.8%
+     - 99.5%
+     - sign-off of the bench of the working tree, 2026-12-25 (bench, mutants, coverage)
    * - ``lea_lane``
      - 12 + 1
-     - 29 of 30
-     - 18 of 20
-     - 99.5%
-     - 98.8%
-     - sign-off of the bench of commit 9fbac7d (mutants, coverage)
+     - 30 of 30
+     - 19 of 20
+     - 99.8%
+     - 99.4%
+     - sign-off of the bench of the working tree, 2026-12-25 (bench, mutants, coverage)
 
-The twelve runs take 25 s of simulation together at the top and 29 s at the
-partition, within the 40 s that sign-off allows. These mutants survive:
+The sign-off of commit 9fbac7d gave 28 of 30, 20 of 20, 99.6% and 99.1% at
+the top, and 29 of 30, 18 of 20, 99.5% and 98.8% at the partition. Since the
+RTL has changed after that commit, the draw of the top is not the same: lane
+0's log SRAM ``we`` was not drawn again. At the partition sign-off set aside
+22 mutants by its rule for RAM pins and scan mode and drew others in their
+place. At both levels the branches left uncovered are the wraps of the
+hunt's word phase and of its mid-codeword phase from 14 to 0, and the
+counters' saturation.
+
+The twelve runs take 17.7 s of simulation together at the top and 18.4 s at
+the partition. Two survivors of the previous draw are now caught:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - mutant
+     - caught by
+     - how
+   * - ``err_log`` ``read_q`` stuck at 0 in ``log_not_empty``
+     - ``test=registers``
+     - The status sweep reads ``000011010000`` where the RTL gives
+       ``000011110000``.
+   * - ``lane_align`` hunt phase bit 2 stuck at 0 (at the partition drawn
+       on the multiplexer in front of ``phase``)
+     - ``test=errors``
+     - In ``hunt_150b`` lane 0 must lock at word phase 4 and cannot.
+
+These mutants survive, or survived the previous draw and cannot be caught:
 
 .. list-table::
    :header-rows: 1
@@ -304,28 +367,40 @@ partition, within the 40 s that sign-off allows. These mutants survive:
 
    * - mutant
      - why no run catches it
-   * - ``reg_port`` return stage 1, bit 31 of one source stuck at 0
-     - The source is lane 3, whose registers give bit 31 only in a counter
-       at 2^31 or more. The top's own source at that stage is checked with
-       the 0x9234_0000 load.
-   * - ``err_log`` SRAM ``we`` stuck at 1 (lane 0 at the top)
-     - The extra write goes to the entry being read, which has left the log
-       and is written again before it is next read.
-   * - ``err_log`` ``read_q`` stuck at 0 in ``log_not_empty``
-     - It changes ``LANE_STATUS`` bit 4 only in the one cycle between a read
-       and the head register, which a register read cannot aim at.
-   * - ``lane_align`` hunt phase bit 2 stuck at 0
-     - Every 128b/150b case starts its first codeword in the first valid word,
-       so the hunt never leaves phase 0.
-   * - ``rs_chien`` ``active && !finish`` stuck at 1
-     - The search registers keep stepping after the result is taken, and the
-       next start loads them again, so only power changes.
+   * - ``reg_port`` return stage 1, bit 31 of one source stuck at 0 (top,
+       both draws)
+     - The source is lane 3. A lane register has bit 31 only in a counter at
+       2^31 or more, the counters cannot be loaded, and 2^31 events take
+       hundreds of millions of cycles. No short run can catch it. The top's own source at
+       that stage is checked with the 0x9234_0000 load.
+   * - ``err_log`` SRAM ``we`` stuck at 1 (lane 0 at the top, previous draw
+       only)
+     - Equivalent at the ports. The extra write goes to the entry being read
+       in the same cycle, and the SRAM returns the old word. That entry has
+       left the log, and the FIFO pointers write it again before it is next
+       read, after a reset too. A copy of the RTL with it passes all twelve
+       runs.
+   * - ``rs_chien`` ``active && !finish`` stuck at 1 (partition, both draws)
+     - Equivalent at the outputs, so only power changes. The search
+       registers keep stepping after ``finish``. Every ``finish`` comes
+       exactly 15 cycles after its ``start``, both from one shift register in
+       ``rs_dec``, and ``start`` reloads every search register that the
+       results use. The first search cycle overwrites both root slots. A
+       k-induction proof (SymbiYosys, ``smtbmc yices``) of two copies of
+       ``rs_chien``, the RTL and the mutant, with equal inputs,
+       ``start`` and ``finish`` from such a shift register and codewords at
+       least 15 cycles apart, shows that every output is equal from the
+       first ``start`` and ``finish`` on. The same miter fails at step 25
+       when the mutant also stops clearing its root count at ``start``. The
+       proof was run by hand in the build folder, with the clock gates
+       written as enables, and is not part of ``make formal``.
 
-Not reached: the block hunt's move to the next word phase (``lane_align``,
-offset 19) and counter saturation at 0xFFFF_FFFF. The first needs a
-128b/150b stream whose codewords start after the first valid word, and the
-hunt would then take about 20 more codewords than the 48 of the preamble
-allow for. The second needs 2^32 events.
+Not reached: counter saturation at 0xFFFF_FFFF, which needs 2^32 events, and
+the wraps of the hunt's phases from 14 to 0. The mid-codeword phase wraps
+only for a first codeword at bit 160 or later and the word phase at bit 280
+or later, after about 210 and 370 codewords of hunt. The hunt's move to the
+next word phase at offset 19 is reached in ``hunt_150b``, where each lane's
+preamble is 132 codewords long.
 
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` at both
 levels on every landing.
@@ -372,6 +447,14 @@ The specification leaves some figures and cases to the testbench:
   refused entries and enough of the case is left for the second windows.
 - In 8b/10b, a slip of n bits later on the line moves ``ALIGN`` bits 4:0
   forward by n, modulo 10.
+- ``LANE_STATUS`` bit 4 is high in every cycle from the one in which a record
+  enters the log's write register until it leaves on ``err_data``, so one
+  record gives one unbroken run. Reads at a fixed phase of the two clocks
+  sample a fixed number of core cycles after they start, which the status
+  sweep relies on. The RTL bears it out, since no offset gave two values.
+- A 128b/150b stream may start its first codeword at any bit of the first
+  valid words, not only within the first word. ``ALIGN`` then gives that bit
+  as offset and word phase (``hunt_150b`` lane 4 ends at phase 4, offset 19).
 - A later capture window that reaches back over an earlier trigger row shows
   sideband bit 29 on that row as well.
 - The drop bit goes on the lane's first accepted record after the drops, even
@@ -426,8 +509,7 @@ Not covered
   can be read to go on hunting from the lost boundary (as the RTL and the
   model do) or to restart the hunt at offset 0 of the next valid word, so no
   case relies on it.
-- 128b/150b at less than full duty, and 8b/10b phase moves, which no case
-  drives.
+- 128b/150b at less than full duty, which no case drives.
 - A ``TS_LOW`` write in the same cycle as a ``ts_sync`` edge, and entries
   dropped while capture is off, which the bench cannot place in one cycle or
   observe.

@@ -21,6 +21,10 @@ TAIL_CYCLES = 256
 PREAMBLE_8B10B = 16
 SUSTAINED_DWORDS = 3400
 SUSTAINED_KEPT = 2600            # more than one turn of the capture ring, for the protect run
+HUNT_STARTS = (87, 26, 93, 53, 99, 60, 80, 79)   # bit of the first codeword from the first valid word
+HUNT_PREAMBLE = 132
+HUNT_DWORDS = 200
+HUNT_CYCLES = 2760
 
 # Folding and ordering margins in cycles between reference cycles.
 NEAR_GAP = 8
@@ -403,6 +407,22 @@ def nostrip_8b10b():
     return Case("nostrip_8b10b", cycles, lanes)
 
 
+def hunt_150b():
+    """Codewords that start after the first valid word, so the hunt passes offset 19 into later word phases."""
+    cycles = HUNT_CYCLES
+    lanes = []
+    for k in range(LANES):
+        rng = random.Random(8000 + k)
+        traffic = pad_150b(Traffic(rng, 4).mixture(HUNT_DWORDS, FRAMES_ONLY))
+        segment = Segment(cycles, 4 + k, HUNT_STARTS[k], traffic, HUNT_PREAMBLE)
+        candidates = data_codewords(traffic)
+        codeword = min((c for c in candidates if c >= 2 + 3 * k), default=None)
+        if codeword is not None:
+            segment.fec_errors[codeword] = fec_pattern(rng, 1 + k % 2, True)
+        lanes.append(LaneSpec(config_150b(), FULL_DUTY, 0, [segment]))
+    return Case("hunt_150b", cycles, lanes)
+
+
 CASE_BUILDERS = [
     sustained_150b,
     prims_8b10b,
@@ -412,6 +432,7 @@ CASE_BUILDERS = [
     lambda: span_case("span_full", FULL_DUTY, 96, 12),
     lambda: span_case("span_sata", SATA_DUTY, 256, 32),
     nostrip_8b10b,
+    hunt_150b,
 ]
 
 

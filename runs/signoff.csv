@@ -1,7 +1,7 @@
 name,figure,value
-lea_lane,bench_cycles,17906
+lea_lane,bench_cycles,18543
 lea_lane,bench_line_rate_pct,100
-lea_lane,bench_sustained_end_ns,15883
+lea_lane,bench_sustained_end_ns,16448
 lea_lane,bench_sustained_start_ns,1024
 lea_lane,bench_xtrig_latency_cycles,6
 lea_lane,cell_area_um2,4459.28

@@ -180,6 +180,22 @@ module lea_tb;
   always @(posedge clk_reg)
     reg_cycle <= reg_cycle + 1;
 
+  // Edge times, for reads that must start at a known phase of clk_core
+  realtime core_rise_time = 0.0;
+  realtime core_rise_step = 1.0;
+  realtime reg_fall_time = 0.0;
+  realtime reg_fall_step = 1.0;
+
+  always @(posedge clk_core) begin
+    core_rise_step = $realtime - core_rise_time;
+    core_rise_time = $realtime;
+  end
+
+  always @(negedge clk_reg) begin
+    reg_fall_step = $realtime - reg_fall_time;
+    reg_fall_time = $realtime;
+  end
+
   always @(posedge clk_core)
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: the run passed %0d cycles, in %s", watchdog_cycles, last_note));
@@ -984,13 +1000,13 @@ module lea_tb;
     flush_events();
   endfunction
 
-  // The synchronizer and two stages of the reset tree reach the output
-  // registers at the sixth edge after rst_core_n falls, and they stay low
-  // until at least three edges after it rises.
+  // The outputs are low from edge OUTPUTS_LOW_EDGE after rst_core_n falls
+  // until OUTPUTS_RELEASE_EDGES edges after it rises.
   function automatic void watch_outputs();
     bit quiet;
-    quiet = (!rst_core_n && core_reset_edges >= 6) || (rst_core_n && core_release_edges < 3);
-    if (!rst_core_n && core_reset_edges == 5)
+    quiet = (!rst_core_n && core_reset_edges >= OUTPUTS_LOW_EDGE) ||
+            (rst_core_n && core_release_edges < OUTPUTS_RELEASE_EDGES);
+    if (!rst_core_n && core_reset_edges == OUTPUTS_LOW_EDGE - 1)
       reset_monitors();
     if (quiet && (cap_tvalid !== 1'b0 || err_tvalid !== 1'b0 || xtrig_out !== 8'h00))
       fail($sformatf("core reset: cap_tvalid %b err_tvalid %b xtrig_out %b not low, %0d edges after rst_core_n fell, %0d after it rose",
@@ -999,7 +1015,7 @@ module lea_tb;
       fail("an output valid or xtrig_out is unknown");
     if (!rst_core_n)
       core_in_reset = 1'b1;
-    else if (core_release_edges >= 3)
+    else if (core_release_edges >= OUTPUTS_RELEASE_EDGES)
       core_in_reset = 1'b0;
   endfunction
 
@@ -1289,12 +1305,20 @@ module lea_tb;
 
   // RESETS
   // The minimum lengths hold in both clocks; a little more covers the edges.
+  function automatic real reset_min(input int core_cycles, input int reg_cycles);
+    real core_length;
+    real reg_length;
+    core_length = real'(core_cycles) * period_ns;
+    reg_length = real'(reg_cycles) * reg_period_ns;
+    return (core_length > reg_length ? core_length : reg_length) + 0.05;
+  endfunction
+
   function automatic real core_reset_min();
-    return (32.0 * period_ns > 6.0 * reg_period_ns ? 32.0 * period_ns : 6.0 * reg_period_ns) + 0.05;
+    return reset_min(CORE_RESET_CORE_CYCLES, CORE_RESET_REG_CYCLES);
   endfunction
 
   function automatic real reg_reset_min();
-    return (27.0 * period_ns > 5.0 * reg_period_ns ? 27.0 * period_ns : 5.0 * reg_period_ns) + 0.05;
+    return reset_min(REG_RESET_CORE_CYCLES, REG_RESET_REG_CYCLES);
   endfunction
 
   task automatic core_reset_pulse(input real length);
@@ -1440,6 +1464,9 @@ module lea_tb;
       lane_read(lane, LREG_ALIGN, value);
       if (value != header_lane(lane, 13))
         fail($sformatf("case %s lane %0d: ALIGN %08h, model %08h", case_name, lane, value, header_lane(lane, 13)));
+      lane_read(lane, LREG_STATUS, value);
+      if (value[1:0] != 2'b11)
+        fail($sformatf("case %s lane %0d: LANE_STATUS %02h at the end, not locked and aligned", case_name, lane, value[4:0]));
       lane_read(lane, LREG_CNT_EB_OVERFLOW, value);
       case_lost[lane] = value;
       if (value != 0)
@@ -1855,6 +1882,8 @@ module lea_tb;
     run_case("errors_8b10b", default_options());
     core_reset_only();
     run_case("errors_150b", default_options());
+    core_reset_only();
+    run_case("hunt_150b", default_options());
   endtask
 
   task automatic test_burst();
@@ -2710,6 +2739,156 @@ module lea_tb;
     high = gen_emitted[0];
   endtask
 
+  // LOG STATUS SWEEP
+  // One record keeps lane 0's log not empty over one unbroken run of cycles,
+  // and LANE_STATUS bit 4 must show that run without a gap. Every read starts
+  // at a clk_reg falling edge that lies in the same part of the clk_core
+  // period, so it samples the status a fixed number of core cycles after its
+  // start. The record's error is placed so that the reads step through its
+  // stay in the log one cycle at a time.
+  localparam real STATUS_PHASE_LOW = 0.35;    // of the clk_core period after a rising edge
+  localparam real STATUS_PHASE_HIGH = 0.45;
+  localparam int STATUS_TRIALS_MAX = 60;
+  localparam int STATUS_MARGIN = 4;           // offsets judged on each side of the reads that see the record
+
+  int status_lag = 4;                         // cycles from the push of a dword to the edge of its last word
+  bit status_seen [int];                      // bit 4 by offset from the error's edge to the read's start
+  int status_trials = 0;
+
+  // The next clk_reg falling edge in the phase window that leaves room for the
+  // push: its time and the core cycle count at it. Called at a falling edge.
+  task automatic status_start_edge(input int lead, output realtime start_time, output longint start_cycle);
+    real position;
+    real phase;
+    longint edges;
+    for (int ahead = 1; ahead < 400; ahead++) begin
+      start_time = reg_fall_time + real'(ahead) * reg_fall_step;
+      position = (start_time - core_rise_time) / core_rise_step;
+      edges = longint'($floor(position));
+      phase = position - real'(edges);
+      start_cycle = cycle + edges;
+      if (phase >= STATUS_PHASE_LOW && phase <= STATUS_PHASE_HIGH && start_cycle - cycle > longint'(lead))
+        return;
+    end
+    fail("log status: no clk_reg edge in the phase window");
+  endtask
+
+  task automatic status_trial(input int target);
+    realtime start_time;
+    longint start_cycle;
+    longint push_cycle;
+    longint error_edge;
+    int queued;
+    int offset;
+    logic [31:0] value;
+    @(negedge clk_reg);
+    status_start_edge(target + status_lag + 8, start_time, start_cycle);
+    push_cycle = start_cycle - target - status_lag;
+    queued = gen_expect.size();
+    fork
+      // Error dword
+      begin
+        while (cycle < push_cycle)
+          @(negedge clk_core);
+        gen_error(0, 1, 2);
+      end
+      // Status read at the chosen edge
+      begin
+        while ($realtime < start_time - 0.05)
+          @(negedge clk_reg);
+        if (cycle != start_cycle)
+          fail($sformatf("log status: the read started at core cycle %0d, predicted %0d", cycle, start_cycle));
+        reg_we = 1'b0;
+        reg_addr = lane_address(0, LREG_STATUS);
+        reg_req = 1'b1;
+        host_read = 1'b1;
+        host_abort = 1'b0;
+        wait_ack(1'b1, "log status read");
+        value = reg_rdata;
+        reg_req = 1'b0;
+        wait_ack(1'b0, "log status read");
+        host_read = 1'b0;
+      end
+    join
+
+    // Offset from the error's edge
+    while (gen_expect.size() == queued)
+      @(negedge clk_core);
+    error_edge = gen_expect[queued].edge0;
+    status_lag = int'(error_edge - push_cycle);
+    offset = int'(start_cycle - error_edge);
+    if (status_seen.exists(offset) && status_seen[offset] != value[4])
+      fail($sformatf("log status: two reads %0d cycles after the error give bit 4 as %0d and %0d", offset,
+                     status_seen[offset], value[4]));
+    status_seen[offset] = value[4];
+    status_trials++;
+    if (status_trials > STATUS_TRIALS_MAX)
+      fail("log status: the reads did not cover the record's stay in the log");
+    wait_core(80);
+  endtask
+
+  task automatic log_status_sweep();
+    int target;
+    int first;
+    int last;
+    int low;
+    int high;
+    int runs;
+    bit previous;
+    string pattern;
+    status_seen.delete();
+    status_trials = 0;
+    err_log.delete();
+    gen_expect.delete();
+
+    // Coarse steps until a read sees the record
+    target = -4;
+    first = 1 << 30;
+    while (first == 1 << 30) begin
+      status_trial(target);
+      target += 2;
+      foreach (status_seen[offset])
+        if (status_seen[offset] && offset < first)
+          first = offset;
+    end
+
+    // Every offset from STATUS_MARGIN before the first read that sees the
+    // record to STATUS_MARGIN after the last
+    low = first - STATUS_MARGIN;
+    high = first + STATUS_MARGIN;
+    forever begin
+      for (int offset = low; offset <= high; offset++)
+        while (!status_seen.exists(offset))
+          status_trial(offset);
+      last = first;
+      for (int offset = low; offset <= high; offset++)
+        if (status_seen[offset]) begin
+          first = offset < first ? offset : first;
+          last = offset;
+        end
+      if (first - STATUS_MARGIN >= low && last + STATUS_MARGIN <= high)
+        break;
+      low = first - STATUS_MARGIN < low ? first - STATUS_MARGIN : low;
+      high = last + STATUS_MARGIN > high ? last + STATUS_MARGIN : high;
+    end
+
+    runs = 0;
+    previous = 1'b0;
+    pattern = "";
+    for (int offset = low; offset <= high; offset++) begin
+      pattern = {pattern, status_seen[offset] ? "1" : "0"};
+      if (status_seen[offset] && !previous)
+        runs++;
+      previous = status_seen[offset];
+    end
+    $display("log status: bit 4 reads %s from %0d to %0d cycles after the error, %0d reads", pattern, low, high,
+             status_trials);
+    if (runs != 1 || status_seen[low] || status_seen[high])
+      fail($sformatf("log status: bit 4 reads %s from %0d to %0d cycles after one record's error", pattern, low, high));
+    wait_records(status_trials, 400);
+    check_gen_records("log status sweep", RECORD_LATENCY_8B10B);
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] first;
@@ -2936,6 +3115,9 @@ module lea_tb;
     lane_read(0, LREG_STATUS, value);
     if (value[1:0] != 2'b11)
       fail($sformatf("LANE_STATUS %02h on a locked and aligned lane", value[4:0]));
+
+    note("registers: log status timing");
+    log_status_sweep();
 
     note("registers: lane disable");
     // Disabled lane: no dwords counted, not aligned.

@@ -1,5 +1,16 @@
 package lea_tb_pkg;
 
+  // RESET FIGURES
+  // From the interface note, section Resets. The release side is held for
+  // the three stages of the reset synchronizer only, which the later edge of
+  // the reset tree also meets.
+  localparam int OUTPUTS_LOW_EDGE = 6;        // core edge after rst_core_n falls from which the valids and xtrig_out are low
+  localparam int OUTPUTS_RELEASE_EDGES = 3;   // edges after rst_core_n rises that they are still low
+  localparam int CORE_RESET_CORE_CYCLES = 32; // minimum rst_core_n length
+  localparam int CORE_RESET_REG_CYCLES = 6;
+  localparam int REG_RESET_CORE_CYCLES = 27;  // minimum rst_reg_n length
+  localparam int REG_RESET_REG_CYCLES = 5;
+
   // 8B/10B TABLES
   // Codes are written a first, as in the standard tables, and stored with a at bit 0.
   localparam logic [5:0] CODE6_NEG [32] = '{

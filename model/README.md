@@ -48,6 +48,7 @@ configuration and the line code are fixed for the whole case.
 | ``span_full`` | 8b/10b, full duty | every lane runs through the alignment offsets 0 to 19, each a stretch between falls of ``ser_lock``, and at each offset has a code error in the character that ends a word (it spans two words unless the offset is 0 or 10) and one in the character that starts a word |
 | ``span_sata`` | 8b/10b, SATA duty | as ``span_full`` |
 | ``nostrip_8b10b`` | 8b/10b, SAS-3 duty | ``LANE_CTRL`` with strip and descramble off, so every dword is kept as received |
+| ``hunt_150b`` | 128b/150b, full duty | the first codeword starts 26 to 99 bits after the start of the first valid word, so the block hunt passes offset 19 into word phases 1 to 4, with a preamble of 132 codewords and one corrected FEC error on each lane |
 
 ``tests/cases/index.txt`` lists the case names, one a line.
 
@@ -170,10 +171,11 @@ The expected results rest on these rules of the stimulus.
 
 - A lane's line stream follows filler bits (alternating 1 and 0) after
   ``ser_lock`` rises. In 128b/150b the first codeword starts at bit
-  ``offset`` of the first valid word. In 8b/10b the first character starts at
-  bit ``offset`` of the second valid word, so the first comma never lies next
-  to the previous word that the receiver clears at the rise. The offset is 0
-  to 19, and the filler never forms a comma.
+  ``offset`` of the first valid word, counted on across the following words.
+  In 8b/10b the first character starts at bit ``offset`` of the second valid
+  word, so the first comma never lies next to the previous word that the
+  receiver clears at the rise. The offset is 0 to 19, except in
+  ``hunt_150b``, and the filler never forms a comma.
 - An 8b/10b preamble starts with a lead-in of three dwords: a K28.5 in its
   positive-disparity form (sent from positive running disparity, it leaves the
   line negative) and eleven D10.2. The receiver decodes from the first valid
@@ -193,8 +195,10 @@ The expected results rest on these rules of the stimulus.
   until no wrong boundary has more than four codewords with good headers in a
   row, so only the true boundary can show the eight of a lock. The hunt
   starts at bit 0 of the first valid word after ``ser_lock`` rises. The model
-  then locks within 570 cycles of the rise in every case, and the preamble
-  lasts 720 cycles.
+  then locks within 570 cycles of the rise in every case but ``hunt_150b``,
+  and the preamble lasts 720 cycles. In ``hunt_150b`` the hunt takes 1.2 to
+  1.5 codewords for each bit it slips, the last lane locks in cycle 1,932 of
+  the case, and the preamble lasts 1,980 cycles.
 - A code error replaces a data character, or in the burst every character
   of whole dwords, with one that is in neither column
   and is no K character under any decoding (its 6-bit part is
