@@ -402,8 +402,8 @@ Top
      - 4-phase bridge between the clocks, register chain to the partitions
      - west margin and strip
    * - ``rst_sync``
-     - reset synchronizers and the pipelined partition reset
-     - west margin and strip
+     - reset synchronizers and the core reset tree, a stage in every region
+     - centre of the strip, a copy in every region and margin
 
 Timestamp
 ~~~~~~~~~
