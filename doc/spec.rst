@@ -903,12 +903,12 @@ lines.
    * - strip above the partitions
      - 24.19 um, 22,303 um2
      - 23.11 um, 21,307 um2
-   * - top's cells, netlist of record
-     - 7,442 um2 (33.4% of the strip)
-     - 7,442 um2 (34.9% of the strip)
-   * - top's cells, final database
-     - 7,658 um2 (34.3% of the strip)
-     - 35.9% of the strip at A's area
+   * - top's cells, netlist of record (run T17)
+     - 8,100 um2 (36.3% of the strip)
+     - 8,100 um2 (38.0% of the strip)
+   * - top's cells, final database (run T17)
+     - 8,268 um2 (37.1% of the strip)
+     - 38.8% of the strip at A's area
    * - M6 tracks over the partitions
      - 1,822
      - 1,725
@@ -1016,9 +1016,10 @@ partitions, the top's cross-trigger registers and the grid.
 The top's netlist of record was written in A's clock stage, after A's port
 buffers, repair buffers, clock tree and delay buffers had gone in. A's clock
 stage needs every partition's clock pin on the clock port's net. B's top
-floorplan therefore takes every buffer out of the netlist, 6,503 in all,
-synthesis buffers included, and the 392 dummy loads of A's tree. That leaves
-6,321 um2 of the top's cells, against 7,442 um2 in the netlist of record. B's
+floorplan therefore takes every buffer out of the netlist, synthesis buffers
+included, and the dummy loads of A's tree. On run T15's netlist of record that
+was 6,503 buffers and 392 dummy loads, and left 6,321 um2 of the top's cells
+against 7,442 um2. B's
 own stages put in its buffers and its clock tree again. Read back from the flat
 netlists of record, instance names carry escaped hierarchy dividers
 (``u_capture\/u_bank0\/u_ram``), while A's databases have plain ones.
