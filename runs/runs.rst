@@ -375,6 +375,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `top_clock_a`_
+   * - T17
+     - lea_top
+     - GDS, sign-off (SIGNOFF OPEN, 24 checks pass)
+     - -86.2 (sign-off, 316 endpoints)
+     - -16,650 (sign-off)
+     - -40.3 (sign-off, 237 endpoints)
+     - 1,097 (global route)
+     - 0 router, 0 DRC
+     - 8,268 (sign-off)
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

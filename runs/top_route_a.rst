@@ -396,3 +396,91 @@ chain to GDS. Next for the ECO: balance with each
 group's setup and hold slack in view rather than to one target, measure the
 tap buffers' routed delay before adding more, and repair slew in the route
 stage, where it can be routed in full.
+
+Run T17: core reset tree, shared clock trunk and the new wire estimate
+-----------------------------------------------------------------------
+
+T17 is the top built by ``make top-final`` from commit e5844cc, on the
+partition of run L12, with three changes against T15: the core reset tree
+with a stage in every region (specification, Clocks, resets and modes, and
+the RTL freeze table), the wire estimate set from T15's extracted nets
+(``runs/estimate_a.rst``), and the clock distribution tried in run T16
+(``runs/top_clock_a.rst``), with the repair limits of 250 ps and fanout 20 at
+placement. It ran at 8 threads in 1 h 36 min from synthesis, 63 min of it in
+the route stage. Two earlier starts at commits 689f1a4 and 17730d7 were
+stopped: the first to take in the held legalization, the second because the
+clock stage then held the trunk and the trees before they had ever been
+legalized (1,366 clock cells off the site grid, DPL-0033).
+
+The clock stage balanced the 128 groups to 613.7 to 632.4 ps at SS and 378.8
+to 397.2 ps at FF on the placement estimate, with 471 delay buffers and the
+top 10 ps later than the partitions at SS. On the global routes the groups
+spread from 630.5 to 718.6 ps, and the route stage's balance added 225 delay
+buffers to bring them to 709.2 to 728.0 ps at SS, but 451.2 to 485.2 ps at
+FF. Detailed routing ended with 0 violations after eight passes.
+
+Sign-off (``signoff run signoff/lea_top.toml --record``): SIGNOFF OPEN, 24
+checks passed, open slack, clocks, electrical and levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T15
+     - T17
+   * - setup at SS
+     - -147.9 ps, 160 endpoints
+     - -86.2 ps, 316 endpoints (292 from ``cap_tready``)
+   * - hold at FF
+     - -76.2 ps, 3,584 endpoints
+     - -40.3 ps, 237 endpoints
+   * - port skew at SS
+     - 92.9 ps (limit 44.4)
+     - 30.2 ps
+   * - clock slew at TT
+     - 151.4 ps on 153 pins
+     - 76.4 ps on 22 pins
+   * - pins over the slew limit at SS
+     - 2,557
+     - 58
+   * - clock arrival at the registers, SS
+     - mean 654 ps
+     - mean 719 ps, 692 to 750 ps
+   * - wire
+     - 791,636 um
+     - 824,369 um
+   * - routing, LVS, DRC, IR drop
+     - pass (IR 1.58%)
+     - pass (IR 1.59%)
+
+The reset paths that set T15's worst slack are gone. The worst setup paths
+now run from ``cap_tready`` into the 292 head registers of the readout
+buffer::
+
+    400.0 1073.5 ^ input external delay      (counted from the mean arrival, late derate)
+     26.8 1101.8 ^ hold20688/Y (BUFx2_ASAP7_75t_R)
+    ...
+    577.8 1466.6   clock network delay (propagated), capture (early derate)
+
+The input budget counts from the mean clock arrival with the late derate and
+the capturing register takes the early one, so at about 620 to 720 ps of
+insertion the derates take some 65 ps from the budget's setup side and as
+much from its hold side, where repair then puts about 100 ps of buffers on
+the input's stem. The 15 other setup misses run from ``xtrig_in`` to the
+cross-trigger outputs in the east margin. Hold at FF misses on scan inputs
+and on links between regions (57 merge leaf to branch, 55 readout stage to
+stage), because the route stage balanced the groups at SS only and they end
+34 ps apart at FF, and the stage has no hold repair after that balance.
+
+The worst slew pins (2,184 ps) are the far loads of one ``TIELOx1`` that holds
+a constant across the whole strip in ``u_reg_port``. The electrical check
+also finds 409 ports that meet a partition pin or logic with no buffer
+between, which T15's sign-off did not list under its open row.
+
+Flat timing (``make flat-timing`` on sign-off's netlists and SPEFs of L12 and
+T17): func SS setup -93.8 ps and hold -23.3 ps, func FF hold -40.9 ps, shift
+SS hold -7.0 ps and shift FF hold -13.0 ps. Among the 80 worst paths of each
+session, the only paths across the partition boundary are the scan inputs
+into the partitions' first scan flops. The target check passes every target
+(SLVT 4.66%, channels 5.896 to 6.040 um), and the scan shift simulation
+passes on the top's 145 chains.

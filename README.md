@@ -9,75 +9,103 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-This is revision A, and it is not signed off. The partition of record is
-routed to GDS from the current RTL with its scan chains and clock tree (run
-L10), and `make lane-final lane-views` rebuilds it exactly from a clean
-checkout. `signoff` on it says SIGNOFF OPEN: setup misses by 32.0 ps on two
-register-bus inputs and 40 pins exceed the slew limit, while hold, routing,
-LVS, clocks and the gate-level runs pass. The top has a readout stage above
-every partition since its global routing overflowed on the readout beats
-(DR16). It is routed to GDS with 0 router and DRC violations (run T15), and
-its sign-off (SIGNOFF OPEN, 24 checks pass) passes routing, LVS, DRC, IR
-drop, power and the constraint checks, but misses setup by 147.9 ps and hold
-by 76.2 ps, port skew and clock slew, and the slew limit on 2,557 pins. Flat
-timing over both final levels runs and finds the same misses. The top's ECO
-stage balances the clock tree again on the extracted wires and repairs setup
-and hold. On T15 it routed clean and cut hold at FF to -31.8 ps and port skew
-to 77.9 ps, but setup fell to -236.5 ps (run E5), so T15 stays the top of
-record and the ECO is not in the chain to GDS. `signoff/pending` lists every
-miss. The RTL froze at commit a9f9b13. The changes since, each with its
-reason, are listed in `doc/spec.rst` (RTL freeze): the Chien search, and in
-the top the readout stages, a 17th top scan chain and the ready inputs kept
-off clock-gate enables.
+This is revision A, and it is not signed off. Release 1.0 is not made:
+revision A misses sign-off at both levels and revision B is not routed.
 
-![lea_lane routed and filled, run L10](runs/lane_final_a.png)
+The partition of record is run L12, built by `make lane-final lane-views` from
+the committed scripts. Its sign-off (`signoff run signoff/lea_lane.toml`) says
+SIGNOFF OPEN with 26 checks passed: setup is met by 39.1 ps and hold by 1.5
+ps, and the only miss is 18 pins over the slew limit on one elastic-buffer net
+at SS (1 pin at TT and FF). The top of record is run T17, built by `make top-
+final` from the same checkout with a core reset tree that has a stage in every
+region, a clock trunk shared by the partitions and the top's registers of each
+region, and a wire estimate set from extracted nets (`runs/estimate_a.rst`,
+`runs/top_clock_a.rst`). Its sign-off says SIGNOFF OPEN with 24 checks passed,
+routing, LVS, DRC, IR drop, the constraint checks and port skew (30.2 ps,
+limit 44.4) among them. It misses setup at SS by 86.2 ps on 316 endpoints, 292
+of them the readout buffer's head behind `cap_tready`, hold at FF by 40.3 ps
+on 237 endpoints (scan inputs and links between regions), clock slew at TT on
+22 pins (76.4 ps) and the slew limit on 58 pins, worst on a constant net from
+one tie cell. T15 missed setup by 147.9 ps, hold by 76.2 ps on 3,584
+endpoints, port skew by 48 ps and the slew limit on 2,557 pins. Flat timing
+over L12 and T17 finds the same misses. `signoff/pending` lists every miss
+with its figure. The RTL froze at commit a9f9b13; the changes since, each with
+its reason, are listed in `doc/spec.rst` (RTL freeze), the last of them the
+core reset tree.
+
+Revision B is planned from revision A's netlists of record
+(`flow/revision_b.tcl`: 922 x 135.54 um, partitions at 407 rows and 54.9%),
+and its floorplan, global placement, pin check and sign-off configurations
+are written (`make b-*`); it has not been placed in full or routed.
+
+![lea_lane routed and filled, run L12](runs/lane_final_a.png)
 
 ## Targets
 
-Figures for `lea_lane` come from `signoff run signoff/lea_lane.toml` on the
-routed partition of run L10 (RTL and flow scripts of commit b4f7741), which
-`make` rebuilt with the same figures in a clean checkout of commit adb2be8,
-and for `lea_top` from the sign-off of run T15 or the runs named, as listed in
-`runs/runs.rst`. T14's clock stage ran the top scripts and RTL of commit
-3bc034e, T15 those of commit 0f443bf.
+Figures for `lea_lane` come from the sign-off of run L12 and for `lea_top`
+from the sign-off of run T17, both built and signed off in one checkout
+of commit e5844cc (the partition's stages ran there from commit 760a594 and its
+sign-off from commit e4df91e, whose partition files are the same), as
+`runs/runs.rst` lists. The bench changes after that commit (a1b81cd) ran on
+the RTL at both levels, with mutants and coverage, but not on the netlists.
+Revision B has no figures of its own yet.
 
-| target | specification | measured | run |
+| target | specification | measured, revision A | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane -32.0 ps (2 of 12,135 endpoints, register-bus inputs behind hold buffers); lea_top -147.9 ps (160 of 23,366 endpoints, from the core reset synchronizer to `xtrig_out`), 0.0 ps after its clock tree | L10 and T15 sign-off |
-| hold at FF | closes | lea_lane +5.9 ps; lea_top -76.2 ps (3,584 endpoints, inside the merge leaves), +8.1 ps after its clock tree | L10 and T15 sign-off |
-| cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L10 sign-off |
-| line rate, sustained workload | 100% | 100% | bench `test=workload`, L10 sign-off |
-| partition utilization | 50% (A), 55% (B) | 49.90% (A); B not built | L8, `make check-floorplan` |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um | T15, `flow/check_targets.tcl` on the final top |
-| SLVT share | at most 25% of cells | lea_lane 0.52%, lea_top 7.06% after Vt recovery (28.0% before) | L10, T15, `flow/check_targets.tcl` |
-| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off at lea_lane | L10 sign-off |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane port registers within 43.1 ps of the mean clock arrival (limit 44.4), the two inputs above miss; lea_top port registers within 92.9 ps (43 of 427 over) | L10 and T15 sign-off |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.71% (4.9 mV); lea_top 1.58% (11.1 mV) | L10 and T15 sign-off |
-| partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,298 placed with clock, hold and repair buffers | L10 sign-off |
-| top size | about 11,600 cells (plan) | 37,161 cells after synthesis with a readout stage above every partition (29,636 with one above every second) | `make top-synth` of commit 3bc034e |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top -86.2 ps (316 of 23,406 endpoints, 292 of them from `cap_tready`) | L12, T17 sign-off |
+| hold at FF | closes | lea_lane +1.5 ps (all corners); lea_top -40.3 ps (237 endpoints, scan inputs and links between regions) | L12, T17 sign-off |
+| cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L12 sign-off |
+| line rate, sustained workload | 100% | 100% | bench `test=workload`, L12 sign-off |
+| partition utilization | 50% (A), 55% (B) | 49.91% (A); B planned at 54.9%, not built | L12 `make check-targets-lane`; `flow/revision_b.tcl` |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um | T17, `make check-targets-top` |
+| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.66% | L12, T17, `flow/check_targets.tcl` |
+| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L12, T17 sign-off |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 30.2 ps of the mean clock arrival (limit 44.4); `cap_tready` and `xtrig_in` paths miss setup | L12, T17 sign-off |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38% (2.65 mV); lea_top 1.59% (11.1 mV) | L12, T17 sign-off |
+| partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,666 placed with clock, hold and repair buffers | L12 sign-off |
+| top size | about 11,600 cells (plan) | 37,207 cells after synthesis | `make top-synth` of commit e5844cc |
 
 ## Status
 
 Closed:
-- specification, interface and design review table (`doc/`)
+- specification, interface, integration notes and design review table (`doc/`), with the reviews of the top's clock distribution (DR17 to DR21) and of the revision B plan (DR22 to DR24)
 - Murphi models of the merge node and the stripper (`make model`, about 4 minutes)
 - Python reference model and generated cases (`model/`, `tests/cases/`)
-- RTL of both levels at full size: 8 partitions, 32 SRAMs; RTL freeze at commit a9f9b13, with the changes since and their reasons in `doc/spec.rst` (RTL freeze)
-- top-level testbench: every run passes on the RTL; mutants and coverage at both levels in CI (lea_lane 99.5% of lines and 98.8% of branches, mutants 96.7% and 90.0% in control logic, L10 sign-off)
+- RTL of both levels at full size: 8 partitions, 32 SRAMs
+- top-level testbench: every run passes on the RTL; mutants and coverage at both levels in CI (lea_lane 99.8% of lines and 99.4% of branches, 30 of 30 mutants; lea_top 99.8% and 99.5%, 29 of 30)
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
-- constraints for both levels and both modes
-- partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L10's sign-off passes placement, grid, size, structure, crossings, design, equivalence, parasitics, corners, macros, routing, LVS, DRC, IR drop, power, clocks (clock slew 50.7 ps at TT, port skew 43.1 ps), hold, `rtl`, the gate-level runs, bench, coverage and mutants
-- top back end to GDS (T15, 0 router and DRC violations, 791,635 um of wire): 24 um strip (DR15), readout stage above every partition (DR16), partitions on the M3 and M5 track grid, power grid to M9 with the bump feed points in `signoff/lea_top.toml`, a trunk that clocks the top's registers within 3 ps of the partitions' registers (T15), scan chains re-stitched along the tree's leaves
-- own checks: floorplan target check, scan shift simulation (both levels: the partition's 16 chains on L10, the top's 145 chains on the netlist of record of T15's clock stage), four-state reset check (DR6), target check (passes on L10's and T15's final databases: SLVT 0.52% and 7.06%, utilization 49.91%, macro placement, channels, margins on the track grid, pin sides) and flat timing, which runs on sign-off's netlists and SPEFs of L10 and T15 (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
+- constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
+- partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L12's sign-off passes every check but the slew limit
+- top back end to GDS (`make top-final`), with the shared clock trunk, the region trees and the clock balance on the placement estimate and again on the global routes
+- own checks: floorplan target check, scan shift simulation (the partition's 16 chains on L12, the top's 145 chains on the netlist of record of T17), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
+- hand-off views: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- lea_lane: setup -32.0 ps on two register-bus inputs and 40 pins over the slew limit (L10). A last repair round with slew repair (L11) left 5 slew pins but missed setup by 45.1 ps on a timestamp input, hold by 5.6 ps and port skew by 14.8 ps. The ECO stage stalled in detailed routing on L8 (E1) and on L10 (E3, about 775 violations in three rounds), and the clock reroute stage on L9 (E2); both stay out of the chain
-- lea_top: setup -147.9 ps, hold -76.2 ps, port skew 92.9 ps, clock slew 151.4 ps at TT and 2,557 pins over the slew limit on the routed top (T15); on the extracted wires the gated registers spread over 100 ps and the partitions' clock pins over 44 ps at SS. The ECO stage that balances them again (E5) gave hold -31.8 ps, port skew 77.9 ps and setup -236.5 ps (partition outputs and `cap_tready`, whose clocks the balance moved), and the route stage has no timing repair since it stalled in T14; the partition's OPEN verdict keeps `levels` open
-- flat timing on the final levels misses as the top does: setup -147.9 ps at SS, hold -76.2 ps at FF, and partition boundary paths down to -34.4 ps of hold at SS (T15 with L10)
-- revision B
-- five mutants survive at the two levels (`doc/verification.rst`), and the 128b/150b block hunt's move to the next word phase is not reached by any run
+- lea_lane: 18 pins over the slew limit at SS on one elastic-buffer net (L12)
+- lea_top: setup -86.2 ps (`cap_tready` into the readout buffer's head, where the derates on about 620 ps of insertion take some 65 ps of the input budget and hold buffers 100 ps more, and 15 cross-trigger output registers), hold -40.3 ps at FF, clock slew 76.4 ps at TT on 22 pins, 58 slew pins and 409 unbuffered ports (T17); the partition's OPEN verdict keeps `levels` open
+- flat timing on L12 and T17: setup -93.8 ps at SS, hold -40.9 ps at FF, -13.0 ps in shift mode
+- revision B: floorplan and global placement only; DR22 requires B's top to route globally with no overflow before its outline is handed off
+- release 1.0 and `signoff run --release`, which cannot pass while revision A is open
+- one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
+
+## Hand-off
+
+`make handoff` gathers the views for chip integration in `build/handoff/A`
+from the final databases of both levels and their sign-off, without running
+a flow stage. For the partition and the block it holds the GDS, LEF
+abstracts, netlists, pin placement tables, and Liberty and SPEF for SS, TT
+and FF. It also holds the constraints of each sign-off mode, the sign-off
+verdicts and figures with a copy of `runs/signoff.csv`, and a checksum of
+every file. It needs `make lane-final lane-views top-final` and `signoff run`
+at both levels first. It stops with the name of any missing input, and
+refuses a database or view that differs from the one sign-off judged.
+`make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
+`build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
+abstract check refusing a pin moved to another layer, and the hand-off
+refusing a GDS that sign-off did not judge. The chip team's notes are in
+`doc/integration.rst`.
 
 ## Tools
 
