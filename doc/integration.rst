@@ -5,7 +5,7 @@ These notes give what the chip team needs to place ``lea_top`` and connect it.
 Function, ports and registers are in the specification (Merzig-LEA
 specification) and the interface note (Merzig-LEA interface), and we do not
 repeat them here. The figures are those of record for revision A, from the
-partition of run L10 and the top of run T15 (Runs), read from their final
+partition of run L12 and the top of run T17 (Runs), read from their final
 databases and sign-off reports. Each table names the run or file that its
 figures come from. Revision A is not signed off, and the last section lists
 what stays open.
@@ -61,7 +61,7 @@ only.
      - 6 um
      - 6 um
    * - source
-     - T15 and L10, final databases and sign-off
+     - T17 and L12, final databases and sign-off
      - Merzig-LEA specification, Floorplan
      - Merzig-LEA specification, Floorplan
 
@@ -77,7 +77,7 @@ multiple of 0.144 um nearest to 12 + 113 k um, which puts its M3 and M5 pins on
 the top's tracks. The plan for revision B keeps these x positions and the south
 margin and changes only the partitions' height. A partition's clock pin is on M5 at the
 middle of its north edge, 53.532 um from its west edge (``lea_lane.lef`` of
-L10).
+L12).
 
 Pins
 ----
@@ -87,10 +87,10 @@ straps described under Power. A signal pin is 0.4 um deep, on M3 (0.018 um
 wide) or M5 (0.024 um) on the north and south edges, and on M4 (0.024 um) or
 M6 (0.032 um) on the west and east edges. Where a group lists two layers, its
 pins mostly alternate between them. Positions are pin centres in the final database
-of T15 (``build/lea_top/final.odb``), x from the west edge and y from the
-south edge.
+of T17 (``build/lea_top/final.odb``), x from the west edge and y from the
+south edge. They are the same as in T15.
 
-.. list-table:: Die pins by edge, T15
+.. list-table:: Die pins by edge, T17
    :header-rows: 1
    :widths: 14 36 8 12 30
 
@@ -220,7 +220,7 @@ The south pins of lane ``k`` are ``ser_sym[20k+19:20k]``, ``ser_valid[k]``,
 straight under the partition's own pin, so its wire only crosses the south
 margin.
 
-.. list-table:: Partitions and their south pins, T15
+.. list-table:: Partitions and their south pins, T17
    :header-rows: 1
    :widths: 16 20 32 32
 
@@ -278,7 +278,7 @@ straps, which run the full height of the die, 85 for ``VDD`` and 86 for
 ``VSS``. A partition's supply pins are its own M5 straps, and it has nothing
 above M5. The top adds M6 and M7 straps over the whole die, with M6 landing on
 the partitions' M5 straps, and wide M8 and M9 straps that spread the bumps'
-current. No signal wire runs on M8 or M9 (T15 sign-off, wire length by layer).
+current. No signal wire runs on M8 or M9 (T17 sign-off, wire length by layer).
 
 .. list-table:: Power grid
    :header-rows: 1
@@ -377,7 +377,7 @@ At the planned height of revision B the same bump rows fit, since the last
 The 3% drop is shared as 1.0% inside the partition and 2.0% from the bumps to
 the partition's pins (Merzig-LEA specification, Power). Both analyses are
 static with ideal supplies, the partition's at its 36 M5 straps a rail and the
-top's at the feed points above. The two worst ``VSS`` figures add up to 2.29%.
+top's at the feed points above. The two worst ``VSS`` figures add up to 1.96%.
 
 .. list-table:: Static IR drop of record
    :header-rows: 1
@@ -391,28 +391,28 @@ top's at the feed points above. The two worst ``VSS`` figures add up to 2.29%.
      - run
    * - ``lea_lane``
      - ``VSS``
-     - 0.71% (4.94 mV)
-     - ``delaybuf_6_clk_core`` (70.632, 81.81)
+     - 0.38% (2.65 mV)
+     - ``delaybuf_6_clk_core`` (70.632, 80.19)
      - 1.0%
-     - L10
+     - L12
    * - ``lea_lane``
      - ``VDD``
-     - 0.22% (1.54 mV)
+     - 0.21% (1.45 mV)
      - ``clkbuf_leaf_2_clk_core`` (36.504, 63.18)
      - 1.0%
-     - L10
+     - L12
    * - ``lea_top``
      - ``VSS``
-     - 1.58% (11.1 mV)
+     - 1.59% (11.1 mV)
      - ``u_lane0`` (39.251, 38.597)
      - 2.0%
-     - T15
+     - T17
    * - ``lea_top``
      - ``VDD``
-     - 1.23% (8.59 mV)
+     - 1.22% (8.57 mV)
      - ``u_lane3`` (378.469, 38.73)
      - 2.0%
-     - T15
+     - T17
 
 .. list-table:: Power on the workload run at TT
    :header-rows: 1
@@ -423,32 +423,33 @@ top's at the feed points above. The two worst ``VSS`` figures add up to 2.29%.
      - run
    * - ``lea_lane``
      - 26.4 mW
-     - L10
+     - L12
    * - ``lea_top``, partitions included
-     - 220.6 mW
-     - T15
+     - 220.4 mW
+     - T17
 
 Clocks
 ------
 
-``clk_core`` enters on M5 at the centre of the north edge. A balanced trunk in
-the strip reaches each partition's clock pin and the top's own registers, and
-inside a partition the tree starts at that pin (Merzig-LEA specification,
-Clocks, resets and modes). ``clk_reg`` enters on M6 on the west edge and
-clocks the 90 registers of the register port's ``clk_reg`` side in the west
+``clk_core`` enters on M5 at the centre of the north edge. One balanced trunk
+in the strip reaches each partition's clock pin and, through a branch above
+each partition, the top's own registers of that region. Inside a partition the
+tree starts at its clock pin (Merzig-LEA specification, Clocks, resets and
+modes, and Top clock distribution). ``clk_reg`` enters on M6 on the west edge
+and clocks the 90 registers of the register port's ``clk_reg`` side in the west
 margin. The two clocks are asynchronous, and they meet only in the register
 port's synchronized handshake.
 
 The table gives each clock's insertion delay from the die pin to the register
 clock pins. An arrival is taken midway between its early and late values with
 the 5% derates, as sign-off measures the mean clock arrival. The top's own
-registers come from sign-off's timing facts of T15
+registers come from sign-off's timing facts of T17
 (``build/signoff/lea_top/timing/func/SS/sta.tsv`` and its TT and FF
 folders). The partitions' clock pins come from an OpenSTA session on
-sign-off's database and SPEF of T15, which reads ``arrival_min_rise`` and
+sign-off's database and SPEF of T17, which reads ``arrival_min_rise`` and
 ``arrival_max_rise`` at each partition's ``clk_core`` pin. The partition's
 inner latency is the mean register arrival after its clock pin, from the
-views of L10 (``build/lea_lane/views/lea_lane_clock_*.tcl``).
+views of L12 (``build/lea_lane/views/lea_lane_clock_*.tcl``).
 
 .. list-table:: Clock insertion delay (ps)
    :header-rows: 1
@@ -460,46 +461,58 @@ views of L10 (``build/lea_lane/views/lea_lane_clock_*.tcl``).
      - TT
      - FF
    * - ``clk_core``
-     - the top's 11,116 registers, mean
-     - 654.1
-     - 511.1
-     - 431.4
+     - the top's 11,136 registers, mean (T17)
+     - 719.3
+     - 557.9
+     - 465.9
    * - ``clk_core``
-     - the top's registers, earliest and latest
-     - 545.7 to 710.7
-     - 417.0 to 564.2
-     - 346.2 to 482.2
+     - the top's registers, earliest and latest (T17)
+     - 692.4 to 749.6
+     - 534.6 to 586.2
+     - 442.9 to 495.2
    * - ``clk_core``
-     - the partitions' clock pins
-     - 376.9 to 420.5
-     - 293.1 to 337.4
-     - 247.6 to 291.5
+     - the partitions' clock pins (T17)
+     - 487.4 to 501.9
+     - 380.1 to 394.7
+     - 319.1 to 334.3
    * - ``clk_core``
-     - a partition's registers from its clock pin, mean (L10)
-     - 227.3
-     - 173.4
-     - 142.7
+     - a partition's registers from its clock pin, mean (L12)
+     - 223.8
+     - 169.9
+     - 139.4
    * - ``clk_core``
-     - the partitions' registers, mean of each partition
-     - 604.2 to 647.8
-     - 466.5 to 510.8
-     - 390.3 to 434.2
+     - the partitions' registers, mean of each partition (T17 with L12)
+     - 711.2 to 725.7
+     - 550.0 to 564.6
+     - 458.5 to 473.7
    * - ``clk_reg``
-     - the 90 registers, mean
-     - 131.1
-     - 95.9
-     - 76.9
+     - the 90 registers, mean (T17)
+     - 133.5
+     - 97.2
+     - 77.8
    * - ``clk_reg``
-     - the registers, earliest and latest
-     - 129.1 to 133.5
-     - 93.9 to 98.1
-     - 75.1 to 79.2
+     - the registers, earliest and latest (T17)
+     - 132.0 to 135.2
+     - 95.8 to 99.8
+     - 76.5 to 80.4
 
-The clock stage balanced the partitions' registers against the top's within
-3 ps on placement estimates. On the extracted wires of T15 lane 1's clock pin is
-the earliest and lane 4's the latest, 43.6 ps apart at SS. The ECO stage that
-balances the tree again on the extracted wires is not in the chain to GDS (Open
-items).
+The clock stage of T17 balanced the 128 register groups, the partitions and the
+top's trees, to 613.7 to 632.4 ps at SS on the placement estimate. The route
+stage balanced them again on the global routes, to 709.2 to 728.0 ps at SS (Top
+clock tree and routing, revision A, Run T17). That balance is made at SS only,
+and at FF the groups end 451.2 to 485.2 ps, 34 ps apart. On the extracted wires
+lane 0's clock pin is the earliest at every corner. The latest is 14.5 ps later
+at SS (lane 6), 14.6 ps at TT and 15.2 ps at FF (lane 3).
+
+The partition's north inputs, which come from top registers, carry a minimum
+input delay of 15 ps in the partition's own constraints
+(``constraints/lea_lane.ports.sdc``, Merzig-LEA specification, Hold budgets at
+the partition boundary). The partition's hold repair counts on it, so a top
+register that drives a north input must not be clocked earlier than the
+partition's mean register arrival at FF. The top's balance aims its regions
+level with that arrival or later, and the top's hold repair closes the rest.
+Flat timing over L12 and T17 finds no path from a top register into a
+partition among the 80 worst of any session.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -507,8 +520,8 @@ Port budgets
 A budget is the time that the chip takes outside the block, counted from the
 clock edge at the mean arrival at the top's registers, not at the clock pin.
 The chip's clock therefore has to reach ``clk_core`` one mean insertion delay
-ahead of the registers outside that exchange data with the block, 654.1 ps at
-SS on T15. Every minimum delay is 0. Every input is driven by a
+ahead of the registers outside that exchange data with the block, 719.3 ps at
+SS on T17. Every minimum delay at the die pins is 0. Every input is driven by a
 ``BUFx4_ASAP7_75t_R``, and every output drives 10 fF. Setup and hold
 uncertainty are 27 and 8 ps, and every cell and net takes a 5% derate. The
 figures are in ``constraints/lea_top.ports.sdc``, and the reasons for them in
@@ -569,17 +582,22 @@ the specification (Merzig-LEA specification, Timing budgets).
      - 888.8 from the pin to the first synchronizer stage, no hold check
 
 The budgets hold as given only while the top's port registers are clocked
-within 44.4 ps of the mean arrival. On T15, 43 of the 427 port registers are
-not (Open items).
+within 44.4 ps of the mean arrival. On T17 all 426 ``clk_core`` port registers
+are, the farthest 30.2 ps from the mean at SS, 25.9 ps at TT and 24.5 ps at
+FF. The paths from ``cap_tready`` and ``xtrig_in`` still miss setup at SS
+(Open items).
 
 Resets and ts_sync
 ------------------
 
 Both resets are active low and asynchronous at the pins, and each is
-synchronized by three flip-flops in its own clock. They need no order between
-them. Either may be asserted alone or with the other, with the effects given
-in the interface note (Merzig-LEA interface, Resets). A reset must stay low for
-both of its lengths in the table.
+synchronized by three flip-flops in its own clock. The core reset's
+synchronizer stands beside the ``rst_core_n`` pin, and a tree of two register
+stages spreads its output, with a copy in every region of the strip and one for
+each partition's ``rst_n`` (Merzig-LEA specification, Clocks, resets and
+modes). The resets need no order between them. Either may be asserted alone or
+with the other, with the effects given in the interface note (Merzig-LEA
+interface, Resets). A reset must stay low for both of its lengths in the table.
 
 .. list-table:: Minimum reset lengths, Merzig-LEA interface, Resets
    :header-rows: 1
@@ -599,8 +617,10 @@ both of its lengths in the table.
      - 25 ns, set by the ``clk_reg`` cycles
 
 While ``rst_core_n`` is low the block ignores ``ser_``, ``xtrig_in`` and
-``ts_sync``, and from the fourth core edge after it falls ``cap_tvalid``,
+``ts_sync``, and from the sixth core edge after it falls ``cap_tvalid``,
 ``err_tvalid`` and ``xtrig_out`` stay low until the logic is out of reset.
+After ``rst_core_n`` rises, the top's registers take their first value out of
+reset at the sixth core edge and the partitions' at the seventh.
 
 ``ts_sync`` clears the 64-bit timestamp on a rising edge, after its own
 three-stage synchronizer in ``clk_core``. It must be high and low for at
@@ -641,19 +661,19 @@ chains.
    * - 14
      - ``[142:129]``
      - ``clk_core``
-     - 695, or 694 in chains 132, 136 and 140
+     - 696
      - two in each channel, ``scan_in`` on M5 and ``scan_out`` on M3
    * - 2
      - ``[144:143]``
      - ``clk_core``
-     - 695 and 694
+     - 696
      - east margin, x = 911.904 to 920.124, ``scan_in`` on M5 and ``scan_out`` on M3
 
-The partition's chains come from L10 (``build/lea_lane/reports/scan_chains.txt``)
-and the top's from T15's clock stage
+The partition's chains come from L12 (``build/lea_lane/reports/scan_chains.txt``)
+and the top's from T17's clock stage
 (``build/lea_top/reports/scan_chains_clock.txt``).
-The 32 partition chains of 363 and the twelve top chains of 695 come out
-inverted at ``scan_out``, and the others straight. The shift simulation
+The 32 partition chains of 363 come out inverted at ``scan_out``, and the
+others straight. The shift simulation
 lists each chain's length, inversion and first and last flip-flop in
 ``build/scanshift/lea_top/chains.txt``.
 
@@ -661,8 +681,8 @@ To shift, we run the ``shift`` mode. Both clocks run at 10 ns and ``scan_en``
 is high (``constraints/lea_top.shift.sdc``). ``scan_en`` is a static pin, and
 it is also the test enable of every clock gate, so the gates are open while it
 is high. Chain 128 shifts on ``clk_reg`` and every other chain on
-``clk_core``, so both clocks pulse. The longest chain holds 695 flip-flops, so
-a load takes 695 shift cycles, 6.95 us at 10 ns.
+``clk_core``, so both clocks pulse. The longest chain holds 696 flip-flops, so
+a load takes 696 shift cycles, 6.96 us at 10 ns.
 
 The scan shift simulation (``tests/scan/run.sh``, ``make scan-lane`` and
 ``make scan-top``) traces every chain from its ``scan_in`` through the scan
@@ -687,15 +707,15 @@ and must fail (``make scan-lane-bad``, in ``make ci``).
      - flip-flops
      - result
    * - ``lea_lane``
-     - scan-inserted netlist of record, L10
+     - scan-inserted netlist of record, L12
      - 16
      - 5,820
      - passes, 792 cycles
    * - ``lea_top``
-     - netlist of record of T15's clock stage, partitions included
+     - netlist of record of T17's clock stage, partitions included
      - 145
-     - 11,206 of the top's own
-     - passes, 1,454 cycles
+     - 11,226 of the top's own
+     - passes, 1,456 cycles
 
 The simulation runs on the netlists of record from placement and the clock
 stage. The hold buffers that later repair put into the chains are not in
@@ -715,56 +735,50 @@ rest in the README (Status).
      - figure
      - run
      - source
-   * - partition setup
-     - -32.0 ps at SS on ``rbus_wdata[1]`` and ``rbus_wdata[5]``, 2 of 12,135
-       endpoints
-     - L10
-     - ``signoff/pending``
    * - partition slew
-     - 40 pins over the 320 ps limit at SS, worst 429.9 ps. 29 pins at TT and
-       27 at FF.
-     - L10
+     - 18 pins over the 320 ps limit at SS on one elastic-buffer net, worst
+       673 ps at the input of a fanout buffer. 1 pin at TT and 1 at FF.
+     - L12
      - ``signoff/pending``
    * - top setup
-     - -147.9 ps at SS from the core reset synchronizer to the ``xtrig_out``
-       registers, 160 of 23,366 endpoints
-     - T15
+     - -86.2 ps at SS on 316 of 23,406 endpoints, 292 of them the readout
+       buffer's head registers from ``cap_tready`` and 15 cross-trigger
+       output registers from ``xtrig_in``
+     - T17
      - ``signoff/pending``
    * - top hold
-     - -76.2 ps at FF inside the merge leaves' queues, 3,584 endpoints, and
-       2 scan outputs by 0.6 ps
-     - T15
-     - ``signoff/pending``
-   * - port skew
-     - 92.9 ps at SS against 44.4 ps, on 43 of 427 port registers
-     - T15
+     - -40.3 ps at FF on 237 of 23,356 endpoints, scan inputs and links
+       between regions (merge leaves to branches, readout stages)
+     - T17
      - ``signoff/pending``
    * - clock slew
-     - 151.4 ps at TT against 60 ps, on 153 of 11,206 clock pins
-     - T15
+     - 76.4 ps at TT against 60 ps, on 22 of 11,226 clock pins, readout stage
+       registers
+     - T17
      - ``signoff/pending``
    * - top slew
-     - 2,557 pins over the 320 ps limit at SS, worst 1,598 ps on register
-       chain nets of ``u_reg_port``
-     - T15
+     - 58 pins over the 320 ps limit at SS, worst 2,184 ps at the far loads of
+       one tie cell that holds a constant across the strip in ``u_reg_port``
+     - T17
+     - ``signoff/pending``
+   * - unbuffered ports
+     - 409 ports meet a partition pin or logic with no buffer between, among
+       them ``scan_in`` and ``scan_out`` under the partitions
+     - T17
      - ``signoff/pending``
    * - levels
      - the partition's sign-off says OPEN, not PASS
-     - L10
+     - L12
      - ``signoff/pending``
    * - flat timing
-     - setup -147.9 ps at SS. Hold -56.7 ps at SS and -76.2 ps at FF in
-       ``func``, -16.2 ps at SS and -60.3 ps at FF in ``shift``. Partition
-       boundary paths down to -34.4 ps of hold at SS.
-     - T15 with L10
+     - setup -93.8 ps at SS. Hold -23.3 ps at SS and -40.9 ps at FF in
+       ``func``, -7.0 ps at SS and -13.0 ps at FF in ``shift``. The only
+       paths across the partition boundary among the worst are the scan
+       inputs into the partitions' first scan flip-flops.
+     - T17 with L12
      - ``signoff/pending``
-   * - ECO of the top
-     - hold -31.8 ps and port skew 77.9 ps, but setup -236.5 ps, so it is not
-       in the chain to GDS
-     - E5
-     - README (Status)
    * - revision B
-     - not built
+     - floorplan and global placement only, not routed
      -
      - README (Status)
    * - marker numbers
@@ -773,11 +787,11 @@ rest in the README (Status).
      -
      - README (Status)
    * - verification
-     - five mutants survive at the two levels, and no run reaches the
-       128b/150b block hunt's move to the next word phase
+     - one mutant survives at the top, a register-return bit that only a
+       counter past 2^31 sets
      -
      - README (Status)
 
 The hold misses in ``shift`` mean that the chains are not yet timed to shift
-at any clock rate. The port skew means that the port budgets above are not met
-on every port register.
+at any clock rate. Port skew and the partition's setup, open on T15 and L10,
+pass on T17 and L12.

@@ -1143,8 +1143,8 @@ Balance
 ~~~~~~~
 
 Every register group is brought to the same target at SS: the partitions'
-registers (the clock pin's arrival plus the partition's own latency, 227.3 ps
-at SS, 173.4 ps at TT and 142.7 ps at FF on the partition of record, run L10),
+registers (the clock pin's arrival plus the partition's own latency, 223.8 ps
+at SS, 169.9 ps at TT and 139.4 ps at FF on the partition of record, run L12),
 the free registers of each region, and the registers behind each clock gate.
 The target is the latest of the groups that have no delay buffers in front
 of them. Each group is brought to it with LVT ``BUFx2`` delay buffers, about
