@@ -385,6 +385,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      - 8,268 (sign-off)
      - `top_route_a`_
+   * - E6
+     - lea_top
+     - ECO on T17 (tie cells, slew and hold repair), stopped in detailed routing
+     - -86.2 (sign-off, before the ECO)
+     -
+     -
+     -
+     - 837 router at the start of the second round
+     -
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

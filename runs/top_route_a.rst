@@ -484,3 +484,24 @@ session, the only paths across the partition boundary are the scan inputs
 into the partitions' first scan flops. The target check passes every target
 (SLVT 4.66%, channels 5.896 to 6.040 um), and the scan shift simulation
 passes on the top's 145 chains.
+
+ECO run E6 on T17
+-----------------
+
+E6 ran the top's ECO stage (``make top-eco``), now without a clock balance:
+a tie cell for every load, slew repair to the library's limit and hold repair
+that may not cost setup, on T17's routed database and the flow's extraction::
+
+    [INFO RSZ-0042] Inserted 28 tie TIELOx1_ASAP7_75t_L instances.
+    [INFO RSZ-0042] Inserted 21 tie TIEHIx1_ASAP7_75t_L instances.
+    [INFO RSZ-0038] Inserted 10 buffers in 12 nets.
+    [INFO RSZ-0032] Inserted 312 hold buffers.
+    Eco: 366 cells more, 681 nets to route again
+
+Its first round of detailed routing went from 1,300 to 121 violations in two
+passes and then stopped on a scan input pin without an access point
+(DRT-1231, ``u_cap_read/g_west[3].u_stage/out_beat[217]/SI``). The second
+round, with that net's wires destroyed, started again at 837 violations. The
+run was stopped there to leave time for this session's records, so the ECO is
+not in the chain to GDS and T17 stays the top of record. Not known: whether
+the second round converges, and what sign-off says of the result.

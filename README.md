@@ -82,7 +82,7 @@ Closed:
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_lane: 18 pins over the slew limit at SS on one elastic-buffer net (L12)
-- lea_top: setup -86.2 ps (`cap_tready` into the readout buffer's head, where the derates on about 620 ps of insertion take some 65 ps of the input budget and hold buffers 100 ps more, and 15 cross-trigger output registers), hold -40.3 ps at FF, clock slew 76.4 ps at TT on 22 pins, 58 slew pins and 409 unbuffered ports (T17); the partition's OPEN verdict keeps `levels` open
+- lea_top: setup -86.2 ps (`cap_tready` into the readout buffer's head, where the derates on about 620 ps of insertion take some 65 ps of the input budget and hold buffers 100 ps more, and 15 cross-trigger output registers), hold -40.3 ps at FF, clock slew 76.4 ps at TT on 22 pins, 58 slew pins and 409 unbuffered ports (T17); the ECO stage with tie cells, slew and hold repair on T17 (E6) was stopped in its second round of detailed routing, so it is not in the chain; the partition's OPEN verdict keeps `levels` open
 - flat timing on L12 and T17: setup -93.8 ps at SS, hold -40.9 ps at FF, -13.0 ps in shift mode
 - revision B: floorplan and global placement only; DR22 requires B's top to route globally with no overflow before its outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
