@@ -189,7 +189,10 @@ in the last column.
        on the global routes. The top's own hold repair, which times the
        partitions by their views, closes what remains.
      - clock stage report (offset of the top's registers at SS and FF);
-       flat timing at FF, boundary paths (*open* until the closure run)
+       flat timing at FF, boundary paths: on T17 the top is 4.3 ps after
+       the partitions at FF at the clock stage, and no path from a top
+       register into a partition is among the 80 worst hold paths of flat
+       timing (L12 with T17)
    * - DR18
      - Clock slew at SS: a trunk buffer where the trunk splits drives two
        56.5 um runs and reaches 56.6 ps (LVT) or 63.7 ps (RVT) at their far
@@ -197,7 +200,8 @@ in the last column.
      - high
      - The buffers at the splits are ``BUFx16f``, every trunk and delay
        buffer is LVT, and each delay buffer stands at its load.
-     - sign-off's clock slew check (*open* until the closure run)
+     - sign-off's clock slew check: 76.4 ps at TT on 22 of 11,226 pins on
+       T17, readout stage registers (*open*)
    * - DR19
      - The plan's 15 ps a trunk stage counted only the wire. With the cells
        the seven stages take 290 to 370 ps at SS, and the insertion delay is
@@ -215,7 +219,8 @@ in the last column.
      - The north port cluster belongs wholly to the region west of the
        centre. The remaining hops across it (merge root and readout links of
        226 um or more, scan links) take hold repair.
-     - sign-off hold at FF in both modes (*open* until the closure run)
+     - sign-off hold at FF in both modes: T17 misses on 237 endpoints,
+       links between regions and scan inputs, 40.3 ps at worst (*open*)
    * - DR21
      - A single budget file counted from one mean arrival would be wrong at
        one of the two corners: the partition's mean arrival is 227.3 ps at
