@@ -84,7 +84,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_lane: 18 pins over the slew limit at SS on one elastic-buffer net (L12)
 - lea_top: setup -86.2 ps (`cap_tready` into the readout buffer's head, where the derates on about 620 ps of insertion take some 65 ps of the input budget and hold buffers 100 ps more, and 15 cross-trigger output registers), hold -40.3 ps at FF, clock slew 76.4 ps at TT on 22 pins, 58 slew pins and 409 unbuffered ports (T17); the ECO stage with tie cells, slew and hold repair on T17 (E6) was stopped in its second round of detailed routing, so it is not in the chain; the partition's OPEN verdict keeps `levels` open
 - flat timing on L12 and T17: setup -93.8 ps at SS, hold -40.9 ps at FF, -13.0 ps in shift mode
-- revision B: floorplan and global placement only; DR22 requires B's top to route globally with no overflow before its outline is handed off
+- revision B: floorplan and global placement only, and `make signoff` builds revision A alone; DR22 requires B's top to route globally with no overflow before its outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
@@ -104,7 +104,8 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. The chip team's notes are in
+refusing a GDS that sign-off did not judge. It was run on the databases of
+runs L10 and T15, not yet on L12 and T17. The chip team's notes are in
 `doc/integration.rst`.
 
 ## Tools
