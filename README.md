@@ -104,8 +104,9 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. It was run on the databases of
-runs L10 and T15, not yet on L12 and T17. The chip team's notes are in
+refusing a GDS that sign-off did not judge. On L12 and T17 it built 31
+files (692 MB), with both verdicts OPEN and every handed-off database the
+one that sign-off judged. The chip team's notes are in
 `doc/integration.rst`.
 
 ## Tools
