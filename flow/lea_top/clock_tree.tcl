@@ -161,6 +161,52 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -clk_nets [join $tree_nets " "]
 
+# FAR LEAVES
+# The builder's clusters do not keep to their diameter where a gated group is
+# spread along the strip. In run T17 one leaf buffer reached registers 55 um
+# away, 76 ps of clock slew at TT. Registers that far from their leaf buffer
+# get a buffer of the same cell at their centre, on the leaf's input net, so
+# that they stay at the same depth of the tree.
+set leaf_reach 30.0
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  set far {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > $leaf_reach} { lappend far $iterm }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
+  set leaf [$driver getInst]
+  set input_net [[$leaf findITerm A] getNet]
+  set name "clk_far_[incr split_leaves]"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set far_net [odb::dbNet_create $block ${name}_net]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $far_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    set sum_x [expr {$sum_x + $sink_x}]
+    set sum_y [expr {$sum_y + $sink_y}]
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+}
+puts "Clock: $split_leaves leaf buffers added for registers over $leaf_reach um from their leaf buffer"
+
 # The trunk and the trees are legalized once, so that every later
 # legalization can hold them where they stand.
 detailed_placement -max_displacement $legal_displacement

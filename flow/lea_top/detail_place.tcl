@@ -16,6 +16,13 @@ set block [ord::get_db_block]
 set_estimate_rc
 check_constrained
 
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant of a module. In run T17 one
+# of them drove loads across the whole strip, 2.18 ns of slew at the far end,
+# so every load gets a tie cell beside it.
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # A pin that leads straight to a partition's pin gets no buffer here: the
 # partition buffers it on its own side.

@@ -110,12 +110,48 @@ puts [format "Clock: %d delay buffers on the global routes, groups from %s at th
 report_stage clock_balance
 write_db $level_dir/results/6_0_global_route.odb
 
-# NO REPAIR AFTER GLOBAL ROUTE
-# Timing repair after global routing is left out at the top. Slew repair took
-# the estimated setup slack from -102.7 to -357 ps, and setup repair in the
-# incremental route then made no progress in half an hour (run T14). The
-# clock stage met setup and hold on placement parasitics, and the routed top
-# is judged by sign-off on extracted wires.
+# REPAIR ON GLOBAL ROUTES
+# The estimate's wire RC now follows the extracted wires (class 1 of the
+# estimate record), so repair on the global routes is repair on the wires that
+# will be built. In run T14, before that, slew repair here took the estimated
+# setup slack from -102.7 to -357 ps.
+# The balance above moved the clock groups by up to 100 ps after the clock
+# stage had repaired hold, which left 237 hold misses at FF and, on the stem
+# of cap_tready, 105 ps of hold buffers that the head registers behind it did
+# not need (run T17). The clock stage's hold buffers are taken out and hold is
+# repaired again on these clocks, so that each buffer serves only loads that
+# miss.
+global_route -start_incremental
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [lindex [split [$inst getName] /] end]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend hold_buffers [$inst getName]
+  }
+}
+if {[llength $hold_buffers] > 0} {
+  remove_buffers [get_cells $hold_buffers]
+}
+puts "Route: [llength $hold_buffers] hold buffers of the clock stage taken out"
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+detailed_placement -max_displacement $legal_displacement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt
+global_connect
+estimate_parasitics -global_routing
+report_stage repair
+write_db $level_dir/results/6_0_global_route.odb
+
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route_hold.txt
 
