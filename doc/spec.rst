@@ -1139,6 +1139,14 @@ its clock gates, and each gate drives a tree over its own registers. The tree
 builder builds those trees (``clock_tree_synthesis -clk_nets``) and is given
 no net of the trunk.
 
+The tree builder's leaf clusters do not keep to their 40 um diameter where a
+gated group is spread along the strip. On run T17 one leaf buffer of a
+readout stage reached registers 55 um away, and their clock pins saw 76 ps of
+slew at TT. After the tree is built, every register more than 30 um from its
+leaf buffer moves to a new buffer of the same cell, placed at the centre of
+those registers and driven from the leaf buffer's input net, so that it stays
+at the same depth of the tree.
+
 Balance
 ~~~~~~~
 
@@ -1176,6 +1184,15 @@ nets are routed again. The aim is port registers within 44.4 ps of their
 mean at every corner and mode, which leaves room for the difference in
 scaling between corners, and clock slew at most 60 ps at TT at every pin of
 the tree.
+
+The second balance moves the groups after the clock stage has repaired hold.
+On run T17 it left the groups 34 ps apart at FF and 237 hold misses, while on
+the stem of ``cap_tready`` 105 ps of hold buffers from the clock stage stood
+in front of 288 head registers that had 65 ps of hold slack of their own. So
+the route stage takes the clock stage's hold buffers out after the balance,
+and repairs slew, setup and then hold on the global routes, where the
+estimate's wire resistance and capacitance follow the extracted wires. Each
+new hold buffer then drives only the loads that miss hold on the final clocks.
 
 Wire estimate
 ~~~~~~~~~~~~~

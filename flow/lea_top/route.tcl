@@ -21,6 +21,27 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 
+# HOLD BUFFERS OUT
+# remove_buffers strips every buffer of the design when its argument matches
+# nothing, so it is given the cells one by one, only when there are some, and
+# the count is checked after it. It keeps a few (48 of 1,662 on run T17's
+# clock stage).
+set block [ord::get_db_block]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match hold* [lindex [split [$inst getName] /] end]] && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend hold_buffers [string map {\\ {}} [$inst getName]]
+  }
+}
+set cells_before [llength [$block getInsts]]
+if {[llength $hold_buffers] > 0} {
+  estimate_parasitics -placement
+  remove_buffers {*}[get_cells $hold_buffers]
+}
+set removed [expr {$cells_before - [llength [$block getInsts]]}]
+if {$removed > [llength $hold_buffers]} { error "remove_buffers took out $removed cells for [llength $hold_buffers] hold buffers" }
+puts "Route: $removed of [llength $hold_buffers] hold buffers of the clock stage taken out"
+
 # GLOBAL ROUTE
 # The tree's non-default rules are taken off. With overflow left, the router
 # drops them one clock net at a time and runs its extra iterations again for
@@ -118,21 +139,10 @@ write_db $level_dir/results/6_0_global_route.odb
 # The balance above moved the clock groups by up to 100 ps after the clock
 # stage had repaired hold, which left 237 hold misses at FF and, on the stem
 # of cap_tready, 105 ps of hold buffers that the head registers behind it did
-# not need (run T17). The clock stage's hold buffers are taken out and hold is
-# repaired again on these clocks, so that each buffer serves only loads that
-# miss.
+# not need (run T17). The clock stage's hold buffers are taken out before
+# global routing (below), and hold is repaired again on the balanced clocks,
+# so that each buffer serves only loads that miss.
 global_route -start_incremental
-set hold_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match hold* [lindex [split [$inst getName] /] end]] && [string match BUF* [[$inst getMaster] getName]]} {
-    lappend hold_buffers [$inst getName]
-  }
-}
-if {[llength $hold_buffers] > 0} {
-  remove_buffers [get_cells $hold_buffers]
-}
-puts "Route: [llength $hold_buffers] hold buffers of the clock stage taken out"
-estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
@@ -150,7 +160,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $level_d
 global_connect
 estimate_parasitics -global_routing
 report_stage repair
-write_db $level_dir/results/6_0_global_route.odb
+write_db $level_dir/results/6_0_repair.odb
 
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route_hold.txt
