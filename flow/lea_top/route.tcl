@@ -142,6 +142,12 @@ write_db $level_dir/results/6_0_global_route.odb
 # not need (run T17). The clock stage's hold buffers are taken out before
 # global routing (below), and hold is repaired again on the balanced clocks,
 # so that each buffer serves only loads that miss.
+# The balance's last incremental route ends on congestion, and no incremental
+# route can start after that (EST-0104 in the repair, run T18), so every net
+# is routed again first.
+global_route -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
+report_stage global_route_again
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
