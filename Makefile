@@ -256,7 +256,14 @@ $(TOP)/stamps/clock_tree: $(TOP)/results/4_detail_place.odb $(LANE_VIEWS) flow/l
 $(TOP)/results/5_clock_tree.odb: $(TOP)/stamps/clock_tree
 	$(call run,$(TOP),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(LANE)/views)
 
-$(TOP)/stamps/route: $(TOP)/results/5_clock_tree.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/global_route: $(TOP)/results/5_clock_tree.odb flow/lea_top/global_route.tcl flow/lea_top/clock_cells.tcl \
+  $(LANE_VIEWS) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/results/6_0_global_route.odb: $(TOP)/stamps/global_route
+	$(call run,$(TOP),flow/lea_top/global_route.tcl,global_route,VIEWS_DIR=$(LANE)/views)
+
+$(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/6_route.odb: $(TOP)/stamps/route
@@ -777,7 +784,14 @@ $(TOP_B)/stamps/clock_tree: $(TOP_B)/results/4_detail_place.odb $(B_VIEW_FILES) 
 $(TOP_B)/results/5_clock_tree.odb: $(TOP_B)/stamps/clock_tree
 	$(call run,$(TOP_B),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(B_VIEWS) KEEP_SCAN_ORDER=1)
 
-$(TOP_B)/stamps/route: $(TOP_B)/results/5_clock_tree.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
+$(TOP_B)/stamps/global_route: $(TOP_B)/results/5_clock_tree.odb flow/lea_top/global_route.tcl flow/lea_top/clock_cells.tcl \
+  $(B_VIEW_FILES) $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/6_0_global_route.odb: $(TOP_B)/stamps/global_route
+	$(call run,$(TOP_B),flow/lea_top/global_route.tcl,global_route,VIEWS_DIR=$(B_VIEWS))
+
+$(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/6_route.odb: $(TOP_B)/stamps/route
