@@ -855,20 +855,20 @@ b-check-pins-bad: $(LANE_B)/results/2_floorplan.odb $(A_LANE_RECORD) $(B_PIN_INP
 # GLOBAL ROUTING OF B'S TOP
 # B's outline is handed off only once B's top routes globally with no
 # overflow (design review, DR22). The figure is the total overflow of the
-# route stage's first global route.
-B_ROUTE_LOG ?= $(TOP_B)/logs/route.log
+# global route stage's first global route.
+B_ROUTE_LOG ?= $(TOP_B)/logs/global_route.log
 
 b-top-overflow: $(CURDIR)/$(B_ROUTE_LOG)
 	@overflow=$$(awk '/Final congestion report/ { report = 1 } report && $$1 == "Total" { print $$NF; exit }' $<); \
 	test -n "$$overflow" || { echo "Error: $(B_ROUTE_LOG) holds no congestion report"; exit 1; }; \
 	echo "Check overflow: $$overflow after global routing in $(B_ROUTE_LOG)"; test "$$overflow" -eq 0
 
-# The gate must refuse A's top of record, which ended global routing with 930 overflows.
-b-top-overflow-bad: $(CURDIR)/$(TOP)/logs/route.log
+# The gate must refuse A's top of record, which ended global routing with 901 overflows (run T18).
+b-top-overflow-bad: $(CURDIR)/$(TOP)/logs/global_route.log
 	@mkdir -p $(B_PINS)
-	@if $(MAKE) --no-print-directory b-top-overflow B_ROUTE_LOG=$(TOP)/logs/route.log > $(B_PINS)/overflow_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory b-top-overflow B_ROUTE_LOG=$(TOP)/logs/global_route.log > $(B_PINS)/overflow_bad.log 2>&1; then \
 	  echo "the overflow gate passed A's top"; exit 1; fi
-	@grep -q '^Check overflow: 930 after global routing' $(B_PINS)/overflow_bad.log || \
+	@grep -q '^Check overflow: 901 after global routing' $(B_PINS)/overflow_bad.log || \
 	  { echo "the overflow gate failed for another reason"; cat $(B_PINS)/overflow_bad.log; exit 1; }
 	@grep '^Check overflow' $(B_PINS)/overflow_bad.log
 

@@ -23,20 +23,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # REPAIR ON GLOBAL ROUTES
 # The estimate's wire RC now follows the extracted wires (class 1 of the
 # estimate record), so repair on the global routes is repair on the wires that
-# will be built. In run T14, before that, slew repair here took the estimated
-# setup slack from -102.7 to -357 ps.
+# will be built.
 # The global route stage's balance moves the clock groups by up to 100 ps
-# after the clock stage has repaired hold. That left 237 hold misses at FF and,
-# on the stem
-# of cap_tready, 105 ps of hold buffers that the head registers behind it did
-# not need (run T17). The clock stage's hold buffers are taken out before
+# after the clock stage has repaired hold. That left 237 hold misses at FF
+# and, on the stem of cap_tready, 105 ps of hold buffers that the head
+# registers behind it did not need (run T17). The clock stage's hold buffers are taken out before
 # global routing, and hold is repaired here on the balanced clocks, so that
 # each buffer serves only loads that miss.
 #
 # The repair runs in a session of its own. In the session of the balance,
 # whose delay buffers go in and out of the netlist, the resizer stopped on
-# EST-0104 (inconsistent parasitics state) twice in run T18, while a fresh
-# session on the balanced database repaired. The router keeps no routes in
+# EST-0104 (inconsistent parasitics state) twice in run T18, and in a fresh
+# session on the balanced database it started. The router keeps no routes in
 # the database, so every net is routed again first.
 set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2 $m2_adjustment
@@ -45,8 +43,9 @@ set_global_routing_layer_adjustment M6-M7 $top_adjustment
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair_start.rpt
 estimate_parasitics -global_routing
 report_stage global_route_again
+# Slew repair is left to the placement and clock stages. Here repair_design
+# had not passed the first of 50,773 nets after 25 minutes (run T18).
 global_route -start_incremental
-repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 set fixed {}
