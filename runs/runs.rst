@@ -395,9 +395,20 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 837 router at the start of the second round
      -
      - `top_route_a`_
+   * - LB1
+     - lea_lane (B)
+     - GDS, views, sign-off (SIGNOFF PASS, 28 checks pass)
+     - +81.7 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0 router, 0 DRC
+     - 4,470 (sign-off)
+     - `revision_b`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
 .. _top_route_a: top_route_a.rst
 .. _top_clock_a: top_clock_a.rst
+.. _revision_b: revision_b.rst

@@ -41,11 +41,18 @@ set_global_routing_layer_adjustment M2 $m2_adjustment
 set_global_routing_layer_adjustment M3-M5 $middle_adjustment
 set_global_routing_layer_adjustment M6-M7 $top_adjustment
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair_start.rpt
-estimate_parasitics -global_routing
+
+# The global routes' parasitics are read back as SPEF, as the ECO stage reads
+# the extracted ones. Repair on the live estimate made no progress: in run
+# T18 repair_design had not passed the first of 50,773 nets after 25 minutes,
+# and setup repair had not moved its 2 endpoints after 5.
+estimate_parasitics -global_routing -spef_file $level_dir/results/6_0_repair.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/results/6_0_repair_$corner.spef
+}
 report_stage global_route_again
-# Slew repair is left to the placement and clock stages. Here repair_design
-# had not passed the first of 50,773 nets after 25 minutes (run T18).
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
 set fixed {}

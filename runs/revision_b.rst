@@ -1,0 +1,76 @@
+Revision B runs
+===============
+
+Run LB1: the partition of revision B
+------------------------------------
+
+LB1 laid out revision A's partition netlist of record (``3_scan.v`` of run
+L12) in B's outline with ``make b-lane-final b-lane-views`` from commit
+cbeeefa (8 threads, 1 h 35 min, 68 min of it in detailed routing). No
+synthesis, scan swap or stitching ran. The floorplan copies every pin from
+L12's final database and moves the north pins down with the north edge::
+
+  Floorplan: 3618.8 um2 of cells, 5168.4 um2 of halo boxes, 407 rows, die 107.000 x 110.430 um, utilization 54.9%
+  Floorplan: capture banks at y = 24.144 um, error log and sideband RAMs at y = 46.128 um
+  Floorplan: pins copied from the record, 511 north moved down 6.210 um, 55 south, 0 east, 0 west
+
+The rest of the chain is A's partition stages unchanged. Global routing ended
+with no overflow, and detailed routing with no violation::
+
+  Stage repair3: 72.3 ps worst setup slack, 0.0 ps total
+  Vt: threshold 150 ps, 7141 swapped to LVT, 0 undone, SLVT 0.2%, worst setup 81.7 ps
+  Timing: hold at fast, worst slack 2.2 ps, total negative slack 0.0 ps
+
+``make b-check-pins-lane`` found every pin where A has it::
+
+  Check pins: 566 die pins and 0 partition pins against A, 511 north pins on the moved edges, die edge 6.210 um lower
+  Check pins: pass
+
+Sign-off (``signoff run signoff/lea_lane_b.toml --record``, in the same
+build) says SIGNOFF PASS with 28 checks passed. The frozen check holds the
+logic to A's netlist of record, and the equivalence check passes. The lock
+check had no locked limits to compare in that checkout, and the levels,
+antenna, rebuilt and faults checks had nothing to judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L12 (revision A)
+     - LB1 (revision B)
+   * - die
+     - 107 x 116.64 um (12,480 um2)
+     - 107 x 110.43 um (11,816 um2, goal 11,817)
+   * - setup at SS
+     - +39.1 ps
+     - +81.7 ps
+   * - hold at FF / SS
+     - +1.5 / +21.8 ps
+     - +6.5 / +19.7 ps
+   * - pins over the slew limit at SS
+     - 18
+     - 0
+   * - clock slew at TT
+     - 34.0 ps
+     - 34.7 ps
+   * - port skew
+     - 33.1 ps
+     - 27.1 ps
+   * - mean clock arrival at SS
+     - 252.1 ps
+     - 254.7 ps
+   * - IR drop
+     - 0.38%
+     - 0.33%
+   * - placed cells
+     - 30,666
+     - 30,825
+
+The slew miss of L12 (one fanout buffer driving a 40 um branch) did not
+come back in B, whose core is 6.2 um shorter. Its cause in A's flow is
+unchanged, so a rebuild of A may show it again.
+
+Not run on LB1: the floorplan target check, whose utilization target is
+revision A's 50%. B's 54.9% is the floorplan stage's own figure above. The
+partition's scan chains are those of A's netlist of record, which the scan
+shift simulation covers.
