@@ -42,16 +42,19 @@ set_global_routing_layer_adjustment M3-M5 $middle_adjustment
 set_global_routing_layer_adjustment M6-M7 $top_adjustment
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair_start.rpt
 
-# The global routes' parasitics are read back as SPEF, as the ECO stage reads
-# the extracted ones. Repair on the live estimate made no progress: in run
-# T18 repair_design had not passed the first of 50,773 nets after 25 minutes,
-# and setup repair had not moved its 2 endpoints after 5.
+# The global routes' parasitics are read back as SPEF, with the placement
+# estimate under them for the nets that the repair changes, so that no
+# incremental route runs inside the repair. With the router's incremental
+# mode open, repair made no progress in run T18: repair_design had not passed
+# the first of 50,773 nets after 25 minutes, on the live estimate and on the
+# SPEF alike, and setup repair had not moved its 2 endpoints after 5. The
+# changed nets are then routed with all the others.
 estimate_parasitics -global_routing -spef_file $level_dir/results/6_0_repair.spef
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/results/6_0_repair_$corner.spef
 }
 report_stage global_route_again
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
@@ -65,8 +68,8 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $legal_displacement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt
 global_connect
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage repair
 write_db $level_dir/results/6_0_repair.odb
