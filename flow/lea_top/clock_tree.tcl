@@ -187,7 +187,11 @@ foreach net [$block getNets] {
   if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
   set leaf [$driver getInst]
   set input_net [[$leaf findITerm A] getNet]
+  # A netlist of record that went through this stage already holds such names.
   set name "clk_far_[incr split_leaves]"
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name "${name}_b"
+  }
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
   set far_net [odb::dbNet_create $block ${name}_net]
   $far_net setSigType CLOCK
