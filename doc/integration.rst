@@ -4,11 +4,13 @@ Merzig-LEA integration notes
 These notes give what the chip team needs to place ``lea_top`` and connect it.
 Function, ports and registers are in the specification (Merzig-LEA
 specification) and the interface note (Merzig-LEA interface), and we do not
-repeat them here. The figures are those of record for revision A, from the
-partition of run L12 and the top of run T17 (Runs), read from their final
-databases and sign-off reports. Each table names the run or file that its
-figures come from. Revision A is not signed off, and the last section lists
-what stays open.
+repeat them here. The figures are those of revision A, from the partition of
+run L12 and the top of run T17 (Runs), read from their final databases and
+sign-off reports. Each table names the run or file that its figures come
+from. The top of record is now run T18, which kept T17's floorplan, pins and
+clock trunk. Its clock and timing figures are in its run record and in the
+last section, and the other tables have not been read again on T18.
+Revision A is not signed off, and the last section lists what stays open.
 
 Outline
 -------
@@ -16,9 +18,9 @@ Outline
 The block is a row of eight partitions (``lea_lane``, placed as ``u_lane0`` to
 ``u_lane7``) along the south edge, under a strip of the top's own logic along
 the north edge (Merzig-LEA specification, Floorplan). Revision A is built.
-Revision B is planned, and its figures of record will come from its own runs,
-which have not been made. For revision B the table gives the planned figures
-only.
+Of revision B the partition is built and signed off (run LB1), at the planned
+107 x 110.43 um, and the top is not, so for revision B the table gives the
+planned figures.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -741,30 +743,25 @@ rest in the README (Status).
      - L12
      - ``signoff/pending``
    * - top setup
-     - -86.2 ps at SS on 316 of 23,406 endpoints, 292 of them the readout
-       buffer's head registers from ``cap_tready`` and 15 cross-trigger
-       output registers from ``xtrig_in``
-     - T17
+     - -53.6 ps at SS on 33 of 23,406 endpoints: 14 scan inputs into the
+       partitions' ``scan_in`` pins in ``func`` mode, 11 cross-trigger
+       registers from ``xtrig_in``'s input register, 6 readout head
+       registers from ``cap_tready`` within 1.4 ps
+     - T18
      - ``signoff/pending``
    * - top hold
-     - -40.3 ps at FF on 237 of 23,356 endpoints, scan inputs and links
-       between regions (merge leaves to branches, readout stages)
-     - T17
-     - ``signoff/pending``
-   * - clock slew
-     - 76.4 ps at TT against 60 ps, on 22 of 11,226 clock pins, readout stage
-       registers
-     - T17
+     - -35.1 ps at FF on 67 of 23,356 endpoints, -43.8 ps at SS on 11, scan
+       inputs and links between regions
+     - T18
      - ``signoff/pending``
    * - top slew
-     - 58 pins over the 320 ps limit at SS, worst 2,184 ps at the far loads of
-       one tie cell that holds a constant across the strip in ``u_reg_port``
-     - T17
+     - 10 pins over the 320 ps limit at SS, worst 349 ps, none at TT or FF
+     - T18
      - ``signoff/pending``
    * - unbuffered ports
-     - 409 ports meet a partition pin or logic with no buffer between, among
-       them ``scan_in`` and ``scan_out`` under the partitions
-     - T17
+     - 363 ports meet a partition pin or logic with no buffer between, most
+       of them ``ser``, ``scan_in`` and ``scan_out`` under the partitions
+     - T18
      - ``signoff/pending``
    * - levels
      - the partition's sign-off says OPEN, not PASS
@@ -778,8 +775,8 @@ rest in the README (Status).
      - T17 with L12
      - ``signoff/pending``
    * - revision B
-     - floorplan and global placement only, not routed
-     -
+     - the partition passes sign-off (LB1), the top is not built
+     - LB1
      - README (Status)
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
@@ -793,5 +790,5 @@ rest in the README (Status).
      - README (Status)
 
 The hold misses in ``shift`` mean that the chains are not yet timed to shift
-at any clock rate. Port skew and the partition's setup, open on T15 and L10,
-pass on T17 and L12.
+at any clock rate. Port skew and clock slew pass on T18, and the partition's
+setup on L12.

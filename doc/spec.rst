@@ -1174,7 +1174,8 @@ them at FF. The top's paths into the partitions have about 300 ps to spare at
 SS, so the later top costs them nothing that matters.
 
 The balance is done twice: in the clock tree stage on the placement estimate,
-and again in the route stage on the global routes, before detailed routing.
+and again in the global route stage on the global routes, before detailed
+routing.
 On run T16 the groups that the placement estimate had within 36 ps spread
 over 110 ps on the global routes, because some branches were routed with
 detours that the estimate cannot see.
@@ -1189,10 +1190,13 @@ The second balance moves the groups after the clock stage has repaired hold.
 On run T17 it left the groups 34 ps apart at FF and 237 hold misses, while on
 the stem of ``cap_tready`` 105 ps of hold buffers from the clock stage stood
 in front of 288 head registers that had 65 ps of hold slack of their own. So
-the route stage takes the clock stage's hold buffers out after the balance,
-and repairs slew, setup and then hold on the global routes, where the
-estimate's wire resistance and capacitance follow the extracted wires. Each
-new hold buffer then drives only the loads that miss hold on the final clocks.
+the global route stage takes the clock stage's hold buffers out before it
+routes, and after the balance the route stage repairs slew, setup and then
+hold on the global routes' parasitics, where the estimate's wire resistance
+and capacitance follow the extracted wires. Each new hold buffer then drives
+only the loads that miss hold on the final clocks. On run T18 the head
+registers behind ``cap_tready`` came within 1.4 ps of setup, against 86 ps
+short on T17.
 
 Wire estimate
 ~~~~~~~~~~~~~

@@ -395,6 +395,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 837 router at the start of the second round
      -
      - `top_route_a`_
+   * - T18
+     - lea_top
+     - GDS, sign-off (24 checks pass, clocks pass)
+     - -53.6 (sign-off, 33 endpoints)
+     - -574 (sign-off)
+     - -35.1 (sign-off, 67 endpoints)
+     - 901 (global route)
+     - 0 router, 0 DRC
+     - 8,444 (sign-off)
+     - `top_route_a`_
    * - LB1
      - lea_lane (B)
      - GDS, views, sign-off (SIGNOFF PASS, 28 checks pass)

@@ -505,3 +505,113 @@ round, with that net's wires destroyed, started again at 837 violations. The
 run was stopped there to leave time for this session's records, so the ECO is
 not in the chain to GDS and T17 stays the top of record. Not known: whether
 the second round converges, and what sign-off says of the result.
+
+Run T18: tie cells, far clock leaves and repair after the balance
+------------------------------------------------------------------
+
+T18 rebuilt the top from detailed placement with ``make top-final`` on the
+partition of run L12. Its stages ran from commits 1ba0251 (placement and
+clock tree) and 442d458 (global route and route), at 8 threads. Each change
+answers a cause read on T17:
+
+- Placement gives every load of a constant its own tie cell
+  (``repair_tie_fanout``, 28 ``TIELOx1`` and 21 ``TIEHIx1``), against the one
+  tie cell that held a constant across the strip.
+- After the tree is built, registers more than 30 um from their leaf buffer
+  move to a new buffer of the same cell at their centre, at the same depth
+  (38 leaves split), against the 55 um leaf that gave 76 ps of clock slew.
+- The clock stage's hold buffers (1,661 of 1,662) are taken out before
+  global routing, and a new stage after the balance repairs slew, setup and
+  hold on the global routes. On T17, 105 ps of hold buffers stood on the stem
+  of ``cap_tready`` in front of 288 head registers that had 65 ps of hold
+  slack of their own, and the balance left the groups 34 ps apart at FF
+  with no hold repair after it.
+
+Four starts were stopped before the one of record. Inside the balance's
+session the resizer stopped on ``EST-0104`` (inconsistent parasitics state)
+twice, so global routing and the balance became a stage of their own
+(``flow/lea_top/global_route.tcl``). In a fresh session with the router's
+incremental mode open, ``repair_design`` had not passed the first of 50,773
+nets after 25 minutes, on the live estimate and on the routes' SPEF alike.
+The repair now reads the global routes' SPEF over the placement estimate
+with no incremental route open, and every net is routed again after it::
+
+    Route: 1661 of 1662 hold buffers of the clock stage taken out
+    Clock: 201 delay buffers on the global routes, groups from 678.2 to 704.3 ps at the slow corner and 422.1 to 464.3 ps at the fast corner
+    Stage global_route_again: -33.3 ps worst setup slack, -49.5 ps total
+    [INFO RSZ-0038] Inserted 102 buffers in 64 nets.
+    [INFO RSZ-0046] Found 3992 endpoints with hold violations.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 2288 hold buffers.
+    Stage repair: -63.6 ps worst setup slack, -628.8 ps total
+
+Detailed routing took 50 minutes to 0 violations (28,439 after the first
+pass). The global route stage took 5 min and the route stage 62 min.
+
+Sign-off (``signoff run signoff/lea_top.toml --record``): 24 checks passed.
+Clocks now pass, so the run ends SIGNOFF FAIL only on the pending row that
+no longer matches, which is removed. Slack, electrical and levels stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T17
+     - T18
+   * - setup at SS
+     - -86.2 ps, 316 endpoints
+     - -53.6 ps, 33 endpoints
+   * - hold at FF / SS
+     - -40.3 ps, 237 endpoints / -26.7 ps
+     - -35.1 ps, 67 endpoints / -43.8 ps, 11 endpoints
+   * - clock slew at TT
+     - 76.4 ps on 22 pins
+     - 53.8 ps (limit 60)
+   * - port skew
+     - 30.2 ps
+     - 24.0 ps (limit 44.4)
+   * - mean clock arrival at SS
+     - 719 ps
+     - 709 ps
+   * - pins over the slew limit at SS / TT / FF
+     - 58 / 15 / 15
+     - 10 / 0 / 0, worst 349 ps
+   * - ports without a buffer
+     - 409
+     - 363
+   * - placed cells
+     - 48,493
+     - 50,668
+   * - routing, LVS, DRC, IR drop
+     - pass (IR 1.59%)
+     - pass (IR 1.59%)
+
+The 292 head registers behind ``cap_tready`` now miss by 1.4 ps at most (6
+of them). The worst setup misses are 14 scan inputs into the partitions'
+``scan_in`` pins in ``func`` mode (-53.6 ps). Those die pins stand under the
+partitions, where the south margin has no row, so the hold buffers that
+their hold check needs are placed in the strip and drive over 100 um of wire
+back to the pin::
+
+    0.4444    1.2046 ^ input external delay
+    0.0572    1.2618 ^ scan_in[53] (in)
+    0.0551    1.3169 ^ hold26230/Y (BUFx2_ASAP7_75t_R)
+    0.0869    1.4038 ^ hold23544/Y (BUFx2_ASAP7_75t_R)        22.9 fF
+    0.0291    1.4328 ^ u_lane3/scan_in[5] (lea_lane)
+
+The same missing rows leave 363 ports without a buffer. The 11 cross-trigger
+misses (-47.5 ps) run from the east input register ``in_q`` over about 440
+um to the matrix. Hold misses at FF are scan inputs into the top's own scan
+flops and links between regions, which the repair left within its 10 ps
+margin.
+
+Flat timing (``make flat-timing`` on sign-off's netlists and SPEFs of L12
+and T18): func SS setup -110.5 ps and hold -39.8 ps, func FF hold -35.6 ps,
+shift SS hold -25.4 ps and shift FF hold -23.4 ps. The worst setup paths run
+from the scan inputs through the top's far hold buffers into the partitions'
+first scan flops in ``func`` mode, then come the cross-trigger path and two
+south lane inputs into lane 3 (-39.7 and -22.6 ps). The worst hold paths are
+scan inputs into the top's own scan flops. The target check passes every
+target (SLVT 4.69%, channels 5.896 to 6.040 um, clock skew at the registers
+61.9 ps at SS and 47.9 ps at FF), and the scan shift simulation passes on the
+top's 145 chains of T18's netlist of record.

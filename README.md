@@ -9,59 +9,60 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-This is revision A, and it is not signed off. Release 1.0 is not made:
-revision A misses sign-off at both levels and revision B is not routed.
+Neither revision is signed off, and release 1.0 is not made. Revision B's
+partition is: run LB1 says SIGNOFF PASS. Revision A misses sign-off at its
+top and its partition, and revision B's top is not routed.
 
-The partition of record is run L12, built by `make lane-final lane-views` from
-the committed scripts. Its sign-off (`signoff run signoff/lea_lane.toml`) says
-SIGNOFF OPEN with 26 checks passed: setup is met by 39.1 ps and hold by 1.5
-ps, and the only miss is 18 pins over the slew limit on one elastic-buffer net
-at SS (1 pin at TT and FF). The top of record is run T17, built by `make top-
-final` from the same checkout with a core reset tree that has a stage in every
-region, a clock trunk shared by the partitions and the top's registers of each
-region, and a wire estimate set from extracted nets (`runs/estimate_a.rst`,
-`runs/top_clock_a.rst`). Its sign-off says SIGNOFF OPEN with 24 checks passed,
-routing, LVS, DRC, IR drop, the constraint checks and port skew (30.2 ps,
-limit 44.4) among them. It misses setup at SS by 86.2 ps on 316 endpoints, 292
-of them the readout buffer's head behind `cap_tready`, hold at FF by 40.3 ps
-on 237 endpoints (scan inputs and links between regions), clock slew at TT on
-22 pins (76.4 ps) and the slew limit on 58 pins, worst on a constant net from
-one tie cell. T15 missed setup by 147.9 ps, hold by 76.2 ps on 3,584
-endpoints, port skew by 48 ps and the slew limit on 2,557 pins. Flat timing
-over L12 and T17 finds the same misses. `signoff/pending` lists every miss
-with its figure. The RTL froze at commit a9f9b13; the changes since, each with
-its reason, are listed in `doc/spec.rst` (RTL freeze), the last of them the
-core reset tree.
+The partition of record for revision A is run L12, built by `make lane-final
+lane-views` from the committed scripts. Its sign-off (`signoff run
+signoff/lea_lane.toml`) says SIGNOFF OPEN with 26 checks passed: setup is met
+by 39.1 ps and hold by 1.5 ps, and the only miss is 18 pins over the slew
+limit on one elastic-buffer net at SS (1 pin at TT and FF). The top of record
+is run T18, built by `make top-final` on L12. Against T17 it gives every load
+of a constant its own tie cell, splits clock leaves that reach over 30 um,
+and takes the clock stage's hold buffers out so that hold is repaired on the
+global routes after the clock balance (`runs/top_route_a.rst`). Its sign-off
+passes 24 checks, the clock checks among them (clock slew 53.8 ps at TT, port
+skew 24.0 ps), with routing, LVS, DRC and IR drop. It misses setup at SS by
+53.6 ps on 33 endpoints (scan inputs into the partitions in `func` mode, and
+the cross-trigger path from the east input register), hold at FF by 35.1 ps
+on 67 endpoints, the slew limit on 10 pins at SS, and a buffer at 363 ports.
+T17 missed setup by 86.2 ps on 316 endpoints and hold by 40.3 ps on 237.
+`signoff/pending` lists every miss with its figure. The RTL froze at commit
+a9f9b13; the changes since, each with its reason, are listed in
+`doc/spec.rst` (RTL freeze), the last of them the core reset tree.
 
 Revision B is planned from revision A's netlists of record
-(`flow/revision_b.tcl`: 922 x 135.54 um, partitions at 407 rows and 54.9%),
-and its floorplan, global placement, pin check and sign-off configurations
-are written (`make b-*`); it has not been placed in full or routed.
+(`flow/revision_b.tcl`: 922 x 135.54 um, partitions at 407 rows and 54.9%).
+Its partition, run LB1 (`make b-lane-final b-lane-views`), passes sign-off
+with setup met by 81.7 ps and hold by 6.5 ps, and its pins match A's
+(`make b-check-pins-lane`, `runs/revision_b.rst`). B's top has not been
+routed.
 
 ![lea_lane routed and filled, run L12](runs/lane_final_a.png)
 
 ## Targets
 
-Figures for `lea_lane` come from the sign-off of run L12 and for `lea_top`
-from the sign-off of run T17, both built and signed off in one checkout
-of commit e5844cc (the partition's stages ran there from commit 760a594 and its
-sign-off from commit e4df91e, whose partition files are the same), as
-`runs/runs.rst` lists. The bench changes after that commit (a1b81cd) ran on
-the RTL at both levels, with mutants and coverage, but not on the netlists.
-Revision B has no figures of its own yet.
+Figures for `lea_lane` come from the sign-off of run L12 (stages from commit
+760a594, sign-off at commit e4df91e) and for `lea_top` from the sign-off of
+run T18, built and signed off in one checkout of commit 442d458 on L12's
+build, as `runs/runs.rst` lists. The top's clock stage changed after that
+commit only in how it names its far-leaf buffers, which revision B's top
+needed. Revision B's figures come from run LB1, built and signed off in one
+checkout of commit cbeeefa.
 
-| target | specification | measured, revision A | run |
+| target | specification | measured (revision A unless B is named) | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top -86.2 ps (316 of 23,406 endpoints, 292 of them from `cap_tready`) | L12, T17 sign-off |
-| hold at FF | closes | lea_lane +1.5 ps (all corners); lea_top -40.3 ps (237 endpoints, scan inputs and links between regions) | L12, T17 sign-off |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top -53.6 ps (33 of 23,406 endpoints: scan inputs into the partitions, the cross-trigger path from `xtrig_in`); B's lea_lane +81.7 ps | L12, T18, LB1 sign-off |
+| hold at FF | closes | lea_lane +1.5 ps (all corners); lea_top -35.1 ps (67 endpoints, scan inputs and links between regions); B's lea_lane +6.5 ps | L12, T18, LB1 sign-off |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L12 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L12 sign-off |
-| partition utilization | 50% (A), 55% (B) | 49.91% (A); B planned at 54.9%, not built | L12 `make check-targets-lane`; `flow/revision_b.tcl` |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um | T17, `make check-targets-top` |
-| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.66% | L12, T17, `flow/check_targets.tcl` |
-| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L12, T17 sign-off |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 30.2 ps of the mean clock arrival (limit 44.4); `cap_tready` and `xtrig_in` paths miss setup | L12, T17 sign-off |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38% (2.65 mV); lea_top 1.59% (11.1 mV) | L12, T17 sign-off |
+| partition utilization | 50% (A), 55% (B) | 49.91% (A); 54.9% (B, floorplan stage, netlist of record) | L12 `make check-targets-lane`; LB1 floorplan log |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um | T18, `make check-targets-top` |
+| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.7%; B's lea_lane 0.2% | L12, T18, LB1, `flow/vt_recovery.tcl` |
+| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L12, T18 sign-off |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 24.0 ps of the mean clock arrival (limit 44.4); the `cap_tready` head misses by 1.4 ps at most, the `xtrig_in` path by 47.5 ps | L12, T18 sign-off |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38% (2.65 mV); lea_top 1.59%; B's lea_lane 0.33% | L12, T18, LB1 sign-off |
 | partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,666 placed with clock, hold and repair buffers | L12 sign-off |
 | top size | about 11,600 cells (plan) | 37,207 cells after synthesis | `make top-synth` of commit e5844cc |
 
@@ -76,15 +77,17 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L12's sign-off passes every check but the slew limit
-- top back end to GDS (`make top-final`), with the shared clock trunk, the region trees and the clock balance on the placement estimate and again on the global routes
-- own checks: floorplan target check, scan shift simulation (the partition's 16 chains on L12, the top's 145 chains on the netlist of record of T17), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain
+- top back end to GDS (`make top-final`), with the shared clock trunk, the region trees, far leaves split, the clock balance on the placement estimate and again on the global routes, and hold repaired after that balance; T18's sign-off passes the clock checks
+- revision B's partition (`make b-lane-final b-lane-views`): run LB1 says SIGNOFF PASS, and its pins match revision A's
+- own checks: floorplan target check, scan shift simulation (the partition's 16 chains on L12, the top's 145 chains on the netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of revision A
 - hand-off views: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- lea_lane: 18 pins over the slew limit at SS on one elastic-buffer net (L12)
-- lea_top: setup -86.2 ps (`cap_tready` into the readout buffer's head, where the derates on about 620 ps of insertion take some 65 ps of the input budget and hold buffers 100 ps more, and 15 cross-trigger output registers), hold -40.3 ps at FF, clock slew 76.4 ps at TT on 22 pins, 58 slew pins and 409 unbuffered ports (T17); the ECO stage with tie cells, slew and hold repair on T17 (E6) was stopped in its second round of detailed routing, so it is not in the chain; the partition's OPEN verdict keeps `levels` open
-- flat timing on L12 and T17: setup -93.8 ps at SS, hold -40.9 ps at FF, -13.0 ps in shift mode
-- revision B: floorplan and global placement only, and `make signoff` builds revision A alone; DR22 requires B's top to route globally with no overflow before its outline is handed off
+- lea_lane: 18 pins over the slew limit at SS on one elastic-buffer net (L12); the same flow gave none in revision B (LB1)
+- lea_top: setup -53.6 ps at SS (14 scan inputs into the partitions in `func` mode, whose hold buffers stand in the strip over 100 um from their pins because no row lies under the partitions, and 11 cross-trigger registers from the east input register), hold -35.1 ps at FF on 67 endpoints, 10 slew pins at SS and 363 ports without a buffer, most of them under the partitions (T18); the partition's OPEN verdict keeps `levels` open. The fix in view for the ports under the partitions is a row of cells in the south margin, a floorplan change that needs its review first
+- the top's ECO stage (E6) is not in the chain: its detailed routing did not finish on T17
+- flat timing on L12 and T18: setup -110.5 ps at SS (scan inputs into the partitions' first scan flops in `func` mode, then the cross-trigger path), hold -39.8 ps at SS and -35.6 ps at FF, -25.4 ps in shift mode
+- revision B's top: not built; `make signoff` builds revision A alone; DR22 requires B's top to route globally with no overflow before its outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
@@ -106,7 +109,7 @@ refuses a database or view that differs from the one sign-off judged.
 abstract check refusing a pin moved to another layer, and the hand-off
 refusing a GDS that sign-off did not judge. On L12 and T17 it built 31
 files (692 MB), with both verdicts OPEN and every handed-off database the
-one that sign-off judged. The chip team's notes are in
+one that sign-off judged. It has not been run on T18. The chip team's notes are in
 `doc/integration.rst`.
 
 ## Tools
