@@ -54,7 +54,7 @@ checkout of commit cbeeefa.
 | target | specification | measured (revision A unless B is named) | run |
 |---|---|---|---|
 | clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top -53.6 ps (33 of 23,406 endpoints: scan inputs into the partitions, the cross-trigger path from `xtrig_in`); B's lea_lane +81.7 ps | L12, T18, LB1 sign-off |
-| hold at FF | closes | lea_lane +1.5 ps (all corners); lea_top -35.1 ps (67 endpoints, scan inputs and links between regions); B's lea_lane +6.5 ps | L12, T18, LB1 sign-off |
+| hold at FF | closes | lea_lane +1.5 ps (all corners); lea_top -35.1 ps at FF on 67 endpoints and -43.8 ps at SS on 11 (scan inputs and links between regions); B's lea_lane +6.5 ps | L12, T18, LB1 sign-off |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L12 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L12 sign-off |
 | partition utilization | 50% (A), 55% (B) | 49.91% (A); 54.9% (B, floorplan stage, netlist of record) | L12 `make check-targets-lane`; LB1 floorplan log |
