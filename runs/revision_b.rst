@@ -74,3 +74,23 @@ Not run on LB1: the floorplan target check, whose utilization target is
 revision A's 50%. B's 54.9% is the floorplan stage's own figure above. The
 partition's scan chains are those of A's netlist of record, which the scan
 shift simulation covers.
+
+Run TB1: the top of revision B, unfinished
+------------------------------------------
+
+TB1 started ``make b-top-final`` on LB1's views and revision A's top
+netlist of record from T18's clock stage. Its first start stopped in the
+clock stage, where a far-leaf buffer's name was already in A's netlist
+(fixed in ``flow/lea_top/clock_tree.tcl``). The second start reached
+detailed routing before this record was written, with the figures below, and
+has no sign-off yet::
+
+    Floorplan: pins copied from the record, 362 north moved down 7.290 um, 466 south, 16 east, 87 west
+    Route: 2180 of 2180 hold buffers of the clock stage taken out
+    Stage global_route: -68.5 ps worst setup slack, -172.5 ps total
+    Stage global_route_again: -208.6 ps worst setup slack, -4982.0 ps total
+    [INFO RSZ-0032] Inserted 1449 hold buffers.
+    Stage repair: -110.0 ps worst setup slack, -8462.3 ps total
+
+Its first global route ended with 1,032 overflows (A's T18 with 901), so the
+overflow gate that DR22 sets before B's outline is handed off refuses it.

@@ -549,8 +549,11 @@ Detailed routing took 50 minutes to 0 violations (28,439 after the first
 pass). The global route stage took 5 min and the route stage 62 min.
 
 Sign-off (``signoff run signoff/lea_top.toml --record``): 24 checks passed.
-Clocks now pass, so the run ends SIGNOFF FAIL only on the pending row that
-no longer matches, which is removed. Slack, electrical and levels stay open.
+Clocks now pass, so the run ended SIGNOFF FAIL only on the pending row that
+no longer matched. With that row removed, the same sign-off again says
+SIGNOFF OPEN with 25 checks passed and the same figures. Slack, electrical
+and levels stay open. ``make handoff`` then built 31 files (699 MB) from L12
+and T18, both verdicts OPEN.
 
 .. list-table::
    :header-rows: 1

@@ -9,9 +9,9 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-Neither revision is signed off, and release 1.0 is not made. Revision B's
-partition is: run LB1 says SIGNOFF PASS. Revision A misses sign-off at its
-top and its partition, and revision B's top is not routed.
+Neither revision is signed off, and release 1.0 is not made. Revision A
+misses sign-off at both levels. Of revision B, the partition passes sign-off
+(run LB1) and the top has no finished run yet.
 
 The partition of record for revision A is run L12, built by `make lane-final
 lane-views` from the committed scripts. Its sign-off (`signoff run
@@ -22,7 +22,7 @@ is run T18, built by `make top-final` on L12. Against T17 it gives every load
 of a constant its own tie cell, splits clock leaves that reach over 30 um,
 and takes the clock stage's hold buffers out so that hold is repaired on the
 global routes after the clock balance (`runs/top_route_a.rst`). Its sign-off
-passes 24 checks, the clock checks among them (clock slew 53.8 ps at TT, port
+says SIGNOFF OPEN with 25 checks passed, the clock checks among them (clock slew 53.8 ps at TT, port
 skew 24.0 ps), with routing, LVS, DRC and IR drop. It misses setup at SS by
 53.6 ps on 33 endpoints (scan inputs into the partitions in `func` mode, and
 the cross-trigger path from the east input register), hold at FF by 35.1 ps
@@ -36,8 +36,9 @@ Revision B is planned from revision A's netlists of record
 (`flow/revision_b.tcl`: 922 x 135.54 um, partitions at 407 rows and 54.9%).
 Its partition, run LB1 (`make b-lane-final b-lane-views`), passes sign-off
 with setup met by 81.7 ps and hold by 6.5 ps, and its pins match A's
-(`make b-check-pins-lane`, `runs/revision_b.rst`). B's top has not been
-routed.
+(`make b-check-pins-lane`, `runs/revision_b.rst`). B's top has no finished
+run: its first global route had 1,032 overflows, which the overflow gate of
+DR22 refuses.
 
 ![lea_lane routed and filled, run L12](runs/lane_final_a.png)
 
@@ -87,7 +88,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_top: setup -53.6 ps at SS (14 scan inputs into the partitions in `func` mode, whose hold buffers stand in the strip over 100 um from their pins because no row lies under the partitions, and 11 cross-trigger registers from the east input register), hold -35.1 ps at FF on 67 endpoints, 10 slew pins at SS and 363 ports without a buffer, most of them under the partitions (T18); the partition's OPEN verdict keeps `levels` open. The fix in view for the ports under the partitions is a row of cells in the south margin, a floorplan change that needs its review first
 - the top's ECO stage (E6) is not in the chain: its detailed routing did not finish on T17
 - flat timing on L12 and T18: setup -110.5 ps at SS (scan inputs into the partitions' first scan flops in `func` mode, then the cross-trigger path), hold -39.8 ps at SS and -35.6 ps at FF, -25.4 ps in shift mode
-- revision B's top: not built; `make signoff` builds revision A alone; DR22 requires B's top to route globally with no overflow before its outline is handed off
+- revision B's top: no finished run; its first global route ended with 1,032 overflows (A's with 901), and DR22 requires none before B's outline is handed off; `make signoff` builds revision A alone
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
@@ -107,9 +108,9 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L12 and T17 it built 31
-files (692 MB), with both verdicts OPEN and every handed-off database the
-one that sign-off judged. It has not been run on T18. The chip team's notes are in
+refusing a GDS that sign-off did not judge. On L12 and T18 it built 31
+files (699 MB), with both verdicts OPEN and every handed-off database the
+one that sign-off judged. The chip team's notes are in
 `doc/integration.rst`.
 
 ## Tools
