@@ -82,8 +82,8 @@ TB1 started ``make b-top-final`` on LB1's views and revision A's top
 netlist of record from T18's clock stage. Its first start stopped in the
 clock stage, where a far-leaf buffer's name was already in A's netlist
 (fixed in ``flow/lea_top/clock_tree.tcl``). The second start reached
-detailed routing before this record was written, with the figures below, and
-has no sign-off yet::
+GDS (detailed routing to 0 violations), with the flow's own figures below.
+It has no sign-off yet, so these are not figures of record::
 
     Floorplan: pins copied from the record, 362 north moved down 7.290 um, 466 south, 16 east, 87 west
     Route: 2180 of 2180 hold buffers of the clock stage taken out
@@ -91,6 +91,8 @@ has no sign-off yet::
     Stage global_route_again: -208.6 ps worst setup slack, -4982.0 ps total
     [INFO RSZ-0032] Inserted 1449 hold buffers.
     Stage repair: -110.0 ps worst setup slack, -8462.3 ps total
+    Vt: threshold 150 ps, 6869 swapped to LVT, 0 undone, SLVT 8.0%, worst setup -184.1 ps
+    Timing: hold at fast, worst slack -28.7 ps, total negative slack -619.9 ps
 
 Its first global route ended with 1,032 overflows (A's T18 with 901), so the
 overflow gate that DR22 sets before B's outline is handed off refuses it.

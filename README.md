@@ -11,7 +11,7 @@ capture upload.
 
 Neither revision is signed off, and release 1.0 is not made. Revision A
 misses sign-off at both levels. Of revision B, the partition passes sign-off
-(run LB1) and the top has no finished run yet.
+(run LB1) and the top is routed but not signed off (run TB1).
 
 The partition of record for revision A is run L12, built by `make lane-final
 lane-views` from the committed scripts. Its sign-off (`signoff run
@@ -36,9 +36,10 @@ Revision B is planned from revision A's netlists of record
 (`flow/revision_b.tcl`: 922 x 135.54 um, partitions at 407 rows and 54.9%).
 Its partition, run LB1 (`make b-lane-final b-lane-views`), passes sign-off
 with setup met by 81.7 ps and hold by 6.5 ps, and its pins match A's
-(`make b-check-pins-lane`, `runs/revision_b.rst`). B's top has no finished
-run: its first global route had 1,032 overflows, which the overflow gate of
-DR22 refuses.
+(`make b-check-pins-lane`, `runs/revision_b.rst`). B's top, run TB1,
+is routed to GDS but not signed off; the flow's own figures are setup -184.1
+ps and hold -28.7 ps, and its first global route had 1,032 overflows, which
+the overflow gate of DR22 refuses.
 
 ![lea_lane routed and filled, run L12](runs/lane_final_a.png)
 
@@ -88,7 +89,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_top: setup -53.6 ps at SS (14 scan inputs into the partitions in `func` mode, whose hold buffers stand in the strip over 100 um from their pins because no row lies under the partitions, and 11 cross-trigger registers from the east input register), hold -35.1 ps at FF on 67 endpoints, 10 slew pins at SS and 363 ports without a buffer, most of them under the partitions (T18); the partition's OPEN verdict keeps `levels` open. The fix in view for the ports under the partitions is a row of cells in the south margin, a floorplan change that needs its review first
 - the top's ECO stage (E6) is not in the chain: its detailed routing did not finish on T17
 - flat timing on L12 and T18: setup -110.5 ps at SS (scan inputs into the partitions' first scan flops in `func` mode, then the cross-trigger path), hold -39.8 ps at SS and -35.6 ps at FF, -25.4 ps in shift mode
-- revision B's top: no finished run; its first global route ended with 1,032 overflows (A's with 901), and DR22 requires none before B's outline is handed off; `make signoff` builds revision A alone
+- revision B's top: routed (TB1) but not signed off, setup -184.1 ps and hold -28.7 ps by the flow's own timing; its first global route ended with 1,032 overflows (A's with 901), and DR22 requires none before B's outline is handed off; `make signoff` builds revision A alone
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
