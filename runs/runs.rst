@@ -415,6 +415,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      - 4,470 (sign-off)
      - `revision_b`_
+   * - TB1
+     - lea_top (B)
+     - GDS, no sign-off
+     - -184.1 (flow)
+     - -5,988 (flow)
+     - -28.7 (flow)
+     - 1,032 (global route)
+     - 0 router
+     -
+     - `revision_b`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
