@@ -26,15 +26,14 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# REPAIR
-# Slew first, then setup, and hold repair may not cost setup. The route
-# stage's last repair round leaves slew alone (run L11), so the pins over the
-# limit are mended here on the extracted wires.
+# SLEW REPAIR
+# The routed partition meets setup and hold (run L12), so the ECO mends only
+# the pins over the slew limit. One fanout branch of 72 um had 22 fF on its
+# global route and 47 fF once extracted, and no estimate before routing saw it.
 global_route -start_incremental
+report_check_types -max_slew -corner slow -violators > $level_dir/reports/eco_slew_before.txt
 set slew_margin 10
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
 
 # Unchanged cells are locked while the new and resized ones are legalized,
 # so that the routed wires of the rest stay valid.
@@ -88,3 +87,11 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $level_dir/results/6_eco.spef
 read_spef $level_dir/results/6_eco.spef
 report_placed_timing $level_dir/reports
+report_check_types -max_slew -corner slow -violators > $level_dir/reports/eco_slew_after.txt
+proc violator_count {file} {
+  set channel [open $file]
+  set count [regexp -all {VIOLATED} [read $channel]]
+  close $channel
+  return $count
+}
+puts "Eco: pins over the slew limit at SS, [violator_count $level_dir/reports/eco_slew_before.txt] before and [violator_count $level_dir/reports/eco_slew_after.txt] after"
