@@ -504,6 +504,14 @@ that completes the erroneous character, to the edge that shows the event on
    * - 6
      - ``xtrig_out`` register in the east margin
 
+The sibling analyzer's ``xtrig_in`` is registered in the east margin beside
+its pins and takes a third hop, a register at x = 698 um midway to the matrix,
+so it shows on ``xtrig_out`` at the third edge after the one that samples it.
+With two hops the east input register reached the matrix over 436 um and
+missed setup by 47.5 ps at SS (run T18): about 800 ps of repeated wire and
+logic, against a clock that the two registers share only at the root, so the
+5% derates took about 70 ps of it.
+
 ``xtrig_out[j]`` pulses for one cycle on each rising edge of its mapped level,
 so a held ``xtrig_in`` bit or an error burst gives one pulse; ``TOP_CTRL`` bit
 0 bypasses that edge detect. This is 6 of the 8 cycles that the specification
@@ -733,6 +741,20 @@ starts at the multiple of 0.144 um nearest to x = 12 + 113 k. That step is the
 least common multiple of the M3 and M5 track pitches, so the partition's pins
 stand on the top's tracks. The channels are then 5.90 to 6.04 um wide, and the
 west and east margins 11.952 and 12.056 um, within half a step of the plan.
+The south margin is 2 um tall. Under the partitions and the channels it holds
+four rows of cells, from 0.54 to 1.62 um, for the buffer of every south pin and
+the hold buffers on the partitions' scan inputs, so that each stands under its
+pin. The core starts two rows above the south edge, so that the strip's rows
+keep the orientation that they had when the core began above the margin, and
+the tap halo cuts the row under the partitions' edge. A soft blockage over the
+margin keeps the placer's logic in the strip. Under the partitions the margin
+keeps only its M1 and M2 rails, which the M5 straps in the channels feed every
+113 um. pdngen's straps and via stacks there are taken out, since they would
+block the wires from the south pins up to the partitions' pins, and the
+horizontal straps keep their places. Without these rows (run T18) 363 ports
+had no buffer, and the hold buffers on the partitions' scan inputs stood in
+the strip over 100 um from their pins, which cost 53.6 ps of setup at SS.
+
 The strip was 12 um tall in the plan. The top's logic came out at 2.5 times the
 planned size, its global routing did not converge in a 12 um strip, and the
 strip is 24 um tall since then (design review, DR15).
@@ -1096,8 +1118,9 @@ typical view only, and every other cell and net 5%.
 The partition's die has one spare row at its south and north edges, because
 the grid generator drops the vias of a rail that lies on the die edge. At the
 top, the cross-trigger registers are placed by script: each event register
-above its partition's ``evt`` pin, the matrix registers at x = 480 um, and the
-input and output registers in the east margin.
+above its partition's ``evt`` pin, the matrix registers at x = 480 um, the
+``xtrig_in`` hop at x = 698 um, and the input and output registers in the east
+margin.
 
 Top clock distribution
 ----------------------
@@ -1411,3 +1434,9 @@ Changes after the freeze:
        ``u_rst_sync/u_core_sync`` through an inverter with a fanout of 21,
        a long buffered wire and the cross-trigger's logic to the
        ``xtrig_out`` registers in the east margin, about 450 um away.
+   * - ``xtrig_in`` takes a register midway between the east input register
+       and the matrix, one cycle more from ``xtrig_in`` to ``xtrig_out``.
+     - Sign-off of the routed top (run T18) at SS in ``func`` mode: the
+       east input register ``u_xtrig/in_q`` missed setup into the matrix
+       registers by 47.5 ps on 11 endpoints, over 436 um. The plan keeps
+       two spare cycles for a third hop (Cross-trigger).

@@ -27,6 +27,7 @@ module xtrig
 
   logic [LANES-1:0] event_q;
   logic [7:0]       in_q;
+  logic [7:0]       in_hop_q;
   logic [15:0]      sources;
   logic [7:0]       out_level;
   logic [7:0]       out_last;
@@ -51,6 +52,13 @@ module xtrig
     in_q <= xtrig_in;
   end
 
+  // XTRIG_IN HOP MIDWAY TO THE MATRIX
+  // The east edge is about 440 um from the matrix, more than one cycle of
+  // repeated wire at SS, so the sibling's triggers take a third hop.
+  always_ff @(posedge clk) begin
+    in_hop_q <= in_q;
+  end
+
   // MAP REGISTERS
   for (genvar j = 0; j < 8; j++) begin : g_map
     always_ff @(posedge clk) begin
@@ -71,7 +79,7 @@ module xtrig
   end
 
   // MATRIX AT X = 480 UM (EDGE 5)
-  assign sources = {in_q, event_q};
+  assign sources = {in_hop_q, event_q};
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin

@@ -24,18 +24,8 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-# A pin that leads straight to a partition's pin gets no buffer here: the
-# partition buffers it on its own side.
-set feedthroughs {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} continue
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "lea_lane"} {
-    lappend feedthroughs $net
-    $net setDoNotTouch 1
-  }
-}
+# Every port gets a buffer beside its pin. Those of the south pins under the
+# partitions stand in the south margin's rows.
 estimate_parasitics -placement
 buffer_ports
 repair_design
@@ -49,7 +39,6 @@ report_stage repair_design
 repair_timing -setup -setup_margin 0
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
-foreach net $feedthroughs { $net setDoNotTouch 0 }
 
 global_connect
 check_constrained

@@ -16,9 +16,11 @@ source flow/scan_swap.tcl
 
 # DIE AND ROWS
 # The partitions stand in one row over the south margin, with the strip above
-# them. The core starts above the south margin, which holds only the wires from
-# the south pins up to the partitions' own pins. The die has a spare row at the
-# north edge, as the partition has, so that the edge rail keeps its vias.
+# them. The south margin has rows under the partitions for the buffers of the
+# south pins, so that each stands under its pin. The die has a spare row at the
+# north edge, as the partition has, so that the edge rail keeps its vias. The
+# core starts two rows above the south edge, so that the strip's rows keep the
+# orientation that they have with the core starting above the south margin.
 set lane_master [[ord::get_db] findMaster lea_lane]
 set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
 set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
@@ -29,7 +31,7 @@ if {abs($width - $die_width) > 0.001} {
 set rows [expr {int(ceil(($south_margin + $lane_height + $strip_height) / $row_height))}]
 set die_height [expr {$rows * $row_height}]
 puts [format "Floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um" $die_width $die_height $lane_width $lane_height]
-set core_bottom [expr {ceil($south_margin / $row_height) * $row_height}]
+set core_bottom [expr {2 * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_bottom $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -64,12 +66,13 @@ check_macros
 
 # TAPS AND BLOCKAGES
 # Rows are cut half a channel beside each partition, so that no row is left in
-# a channel. The margins below the side pins keep their rows for repeaters, but
-# soft blockages keep the placer's logic in the strip.
+# a channel. The margins below the side pins and the south margin keep their
+# rows for buffers, but soft blockages keep the placer's logic in the strip.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x [expr {$channel / 2}] -halo_width_y $row_height
 lassign $side_pin_window low high
-foreach box [list [list 0 0 $side_margin $low] [list [expr {$die_width - $side_margin}] 0 $die_width $low]] {
+foreach box [list [list 0 0 $side_margin $low] [list [expr {$die_width - $side_margin}] 0 $die_width $low] \
+  [list $side_margin 0 [expr {$die_width - $side_margin}] $south_margin]] {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box { ord::microns_to_dbu $value }]]
   $blockage setSoft
 }
@@ -90,13 +93,16 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
   -pitch $strap_pitch -offset $strap_offset
 # M6 is the only horizontal routing layer over the partitions, so its straps
 # are half as wide as M7's (run T10).
-foreach layer {M6 M7} width [list $m6_strap_width $upper_strap_width] {
+# The horizontal straps (M6 and M8) count from the first row above the south
+# margin, so that the margin's rows move neither them nor the pins between them.
+set strip_rows [expr {ceil($south_margin / $row_height) * $row_height - $core_bottom}]
+foreach layer {M6 M7} width [list $m6_strap_width $upper_strap_width] shift [list $strip_rows 0] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $upper_strap_spacing \
-    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}] -extend_to_boundary
+    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2 + $shift}] -extend_to_boundary
 }
-foreach layer {M8 M9} {
+foreach layer {M8 M9} shift [list $strip_rows 0] {
   add_pdn_stripe -grid core -layer $layer -width $bump_strap_width -spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}] \
-    -pitch $bump_strap_pitch -offset $bump_strap_offset -extend_to_boundary
+    -pitch $bump_strap_pitch -offset [expr {$bump_strap_offset + $shift}] -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -110,6 +116,41 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells lea_lane -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen
+
+# Under the partitions the south margin keeps only its M1 and M2 rails, which
+# the straps in the channels feed. pdngen's straps and via stacks there would
+# stand in the way of the south pins' wires up to the partitions' own pins. Its
+# M6 pieces under the partitions' grids go too, with their vias in the channels.
+set margin_top [ord::microns_to_dbu $south_margin]
+set spans [lmap name $partitions { set box [[$block findInst $name] getBBox]; list [$box xMin] [$box xMax] }]
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMax] > $margin_top} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set layer [[$via getBottomLayer] getName]
+        if {$layer eq "M1"} continue
+        set upper [expr {$layer ni {M2 M3 M4}}]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 M2}} continue
+        set upper [expr {$layer ni {M3 M4 M5}}]
+      }
+      set under 0
+      foreach span $spans {
+        if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} { set under 1 }
+      }
+      if {$under || $upper} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Floorplan: $removed grid shapes taken out of the south margin under the partitions"
 check_supplies
 
 # PINS
@@ -179,6 +220,7 @@ place_edge_pins [concat [bus xtrig_in 0 7] [bus xtrig_out 0 7]] E $low $high $ho
 # The cross-trigger takes two hops along the strip. Each lane's event register
 # stands above its partition's evt pin, the matrix registers at the middle of
 # the die, and the output and input registers in the east margin by their pins.
+# The inputs from the east edge take a third hop, midway to the matrix.
 # They are placed here and fixed, since the placer would pull them together.
 proc cells_named {patterns} {
   set found {}
@@ -250,6 +292,7 @@ foreach name $partitions {
 place_near [cells_named {u_xtrig/out_last* u_xtrig/out_pulse* u_xtrig/trig_last* u_xtrig/trig_pulse*}] $matrix_x $strip_middle
 set east_x [expr {$die_width - $side_margin / 2}]
 place_near [cells_named {u_xtrig/in_q*}] $east_x [expr {($low + $high) / 2 - 4}]
+place_near [cells_named {u_xtrig/in_hop_q*}] [expr {($east_x + $matrix_x) / 2}] $strip_middle
 place_near [cells_named {u_xtrig/xtrig_out*}] $east_x [expr {($low + $high) / 2 + 4}]
 
 check_pins_placed

@@ -58,7 +58,9 @@ if {abs($width - $die_width) > 0.001} {
 set rows [plan_figure $plan die_rows]
 set die_height [expr {$rows * $row_height}]
 puts [format "Floorplan: die %.3f x %.3f um (%d rows), partitions %.3f x %.3f um" $die_width $die_height $rows $lane_width $lane_height]
-set core_bottom [expr {ceil($south_margin / $row_height) * $row_height}]
+# The core starts two rows above the south edge, with rows under the
+# partitions for the south pins' buffers, as in A.
+set core_bottom [expr {2 * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 $core_bottom $die_width [expr {$die_height - $row_height}]] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
@@ -97,7 +99,8 @@ check_macros
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x [expr {$channel / 2}] -halo_width_y $row_height
 lassign $side_pin_window low high
-foreach box [list [list 0 0 $side_margin $low] [list [expr {$die_width - $side_margin}] 0 $die_width $low]] {
+foreach box [list [list 0 0 $side_margin $low] [list [expr {$die_width - $side_margin}] 0 $die_width $low] \
+  [list $side_margin 0 [expr {$die_width - $side_margin}] $south_margin]] {
   set blockage [odb::dbBlockage_create $block {*}[lmap value $box { ord::microns_to_dbu $value }]]
   $blockage setSoft
 }
@@ -106,7 +109,7 @@ foreach box [list [list 0 0 $side_margin $low] [list [expr {$die_width - $side_m
 # The grid of A's floorplan. That script runs from the synthesized netlist to
 # the database in one piece, with nothing to source on its own, so its grid
 # commands are repeated here. The horizontal straps keep their pitch from the
-# core's south edge, so the shorter core drops the northmost ones.
+# first row above the south margin, so the shorter core drops the northmost ones.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -117,13 +120,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_offset
-foreach layer {M6 M7} width [list $m6_strap_width $upper_strap_width] {
+set strip_rows [expr {ceil($south_margin / $row_height) * $row_height - $core_bottom}]
+foreach layer {M6 M7} width [list $m6_strap_width $upper_strap_width] shift [list $strip_rows 0] {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $upper_strap_spacing \
-    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2}] -extend_to_boundary
+    -pitch $upper_strap_pitch -offset [expr {$upper_strap_pitch / 2 + $shift}] -extend_to_boundary
 }
-foreach layer {M8 M9} {
+foreach layer {M8 M9} shift [list $strip_rows 0] {
   add_pdn_stripe -grid core -layer $layer -width $bump_strap_width -spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}] \
-    -pitch $bump_strap_pitch -offset $bump_strap_offset -extend_to_boundary
+    -pitch $bump_strap_pitch -offset [expr {$bump_strap_offset + $shift}] -extend_to_boundary
 }
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -135,6 +139,41 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -macro -cells lea_lane -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen
+
+# Under the partitions the south margin keeps only its M1 and M2 rails, which
+# the straps in the channels feed. pdngen's straps and via stacks there would
+# stand in the way of the south pins' wires up to the partitions' own pins. Its
+# M6 pieces under the partitions' grids go too, with their vias in the channels.
+set margin_top [ord::microns_to_dbu $south_margin]
+set spans [lmap name $partitions { set box [[$block findInst $name] getBBox]; list [$box xMin] [$box xMax] }]
+set removed 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMax] > $margin_top} continue
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        set layer [[$via getBottomLayer] getName]
+        if {$layer eq "M1"} continue
+        set upper [expr {$layer ni {M2 M3 M4}}]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {M1 M2}} continue
+        set upper [expr {$layer ni {M3 M4 M5}}]
+      }
+      set under 0
+      foreach span $spans {
+        if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} { set under 1 }
+      }
+      if {$under || $upper} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+}
+puts "Floorplan: $removed grid shapes taken out of the south margin under the partitions"
 check_supplies
 
 set straps [dict create]
@@ -221,6 +260,7 @@ foreach name $partitions {
 place_near [cells_named {u_xtrig/out_last* u_xtrig/out_pulse* u_xtrig/trig_last* u_xtrig/trig_pulse*}] $matrix_x $strip_middle
 set east_x [expr {$die_width - $side_margin / 2}]
 place_near [cells_named {u_xtrig/in_q*}] $east_x [expr {($low + $high) / 2 - 4}]
+place_near [cells_named {u_xtrig/in_hop_q*}] [expr {($east_x + $matrix_x) / 2}] $strip_middle
 place_near [cells_named {u_xtrig/xtrig_out*}] $east_x [expr {($low + $high) / 2 + 4}]
 
 check_pins_placed
