@@ -504,14 +504,6 @@ that completes the erroneous character, to the edge that shows the event on
    * - 6
      - ``xtrig_out`` register in the east margin
 
-The sibling analyzer's ``xtrig_in`` is registered in the east margin beside
-its pins and takes a third hop, a register at x = 698 um midway to the matrix,
-so it shows on ``xtrig_out`` at the third edge after the one that samples it.
-With two hops the east input register reached the matrix over 436 um and
-missed setup by 47.5 ps at SS (run T18): about 800 ps of repeated wire and
-logic, against a clock that the two registers share only at the root, so the
-5% derates took about 70 ps of it.
-
 ``xtrig_out[j]`` pulses for one cycle on each rising edge of its mapped level,
 so a held ``xtrig_in`` bit or an error burst gives one pulse; ``TOP_CTRL`` bit
 0 bypasses that edge detect. This is 6 of the 8 cycles that the specification
@@ -519,6 +511,18 @@ allows. Because the aligned
 word holds the two characters that end in the newest word, a character is
 checked in the cycle after its own last bit arrives, whichever phase and duty
 the lane has.
+
+The sibling analyzer's ``xtrig_in`` is registered in the east margin beside
+its pins and takes one more hop, a register at x = 698 um midway to the
+matrix, so it shows on ``xtrig_out`` at the third edge after the one that
+samples it. Both registers are held clear in reset, so a level sampled while
+the matrix is in reset is never seen. With two hops the east input register
+reached the matrix over 436 um and missed setup by 47.5 ps at SS (run T18).
+Its 800 ps from clock pin to data pin (clock to output, 530 ps of repeated
+wire and 190 ps of logic) met a clock that it shared only at the root,
+because the matrix registers, at the die's centre, belong to the region west
+of it, so the 5% derates took about 70 ps. No requirement bounds this
+latency.
 
 Register port
 ~~~~~~~~~~~~~
@@ -751,7 +755,9 @@ margin keeps the placer's logic in the strip. Under the partitions the margin
 keeps only its M1 and M2 rails, which the M5 straps in the channels feed every
 113 um. pdngen's straps and via stacks there are taken out, since they would
 block the wires from the south pins up to the partitions' pins, and the
-horizontal straps keep their places. Without these rows (run T18) 363 ports
+horizontal straps keep their places. Each partition has 55 south pins, 54
+of them above their die pins. The 55th is ``scan_en``, which comes from the
+west edge through the strip. Without these rows (run T18) 363 ports
 had no buffer, and the hold buffers on the partitions' scan inputs stood in
 the strip over 100 um from their pins, which cost 53.6 ps of setup at SS.
 
@@ -800,9 +806,12 @@ Revision B
 
 Revision B gives the trace-memory controller a full-length strip along the
 north edge and keeps the rest of revision A. It takes revision A's netlists of
-record as they are: the partition's scan-inserted netlist of run L10, written
-after scan stitching in global placement, and the top's of run T15, written
-with its chains in the order of the clock tree's leaves. B runs no synthesis,
+record as they are: the partition's scan-inserted netlist, written after scan
+stitching in global placement (the same netlist in runs L10 to L12), and the
+top's, written in A's clock stage with its chains in the order of the clock
+tree's leaves. The top's netlist of record changed with the ``xtrig_in`` hop
+(RTL freeze), so B's top is laid out from that of A's run T19, while the
+figures below were derived on run T15's. B runs no synthesis,
 no scan swap and no stitching, and its flow keeps the chains of these
 netlists. B's final netlists, with their own clock trees and repair buffers,
 are proved equivalent to A's netlists of record. The figures below come from
@@ -1033,7 +1042,8 @@ grid, and copies every signal pin from A's final database with its layer and
 shape, north pins moved down with the edge. A's floorplan scripts run from the
 synthesized netlist to the database in one piece and have no part that can be
 sourced alone, so B's floorplans repeat A's commands for the macros, the
-partitions, the top's cross-trigger registers and the grid.
+partitions, the south margin's rows and grid, the top's cross-trigger
+registers and the grid.
 
 The top's netlist of record was written in A's clock stage, after A's port
 buffers, repair buffers, clock tree and delay buffers had gone in. A's clock
@@ -1438,5 +1448,5 @@ Changes after the freeze:
        and the matrix, one cycle more from ``xtrig_in`` to ``xtrig_out``.
      - Sign-off of the routed top (run T18) at SS in ``func`` mode: the
        east input register ``u_xtrig/in_q`` missed setup into the matrix
-       registers by 47.5 ps on 11 endpoints, over 436 um. The plan keeps
-       two spare cycles for a third hop (Cross-trigger).
+       registers by 47.5 ps on 11 endpoints, over 436 um. The lane events'
+       two hops are unchanged (Cross-trigger).

@@ -6,7 +6,7 @@ module xtrig
   input  logic [LANES-1:0]       rst_region_n,   // above each partition
   input  logic [2:0]             rst_map_n,      // three map and mask words each
   input  logic                   rst_matrix_n,
-  input  logic                   rst_out_n,      // xtrig_out in the east margin
+  input  logic                   rst_out_n,      // registers in the east margin
 
   // PARTITIONS
   input  logic [LANES-1:0]       lane_evt,
@@ -48,15 +48,26 @@ module xtrig
   end
 
   // XTRIG_IN REGISTER AT THE EAST EDGE
+  // The input and its hop are held clear in reset, so a level sampled while
+  // the matrix is in reset never reaches it.
   always_ff @(posedge clk) begin
-    in_q <= xtrig_in;
+    if (!rst_out_n) begin
+      in_q <= '0;
+    end else begin
+      in_q <= xtrig_in;
+    end
   end
 
   // XTRIG_IN HOP MIDWAY TO THE MATRIX
   // The east edge is about 440 um from the matrix, more than one cycle of
-  // repeated wire at SS, so the sibling's triggers take a third hop.
+  // repeated wire at SS, so the sibling's triggers take a third hop. It
+  // stands above partition 6 and takes that region's reset.
   always_ff @(posedge clk) begin
-    in_hop_q <= in_q;
+    if (!rst_region_n[6]) begin
+      in_hop_q <= '0;
+    end else begin
+      in_hop_q <= in_q;
+    end
   end
 
   // MAP REGISTERS
