@@ -159,6 +159,56 @@ if {$level eq "lea_top"} {
     [expr {![llength $wrong]}]
   target side_pin_window "[llength $outside] east and west pins outside $low to $high um from the south edge" \
     [expr {![llength $outside]}]
+
+  # SOUTH MARGIN
+  # Every south pin meets one buffer, in the margin's rows and within a few
+  # microns of the pin, and no grid shape above M2 stands in the margin under
+  # a partition.
+  set margin_top [expr {[$die yMin] + [ord::microns_to_dbu $south_margin]}]
+  set reach [ord::microns_to_dbu 5.0]
+  set unbuffered {}
+  set south_pins 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match ser_* $name] && ![string match scan_in* $name] && ![string match scan_out* $name]} continue
+    incr south_pins
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set iterms [[$bterm getNet] getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    set inst_box [$inst getBBox]
+    set centre [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+    if {[llength $iterms] != 1 || ![string match BUF* [[$inst getMaster] getName]] \
+      || [$inst_box yMax] > $margin_top || abs($centre - $x) > $reach} {
+      lappend unbuffered "$name ([llength $iterms] loads, [[$inst getMaster] getName] at [format "%.2f %.2f" [um [$inst_box xMin]] [um [$inst_box yMin]]])"
+    }
+  }
+  foreach problem [lrange $unbuffered 0 9] { puts "Error: south pin $problem" }
+  target south_buffers "[llength $unbuffered] of $south_pins south pins without a buffer under them in the margin" \
+    [expr {$south_pins > 0 && ![llength $unbuffered]}]
+
+  set spans [lmap inst $partitions { list [[$inst getBBox] xMin] [[$inst getBBox] xMax] }]
+  set shapes 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box yMax] > $margin_top} continue
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set layer [[$via getTopLayer] getName]
+        } else {
+          set layer [[$box getTechLayer] getName]
+        }
+        if {$layer in {M1 M2}} continue
+        foreach span $spans {
+          if {[$box xMax] > [lindex $span 0] && [$box xMin] < [lindex $span 1]} { incr shapes; break }
+        }
+      }
+    }
+  }
+  target south_margin_grid "$shapes grid shapes above M2 in the south margin under the partitions" [expr {$shapes == 0}]
 }
 
 # CLOCK ARRIVAL

@@ -6,7 +6,7 @@ module lea_tb;
 
   // LIMITS
   localparam int XTRIG_EDGES = 6;            // edge of xtrig_out in the cross-trigger table
-  localparam int XTRIG_LIMIT = 8;
+  localparam int XTRIG_IN_EDGES = 3;         // edge of xtrig_out after the edge that samples xtrig_in
   localparam int RECORD_LATENCY_8B10B = 96;  // pins to err_tdata, with err_tready high
   localparam int RECORD_LATENCY_150B = 128;
   localparam int RECORD_TIME_SPREAD_150B = 8;
@@ -2317,6 +2317,11 @@ module lea_tb;
     logic [31:0] read_data;
     bit done;
     int delay;
+    longint xtrig_samples [$];
+    longint first_edge;
+    longint map_edge;
+    bit map_done;
+    bit matched;
     fork
       background_errors();
     join_none
@@ -2355,6 +2360,62 @@ module lea_tb;
     start_traffic();
     wait_core(800);
     finish_traffic("after a core reset in mid-traffic");
+
+    note("resets: xtrig_in across a core release");
+    // One-cycle xtrig_in pulses on every second edge, from inside the reset
+    // until after a write of XTRIG_MAP that waits through it. Only pulses
+    // sampled from the top's first edge out of reset may reach xtrig_out.
+    stop_lanes();
+    map_done = 1'b0;
+    map_edge = 0;
+    fork
+      aligned_release(1'b1, 1'b0, core_reset_min());
+      begin
+        wait_core(8);
+        reg_write(ADDR_XTRIG_MAP, 32'h0000_FF00);
+        map_edge = cycle + 1;
+        map_done = 1'b1;
+      end
+      begin
+        wait_core(2);
+        xtrig_mode = XT_LOG;
+        xt_log_edge.delete();
+        xt_log_bits.delete();
+        @(posedge clk_core);
+        while (!map_done || xtrig_in_edge < map_edge + 16) begin
+          xtrig_in_request = 8'(1) << (xtrig_samples.size() % 8);
+          repeat (2)
+            @(posedge clk_core);
+          xtrig_samples.push_back(xtrig_in_edge);
+        end
+      end
+    join
+    wait_core(8);
+    xtrig_mode = XT_OFF;
+
+    // Pulses against samples
+    first_edge = cycle - core_release_edges + TOP_RELEASE_EDGE;
+    foreach (xt_log_edge[n]) begin
+      matched = 1'b0;
+      foreach (xtrig_samples[k])
+        if (xtrig_samples[k] == xt_log_edge[n] - XTRIG_IN_EDGES && xtrig_samples[k] >= first_edge)
+          matched = 1'b1;
+      if (!matched || xt_log_bits[n] != 8'h01)
+        fail($sformatf("core release: xtrig_out %b at edge %0d with no xtrig_in pulse sampled out of reset at edge %0d (first edge out of reset %0d)",
+                       xt_log_bits[n], xt_log_edge[n], xt_log_edge[n] - XTRIG_IN_EDGES, first_edge));
+    end
+
+    // Samples against pulses
+    foreach (xtrig_samples[k])
+      if (xtrig_samples[k] >= map_edge) begin
+        matched = 1'b0;
+        foreach (xt_log_edge[n])
+          if (xt_log_edge[n] == xtrig_samples[k] + XTRIG_IN_EDGES)
+            matched = 1'b1;
+        if (!matched)
+          fail($sformatf("core release: xtrig_in sampled at edge %0d, %0d edges after the first edge out of reset, gave no pulse at edge %0d",
+                         xtrig_samples[k], xtrig_samples[k] - first_edge, xtrig_samples[k] + XTRIG_IN_EDGES));
+      end
 
     note("resets: register port reset in mid-traffic");
     // Register port reset in mid-transfer
@@ -3026,8 +3087,9 @@ module lea_tb;
         for (int j = 0; j < LANES; j++)
           if (xt_log_bits[n][j]) begin
             pulses[j]++;
-            if (xt_log_edge[n] - xtrig_in_edge > XTRIG_LIMIT)
-              fail($sformatf("xtrig_in[%0d] reached xtrig_out[%0d] after %0d cycles", i, j, xt_log_edge[n] - xtrig_in_edge));
+            if (xt_log_edge[n] - xtrig_in_edge != XTRIG_IN_EDGES)
+              fail($sformatf("xtrig_in[%0d] sampled at edge %0d reached xtrig_out[%0d] at edge %0d, %0d edges later, expected %0d",
+                             i, xtrig_in_edge, j, xt_log_edge[n], xt_log_edge[n] - xtrig_in_edge, XTRIG_IN_EDGES));
           end
       for (int j = 0; j < LANES; j++)
         if (pulses[j] != ((j == (3 * i) % 8 || j == (i + 1) % 8) ? 1 : 0))

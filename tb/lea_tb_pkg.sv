@@ -6,6 +6,7 @@ package lea_tb_pkg;
   // the reset tree also meets.
   localparam int OUTPUTS_LOW_EDGE = 6;        // core edge after rst_core_n falls from which the valids and xtrig_out are low
   localparam int OUTPUTS_RELEASE_EDGES = 3;   // edges after rst_core_n rises that they are still low
+  localparam int TOP_RELEASE_EDGE = 6;        // core edge after rst_core_n rises at which the top's registers take their first value
   localparam int CORE_RESET_CORE_CYCLES = 32; // minimum rst_core_n length
   localparam int CORE_RESET_REG_CYCLES = 6;
   localparam int REG_RESET_CORE_CYCLES = 27;  // minimum rst_reg_n length

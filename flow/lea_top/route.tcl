@@ -74,6 +74,52 @@ estimate_parasitics -global_routing
 report_stage repair
 write_db $level_dir/results/6_0_repair.odb
 
+# HOLD MENDING
+# Routing every net again moves wires and clock branches. In run T18 it took
+# hold at FF from within the repair's margin to -27.0 ps, mostly on paths from
+# scan input ports, and detailed routing left -36.8 ps. Each endpoint short of
+# the mending margin gets a delay buffer in front of its pin, round by round,
+# where setup has room for it, and only the new nets are routed again.
+set mend_margin 20.0
+set setup_room 60.0
+set mend_buffer BUFx2_ASAP7_75t_R
+global_route -start_incremental
+set mended 0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $mend_margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin]
+  }
+  set count 0
+  set refused 0
+  foreach pin $pins {
+    if {[$pin is_top_level_port] || [get_property $pin slack_max] < $setup_room} continue
+    if {[catch {insert_buffer -load_pins $pin -buffer_cell $mend_buffer -buffer_name hold_mend -net_name hold_mend}]} {
+      incr refused
+      continue
+    }
+    incr count
+  }
+  puts "Timing: hold mending round $round, [llength $pins] endpoints under $mend_margin ps, $count delay buffers, $refused refused"
+  incr mended $count
+  if {!$count} break
+}
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+detailed_placement -max_displacement $legal_displacement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+estimate_parasitics -global_routing
+report_stage hold_mending
+puts "Timing: $mended delay buffers for hold, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route.txt
 report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 > $level_dir/reports/checks_global_route_hold.txt
 
