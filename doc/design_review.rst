@@ -8,8 +8,9 @@ reading of the plan. DR14 was found by the partition's first routing runs and
 DR15 and DR16 by the top's. DR14 and DR15 change the floorplan and DR16 the
 readout chain, so they are listed here with the same columns. DR17 to DR21
 come from a reading of the top's new clock distribution and the partition's
-hold budget, and DR22 to DR24 from a reading of the revision B plan, each
-before its first run. Each row names the test or run that covers it. A test
+hold budget, DR22 to DR24 from a reading of the revision B plan, and DR25
+to DR32 from a reading of the south margin's rows and the third
+cross-trigger hop, each before its first run. Each row names the test or run that covers it. A test
 marked *open* is not yet in place or not yet passing, and the reason is given
 in the last column.
 
@@ -261,3 +262,70 @@ in the last column.
      - The planning table gives estimates from before the first synthesis;
        the figures of record are those of the Revision B section.
      - ``flow/revision_b.tcl``
+   * - DR25
+     - The ``xtrig_in`` hop changes the top's netlist, while revision B's top
+       was laid out from an older netlist of record without it. B would keep
+       the 436 um path that missed by 47.5 ps and show ``xtrig_in`` one edge
+       earlier than A.
+     - high
+     - B's top is laid out from the netlist of record of A's first run with
+       the hop, and B's floorplan places the hop registers as A's does.
+     - sign-off's ``frozen`` check of ``lea_top_b`` against that netlist
+       (*open*: B's top has not been run from it)
+   * - DR26
+     - Revision B's floorplan repeats A's commands, and the plan did not list
+       the south margin's rows, blockage and grid cut among them. B would
+       repeat T18's unbuffered ports and far hold buffers.
+     - medium
+     - B's floorplan builds the same margin, and the plan lists it.
+     - the target check's ``south_buffers`` and ``south_margin_grid`` on B's
+       top (*open*: B's top has not been run with the margin)
+   * - DR27
+     - A soft blockage binds only global placement. Port buffers that exist
+       before it would be pushed into the strip, and repair and legalization
+       may put other cells into the margin.
+     - medium
+     - The port buffers go in at the placement stage, after global
+       placement, at their pins, and are legalized into the margin's rows.
+     - the target check's ``south_buffers``: every south pin meets one
+       buffer within 5 um of its x in the margin (fails on T18 with 466 of
+       466 pins)
+   * - DR28
+     - The plan's account of the ``in_q`` miss would make lane 0's hop to
+       the matrix miss too, if it shared its clock only at the root.
+     - medium
+     - No change. The matrix registers belong to the region west of the
+       centre, so lane 0's hop shares the west half of the trunk, and none
+       of T18's 33 setup misses was on a lane event's hop. The account in
+       the plan now gives the path's parts.
+     - sign-off setup at SS of the next top run
+   * - DR29
+     - ``in_q`` and the new hop had no reset, so an ``xtrig_in`` level
+       sampled in the last two cycles of a core reset would reach
+       ``xtrig_out`` after it, one cycle more than before.
+     - medium
+     - Both registers are held clear in reset from the copies of their
+       places (east margin, region 6).
+     - bench core reset case with ``xtrig_in`` pulses around the release,
+       and the exact-latency check of the ``xtrig_in`` matrix case
+   * - DR30
+     - The freeze note claimed the lane path's spare cycles for the hop,
+       which does not touch that path, and no latency was given for
+       ``xtrig_in``.
+     - low
+     - The note and the interface now give three edges for ``xtrig_in``,
+       and the lane path stays at 6 of 8.
+     - bench ``xtrig_in`` matrix case (exact latency)
+   * - DR31
+     - A partition has 55 south pins and only 54 die pins stand under them.
+     - low
+     - The 55th is ``scan_en``, which comes from the west pin through the
+       strip. The plan says so.
+     - sign-off ``routing`` and ``lvs`` of the next top run
+   * - DR32
+     - The margin's rails are fed from the channels only, 56 um from the
+       middle of a partition, which could add about 1.5% of drop on one
+       rail if the lane buffers crowd it.
+     - low
+     - No change. The margin holds only buffers, spread over four rows.
+     - sign-off ``ir`` of the next top run

@@ -113,7 +113,7 @@ Top ports
      - in
      - 8
      - clk_core
-     - cross-trigger from the sibling analyzer, level, one cycle is enough; shows on ``xtrig_out`` at the third core edge after the edge that samples it, and is ignored while the core is in reset
+     - cross-trigger from the sibling analyzer, a level that needs one cycle. It shows on ``xtrig_out`` at the third core edge after the edge that samples it, and is ignored while the core is in reset.
    * - ``xtrig_out``
      - out
      - 8
