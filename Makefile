@@ -142,9 +142,11 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 	$(call run,$(LANE),flow/lea_lane/route.tcl,route)
 
 # ECO
-# Slew repair on the routed database, in the chain to GDS. Its detailed route
-# could not clear the violations of a full slew, setup and hold repair (541 on
-# run L8 in run E1, about 775 on run L10 in run E3), so it now mends slew alone.
+# Slew repair on the routed database. It is not in the chain to GDS: detailed
+# routing could not clear 541 violations on run L8 (run E1), about 775 on run
+# L10 (run E3), nor about 600 after four buffers on run L12 (run E7). With
+# nothing changed, L12's routed database read back started detailed routing
+# with 156 violations and a pin without access point (DRT-1231).
 $(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl flow/eco_route.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
@@ -163,11 +165,11 @@ $(LANE)/results/6_clock.odb: $(LANE)/stamps/clock_reroute
 	$(call run,$(LANE),flow/lea_lane/clock_reroute.tcl,clock_reroute)
 
 # THRESHOLD-VOLTAGE RECOVERY
-$(LANE)/stamps/vt: $(LANE)/results/6_eco.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE)/stamps/vt: $(LANE)/results/6_route.odb flow/vt_recovery.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(LANE)/results/7_vt.odb: $(LANE)/stamps/vt
-	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_eco)
+	$(call run,$(LANE),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
 
 # GDS
 # KLayout streams the routed DEF with the kit's cell layouts. The fakerams
