@@ -590,3 +590,30 @@ branch to it. The other 17 are on that same net. The sign-off's constraint
 check first refused the 15 ps budget, because the configuration's catch-all
 port entry still gave every input a minimum of 0; the configuration now gives
 each interface its own entry.
+
+ECO run E7 on L12
+-----------------
+
+E7 ran the partition's ECO stage on L12's routed database with slew repair
+alone, since L12 meets setup and hold. On the extracted wires the one long
+fanout branch reads 47.1 fF of wire against 22.4 fF on its global route
+(``fanout2294/A`` at 673 ps at SS against 248 ps estimated), and the repair
+was small::
+
+  [INFO RSZ-0034] Found 5 slew violations.
+  [INFO RSZ-0039] Resized 1 instances.
+  [INFO RSZ-0038] Inserted 4 buffers in 5 nets.
+  Eco: 4 cells added, 9 nets to route again
+
+Detailed routing did not converge. Its first round stopped on a pin without
+access point that the ECO did not touch (DRT-1231 on the SE pin of an
+elastic-buffer flop), with 197 violations at 30% of the first pass. The
+second round had about 600 violations at 90% of its first pass when the run
+was stopped (30 minutes). To find the cause, L12's routed database was read
+back and detailed-routed for one pass with nothing changed (fillers removed,
+as in the ECO): it started with 156 violations and the same DRT-1231, so the
+violations of E1, E3 and E7 come from routing a routed database again, not
+from the ECO's cells. The ECO stays out of the chain to GDS, and L12's slew
+row stays open. Not done: routing the whole partition again from the saved
+guides after the ECO (about 70 minutes, as L12's own detailed route), which
+would also move the clock wires under L12's 1.5 ps of hold.

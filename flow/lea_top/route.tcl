@@ -90,10 +90,15 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $mend_margin -group_path_count 5000 -endpoint_path_count 1] {
     lappend pins [$path_end pin]
   }
+  # Setup is read for all of them before the first buffer goes in, so that
+  # timing is updated once a round.
+  set chosen {}
+  foreach pin $pins {
+    if {![$pin is_top_level_port] && [get_property $pin slack_max] >= $setup_room} { lappend chosen $pin }
+  }
   set count 0
   set refused 0
-  foreach pin $pins {
-    if {[$pin is_top_level_port] || [get_property $pin slack_max] < $setup_room} continue
+  foreach pin $chosen {
     if {[catch {insert_buffer -load_pins $pin -buffer_cell $mend_buffer -buffer_name hold_mend -net_name hold_mend}]} {
       incr refused
       continue
