@@ -669,13 +669,21 @@ $(PLAN_B): flow/revision_b.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.
 
 b-plan: $(PLAN_B)
 
+# The partition's stages read only the partition's figures of the plan, so a
+# new top of record leaves B's partition standing.
+PLAN_B_LANE := build/revision_b/plan_lane.txt
+
+$(PLAN_B_LANE): $(PLAN_B)
+	@grep -E '^Revision B: (lane_|bank_y_um|pair_y_um)' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # LEA_LANE_B
-$(LANE_B)/stamps/floorplan: $(PLAN_B) $(A_LANE_NETLIST) $(A_LANE_RECORD) flow/revision_b/lea_lane/floorplan.tcl $(B_OUTLINE) \
+$(LANE_B)/stamps/floorplan: $(PLAN_B_LANE) $(A_LANE_NETLIST) $(A_LANE_RECORD) flow/revision_b/lea_lane/floorplan.tcl $(B_OUTLINE) \
   $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE_B)/results/2_floorplan.odb: $(LANE_B)/stamps/floorplan
-	$(call run,$(LANE_B),flow/revision_b/lea_lane/floorplan.tcl,floorplan,PLAN=$(PLAN_B) NETLIST=$(A_LANE_NETLIST) RECORD=$(A_LANE_RECORD))
+	$(call run,$(LANE_B),flow/revision_b/lea_lane/floorplan.tcl,floorplan,PLAN=$(PLAN_B_LANE) NETLIST=$(A_LANE_NETLIST) RECORD=$(A_LANE_RECORD))
 
 $(LANE_B)/stamps/global_place: $(LANE_B)/results/2_floorplan.odb flow/revision_b/lea_lane/global_place.tcl $(LANE_STAGE) FORCE
 	$(call stamp)

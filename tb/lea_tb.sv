@@ -2373,6 +2373,10 @@ module lea_tb;
       begin
         wait_core(8);
         reg_write(ADDR_XTRIG_MAP, 32'h0000_FF00);
+      end
+      begin
+        wait_core(8);
+        wait (reg_ack === 1'b1);
         map_edge = cycle + 1;
         map_done = 1'b1;
       end
