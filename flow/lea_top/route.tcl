@@ -78,14 +78,20 @@ write_db $level_dir/results/6_0_repair.odb
 # Routing every net again moves wires and clock branches. In run T18 it took
 # hold at FF from within the repair's margin to -27.0 ps, mostly on paths from
 # scan input ports, and detailed routing left -36.8 ps. Each endpoint short of
-# the mending margin gets a delay buffer in front of its pin, round by round,
-# where setup has room for it, and only the new nets are routed again.
+# the mending margin gets a delay buffer in front of its pin where setup has
+# room for it, and the top is routed again, for a few rounds. The buffers go
+# in on the global routes' SPEF, since with the router's incremental mode open
+# every buffer routed its nets at once, minutes for a few of them.
 set mend_margin 20.0
 set setup_room 60.0
 set mend_buffer BUFx2_ASAP7_75t_R
-global_route -start_incremental
 set mended 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing -spef_file $level_dir/results/6_0_mend.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/results/6_0_mend_$corner.spef
+  }
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $mend_margin -group_path_count 5000 -endpoint_path_count 1] {
     lappend pins [$path_end pin]
@@ -108,19 +114,20 @@ for {set round 1} {$round <= 4} {incr round} {
   puts "Timing: hold mending round $round, [llength $pins] endpoints under $mend_margin ps, $count delay buffers, $refused refused"
   incr mended $count
   if {!$count} break
-}
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend fixed $inst
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
   }
+  detailed_placement -max_displacement $legal_displacement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+  global_route -congestion_iterations 5 -allow_congestion
 }
-detailed_placement -max_displacement $legal_displacement
-foreach inst $fixed { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
 estimate_parasitics -global_routing
 report_stage hold_mending
 puts "Timing: $mended delay buffers for hold, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps"
