@@ -75,15 +75,15 @@ revision A's 50%. B's 54.9% is the floorplan stage's own figure above. The
 partition's scan chains are those of A's netlist of record, which the scan
 shift simulation covers.
 
-Run TB1: the top of revision B, unfinished
-------------------------------------------
+Run TB1: the top of revision B
+------------------------------
 
 TB1 started ``make b-top-final`` on LB1's views and revision A's top
 netlist of record from T18's clock stage. Its first start stopped in the
 clock stage, where a far-leaf buffer's name was already in A's netlist
 (fixed in ``flow/lea_top/clock_tree.tcl``). The second start reached
 GDS (detailed routing to 0 violations), with the flow's own figures below.
-It has no sign-off yet, so these are not figures of record::
+The flow's own figures::
 
     Floorplan: pins copied from the record, 362 north moved down 7.290 um, 466 south, 16 east, 87 west
     Route: 2180 of 2180 hold buffers of the clock stage taken out
@@ -96,3 +96,36 @@ It has no sign-off yet, so these are not figures of record::
 
 Its first global route ended with 1,032 overflows (A's T18 with 901), so the
 overflow gate that DR22 sets before B's outline is handed off refuses it.
+
+``signoff run signoff/lea_top_b.toml --record`` on TB1 (checkout of commit
+bc44f42) said SIGNOFF FAIL with 26 checks passed, since B's top has no
+pending rows. Routing, LVS, DRC, IR drop, equivalence and the ``frozen``
+check against A's netlist of record pass. The misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - TB1
+     - A's T18, for comparison
+   * - setup at SS
+     - -184.1 ps on 177 endpoints (a merge link into the root,
+       ``u_err_merge/g_branch[0]`` to ``u_root``)
+     - -53.6 ps on 33
+   * - hold at SS / FF
+     - -43.2 ps on 7 / -32.0 ps on 177 (``scan_in[134]`` into a readout stage)
+     - -43.8 ps on 11 / -35.1 ps on 67
+   * - clock slew at TT
+     - 329 ps on 48 pins, the register port's ``clk_reg`` flops
+     - 53.8 ps, passing
+   * - pins over the slew limit at SS
+     - 58 (worst 826 ps at a repeater)
+     - 10
+   * - ports without a buffer
+     - 305
+     - 363
+
+The figures went into ``runs/signoff.csv`` (``lea_top_b``). B's top is laid
+out again from the netlist of record of A's run with the south margin's rows
+and the ``xtrig_in`` hop, so its own causes (the ``clk_reg`` leaves and the
+merge link) are read on that run.

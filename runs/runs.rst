@@ -417,10 +417,10 @@ figures of the last full sign-off run of each level, as ``signoff run
      - `revision_b`_
    * - TB1
      - lea_top (B)
-     - GDS, no sign-off
-     - -184.1 (flow)
+     - GDS, sign-off (SIGNOFF FAIL, 26 checks pass)
+     - -184.1 (sign-off, 177 endpoints)
      - -5,988 (flow)
-     - -28.7 (flow)
+     - -32.0 at FF, -43.2 at SS (sign-off)
      - 1,032 (global route)
      - 0 router
      -
