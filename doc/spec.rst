@@ -1231,6 +1231,14 @@ only the loads that miss hold on the final clocks. On run T18 the head
 registers behind ``cap_tready`` came within 1.4 ps of setup, against 86 ps
 short on T17.
 
+Routing every net again after that repair moves wires and clock branches
+once more. On run T18 it took hold at FF from within the repair's 10 ps
+margin to -27.0 ps, mostly on paths from scan input ports, and detailed
+routing ended at -36.8 ps. The route stage therefore mends hold after the
+reroute: every endpoint under 20 ps of hold slack whose setup slack is 60 ps
+or more gets a BUFx2 in front of its pin, and the top is routed again, for up
+to three rounds.
+
 Wire estimate
 ~~~~~~~~~~~~~
 
