@@ -1235,9 +1235,10 @@ Routing every net again after that repair moves wires and clock branches
 once more. On run T18 it took hold at FF from within the repair's 10 ps
 margin to -27.0 ps, mostly on paths from scan input ports, and detailed
 routing ended at -36.8 ps. The route stage therefore mends hold after the
-reroute: every endpoint under 20 ps of hold slack whose setup slack is 60 ps
+reroute: every endpoint under 5 ps of hold slack whose setup slack is 60 ps
 or more gets a BUFx2 in front of its pin, and the top is routed again, for up
-to three rounds.
+to four rounds. A margin of 20 ps took in about 5,000 endpoints a round, most
+of them passing, and still left -2.5 ps after 11,560 buffers.
 
 Wire estimate
 ~~~~~~~~~~~~~

@@ -81,12 +81,14 @@ write_db $level_dir/results/6_0_repair.odb
 # the mending margin gets a delay buffer in front of its pin where setup has
 # room for it, and the top is routed again, for a few rounds. The buffers go
 # in on the global routes' SPEF, since with the router's incremental mode open
-# every buffer routed its nets at once, minutes for a few of them.
-set mend_margin 20.0
+# every buffer routed its nets at once, minutes for a few of them. A margin of
+# 20 ps took in 5,000 endpoints a round, most of them passing, and left -2.5
+# ps after 11,560 buffers (run T19, stopped).
+set mend_margin 5.0
 set setup_room 60.0
 set mend_buffer BUFx2_ASAP7_75t_R
 set mended 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   estimate_parasitics -global_routing -spef_file $level_dir/results/6_0_mend.spef
   estimate_parasitics -placement
   foreach corner {slow fast} {
@@ -111,7 +113,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     incr count
   }
-  puts "Timing: hold mending round $round, [llength $pins] endpoints under $mend_margin ps, $count delay buffers, $refused refused"
+  puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $pins] endpoints under $mend_margin ps, $count delay buffers, $refused refused"
   incr mended $count
   if {!$count} break
 
