@@ -1236,9 +1236,12 @@ once more. On run T18 it took hold at FF from within the repair's 10 ps
 margin to -27.0 ps, mostly on paths from scan input ports, and detailed
 routing ended at -36.8 ps. The route stage therefore mends hold after the
 reroute: every endpoint under 5 ps of hold slack whose setup slack is 60 ps
-or more gets a BUFx2 in front of its pin, and the top is routed again, for up
-to four rounds. A margin of 20 ps took in about 5,000 endpoints a round, most
-of them passing, and still left -2.5 ps after 11,560 buffers.
+or more gets a BUFx2 in front of its pin, and only the changed nets are
+routed again, for up to four rounds. With a full reroute in each round the
+clock branches moved again, and a margin of 20 ps took in about 5,000
+endpoints a round and still left -2.5 ps after 11,560 buffers (run T19,
+stopped). Routed incrementally, the mending of T19's repaired database took
+219 buffers in two rounds and left +4.0 ps on the global routes.
 
 Wire estimate
 ~~~~~~~~~~~~~

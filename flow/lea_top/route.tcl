@@ -79,11 +79,11 @@ write_db $level_dir/results/6_0_repair.odb
 # hold at FF from within the repair's margin to -27.0 ps, mostly on paths from
 # scan input ports, and detailed routing left -36.8 ps. Each endpoint short of
 # the mending margin gets a delay buffer in front of its pin where setup has
-# room for it, and the top is routed again, for a few rounds. The buffers go
-# in on the global routes' SPEF, since with the router's incremental mode open
-# every buffer routed its nets at once, minutes for a few of them. A margin of
-# 20 ps took in 5,000 endpoints a round, most of them passing, and left -2.5
-# ps after 11,560 buffers (run T19, stopped).
+# room for it, and only the changed nets are routed again, for a few rounds.
+# The buffers go in on the global routes' SPEF, under the placement estimate:
+# with the global routes as the live estimate, every buffer routed its nets at
+# once, minutes for a few of them. A full reroute in each round moved the
+# clock branches again and left more endpoints short than it mended (run T19).
 set mend_margin 5.0
 set setup_room 60.0
 set mend_buffer BUFx2_ASAP7_75t_R
@@ -94,6 +94,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach corner {slow fast} {
     read_spef -corner $corner $level_dir/results/6_0_mend_$corner.spef
   }
+  global_route -start_incremental
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $mend_margin -group_path_count 5000 -endpoint_path_count 1] {
     lappend pins [$path_end pin]
@@ -115,7 +116,6 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $pins] endpoints under $mend_margin ps, $count delay buffers, $refused refused"
   incr mended $count
-  if {!$count} break
 
   set fixed {}
   foreach inst [$block getInsts] {
@@ -128,7 +128,8 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach inst $fixed { $inst setPlacementStatus PLACED }
   check_placement -verbose
   global_connect
-  global_route -congestion_iterations 5 -allow_congestion
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  if {!$count} break
 }
 estimate_parasitics -global_routing
 report_stage hold_mending
