@@ -306,8 +306,12 @@ in the last column.
      - medium
      - Both registers are held clear in reset from the copies of their
        places (east margin, region 6).
-     - bench core reset case with ``xtrig_in`` pulses around the release,
-       and the exact-latency check of the ``xtrig_in`` matrix case
+     - bench core reset case ``xtrig_in across a core release``: pulses on
+       every second edge from inside the reset on, each ``xtrig_out`` pulse
+       exactly three edges after a sample out of reset. It cannot show a
+       pulse sampled in reset leaking through, because ``XTRIG_MAP`` is
+       cleared by the same reset and its first write lands about eight
+       edges after the release (*open*: no test exposes the leak)
    * - DR30
      - The freeze note claimed the lane path's spare cycles for the hop,
        which does not touch that path, and no latency was given for
