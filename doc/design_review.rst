@@ -308,10 +308,11 @@ in the last column.
        places (east margin, region 6).
      - bench core reset case ``xtrig_in across a core release``: pulses on
        every second edge from inside the reset on, each ``xtrig_out`` pulse
-       exactly three edges after a sample out of reset. It cannot show a
-       pulse sampled in reset leaking through, because ``XTRIG_MAP`` is
-       cleared by the same reset and its first write lands about eight
-       edges after the release (*open*: no test exposes the leak)
+       exactly three edges after a sample out of reset. No port can show
+       a level sampled in reset, because ``XTRIG_MAP`` and ``TRIG_MASK``
+       are cleared by the same reset and the first write to them lands
+       about eight edges after the release, so the case checks the edges
+       after the release and the latency
    * - DR30
      - The freeze note claimed the lane path's spare cycles for the hop,
        which does not touch that path, and no latency was given for
