@@ -301,8 +301,8 @@ in the last column.
      - sign-off setup at SS of the next top run
    * - DR29
      - ``in_q`` and the new hop had no reset, so an ``xtrig_in`` level
-       sampled in the last two cycles of a core reset would reach
-       ``xtrig_out`` after it, one cycle more than before.
+       sampled in the last two cycles of a core reset would enter the
+       matrix after it, one cycle more than before.
      - medium
      - Both registers are held clear in reset from the copies of their
        places (east margin, region 6).
