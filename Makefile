@@ -147,7 +147,7 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 # L10 (run E3), nor about 600 after four buffers on run L12 (run E7). With
 # nothing changed, L12's routed database read back started detailed routing
 # with 156 violations and a pin without access point (DRT-1231).
-$(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl flow/eco_route.tcl $(LANE_STAGE) FORCE
+$(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE)/results/6_eco.odb: $(LANE)/stamps/eco

@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/eco_route.tcl
 source flow/lea_lane/settings.tcl
 set level_dir $::env(LEVEL_DIR)
 
@@ -70,7 +69,19 @@ global_route -end_incremental
 report_stage eco_global_route
 
 # DETAILED ROUTE
-eco_detailed_route $level_dir/reports/eco_drc.rpt
+# A routed partition read back from its database does not route again clean
+# around its old wires: with nothing changed, L12's database started detailed
+# routing with 156 violations and a pin without access point (run E7). So
+# every signal net loses its wires and is routed again on the guides of its
+# global routes, while the clock nets keep theirs, and with them the tree's
+# delays that hold was closed on.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set_thread_count [ord::thread_count]
+detailed_route -output_drc $level_dir/reports/eco_drc.rpt -verbose 1
 write_db $level_dir/results/6_eco_unfilled.odb
 
 # FILL
