@@ -493,7 +493,7 @@ flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_p
 # Every level from the committed files to GDS, the sign-off command at each
 # level, then the own scripts. It takes hours and runs outside CI. A level that
 # fails sign-off does not stop the rest, and the run fails at the end.
-.PHONY: signoff own-scripts
+.PHONY: signoff own-scripts b-own-scripts
 
 own-scripts: scan-lane scan-lane-bad scan-top reset-x reset-x-bad check-targets-lane check-targets-top check-targets-bad \
   flat-timing flat-timing-bad
@@ -501,10 +501,16 @@ own-scripts: scan-lane scan-lane-bad scan-top reset-x reset-x-bad check-targets-
 signoff:
 	$(MAKE) --no-print-directory lane-final lane-views
 	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory b-lane-final b-lane-views
+	$(MAKE) --no-print-directory b-top-final
 	@status=0; \
-	for level in lea_lane lea_top; do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) --no-print-directory -k own-scripts || status=1; \
+	for level in lea_lane lea_top lea_lane_b lea_top_b; do signoff run signoff/$$level.toml || status=1; done; \
+	$(MAKE) --no-print-directory -k own-scripts b-own-scripts || status=1; \
 	exit $$status
+
+# Revision B's own checks: pins against A at both levels, and B's top's
+# global route against the overflow gate.
+b-own-scripts: b-check-pins b-check-pins-bad b-top-overflow b-top-overflow-bad
 
 # HAND-OFF VIEWS
 # The views for chip integration, from one revision's final databases and
