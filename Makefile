@@ -400,7 +400,7 @@ TOP_FINAL ?= $(TOP)/final.odb
 TARGET_INPUTS := flow/check_targets.tcl flow/check_floorplan.tcl flow/lea_lane/settings.tcl $(COMMON)
 parasitics_dir = $(if $(wildcard build/signoff/$(1)/parasitics/SS.spef),PARASITICS_DIR=build/signoff/$(1)/parasitics)
 
-.PHONY: check-targets-lane check-targets-top check-targets-bad flat-timing flat-timing-bad flat-timing-placed
+.PHONY: check-targets-lane check-targets-lane-b check-targets-top check-targets-top-b check-targets-bad flat-timing flat-timing-bad flat-timing-placed
 
 check-targets-lane: $(LANE_FINAL) $(LANE)/reports/check_floorplan.txt $(TARGET_INPUTS)
 	@mkdir -p $(SCRIPTS)/lane
@@ -410,6 +410,24 @@ check-targets-lane: $(LANE_FINAL) $(LANE)/reports/check_floorplan.txt $(TARGET_I
 	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/lane/targets.log 2>&1; status=$$?; \
 	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/lane/targets.log | tee $(SCRIPTS)/lane/targets.txt; \
 	grep -q '^Check targets' $(SCRIPTS)/lane/targets.log || tail -3 $(SCRIPTS)/lane/targets.log; exit $$status
+
+# Revision B's partition is held to 55%, on its placed and its final database.
+check-targets-lane-b: $(LANE_B)/final.odb $(LANE_B)/results/3_global_place.odb $(TARGET_INPUTS)
+	@mkdir -p $(SCRIPTS)/lane_b
+	-@TARGET_UTILIZATION=0.55 DATABASE=$(LANE_B)/results/3_global_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane_b/floorplan_record.log 2>&1
+	-@TARGET_UTILIZATION=0.55 DATABASE=$(LANE_B)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane_b/floorplan_final.log 2>&1
+	@TARGET_UTILIZATION=0.55 LEVEL=lea_lane DATABASE=$(LANE_B)/final.odb RECORD_FLOORPLAN=$(SCRIPTS)/lane_b/floorplan_record.log \
+	  FINAL_FLOORPLAN=$(SCRIPTS)/lane_b/floorplan_final.log $(call parasitics_dir,lea_lane_b) \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/lane_b/targets.log 2>&1; status=$$?; \
+	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/lane_b/targets.log | tee $(SCRIPTS)/lane_b/targets.txt; \
+	grep -q '^Check targets' $(SCRIPTS)/lane_b/targets.log || tail -3 $(SCRIPTS)/lane_b/targets.log; exit $$status
+
+check-targets-top-b: $(TOP_B)/final.odb $(B_VIEW_FILES) $(TARGET_INPUTS)
+	@mkdir -p $(SCRIPTS)/top_b
+	@LEVEL=lea_top DATABASE=$(TOP_B)/final.odb VIEWS_DIR=$(B_VIEWS) $(call parasitics_dir,lea_top_b) \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/top_b/targets.log 2>&1; status=$$?; \
+	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/top_b/targets.log | tee $(SCRIPTS)/top_b/targets.txt; \
+	grep -q '^Check targets' $(SCRIPTS)/top_b/targets.log || tail -3 $(SCRIPTS)/top_b/targets.log; exit $$status
 
 check-targets-top: $(TOP_FINAL) $(LANE_VIEWS) $(TARGET_INPUTS)
 	@mkdir -p $(SCRIPTS)/top
@@ -508,9 +526,9 @@ signoff:
 	$(MAKE) --no-print-directory -k own-scripts b-own-scripts || status=1; \
 	exit $$status
 
-# Revision B's own checks: pins against A at both levels, and B's top's
-# global route against the overflow gate.
-b-own-scripts: b-check-pins b-check-pins-bad b-top-overflow b-top-overflow-bad
+# Revision B's own checks: pins against A at both levels, B's top's global
+# route against the overflow gate, and B's targets.
+b-own-scripts: b-check-pins b-check-pins-bad b-top-overflow b-top-overflow-bad check-targets-lane-b check-targets-top-b
 
 # HAND-OFF VIEWS
 # The views for chip integration, from one revision's final databases and

@@ -66,12 +66,15 @@ lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 
 # SETTINGS
+# The settings are revision A's. Revision B's partition takes its rows from
+# its plan, and its size is held to its own utilization below.
 set problems {}
 foreach {name value target} [list die_width $die_width $target_width utilization $utilization $target_utilization \
     macro_halo $macro_halo $target_halo macro_inset $macro_inset $target_inset ram_gap $ram_gap $target_gap] {
   if {$value != $target} { lappend problems "$name is $value, not $target" }
 }
 if {$max_chain_length > $target_chain_length} { lappend problems "max_chain_length is $max_chain_length" }
+if {[info exists ::env(TARGET_UTILIZATION)]} { set target_utilization $::env(TARGET_UTILIZATION) }
 foreach layers [list $signal_layers $clock_layers] {
   set top [lindex [split $layers -] end]
   if {[[$tech findLayer $top] getRoutingLevel] > [[$tech findLayer $target_top_layer] getRoutingLevel]} {

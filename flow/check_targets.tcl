@@ -76,7 +76,9 @@ if {$level eq "lea_lane"} {
   set line [floorplan_line RECORD_FLOORPLAN {^Check size: .*}]
   regexp {utilization ([0-9.]+)%} $line -> utilization
   set line [floorplan_line RECORD_FLOORPLAN {^Check size: (pass|FAIL)$}]
-  target utilization "$utilization% (netlist of record, target 50%)" [string match *pass $line]
+  set wanted 50
+  if {[info exists ::env(TARGET_UTILIZATION)]} { set wanted [expr {round(100 * $::env(TARGET_UTILIZATION))}] }
+  target utilization "$utilization% (netlist of record, target $wanted%)" [string match *pass $line]
 
   set line [floorplan_line FINAL_FLOORPLAN {^Check macros: (pass|FAIL)$}]
   target macro_placement "[lindex $line end] (orientation, insets and halos on the final database)" [string match *pass $line]
