@@ -617,3 +617,12 @@ from the ECO's cells. The ECO stays out of the chain to GDS, and L12's slew
 row stays open. Not done: routing the whole partition again from the saved
 guides after the ECO (about 70 minutes, as L12's own detailed route), which
 would also move the clock wires under L12's 1.5 ps of hold.
+
+A second try, E8, keeps the clock nets' wires and routes every other signal
+net again on its saved guides after the same four buffers
+(``flow/lea_lane/eco.tcl`` as it stands, run by hand at 4 threads). Its first
+pass ended with 11,136 violations, as a fresh detailed route of the
+partition does, and it was stopped in its second pass (about 35 minutes) to
+free memory for the top's runs, after the machine's memory ran out once with
+three detailed routes side by side. E8 did not finish, so the ECO stays out
+of the chain and L12's slew row stays open.
