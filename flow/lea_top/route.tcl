@@ -108,7 +108,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set count 0
   set refused 0
   foreach pin $chosen {
-    if {[catch {insert_buffer -load_pins $pin -buffer_cell $mend_buffer -buffer_name hold_mend -net_name hold_mend}]} {
+    if {[catch {insert_buffer -load_pins $pin -buffer_cell $mend_buffer -buffer_name hold_mend -net_name hold_mend_net}]} {
       incr refused
       continue
     }
