@@ -166,8 +166,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # spread along the strip. In run T17 one leaf buffer reached registers 55 um
 # away, 76 ps of clock slew at TT. Registers that far from their leaf buffer
 # get a buffer of the same cell at their centre, on the leaf's input net, so
-# that they stay at the same depth of the tree.
+# that they stay at the same depth of the tree. Far registers can stand on
+# both sides of their leaf: in run T19 one such buffer reached 57 um each way
+# (82.6 ps at TT), so they are grouped along the strip, each group within
+# the reach, with a buffer for each group.
 set leaf_reach 30.0
+set reach [ord::microns_to_dbu $leaf_reach]
 set split_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -181,33 +185,48 @@ foreach net [$block getNets] {
   set far {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
-    set distance [expr {(abs($sink_x - $x) + abs($sink_y - $y)) / double([$block getDbUnitsPerMicron])}]
-    if {$distance > $leaf_reach} { lappend far $iterm }
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} { lappend far [list $sink_x $iterm] }
   }
   if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
+
+  set groups {}
+  set group {}
+  foreach pair [lsort -integer -index 0 $far] {
+    lassign $pair sink_x iterm
+    if {[llength $group] && $sink_x - $start > $reach} {
+      lappend groups $group
+      set group {}
+    }
+    if {![llength $group]} { set start $sink_x }
+    lappend group $iterm
+  }
+  lappend groups $group
+
   set leaf [$driver getInst]
   set input_net [[$leaf findITerm A] getNet]
-  # A netlist of record that went through this stage already holds such names.
-  set name "clk_far_[incr split_leaves]"
-  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
-    set name "${name}_b"
+  foreach group $groups {
+    # A netlist of record that went through this stage already holds such names.
+    set name "clk_far_[incr split_leaves]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+      set name "${name}_b"
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set far_net [odb::dbNet_create $block ${name}_net]
+    $far_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set sum_x [expr {$sum_x + $sink_x}]
+      set sum_y [expr {$sum_y + $sink_y}]
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
   }
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set far_net [odb::dbNet_create $block ${name}_net]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect $input_net
-  [$buffer findITerm Y] connect $far_net
-  set sum_x 0
-  set sum_y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    set sum_x [expr {$sum_x + $sink_x}]
-    set sum_y [expr {$sum_y + $sink_y}]
-    $iterm disconnect
-    $iterm connect $far_net
-  }
-  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $buffer setPlacementStatus PLACED
 }
 puts "Clock: $split_leaves leaf buffers added for registers over $leaf_reach um from their leaf buffer"
 
