@@ -618,3 +618,124 @@ scan inputs into the top's own scan flops. The target check passes every
 target (SLVT 4.69%, channels 5.896 to 6.040 um, clock skew at the registers
 61.9 ps at SS and 47.9 ps at FF), and the scan shift simulation passes on the
 top's 145 chains of T18's netlist of record.
+
+Run T19: south margin rows, a third cross-trigger hop and hold mending
+----------------------------------------------------------------------
+
+T19 rebuilt the top from synthesis with ``make top-final`` on L12's
+partition and views, at 8 threads: synthesis from commit 3e4a636, floorplan
+to global route from 531210a, and the route stage from 99743b9 (the route
+stage's script is the only top stage file that changed between the two). Each change answers
+a cause read on T18 and was read by a design review first (DR25 to DR32):
+
+- The south margin holds four rows under the partitions and channels (0.54
+  to 1.62 um), with a soft blockage, and the grid above M2 is taken out there
+  (7,127 shapes), so every south pin gets its buffer under it and the hold
+  buffers on the partitions' scan inputs stand next to their pins. The
+  horizontal straps and every signal pin stay where they were.
+- Every port is buffered at placement, partition feedthroughs included.
+- ``xtrig_in`` takes a third hop at x = 698 um, and the east input register
+  and the hop are held clear in reset (RTL, ``rtl/xtrig.sv``).
+- The route stage mends hold after the full reroute that follows the repair.
+
+The flow's own lines::
+
+    Floorplan: 7127 grid shapes taken out of the south margin under the partitions
+    [INFO RSZ-0038] Inserted 6794 buffers in 2141 nets.              (placement, port buffers and repair)
+    Clock: 491 delay buffers, 18.5 ps a buffer, partitions counted 10.3 ps later at SS, groups from 610.3 to 628.4 ps at the slow corner
+    Route: 1442 of 1443 hold buffers of the clock stage taken out
+    Clock: 188 delay buffers on the global routes, groups from 667.2 to 687.5 ps at the slow corner and 415.5 to 450.2 ps at the fast corner
+    Stage global_route_again: -15.8 ps worst setup slack, -84.4 ps total
+    [INFO RSZ-0032] Inserted 741 hold buffers.
+    Stage repair: -8.1 ps worst setup slack, -8.5 ps total
+    Timing: hold mending round 1, worst hold slack 1.1 ps, 162 endpoints under 5.0 ps, 161 delay buffers, 0 refused
+    Timing: hold mending round 2, worst hold slack 4.2 ps, 12 endpoints under 5.0 ps, 11 delay buffers, 0 refused
+    Timing: 172 delay buffers for hold, worst hold slack 3.9 ps
+    Vt: threshold 150 ps, 9908 swapped to LVT, 0 undone, SLVT 4.0%, worst setup -28.2 ps
+    Timing: hold at fast, worst slack -27.1 ps, total negative slack -175.0 ps
+
+At placement, with ideal clocks, setup was met within 1.2 ps (T18: -306.8
+ps). The first global route ended with 1,018 overflows (T18: 901), all in
+the strip around the centre, none in the south margin. The route stage took
+70 minutes, most of it in detailed routing, which ended with 0 violations.
+
+The route stage ran three times. With a margin of 20 ps and a full reroute
+in each round, the mending took in about 5,000 endpoints a round, most of
+them passing, and left -2.5 ps after 11,560 buffers; that start was stopped.
+With 5 ps and a full reroute, round 2 found 868 endpoints short where round
+1 had left none, because every full reroute moved the clock branches again
+(worst -13.4 ps); that start was stopped in detailed routing. The run of
+record mends on the global routes' SPEF and routes only the changed nets,
+which took 172 buffers in two rounds. Inserted with the global routes as
+the live estimate, each buffer had routed its nets at once, minutes for a
+few of them (a test on T18's database was stopped).
+
+The mending named each buffer and its new net alike, and sign-off's netlist
+reader refused a wire and a cell of one name. The 137 such nets of T19's
+final database were renamed by a one-off command (``hold_mend_net`` and the
+number), which changes no shape, and the route stage now names them apart.
+
+Sign-off (``signoff run signoff/lea_top.toml --record``, in the checkout of
+commit 99743b9 with the renamed nets) said SIGNOFF FAIL with 24 checks
+passed: clocks failed, since the pending list held no clock row, and slack,
+electrical and levels stayed open. Routing, LVS, DRC, IR drop, equivalence,
+the bench on RTL and netlist, coverage and mutants pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T18
+     - T19
+   * - setup at SS
+     - -53.6 ps, 33 endpoints
+     - -28.2 ps, 35 endpoints
+   * - hold at FF / SS
+     - -35.1 ps, 67 endpoints / -43.8 ps, 11
+     - -35.0 ps, 38 endpoints / -34.9 ps, 4
+   * - clock slew at TT
+     - 53.8 ps
+     - 82.6 ps on 12 pins (limit 60)
+   * - port skew at SS / TT / FF
+     - 24.0 ps at SS
+     - 38.3 / 23.3 / 19.6 ps (limit 44.4)
+   * - mean clock arrival at SS
+     - 709 ps
+     - 691 ps
+   * - pins over the slew limit at SS / TT / FF
+     - 10 / 0 / 0, worst 349 ps
+     - 15 / 3 / 2, worst 336 ps
+   * - ports without a buffer
+     - 363
+     - 0
+   * - placed cells
+     - 50,668
+     - 49,906
+   * - IR drop (VSS / VDD)
+     - 1.59%
+     - 1.58% / 1.23%
+
+The scan inputs into the partitions and the ``xtrig_in`` path no longer
+miss. The worst setup paths are now a merge link into the root
+(``u_err_merge/u_root/u_low_queue/read_slot[0]`` to ``low_first``, 17 levels,
+-28.2 ps), a lane event into the trigger broadcast (``event_q[6]`` to
+``trig_pulse``, -22.5 ps in the flow) and the readout head behind
+``cap_tready`` (-19.0 ps in the flow). The worst hold paths are scan inputs
+into the top's own scan flops in the channels (``scan_in[134]``, -35.0 ps),
+whose capture clock stands 68 ps after the mean arrival at FF, and a few merge
+links. The flow's mending had left every endpoint at +3.9 ps or more on the
+global routes, so detailed routing moved these paths by up to 31 ps.
+
+The clock slew miss is new. A far-leaf buffer (``clk_far_16``) stands at the
+centre of twelve registers that lie on both sides of their leaf, 358 to 472 um
+along the strip, so it drives 57 um of wire each way. The clock stage now
+groups a leaf's far registers along the strip, each group within 30 um, with
+a buffer for each (run T20).
+
+Flat timing (``make flat-timing`` on sign-off's netlists and SPEFs of L12
+and T19): func SS setup -28.2 ps and hold -24.7 ps, func FF hold -30.9 ps,
+and shift mode passes at SS (+18.1 ps) and FF (+0.5 ps). On L12 and T18 it
+was -110.5 ps setup and -39.8 ps hold at SS, -35.6 ps hold at FF, and -25.4
+and -23.4 ps of hold in shift mode. The partition's sign-off had to run again
+for the top's ``levels`` check, which refused L12's report once
+``rtl/xtrig.sv`` had changed.
