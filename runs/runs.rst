@@ -425,6 +425,36 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router
      -
      - `revision_b`_
+   * - E7
+     - lea_lane
+     - ECO on L12 (slew alone, 4 buffers), stopped in detailed routing
+     - +38.6 (flow, ECO's global route)
+     -
+     -
+     -
+     - about 600 router in the second round
+     -
+     - `lane_route_a`_
+   * - E8
+     - lea_lane
+     - ECO on L12, every signal net routed again around the clock wires, stopped in its second pass
+     -
+     -
+     -
+     -
+     - 11,136 router after the first pass
+     -
+     - `lane_route_a`_
+   * - T19
+     - lea_top
+     - GDS, sign-off (SIGNOFF FAIL, 24 checks pass; clocks not pending)
+     - -28.2 (sign-off, 35 endpoints)
+     - -317 (sign-off)
+     - -35.0 (sign-off, 38 endpoints)
+     - 1,018 (global route)
+     - 0 router, 0 DRC
+     - 8,384 (sign-off)
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
