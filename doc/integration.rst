@@ -7,9 +7,11 @@ specification) and the interface note (Merzig-LEA interface), and we do not
 repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
-from. The top of record is now run T18, which kept T17's floorplan, pins and
-clock trunk. Its clock and timing figures are in its run record and in the
-last section, and the other tables have not been read again on T18.
+from. The top of record is now run T19, which kept T17's pins and clock
+trunk and added rows of cells in the south margin under the partitions, each
+south pin's buffer standing in them. Its clock and timing figures are in its
+run record and in the last section, and the other tables have not been read
+again on T19.
 Revision A is not signed off, and the last section lists what stays open.
 
 Outline
@@ -743,40 +745,40 @@ rest in the README (Status).
      - L12
      - ``signoff/pending``
    * - top setup
-     - -53.6 ps at SS on 33 of 23,406 endpoints: 14 scan inputs into the
-       partitions' ``scan_in`` pins in ``func`` mode, 11 cross-trigger
-       registers from ``xtrig_in``'s input register, 6 readout head
-       registers from ``cap_tready`` within 1.4 ps
-     - T18
+     - -28.2 ps at SS on 35 of 23,422 endpoints: a merge link into the
+       root, a lane event into the trigger broadcast and the readout head
+       behind ``cap_tready``
+     - T19
      - ``signoff/pending``
    * - top hold
-     - -35.1 ps at FF on 67 of 23,356 endpoints, -43.8 ps at SS on 11, scan
-       inputs and links between regions
-     - T18
+     - -35.0 ps at FF on 38 of 23,372 endpoints, -34.9 ps at SS on 4, scan
+       inputs into the top's own scan flops in the channels and a few merge
+       links
+     - T19
      - ``signoff/pending``
    * - top slew
-     - 10 pins over the 320 ps limit at SS, worst 349 ps, none at TT or FF
-     - T18
+     - 15 pins over the 320 ps limit at SS, worst 336 ps, 3 at TT and 2 at
+       FF
+     - T19
      - ``signoff/pending``
-   * - unbuffered ports
-     - 363 ports meet a partition pin or logic with no buffer between, most
-       of them ``ser``, ``scan_in`` and ``scan_out`` under the partitions
-     - T18
+   * - top clock slew
+     - 82.6 ps at TT on the 12 loads of one far-leaf buffer (limit 60)
+     - T19
      - ``signoff/pending``
    * - levels
      - the partition's sign-off says OPEN, not PASS
      - L12
      - ``signoff/pending``
    * - flat timing
-     - setup -93.8 ps at SS. Hold -23.3 ps at SS and -40.9 ps at FF in
-       ``func``, -7.0 ps at SS and -13.0 ps at FF in ``shift``. The only
-       paths across the partition boundary among the worst are the scan
-       inputs into the partitions' first scan flip-flops.
-     - T17 with L12
+     - setup -28.2 ps and hold -24.7 ps at SS, hold -30.9 ps at FF in
+       ``func``. ``shift`` passes (+18.1 ps at SS, +0.5 ps at FF).
+     - T19 with L12
      - ``signoff/pending``
    * - revision B
-     - the partition passes sign-off (LB1), the top is not built
-     - LB1
+     - the partition passes sign-off (LB1); the top from T18's netlist
+       (TB1) failed sign-off on setup, hold, slew and unbuffered ports, and
+       is laid out again from T19's netlist
+     - LB1, TB1
      - README (Status)
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
@@ -789,6 +791,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-The hold misses in ``shift`` mean that the chains are not yet timed to shift
-at any clock rate. Port skew and clock slew pass on T18, and the partition's
-setup on L12.
+Flat timing in ``shift`` mode passes on T19 with L12, so the chains are
+timed to shift at 100 MHz. Port skew passes on T19 (38.3 ps at SS), and the
+partition's setup on L12.
