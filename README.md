@@ -73,8 +73,8 @@ commit cbeeefa.
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L12 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L12 sign-off |
 | partition utilization | 50% (A), 55% (B) | 49.91% (A); 54.94% (B) | L12 `make check-targets-lane`; LB1 `make check-targets-lane-b` |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um | T18, `make check-targets-top` |
-| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.7%; B's lea_lane 0.2% | L12, T18, LB1, `flow/vt_recovery.tcl` |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um | T19, `make check-targets-top` |
+| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.0%; B's lea_lane 0.2% | L12, T19, LB1, `flow/vt_recovery.tcl` |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L12, T19 sign-off |
 | port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 38.3 ps of the mean clock arrival at SS (limit 44.4), every port buffered; the `cap_tready` head misses setup by 19 ps at most | L12, T19 sign-off |
 | static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38% (2.65 mV); lea_top 1.58% (VSS), 1.23% (VDD); B's lea_lane 0.33% | L12, T19, LB1 sign-off |
@@ -102,6 +102,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_top (T19): setup -28.2 ps at SS on 35 endpoints (a merge link into the root, the readout head), hold -35.0 ps at FF on 38 endpoints (scan inputs into the top's own scan flops in the channels, moved by up to 31 ps from the global routes to the detailed ones), 15 slew pins at SS, and clock slew 82.6 ps at TT on the 12 loads of one far-leaf buffer; the partition's OPEN verdict keeps `levels` open. The clock stage now groups a leaf's far registers (run T20)
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
 - flat timing on L12 and T19: setup -28.2 ps and hold -24.7 ps at SS, hold -30.9 ps at FF in `func` mode; shift mode passes
+- the top's target check on T19: the top's own 34 chain pins in the channels and side margins lost their port buffers to the placement stage's repair, which moved them along the wires (27 of them more than 5 um from the pin); the 439 pins under the partitions pass
 - revision B's top: TB1 (from T18's netlist) said SIGNOFF FAIL (setup -184.1 ps, hold -43.2 ps, 305 ports without a buffer, clock slew 329 ps on the register port's leaves); TB2 lays it out again from T19's netlist; its first global route, like A's, ends with overflows, and DR22 requires none before B's outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
