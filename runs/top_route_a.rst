@@ -739,3 +739,14 @@ was -110.5 ps setup and -39.8 ps hold at SS, -35.6 ps hold at FF, and -25.4
 and -23.4 ps of hold in shift mode. The partition's sign-off had to run again
 for the top's ``levels`` check, which refused L12's report once
 ``rtl/xtrig.sv`` had changed.
+
+The target check (``make check-targets-top``) passes every target but the
+new ``south_buffers``: the 439 south pins under the partitions meet their
+buffer under them, while 27 of the top's own 34 chain pins in the channels
+and side margins do not. Their port buffers went in at the pins, and the
+placement stage's repair then took them off or moved them along the long
+wires up to the strip, up to 78 um away (``scan_in[129]`` to a BUFx16f at
+x = 93.2 um for a pin at 120.2 um) or into the strip itself for most
+``scan_out`` pins. Sign-off's own port check passes, since every port still
+meets a buffer. Holding the port buffers in place through repair is not yet
+in the flow. SLVT is 4.04% of 49,906 cells.
