@@ -11,7 +11,7 @@ lea_lane,excepted_endpoints,0
 lea_lane,exceptions,2
 lea_lane,hold_slack_ns,0.001537
 lea_lane,period_ns,0.8888
-lea_lane,power_mw,26.3848
+lea_lane,power_mw,26.3176
 lea_lane,setup_slack_ns,0.039055
 lea_lane,synth_cells,21534
 lea_lane,timed_endpoints,25146

@@ -58,7 +58,9 @@ revisions.
 ## Targets
 
 Figures for `lea_lane` come from the sign-off of run L12 (stages from commit
-760a594) and for `lea_top` from the sign-off of run T19, built on L12's
+760a594, signed off again in the checkout of commit 99743b9 with the same
+verdict and figures, since the top's `levels` check refuses a partition
+report older than the RTL) and for `lea_top` from the sign-off of run T19, built on L12's
 partition (synthesis from commit 3e4a636, floorplan to global route from
 531210a, route stage from 99743b9) and signed off in the checkout of commit
 99743b9, as `runs/runs.rst` lists. The top's clock stage and the hold
