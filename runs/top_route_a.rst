@@ -678,7 +678,10 @@ number), which changes no shape, and the route stage now names them apart.
 Sign-off (``signoff run signoff/lea_top.toml --record``, in the checkout of
 commit 99743b9 with the renamed nets) said SIGNOFF FAIL with 24 checks
 passed: clocks failed, since the pending list held no clock row, and slack,
-electrical and levels stayed open. Routing, LVS, DRC, IR drop, equivalence,
+electrical and levels stayed open. With the pending rows brought to T19,
+``signoff run signoff/lea_top.toml --only slack,electrical,clocks,levels``
+finds each of the four OPEN and nothing else failing, so the full run would
+now end SIGNOFF OPEN; it was not run again whole. Routing, LVS, DRC, IR drop, equivalence,
 the bench on RTL and netlist, coverage and mutants pass.
 
 .. list-table::
