@@ -455,6 +455,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      - 8,384 (sign-off)
      - `top_route_a`_
+   * - T20
+     - lea_top
+     - route stage, killed in detailed routing (out of memory)
+     - -42.3 (flow, global route after hold mending)
+     - -157 (flow)
+     - +0.8 (flow, global route)
+     -
+     -
+     -
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

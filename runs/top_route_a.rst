@@ -753,3 +753,20 @@ x = 93.2 um for a pin at 120.2 um) or into the strip itself for most
 ``scan_out`` pins. Sign-off's own port check passes, since every port still
 meets a buffer. Holding the port buffers in place through repair is not yet
 in the flow. SLVT is 4.04% of 49,906 cells.
+
+Run T20: far leaves grouped, stopped in detailed routing
+---------------------------------------------------------
+
+T20 started T19 again from the clock stage, with the far registers of a
+leaf grouped along the strip, each group within 30 um and with its own
+buffer (commit b198136). The clock stage added 46 far-leaf buffers (T19:
+37), and the farthest load of any far-leaf buffer stood 10.9 um from it,
+against 63.1 um on T19's clock stage (both read from the stage's database).
+The route stage's repair and mending gave::
+
+    Timing: 238 delay buffers for hold, worst hold slack 0.8 ps
+    Stage hold_mending: -42.3 ps worst setup slack, -156.8 ps total
+
+Its detailed route was killed by the machine running out of memory in the
+first pass (19 GB for the route, beside revision B's sign-off and CI), and
+it was not started again, so T20 has no routed database and no sign-off.

@@ -35,7 +35,9 @@ the failed check, since it had no pending row. T18 missed setup by 53.6 ps
 and hold by 35.1 ps on 67 endpoints, and 363 ports had no buffer. Flat
 timing over L12 and T19 gives -28.2 ps of setup and -30.9 ps of hold at FF,
 and shift mode passes. The clock stage has since been changed to group a
-leaf's far registers (run T20, not yet signed off). `signoff/pending` lists
+leaf's far registers: on run T20 the farthest far-leaf load stood 10.9 um
+from its buffer against 63.1 um on T19, but T20's detailed route was killed
+when the machine ran out of memory, so it has no sign-off. `signoff/pending` lists
 every miss with its figure. The RTL froze at commit a9f9b13; the changes
 since, each with its reason, are listed in `doc/spec.rst` (RTL freeze), the
 last of them the `xtrig_in` hop.
@@ -64,7 +66,7 @@ report older than the RTL) and for `lea_top` from the sign-off of run T19, built
 partition (synthesis from commit 3e4a636, floorplan to global route from
 531210a, route stage from 99743b9) and signed off in the checkout of commit
 99743b9, as `runs/runs.rst` lists. The top's clock stage and the hold
-mending's net names changed after that commit (run T20). Revision B's
+mending's net names changed after that commit (run T20, unfinished). Revision B's
 partition figures come from run LB1, built and signed off in one checkout of
 commit cbeeefa.
 
@@ -101,7 +103,7 @@ Closed:
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_lane: 18 pins over the slew limit at SS on one elastic-buffer net (L12); the same flow gave none in revision B (LB1)
-- lea_top (T19): setup -28.2 ps at SS on 35 endpoints (a merge link into the root, the readout head), hold -35.0 ps at FF on 38 endpoints (scan inputs into the top's own scan flops in the channels, moved by up to 31 ps from the global routes to the detailed ones), 15 slew pins at SS, and clock slew 82.6 ps at TT on the 12 loads of one far-leaf buffer; the partition's OPEN verdict keeps `levels` open. The clock stage now groups a leaf's far registers (run T20)
+- lea_top (T19): setup -28.2 ps at SS on 35 endpoints (a merge link into the root, the readout head), hold -35.0 ps at FF on 38 endpoints (scan inputs into the top's own scan flops in the channels, moved by up to 31 ps from the global routes to the detailed ones), 15 slew pins at SS, and clock slew 82.6 ps at TT on the 12 loads of one far-leaf buffer; the partition's OPEN verdict keeps `levels` open. The clock stage now groups a leaf's far registers (run T20, killed in detailed routing, not signed off)
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
 - flat timing on L12 and T19: setup -28.2 ps and hold -24.7 ps at SS, hold -30.9 ps at FF in `func` mode; shift mode passes
 - the top's target check on T19: the top's own 34 chain pins in the channels and side margins lost their port buffers to the placement stage's repair, which moved them along the wires (27 of them more than 5 um from the pin); the 439 pins under the partitions pass
