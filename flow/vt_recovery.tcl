@@ -98,6 +98,131 @@ foreach threshold {150 100 70 50 35} {
   if {$share <= $slvt_limit - 0.01} break
 }
 
+# SETUP AND SLEW BY VT
+# The routed wires can leave a few paths short of setup and a few nets over
+# the slew limit that the estimate had within it (runs T19 and L12). Cells on
+# paths under the setup margin at SS, and the drivers of pins over the slew
+# target, go to SLVT, which needs no new routing either. A swap that takes
+# its cell's hold slack under the hold floor is undone.
+set setup_margin 10.0
+set slew_target 300.0
+set hold_floor 10.0
+
+proc fast_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} { return "" }
+  if {![regsub {_ASAP7_75t_(L|R)$} [$master getName] {_ASAP7_75t_SL} name]} { return "" }
+  if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
+  return $name
+}
+
+proc cell_hold {inst} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc swap_faster {insts} {
+  global hold_floor
+  set before {}
+  foreach inst $insts {
+    dict set before $inst [list [[$inst getMaster] getName] [cell_hold $inst]]
+    $inst swapMaster [[ord::get_db] findMaster [fast_twin $inst]]
+  }
+  set undone 0
+  dict for {inst record} $before {
+    lassign $record name hold
+    if {[cell_hold $inst] < min($hold, $hold_floor)} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      incr undone
+    }
+  }
+  return [expr {[llength $insts] - $undone}]
+}
+
+for {set pass 1} {$pass <= 5} {incr pass} {
+  set chosen {}
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
+    incr ends
+    foreach pin [data_pins [$path_end path]] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[fast_twin $inst] ne "" && $inst ni $chosen} { lappend chosen $inst }
+    }
+  }
+  if {!$ends || ![llength $chosen]} break
+  set kept [swap_faster $chosen]
+  puts [format "Vt: setup pass %d, %d endpoints under %.0f ps, %d of %d cells to SLVT, worst setup %.1f ps" \
+    $pass $ends $setup_margin $kept [llength $chosen] [sta::format_time [sta::worst_slack_cmd max] 3]]
+  if {!$kept} break
+}
+
+set drivers {}
+set over 0
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} continue
+  incr over
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [fast_twin [$driver getInst]] ne ""} { lappend drivers [$driver getInst] }
+  }
+}
+set kept [swap_faster [lsort -unique $drivers]]
+puts [format "Vt: %d pins over %.0f ps, %d of %d drivers to SLVT, worst setup %.1f ps, SLVT %.1f%%" \
+  $over $slew_target $kept [llength [lsort -unique $drivers]] [sta::format_time [sta::worst_slack_cmd max] 3] \
+  [expr {100.0 * [llength [slvt_cells]] / $total}]]
+
+# HOLD BY VT
+# Detailed routing moved some short paths by up to 31 ps from their global
+# routes (run T19). Cells on paths short of hold at FF that have setup room
+# go one flavour slower (SLVT to LVT, LVT to RVT), in up to three passes, and
+# a swap that takes its cell's setup slack under the setup floor is undone.
+set hold_margin 5.0
+set setup_room 60.0
+
+proc slow_twin {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} { return "" }
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} name] && ![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} name]} { return "" }
+  if {[[ord::get_db] findMaster $name] eq "NULL"} { return "" }
+  return $name
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set chosen {}
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
+    incr ends
+    foreach pin [data_pins [$path_end path]] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[slow_twin $inst] ne "" && $inst ni $chosen && [cell_slack $inst] >= $setup_room} { lappend chosen $inst }
+    }
+  }
+  if {!$ends || ![llength $chosen]} break
+  set before {}
+  foreach inst $chosen {
+    dict set before $inst [[$inst getMaster] getName]
+    $inst swapMaster [[ord::get_db] findMaster [slow_twin $inst]]
+  }
+  set undone 0
+  dict for {inst name} $before {
+    if {[cell_slack $inst] < $setup_floor} {
+      $inst swapMaster [[ord::get_db] findMaster $name]
+      incr undone
+    }
+  }
+  puts [format "Vt: hold pass %d, %d endpoints under %.0f ps at FF, %d of %d cells slower, worst hold %.1f ps" \
+    $pass $ends $hold_margin [expr {[llength $chosen] - $undone}] [llength $chosen] [sta::format_time [sta::worst_slack_cmd min] 3]]
+}
+
 write_db $level_dir/results/7_vt.odb
 write_def $level_dir/results/7_vt.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/7_vt.v

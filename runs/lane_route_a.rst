@@ -626,3 +626,24 @@ partition does, and it was stopped in its second pass (about 35 minutes) to
 free memory for the top's runs, after the machine's memory ran out once with
 three detailed routes side by side. E8 did not finish, so the ECO stays out
 of the chain and L12's slew row stays open.
+
+Run L13: a tighter repair limit, stopped by congestion
+------------------------------------------------------
+
+L13 tried to meet the slew limit at its cause, the repair on estimated wires.
+The flow's repair limit (``constraints/lea_lane.repair.sdc``) went from 250
+to 200 ps, so that a net estimated at 248 ps, like L12's fanout branch, would
+be buffered at placement with the rest. Everything else was L12's. The
+placement repair took 630 buffers in 76 nets (L12's rebuild: 599 in 67) and
+the clock stage 5,156 hold buffers (5,081), and setup after the tree fell
+from +82.9 to +64.2 ps. The first global route then ended with congestion::
+
+  M3              262377        153374           58.46%             0 /  7 / 12
+  M5              182600         43951           24.07%             0 /  3 / 16
+  Total           779443        327909           42.07%             3 / 10 / 34
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The stage refuses overflow there, so L13 stopped. The limit stays at 250
+ps. The next attempt works on the routed database, where the wires are
+known: the Vt stage swaps the driver of every pin over 300 ps to SLVT, whose
+footprint is the same, so no routing changes.

@@ -465,6 +465,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `top_route_a`_
+   * - L13
+     - lea_lane
+     - global route, stopped by congestion (repair limit 200 ps)
+     - +64.2 (flow, clock tree)
+     - 0
+     - -2.4 (flow, clock tree)
+     - 34 (global route)
+     -
+     -
+     - `lane_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

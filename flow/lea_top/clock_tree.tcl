@@ -168,9 +168,29 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # get a buffer of the same cell at their centre, on the leaf's input net, so
 # that they stay at the same depth of the tree. Far registers can stand on
 # both sides of their leaf: in run T19 one such buffer reached 57 um each way
-# (82.6 ps at TT), so they are grouped along the strip, each group within
-# the reach, with a buffer for each group.
+# (82.6 ps at TT), so they are grouped in boxes no wider and no taller than
+# the reach, since the register port's registers stand in a column in the west
+# margin, and a group holds at most a cluster's count of registers.
 set leaf_reach 30.0
+
+# Items sorted on one coordinate, cut wherever the span from a run's first
+# item would pass the reach. Each item is {x y iterm}; the runs hold iterms.
+proc split_span {items index reach} {
+  set runs {}
+  set run {}
+  foreach item $items {
+    set value [lindex $item $index]
+    if {[llength $run] && $value - $start > $reach} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} { set start $value }
+    lappend run [lindex $item 2]
+  }
+  if {[llength $run]} { lappend runs $run }
+  return $runs
+}
+
 set reach [ord::microns_to_dbu $leaf_reach]
 set split_leaves 0
 foreach net [$block getNets] {
@@ -185,22 +205,19 @@ foreach net [$block getNets] {
   set far {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
-    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} { lappend far [list $sink_x $iterm] }
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} { lappend far [list $sink_x $sink_y $iterm] }
   }
   if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
 
   set groups {}
-  set group {}
-  foreach pair [lsort -integer -index 0 $far] {
-    lassign $pair sink_x iterm
-    if {[llength $group] && $sink_x - $start > $reach} {
-      lappend groups $group
-      set group {}
+  foreach column [split_span [lsort -integer -index 0 $far] 0 $reach] {
+    set column [lmap iterm $column { list {*}[[$iterm getInst] getLocation] $iterm }]
+    foreach group [split_span [lsort -integer -index 1 $column] 1 $reach] {
+      for {set first 0} {$first < [llength $group]} {incr first $clock_cluster_size} {
+        lappend groups [lrange $group $first [expr {$first + $clock_cluster_size - 1}]]
+      }
     }
-    if {![llength $group]} { set start $sink_x }
-    lappend group $iterm
   }
-  lappend groups $group
 
   set leaf [$driver getInst]
   set input_net [[$leaf findITerm A] getNet]

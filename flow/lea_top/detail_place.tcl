@@ -28,9 +28,24 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # partitions stand in the south margin's rows.
 estimate_parasitics -placement
 buffer_ports
+
+# The south pins' buffers are held where they stand. Left free, the repair
+# took the buffers of the top's own chain pins off their long wires or moved
+# them up to 78 um along them, 27 of 34 on run T19.
+set south_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match ser_* [$bterm getName]] && ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    $inst setDoNotTouch 1
+    lappend south_buffers $inst
+  }
+}
+puts "Place: [llength $south_buffers] south port buffers held"
 repair_design
 # Repeaters on nets that cross a partition land over it, up to half its height from a row.
 detailed_placement -max_displacement $legal_displacement
+foreach inst $south_buffers { $inst setPlacementStatus FIRM }
 estimate_parasitics -placement
 report_stage repair_design
 

@@ -84,8 +84,13 @@ write_db $level_dir/results/6_0_repair.odb
 # with the global routes as the live estimate, every buffer routed its nets at
 # once, minutes for a few of them. A full reroute in each round moved the
 # clock branches again and left more endpoints short than it mended (run T19).
+# Detailed routing then moved hold on scan inputs into the top's own chain
+# flops in the channels by up to 31 ps (run T19), so endpoints with a wide
+# setup room are mended to a wider margin, which costs them nothing.
 set mend_margin 5.0
 set setup_room 60.0
+set wide_margin 40.0
+set wide_setup_room 300.0
 set mend_buffer BUFx2_ASAP7_75t_R
 set mended 0
 for {set round 1} {$round <= 4} {incr round} {
@@ -96,14 +101,18 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   global_route -start_incremental
   set pins {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $mend_margin -group_path_count 5000 -endpoint_path_count 1] {
-    lappend pins [$path_end pin]
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $wide_margin -group_path_count 20000 -endpoint_path_count 1] {
+    lappend pins [$path_end pin] [sta::time_sta_ui [$path_end slack]]
   }
   # Setup is read for all of them before the first buffer goes in, so that
   # timing is updated once a round.
   set chosen {}
-  foreach pin $pins {
-    if {![$pin is_top_level_port] && [get_property $pin slack_max] >= $setup_room} { lappend chosen $pin }
+  set short 0
+  foreach {pin hold} $pins {
+    if {$hold < $mend_margin} { incr short }
+    if {[$pin is_top_level_port]} continue
+    set setup [get_property $pin slack_max]
+    if {($hold < $mend_margin && $setup >= $setup_room) || $setup >= $wide_setup_room} { lappend chosen $pin }
   }
   set count 0
   set refused 0
@@ -114,7 +123,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     incr count
   }
-  puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, [llength $pins] endpoints under $mend_margin ps, $count delay buffers, $refused refused"
+  puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, $short endpoints under $mend_margin ps, [expr {[llength $pins] / 2 - $short}] more under $wide_margin ps, $count delay buffers, $refused refused"
   incr mended $count
 
   set fixed {}
