@@ -196,15 +196,21 @@ proc slow_twin {inst} {
 }
 
 for {set pass 1} {$pass <= 3} {incr pass} {
-  set chosen {}
+  # Setup is read only once every path is walked, since reading it updates
+  # timing under the paths.
+  set candidates {}
   set ends 0
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 2000 -endpoint_path_count 1] {
     incr ends
     foreach pin [data_pins [$path_end path]] {
       if {[$pin is_top_level_port]} continue
       set inst [sta::sta_to_db_inst [$pin instance]]
-      if {[slow_twin $inst] ne "" && $inst ni $chosen && [cell_slack $inst] >= $setup_room} { lappend chosen $inst }
+      if {[slow_twin $inst] ne "" && $inst ni $candidates} { lappend candidates $inst }
     }
+  }
+  set chosen {}
+  foreach inst $candidates {
+    if {[cell_slack $inst] >= $setup_room} { lappend chosen $inst }
   }
   if {!$ends || ![llength $chosen]} break
   set before {}
