@@ -647,3 +647,48 @@ The stage refuses overflow there, so L13 stopped. The limit stays at 250
 ps. The next attempt works on the routed database, where the wires are
 known: the Vt stage swaps the driver of every pin over 300 ps to SLVT, whose
 footprint is the same, so no routing changes.
+
+Run L14: L12's flow again, with the Vt stage's swaps
+----------------------------------------------------
+
+L14 is L12 built again from an empty build folder with ``make lane-final
+lane-views``, at 8 threads, in the checkout of commit aa97a9e. Up to the
+routed database it repeats L12 (setup +39.1 ps after Vt recovery, 0 router
+violations after 33 passes, 71 minutes of detailed routing). The Vt stage now
+also swaps cells to SLVT on paths short of setup, swaps the driver of every
+pin over 300 ps of slew to SLVT, and slows cells on paths short of hold by
+one flavour where setup has room (``flow/vt_recovery.tcl``). A swap keeps the
+footprint, so nothing is routed again::
+
+  Vt: threshold 150 ps, 6946 swapped to LVT, 0 undone, SLVT 0.8%, worst setup 39.1 ps
+  Vt: 17 pins over 300 ps, 1 of 1 drivers to SLVT, worst setup 39.1 ps, SLVT 0.8%
+  Vt: hold pass 1, 2 endpoints under 5 ps at FF, 4 of 4 cells slower, worst hold 5.0 ps
+
+``signoff run signoff/lea_lane.toml --record`` says SIGNOFF OPEN with 27
+checks passed. Only the slew limit stays open, on one pin::
+
+  fail slew/func/SS: 1 pins over; worst fanout2294/A 0.641 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L12
+     - L14
+   * - setup at SS
+     - +39.1 ps
+     - +39.1 ps
+   * - hold (worst corner)
+     - +1.5 ps
+     - +8.6 ps
+   * - pins over the slew limit at SS / TT / FF
+     - 18 / 1 / 1, worst 673 ps
+     - 1 / 1 / 1, worst 641 ps
+
+The driver of the long branch is now an SLVT BUFx2, which took its load's
+slew from 673 to 641 ps, and the 16 elastic-buffer entries behind the next
+fanout buffer pass. The remaining pin needs a stronger driver or a shorter
+branch, and either changes the routing. Three attempts have missed it: the
+ECO with a new detailed route (E7, E8), a tighter repair limit (L13) and the
+swap (L14). It stays on the pending list with its figure, and L14 is the
+partition of record.

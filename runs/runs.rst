@@ -475,6 +475,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `lane_route_a`_
+   * - L14
+     - lea_lane
+     - GDS, views, sign-off (SIGNOFF OPEN, 27 checks pass)
+     - +39.1 (sign-off)
+     - 0
+     - +8.6 (sign-off)
+     - 0
+     - 0 router
+     - 4,459 (sign-off)
+     - `lane_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

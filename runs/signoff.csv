@@ -9,9 +9,9 @@ lea_lane,core_area_um2,12419.7
 lea_lane,die_area_um2,12480.5
 lea_lane,excepted_endpoints,0
 lea_lane,exceptions,2
-lea_lane,hold_slack_ns,0.001537
+lea_lane,hold_slack_ns,0.00858
 lea_lane,period_ns,0.8888
-lea_lane,power_mw,26.3176
+lea_lane,power_mw,26.3174
 lea_lane,setup_slack_ns,0.039055
 lea_lane,synth_cells,21534
 lea_lane,timed_endpoints,25146
