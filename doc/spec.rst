@@ -760,6 +760,11 @@ of them above their die pins. The 55th is ``scan_en``, which comes from the
 west edge through the strip. Without these rows (run T18) 363 ports
 had no buffer, and the hold buffers on the partitions' scan inputs stood in
 the strip over 100 um from their pins, which cost 53.6 ps of setup at SS.
+On run T19 the repairs after placement took 27 of the top's own 34 chain
+pins' buffers off their pins or moved them up to 78 um along their wires.
+The placement and route stages therefore end their repairs by giving each
+south pin that no longer meets a buffer beside it in the margin a new BUFx2
+at the pin.
 
 The strip was 12 um tall in the plan. The top's logic came out at 2.5 times the
 planned size, its global routing did not converge in a 12 um strip, and the
@@ -1178,7 +1183,14 @@ readout stage reached registers 55 um away, and their clock pins saw 76 ps of
 slew at TT. After the tree is built, every register more than 30 um from its
 leaf buffer moves to a new buffer of the same cell, placed at the centre of
 those registers and driven from the leaf buffer's input net, so that it stays
-at the same depth of the tree.
+at the same depth of the tree. Such registers are grouped into boxes no wider
+and no taller than 30 um, with at most 20 registers in a box and a buffer for
+each box. A single buffer for all of them stood between registers on both
+sides of its leaf on run T19 (57 um each way, 82.6 ps of slew at TT).
+Grouping along the strip alone puts every far register of a column in the
+west margin into one group. That is the likely cause of the 299.6 ps of
+clock slew on 80 register port loads of revision B's run TB2, whose database
+was not kept to check it.
 
 Balance
 ~~~~~~~
@@ -1242,6 +1254,27 @@ clock branches moved again, and a margin of 20 ps took in about 5,000
 endpoints a round and still left -2.5 ps after 11,560 buffers (run T19,
 stopped). Routed incrementally, the mending of T19's repaired database took
 219 buffers in two rounds and left +4.0 ps on the global routes.
+
+Detailed routing still moved hold on the paths from scan input pins into the
+top's own chain flops in the channels by up to 31 ps (run T19). Those paths
+have most of a period of setup room, so an endpoint reached from an input
+pin with 300 ps of setup slack or more is mended to 40 ps of hold slack
+instead of 5. Paths between registers keep the 5 ps margin, since the scan
+paths between chain flops alone would take thousands of buffers at 40 ps.
+
+Swaps after routing
+~~~~~~~~~~~~~~~~~~~
+
+A cell and its twin of another threshold voltage share one footprint and pin
+layout, so the Vt stage (``flow/vt_recovery.tcl``) changes flavours on the
+routed database without routing again, at both levels. It first swaps SLVT
+cells with setup room to LVT, to save leakage. It then swaps to SLVT every
+cell on a path within 10 ps of setup at SS, and the driver of every pin over
+300 ps of slew, and undoes a swap that takes its cell's hold slack under 10
+ps. Last, a cell on a path within 5 ps of hold at FF that has 60 ps of setup
+room goes one flavour slower (SLVT to LVT, LVT to RVT), up to three times.
+The extracted parasitics of the route stage are the ones that sign-off reads,
+and the stage's slack came within 0.1 ps of sign-off's on run T19.
 
 Wire estimate
 ~~~~~~~~~~~~~

@@ -28,30 +28,47 @@ repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 # partitions stand in the south margin's rows.
 estimate_parasitics -placement
 buffer_ports
-
-# The south pins' buffers are held where they stand. Left free, the repair
-# took the buffers of the top's own chain pins off their long wires or moved
-# them up to 78 um along them, 27 of 34 on run T19.
-set south_buffers {}
-foreach bterm [$block getBTerms] {
-  if {![string match ser_* [$bterm getName]] && ![string match scan_in* [$bterm getName]] && ![string match scan_out* [$bterm getName]]} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    $inst setDoNotTouch 1
-    lappend south_buffers $inst
-  }
-}
-puts "Place: [llength $south_buffers] south port buffers held"
 repair_design
 # Repeaters on nets that cross a partition land over it, up to half its height from a row.
 detailed_placement -max_displacement $legal_displacement
-foreach inst $south_buffers { $inst setPlacementStatus FIRM }
 estimate_parasitics -placement
 report_stage repair_design
 
 # SETUP REPAIR
 # Hold waits for the clock tree, since the clocks are still ideal here.
 repair_timing -setup -setup_margin 0
+
+# SOUTH PORT BUFFERS
+# The repair takes some port buffers off their pins or moves them along long
+# wires (27 of the top's own 34 chain pins on run T19). A south pin that no
+# longer meets a buffer beside it in the margin gets a new one at the pin.
+set port_buffer BUFx2_ASAP7_75t_L
+set margin_top [expr {[[$block getDieArea] yMin] + [ord::microns_to_dbu $south_margin]}]
+set reach [ord::microns_to_dbu 5.0]
+set row_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMin]] + 0.54}]
+set restored 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match ser_* $name] && ![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set iterms [[$bterm getNet] getITerms]
+  set inst [[lindex $iterms 0] getInst]
+  set inst_box [$inst getBBox]
+  set centre [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+  if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]] \
+    && [$inst_box yMax] <= $margin_top && abs($centre - $x) <= $reach} continue
+  set location [list [ord::dbu_to_microns $x] $row_y]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -location $location \
+      -buffer_name south_buffer -net_name south_buffer_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $location \
+      -buffer_name south_buffer -net_name south_buffer_net
+  }
+  incr restored
+}
+puts "Place: $restored south pins given a new buffer at the pin"
 detailed_placement -max_displacement $legal_displacement
 check_placement -verbose
 

@@ -58,6 +58,40 @@ report_stage global_route_again
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
+
+# SOUTH PORT BUFFERS
+# The placement stage leaves every south pin with its buffer, and in run T19
+# the later repairs took 27 of the top's own 34 chain pins' buffers off their
+# pins. A south pin that no longer meets a buffer beside it in the margin
+# gets a new one at the pin.
+set port_buffer BUFx2_ASAP7_75t_L
+set margin_top [expr {[[$block getDieArea] yMin] + [ord::microns_to_dbu $south_margin]}]
+set reach [ord::microns_to_dbu 5.0]
+set row_y [expr {[ord::dbu_to_microns [[$block getDieArea] yMin]] + 0.54}]
+set restored 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match ser_* $name] && ![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set iterms [[$bterm getNet] getITerms]
+  set inst [[lindex $iterms 0] getInst]
+  set inst_box [$inst getBBox]
+  set centre [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+  if {[llength $iterms] == 1 && [string match BUF* [[$inst getMaster] getName]] \
+    && [$inst_box yMax] <= $margin_top && abs($centre - $x) <= $reach} continue
+  set location [list [ord::dbu_to_microns $x] $row_y]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -location $location \
+      -buffer_name south_buffer -net_name south_buffer_net
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins [get_ports $name] -location $location \
+      -buffer_name south_buffer -net_name south_buffer_net
+  }
+  incr restored
+}
+puts "Route: $restored south pins given a new buffer at the pin"
+
 set fixed {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -84,9 +118,13 @@ write_db $level_dir/results/6_0_repair.odb
 # with the global routes as the live estimate, every buffer routed its nets at
 # once, minutes for a few of them. A full reroute in each round moved the
 # clock branches again and left more endpoints short than it mended (run T19).
-# Detailed routing then moved hold on scan inputs into the top's own chain
-# flops in the channels by up to 31 ps (run T19), so endpoints with a wide
-# setup room are mended to a wider margin, which costs them nothing.
+# Detailed routing then moved hold on paths from scan input pins into the
+# top's own chain flops in the channels by up to 31 ps (run T19), so paths
+# from input pins with a wide setup room are mended to a wider margin, which
+# costs them nothing. A scan input pin's setup is timed only in shift mode, at
+# 10 ns, although the flow, with scan_en free, times it in the functional
+# period, so such paths into a flop's SI pin take the wide margin whatever
+# their setup slack here.
 set mend_margin 5.0
 set setup_room 60.0
 set wide_margin 40.0
@@ -102,17 +140,20 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $wide_margin -group_path_count 20000 -endpoint_path_count 1] {
-    lappend pins [$path_end pin] [sta::time_sta_ui [$path_end slack]]
+    set from_port [[lindex [data_pins [$path_end path]] 0] is_top_level_port]
+    lappend pins [$path_end pin] [sta::time_sta_ui [$path_end slack]] $from_port
   }
   # Setup is read for all of them before the first buffer goes in, so that
   # timing is updated once a round.
   set chosen {}
   set short 0
-  foreach {pin hold} $pins {
-    if {$hold < $mend_margin} { incr short }
+  set wide 0
+  foreach {pin hold from_port} $pins {
+    if {$hold < $mend_margin} { incr short } elseif {$from_port} { incr wide } else continue
     if {[$pin is_top_level_port]} continue
     set setup [get_property $pin slack_max]
-    if {($hold < $mend_margin && $setup >= $setup_room) || $setup >= $wide_setup_room} { lappend chosen $pin }
+    set scan_input [expr {$from_port && [get_property $pin lib_pin_name] eq "SI"}]
+    if {($hold < $mend_margin && $setup >= $setup_room) || ($from_port && $setup >= $wide_setup_room) || $scan_input} { lappend chosen $pin }
   }
   set count 0
   set refused 0
@@ -123,7 +164,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     incr count
   }
-  puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, $short endpoints under $mend_margin ps, [expr {[llength $pins] / 2 - $short}] more under $wide_margin ps, $count delay buffers, $refused refused"
+  puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, $short endpoints under $mend_margin ps, $wide more from input pins under $wide_margin ps, $count delay buffers, $refused refused"
   incr mended $count
 
   set fixed {}
