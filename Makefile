@@ -411,24 +411,6 @@ check-targets-lane: $(LANE_FINAL) $(LANE)/reports/check_floorplan.txt $(TARGET_I
 	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/lane/targets.log | tee $(SCRIPTS)/lane/targets.txt; \
 	grep -q '^Check targets' $(SCRIPTS)/lane/targets.log || tail -3 $(SCRIPTS)/lane/targets.log; exit $$status
 
-# Revision B's partition is held to 55%, on its placed and its final database.
-check-targets-lane-b: $(LANE_B)/final.odb $(LANE_B)/results/3_global_place.odb $(TARGET_INPUTS)
-	@mkdir -p $(SCRIPTS)/lane_b
-	-@TARGET_UTILIZATION=0.55 DATABASE=$(LANE_B)/results/3_global_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane_b/floorplan_record.log 2>&1
-	-@TARGET_UTILIZATION=0.55 DATABASE=$(LANE_B)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane_b/floorplan_final.log 2>&1
-	@TARGET_UTILIZATION=0.55 LEVEL=lea_lane DATABASE=$(LANE_B)/final.odb RECORD_FLOORPLAN=$(SCRIPTS)/lane_b/floorplan_record.log \
-	  FINAL_FLOORPLAN=$(SCRIPTS)/lane_b/floorplan_final.log $(call parasitics_dir,lea_lane_b) \
-	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/lane_b/targets.log 2>&1; status=$$?; \
-	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/lane_b/targets.log | tee $(SCRIPTS)/lane_b/targets.txt; \
-	grep -q '^Check targets' $(SCRIPTS)/lane_b/targets.log || tail -3 $(SCRIPTS)/lane_b/targets.log; exit $$status
-
-check-targets-top-b: $(TOP_B)/final.odb $(B_VIEW_FILES) $(TARGET_INPUTS)
-	@mkdir -p $(SCRIPTS)/top_b
-	@LEVEL=lea_top DATABASE=$(TOP_B)/final.odb VIEWS_DIR=$(B_VIEWS) $(call parasitics_dir,lea_top_b) \
-	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/top_b/targets.log 2>&1; status=$$?; \
-	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/top_b/targets.log | tee $(SCRIPTS)/top_b/targets.txt; \
-	grep -q '^Check targets' $(SCRIPTS)/top_b/targets.log || tail -3 $(SCRIPTS)/top_b/targets.log; exit $$status
-
 check-targets-top: $(TOP_FINAL) $(LANE_VIEWS) $(TARGET_INPUTS)
 	@mkdir -p $(SCRIPTS)/top
 	@LEVEL=lea_top DATABASE=$(TOP_FINAL) VIEWS_DIR=$(LANE)/views $(call parasitics_dir,lea_top) \
@@ -849,6 +831,25 @@ b-top-place: $(TOP_B)/results/4_detail_place.odb
 b-top-clock-tree: $(TOP_B)/results/5_clock_tree.odb
 b-top-route: $(TOP_B)/results/6_route.odb
 b-top-final: $(TOP_B)/final.odb $(TOP_B)/final.gds
+
+# TARGETS
+# Revision B's partition is held to 55%, on its placed and its final database.
+check-targets-lane-b: $(LANE_B)/final.odb $(LANE_B)/results/3_global_place.odb $(TARGET_INPUTS)
+	@mkdir -p $(SCRIPTS)/lane_b
+	-@TARGET_UTILIZATION=0.55 DATABASE=$(LANE_B)/results/3_global_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane_b/floorplan_record.log 2>&1
+	-@TARGET_UTILIZATION=0.55 DATABASE=$(LANE_B)/final.odb $(OPENROAD) flow/check_floorplan.tcl > $(SCRIPTS)/lane_b/floorplan_final.log 2>&1
+	@TARGET_UTILIZATION=0.55 LEVEL=lea_lane DATABASE=$(LANE_B)/final.odb RECORD_FLOORPLAN=$(SCRIPTS)/lane_b/floorplan_record.log \
+	  FINAL_FLOORPLAN=$(SCRIPTS)/lane_b/floorplan_final.log $(call parasitics_dir,lea_lane_b) \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/lane_b/targets.log 2>&1; status=$$?; \
+	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/lane_b/targets.log | tee $(SCRIPTS)/lane_b/targets.txt; \
+	grep -q '^Check targets' $(SCRIPTS)/lane_b/targets.log || tail -3 $(SCRIPTS)/lane_b/targets.log; exit $$status
+
+check-targets-top-b: $(TOP_B)/final.odb $(B_VIEW_FILES) $(TARGET_INPUTS)
+	@mkdir -p $(SCRIPTS)/top_b
+	@LEVEL=lea_top DATABASE=$(TOP_B)/final.odb VIEWS_DIR=$(B_VIEWS) $(call parasitics_dir,lea_top_b) \
+	  $(OPENROAD) flow/check_targets.tcl > $(SCRIPTS)/top_b/targets.log 2>&1; status=$$?; \
+	grep -E '^(Target|Record|Error|Check)' $(SCRIPTS)/top_b/targets.log | tee $(SCRIPTS)/top_b/targets.txt; \
+	grep -q '^Check targets' $(SCRIPTS)/top_b/targets.log || tail -3 $(SCRIPTS)/top_b/targets.log; exit $$status
 
 # PIN CHECK
 # Every die and partition pin of a B database against A's final database. The

@@ -7,11 +7,12 @@ specification) and the interface note (Merzig-LEA interface), and we do not
 repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
-from. The top of record is now run T19, which kept T17's pins and clock
-trunk and added rows of cells in the south margin under the partitions, each
-south pin's buffer standing in them. Its clock and timing figures are in its
-run record and in the last section, and the other tables have not been read
-again on T19.
+from. The partition of record is now run L14, which has L12's layout with
+some cells of other threshold voltages, and the top of record is run T21,
+which kept T17's pins and clock trunk and added rows of cells in the south
+margin under the partitions, each south pin's buffer standing in them. Their
+clock and timing figures are in their run records and in the last section,
+and the other tables have not been read again on them.
 Revision A is not signed off, and the last section lists what stays open.
 
 Outline
@@ -20,7 +21,7 @@ Outline
 The block is a row of eight partitions (``lea_lane``, placed as ``u_lane0`` to
 ``u_lane7``) along the south edge, under a strip of the top's own logic along
 the north edge (Merzig-LEA specification, Floorplan). Revision A is built.
-Of revision B the partition is built and signed off (run LB1), at the planned
+Of revision B the partition is built and signed off (run LB2), at the planned
 107 x 110.43 um, and the top is not, so for revision B the table gives the
 planned figures.
 
@@ -740,45 +741,41 @@ rest in the README (Status).
      - run
      - source
    * - partition slew
-     - 18 pins over the 320 ps limit at SS on one elastic-buffer net, worst
-       673 ps at the input of a fanout buffer. 1 pin at TT and 1 at FF.
-     - L12
+     - 1 pin over the 320 ps limit, 641 ps at SS at the input of a fanout
+       buffer at the end of a 40 um branch. 1 pin at TT and 1 at FF.
+     - L14
      - ``signoff/pending``
    * - top setup
-     - -28.2 ps at SS on 35 of 23,422 endpoints: a merge link into the
-       root, a lane event into the trigger broadcast and the readout head
-       behind ``cap_tready``
-     - T19
-     - ``signoff/pending``
-   * - top hold
-     - -35.0 ps at FF on 38 of 23,372 endpoints, -34.9 ps at SS on 4, scan
-       inputs into the top's own scan flops in the channels and a few merge
-       links
-     - T19
+     - -17.6 ps at SS on 47 of 23,422 endpoints, the worst of them the
+       readout head registers behind ``cap_tready``
+     - T21
      - ``signoff/pending``
    * - top slew
-     - 15 pins over the 320 ps limit at SS, worst 336 ps, 3 at TT and 2 at
-       FF
-     - T19
+     - 19 pins over the 320 ps limit at SS, worst 524 ps, 5 at TT and 5 at
+       FF, fanout buffers on one long readout net
+     - T21
      - ``signoff/pending``
-   * - top clock slew
-     - 82.6 ps at TT on the 12 loads of one far-leaf buffer (limit 60)
-     - T19
+   * - top port skew
+     - 63.1 ps at SS at one of 429 port registers (limit 44.4), an output
+       queue register of the readout. TT and FF pass.
+     - T21
      - ``signoff/pending``
    * - levels
      - the partition's sign-off says OPEN, not PASS
-     - L12
+     - L14
      - ``signoff/pending``
    * - flat timing
-     - setup -28.2 ps and hold -24.7 ps at SS, hold -30.9 ps at FF in
-       ``func``. ``shift`` passes (+18.1 ps at SS, +0.5 ps at FF).
-     - T19 with L12
+     - setup -26.4 ps at SS and hold -4.5 ps at FF in ``func``. Hold at SS
+       passes (+8.7 ps), and ``shift`` passes (+511.8 ps setup and +15.7 ps
+       hold at SS, +8.4 ps hold at FF).
+     - T21 with L14
      - ``signoff/pending``
    * - revision B
-     - the partition passes sign-off (LB1); the top from T18's netlist
-       (TB1) failed sign-off on setup, hold, slew and unbuffered ports, and
-       is laid out again from T19's netlist
-     - LB1, TB1
+     - the partition passes sign-off (LB2). The top from T18's netlist
+       (TB1) failed sign-off on setup, hold, slew and unbuffered ports, the
+       one from T19's netlist (TB2) has no verdict, and it is laid out again
+       from T21's netlist (TB3)
+     - LB2, TB1, TB2
      - README (Status)
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
@@ -791,6 +788,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing in ``shift`` mode passes on T19 with L12, so the chains are
-timed to shift at 100 MHz. Port skew passes on T19 (38.3 ps at SS), and the
-partition's setup on L12.
+Flat timing in ``shift`` mode passes on T21 with L14, so the chains
+are timed to shift at 100 MHz. Hold passes on T21 at every corner, and the
+partition's setup on L14.

@@ -129,3 +129,25 @@ The figures went into ``runs/signoff.csv`` (``lea_top_b``). B's top is laid
 out again from the netlist of record of A's run with the south margin's rows
 and the ``xtrig_in`` hop, so its own causes (the ``clk_reg`` leaves and the
 merge link) are read on that run.
+
+Run TB2: the top of revision B from T19's netlist
+-------------------------------------------------
+
+TB2 laid out the netlist of record of A's run T19 (south margin rows, the
+``xtrig_in`` hop) in B's outline, on LB1's views. Its first detailed route
+was killed when the machine ran out of memory beside A's T20; the second
+reached GDS with 0 router violations. The flow gave -59.0 ps of setup and
+-14.4 ps of hold at the Vt stage, with 6.5% SLVT. ``make b-check-pins-top``
+passed against T19's pins, and ``make b-top-overflow`` failed on 989
+overflows in the first global route.
+
+Its sign-off was cut off when the machine stopped, so it has no verdict.
+The checks that had ended by then: the frozen, equivalence, gate-level
+simulation, LVS, routing and IR drop checks passed; slack failed (setup
+-59.0 ps on 55 endpoints, hold -17.1 ps at FF on 10 and -0.4 ps at SS on 1),
+electrical failed (71 pins over the slew limit at SS, worst 435 ps at a
+register port hold register's clock pin) and clocks failed (299.6 ps of clock
+slew at TT on 80 pins, the register port's ``clk_reg`` registers, behind the
+gate of ``rdata_hold``). Mutants, DRC and levels had not ended. The build
+folder did not survive, so TB2's database can't be read again, and its
+figures are not in ``runs/signoff.csv``.

@@ -485,6 +485,16 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router
      - 4,459 (sign-off)
      - `lane_route_a`_
+   * - T21
+     - lea_top
+     - GDS, sign-off (SIGNOFF OPEN, 25 checks pass)
+     - -17.6 (sign-off, 47 endpoints)
+     - -454 (sign-off)
+     - +1.1 (sign-off)
+     - 868 (global route)
+     - 0 router, 0 DRC
+     - 8,466 (sign-off)
+     - `top_route_a`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

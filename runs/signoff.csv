@@ -28,7 +28,7 @@ lea_lane_b,excepted_endpoints,0
 lea_lane_b,exceptions,2
 lea_lane_b,hold_slack_ns,0.006493
 lea_lane_b,period_ns,0.8888
-lea_lane_b,power_mw,26.2747
+lea_lane_b,power_mw,26.2745
 lea_lane_b,setup_slack_ns,0.081671
 lea_lane_b,synth_cells,21534
 lea_lane_b,timed_endpoints,25146
@@ -38,19 +38,19 @@ lea_top,bench_line_rate_pct,100
 lea_top,bench_sustained_end_ns,16448
 lea_top,bench_sustained_start_ns,1024
 lea_top,bench_xtrig_latency_cycles,6
-lea_top,cell_area_um2,8383.62
+lea_top,cell_area_um2,8466.39
 lea_top,core_area_um2,130942
 lea_top,die_area_um2,131689
 lea_top,excepted_endpoints,336
 lea_top,exceptions,8
-lea_top,hold_slack_ns,-0.034975
+lea_top,hold_slack_ns,0.00105
 lea_top,max_delays_ns,0.8888
 lea_top,period_ns,0.8888
-lea_top,power_mw,220.387
-lea_top,setup_slack_ns,-0.028163
+lea_top,power_mw,219.917
+lea_top,setup_slack_ns,-0.017636
 lea_top,synth_cells,37121
 lea_top,timed_endpoints,47932
-lea_top,wire_length_um,807064
+lea_top,wire_length_um,807544
 lea_top_b,bench_cycles,18543
 lea_top_b,bench_line_rate_pct,100
 lea_top_b,bench_sustained_end_ns,16448

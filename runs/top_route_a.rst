@@ -770,3 +770,105 @@ The route stage's repair and mending gave::
 Its detailed route was killed by the machine running out of memory in the
 first pass (19 GB for the route, beside revision B's sign-off and CI), and
 it was not started again, so T20 has no routed database and no sign-off.
+
+Run T21: port buffers restored, scan inputs mended wide, swaps after routing
+----------------------------------------------------------------------------
+
+T21 is the first top built from an empty build folder on the partition of
+record L14 (``make top-final``, 8 threads, checkout of commit cbf402c). Against
+T19 it has four changes, each aimed at one of T19's misses:
+
+- far registers of a clock leaf are grouped in boxes no wider and no taller
+  than 30 um, at most 20 to a buffer (T19's clock slew, T20's grouping along
+  the strip alone);
+- after the route stage's repair, every south pin that lost its buffer gets a
+  new BUFx2 at the pin (T19's ``south_buffers`` target);
+- the hold mending takes endpoints reached from input pins to 40 ps of hold
+  where setup has 300 ps of room, and scan inputs from pins into a flop's SI
+  pin whatever their setup in the flow, since that setup is timed only in
+  shift mode (T19's hold on ``scan_in`` paths);
+- the Vt stage swaps cells to SLVT on paths short of setup and at drivers of
+  pins over 300 ps of slew, and slows cells on paths short of hold (T19's
+  setup and slew).
+
+The first start of the placement stage held the south port buffers with
+``dont_touch`` instead, and ``repair_design`` stopped on it::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'output14020/A' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_reg_port/_0327_
+
+With the buffers restored after the repair instead, the placement stage found
+none missing and the route stage 30, so the repairs of the clock and route
+stages are the ones that move them. The first start of the route stage
+mended the wide margin only where the flow saw 300 ps of setup, which left
+out the scan inputs, whose functional setup the flow times with scan_en free
+(-66.5 ps on ``scan_in[143]``, a path that sign-off does not time in
+functional mode); it was stopped before detailed routing and started again.
+The flow's lines::
+
+    Clock: 46 leaf buffers added for registers over 30.0 um from their leaf buffer
+    Clock: 490 delay buffers, 18.6 ps a buffer, partitions counted 10.3 ps later at SS, groups from 610.6 to 629.1 ps at the slow corner
+    Clock: 222 delay buffers on the global routes, groups from 654.3 to 688.6 ps at the slow corner and 405.7 to 443.7 ps at the fast corner
+    Route: 30 south pins given a new buffer at the pin
+    Timing: hold mending round 1, worst hold slack -4.7 ps, 294 endpoints under 5.0 ps, 397 more from input pins under 40.0 ps, 332 delay buffers, 0 refused
+    Timing: hold mending round 4, worst hold slack -3.0 ps, 23 endpoints under 5.0 ps, 349 more from input pins under 40.0 ps, 1 delay buffers, 0 refused
+    Vt: threshold 150 ps, 9817 swapped to LVT, 0 undone, SLVT 4.1%, worst setup -49.0 ps
+    Vt: setup pass 1, 125 endpoints under 10 ps, 207 of 280 cells to SLVT, worst setup -20.1 ps
+    Vt: setup pass 3, 84 endpoints under 10 ps, 0 of 57 cells to SLVT, worst setup -20.1 ps
+    Vt: 43 pins over 300 ps, 15 of 15 drivers to SLVT, worst setup -20.1 ps, SLVT 4.6%
+    Vt: hold pass 1, 79 endpoints under 5 ps at FF, 178 of 178 cells slower, worst hold 1.0 ps
+
+The first global route ended with 868 overflows (T19: 1,018). Detailed
+routing reached 0 violations in 8 passes, and the route stage took 72
+minutes. The Vt stage's swaps took setup from -49.0 to -20.1 ps and hold at
+FF from -3.9 to +1.0 ps on the extracted wires, with no new routing.
+
+``signoff run signoff/lea_top.toml --record`` says SIGNOFF OPEN with 25
+checks passed. Routing, DRC, LVS, IR drop, port buffers, mutants and the
+bench pass, and hold now passes at every corner and mode. Open::
+
+    fail setup/func/SS: -0.017636 ns (at least 0), cap_tready to u_cap_read/u_out_queue/head_data[144]$_DFFE_PP_/D; 47 of 23422 endpoints miss
+    fail slew/func/SS: 19 pins over; worst fanout20924/A 0.5237 ns (at most 0.32), fanout20827/A 0.5148 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.063061 ns (at most 0.04444), u_cap_read/u_out_queue/g_slot[3].slot_data[239]$_DFF_P_/CLK at 0.6426, mean 0.7057; 1 of 429 port registers over
+    lea_lane: build/signoff/lea_lane/report.json says OPEN
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T19
+     - T21
+   * - setup at SS
+     - -28.2 ps, 35 endpoints
+     - -17.6 ps, 47 endpoints
+   * - hold at FF / SS
+     - -35.0 ps, 38 endpoints / -34.9 ps, 4
+     - +1.1 ps / +13.0 ps
+   * - clock slew at TT
+     - 82.6 ps on 12 pins
+     - 50.4 ps
+   * - port skew at SS / TT / FF
+     - 38.3 / 23.3 / 19.6 ps
+     - 63.1 / 39.4 / 24.5 ps (limit 44.4)
+   * - pins over the slew limit at SS / TT / FF
+     - 15 / 3 / 2, worst 336 ps
+     - 19 / 5 / 5, worst 524 ps
+   * - south pins without a buffer beside them
+     - 27 of 466
+     - 0
+   * - IR drop (VSS / VDD)
+     - 1.58% / 1.23%
+     - 1.58% / 1.22%
+   * - SLVT share
+     - 4.0%
+     - 4.6%
+
+The setup misses start at ``cap_tready``: its path through the head enable's
+fanout to the readout head registers is SLVT throughout, so swaps cannot
+shorten it further. The worst slew pins are the inputs of six fanout
+buffers on one 127 um net in the readout stages, driven by one BUFx16f
+repeater, which met the limit on the placement estimate under which the
+route stage repairs changed nets. The port skew miss is one output queue
+register whose leaf of its gate's tree comes 63 ps before the mean at SS.
+The clock slew and the south pins' buffers are closed, and the hold misses of
+T19 are gone. T21 is the top of record.
