@@ -773,9 +773,10 @@ rest in the README (Status).
    * - revision B
      - the partition passes sign-off (LB2). The top from T18's netlist
        (TB1) failed sign-off on setup, hold, slew and unbuffered ports, the
-       one from T19's netlist (TB2) has no verdict, and it is laid out again
-       from T21's netlist (TB3)
-     - LB2, TB1, TB2
+       one from T19's netlist (TB2) has no verdict, and the one from T21's
+       netlist (TB3) stopped in the route stage on a fault of the timing
+       engine
+     - LB2, TB1 to TB3
      - README (Status)
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp

@@ -151,3 +151,59 @@ slew at TT on 80 pins, the register port's ``clk_reg`` registers, behind the
 gate of ``rdata_hold``). Mutants, DRC and levels had not ended. The build
 folder did not survive, so TB2's database can't be read again, and its
 figures are not in ``runs/signoff.csv``.
+
+Run LB2: the partition of revision B from L14's netlist
+-------------------------------------------------------
+
+LB2 laid out the partition netlist of record of L14, which is L12's, in B's
+outline (``make b-lane-final b-lane-views``, 8 threads, stage scripts of
+commit cbf402c). The plan's partition lines were computed with the top's
+synthesized netlist and floorplan in place of T21's, before T21 was built.
+They read the partition's own figures only, and the plan computed again on
+T21's clock-stage netlist gave the same lines. Detailed routing reached 0
+violations in 28 passes, and the route stage took 77 minutes. The Vt stage's new swaps::
+
+    Vt: threshold 150 ps, 7141 swapped to LVT, 0 undone, SLVT 0.2%, worst setup 81.7 ps
+    Vt: 4 pins over 300 ps, 1 of 1 drivers to SLVT, worst setup 81.7 ps, SLVT 0.2%
+    Vt: hold pass 1, 11 endpoints under 5 ps at FF, 22 of 22 cells slower, worst hold 5.3 ps
+
+``signoff run signoff/lea_lane_b.toml --record`` says SIGNOFF PASS with 29
+checks passed: setup +81.7 ps, hold +6.5 ps, clock slew 34.7 ps at TT, IR
+drop 0.33%, the same figures as LB1. ``make b-check-pins-lane`` passes (566
+die pins against L14, the 511 north pins 6.210 um lower), and ``make
+check-targets-lane-b`` passes every target (54.94%, SLVT 0.2%). The target
+check's rule could not be made before: its folder names were read before
+they were defined in the Makefile, which now defines them first.
+
+Run TB3: the top of revision B from T21's netlist, stopped in the route stage
+-------------------------------------------------------------------------------
+
+TB3 started ``make b-top-final`` on LB2's views and T21's scan-inserted
+netlist of record, with the B plan computed on T21's clock-stage database,
+whose die and pins are those of T21's final one (the plan's figures that read
+the top's final cells then differ, so ``make`` builds B's top again from its
+floorplan once T21's final database is in place). The stages before the
+route stage gave::
+
+    Floorplan: 12478 buffers and 438 dummy loads taken out of the netlist of record, 34180 cells left
+    Floorplan: pins copied from the record, 362 north moved down 7.290 um, 466 south, 16 east, 87 west
+    Place: 0 south pins given a new buffer at the pin
+    Clock: 52 leaf buffers added for registers over 30.0 um from their leaf buffer
+    Clock: 136 delay buffers on the global routes, groups from 648.0 to 687.3 ps at the slow corner and 398.0 to 467.7 ps at the fast corner
+    Stage clock_balance: -68.1 ps worst setup slack, -182.0 ps total
+
+The first global route ended with 858 overflows (T21: 868). The route stage
+then stopped twice with a segmentation fault in the timing engine's
+multi-threaded arrival search (``sta::Search::arrivalsChanged``): the first
+time in ``repair_timing -setup`` right after the slew repair, the second,
+started again unchanged, after the repair (903 hold buffers against T21's
+557, 3,093 hold endpoints found) and the full global route that follows it,
+whose routes missed 177 nets' pins::
+
+    [WARNING EST-0026] Missing route to pin output15579/A in net net15722.
+    Signal 11 received
+    2# sta::Search::arrivalsChanged(sta::Vertex*, sta::TagGroupBldr*) in /usr/local/bin/openroad.bin
+
+T21's route stage ran the same script to the end, so the fault follows
+something of B's database; which nets miss their routes, and why, was not
+read before the session's time ran out. TB3 has no routed database.

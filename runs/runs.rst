@@ -495,6 +495,36 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      - 8,466 (sign-off)
      - `top_route_a`_
+   * - TB2
+     - lea_top (B)
+     - GDS, sign-off cut off (no verdict)
+     - -59.0 (flow, Vt stage)
+     -
+     - -14.4 (flow)
+     - 989 (global route)
+     - 0 router
+     -
+     - `revision_b`_
+   * - LB2
+     - lea_lane (B)
+     - GDS, views, sign-off (SIGNOFF PASS, 29 checks pass)
+     - +81.7 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0 router
+     - 4,470 (sign-off)
+     - `revision_b`_
+   * - TB3
+     - lea_top (B)
+     - route stage, stopped twice by a fault of the timing engine
+     - -68.1 (flow, clock balance on the global routes)
+     - -182 (flow)
+     -
+     - 858 (global route)
+     -
+     -
+     - `revision_b`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

@@ -11,7 +11,7 @@ capture upload.
 
 Neither revision is signed off, and release 1.0 is not made. Revision A
 misses sign-off at both levels. Of revision B, the partition passes sign-off
-(run LB2) and the top is being laid out again.
+(run LB2) and the top has no routed database.
 
 The partition of record for revision A is run L14, built by `make lane-final
 lane-views` from the committed scripts. Its sign-off (`signoff run
@@ -44,9 +44,11 @@ passes sign-off with setup met by 81.7 ps and hold by 6.5 ps, its pins match
 A's (`make b-check-pins-lane`) and its target check passes (54.94%, `make
 check-targets-lane-b`). B's top from T19's netlist (run TB2) was routed, but
 its sign-off was cut off, and its first global route, like A's, ends with
-overflows, which the overflow gate of DR22 refuses. B's top is laid out
-again from T21's netlist of record (run TB3). `make signoff` builds and
-signs off both revisions.
+overflows, which the overflow gate of DR22 refuses. Laid out again from
+T21's netlist (run TB3), B's top stopped twice in the route stage on a
+fault of the timing engine, after the global routes missed the pins of 177
+nets (`runs/revision_b.rst`). `make signoff` builds and signs off both
+revisions.
 
 ![lea_lane routed and filled, run L14](runs/lane_final_a.png)
 
@@ -96,7 +98,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_top (T21): setup -17.6 ps at SS on 47 endpoints (the readout head behind `cap_tready`, SLVT throughout), 19 slew pins at SS (worst 524 ps, fanout buffers on one 127 um readout net that met the limit on the placement estimate), port skew 63.1 ps at SS at one output queue register; the partition's OPEN verdict keeps `levels` open
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
 - flat timing on L14 and T21: setup -26.4 ps at SS (the `cap_tready` paths) and hold -4.5 ps at FF in `func` mode (scan inputs into partition 2's flops, partition 5's capture into the readout); hold at SS and shift mode pass
-- revision B's top: TB1 (from T18's netlist) said SIGNOFF FAIL; TB2 (from T19's netlist) was routed but its sign-off was cut off; TB3 lays it out again from T21's netlist; the first global route of both revisions' tops ends with overflows, and DR22 requires none before B's outline is handed off
+- revision B's top: TB1 (from T18's netlist) said SIGNOFF FAIL; TB2 (from T19's netlist) was routed but its sign-off was cut off; TB3 from T21's netlist stopped twice in the route stage on a segmentation fault of the timing engine (177 nets without routes to their pins); the first global route of both revisions' tops ends with overflows, and DR22 requires none before B's outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
@@ -116,8 +118,8 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L12 and T18 it built 31
-files (699 MB), with both verdicts OPEN and every handed-off database the
+refusing a GDS that sign-off did not judge. On L14 and T21 it built 31
+files (698 MB), with both verdicts OPEN and every handed-off database the
 one that sign-off judged. The chip team's notes are in
 `doc/integration.rst`.
 
