@@ -197,13 +197,15 @@ then stopped twice with a segmentation fault in the timing engine's
 multi-threaded arrival search (``sta::Search::arrivalsChanged``): the first
 time in ``repair_timing -setup`` right after the slew repair, the second,
 started again unchanged, after the repair (903 hold buffers against T21's
-557, 3,093 hold endpoints found) and the full global route that follows it,
-whose routes missed 177 nets' pins::
+557, 3,093 hold endpoints found) and the full global route that follows it::
 
     [WARNING EST-0026] Missing route to pin output15579/A in net net15722.
     Signal 11 received
     2# sta::Search::arrivalsChanged(sta::Vertex*, sta::TagGroupBldr*) in /usr/local/bin/openroad.bin
 
-T21's route stage ran the same script to the end, so the fault follows
-something of B's database; which nets miss their routes, and why, was not
-read before the session's time ran out. TB3 has no routed database.
+The estimate's warnings on 177 nets without routes to some pins come in
+T21's route stage too, at the same point, so they are not what sets B apart.
+T21's route stage ran the same script to the end. The fault comes at
+different points of the stage, which suggests the engine's threads rather
+than to one command, and a third start of the stage, unchanged, runs at the
+time of writing.
