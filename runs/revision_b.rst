@@ -205,7 +205,11 @@ started again unchanged, after the repair (903 hold buffers against T21's
 
 The estimate's warnings on 177 nets without routes to some pins come in
 T21's route stage too, at the same point, so they are not what sets B apart.
-T21's route stage ran the same script to the end. The fault comes at
-different points of the stage, which suggests the engine's threads rather
-than to one command, and a third start of the stage, unchanged, runs at the
-time of writing.
+T21's route stage ran the same script to the end. A third start, unchanged, stopped where the second did, after the same
+repair (903 hold buffers), in the timing update that follows the full
+global route. The route stage reads the global routes' parasitics as SPEF
+and then estimates again from the new global routes in the same session,
+which is where T18 met the resizer's inconsistent parasitics state
+(EST-0104). Running that part in a session of its own on the repaired
+database, as the global route stage does for the balance, is the next try.
+TB3 has no routed database.

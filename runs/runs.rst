@@ -517,7 +517,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - `revision_b`_
    * - TB3
      - lea_top (B)
-     - route stage, stopped twice by a fault of the timing engine
+     - route stage, stopped three times by a fault of the timing engine
      - -68.1 (flow, clock balance on the global routes)
      - -182 (flow)
      -
