@@ -210,6 +210,17 @@ repair (903 hold buffers), in the timing update that follows the full
 global route. The route stage reads the global routes' parasitics as SPEF
 and then estimates again from the new global routes in the same session,
 which is where T18 met the resizer's inconsistent parasitics state
-(EST-0104). Running that part in a session of its own on the repaired
-database, as the global route stage does for the balance, is the next try.
-TB3 has no routed database.
+(EST-0104). A test outside the chain ran the stage's repair by hand on
+TB3's global route database and wrote the repaired database before the full
+global route, to go on in a fresh session. That session could not read the
+database back::
+
+    stl_vector.h:1130: ... [with _Tp = odb::dbId<odb::_dbMTerm> ...]: Assertion '__n < this->size()' failed.
+    7# odb::operator>>(odb::dbIStream&, odb::_dbBlock&)
+
+So the repair leaves B's database with a pin that points past its cell's
+pin list, which the timing engine then meets as a segmentation fault. The
+repair did more on B than on T21: setup repair resized 34 cells (33 of them
+to another threshold voltage, against 2 on T21) and added 4 buffers, and
+hold repair added 903 buffers. Which of these leaves the bad pin was not
+found. TB3 has no routed database.
