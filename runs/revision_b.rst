@@ -218,7 +218,7 @@ database back::
     stl_vector.h:1130: ... [with _Tp = odb::dbId<odb::_dbMTerm> ...]: Assertion '__n < this->size()' failed.
     7# odb::operator>>(odb::dbIStream&, odb::_dbBlock&)
 
-So the repair leaves B's database with a pin that points past its cell's
+So after the repair B's database holds a pin that points past its cell's
 pin list, which the timing engine then meets as a segmentation fault. The
 repair did more on B than on T21: setup repair resized 34 cells (33 of them
 to another threshold voltage, against 2 on T21) and added 4 buffers, and

@@ -45,8 +45,9 @@ A's (`make b-check-pins-lane`) and its target check passes (54.94%, `make
 check-targets-lane-b`). B's top from T19's netlist (run TB2) was routed, but
 its sign-off was cut off, and its first global route, like A's, ends with
 overflows, which the overflow gate of DR22 refuses. Laid out again from
-T21's netlist (run TB3), B's top stopped three times in the route stage, where
-the repair leaves a database that cannot be read back (`runs/revision_b.rst`). `make signoff` builds and signs off both
+T21's netlist (run TB3), B's top stopped three times in the route stage, and
+its database written after the stage's repair cannot be read back
+(`runs/revision_b.rst`). `make signoff` builds and signs off both
 revisions.
 
 ![lea_lane routed and filled, run L14](runs/lane_final_a.png)
@@ -97,7 +98,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_top (T21): setup -17.6 ps at SS on 47 endpoints (the readout head behind `cap_tready`, SLVT throughout), 19 slew pins at SS (worst 524 ps, fanout buffers on one 127 um readout net that met the limit on the placement estimate), port skew 63.1 ps at SS at one output queue register; the partition's OPEN verdict keeps `levels` open
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
 - flat timing on L14 and T21: setup -26.4 ps at SS (the `cap_tready` paths) and hold -4.5 ps at FF in `func` mode (scan inputs into partition 2's flops, partition 5's capture into the readout); hold at SS and shift mode pass
-- revision B's top: TB1 (from T18's netlist) said SIGNOFF FAIL; TB2 (from T19's netlist) was routed but its sign-off was cut off; TB3 from T21's netlist stopped three times in the route stage, whose repair leaves B's database with a cell pin out of range (a segmentation fault in timing, and a database that cannot be read back); the first global route of both revisions' tops ends with overflows, and DR22 requires none before B's outline is handed off
+- revision B's top: TB1 (from T18's netlist) said SIGNOFF FAIL; TB2 (from T19's netlist) was routed but its sign-off was cut off; TB3 from T21's netlist stopped three times in the route stage, and its database written after the stage's repair holds a cell pin out of range (a segmentation fault in timing, and a database that cannot be read back); the first global route of both revisions' tops ends with overflows, and DR22 requires none before B's outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
