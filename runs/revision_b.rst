@@ -219,8 +219,12 @@ database back::
     7# odb::operator>>(odb::dbIStream&, odb::_dbBlock&)
 
 So after the repair B's database holds a pin that points past its cell's
-pin list, which the timing engine then meets as a segmentation fault. The
-repair did more on B than on T21: setup repair resized 34 cells (33 of them
-to another threshold voltage, against 2 on T21) and added 4 buffers, and
-hold repair added 903 buffers. Which of these leaves the bad pin was not
-found. TB3 has no routed database.
+pin list, which the timing engine then meets as a segmentation fault. A
+second test wrote the database after each repair command. The one written
+right after ``repair_design`` (57 buffers in 38 nets, 6 cells resized) could
+not be read back either, and that session then stopped in ``repair_timing
+-setup`` with the same segmentation fault as TB3's first start, while TB3's
+global route database read and written with nothing changed reads back
+cleanly. So the slew repair on B's global routes leaves the bad pin. Which
+of its buffers or resized cells it is was not found. TB3 has no routed
+database.
