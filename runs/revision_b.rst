@@ -225,6 +225,8 @@ right after ``repair_design`` (57 buffers in 38 nets, 6 cells resized) could
 not be read back either, and that session then stopped in ``repair_timing
 -setup`` with the same segmentation fault as TB3's first start, while TB3's
 global route database read and written with nothing changed reads back
-cleanly. So the slew repair on B's global routes leaves the bad pin. Which
-of its buffers or resized cells it is was not found. TB3 has no routed
-database.
+cleanly. So the slew repair on B's global routes leaves the bad pin. In a
+third test every instance, read through the database's Tcl interface right
+after that repair, had exactly its cell's pins, so the bad reference lies
+in a part of the database that the interface does not show, and it was not
+found. TB3 has no routed database.
