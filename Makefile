@@ -801,11 +801,14 @@ $(TOP_B)/results/5_clock_tree.odb: $(TOP_B)/stamps/clock_tree
 	$(call run,$(TOP_B),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(B_VIEWS) KEEP_SCAN_ORDER=1)
 
 $(TOP_B)/stamps/global_route: $(TOP_B)/results/5_clock_tree.odb flow/lea_top/global_route.tcl flow/lea_top/clock_cells.tcl \
-  $(B_VIEW_FILES) $(TOP_STAGE) FORCE
+  flow/revision_b/rebuild.tcl $(B_VIEW_FILES) $(TOP_STAGE) FORCE
 	$(call stamp)
 
+# B's database is rebuilt from its DEF after this stage (see the script).
 $(TOP_B)/results/6_0_global_route.odb: $(TOP_B)/stamps/global_route
 	$(call run,$(TOP_B),flow/lea_top/global_route.tcl,global_route,VIEWS_DIR=$(B_VIEWS))
+	$(call run,$(TOP_B),flow/revision_b/rebuild.tcl,rebuild_write,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=write)
+	$(call run,$(TOP_B),flow/revision_b/rebuild.tcl,rebuild_read,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=read)
 
 $(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
