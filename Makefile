@@ -272,10 +272,9 @@ $(TOP)/results/6_route.odb: $(TOP)/stamps/route
 	$(call run,$(TOP),flow/lea_top/route.tcl,route,VIEWS_DIR=$(LANE)/views)
 
 # ECO
-# The clock groups balanced again on the extracted wires, then setup and hold
-# repair, on the routed top. It is not in the chain to GDS: on T15 it routed
-# clean and cut hold at FF from -76.2 to -31.8 ps, but setup fell from -147.9
-# to -236.5 ps (run E5).
+# Delay buffers in front of the clock gates of early port groups and of
+# groups that miss setup from an input port, then slew, setup and hold
+# repair, on the extracted wires of the routed top.
 $(TOP)/stamps/eco: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/eco_route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
@@ -283,11 +282,11 @@ $(TOP)/results/6_eco.odb: $(TOP)/stamps/eco
 	$(call run,$(TOP),flow/lea_top/eco.tcl,eco,VIEWS_DIR=$(LANE)/views)
 
 # The top's Vt recovery times the partitions by their views.
-$(TOP)/stamps/vt: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
+$(TOP)/stamps/vt: $(TOP)/results/6_eco.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/results/7_vt.odb: $(TOP)/stamps/vt
-	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
+	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_eco VIEWS_DIR=$(LANE)/views)
 
 # The partitions come in as the partition's own GDS, under its abstract.
 $(TOP)/final.gds: $(TOP)/results/7_vt.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
