@@ -274,7 +274,8 @@ $(TOP)/results/6_route.odb: $(TOP)/stamps/route
 # ECO
 # Delay buffers in front of the clock gates of early port groups and of
 # groups that miss setup from an input port, then slew, setup and hold
-# repair, on the extracted wires of the routed top.
+# repair, on the extracted wires of the routed top. It is not in the chain to
+# GDS: on T21 its detailed route stalled at 649 violations (run E9).
 $(TOP)/stamps/eco: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/eco_route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
@@ -282,11 +283,11 @@ $(TOP)/results/6_eco.odb: $(TOP)/stamps/eco
 	$(call run,$(TOP),flow/lea_top/eco.tcl,eco,VIEWS_DIR=$(LANE)/views)
 
 # The top's Vt recovery times the partitions by their views.
-$(TOP)/stamps/vt: $(TOP)/results/6_eco.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
+$(TOP)/stamps/vt: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/results/7_vt.odb: $(TOP)/stamps/vt
-	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_eco VIEWS_DIR=$(LANE)/views)
+	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
 
 # The partitions come in as the partition's own GDS, under its abstract.
 $(TOP)/final.gds: $(TOP)/results/7_vt.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef

@@ -25,11 +25,14 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 # remove_buffers strips every buffer of the design when its argument matches
 # nothing, so it is given the cells one by one, only when there are some, and
 # the count is checked after it. It keeps a few (48 of 1,662 on run T17's
-# clock stage).
+# clock stage). The repairer names its hold buffers hold and a number. A looser
+# match also took the clock buffers below the register port's gate
+# (clkbuf_0_u_reg_port/hold_gclk and its leaves), so that in run TB4 the gate
+# drove its 49 registers alone, at 269 ps of clock slew.
 set block [ord::get_db_block]
 set hold_buffers {}
 foreach inst [$block getInsts] {
-  if {[string match hold* [lindex [split [$inst getName] /] end]] && [string match BUF* [[$inst getMaster] getName]]} {
+  if {[regexp {^hold[0-9]+$} [lindex [split [$inst getName] /] end]] && [string match BUF* [[$inst getMaster] getName]]} {
     lappend hold_buffers [string map {\\ {}} [$inst getName]]
   }
 }
