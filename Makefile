@@ -18,7 +18,7 @@ TOP := build/lea_top
 .PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-global-route lane-route lane-eco lane-clock-reroute lane-final lane-views top-clock-tree \
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
         cases model model-test scan-lane scan-lane-bad scan-top reset-x reset-x-bad \
-        signoff-function signoff-function-top signoff-function-lane signoff-early pictures ci ci-serial formal formal-bad FORCE
+        signoff-function signoff-function-top signoff-function-lane signoff-early pictures b-top-picture ci ci-serial formal formal-bad FORCE
 .DELETE_ON_ERROR:
 
 all: lane-synth lane-place check-floorplan top-synth top-place
@@ -834,6 +834,10 @@ b-top-place: $(TOP_B)/results/4_detail_place.odb
 b-top-clock-tree: $(TOP_B)/results/5_clock_tree.odb
 b-top-route: $(TOP_B)/results/6_route.odb
 b-top-final: $(TOP_B)/final.odb $(TOP_B)/final.gds
+
+# The routed top of revision B drawn from its GDS, all layers.
+b-top-picture: $(TOP_B)/final.gds
+	$(PYTHON_EXE) flow/gds_picture.py $< runs/top_final_b.png 2340 380
 
 # TARGETS
 # Revision B's partition is held to 55%, on its placed and its final database.

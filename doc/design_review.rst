@@ -240,8 +240,8 @@ in the last column.
      - B's outline is not handed off until B's top routes globally with no
        overflow. A's overflow is cleared first.
      - ``make b-top-overflow``, which fails on any overflow left in B's top
-       global route and refuses A's T15 log (*open*: B's top has not been
-       routed)
+       global route and refuses A's T15 log (*open*: it fails on B's run
+       TB5 with 854 overflows, and A's T22 has 865)
    * - DR23
      - "Shared in proportion" took the partitions' fraction from their die
        height and applied it to the strip's 24 um setting rather than its
@@ -271,7 +271,7 @@ in the last column.
      - B's top is laid out from the netlist of record of A's first run with
        the hop, and B's floorplan places the hop registers as A's does.
      - sign-off's ``frozen`` check of ``lea_top_b`` against that netlist
-       (*open*: B's top has not been run from it)
+       (passes on run TB5)
    * - DR26
      - Revision B's floorplan repeats A's commands, and the plan did not list
        the south margin's rows, blockage and grid cut among them. B would
@@ -279,7 +279,7 @@ in the last column.
      - medium
      - B's floorplan builds the same margin, and the plan lists it.
      - the target check's ``south_buffers`` and ``south_margin_grid`` on B's
-       top (*open*: B's top has not been run with the margin)
+       top (pass on run TB5, ``make check-targets-top-b``)
    * - DR27
      - A soft blockage binds only global placement. Port buffers that exist
        before it would be pushed into the strip, and repair and legalization

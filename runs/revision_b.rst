@@ -230,3 +230,93 @@ third test every instance, read through the database's Tcl interface right
 after that repair, had exactly its cell's pins, so the bad reference lies
 in a part of the database that the interface does not show, and it was not
 found. TB3 has no routed database.
+
+Run TB4: B's top routed, from a database rebuilt from DEF
+---------------------------------------------------------
+
+Tests on TB3's databases, each adding buffers with ``insert_buffer``,
+writing the database and reading it back in a new session, found where the
+fault of TB3 comes in. One new cell reads back, two do not. B's floorplan,
+placement and clock stage databases and the global route stage's database
+before its clock balance take two new cells and read back; the database that
+the stage writes after the balance, whose delay buffers go in and out of B's
+flat netlist, does not. A plain write and read of that database keeps the
+fault; written to DEF and read into a new database it is gone. A's
+hierarchical top goes through the same balance and route stage without it.
+We did not find the odb object at fault. B's global route stage therefore
+ends with that round trip (``flow/revision_b/rebuild.tcl``, which sets the
+supply connection rules and the held cells again, since DEF carries
+neither)::
+
+    Route: database rebuilt from DEF, 46735 cells, 2062 held
+
+TB4 ran B's top from its global route stage on, with the B plan computed as
+in TB3. The route stage then ran through: 48 slew buffers, 425 hold buffers,
+detailed routing to 0 violations in five passes. ``signoff run
+signoff/lea_top_b.toml`` (without ``--record``) says SIGNOFF FAIL with 27
+checks passed. Routing, DRC, LVS, IR drop, equivalence, the ``frozen`` check
+against A's netlist of record, the bench, mutants and coverage pass. The
+misses::
+
+    fail setup/func/SS: -0.16246 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 208 of 23422 endpoints miss, by 4.237 ns in all
+    fail hold/func/FF: -0.005677 ns (at least 0), u_err_merge/u_root/u_low_queue/g_slot[2].slot_data[25]$_DFF_P_/QN to u_err_merge/u_root/u_low_queue/head_data[25]$_DFF_P_/D; 6 of 23372 endpoints miss, by 0.01082 ns in all
+    fail slew/func/TT: 268.98 ps (at most 60), u_reg_port/hold[19]$_DFF_P_/CLK; 59 of 11234 pins over
+    fail slew/func/SS: 53 pins over; worst u_reg_port/hold[19]$_DFF_P_/CLK 0.3933 ns (at most 0.32), u_reg_port/hold[23]$_DFF_P_/CLK 0.3933 ns (at most 0.32)
+
+The clock slew miss is the register port's gate ``u_hold_gate`` driving its
+49 registers with no tree under it. The global route stage takes the clock
+stage's hold buffers out by name, and its filter (last name part beginning
+with ``hold``) also matched the tree's buffers ``clkbuf_*_u_reg_port/hold_gclk``.
+TB1 missed the same way (329 ps). In A's T21 the same filter took four of the
+tree's five buffers, which passed by chance. The filter now takes only the
+repairer's names (``hold`` and a number), for both revisions.
+
+The setup miss is the merge link from ``g_branch[0]`` into the root, as in
+TB1 (-184.1 ps): after the link's register, the root's compare runs through
+seven repeaters and a 40 fF wire (``wire1`` into ``wire16016``, 179 ps),
+SLVT throughout, and its clock is launched from region 2's free tree and
+captured in region 4's, so the two share only the trunk. A's top closes the
+same link, so B's shorter strip places the root's logic further apart; this
+was read on TB4 and not yet changed.
+
+Run TB5: B's top with the register port tree kept
+-------------------------------------------------
+
+TB5 is TB4 again from the global route stage with the hold buffer filter of
+T22 (``runs/top_route_a.rst``)::
+
+    Route: 2245 of 2245 hold buffers of the clock stage taken out
+    Route: database rebuilt from DEF, 46754 cells, 2081 held
+
+The first global route ended with 854 overflows, and detailed routing
+reached 0 violations. ``signoff run signoff/lea_top_b.toml --record`` gives
+the misses below. The register port's gate drives its tree of five buffers
+again (read in TB5's final database), hold passes at every corner, and 49
+slew pins are gone::
+
+    fail setup/func/SS: -0.14292 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 243 of 23422 endpoints miss, by 6.42 ns in all
+    fail slew/func/SS: 4 pins over; worst wire15996/A 0.333 ns (at most 0.32), u_reg_port/_1353_/C1 0.329 ns (at most 0.32)
+    fail slew/func/TT: 125.48 ps (at most 60), u_err_merge/u_root/u_low_queue/head_data[19]$_DFF_P_/CLK; 12 of 11234 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TB4
+     - TB5
+   * - setup at SS
+     - -162.5 ps, 208 endpoints
+     - -142.9 ps, 243 endpoints
+   * - hold at FF
+     - -5.7 ps, 6 endpoints
+     - passes
+   * - clock slew at TT
+     - 269.0 ps on 59 pins
+     - 125.5 ps on 12 pins
+   * - pins over the slew limit at SS
+     - 53
+     - 4
+
+The merge link into the root stays B's main miss, and one gate's leaves in
+the root's low queue are now over the clock slew limit. Both are listed in
+``signoff/pending`` under ``lea_top_b``. TB5 is B's top of record.

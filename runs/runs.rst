@@ -525,6 +525,26 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      -
      - `revision_b`_
+   * - E9
+     - lea_top
+     - ECO on T21 (clock gates of port groups, slew, setup and hold repair), stopped in detailed routing
+     - -17.6 (sign-off, before the ECO)
+     -
+     -
+     -
+     - 649 router after 12 passes, 3,939 in the third round
+     -
+     - `top_route_a`_
+   * - TB4
+     - lea_top (B)
+     - GDS, sign-off (SIGNOFF FAIL, 27 checks pass), database rebuilt from DEF after the global route stage
+     - -162.5 (sign-off, 208 endpoints)
+     - -4,237 (sign-off)
+     - -5.7 (sign-off, 6 endpoints)
+     - 858 (global route)
+     - 0 router, 0 DRC
+     -
+     - `revision_b`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst

@@ -11,7 +11,8 @@ capture upload.
 
 Neither revision is signed off, and release 1.0 is not made. Revision A
 misses sign-off at both levels. Of revision B, the partition passes sign-off
-(run LB2) and the top has no routed database.
+(run LB2), and the top is routed to GDS (run TB5) and misses setup on one
+merge link.
 
 The partition of record for revision A is run L14, built by `make lane-final
 lane-views` from the committed scripts. Its sign-off (`signoff run
@@ -20,20 +21,19 @@ by 39.1 ps and hold by 8.6 ps, and the only miss is one pin over the slew
 limit (641 ps at SS), the input of a fanout buffer at the end of a 40 um
 branch. Three attempts have missed that pin (`runs/lane_route_a.rst`).
 
-The top of record is run T21, built by `make top-final` on L14. Its
-sign-off says SIGNOFF OPEN with 25 checks passed: hold now passes at every
-corner (+1.1 ps at FF), and routing, LVS, DRC, IR drop, clock slew and port
-buffers pass. It misses setup at SS by 17.6 ps on 47 endpoints (the readout
-head registers behind `cap_tready`), the slew limit on 19 pins at SS (worst
-524 ps, fanout buffers on one long readout net), and port skew at SS at one
-output queue register (63.1 ps against 44.4), and `levels` stays open while
-the partition is OPEN. Against T19 it groups a clock leaf's far registers in
-boxes, gives every south pin back its buffer after the route stage's
-repair, mends hold on scan inputs from the pins to a wider margin, and swaps
-threshold voltages on the routed database for setup, slew and hold
-(`runs/top_route_a.rst`). Flat timing over L14 and T21 gives -26.4 ps of
-setup at SS and -4.5 ps of hold at FF. `signoff/pending` lists every miss
-with its figure. The RTL froze at commit a9f9b13; the changes since, each
+The top of record is run T22, built by `make top-final` on L14. Its
+sign-off says SIGNOFF OPEN with 25 checks passed: routing, LVS, DRC, IR
+drop, clock slew and port buffers pass. It misses setup at SS by 20.9 ps on
+55 endpoints (the readout head registers behind `cap_tready`), hold at FF by
+1.6 ps on one scan input, the slew limit on 11 pins at SS (worst 364 ps, the
+output queue's select inputs), and port skew at SS at one output queue
+register (47.5 ps against 44.4), and `levels` stays open while the partition
+is OPEN. T22 differs from T21 only in the global route stage, which no longer
+takes the register port's clock tree out with the hold buffers
+(`runs/top_route_a.rst`). An ECO on T21 that moved early port groups and
+repaired setup did not route (run E9). Flat timing over L14 and T22 gives
+-30.2 ps of setup at SS and -9.2 ps of hold at FF. `signoff/pending` lists
+every miss with its figure. The RTL froze at commit a9f9b13; the changes since, each
 with its reason, are listed in `doc/spec.rst` (RTL freeze), the last of them
 the `xtrig_in` hop.
 
@@ -42,40 +42,47 @@ Revision B is planned from revision A's netlists of record
 Its partition, run LB2 (`make b-lane-final b-lane-views` on L14's netlist),
 passes sign-off with setup met by 81.7 ps and hold by 6.5 ps, its pins match
 A's (`make b-check-pins-lane`) and its target check passes (54.94%, `make
-check-targets-lane-b`). B's top from T19's netlist (run TB2) was routed, but
-its sign-off was cut off, and its first global route, like A's, ends with
-overflows, which the overflow gate of DR22 refuses. Laid out again from
-T21's netlist (run TB3), B's top stopped three times in the route stage, and
-its database written after the stage's repair cannot be read back
-(`runs/revision_b.rst`). `make signoff` builds and signs off both
-revisions.
+check-targets-lane-b`). B's top, laid out from the top's netlist of record
+(run TB5), is routed to GDS. Its global route stage ends by rebuilding the
+database from DEF, since the clock balance left B's flat database unable to
+take new cells and be read back, which stopped run TB3. TB5's sign-off
+passes hold, routing, DRC, LVS, IR drop, equivalence and the check against
+A's netlist, its pins match A's (`make b-check-pins-top`) and its target
+check passes. It misses setup at SS by 142.9 ps on the merge link into the
+root, clock slew at TT (125.5 ps on 12 pins of one gate's leaves in the
+root) and the slew limit on 4 pins. Its sign-off said SIGNOFF FAIL, since
+those misses were listed in `signoff/pending` only after it had started.
+Its first global route, like A's, ends with overflows, which the overflow
+gate of DR22 refuses (`runs/revision_b.rst`). `make signoff` builds and
+signs off both revisions.
 
 ![lea_lane routed and filled, run L14](runs/lane_final_a.png)
 
 ## Targets
 
 Figures for `lea_lane` come from the sign-off of run L14 (stage scripts of
-commit aa97a9e) and for `lea_top` from the sign-off of run T21 (stage
-scripts of commit cbf402c), built on L14's partition, both from an empty
-build folder and signed off in the checkout of commit cbf402c. Revision B's
-partition figures come from run LB2, built and signed off in the same
-checkout. `runs/runs.rst` lists every run.
+commit aa97a9e, signed off in the checkout of commit cbf402c). Figures for
+`lea_top` come from run T22 and for B's top from run TB5, both built with
+the stage scripts of commit f27143e on L14's and LB2's partitions (their
+stages before global routing are those of T21 and TB3, whose scripts did not
+change) and signed off in that checkout. Revision B's partition figures come
+from run LB2. `runs/runs.rst` lists every run.
 
 | target | specification | measured (revision A unless B is named) | run |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top -17.6 ps (47 of 23,422 endpoints, the readout head behind `cap_tready`); flat -26.4 ps; B's lea_lane +81.7 ps | L14, T21, LB2 sign-off; `make flat-timing` |
-| hold at FF | closes | lea_lane +8.6 ps; lea_top +1.1 ps (every corner met); flat -4.5 ps (scan inputs into partition 2, partition 5's capture into the readout); B's lea_lane +6.5 ps | L14, T21, LB2 sign-off; `make flat-timing` |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top -20.9 ps (55 of 23,422 endpoints, the readout head behind `cap_tready`); flat -30.2 ps; B's lea_lane +81.7 ps; B's lea_top -142.9 ps (243 endpoints, the merge link into the root) | L14, T22, LB2, TB5 sign-off; `make flat-timing` |
+| hold at FF | closes | lea_lane +8.6 ps; lea_top -1.6 ps (one scan input; +20.3 ps at SS); flat -9.2 ps (scan inputs into partitions 0 to 2, partition 5's capture into the readout); B's lea_lane +6.5 ps; B's lea_top +2.0 ps | L14, T22, LB2, TB5 sign-off; `make flat-timing` |
 | cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L14 sign-off |
 | line rate, sustained workload | 100% | 100% | bench `test=workload`, L14 sign-off |
 | partition utilization | 50% (A), 55% (B) | 49.91% (A); 54.94% (B) | L14 `make check-targets-lane`; LB2 `make check-targets-lane-b` |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um | T21, `make check-targets-top` |
-| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.6%; B's lea_lane 0.2% | L14, T21, LB2, `make check-targets-*` |
-| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L14, T21 sign-off |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 63.1 ps of the mean clock arrival at SS (limit 44.4, one register over), 39.4 ps at TT and 24.5 ps at FF; every port buffered, every south pin's buffer under its pin | L14, T21 sign-off, `make check-targets-top` |
-| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 50.4 ps; B's lea_lane 34.7 ps | L14, T21, LB2 sign-off |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% (VSS), 1.22% (VDD); B's lea_lane 0.33% | L14, T21, LB2 sign-off |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (A and B) | T22, TB5, `make check-targets-top`, `make check-targets-top-b` |
+| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.75%; B's lea_lane 0.2%; B's lea_top 7.88% | L14, T22, LB2, TB5, `make check-targets-*` |
+| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L14, T22 sign-off |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 47.5 ps of the mean clock arrival at SS (limit 44.4, one register over); B's lea_top within 32.7 ps; every port buffered, every south pin's buffer under its pin | L14, T22, TB5 sign-off, `make check-targets-top` |
+| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 52.5 ps; B's lea_lane 34.7 ps; B's lea_top 125.5 ps (12 pins over) | L14, T22, LB2, TB5 sign-off |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58%; B's lea_lane 0.33%; B's lea_top 1.87% (worst rail) | L14, T22, LB2, TB5 sign-off |
 | partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,666 placed with clock, hold and repair buffers | L14 sign-off |
-| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 51,022 placed | T21 sign-off |
+| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 50,805 placed | T22 sign-off |
 
 ## Status
 
@@ -88,17 +95,18 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L14's sign-off passes every check but the slew limit on one pin
-- top back end to GDS (`make top-final`), with rows in the south margin for every south pin's buffer, the shared clock trunk, the region trees, far leaves split in boxes, the clock balance on the placement estimate and again on the global routes, hold repaired after that balance and mended after the reroute, and threshold-voltage swaps on the routed database; T21's sign-off passes hold, clock slew, routing, LVS, DRC, IR drop and port buffers, and its target check passes every target
+- top back end to GDS (`make top-final`), with rows in the south margin for every south pin's buffer, the shared clock trunk, the region trees, far leaves split in boxes, the clock balance on the placement estimate and again on the global routes, hold repaired after that balance and mended after the reroute, and threshold-voltage swaps on the routed database; T22's sign-off passes clock slew, routing, LVS, DRC, IR drop and port buffers, and its target check passes every target
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
+- revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB5): its pins match revision A's and its target check passes
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks
 - hand-off views: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_lane (L14): one pin over the slew limit, 641 ps at SS at the end of a 40 um fanout branch; three attempts have missed it (ECO with a new route, E7 and E8; a repair limit of 200 ps, L13; driver swapped to SLVT, L14)
-- lea_top (T21): setup -17.6 ps at SS on 47 endpoints (the readout head behind `cap_tready`, SLVT throughout), 19 slew pins at SS (worst 524 ps, fanout buffers on one 127 um readout net that met the limit on the placement estimate), port skew 63.1 ps at SS at one output queue register; the partition's OPEN verdict keeps `levels` open
-- the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
-- flat timing on L14 and T21: setup -26.4 ps at SS (the `cap_tready` paths) and hold -4.5 ps at FF in `func` mode (scan inputs into partition 2's flops, partition 5's capture into the readout); hold at SS and shift mode pass
-- revision B's top: TB1 (from T18's netlist) said SIGNOFF FAIL; TB2 (from T19's netlist) was routed but its sign-off was cut off; TB3 from T21's netlist stopped three times in the route stage, and its database written after the stage's repair holds a cell pin out of range (a segmentation fault in timing, and a database that cannot be read back); the first global route of both revisions' tops ends with overflows, and DR22 requires none before B's outline is handed off
+- lea_top (T22): setup -20.9 ps at SS on 55 endpoints (the readout head behind `cap_tready`, SLVT throughout), hold -1.6 ps at FF on one scan input, 11 slew pins at SS (worst 364 ps, the output queue's select inputs), port skew 47.5 ps at SS at one output queue register; the partition's OPEN verdict keeps `levels` open
+- the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
+- flat timing on L14 and T22: setup -30.2 ps at SS (the `cap_tready` paths) and hold -9.2 ps at FF in `func` mode (scan inputs into the chain inputs of partitions 0 to 2, partition 5's capture into the readout); hold at SS and shift mode pass
+- revision B's top (TB5): setup -142.9 ps at SS on 243 endpoints (the merge link from `g_branch[0]` into the root), clock slew 125.5 ps at TT on 12 pins, 4 slew pins; its sign-off said SIGNOFF FAIL, run before these misses were listed in `signoff/pending`; B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4); the first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
