@@ -545,6 +545,26 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 router, 0 DRC
      -
      - `revision_b`_
+   * - T22
+     - lea_top
+     - GDS, sign-off (SIGNOFF OPEN, 25 checks pass), register port's clock tree kept
+     - -20.9 (sign-off, 55 endpoints)
+     - -525 (sign-off)
+     - -1.6 (sign-off, 1 endpoint)
+     - 865 (global route)
+     - 0 router, 0 DRC
+     - 8,453 (sign-off)
+     - `top_route_a`_
+   * - TB5
+     - lea_top (B)
+     - GDS, sign-off (SIGNOFF FAIL, 27 checks pass, run before its pending rows)
+     - -142.9 (sign-off, 243 endpoints)
+     - -6,420 (sign-off)
+     - +2.0 (sign-off)
+     - 854 (global route)
+     - 0 router, 0 DRC
+     - 8,114 (sign-off)
+     - `revision_b`_
 
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
