@@ -318,5 +318,7 @@ slew pins are gone::
      - 4
 
 The merge link into the root stays B's main miss, and one gate's leaves in
-the root's low queue are now over the clock slew limit. Both are listed in
-``signoff/pending`` under ``lea_top_b``. TB5 is B's top of record.
+the root's low queue are now over the clock slew limit. The first sign-off
+said SIGNOFF FAIL, since the misses were not yet listed. With them in
+``signoff/pending`` under ``lea_top_b``, a second full run says SIGNOFF OPEN
+with 27 checks passed, with the same figures. TB5 is B's top of record.

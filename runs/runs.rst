@@ -557,7 +557,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - `top_route_a`_
    * - TB5
      - lea_top (B)
-     - GDS, sign-off (SIGNOFF FAIL, 27 checks pass, run before its pending rows)
+     - GDS, sign-off (SIGNOFF OPEN, 27 checks pass)
      - -142.9 (sign-off, 243 endpoints)
      - -6,420 (sign-off)
      - +2.0 (sign-off)

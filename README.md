@@ -50,9 +50,8 @@ passes hold, routing, DRC, LVS, IR drop, equivalence and the check against
 A's netlist, its pins match A's (`make b-check-pins-top`) and its target
 check passes. It misses setup at SS by 142.9 ps on the merge link into the
 root, clock slew at TT (125.5 ps on 12 pins of one gate's leaves in the
-root) and the slew limit on 4 pins. Its sign-off said SIGNOFF FAIL, since
-those misses were listed in `signoff/pending` only after it had started.
-Its first global route, like A's, ends with overflows, which the overflow
+root) and the slew limit on 4 pins, and its sign-off says SIGNOFF OPEN with
+27 checks passed. Its first global route, like A's, ends with overflows, which the overflow
 gate of DR22 refuses (`runs/revision_b.rst`). `make signoff` builds and
 signs off both revisions.
 
@@ -106,7 +105,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - lea_top (T22): setup -20.9 ps at SS on 55 endpoints (the readout head behind `cap_tready`, SLVT throughout), hold -1.6 ps at FF on one scan input, 11 slew pins at SS (worst 364 ps, the output queue's select inputs), port skew 47.5 ps at SS at one output queue register; the partition's OPEN verdict keeps `levels` open
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
 - flat timing on L14 and T22: setup -30.2 ps at SS (the `cap_tready` paths) and hold -9.2 ps at FF in `func` mode (scan inputs into the chain inputs of partitions 0 to 2, partition 5's capture into the readout); hold at SS and shift mode pass
-- revision B's top (TB5): setup -142.9 ps at SS on 243 endpoints (the merge link from `g_branch[0]` into the root), clock slew 125.5 ps at TT on 12 pins, 4 slew pins; its sign-off said SIGNOFF FAIL, run before these misses were listed in `signoff/pending`; B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4); the first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off
+- revision B's top (TB5): setup -142.9 ps at SS on 243 endpoints (the merge link from `g_branch[0]` into the root), clock slew 125.5 ps at TT on 12 pins, 4 slew pins (SIGNOFF OPEN, 27 checks passed); B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4); the first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off
 - release 1.0 and `signoff run --release`, which cannot pass while revision A is open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
@@ -126,9 +125,10 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L14 and T21 it built 31
-files (698 MB), with both verdicts OPEN and every handed-off database the
-one that sign-off judged. The chip team's notes are in
+refusing a GDS that sign-off did not judge. On L14 and T22 it built 31
+files (697 MB), and with `REVISION=B` on LB2 and TB5 31 files (670 MB), with
+the verdicts PASS for B's partition and OPEN for the other levels, and every
+handed-off database the one that sign-off judged. The chip team's notes are in
 `doc/integration.rst`.
 
 ## Tools
