@@ -268,8 +268,14 @@ $(TOP)/results/6_0_global_route.odb: $(TOP)/stamps/global_route
 $(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
-$(TOP)/results/6_route.odb: $(TOP)/stamps/route
+$(TOP)/results/6_1_global_route.odb: $(TOP)/stamps/route
 	$(call run,$(TOP),flow/lea_top/route.tcl,route,VIEWS_DIR=$(LANE)/views)
+
+$(TOP)/stamps/detail_route: $(TOP)/results/6_1_global_route.odb flow/lea_top/detail_route.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/results/6_route.odb: $(TOP)/stamps/detail_route
+	$(call run,$(TOP),flow/lea_top/detail_route.tcl,detail_route,VIEWS_DIR=$(LANE)/views)
 
 # ECO
 # Delay buffers in front of the clock gates of early port groups and of
@@ -813,8 +819,14 @@ $(TOP_B)/results/6_0_global_route.odb: $(TOP_B)/stamps/global_route
 $(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
-$(TOP_B)/results/6_route.odb: $(TOP_B)/stamps/route
+$(TOP_B)/results/6_1_global_route.odb: $(TOP_B)/stamps/route
 	$(call run,$(TOP_B),flow/lea_top/route.tcl,route,VIEWS_DIR=$(B_VIEWS))
+
+$(TOP_B)/stamps/detail_route: $(TOP_B)/results/6_1_global_route.odb flow/lea_top/detail_route.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP_B)/results/6_route.odb: $(TOP_B)/stamps/detail_route
+	$(call run,$(TOP_B),flow/lea_top/detail_route.tcl,detail_route,VIEWS_DIR=$(B_VIEWS))
 
 $(TOP_B)/stamps/vt: $(TOP_B)/results/6_route.odb $(B_VIEW_FILES) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
 	$(call stamp)

@@ -3,14 +3,15 @@ source flow/lea_top/settings.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
 
+proc is_partition_pin {pin} {
+  if {[$pin is_top_level_port]} { return 0 }
+  return [expr {[get_property [$pin instance] ref_name] eq "lea_lane"}]
+}
+
 load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
   [dict create slow $views/lea_lane_ss.lib fast $views/lea_lane_ff.lib]
 read_db $level_dir/results/6_0_global_route.odb
 set ::clock_tree_built 1
-read_constraints constraints/lea_top.func.sdc
-read_constraints constraints/lea_top.repair.sdc
-free_scan_enable
-set_propagated_clock [all_clocks]
 set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -54,9 +55,36 @@ estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $level_dir/results/6_0_repair_$corner.spef
 }
+
+# The constraints are read once the global routes' parasitics are in, as
+# sign-off reads them after the extracted ones. The port budgets count from
+# the register whose clock arrival is nearest the mean when they are read,
+# and with the placement estimate under the clocks the flow chose another
+# register than sign-off. In run T22 the flow saw scan_in[134] into a readout
+# stage's scan input 40 ps inside its hold margin, and sign-off found it
+# 1.6 ps short.
+read_constraints constraints/lea_top.func.sdc
+read_constraints constraints/lea_top.repair.sdc
+free_scan_enable
+set_propagated_clock [all_clocks]
 report_stage global_route_again
-repair_design
-repair_timing -setup -setup_margin 0
+
+# Long nets get repeaters. In run T22 two nets of about 120 and 140 um, each
+# driven from one end by a small buffer, read 42 to 44 fF of wire once
+# extracted, and their far loads 364 ps of slew at SS. On revision B's
+# database, rebuilt from DEF, the resizer could not buffer some nets in this
+# mode (RSZ-3006, run TB6), and the slew repair runs there without the limit.
+if {[catch {repair_design -max_wire_length 100} message]} {
+  puts "Route: repair with the wire length limit stopped ($message), repaired without it"
+  repair_design
+}
+
+# Setup is repaired to a margin, since hold repair and the global route
+# after it took the worst setup slack from +6.0 to -45.5 ps in run T22, on
+# the head registers behind cap_tready.
+set setup_margin 30.0
+repair_timing -setup -setup_margin $setup_margin
+
 repair_timing -hold -hold_margin $hold_margin
 
 # SOUTH PORT BUFFERS
@@ -106,6 +134,31 @@ global_connect
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage repair
+
+# SETUP AGAIN
+# The hold buffers and the new global routes cost setup, so setup is repaired
+# once more on the new routes' parasitics, with the hold buffers kept, and
+# the top is routed globally again.
+estimate_parasitics -global_routing -spef_file $level_dir/results/6_0_setup.spef
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $level_dir/results/6_0_setup_$corner.spef
+}
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend fixed $inst
+  }
+}
+detailed_placement -max_displacement $legal_displacement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_setup.rpt
+estimate_parasitics -global_routing
+report_stage setup_again
 write_db $level_dir/results/6_0_repair.odb
 
 # HOLD MENDING
@@ -125,7 +178,15 @@ write_db $level_dir/results/6_0_repair.odb
 # 10 ns, although the flow, with scan_en free, times it in the functional
 # period, so such paths into a flop's SI pin take the wide margin whatever
 # their setup slack here.
+#
+# Paths that cross a partition's edge are mended to a boundary margin. Flat
+# timing of runs L14 and T22 found them 4 to 9 ps worse than the top alone
+# (partition 5's capture registers into the readout stage above it, and scan
+# inputs into the partitions' chain inputs). A partition's scan input is timed
+# for setup only in shift mode, like a flop's SI pin.
+
 set mend_margin 5.0
+set boundary_margin 15.0
 set setup_room 60.0
 set wide_margin 40.0
 set wide_setup_room 300.0
@@ -140,20 +201,25 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -start_incremental
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $wide_margin -group_path_count 20000 -endpoint_path_count 1] {
-    set from_port [[lindex [data_pins [$path_end path]] 0] is_top_level_port]
-    lappend pins [$path_end pin] [sta::time_sta_ui [$path_end slack]] $from_port
+    set first [lindex [data_pins [$path_end path]] 0]
+    set from_port [$first is_top_level_port]
+    set endpoint [$path_end pin]
+    set crossing [expr {[is_partition_pin $first] || [is_partition_pin $endpoint]}]
+    lappend pins $endpoint [sta::time_sta_ui [$path_end slack]] $from_port $crossing
   }
   # Setup is read for all of them before the first buffer goes in, so that
   # timing is updated once a round.
   set chosen {}
   set short 0
   set wide 0
-  foreach {pin hold from_port} $pins {
-    if {$hold < $mend_margin} { incr short } elseif {$from_port} { incr wide } else continue
+  foreach {pin hold from_port crossing} $pins {
+    set margin [expr {$crossing ? $boundary_margin : $mend_margin}]
+    if {$hold < $margin} { incr short } elseif {$from_port} { incr wide } else continue
     if {[$pin is_top_level_port]} continue
     set setup [get_property $pin slack_max]
-    set scan_input [expr {$from_port && [get_property $pin lib_pin_name] eq "SI"}]
-    if {($hold < $mend_margin && $setup >= $setup_room) || ($from_port && $setup >= $wide_setup_room) || $scan_input} { lappend chosen $pin }
+    set pin_name [get_property $pin lib_pin_name]
+    set scan_input [expr {$from_port && ($pin_name eq "SI" || ([is_partition_pin $pin] && [string match scan_in* $pin_name]))}]
+    if {($hold < $margin && $setup >= $setup_room) || ($from_port && $setup >= $wide_setup_room) || $scan_input} { lappend chosen $pin }
   }
   set count 0
   set refused 0
@@ -164,7 +230,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     incr count
   }
-  puts "Timing: hold mending round $round, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, $short endpoints under $mend_margin ps, $wide more from input pins under $wide_margin ps, $count delay buffers, $refused refused"
+  puts "Timing: hold mending round $round, worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, worst hold slack [sta::format_time [sta::worst_slack_cmd min] 1] ps, $short endpoints under their margin, $wide more from input pins under $wide_margin ps, $count delay buffers, $refused refused"
   incr mended $count
 
   set fixed {}
@@ -193,26 +259,3 @@ report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >
 repair_antennas
 check_antennas
 write_db $level_dir/results/6_1_global_route.odb
-
-# DETAILED ROUTE
-set_thread_count [ord::thread_count]
-detailed_route -output_drc $level_dir/reports/route_drc.rpt -save_guide_updates -verbose 1
-write_db $level_dir/results/6_route_unfilled.odb
-
-# FILL
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-check_supplies legal
-
-write_db $level_dir/results/6_route.odb
-write_def $level_dir/results/6_route.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/6_route.v
-
-# REPORTS
-# The parasitics are those of the kit's extraction rules on the routed wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/results/6_route.spef
-read_spef $level_dir/results/6_route.spef
-report_placed_timing $level_dir/reports
