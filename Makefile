@@ -265,7 +265,7 @@ $(TOP)/stamps/global_route: $(TOP)/results/5_clock_tree.odb flow/lea_top/global_
 $(TOP)/results/6_0_global_route.odb: $(TOP)/stamps/global_route
 	$(call run,$(TOP),flow/lea_top/global_route.tcl,global_route,VIEWS_DIR=$(LANE)/views)
 
-$(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/6_1_global_route.odb: $(TOP)/stamps/route
@@ -816,7 +816,7 @@ $(TOP_B)/results/6_0_global_route.odb: $(TOP_B)/stamps/global_route
 	$(call run,$(TOP_B),flow/revision_b/rebuild.tcl,rebuild_write,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=write)
 	$(call run,$(TOP_B),flow/revision_b/rebuild.tcl,rebuild_read,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=read)
 
-$(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl $(TOP_STAGE) FORCE
+$(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/6_1_global_route.odb: $(TOP_B)/stamps/route

@@ -8,7 +8,7 @@ repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
 from. The partition of record is now run L14, which has L12's layout with
-some cells of other threshold voltages, and the top of record is run T22,
+some cells of other threshold voltages, and the top of record is run T23,
 which kept T17's pins and clock trunk and added rows of cells in the south
 margin under the partitions, each south pin's buffer standing in them. Their
 clock and timing figures are in their run records and in the last section,
@@ -745,40 +745,35 @@ rest in the README (Status).
        buffer at the end of a 40 um branch. 1 pin at TT and 1 at FF.
      - L14
      - ``signoff/pending``
-   * - top setup and hold
-     - setup -20.9 ps at SS on 55 of 23,422 endpoints, the worst of them
-       the readout head registers behind ``cap_tready``. Hold -1.6 ps at FF
-       on one scan input into a readout stage.
-     - T22
-     - ``signoff/pending``
    * - top slew
-     - 11 pins over the 320 ps limit at SS, worst 364 ps, 10 at TT and 10
-       at FF, the output queue's select inputs
-     - T22
+     - 1 pin over the 320 ps limit at SS, 341 ps, a readout stage
+       register's output on a 65 um net. Setup and hold pass at every
+       corner.
+     - T23
      - ``signoff/pending``
    * - top port skew
-     - 47.5 ps at SS at one of 429 port registers (limit 44.4), an output
+     - 45.9 ps at SS at one of 429 port registers (limit 44.4), an output
        queue register of the readout
-     - T22
+     - T23
      - ``signoff/pending``
    * - levels
      - the partition's sign-off says OPEN, not PASS
      - L14
      - ``signoff/pending``
    * - flat timing
-     - setup -30.2 ps at SS and hold -9.2 ps at FF in ``func``, the hold
-       misses on scan inputs into partitions' chain inputs and on partition
-       5's capture into the readout. Hold at SS passes (+12.3 ps), and
-       ``shift`` hold at FF passes (+8.4 ps).
-     - T22 with L14
+     - hold -11.6 ps at FF in ``func`` on lane 3's input registers behind
+       its south pins, and -0.4 ps at FF in ``shift`` on two paths, one from
+       partition 4 into the readout and one of lane 3's south inputs. Setup at SS passes (+1.4 ps), and hold
+       at SS passes (+15.4 ps).
+     - T23 with L14
      - ``signoff/pending``
    * - revision B
-     - the partition passes sign-off (LB2). The top (TB5) is routed from the
-       top's netlist of record and misses setup by 142.9 ps at SS on the
-       merge link into the root, clock slew at TT (125.5 ps on 12 pins) and
-       the slew limit on 4 pins. Its first global route ends with 854
-       overflows.
-     - LB2, TB5
+     - the partition passes sign-off (LB2). The top (TB6) is routed from the
+       top's netlist of record and misses setup by 70.5 ps at SS on two
+       endpoints of the merge link into the root, clock slew at TT (110.6 ps
+       on 12 pins) and the slew limit on 4 pins. Its first global route ends
+       with 854 overflows.
+     - LB2, TB6
      - ``signoff/pending``
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
@@ -791,6 +786,7 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing in ``shift`` mode passes hold at FF on T22 with L14, so the
-chains are timed to shift at 100 MHz. Hold passes on T22 at SS and TT, and
-the partition's setup on L14.
+Flat timing in ``shift`` mode on T23 with L14 misses hold at FF by 0.4 ps
+on two functional paths and passes every scan path, so the
+chains are timed to shift at 100 MHz. Hold passes on T23 at every corner,
+and the partition's setup on L14.

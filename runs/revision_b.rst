@@ -322,3 +322,70 @@ the root's low queue are now over the clock slew limit. The first sign-off
 said SIGNOFF FAIL, since the misses were not yet listed. With them in
 ``signoff/pending`` under ``lea_top_b``, a second full run says SIGNOFF OPEN
 with 27 checks passed, with the same figures. TB5 is B's top of record.
+
+Run TB6: B's top with T23's route stage
+---------------------------------------
+
+TB6 is TB5 again from the route stage, with the route stage of run T23
+(``runs/top_route_a.rst``). B's floorplan stage ran again first, since B's
+floorplan stamp names A's top record by path, and it gave the same database,
+so every later stage before routing was kept. In B's database, rebuilt from
+DEF, the wire length repair stopped on a net into a clock gate's enable::
+
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_reg_port\/_0004_
+    Route: repair with the wire length limit stopped (RSZ-3006), repaired without it
+    Stage repair: -31.3 ps worst setup slack, -3523.6 ps total
+    Stage setup_again: -37.1 ps worst setup slack, -38.0 ps total
+    Timing: 1777 delay buffers for hold, worst hold slack -7.4 ps
+
+TB6 ran its detailed route in the same session as its repairs, as TB5 did,
+before the detailed route became a stage of its own. Detailed routing
+reached 0 violations. ``signoff run signoff/lea_top_b.toml --record`` says
+SIGNOFF OPEN with 27 checks passed::
+
+    fail setup/func/SS: -0.070528 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 2 of 23422 endpoints miss, by 0.07496 ns in all
+    fail slew/func/SS: 4 pins over; worst wire18665/A 0.5165 ns (at most 0.32), u_cap_read/_734_/B1 0.477 ns (at most 0.32)
+    fail slew/func/TT: 110.55 ps (at most 60), u_err_merge/u_root/u_low_queue/head_data[19]$_DFF_P_/CLK; 12 of 11234 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TB5
+     - TB6
+   * - setup at SS
+     - -142.9 ps, 243 endpoints
+     - -70.5 ps, 2 endpoints
+   * - hold at FF
+     - +2.0 ps
+     - +3.7 ps
+   * - clock slew at TT
+     - 125.5 ps on 12 pins
+     - 110.6 ps on 12 pins
+   * - pins over the slew limit at SS
+     - 4, worst 333 ps
+     - 4, worst 517 ps
+   * - port skew at SS
+     - 32.7 ps
+     - 29.7 ps
+   * - cell area
+     - 8,114 um2
+     - 8,219 um2
+   * - SLVT share
+     - 7.88%
+     - 7.25%
+   * - IR drop
+     - 1.87%
+     - 1.87%
+
+The two endpoints left are ``low_first`` and one more register of the root,
+behind the merge link from ``g_branch[0]``. Their capture clock comes 104 ps
+before the launch clock (``clk_free4`` against ``clk_free2``), and the data
+path runs 250 um from the branch's output register through the root's low
+queue to the root's compare logic. The slew pins were not repaired with the
+wire length limit in B. ``check_targets.tcl`` on TB6's database passes every
+target (SLVT 7.25%). The global route stage did not run again, so its first
+global route keeps TB5's 854 overflows. TB6 is B's top of record, and
+``runs/top_final_b.png`` shows its GDS.
+
+.. image:: top_final_b.png

@@ -566,6 +566,27 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,114 (sign-off)
      - `revision_b`_
 
+   * - T23
+     - lea_top
+     - GDS, sign-off (25 checks pass; setup and hold met), route stage with constraints on the global routes, setup margin and boundary hold margin
+     - +1.4 (sign-off)
+     - 0 (sign-off)
+     - +0.1 (sign-off)
+     - 865 (global route, T22's)
+     - 0 router, 0 DRC
+     - 8,648 (sign-off)
+     - `top_route_a`_
+   * - TB6
+     - lea_top (B)
+     - GDS, sign-off (SIGNOFF OPEN, 27 checks pass), T23's route stage
+     - -70.5 (sign-off, 2 endpoints)
+     - -75 (sign-off)
+     - +3.7 (sign-off)
+     - 854 (global route, TB5's)
+     - 0 router, 0 DRC
+     - 8,219 (sign-off)
+     - `revision_b`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

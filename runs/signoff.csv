@@ -38,34 +38,34 @@ lea_top,bench_line_rate_pct,100
 lea_top,bench_sustained_end_ns,16448
 lea_top,bench_sustained_start_ns,1024
 lea_top,bench_xtrig_latency_cycles,6
-lea_top,cell_area_um2,8452.68
+lea_top,cell_area_um2,8647.63
 lea_top,core_area_um2,130942
 lea_top,die_area_um2,131689
 lea_top,excepted_endpoints,336
 lea_top,exceptions,8
-lea_top,hold_slack_ns,-0.001626
+lea_top,hold_slack_ns,0.000103
 lea_top,max_delays_ns,0.8888
 lea_top,period_ns,0.8888
-lea_top,power_mw,219.921
-lea_top,setup_slack_ns,-0.020928
+lea_top,power_mw,219.964
+lea_top,setup_slack_ns,0.001436
 lea_top,synth_cells,37121
 lea_top,timed_endpoints,47932
-lea_top,wire_length_um,806789
+lea_top,wire_length_um,815959
 lea_top_b,bench_cycles,18543
 lea_top_b,bench_line_rate_pct,100
 lea_top_b,bench_sustained_end_ns,16448
 lea_top_b,bench_sustained_start_ns,1024
 lea_top_b,bench_xtrig_latency_cycles,6
-lea_top_b,cell_area_um2,8113.52
+lea_top_b,cell_area_um2,8219.26
 lea_top_b,core_area_um2,124221
 lea_top_b,die_area_um2,124968
 lea_top_b,excepted_endpoints,336
 lea_top_b,exceptions,8
-lea_top_b,hold_slack_ns,0.002049
+lea_top_b,hold_slack_ns,0.003692
 lea_top_b,max_delays_ns,0.8888
 lea_top_b,period_ns,0.8888
-lea_top_b,power_mw,219.499
-lea_top_b,setup_slack_ns,-0.14292
+lea_top_b,power_mw,219.536
+lea_top_b,setup_slack_ns,-0.070528
 lea_top_b,synth_cells,37121
 lea_top_b,timed_endpoints,47932
-lea_top_b,wire_length_um,789161
+lea_top_b,wire_length_um,791420

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/lea_top/settings.tcl
+source flow/lea_top/clock_cells.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
 
@@ -69,15 +70,90 @@ free_scan_enable
 set_propagated_clock [all_clocks]
 report_stage global_route_again
 
+# PORT GROUPS
+# Sign-off holds every port register within 44.4 ps of the mean clock
+# arrival. In runs T21 to T23 one output queue slot's gate group, whose first
+# register starts a scan chain, came 47 to 63 ps early once routed, and an ECO
+# that delayed it on the routed top did not route (run E9). A gate whose port
+# registers stand more than port_early before the mean gets delay buffers in
+# front of its clock pin here, before the repairs, up to the mean and short
+# of putting any of its port registers more than port_late after it. The
+# scan ports count, with the enable free.
+set port_early 30.0
+set port_late 30.0
+set port_registers {}
+foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+}
+foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [lindex [data_pins [$path_end path]] 0]
+  if {![$pin is_top_level_port]} { dict set port_registers [get_full_name [$pin instance]] 1 }
+}
+lassign [::clock_arrival::measure clk_core] name pins means
+set mean [sta::time_sta_ui [dict get $means slow]]
+set gates {}
+dict for {pin corners} $pins {
+  set register [get_full_name [$pin instance]]
+  if {![dict exists $port_registers $register]} continue
+  set gate [clock_gate_of $pin]
+  if {$gate eq ""} continue
+  dict lappend gates [$gate getName] [sta::time_sta_ui [dict get $corners slow]]
+}
+set moved_gates 0
+dict for {name arrivals} $gates {
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  if {$earliest >= $mean - $port_early} continue
+  set want [expr {min($mean - $earliest, $mean + $port_late - $latest)}]
+  set count [expr {int(floor($want / $delay_step))}]
+  puts [format "Route: gate %s with port registers from %.1f to %.1f ps (mean %.1f), %d delay buffers" $name $earliest $latest $mean [expr {max($count, 0)}]]
+  if {$count <= 0} continue
+  set gate [$block findInst $name]
+  $gate setDoNotTouch 0
+  insert_delay clk_port_delay_$name $count [$gate findITerm CLK]
+  $gate setDoNotTouch 1
+  incr moved_gates
+}
+puts "Route: $moved_gates gates of port registers clocked later"
+
+# The new clock nets have no parasitics yet, and the resizer refuses to work
+# on them (EST-0104, run T24), so the estimate is laid under the global
+# routes' parasitics again.
+if {$moved_gates > 0} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/results/6_0_repair_$corner.spef
+  }
+}
+
 # Long nets get repeaters. In run T22 two nets of about 120 and 140 um, each
 # driven from one end by a small buffer, read 42 to 44 fF of wire once
-# extracted, and their far loads 364 ps of slew at SS. On revision B's
-# database, rebuilt from DEF, the resizer could not buffer some nets in this
-# mode (RSZ-3006, run TB6), and the slew repair runs there without the limit.
-if {[catch {repair_design -max_wire_length 100} message]} {
-  puts "Route: repair with the wire length limit stopped ($message), repaired without it"
-  repair_design
+# extracted, and their far loads 364 ps of slew at SS. The slew limit is
+# repaired to a fifth under the repair limit, since in run T23 a flop's
+# output read 27 fF on a 65 um net once extracted, and 341 ps of slew.
+#
+# In this mode the resizer stops where it would buffer in front of a held
+# cell (RSZ-3006 on a clock gate's enable and on the scan enable into the
+# gates' test pins, runs TB6 and TB7), so nets into held cells are held
+# while it runs, and are repaired afterwards as before.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      break
+    }
+  }
 }
+if {[catch {repair_design -max_wire_length 100 -slew_margin 20} message]} {
+  puts "Route: repair with the wire length limit stopped ($message)"
+}
+foreach net $held_nets { $net setDoNotTouch 0 }
+puts "Route: [llength $held_nets] nets into held cells repaired on their own"
+repair_design
 
 # Setup is repaired to a margin, since hold repair and the global route
 # after it took the worst setup slack from +6.0 to -45.5 ps in run T22, on
@@ -85,6 +161,49 @@ if {[catch {repair_design -max_wire_length 100} message]} {
 set setup_margin 30.0
 repair_timing -setup -setup_margin $setup_margin
 
+# USEFUL SKEW
+# A register that still misses setup after the repair gets its clock later,
+# by delay buffers in front of its clock pin, as far as setup from it allows.
+# In run TB6 the merge link into revision B's root missed by 70.5 ps on two
+# endpoints, whose capture clock came 104 ps before the launch clock.
+# Registers behind input ports are left alone, since their clocks are held to
+# the mean. Hold is repaired after this. The setup room of the paths from the
+# register is read on its output pins: find_timing_paths from a register of
+# B's database stopped the session (signal 11, run TB7).
+set skew_floor -10.0
+set skew_room 10.0
+set most_buffers 5
+set moves {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $skew_floor -group_path_count 200 -endpoint_path_count 1] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port] || [is_partition_pin $pin]} continue
+  if {[get_property $pin lib_pin_name] ne "D"} continue
+  if {[[lindex [data_pins [$path_end path]] 0] is_top_level_port]} continue
+  set register [$pin instance]
+  set setup [sta::time_sta_ui [$path_end slack]]
+  set launch_room 1e9
+  foreach output [get_pins -of_objects $register -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne "" && $slack < $launch_room} { set launch_room $slack }
+  }
+  set want [expr {min($skew_room - $setup, $launch_room - $skew_room)}]
+  set count [expr {min($most_buffers, int(ceil($want / $delay_step)))}]
+  puts [format "Route: %s misses setup by %.1f ps, %.1f ps of setup from it, %d clock delay buffers" \
+    [get_full_name $register] [expr {-$setup}] $launch_room [expr {max($count, 0)}]]
+  if {$count > 0} { lappend moves [sta::sta_to_db_inst $register] $count }
+}
+# Timing is read for every register before the first buffer goes in, since
+# the new clock nets have no parasitics until the estimate is laid again.
+foreach {inst count} $moves {
+  insert_delay clk_skew_[$inst getName] $count [$inst findITerm CLK]
+}
+if {[llength $moves]} {
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/results/6_0_repair_$corner.spef
+  }
+}
+puts "Route: [expr {[llength $moves] / 2}] registers clocked later"
 repair_timing -hold -hold_margin $hold_margin
 
 # SOUTH PORT BUFFERS
@@ -130,6 +249,11 @@ foreach inst [$block getInsts] {
 detailed_placement -max_displacement $legal_displacement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# The clock delay buffers of this stage are held once they are legal.
+foreach inst [$block getInsts] {
+  if {[string match clk_port_delay* [$inst getName]] || [string match clk_skew* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 global_connect
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
