@@ -389,3 +389,61 @@ global route keeps TB5's 854 overflows. TB6 is B's top of record, and
 ``runs/top_final_b.png`` shows its GDS.
 
 .. image:: top_final_b.png
+
+Run TB7: B's top with T24's route stage
+---------------------------------------
+
+TB7 is TB6 again from the route stage, with the route stage of run T24
+(``runs/top_route_a.rst``). Its first try stopped twice on B's database. The
+plain slew repair with the 20% margin tried to buffer the scan enable in
+front of the clock gates' test pins::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_reg_port\/g_forward\[3\].u_gate\/u_icg/SE' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net21641
+
+so nets into held cells are now held while long nets are repeated. The
+second try stopped with signal 11 in the useful skew step, on a
+``find_timing_paths -from`` of the root's ``low_first`` register, and the
+step now reads the setup room from the register on its output pins. The
+third try::
+
+    Route: u_err_merge/u_root/low_first$_DFF_P_ misses setup by 43.1 ps, 52.0 ps of setup from it, 3 clock delay buffers
+    Stage repair: -18.5 ps worst setup slack, -131.7 ps total
+    Stage setup_again: -22.5 ps worst setup slack, -22.5 ps total
+    Timing: 958 delay buffers for hold, worst hold slack 5.4 ps
+
+At the same point TB6 stood at -37.1 ps of setup and -7.4 ps of hold. The
+detailed route reached 0 violations and then stopped on the supplies of the
+three new clock delay buffers, as T24 did, and was finished by hand the same
+way (``runs/top_route_a.rst``). ``signoff run signoff/lea_top_b.toml --out
+build/signoff_tb7/lea_top_b``::
+
+    fail setup/func/SS: -0.050159 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 1 of 23422 endpoints miss, by 0.05016 ns in all
+    fail hold/func/FF: -0.000886 ns (at least 0), u_err_merge/u_root/u_low_queue/g_slot[1].slot_data[25]$_DFF_P_/QN to u_err_merge/u_root/u_low_queue/head_data[25]$_DFF_P_/D; 2 of 23372 endpoints miss, by 0.000944 ns in all
+    fail slew/func/SS: 3 pins over; worst u_cap_read/g_east[6].u_stage/_0766_/A 0.3274 ns (at most 0.32), u_cap_read/g_east[6].u_stage/out_beat[22]$_DFF_P_/SI 0.3255 ns (at most 0.32)
+    fail slew/func/TT: 165.65 ps (at most 60), u_err_merge/u_root/u_low_queue/head_data[19]$_DFF_P_/CLK; 12 of 11234 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TB6
+     - TB7
+   * - setup at SS
+     - -70.5 ps, 2 endpoints
+     - -50.2 ps, 1 endpoint
+   * - hold at FF
+     - +3.7 ps
+     - -0.9 ps, 2 endpoints in the root's low queue
+   * - clock slew at TT
+     - 110.6 ps on 12 pins
+     - 165.7 ps on the same 12 pins
+   * - pins over the slew limit
+     - 4 at SS, worst 517 ps, 2 at TT and FF
+     - 3 at SS, worst 327 ps
+
+The later clock of ``low_first`` took 20 ps off the merge link's miss, and the
+slew pins are fewer and nearer the limit. The root's low queue now misses
+hold by 0.9 ps, and its far leaves read more clock slew. TB6 stays B's top of
+record, and TB7's sign-off was not recorded in ``runs/signoff.csv``.
+

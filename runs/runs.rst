@@ -587,6 +587,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,219 (sign-off)
      - `revision_b`_
 
+   * - T24
+     - lea_top
+     - GDS, sign-off (port skew met), T23 with port groups and useful skew in the route stage, fill finished by hand after a supply stop
+     - -3.2 (sign-off, 4 endpoints)
+     - -9 (sign-off)
+     - passes (sign-off)
+     - 865 (global route, T22's)
+     - 0 router
+     -
+     - `top_route_a`_
+
+   * - TB7
+     - lea_top (B)
+     - GDS, sign-off, TB6 with T24's route stage (useful skew on the root's low_first), fill finished by hand after a supply stop
+     - -50.2 (sign-off, 1 endpoint)
+     - -50 (sign-off)
+     - -0.9 (sign-off, 2 endpoints)
+     - 854 (global route, TB5's)
+     - 0 router
+     -
+     - `revision_b`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -250,11 +250,13 @@ detailed_placement -max_displacement $legal_displacement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# The clock delay buffers of this stage are held once they are legal.
+# The clock delay buffers of this stage are held once they are legal and
+# have their supplies, since global_connect passes over held cells (run T24
+# stopped on their unconnected supply pins after detailed routing).
+global_connect
 foreach inst [$block getInsts] {
   if {[string match clk_port_delay* [$inst getName]] || [string match clk_skew* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-global_connect
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $level_dir/reports/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_stage repair

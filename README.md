@@ -105,8 +105,8 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
 - flat timing on L14 and T23: hold -11.6 ps at FF in `func` mode on 40 endpoints, lane 3's input registers behind its south pins, which pass at each level alone, and -0.4 ps in `shift` mode on two paths (partition 4 into the readout, one of lane 3's south inputs); setup and hold at SS pass
 - revision B's top (TB6): setup -70.5 ps at SS on 2 endpoints (the merge link from `g_branch[0]` into the root, whose capture clock comes 104 ps early), clock slew 110.6 ps at TT on 12 pins, 4 slew pins, worst 517 ps (SIGNOFF OPEN, 27 checks passed); B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4); the first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off
-- the route stage of this commit also delays a clock gate whose port registers stand more than 30 ps before the mean, delays the clock of a register that still misses setup after the repair, repairs slew to a fifth under the repair limit, and holds nets into held cells while long nets are repeated (the resizer stopped on them in B's database); T23 and TB6 were built before these changes, and runs T24 and TB7 with them are not yet signed off (`runs/top_route_a.rst`)
-- release 1.0: `signoff run --release` passes at B's partition (LB2) and cannot pass at the other levels while their items are open
+- the route stage of this commit also delays a clock gate whose port registers stand more than 30 ps before the mean, delays the clock of a register that still misses setup after the repair, repairs slew to a fifth under the repair limit, and holds nets into held cells while long nets are repeated (the resizer stopped on them in B's database); T23 and TB6 were built before these changes. On A (run T24) the gate delay closed port skew, but setup missed by 3.2 ps on 4 `cap_tready` paths and 7 pins missed the slew limit, so T23 stays the top of record (`runs/top_route_a.rst`); on B (run TB7) the later clock of the root's `low_first` took setup to -50.2 ps on one endpoint and the slew pins to 3, but hold missed by 0.9 ps in the root's low queue and its clock slew rose to 165.7 ps, so TB6 stays B's top of record (`runs/revision_b.rst`)
+- release 1.0: `signoff run --release` passes at B's partition (LB2, 30 checks) and fails at A's partition on its slew pin (L14, 28 checks passed); it was not run at the tops, whose items are open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
