@@ -442,6 +442,9 @@ build/signoff_tb7/lea_top_b``::
      - 4 at SS, worst 517 ps, 2 at TT and FF
      - 3 at SS, worst 327 ps
 
+DRC, LVS, routing and IR drop pass. The verdict is SIGNOFF FAIL with 27
+checks passed, failed only by the record check, since ``runs/signoff.csv``
+holds TB6's setup figure; the misses above are those of TB6's pending rows.
 The later clock of ``low_first`` took 20 ps off the merge link's miss, and the
 slew pins are fewer and nearer the limit. The root's low queue now misses
 hold by 0.9 ps, and its far leaves read more clock slew. TB6 stays B's top of
