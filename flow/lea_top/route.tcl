@@ -78,8 +78,11 @@ report_stage global_route_again
 # registers stand more than port_early before the mean gets delay buffers in
 # front of its clock pin here, before the repairs, up to the mean and short
 # of putting any of its port registers more than port_late after it. The
-# scan ports count, with the enable free.
-set port_early 30.0
+# scan ports count, with the enable free. In run T24 the output queue's head
+# gate, within 30 ps here, came 30.7 ps early at sign-off, and the head
+# registers behind cap_tready missed setup by 3.2 ps, so a gate moves from
+# 15 ps early on.
+set port_early 15.0
 set port_late 30.0
 set port_registers {}
 foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
@@ -287,6 +290,64 @@ estimate_parasitics -global_routing
 report_stage setup_again
 write_db $level_dir/results/6_0_repair.odb
 
+# SLEW MENDING
+# The full global routes of the stage reroute every net, and a net can then
+# take a longer way on lower layers than the one that it was repaired on. In
+# run T24 a repeater's net into seven fanout buffers read 21 fF and 3.7 kohm
+# on the routes that the slew repair saw, 40 fF and 11 kohm on the last
+# global routes, and 37 fF once extracted, with 430 ps of slew at SS. Each
+# net with a pin over the repair limit on the last global routes is repaired
+# again on its own, and only the changed nets are routed again.
+set slew_margin 20
+set slew_mended 0
+for {set round 1} {$round <= 2} {incr round} {
+  estimate_parasitics -global_routing -spef_file $level_dir/results/6_0_slew.spef
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/results/6_0_slew_$corner.spef
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $text "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set pin [sta::find_pin [lindex $line 0]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      puts "Timing: slew mending found no pin [lindex $line 0]"
+      continue
+    }
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} continue
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net getSigType] ne "SIGNAL" || [$db_net isDoNotTouch]} continue
+    dict set nets [$db_net getName] $net
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    rsz::repair_net_cmd $net 0 $slew_margin 0
+  }
+  puts "Timing: slew mending round $round, [dict size $nets] nets with a pin over the repair limit"
+  incr slew_mended [dict size $nets]
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
+  detailed_placement -max_displacement $legal_displacement
+  foreach inst $fixed { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+  if {![dict size $nets]} break
+}
+estimate_parasitics -global_routing
+report_stage slew_mending
+puts "Timing: $slew_mended nets repaired again for slew, [sta::max_slew_violation_count] pins over the repair limit"
+
 # HOLD MENDING
 # Routing every net again moves wires and clock branches. In run T18 it took
 # hold at FF from within the repair's margin to -27.0 ps, mostly on paths from
@@ -310,8 +371,11 @@ write_db $level_dir/results/6_0_repair.odb
 # (partition 5's capture registers into the readout stage above it, and scan
 # inputs into the partitions' chain inputs). A partition's scan input is timed
 # for setup only in shift mode, like a flop's SI pin.
+#
+# In run TB7 hold at FF came out 6.3 ps under this stage's figure at
+# sign-off (+5.4 here, -0.9 ps there), so the mending margin is 10 ps.
 
-set mend_margin 5.0
+set mend_margin 10.0
 set boundary_margin 15.0
 set setup_room 60.0
 set wide_margin 40.0
