@@ -374,9 +374,17 @@ puts "Timing: $slew_mended nets repaired again for slew, [sta::max_slew_violatio
 #
 # In run TB7 hold at FF came out 6.3 ps under this stage's figure at
 # sign-off (+5.4 here, -0.9 ps there), so the mending margin is 10 ps.
+#
+# The partition's timing views hold at its inputs 17.6 ps short of its
+# netlist at FF (lane 3's south inputs in flat timing of T23 with L14):
+# write_timing_model leaves the partition's 5% derates out of the check
+# values (12.7 ps), and characterizes at no slew on the clock pin, where the
+# top brings about 40 ps (5.5 ps). Paths into a partition input are mended
+# to the boundary margin plus that gap.
 
 set mend_margin 10.0
 set boundary_margin 15.0
+set partition_input_gap 18.0
 set setup_room 60.0
 set wide_margin 40.0
 set wide_setup_room 300.0
@@ -404,6 +412,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set wide 0
   foreach {pin hold from_port crossing} $pins {
     set margin [expr {$crossing ? $boundary_margin : $mend_margin}]
+    if {[is_partition_pin $pin]} { set margin [expr {$boundary_margin + $partition_input_gap}] }
     if {$hold < $margin} { incr short } elseif {$from_port} { incr wide } else continue
     if {[$pin is_top_level_port]} continue
     set setup [get_property $pin slack_max]
