@@ -9,6 +9,16 @@ proc is_partition_pin {pin} {
   return [expr {[get_property [$pin instance] ref_name] eq "lea_lane"}]
 }
 
+# A pin named in a report. Revision B's database, rebuilt from DEF, keeps
+# each instance's hierarchical name as one escaped name.
+proc reported_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && $pin ne ""} { return $pin }
+  set cut [string last / $name]
+  set instance [string map {/ \\/ [ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]
+  return [sta::find_pin $instance[string range $name $cut end]]
+}
+
 load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
   [dict create slow $views/lea_lane_ss.lib fast $views/lea_lane_ff.lib]
 read_db $level_dir/results/6_0_global_route.odb
@@ -312,7 +322,7 @@ for {set round 1} {$round <= 2} {incr round} {
   set nets {}
   foreach line [split $text "\n"] {
     if {![string match "*(VIOLATED)*" $line]} continue
-    set pin [sta::find_pin [lindex $line 0]]
+    set pin [reported_pin [lindex $line 0]]
     if {$pin eq "NULL" || $pin eq ""} {
       puts "Timing: slew mending found no pin [lindex $line 0]"
       continue
