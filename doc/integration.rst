@@ -8,7 +8,7 @@ repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
 from. The partition of record is now run L14, which has L12's layout with
-some cells of other threshold voltages, and the top of record is run T23,
+some cells of other threshold voltages, and the top of record is run T25,
 which kept T17's pins and clock trunk and added rows of cells in the south
 margin under the partitions, each south pin's buffer standing in them. Their
 clock and timing figures are in their run records and in the last section,
@@ -745,35 +745,32 @@ rest in the README (Status).
        buffer at the end of a 40 um branch. 1 pin at TT and 1 at FF.
      - L14
      - ``signoff/pending``
-   * - top slew
-     - 1 pin over the 320 ps limit at SS, 341 ps, a readout stage
-       register's output on a 65 um net. Setup and hold pass at every
-       corner.
-     - T23
-     - ``signoff/pending``
-   * - top port skew
-     - 45.9 ps at SS at one of 429 port registers (limit 44.4), an output
-       queue register of the readout
-     - T23
-     - ``signoff/pending``
    * - levels
-     - the partition's sign-off says OPEN, not PASS
-     - L14
+     - the top's own checks all pass, but the partition's sign-off says
+       OPEN, not PASS
+     - T25, L14
      - ``signoff/pending``
    * - flat timing
-     - hold -11.6 ps at FF in ``func`` on lane 3's input registers behind
-       its south pins, and -0.4 ps at FF in ``shift`` on two paths, one from
-       partition 4 into the readout and one of lane 3's south inputs. Setup at SS passes (+1.4 ps), and hold
-       at SS passes (+15.4 ps).
-     - T23 with L14
+     - setup -12.3 ps at SS in ``func`` on 15 paths from ``scan_in`` pins
+       into the partitions' scan inputs and 10 from ``cap_tready`` into the
+       readout head. Hold passes in both modes at SS and FF (+2.0 ps at FF).
+     - T25 with L14
      - ``signoff/pending``
+   * - partition views
+     - the partition's Liberty views, and the block's, are written by
+       ``write_timing_model``, which sets the level's own 5% derates aside,
+       with no slew on the clock pin. At FF the partition's view holds its
+       inputs 17.6 ps short of its netlist (lane 3's south inputs), so hold
+       at a partition or block input needs about 18 ps beyond the view.
+     - T23 with L14
+     - Top clock tree and routing, revision A, Run T23
    * - revision B
-     - the partition passes sign-off (LB2). The top (TB6) is routed from the
-       top's netlist of record and misses setup by 70.5 ps at SS on two
-       endpoints of the merge link into the root, clock slew at TT (110.6 ps
-       on 12 pins) and the slew limit on 4 pins. Its first global route ends
-       with 854 overflows.
-     - LB2, TB6
+     - the partition passes sign-off (LB2). The top (TB8) is routed from the
+       top's netlist of record and misses setup by 45.0 ps at SS on one
+       endpoint of the merge link into the root, hold at SS by 4.5 ps on two
+       scan paths, and clock slew at TT (123.0 ps on 12 pins). Its first
+       global route ends with 854 overflows.
+     - LB2, TB8
      - ``signoff/pending``
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
@@ -786,7 +783,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing in ``shift`` mode on T23 with L14 misses hold at FF by 0.4 ps
-on two functional paths and passes every scan path, so the
-chains are timed to shift at 100 MHz. Hold passes on T23 at every corner,
-and the partition's setup on L14.
+Flat timing in ``shift`` mode on T25 with L14 passes setup and hold at SS
+and FF, so the chains are timed to shift at 100 MHz. Setup and hold pass on
+T25 at every corner, and on L14.

@@ -450,3 +450,77 @@ slew pins are fewer and nearer the limit. The root's low queue now misses
 hold by 0.9 ps, and its far leaves read more clock slew. TB6 stays B's top of
 record, and TB7's sign-off was not recorded in ``runs/signoff.csv``.
 
+
+Run TB8: B's top with T25's route stage
+---------------------------------------
+
+TB8 is TB7 again from the route stage, with the route stage of commit
+f52df20: T25's changes (slew mended on the last global routes, port groups
+moved from 15 ps early, hold mended to 10 ps and partition inputs 18 ps
+wider), and two that B needed. Its first try found 9 of the reported slew
+pins under no name, since B's database keeps each hierarchical instance name
+as one escaped name, and the second stopped in the slew mending::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_cap_read\/g_west\[2\].u_stage\/u_gate\/u_icg/SE' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net net21168
+
+The stage now looks a reported pin up under its escaped name too, and a net
+that the resizer refuses is repaired again with its held loads freed. The
+third try::
+
+    Route: gate u_err_merge\/u_root\/u_low_time_gate\/u_icg with port registers from 646.6 to 646.6 ps (mean 672.8), 1 delay buffers
+    Route: u_err_merge/u_root/low_first$_DFF_P_ misses setup by 43.1 ps, 52.0 ps of setup from it, 3 clock delay buffers
+    Stage setup_again: 6.7 ps worst setup slack, 0.0 ps total
+    Timing: slew mending freed 1 held loads of net21168
+    Timing: 6 nets repaired again for slew, 0 pins over the repair limit
+    Timing: 1894 delay buffers for hold, worst hold slack 1.1 ps
+
+Three port groups of the merge tree moved by one delay buffer each. The
+route stage ended at +6.7 ps of setup on the global routes, and detailed
+routing (72 minutes, 0 violations) took the merge link to -68.0 ps, which the
+Vt stage brought to -45.0 ps. The link's 250 um through the root's low queue
+loses about 75 ps between the global routes and the extracted wires, far
+more than any path of revision A. ``signoff run signoff/lea_top_b.toml
+--record``::
+
+    fail setup/func/SS: -0.04504 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 1 of 23422 endpoints miss, by 0.04504 ns in all
+    fail hold/func/SS: -0.004459 ns (at least 0), u_cap_read/g_west[3].u_stage/out_beat[67]$_DFF_P_/QN to u_cap_read/u_out_queue/g_slot[1].slot_data[36]$_DFF_P_/SI; 2 of 23372 endpoints miss, by 0.00562 ns in all
+    fail slew/func/TT: 123.02 ps (at most 60), u_err_merge/u_root/u_low_queue/head_data[20]$_DFF_P_/CLK; 12 of 11234 pins over
+    fail pending/*: nothing fails under the pending row lea_top_b:electrical: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TB6
+     - TB7
+     - TB8
+   * - setup at SS
+     - -70.5 ps, 2 endpoints
+     - -50.2 ps, 1 endpoint
+     - -45.0 ps, 1 endpoint
+   * - hold
+     - passes
+     - -0.9 ps at FF, 2 endpoints
+     - -4.5 ps at SS, 2 scan paths into output queue slot 1; FF passes
+   * - clock slew at TT
+     - 110.6 ps on 12 pins
+     - 165.7 ps on the same 12 pins
+     - 123.0 ps on the same 12 pins
+   * - pins over the slew limit
+     - 4 at SS, worst 517 ps
+     - 3 at SS, worst 327 ps
+     - 0
+
+No pin of TB8 is over the slew limit, its setup miss is the smallest of B's
+runs, and port skew passes. Hold at SS misses on two scan paths from the
+readout stage ``g_west[3]`` into the output queue, which the route stage
+mends only at FF. TB8 is B's top of record. Its record run reads FAIL
+because the slew row of TB6 had nothing left under it, and that row is
+removed.
+
+``check_targets.tcl`` and ``check_pins.tcl`` were run directly on TB8 (``make``
+would rebuild its route stage from the current script). The target check
+passes every target (SLVT 6.98%), and the pin check passes: 931 die pins and
+4,528 partition pins against T25, 4,450 north pins on the moved edges, the die
+edge 7.290 um lower.

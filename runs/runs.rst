@@ -609,6 +609,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      - `revision_b`_
 
+   * - T25
+     - lea_top
+     - GDS, sign-off (every check of the top passes; levels open), T24 with slew mended on the last global routes, the head gate moved and partition inputs mended 18 ps wider
+     - +4.3 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (sign-off)
+     - 865 (global route, T22's)
+     - 0 router
+     - 8,685
+     - `top_route_a`_
+
+   * - TB8
+     - lea_top (B)
+     - GDS, sign-off, TB7 with T25's route stage and B's two fixes to it (escaped names, held loads freed)
+     - -45.0 (sign-off, 1 endpoint)
+     - -45 (sign-off)
+     - -4.5 at SS (sign-off, 2 endpoints); FF passes
+     - 854 (global route, TB5's)
+     - 0 router
+     -
+     - `revision_b`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -1,0 +1,44 @@
+Release bars
+============
+
+``signoff run signoff/NAME.toml --release --out build/release/NAME`` applies
+the release bars, under which an item on the pending list fails. It was run
+on the databases of record of every level of both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 44
+
+   * - level
+     - run
+     - verdict
+     - what fails
+   * - lea_lane
+     - L14
+     - SIGNOFF FAIL, 28 checks passed
+     - ``electrical``: one pin over the slew limit at every corner, 641 ps
+       at SS at ``fanout2294/A``
+   * - lea_top
+     - T23
+     - SIGNOFF FAIL, 27 checks passed
+     - ``electrical`` (one pin, 341 ps), ``clocks`` (port skew 45.9 ps, limit
+       44.4), ``levels`` (the partition says OPEN)
+   * - lea_lane_b
+     - LB2
+     - SIGNOFF PASS, 30 checks passed
+     - nothing
+   * - lea_top_b
+     - TB6
+     - SIGNOFF FAIL, 28 checks passed
+     - ``slack`` (setup -70.5 ps on 2 endpoints), ``clocks`` (clock slew
+       110.6 ps at TT on 12 pins), ``electrical`` (4 pins over the slew limit,
+       worst 517 ps)
+
+The lines of the two top runs::
+
+    SIGNOFF FAIL lea_top (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL lea_top_b (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, faults
+
+Under the release bars the mutant check counts the design's own bench alone:
+96.7% of the top's mutants are caught, and the survivor is the register-return
+bit 31 of ``doc/verification.rst``. Both tops pass it.

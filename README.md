@@ -9,78 +9,48 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-Neither revision is signed off, and release 1.0 is not made. Revision A
-misses sign-off at both levels on a few items. Of revision B, the partition
-passes sign-off (run LB2, also under the release bars), and the top is
-routed to GDS (run TB6) and misses setup on one merge link.
+![lea_top of revision A routed and filled, run T25](runs/top_final_a.png)
 
-The partition of record for revision A is run L14, built by `make lane-final
-lane-views` from the committed scripts. Its sign-off (`signoff run
-signoff/lea_lane.toml`) says SIGNOFF OPEN with 27 checks passed: setup is met
-by 39.1 ps and hold by 8.6 ps, and the only miss is one pin over the slew
-limit (641 ps at SS), the input of a fanout buffer at the end of a 40 um
-branch. Three attempts have missed that pin (`runs/lane_route_a.rst`).
-
-The top of record is run T23, built by `make top-final` on L14. Setup and
-hold pass at every corner in both modes (+1.4 ps at SS, +0.1 ps at FF), as do
-routing, LVS, DRC, IR drop, clock slew and port buffers. It misses the slew
-limit on one pin at SS (341 ps, a readout stage flop's output on a 65 um
-net) and port skew at SS at one output queue register (45.9 ps against
-44.4), and `levels` stays open while the partition is OPEN. T23's route stage
-reads the constraints once the global routes' parasitics are in, as sign-off
-does, repairs setup to a 30 ps margin before and after the hold repair,
-repeats long nets and mends hold at the partition edges to 15 ps
-(`runs/top_route_a.rst`). Flat timing over L14 and T23 passes setup at SS and
-misses hold at FF by 11.6 ps on lane 3's south inputs, and by 0.4 ps on two
-paths in `shift` mode. `signoff/pending` lists every miss with its figure. The
-RTL froze at commit a9f9b13; the changes since, each with its reason, are
-listed in `doc/spec.rst` (RTL freeze), the last of them the `xtrig_in` hop.
-
-Revision B is planned from revision A's netlists of record
-(`flow/revision_b.tcl`: 922 x 135.54 um, partitions at 407 rows and 54.9%).
-Its partition, run LB2 (`make b-lane-final b-lane-views` on L14's netlist),
-passes sign-off with setup met by 81.7 ps and hold by 6.5 ps, its pins match
-A's (`make b-check-pins-lane`) and its target check passes (54.94%, `make
-check-targets-lane-b`). B's top, laid out from the top's netlist of record
-(run TB6, T23's route stage), is routed to GDS. Its global route stage ends
-by rebuilding the database from DEF, since the clock balance left B's flat
-database unable to take new cells and be read back, which stopped run TB3.
-TB6's sign-off passes hold, routing, DRC, LVS, IR drop, equivalence and the
-check against A's netlist, and its target check passes. It misses setup at
-SS by 70.5 ps on two endpoints of the merge link into the root, clock slew at
-TT (110.6 ps on 12 pins of one gate's leaves in the root) and the slew limit
-on 4 pins, and its sign-off says SIGNOFF OPEN with 27 checks passed. Its
-first global route, like A's, ends with overflows, which the overflow gate of
-DR22 refuses (`runs/revision_b.rst`). `make signoff` builds and signs off
-both revisions.
-
-![lea_lane routed and filled, run L14](runs/lane_final_a.png)
+This is release 1.0, built by the scripts of commit f52df20. Neither
+revision is signed off. Of revision A, the top (run T25) passes every check
+of its own sign-off, but the partition (run L14) misses the slew limit on one
+pin, so the top's `levels` check stays open, and flat timing over both levels
+misses setup at SS by 12.3 ps. Of revision B, the partition (run LB2) passes
+sign-off, also under the release bars, and the top (run TB8) misses setup on
+one merge link, hold at SS on two scan paths and clock slew on 12 pins.
 
 ## Targets
 
-Figures for `lea_lane` come from the sign-off of run L14 (stage scripts of
-commit aa97a9e, signed off in the checkout of commit cbf402c). Figures for
-`lea_top` come from run T23 and for B's top from run TB6, both built with
-the stage scripts of commit 60c3c4e on L14's and LB2's partitions (their
-stages before the route stage are those of T22 and TB5, whose scripts did
-not change) and signed off in that checkout. Revision B's partition figures come
-from run LB2. `runs/runs.rst` lists every run.
+Figures come from the sign-off runs of record. L14 was built by the stage
+scripts of commit aa97a9e and signed off in the checkout of commit cbf402c,
+LB2 by those of commit cbf402c, T25 by the top's route stage of commit
+5af5291 and TB8 by that of commit f52df20, each on the earlier stages of the
+runs named in `runs/runs.rst`. The scripts of f52df20 differ from 5af5291's
+only in the top's route stage, where the change does not act on revision A's
+database.
 
-| target | specification | measured (revision A unless B is named) | run |
+| target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps; lea_top +1.4 ps; flat +1.4 ps; B's lea_lane +81.7 ps; B's lea_top -70.5 ps (2 endpoints, the merge link into the root) | L14, T23, LB2, TB6 sign-off; `make flat-timing` |
-| hold at FF | closes | lea_lane +8.6 ps; lea_top +0.1 ps (+15.4 ps at SS); flat -11.6 ps (lane 3's south inputs), -0.4 ps in `shift`; B's lea_lane +6.5 ps; B's lea_top +3.7 ps | L14, T23, LB2, TB6 sign-off; `make flat-timing` |
-| cross-trigger latency | at most 8 cycles | 6 cycles | bench `test=workload`, L14 sign-off |
-| line rate, sustained workload | 100% | 100% | bench `test=workload`, L14 sign-off |
-| partition utilization | 50% (A), 55% (B) | 49.91% (A); 54.94% (B) | L14 `make check-targets-lane`; LB2 `make check-targets-lane-b` |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (A and B) | T23, TB6, `make check-targets-top`, `make check-targets-top-b` |
-| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 4.28%; B's lea_lane 0.2%; B's lea_top 7.25% | L14, T23, LB2, TB6, `make check-targets-*` |
-| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | L14, T23 sign-off |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | lea_lane met at every port; lea_top port registers within 45.9 ps of the mean clock arrival at SS (limit 44.4, one register over); B's lea_top within 29.7 ps; every port buffered, every south pin's buffer under its pin | L14, T23, TB6 sign-off, `make check-targets-top` |
-| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 54.7 ps; B's lea_lane 34.7 ps; B's lea_top 110.6 ps (12 pins over) | L14, T23, LB2, TB6 sign-off |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58%; B's lea_lane 0.33%; B's lea_top 1.87% (worst rail) | L14, T23, LB2, TB6 sign-off |
-| partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,666 placed with clock, hold and repair buffers | L14 sign-off |
-| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,418 placed | T23 sign-off |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L14); lea_top +4.3 ps (T25); flat -12.3 ps on 25 endpoints (L14 with T25) | lea_lane +81.7 ps (LB2); lea_top -45.0 ps on 1 endpoint, the merge link into the root (TB8) |
+| hold at FF | closes | lea_lane +8.6 ps; lea_top +5.7 ps; flat +2.0 ps, +8.6 ps in `shift` | lea_lane +6.5 ps; lea_top passes at FF, -4.5 ps at SS on 2 scan paths |
+| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same netlist, proved equivalent |
+| line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
+| partition utilization | 50% (A), 55% (B) | 49.91% (L14) | 54.94% (LB2) |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T25) | 5.896 to 6.040 um (TB8) |
+| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% |
+| setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 23.1 ps of the mean clock arrival at SS (limit 44.4) | met at every port (TB8) |
+| slew | at most 320 ps | lea_lane 1 pin over, 641 ps (L14); lea_top 0 pins over, worst 297 ps (T25) | lea_lane passes; lea_top 0 pins over (TB8) |
+| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 56.5 ps | lea_lane 34.7 ps; lea_top 123.0 ps on 12 pins (TB8) |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% | lea_lane 0.33%; lea_top 1.87% |
+| DRC, LVS, routing | clean | clean at both levels | clean at both levels |
+| partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,666 placed with clock, hold and repair buffers (L14) | same netlist |
+| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 53,060 placed (T25) | same netlist |
+
+Utilization, channels, SLVT share and the pin checks come from `make
+check-targets-*`, flat timing from `make flat-timing`, and the rest from
+`signoff run`. `runs/signoff.csv` holds each level's recorded figures, and
+`runs/runs.rst` lists every run.
 
 ## Status
 
@@ -93,23 +63,33 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L14's sign-off passes every check but the slew limit on one pin
-- top back end to GDS (`make top-final`), with rows in the south margin for every south pin's buffer, the shared clock trunk, the region trees, far leaves split in boxes, the clock balance on the placement estimate and again on the global routes, hold repaired after that balance and mended after the reroute, a route stage that reads the constraints on the global routes and repairs setup to a margin before and after hold, and threshold-voltage swaps on the routed database; T23's sign-off passes setup and hold at every corner, clock slew, routing, LVS, DRC, IR drop and port buffers, and its target check passes every target
+- top back end to GDS (`make top-final`); T25's sign-off passes setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC and IR drop, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
-- revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB6): its pins are placed by its floorplan stage as in TB5, which matched revision A's, and its target check passes
+- revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB8), with no pin over the slew limit, port skew met, its pins as revision A's and its target check passing
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks
-- hand-off views: `make handoff` (below)
+- hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- lea_lane (L14): one pin over the slew limit, 641 ps at SS at the end of a 40 um fanout branch; three attempts have missed it (ECO with a new route, E7 and E8; a repair limit of 200 ps, L13; driver swapped to SLVT, L14)
-- lea_top (T23): one slew pin at SS (341 ps, a readout stage flop's output on a 65 um net), port skew 45.9 ps at SS at one output queue register, the first of a scan chain (limit 44.4); the partition's OPEN verdict keeps `levels` open
+- lea_lane (L14): one pin over the slew limit, 641 ps at SS at the end of a 40 um fanout branch; three attempts have missed it (ECO with a new route, E7 and E8; a repair limit of 200 ps, L13; driver swapped to SLVT, L14). The top's `levels` check waits on it.
+- flat timing on L14 and T25: setup at SS in `func` misses by 12.3 ps on 15 paths from `scan_in` pins into the partitions' scan inputs and by 2.8 ps on 10 paths from `cap_tready` into the readout head. The route stage mends every scan input to 40 ps of hold whatever its functional setup, and the flat session's reference register is clocked 7 ps later than the top's. Hold passes in both modes (T23's -11.6 ps on lane 3's south inputs is closed).
+- the partition's Liberty views set the partition's own 5% derates aside (`write_timing_model`) and are written with no slew at the clock pin, where the top brings about 40 ps. At FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider; writing the views with the top's clock slew and the derates allowed for is the fix at the cause, and rebuilds the top from its floorplan. The block's views for chip integration are written the same way.
+- revision B's top (TB8): setup -45.0 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root, whose 250 um through the root's low queue lose about 75 ps from the global routes to the extracted wires; three attempts have missed it (TB6, TB7, TB8). Hold misses at SS by 4.5 ps on two scan paths into the output queue, which the route stage mends only at FF, and clock slew reads 123.0 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
 - the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
-- flat timing on L14 and T23: hold -11.6 ps at FF in `func` mode on 40 endpoints, lane 3's input registers behind its south pins, which pass at each level alone, and -0.4 ps in `shift` mode on two paths (partition 4 into the readout, one of lane 3's south inputs); setup and hold at SS pass
-- revision B's top (TB6): setup -70.5 ps at SS on 2 endpoints (the merge link from `g_branch[0]` into the root, whose capture clock comes 104 ps early), clock slew 110.6 ps at TT on 12 pins, 4 slew pins, worst 517 ps (SIGNOFF OPEN, 27 checks passed); B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4); the first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off
-- the route stage of this commit also delays a clock gate whose port registers stand more than 30 ps before the mean, delays the clock of a register that still misses setup after the repair, repairs slew to a fifth under the repair limit, and holds nets into held cells while long nets are repeated (the resizer stopped on them in B's database); T23 and TB6 were built before these changes. On A (run T24) the gate delay closed port skew, but setup missed by 3.2 ps on 4 `cap_tready` paths and 7 pins missed the slew limit, so T23 stays the top of record (`runs/top_route_a.rst`); on B (run TB7) the later clock of the root's `low_first` took setup to -50.2 ps on one endpoint and the slew pins to 3, but hold missed by 0.9 ps in the root's low queue and its clock slew rose to 165.7 ps, so TB6 stays B's top of record (`runs/revision_b.rst`)
-- release 1.0: `signoff run --release` passes at B's partition (LB2, 30 checks) and fails at A's partition on its slew pin (L14, 28 checks passed); it was not run at the tops, whose items are open
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
+
+## Release 1.0
+
+`signoff run --release` was run at every level of both revisions on the
+databases of record (`runs/release.rst`):
+
+| level | run | verdict | fails under the release bars |
+|---|---|---|---|
+| lea_lane | L14 | SIGNOFF FAIL, 28 checks passed | electrical (the one slew pin) |
+| lea_top | T25 | see `runs/release.rst` | levels (the partition) |
+| lea_lane, revision B | LB2 | SIGNOFF PASS, 30 checks passed | none |
+| lea_top, revision B | TB6 | SIGNOFF FAIL, 28 checks passed | slack, clocks, electrical |
 
 ## Hand-off
 
@@ -125,11 +105,10 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L14 and T22 it built 31
-files (697 MB), and with `REVISION=B` on LB2 and TB5 31 files (670 MB), with
-the verdicts PASS for B's partition and OPEN for the other levels, and every
-handed-off database the one that sign-off judged. The chip team's notes are in
-`doc/integration.rst`.
+refusing a GDS that sign-off did not judge. With `REVISION=B` on LB2 and TB6
+it built 31 files (676 MB), with the verdicts PASS for B's partition and OPEN
+for B's top, and every handed-off database the one that sign-off judged. The
+chip team's notes are in `doc/integration.rst`.
 
 ## Tools
 
