@@ -19,10 +19,14 @@ on the databases of record of every level of both revisions.
      - ``electrical``: one pin over the slew limit at every corner, 641 ps
        at SS at ``fanout2294/A``
    * - lea_top
-     - T23
+     - T25
+     - SIGNOFF FAIL, 29 checks passed
+     - ``levels`` (the partition says OPEN)
+   * - lea_top
+     - T23, before T25
      - SIGNOFF FAIL, 27 checks passed
      - ``electrical`` (one pin, 341 ps), ``clocks`` (port skew 45.9 ps, limit
-       44.4), ``levels`` (the partition says OPEN)
+       44.4), ``levels``
    * - lea_lane_b
      - LB2
      - SIGNOFF PASS, 30 checks passed
@@ -34,8 +38,9 @@ on the databases of record of every level of both revisions.
        110.6 ps at TT on 12 pins), ``electrical`` (4 pins over the slew limit,
        worst 517 ps)
 
-The lines of the two top runs::
+The lines of the top runs::
 
+    SIGNOFF FAIL lea_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top_b (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, faults
 

@@ -512,6 +512,11 @@ more than any path of revision A. ``signoff run signoff/lea_top_b.toml
      - 3 at SS, worst 327 ps
      - 0
 
+DRC, LVS, routing and IR drop (1.87%) pass, port skew is 24.7 ps at SS, and
+TB8 has 50,421 cells in 8,410 um2. The verdict line::
+
+    SIGNOFF FAIL lea_top_b (not signed off): 27 passed; failed: electrical; open: slack, clocks; not applicable: antenna, rebuilt, faults, record
+
 No pin of TB8 is over the slew limit, its setup miss is the smallest of B's
 runs, and port skew passes. Hold at SS misses on two scan paths from the
 readout stage ``g_west[3]`` into the output queue, which the route stage

@@ -628,7 +628,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - -4.5 at SS (sign-off, 2 endpoints); FF passes
      - 854 (global route, TB5's)
      - 0 router
-     -
+     - 8,410
      - `revision_b`_
 
 .. _lane_place_a: lane_place_a.rst

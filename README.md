@@ -39,7 +39,7 @@ database.
 | channels between partitions | at most 12 um | 5.896 to 6.040 um (T25) | 5.896 to 6.040 um (TB8) |
 | SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 23.1 ps of the mean clock arrival at SS (limit 44.4) | met at every port (TB8) |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 23.1 ps of the mean clock arrival at SS (limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
 | slew | at most 320 ps | lea_lane 1 pin over, 641 ps (L14); lea_top 0 pins over, worst 297 ps (T25) | lea_lane passes; lea_top 0 pins over (TB8) |
 | clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 56.5 ps | lea_lane 34.7 ps; lea_top 123.0 ps on 12 pins (TB8) |
 | static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% | lea_lane 0.33%; lea_top 1.87% |
@@ -63,7 +63,7 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L14's sign-off passes every check but the slew limit on one pin
-- top back end to GDS (`make top-final`); T25's sign-off passes setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC and IR drop, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
+- top back end to GDS (`make top-final`); T25's sign-off passes setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC and IR drop, and its target check passes every target. Its recorded run reads SIGNOFF FAIL only because the pending rows of T23's slew pin and port skew had nothing left under them; they are removed, and the release run below has only `levels` failing. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
 - revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB8), with no pin over the slew limit, port skew met, its pins as revision A's and its target check passing
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks
@@ -87,7 +87,7 @@ databases of record (`runs/release.rst`):
 | level | run | verdict | fails under the release bars |
 |---|---|---|---|
 | lea_lane | L14 | SIGNOFF FAIL, 28 checks passed | electrical (the one slew pin) |
-| lea_top | T25 | see `runs/release.rst` | levels (the partition) |
+| lea_top | T25 | SIGNOFF FAIL, 29 checks passed | levels (the partition) |
 | lea_lane, revision B | LB2 | SIGNOFF PASS, 30 checks passed | none |
 | lea_top, revision B | TB6 | SIGNOFF FAIL, 28 checks passed | slack, clocks, electrical |
 
@@ -105,10 +105,12 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. With `REVISION=B` on LB2 and TB6
-it built 31 files (676 MB), with the verdicts PASS for B's partition and OPEN
-for B's top, and every handed-off database the one that sign-off judged. The
-chip team's notes are in `doc/integration.rst`.
+refusing a GDS that sign-off did not judge. On L14 and T25 it built 31 files
+(710 MB), and with `REVISION=B` on LB2 and TB8 31 files (684 MB), every
+handed-off database the one that sign-off judged. The verdicts it copies are
+those of the recorded runs: OPEN for L14, PASS for LB2, and FAIL for T25 and
+TB8, where pending rows of the runs before them, with nothing left under
+them, turned OPEN into FAIL. Those rows are removed. The chip team's notes are in `doc/integration.rst`.
 
 ## Tools
 
