@@ -32,16 +32,22 @@ on the databases of record of every level of both revisions.
      - SIGNOFF PASS, 30 checks passed
      - nothing
    * - lea_top_b
-     - TB6
+     - TB8
+     - SIGNOFF FAIL, 29 checks passed
+     - ``slack`` (setup -45.0 ps on 1 endpoint, hold -4.5 ps at SS on 2),
+       ``clocks`` (clock slew 123.0 ps at TT on 12 pins)
+   * - lea_top_b
+     - TB6, before TB8
      - SIGNOFF FAIL, 28 checks passed
      - ``slack`` (setup -70.5 ps on 2 endpoints), ``clocks`` (clock slew
        110.6 ps at TT on 12 pins), ``electrical`` (4 pins over the slew limit,
        worst 517 ps)
 
-The lines of the top runs::
+The lines of the top runs, in the order of the table::
 
     SIGNOFF FAIL lea_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL lea_top_b (not signed off): 29 passed; failed: slack, clocks; not applicable: antenna, rebuilt, faults
     SIGNOFF FAIL lea_top_b (not signed off): 28 passed; failed: slack, clocks, electrical; not applicable: antenna, rebuilt, faults
 
 Under the release bars the mutant check counts the design's own bench alone:

@@ -89,7 +89,7 @@ databases of record (`runs/release.rst`):
 | lea_lane | L14 | SIGNOFF FAIL, 28 checks passed | electrical (the one slew pin) |
 | lea_top | T25 | SIGNOFF FAIL, 29 checks passed | levels (the partition) |
 | lea_lane, revision B | LB2 | SIGNOFF PASS, 30 checks passed | none |
-| lea_top, revision B | TB6 | SIGNOFF FAIL, 28 checks passed | slack, clocks, electrical |
+| lea_top, revision B | TB8 | SIGNOFF FAIL, 29 checks passed | slack, clocks |
 
 ## Hand-off
 
