@@ -112,16 +112,17 @@ $(LANE)/stamps/detail_place: $(LANE)/results/3_global_place.odb flow/lea_lane/de
 $(LANE)/results/4_detail_place.odb: $(LANE)/stamps/detail_place
 	$(call run,$(LANE),flow/lea_lane/detail_place.tcl,detail_place)
 
-$(LANE)/stamps/views: $(LANE)/results/7_vt.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE)/stamps/views: $(LANE)/results/8_eco.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 LANE_VIEWS := $(addprefix $(LANE)/views/,lea_lane.lef lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib \
   lea_lane_clock_ss.tcl lea_lane_clock_ff.tcl lea_lane_clock_tt.tcl)
+LANE_VIEW_SOURCE := VIEW_DATABASE=8_eco.odb VIEW_PARASITICS=8_eco.spef
 
 $(LANE_VIEWS) &: $(LANE)/stamps/views
-	$(call run,$(LANE),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss)
-	$(call run,$(LANE),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff)
-	$(call run,$(LANE),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt)
+	$(call run,$(LANE),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss $(LANE_VIEW_SOURCE))
+	$(call run,$(LANE),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff $(LANE_VIEW_SOURCE))
+	$(call run,$(LANE),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt $(LANE_VIEW_SOURCE))
 
 $(LANE)/stamps/clock_tree: $(LANE)/results/4_detail_place.odb flow/lea_lane/clock_tree.tcl flow/clock_sram.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
@@ -142,15 +143,12 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 	$(call run,$(LANE),flow/lea_lane/route.tcl,route)
 
 # ECO
-# Slew repair on the routed database. It is not in the chain to GDS: detailed
-# routing could not clear 541 violations on run L8 (run E1), about 775 on run
-# L10 (run E3), nor about 600 after four buffers on run L12 (run E7). With
-# nothing changed, L12's routed database read back started detailed routing
-# with 156 violations and a pin without access point (DRT-1231).
-$(LANE)/stamps/eco: $(LANE)/results/6_route.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
+# The last pins over the slew target on the extracted wires, on the database
+# of the Vt stage. Only the nets that it touches are routed again.
+$(LANE)/stamps/eco: $(LANE)/results/7_vt.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
-$(LANE)/results/6_eco.odb: $(LANE)/stamps/eco
+$(LANE)/results/8_eco.odb: $(LANE)/stamps/eco
 	$(call run,$(LANE),flow/lea_lane/eco.tcl,eco)
 
 # CLOCK BRANCHES
@@ -184,22 +182,22 @@ define stream
 	@mkdir -p $(1)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(1)/objects/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/results > $(1)/logs/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(CURDIR)/$(1)/results/7_vt.def \
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(2) -rd in_def=$(CURDIR)/$(1)/results/$(or $(5),7_vt).def \
 	  -rd in_files="$(KIT_GDS) $(4)" -rd seal_file="" -rd out_file=$(CURDIR)/$@ \
 	  -rd tech_file=$(CURDIR)/$(1)/objects/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(1)/logs/gds.log 2>&1 \
 	  || { tail -20 $(1)/logs/gds.log; exit 1; }
 endef
 
-$(LANE)/final.gds: $(LANE)/results/7_vt.odb
-	$(call stream,$(LANE),lea_lane)
+$(LANE)/final.gds: $(LANE)/results/8_eco.odb
+	$(call stream,$(LANE),lea_lane,,,8_eco)
 
-$(LANE)/final.odb: $(LANE)/results/7_vt.odb
+$(LANE)/final.odb: $(LANE)/results/8_eco.odb
 	cp $< $@
 
 lane-clock-tree: $(LANE)/results/5_clock_tree.odb
 lane-global-route: $(LANE)/results/6_1_global_route.odb
 lane-route: $(LANE)/results/6_route.odb
-lane-eco: $(LANE)/results/6_eco.odb
+lane-eco: $(LANE)/results/8_eco.odb
 lane-clock-reroute: $(LANE)/results/6_clock.odb
 lane-final: $(LANE)/final.odb $(LANE)/final.gds
 
@@ -739,10 +737,14 @@ $(LANE_B)/stamps/views: $(LANE_B)/results/7_vt.odb flow/lea_lane/views.tcl $(LAN
 LANE_B_VIEWS := $(addprefix $(LANE_B)/views/,lea_lane.lef lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib \
   lea_lane_clock_ss.tcl lea_lane_clock_ff.tcl lea_lane_clock_tt.tcl)
 
+# B's partition had no pin over the ECO's slew target (run LB2), so its
+# views and layout come from the Vt stage.
+LANE_B_VIEW_SOURCE := VIEW_DATABASE=7_vt.odb VIEW_PARASITICS=6_route.spef
+
 $(LANE_B_VIEWS) &: $(LANE_B)/stamps/views
-	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss)
-	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff)
-	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt)
+	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss $(LANE_B_VIEW_SOURCE))
+	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff $(LANE_B_VIEW_SOURCE))
+	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt $(LANE_B_VIEW_SOURCE))
 
 $(LANE_B)/final.gds: $(LANE_B)/results/7_vt.odb
 	$(call stream,$(LANE_B),lea_lane)

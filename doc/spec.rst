@@ -1276,6 +1276,19 @@ room goes one flavour slower (SLVT to LVT, LVT to RVT), up to three times.
 The extracted parasitics of the route stage are the ones that sign-off reads,
 and the stage's slack came within 0.1 ps of sign-off's on run T19.
 
+Partition ECO
+~~~~~~~~~~~~~
+
+The partition's last stage (``flow/lea_lane/eco.tcl``) reads the extracted
+wires of the Vt stage's database. A net with a pin over 300 ps of slew at SS
+gets a BUFx4f in front of its worst pin, halfway between driver and pin, and
+only the nets that it touches are routed again. Detailed routing can leave
+a branch on a detour that global routing did not plan (run L14: about 250 um
+of wire for a 72 um span, 641 ps at its end), and no driver size mends that.
+The router reads the rest of the routed database back as it stands, and
+reports spacing findings there that it does not clear (160 on run E10).
+Sign-off's DRC deck and LVS trace judge the result.
+
 Wire estimate
 ~~~~~~~~~~~~~
 

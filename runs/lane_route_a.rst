@@ -692,3 +692,96 @@ branch, and either changes the routing. Three attempts have missed it: the
 ECO with a new detailed route (E7, E8), a tighter repair limit (L13) and the
 swap (L14). It stays on the pending list with its figure, and L14 is the
 partition of record.
+
+ECO run E10 and partition L15: the detoured branch split
+--------------------------------------------------------
+
+The pin of L14 is the input of ``fanout2294``, at the end of a branch of
+``net2279``. Read from L14's DEF, that branch did not run the 72 um from its
+driver ``fanout2295`` at (30, 78) um to the pin at (62, 38) um: detailed
+routing took it up to the north edge, down the 2 um gap west of capture bank
+0 and along the south edge, about 250 um of M2 and M3. Its extracted network
+has 10.7 kohm and 47 fF, where the global route had estimated 22 fF. No
+driver size mends that, as the ECO's first try showed on L14's extracted
+wires (SLVT buffers)::
+
+  BUFx2:   fanout2294/A=641 ps
+  BUFx6f:  fanout2294/A=538 ps
+  BUFx24:  fanout2294/A=507 ps
+
+The ECO stage (``flow/lea_lane/eco.tcl``) now works on the Vt stage's
+database. For each net with a pin over 300 ps at SS on the extracted wires,
+it puts a BUFx4f in front of the worst pin, halfway between driver and pin,
+legalizes it with every other cell locked, and routes again only the nets
+that it touched. A pin that the router then finds without an access point
+has its net's wires destroyed too, and the router starts again, as the kit's
+trap list advises (``detailed_route_again`` in ``flow/common.tcl``). E10 ran
+the stage by hand at 8 threads on L14's database, beside another try that
+also destroyed every signal wire but the clock's (stopped at its third pass
+once E10 had passed sign-off)::
+
+  Eco: 1 nets with pins over 300.0 ps at SS
+  Eco: fanout2294/A at 641 ps, buffer eco_split1 at (46.0, 58.0) um
+  Eco: 2 nets to route again
+  [ERROR DRT-1231] Pin u_elastic_buf/g_entry\[10\].g_dword\[3\].prim$_DFF_P_/SE does not have access point
+  Route: wires of net2505 destroyed for pin u_elastic_buf/g_entry\[10\].g_dword\[3\].prim$_DFF_P_/SE
+  [INFO DRT-0199]   Number of violations = 160.
+  Eco: 0 pins over 300 ps at SS after routing, worst setup 39.1 ps
+
+The router's second start ended its first pass at 527 violations, and its
+64 passes left 160: metal spacing on M1 and M2 between the gated clock
+nets' pin stubs and the rails (156), and 4 shorts on M2 between the new
+nets and their neighbours. As in E7, they do not converge, because they lie
+between wires that the router reads back from the database. Sign-off's DRC
+deck and its LVS trace pass on the result, so they are the router's own
+findings on a routed database read back, not errors of the layout. The
+script's last report line stopped on a Tcl error after every database was
+written; the line was mended and run again on E10's results, and it prints
+the figure above.
+
+E10's databases became the partition of record, L15: ``make lane-final
+lane-views`` took them as the ECO stage's results (their stamp made by
+``make build/lea_lane/stamps/eco`` from the committed script), and made the
+GDS, the copy of the final database and the views. ``signoff run
+signoff/lea_lane.toml --record`` says SIGNOFF PASS, 28 checks passed::
+
+  PASS  electrical   13 of 13 items passed, 86 s
+  PASS  drc          3 of 3 items passed, 541 s
+  SIGNOFF PASS lea_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - L14
+     - L15
+   * - setup at SS
+     - +39.1 ps
+     - +39.1 ps
+   * - hold (worst corner)
+     - +8.6 ps
+     - +7.4 ps
+   * - pins over the slew limit at SS / TT / FF
+     - 1 / 1 / 1, worst 641 ps
+     - 0 / 0 / 0, worst 290 ps at SS
+   * - ``fanout2294/A`` at SS
+     - 641 ps
+     - 28 ps
+   * - clock slew at TT, port skew at SS
+     - 34.0 ps, 33.1 ps
+     - 34.0 ps, 34.0 ps
+   * - IR drop (VSS)
+     - 0.38%
+     - 0.38%
+   * - cell area
+     - 4,459 um2
+     - 4,459 um2
+
+The router also moved the stubs of some gated clock nets next to the
+violations that it tried to clear, so the mean clock arrival at the
+registers in the views went from 223.8 to 224.4 ps at SS (139.4 to 140.0 at
+FF), and the views' arcs moved by about 0.6 ps. The abstract is unchanged.
+The slew rows of ``signoff/pending`` are removed, and the ECO stage is in
+the chain to GDS: ``make lane-final`` now ends with it. It reached the
+electrical class only, and left setup, hold, clocks, DRC and LVS as they
+were.

@@ -631,6 +631,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,410
      - `revision_b`_
 
+   * - E10
+     - lea_lane
+     - ECO stage on L14's Vt database: one split buffer halfway along the detoured branch, 2 nets routed again (DRT-1231 once, 1 more net)
+     - +39.1 (flow, extracted)
+     -
+     - +5.0 (flow, extracted)
+     -
+     - 160 router, left between wires read back
+     -
+     - `lane_route_a`_
+
+   * - L15
+     - lea_lane
+     - GDS, views, sign-off (SIGNOFF PASS, 28 checks pass), L14 with E10
+     - +39.1 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0 DRC (sign-off)
+     - 4,459 (sign-off)
+     - `lane_route_a`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

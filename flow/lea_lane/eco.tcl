@@ -3,39 +3,79 @@ source flow/lea_lane/settings.tcl
 set level_dir $::env(LEVEL_DIR)
 
 load_libraries
-read_db $level_dir/results/6_route.odb
+read_db $level_dir/results/7_vt.odb
 set ::clock_tree_built 1
 read_constraints constraints/lea_lane.func.sdc
 free_scan_enable
 set_propagated_clock [all_clocks]
 read_spef $level_dir/results/6_route.spef
-set_estimate_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
-report_stage routed
-report_placed_timing $level_dir/reports
-file copy -force $level_dir/reports/timing.txt $level_dir/reports/timing_routed.txt
+
+# PINS OVER THE SLEW TARGET
+# Read on the extracted wires, since the estimate before routing missed them.
+# On run L14 one pin stayed at 641 ps at SS: its branch was detoured around
+# the west capture bank in detailed routing, 10.7 kohm and 47 fF of wire for
+# a 72 um span, and no driver size brings it under 500 ps. Each such load gets
+# a buffer of its own halfway along the span, so that both halves are routed
+# again on short guides. The target is the Vt stage's, under the
+# specification's 320 ps limit at SS.
+set slew_target 300.0
+set split_buffer BUFx4f_ASAP7_75t_L
+set block [ord::get_db_block]
+
+# Only the worst load of each net is split off. The net's other loads then
+# see its driver without the long branch.
+set worst [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {[dict exists $worst $net] && [lindex [dict get $worst $net] 1] >= $slew} continue
+  dict set worst $net [list $pin $slew]
+}
+set loads [dict values $worst]
+puts "Eco: [dict size $worst] nets with pins over $slew_target ps at SS"
+if {![llength $loads]} {
+  foreach {from to} {7_vt.odb 8_eco.odb 7_vt.def 8_eco.def 7_vt.v 8_eco.v 6_route.spef 8_eco.spef} {
+    file copy -force $level_dir/results/$from $level_dir/results/$to
+  }
+  exit
+}
 
 # CELLS BEFORE
-# Fillers go first, so that new buffers find room.
+# Fillers go first, so that a new buffer finds room near its place.
 remove_fillers
-set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# SLEW REPAIR
-# The routed partition meets setup and hold (run L12), so the ECO mends only
-# the pins over the slew limit. One fanout branch of 72 um had 22 fF on its
-# global route and 47 fF once extracted, and no estimate before routing saw it.
+# SPLIT BUFFERS
 global_route -start_incremental
-report_check_types -max_slew -corner slow -violators > $level_dir/reports/eco_slew_before.txt
-set slew_margin 10
-repair_design -slew_margin $slew_margin
+set count 0
+foreach load $loads {
+  lassign $load pin slew
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver $other }
+  }
+  if {$driver eq ""} { error "eco: no driver on [$net getName]" }
+  lassign [$iterm getAvgXY] - load_x load_y
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {($load_x + $driver_x) / 2.0 / $units}]
+  set y [expr {($load_y + $driver_y) / 2.0 / $units}]
+  incr count
+  insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins [get_full_name $pin] \
+    -location [list $x $y] -buffer_name eco_split$count -net_name eco_split_net$count
+  puts [format "Eco: %s at %.0f ps, buffer eco_split%d at (%.1f, %.1f) um" [get_full_name $pin] $slew $count $x $y]
+}
 
-# Unchanged cells are locked while the new and resized ones are legalized,
-# so that the routed wires of the rest stay valid.
+# Unchanged cells are locked while the new ones are legalized, so that
+# the routed wires of the rest stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -48,7 +88,7 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new or moved cell loses its wires and is routed again.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -60,7 +100,7 @@ foreach inst [$block getInsts] {
     dict set changed [$net getName] $net
   }
 }
-puts "Eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again"
+puts "Eco: [dict size $changed] nets to route again"
 dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -69,20 +109,11 @@ global_route -end_incremental
 report_stage eco_global_route
 
 # DETAILED ROUTE
-# A routed partition read back from its database does not route again clean
-# around its old wires: with nothing changed, L12's database started detailed
-# routing with 156 violations and a pin without access point (run E7). So
-# every signal net loses its wires and is routed again on the guides of its
-# global routes, while the clock nets keep theirs, and with them the tree's
-# delays that hold was closed on.
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-set_thread_count [ord::thread_count]
-detailed_route -output_drc $level_dir/reports/eco_drc.rpt -verbose 1
-write_db $level_dir/results/6_eco_unfilled.odb
+# A pin beside a moved cell can be left without an access point on a net
+# that was not touched (DRT-1231). Such a net loses its wires too, and the
+# router starts again.
+detailed_route_again $level_dir/reports/eco_drc.rpt
+write_db $level_dir/results/8_eco_unfilled.odb
 
 # FILL
 filler_placement $fill_cells
@@ -90,19 +121,21 @@ check_placement -verbose
 global_connect
 check_supplies legal
 
-write_db $level_dir/results/6_eco.odb
-write_def $level_dir/results/6_eco.def
+write_db $level_dir/results/8_eco.odb
+write_def $level_dir/results/8_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/8_eco.v
 
+# REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/results/6_eco.spef
-read_spef $level_dir/results/6_eco.spef
+write_spef $level_dir/results/8_eco.spef
+read_spef $level_dir/results/8_eco.spef
 report_placed_timing $level_dir/reports
-report_check_types -max_slew -corner slow -violators > $level_dir/reports/eco_slew_after.txt
-proc violator_count {file} {
-  set channel [open $file]
-  set count [regexp -all {VIOLATED} [read $channel]]
-  close $channel
-  return $count
+set over 0
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} continue
+  incr over
 }
-puts "Eco: pins over the slew limit at SS, [violator_count $level_dir/reports/eco_slew_before.txt] before and [violator_count $level_dir/reports/eco_slew_after.txt] after"
+puts [format "Eco: %d pins over %.0f ps at SS after routing, worst setup %.1f ps" \
+  $over $slew_target [sta::format_time [sta::worst_slack_cmd max] 3]]

@@ -6,12 +6,12 @@ file mkdir $level_dir/views
 # Each corner's view is written in a session of its own. With several corners
 # loaded, every view would get the slow corner's clock-to-output delays.
 load_libraries [list $corner [string toupper $corner]]
-read_db $level_dir/results/7_vt.odb
+read_db $level_dir/results/$::env(VIEW_DATABASE)
 set timing_model 1
 set ::clock_tree_built 1
 read_constraints constraints/lea_lane.func.sdc
 set_propagated_clock [all_clocks]
-read_spef $level_dir/results/6_route.spef
+read_spef $level_dir/results/$::env(VIEW_PARASITICS)
 
 write_timing_model -library_name lea_lane_$corner -cell_name lea_lane $level_dir/views/lea_lane_$corner.lib
 # CLOCK LATENCY
