@@ -7,8 +7,9 @@ specification) and the interface note (Merzig-LEA interface), and we do not
 repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
-from. The partition of record is now run L14, which has L12's layout with
-some cells of other threshold voltages, and the top of record is run T25,
+from. The partition of record is now run L15, which has L12's layout with
+some cells of other threshold voltages and one buffer that splits a long
+branch (the ECO run E10), and the top of record is run T25,
 which kept T17's pins and clock trunk and added rows of cells in the south
 margin under the partitions, each south pin's buffer standing in them. Their
 clock and timing figures are in their run records and in the last section,
@@ -740,16 +741,6 @@ rest in the README (Status).
      - figure
      - run
      - source
-   * - partition slew
-     - 1 pin over the 320 ps limit, 641 ps at SS at the input of a fanout
-       buffer at the end of a 40 um branch. 1 pin at TT and 1 at FF.
-     - L14
-     - ``signoff/pending``
-   * - levels
-     - the top's own checks all pass, but the partition's sign-off says
-       OPEN, not PASS
-     - T25, L14
-     - ``signoff/pending``
    * - flat timing
      - setup -12.3 ps at SS in ``func`` on 15 paths from ``scan_in`` pins
        into the partitions' scan inputs and 10 from ``cap_tready`` into the

@@ -529,3 +529,45 @@ would rebuild its route stage from the current script). The target check
 passes every target (SLVT 6.98%), and the pin check passes: 931 die pins and
 4,528 partition pins against T25, 4,450 north pins on the moved edges, the die
 edge 7.290 um lower.
+
+Run TB9: the merge root gathered into a fence (stopped)
+-------------------------------------------------------
+
+TB8's one setup miss runs from ``g_branch[0].u_node/out_valid`` through the
+root's low-queue fill logic into ``u_root/low_first``. Read on TB8's routed
+database, the low queue sat by the lower branch (median x = 346 um), while
+the rest of the root sat about 200 um east (median x = 559 um), and one
+gate of the root's own compare logic (``u_root/_1208_``) sat by the low
+queue. The path therefore crossed the strip three times in one cycle, with
+eight long-wire buffers on it (``wire16340``, ``wire54``, ``wire16227``,
+``rebuffer21599``, ``wire16009``, ``wire14``, ``wire16007`` and more). A's
+top (T25) places the root the same way, and its wider strip leaves it in
+time.
+
+TB9 kept the root whole. B's global placement script gathered the root's
+2,361 cells (424 um2) after global placement into a fence of the strip by
+the ``err_`` pins, sized for half density and started east of the fixed
+cross-trigger registers (x = 520.9 to 558.0 um), in their placement's order.
+A fence given to global placement itself made it diverge::
+
+  [WARNING GPL-0302] Target density 0.6000 is too low for the available free area.
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+With the root gathered after global placement, the root's paths became
+local, but the worst of them, through the low queue's fill count and four
+fanout buffers in a row, read -47.5 ps after placement (TB8: -4.2 ps on its
+worst path). The clock stage's groups came up to 665.0 ps before balancing
+(TB8: 631.7 ps), since the gates inside the fence are reached from buffers
+outside it. On the global routes, setup read -269.7 ps (TB8: -83.7 ps). The
+route stage's repair then stopped twice. The resizer refused the scan
+enable into the root's head gate (RSZ-3006), which the stage now mends by
+freeing the held loads for that repair, and then the detailed placer could
+not legalize 97 hold buffers, which may not stand inside a fence that they do
+not belong to (``DPL-0036``; an inclusive fence gave the same, tried on
+TB9's placement with 20 test buffers).
+
+TB9 was stopped in its route stage. The fence is taken out of B's script
+again: keeping the root whole needs the clock, repair and hold buffers of
+the root's nets to join its fence, in every stage after placement, which
+was not tried. It is the fourth attempt at the merge link, and the link
+stays on the pending list with TB8's figure.

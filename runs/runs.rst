@@ -653,6 +653,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 4,459 (sign-off)
      - `lane_route_a`_
 
+   * - T25 + L15
+     - lea_top
+     - sign-off of T25 again with L15's views and GDS (SIGNOFF PASS, 29 checks pass)
+     - +4.3 (sign-off)
+     - 0 (sign-off)
+     - +5.7 (sign-off)
+     - 865 (global route, T22's)
+     - 0 router, 0 DRC
+     - 8,685
+     - `top_route_a`_
+
+   * - TB9
+     - lea_top (B)
+     - route stage, stopped (merge root gathered into a fence; 97 hold buffers could not be legalized)
+     - -269.7 (flow, global routes before repair)
+     -
+     -
+     -
+     -
+     -
+     - `revision_b`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -46,7 +46,7 @@ lea_top,exceptions,8
 lea_top,hold_slack_ns,0.005713
 lea_top,max_delays_ns,0.8888
 lea_top,period_ns,0.8888
-lea_top,power_mw,220
+lea_top,power_mw,219.993
 lea_top,setup_slack_ns,0.004305
 lea_top,synth_cells,37121
 lea_top,timed_endpoints,47932
