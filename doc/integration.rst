@@ -744,8 +744,8 @@ rest in the README (Status).
    * - flat timing
      - setup -12.3 ps at SS in ``func`` on 15 paths from ``scan_in`` pins
        into the partitions' scan inputs and 10 from ``cap_tready`` into the
-       readout head. Hold passes in both modes at SS and FF (+2.0 ps at FF).
-     - T25 with L14
+       readout head. Hold passes in both modes at SS and FF (+1.7 ps at FF).
+     - T25 with L15
      - ``signoff/pending``
    * - partition views
      - the partition's Liberty views, and the block's, are written by
@@ -774,6 +774,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing in ``shift`` mode on T25 with L14 passes setup and hold at SS
-and FF, so the chains are timed to shift at 100 MHz. Setup and hold pass on
-T25 at every corner, and on L14.
+Flat timing in ``shift`` mode on T25 with L15 passes setup and hold at SS
+and FF, so the chains are timed to shift at 100 MHz. Both levels of
+revision A say SIGNOFF PASS (L15, and T25 judged with L15).

@@ -11,40 +11,43 @@ capture upload.
 
 ![lea_top of revision A routed and filled, run T25](runs/top_final_a.png)
 
-This is release 1.0, built by the scripts of commit f52df20. Neither
-revision is signed off. Of revision A, the top (run T25) passes every check
-of its own sign-off, but the partition (run L14) misses the slew limit on one
-pin, so the top's `levels` check stays open, and flat timing over both levels
-misses setup at SS by 12.3 ps. Of revision B, the partition (run LB2) passes
-sign-off, also under the release bars, and the top (run TB8) misses setup on
-one merge link, hold at SS on two scan paths and clock slew on 12 pins.
+This is release 1.1 (see Release below). Both levels of revision A say
+SIGNOFF PASS: the partition of run L15 and the top of run T25, judged with
+L15's views and GDS. Revision A is still not signed off in full, because
+flat timing over both levels misses setup at SS by 12.3 ps, and because no
+`make signoff` from a clean checkout has been run on these scripts. Of
+revision B, the partition (run LB2) passes sign-off, also under the release
+bars, and the top (run TB8) misses setup on one merge link, hold at SS on
+two scan paths and clock slew on 12 pins.
 
 ## Targets
 
-Figures come from the sign-off runs of record. L14 was built by the stage
-scripts of commit aa97a9e and signed off in the checkout of commit cbf402c,
-LB2 by those of commit cbf402c, T25 by the top's route stage of commit
-5af5291 and TB8 by that of commit f52df20, each on the earlier stages of the
-runs named in `runs/runs.rst`. The scripts of f52df20 differ from 5af5291's
-only in the top's route stage, where the change does not act on revision A's
-database.
+Figures come from the sign-off runs of record. L15 is L14, built by the
+stage scripts of commit aa97a9e, with the ECO stage of commit 0487a94 on
+its Vt database, signed off in the checkout of 0487a94. T25 was built by the
+top's route stage of commit 5af5291 on L14's views, and signed off with
+L15's in the checkout of f26600c. LB2 was built by the scripts of commit
+cbf402c and TB8 by the top's route stage of commit f52df20, each on the
+earlier stages of the runs named in `runs/runs.rst`. `make` would build
+revision A's top again from its floorplan, since L15's views differ from
+L14's by about 0.6 ps, and that run has not been made.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L14); lea_top +4.3 ps (T25); flat -12.3 ps on 25 endpoints (L14 with T25) | lea_lane +81.7 ps (LB2); lea_top -45.0 ps on 1 endpoint, the merge link into the root (TB8) |
-| hold at FF | closes | lea_lane +8.6 ps; lea_top +5.7 ps; flat +2.0 ps, +8.6 ps in `shift` | lea_lane +6.5 ps; lea_top passes at FF, -4.5 ps at SS on 2 scan paths |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L15); lea_top +4.3 ps (T25); flat -12.3 ps on 25 endpoints (L15 with T25) | lea_lane +81.7 ps (LB2); lea_top -45.0 ps on 1 endpoint, the merge link into the root (TB8) |
+| hold at FF | closes | lea_lane +7.4 ps; lea_top +5.7 ps; flat +1.7 ps, +8.6 ps in `shift` (L15 with T25) | lea_lane +6.5 ps; lea_top passes at FF, -4.5 ps at SS on 2 scan paths |
 | cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same netlist, proved equivalent |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
-| partition utilization | 50% (A), 55% (B) | 49.91% (L14) | 54.94% (LB2) |
+| partition utilization | 50% (A), 55% (B) | 49.91% (L15) | 54.94% (LB2) |
 | channels between partitions | at most 12 um | 5.896 to 6.040 um (T25) | 5.896 to 6.040 um (TB8) |
-| SLVT share | at most 25% of cells | lea_lane 0.8%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% |
+| SLVT share | at most 25% of cells | lea_lane 0.82%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
 | port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 23.1 ps of the mean clock arrival at SS (limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
-| slew | at most 320 ps | lea_lane 1 pin over, 641 ps (L14); lea_top 0 pins over, worst 297 ps (T25) | lea_lane passes; lea_top 0 pins over (TB8) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 290 ps (L15); lea_top 0 pins over, worst 297 ps (T25) | lea_lane passes; lea_top 0 pins over (TB8) |
 | clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 56.5 ps | lea_lane 34.7 ps; lea_top 123.0 ps on 12 pins (TB8) |
 | static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% | lea_lane 0.33%; lea_top 1.87% |
 | DRC, LVS, routing | clean | clean at both levels | clean at both levels |
-| partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,666 placed with clock, hold and repair buffers (L14) | same netlist |
+| partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,667 placed with clock, hold and repair buffers (L15) | same netlist |
 | top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 53,060 placed (T25) | same netlist |
 
 Utilization, channels, SLVT share and the pin checks come from `make
@@ -62,19 +65,18 @@ Closed:
 - top-level testbench: every run passes on the RTL; mutants and coverage at both levels in CI (lea_lane 99.8% of lines and 99.4% of branches, 30 of 30 mutants; lea_top 99.8% and 99.5%, 29 of 30)
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
-- partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`); L14's sign-off passes every check but the slew limit on one pin
-- top back end to GDS (`make top-final`); T25's sign-off passes setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC and IR drop, and its target check passes every target. Its recorded run reads SIGNOFF FAIL only because the pending rows of T23's slew pin and port skew had nothing left under them; they are removed, and the release run below has only `levels` failing. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
+- partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`), ending with an ECO stage that splits a detoured branch over the slew limit (run E10); L15 says SIGNOFF PASS, also under the release bars, and its target check passes (`runs/lane_route_a.rst`)
+- top back end to GDS (`make top-final`); T25, judged with L15's views and GDS, says SIGNOFF PASS: setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
 - revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB8), with no pin over the slew limit, port skew met, its pins as revision A's and its target check passing
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- lea_lane (L14): one pin over the slew limit, 641 ps at SS at the end of a 40 um fanout branch; three attempts have missed it (ECO with a new route, E7 and E8; a repair limit of 200 ps, L13; driver swapped to SLVT, L14). The top's `levels` check waits on it.
-- flat timing on L14 and T25: setup at SS in `func` misses by 12.3 ps on 15 paths from `scan_in` pins into the partitions' scan inputs and by 2.8 ps on 10 paths from `cap_tready` into the readout head. The route stage mends every scan input to 40 ps of hold whatever its functional setup, and the flat session's reference register is clocked 7 ps later than the top's. Hold passes in both modes (T23's -11.6 ps on lane 3's south inputs is closed).
+- flat timing on L15 and T25: setup at SS in `func` misses by 12.3 ps on 15 paths from `scan_in` pins into the partitions' scan inputs and by 2.8 ps on 10 paths from `cap_tready` into the readout head. The route stage mends every scan input to 40 ps of hold whatever its functional setup, and the flat session's reference register is clocked 7 ps later than the top's. Hold passes in both modes (T23's -11.6 ps on lane 3's south inputs is closed).
 - the partition's Liberty views set the partition's own 5% derates aside (`write_timing_model`) and are written with no slew at the clock pin, where the top brings about 40 ps. At FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider; writing the views with the top's clock slew and the derates allowed for is the fix at the cause, and rebuilds the top from its floorplan. The block's views for chip integration are written the same way.
-- revision B's top (TB8): setup -45.0 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root, whose 250 um through the root's low queue lose about 75 ps from the global routes to the extracted wires; three attempts have missed it (TB6, TB7, TB8). Hold misses at SS by 4.5 ps on two scan paths into the output queue, which the route stage mends only at FF, and clock slew reads 123.0 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
-- the ECO stages of both levels are out of the chain: their detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left; E7 and E8 on L12, where the routed database read back routes with 156 violations with nothing changed)
+- revision B's top (TB8): setup -45.0 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Hold misses at SS by 4.5 ps on two scan paths into the output queue, which the route stage mends only at FF, and clock slew reads 123.0 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
+- the top's ECO stage is out of the chain: its detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left). The partition's ECO routes only the nets that it touches, and the router leaves 160 spacing findings between wires that it reads back (E10), which sign-off's DRC deck and LVS trace pass
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
