@@ -14,12 +14,20 @@ on the databases of record of every level of both revisions.
      - verdict
      - what fails
    * - lea_lane
-     - L14
+     - L15
+     - SIGNOFF PASS, 29 checks passed
+     - nothing
+   * - lea_top
+     - T25 with L15
+     - SIGNOFF PASS, 30 checks passed
+     - nothing
+   * - lea_lane
+     - L14, before L15
      - SIGNOFF FAIL, 28 checks passed
      - ``electrical``: one pin over the slew limit at every corner, 641 ps
        at SS at ``fanout2294/A``
    * - lea_top
-     - T25
+     - T25 with L14
      - SIGNOFF FAIL, 29 checks passed
      - ``levels`` (the partition says OPEN)
    * - lea_top
@@ -45,6 +53,7 @@ on the databases of record of every level of both revisions.
 
 The lines of the top runs, in the order of the table::
 
+    SIGNOFF PASS lea_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top_b (not signed off): 29 passed; failed: slack, clocks; not applicable: antenna, rebuilt, faults

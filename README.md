@@ -73,6 +73,7 @@ Closed:
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
+- no `make signoff` from a clean checkout has been run on these scripts. The records were built stage by stage, and `make` would build revision A's top again from its floorplan on L15's views, which differ from L14's by about 0.6 ps.
 - flat timing on L15 and T25: setup at SS in `func` misses by 12.3 ps on 15 paths from `scan_in` pins into the partitions' scan inputs and by 2.8 ps on 10 paths from `cap_tready` into the readout head. The route stage mends every scan input to 40 ps of hold whatever its functional setup, and the flat session's reference register is clocked 7 ps later than the top's. Hold passes in both modes (T23's -11.6 ps on lane 3's south inputs is closed).
 - the partition's Liberty views set the partition's own 5% derates aside (`write_timing_model`) and are written with no slew at the clock pin, where the top brings about 40 ps. At FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider; writing the views with the top's clock slew and the derates allowed for is the fix at the cause, and rebuilds the top from its floorplan. The block's views for chip integration are written the same way.
 - revision B's top (TB8): setup -45.0 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Hold misses at SS by 4.5 ps on two scan paths into the output queue, which the route stage mends only at FF, and clock slew reads 123.0 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
@@ -81,15 +82,18 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
 
-## Release 1.0
+## Release 1.1
 
-`signoff run --release` was run at every level of both revisions on the
-databases of record (`runs/release.rst`):
+Release 1.1 is this commit's scripts with the databases of record named in
+the table. Against release 1.0 it adds the partition's ECO stage, which made
+L15 from L14, and the sign-off of T25 with L15. `signoff run --release` was
+run at every level of both revisions on those databases
+(`runs/release.rst`):
 
 | level | run | verdict | fails under the release bars |
 |---|---|---|---|
-| lea_lane | L14 | SIGNOFF FAIL, 28 checks passed | electrical (the one slew pin) |
-| lea_top | T25 | SIGNOFF FAIL, 29 checks passed | levels (the partition) |
+| lea_lane | L15 | SIGNOFF PASS, 29 checks passed | none |
+| lea_top | T25 with L15 | SIGNOFF PASS, 30 checks passed | none |
 | lea_lane, revision B | LB2 | SIGNOFF PASS, 30 checks passed | none |
 | lea_top, revision B | TB8 | SIGNOFF FAIL, 29 checks passed | slack, clocks |
 
@@ -107,12 +111,12 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L14 and T25 it built 31 files
+refusing a GDS that sign-off did not judge. On L15 and T25 it built 31 files
 (710 MB), and with `REVISION=B` on LB2 and TB8 31 files (684 MB), every
 handed-off database the one that sign-off judged. The verdicts it copies are
-those of the recorded runs: OPEN for L14, PASS for LB2, and FAIL for T25 and
-TB8, where pending rows of the runs before them, with nothing left under
-them, turned OPEN into FAIL. Those rows are removed. The chip team's notes are in `doc/integration.rst`.
+those of the recorded runs: PASS for L15, T25 and LB2, and FAIL for TB8,
+where a pending row of the run before it, with nothing left under it,
+turned OPEN into FAIL. That row is removed. The chip team's notes are in `doc/integration.rst`.
 
 ## Tools
 
