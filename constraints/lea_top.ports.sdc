@@ -21,6 +21,10 @@ set_input_delay {*}$core -max 444.4 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # Chain 128 holds the register port's clk_reg flops, every other chain clk_core flops.
+# The scan inputs are south pins under their partitions and take the south
+# budget. With half the period outside, a partition chain's input left
+# nothing of the period for the top's wire and hold buffers beside the
+# partition's own half (flat timing of L15 with T25).
 set core_scan_inputs {}
 set core_scan_outputs {}
 for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
@@ -28,11 +32,11 @@ for {set chain 0} {$chain < [llength [get_ports {scan_in[*]}]]} {incr chain} {
   lappend core_scan_inputs "scan_in\[$chain\]"
   lappend core_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 444.4 [get_ports $core_scan_inputs]
+set_input_delay {*}$core -max 320 [get_ports $core_scan_inputs]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core -max 444.4 [get_ports $core_scan_outputs]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_outputs]
-set_input_delay {*}$host -max 444.4 [get_ports {scan_in[128]}]
+set_input_delay {*}$host -max 320 [get_ports {scan_in[128]}]
 set_input_delay {*}$host -min 0 [get_ports {scan_in[128]}]
 set_output_delay {*}$host -max 444.4 [get_ports {scan_out[128]}]
 set_output_delay {*}$host -min 0 [get_ports {scan_out[128]}]

@@ -571,7 +571,11 @@ the specification (Merzig-LEA specification, Timing budgets).
      - ``clk_reg``
      - 2,000
    * - scan, in
-     - ``scan_en``, ``scan_in`` except chain 128
+     - ``scan_in`` except chain 128
+     - ``clk_core``
+     - 320
+   * - scan enable
+     - ``scan_en``
      - ``clk_core``
      - 444.4
    * - scan, out
@@ -581,7 +585,7 @@ the specification (Merzig-LEA specification, Timing budgets).
    * - scan chain 128
      - ``scan_in[128]``, ``scan_out[128]``
      - ``clk_reg``
-     - 444.4
+     - 320 in, 444.4 out
    * - asynchronous
      - ``rst_core_n``, ``ts_sync``, ``rst_reg_n``
      - none

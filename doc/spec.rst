@@ -1124,7 +1124,13 @@ Each level has a constraint file for each mode (``func``, ``shift``) and one
 file of port budgets that both read. ``scan_en`` is held by case analysis, 0 in
 ``func`` and 1 in ``shift``; the flow leaves it free so that shift paths get
 hold repair. ``lane_id`` is timed like any other north input. The scan ports
-keep the normal budgets in both modes. ``rst_core_n``, ``rst_reg_n`` and
+keep their budgets in both modes. The scan inputs are south pins and take the
+south budget of 320 ps. With half the period outside, as before, a chain's
+input into a partition had the partition's half of the period and the
+port's half, and nothing for the top's wire and hold buffers: flat timing of
+L15 with T25 missed setup at SS by 12.3 ps on 15 such paths, while the top
+alone met them on the partition's views. The scan outputs and ``scan_en``
+keep half the period. ``rst_core_n``, ``rst_reg_n`` and
 ``ts_sync`` get an input delay of 0 on the clock that samples them, a maximum
 delay of one core period with ``-ignore_clock_latency`` and a false path for
 hold. The fakeram macros carry a 10% derate, because the kit gives them a

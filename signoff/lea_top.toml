@@ -20,10 +20,23 @@ sdc = ["constraints/lea_top.shift.sdc"]
 # Scan ports in both modes, and the functional budgets again in shift, where
 # the locked limits give only drivers and loads.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "shift"]
+output_ns = [0.0, 0.4444]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func", "shift"]
 input_ns = [0.0, 0.4444]
-output_ns = [0.0, 0.4444]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
