@@ -166,7 +166,25 @@ if {[catch {repair_design -max_wire_length 100 -slew_margin 20} message]} {
 }
 foreach net $held_nets { $net setDoNotTouch 0 }
 puts "Route: [llength $held_nets] nets into held cells repaired on their own"
-repair_design
+# With B's merge root gathered into its fence, the resizer refused the scan
+# enable into the root's head gate here too (RSZ-3006, run TB9). The held
+# loads are then freed for the repair. The resizer skips clock nets, so the
+# gates that they drive keep their size.
+if {[catch {repair_design} message]} {
+  set held {}
+  foreach net $held_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [$inst isDoNotTouch] && $inst ni $held} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+  }
+  repair_design
+  foreach inst $held { $inst setDoNotTouch 1 }
+  puts "Route: repair refused ($message), repaired again with [llength $held] held loads freed"
+}
 
 # Setup is repaired to a margin, since hold repair and the global route
 # after it took the worst setup slack from +6.0 to -45.5 ps in run T22, on
@@ -429,6 +447,18 @@ for {set round 1} {$round <= 4} {incr round} {
     set crossing [expr {[is_partition_pin $first] || [is_partition_pin $endpoint]}]
     lappend pins $endpoint [sta::time_sta_ui [$path_end slack]] $from_port $crossing
   }
+  # Hold at SS can be the shorter where a gated branch's insertion grows more
+  # at SS than its neighbour's (run TB8: -4.5 ps at SS, FF met, on two scan
+  # paths into the readout's output queue). Endpoints short of their margin
+  # at SS are mended too, but never to the wide margin.
+  foreach path_end [find_timing_paths -path_delay min -corner slow -slack_max $boundary_margin -group_path_count 2000 -endpoint_path_count 1] {
+    set first [lindex [data_pins [$path_end path]] 0]
+    set endpoint [$path_end pin]
+    set crossing [expr {[is_partition_pin $first] || [is_partition_pin $endpoint]}]
+    set hold [sta::time_sta_ui [$path_end slack]]
+    set margin [expr {$crossing ? $boundary_margin : $mend_margin}]
+    if {$hold < $margin} { lappend pins $endpoint $hold 0 $crossing }
+  }
   # Setup is read for all of them before the first buffer goes in, so that
   # timing is updated once a round.
   set chosen {}
@@ -444,6 +474,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set scan_input [expr {$from_port && ($pin_name eq "SI" || ([is_partition_pin $pin] && [string match scan_in* $pin_name]))}]
     if {($hold < $margin && $setup >= $setup_room) || ($from_port && $setup >= $wide_setup_room) || $scan_input} { lappend chosen $pin }
   }
+  set chosen [lsort -unique $chosen]
   set count 0
   set refused 0
   foreach pin $chosen {
