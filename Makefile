@@ -276,14 +276,13 @@ $(TOP)/results/6_route.odb: $(TOP)/stamps/detail_route
 	$(call run,$(TOP),flow/lea_top/detail_route.tcl,detail_route,VIEWS_DIR=$(LANE)/views)
 
 # ECO
-# Delay buffers in front of the clock gates of early port groups and of
-# groups that miss setup from an input port, then slew, setup and hold
-# repair, on the extracted wires of the routed top. It is not in the chain to
-# GDS: on T21 its detailed route stalled at 649 violations (run E9).
-$(TOP)/stamps/eco: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/eco_route.tcl $(TOP_STAGE) FORCE
+# On the Vt stage's database, clock groups behind input ports with little
+# setup are moved later, with hold mended into them, and only the touched
+# nets are routed again (run E11).
+$(TOP)/stamps/eco: $(TOP)/results/7_vt.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
-$(TOP)/results/6_eco.odb: $(TOP)/stamps/eco
+$(TOP)/results/8_eco.odb: $(TOP)/stamps/eco
 	$(call run,$(TOP),flow/lea_top/eco.tcl,eco,VIEWS_DIR=$(LANE)/views)
 
 # The top's Vt recovery times the partitions by their views.
@@ -294,16 +293,16 @@ $(TOP)/results/7_vt.odb: $(TOP)/stamps/vt
 	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
 
 # The partitions come in as the partition's own GDS, under its abstract.
-$(TOP)/final.gds: $(TOP)/results/7_vt.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
-	$(call stream,$(TOP),lea_top,$(CURDIR)/$(LANE)/views/lea_lane.lef,$(CURDIR)/$(LANE)/final.gds)
+$(TOP)/final.gds: $(TOP)/results/8_eco.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
+	$(call stream,$(TOP),lea_top,$(CURDIR)/$(LANE)/views/lea_lane.lef,$(CURDIR)/$(LANE)/final.gds,8_eco)
 
-$(TOP)/final.odb: $(TOP)/results/7_vt.odb
+$(TOP)/final.odb: $(TOP)/results/8_eco.odb
 	cp $< $@
 
 .PHONY: top-route top-eco top-final
 top-clock-tree: $(TOP)/results/5_clock_tree.odb
 top-route: $(TOP)/results/6_route.odb
-top-eco: $(TOP)/results/6_eco.odb
+top-eco: $(TOP)/results/8_eco.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 top-floorplan: $(TOP)/results/2_floorplan.odb
@@ -836,6 +835,8 @@ $(TOP_B)/stamps/vt: $(TOP_B)/results/6_route.odb $(B_VIEW_FILES) flow/vt_recover
 $(TOP_B)/results/7_vt.odb: $(TOP_B)/stamps/vt
 	$(call run,$(TOP_B),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(B_VIEWS))
 
+# B's top ends at the Vt stage. The ECO stage moves clock groups for flat
+# timing across A's levels (run E11), and has not been run on B.
 $(TOP_B)/final.gds: $(TOP_B)/results/7_vt.odb $(LANE_B)/final.gds $(B_VIEWS)/lea_lane.lef
 	$(call stream,$(TOP_B),lea_top,$(CURDIR)/$(B_VIEWS)/lea_lane.lef,$(CURDIR)/$(LANE_B)/final.gds)
 

@@ -9,12 +9,13 @@ run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
 from. The partition of record is now run L15, which has L12's layout with
 some cells of other threshold voltages and one buffer that splits a long
-branch (the ECO run E10), and the top of record is run T25,
-which kept T17's pins and clock trunk and added rows of cells in the south
+branch (the ECO run E10), and the top of record is run T26, T25 with two
+head gates moved later by its ECO (run E11). T25 kept T17's pins and clock trunk and added rows of cells in the south
 margin under the partitions, each south pin's buffer standing in them. Their
 clock and timing figures are in their run records and in the last section,
-and the other tables have not been read again on them.
-Revision A is not signed off, and the last section lists what stays open.
+and the other tables have not been read again on them. Both levels of
+revision A say SIGNOFF PASS, but no build of the whole design from a clean
+checkout has been signed off, and the last section lists what stays open.
 
 Outline
 -------
@@ -745,12 +746,6 @@ rest in the README (Status).
      - figure
      - run
      - source
-   * - flat timing
-     - setup -12.3 ps at SS in ``func`` on 15 paths from ``scan_in`` pins
-       into the partitions' scan inputs and 10 from ``cap_tready`` into the
-       readout head. Hold passes in both modes at SS and FF (+1.7 ps at FF).
-     - T25 with L15
-     - ``signoff/pending``
    * - partition views
      - the partition's Liberty views, and the block's, are written by
        ``write_timing_model``, which sets the level's own 5% derates aside,
@@ -778,6 +773,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing in ``shift`` mode on T25 with L15 passes setup and hold at SS
-and FF, so the chains are timed to shift at 100 MHz. Both levels of
-revision A say SIGNOFF PASS (L15, and T25 judged with L15).
+Flat timing on T26 with L15 passes setup and hold in both modes at SS and
+FF, so the chains are timed to shift at 100 MHz. Both levels of revision A
+say SIGNOFF PASS (L15 and T26).

@@ -1295,6 +1295,15 @@ The router reads the rest of the routed database back as it stands, and
 reports spacing findings there that it does not clear (160 on run E10).
 Sign-off's DRC deck and LVS trace judge the result.
 
+The top's ECO stage (``flow/lea_top/eco.tcl``) works the same way on the
+top's Vt database. A clock gate whose registers are reached from an input
+port with less than 20 ps of setup at SS gets one delay buffer in front of
+its clock pin for each 18 ps short, within 30 ps of the mean arrival, and
+each data or scan input into its registers from another group that the move
+would take under 5 ps of hold at FF gets delay buffers of its own. The 20 ps
+cover the flat session's later reference register (about 7 ps on run T25)
+and the partition's views, which set its derates aside.
+
 Wire estimate
 ~~~~~~~~~~~~~
 

@@ -571,3 +571,46 @@ again: keeping the root whole needs the clock, repair and hold buffers of
 the root's nets to join its fence, in every stage after placement, which
 was not tried. It is the fourth attempt at the merge link, and the link
 stays on the pending list with TB8's figure.
+
+Run TB10: TB8's flow with hold mended at SS too
+-----------------------------------------------
+
+TB10 built B's top again from global placement with TB8's scripts, but for
+the route stage, which now also mends endpoints short of their margin at SS
+(``flow/lea_top/route.tcl``, hold mending), never to the wide margin, and
+frees the held loads of a net that the resizer refuses in its first repair
+(the fix found in TB9). Placement, the clock stage and the global routes
+repeated TB8's figures (global placement -5,417.9 ps, the same 188 held nets
+and the same useful skew on ``low_first``). Hold mending found a few more
+endpoints::
+
+  Timing: hold mending round 1, worst setup slack 11.1 ps, worst hold slack -12.1 ps, 1106 endpoints under their margin, 152 more from input pins under 40.0 ps, 1147 delay buffers, 0 refused
+  Timing: 1899 delay buffers for hold, worst hold slack 1.1 ps
+
+Detailed routing ended with 0 violations, and the Vt stage left setup at
+-37.5 ps. ``signoff run signoff/lea_top_b.toml --record``, with the south
+budget on the scan inputs::
+
+  OPEN  slack        29 of 30 items passed, 297 s
+        fail setup/func/SS: -0.037515 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 1 of 23422 endpoints miss, by 0.03751 ns in all
+  OPEN  clocks       14 of 16 items passed, 906 s
+        fail slew/func/TT: 123.4 ps (at most 60), u_err_merge/u_root/u_low_queue/head_data[20]$_DFF_P_/CLK; 12 of 11234 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - TB8
+     - TB10
+   * - setup at SS
+     - -45.0 ps, 1 endpoint
+     - -37.5 ps, the same endpoint
+   * - hold
+     - -4.5 ps at SS on 2 scan paths
+     - passes at SS and FF
+   * - clock slew at TT
+     - 123.0 ps on 12 pins
+     - 123.4 ps on the same 12 pins
+   * - delay buffers for hold
+     - 1,894
+     - 1,899

@@ -675,6 +675,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      - `revision_b`_
 
+   * - E11
+     - lea_top
+     - ECO stage on T25's Vt database (2 head gates one delay buffer later, 12 scan inputs mended for hold, 28 nets routed again)
+     - +8.6 (flow, extracted)
+     - 0
+     - +4.5 (flow, extracted)
+     -
+     - 42 router, left between wires read back
+     -
+     - `top_route_a`_
+
+   * - TB10
+     - lea_top (B)
+     - GDS, sign-off, TB8's flow with hold mended at SS too
+     - -37.5 (sign-off, 1 endpoint)
+     - -38 (sign-off)
+     - passes (sign-off)
+     - 854 (global route, TB5's)
+     - 0 router
+     - 8,410
+     - `revision_b`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

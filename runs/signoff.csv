@@ -38,34 +38,34 @@ lea_top,bench_line_rate_pct,100
 lea_top,bench_sustained_end_ns,16448
 lea_top,bench_sustained_start_ns,1024
 lea_top,bench_xtrig_latency_cycles,6
-lea_top,cell_area_um2,8684.9
+lea_top,cell_area_um2,8685.92
 lea_top,core_area_um2,130942
 lea_top,die_area_um2,131689
 lea_top,excepted_endpoints,336
 lea_top,exceptions,8
-lea_top,hold_slack_ns,0.005713
+lea_top,hold_slack_ns,0.004972
 lea_top,max_delays_ns,0.8888
 lea_top,period_ns,0.8888
-lea_top,power_mw,219.993
-lea_top,setup_slack_ns,0.004305
+lea_top,power_mw,219.997
+lea_top,setup_slack_ns,0.011175
 lea_top,synth_cells,37121
 lea_top,timed_endpoints,47932
-lea_top,wire_length_um,816720
+lea_top,wire_length_um,816736
 lea_top_b,bench_cycles,18543
 lea_top_b,bench_line_rate_pct,100
 lea_top_b,bench_sustained_end_ns,16448
 lea_top_b,bench_sustained_start_ns,1024
 lea_top_b,bench_xtrig_latency_cycles,6
-lea_top_b,cell_area_um2,8409.61
+lea_top_b,cell_area_um2,8409.98
 lea_top_b,core_area_um2,124221
 lea_top_b,die_area_um2,124968
 lea_top_b,excepted_endpoints,336
 lea_top_b,exceptions,8
-lea_top_b,hold_slack_ns,-0.004459
+lea_top_b,hold_slack_ns,0.00325
 lea_top_b,max_delays_ns,0.8888
 lea_top_b,period_ns,0.8888
-lea_top_b,power_mw,219.651
-lea_top_b,setup_slack_ns,-0.04504
+lea_top_b,power_mw,219.648
+lea_top_b,setup_slack_ns,-0.037515
 lea_top_b,synth_cells,37121
 lea_top_b,timed_endpoints,47932
-lea_top_b,wire_length_um,798625
+lea_top_b,wire_length_um,798758

@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/eco_route.tcl
 source flow/lea_top/settings.tcl
 source flow/lea_top/clock_cells.tcl
 set level_dir $::env(LEVEL_DIR)
@@ -7,12 +6,13 @@ set views $::env(VIEWS_DIR)
 
 load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
   [dict create slow $views/lea_lane_ss.lib fast $views/lea_lane_ff.lib]
-read_db $level_dir/results/6_route.odb
+read_db $level_dir/results/7_vt.odb
 set ::clock_tree_built 1
 
 # The extracted wires are read before the constraints as well, as sign-off
 # reads them, since the port budgets count from the register whose clock
-# arrival is nearest the mean when the constraints are read.
+# arrival is nearest the mean when the constraints are read. The Vt stage
+# swaps cells of one footprint, so the route stage's extraction stands.
 read_spef $level_dir/results/6_route.spef
 read_constraints constraints/lea_top.func.sdc
 set_propagated_clock [all_clocks]
@@ -35,134 +35,106 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Unchanged nets keep their extracted wires, and nets that the ECO changes
-# are estimated on incremental global routes.
 global_route -start_incremental
 
-# TIE CELLS
-# One tie cell drove a constant across the whole strip in run T17, 2.18 ns of
-# slew at its far loads, so every load gets a tie cell of its own.
-repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
-repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
-
-# CLOCK GROUPS AT THE PORTS
-# Detailed routing moves the clock groups that the route stage balanced on the
-# global routes: in run T21 one output queue slot's gate came 64.5 ps before
-# the mean clock arrival, over the port skew limit, and the head registers
-# behind cap_tready captured 10 ps early, which their input path (SLVT
-# throughout) could not spare. Delay buffers go in front of such a gate, at
-# its clock pin, on the extracted wires: a group with port registers that is
-# more than port_early before the mean is brought to the mean, and a group
-# whose registers miss setup from an input port is moved later by what they
-# miss and setup_room more. The move is cut short where the group's registers
-# would stand more than port_late after the mean, or where the hold slack
-# into them at the fast corner would fall under hold_room.
-set port_early 30.0
+# CLOCK GROUPS BEHIND INPUT PORTS
+# The top alone times its input ports from its own registers' mean clock
+# arrival. Flat timing counts the partitions' registers in that mean too,
+# and they come later than the partition's views say, so the head registers
+# behind cap_tready, +10.9 ps at SS on T25 alone, missed by 3.3 ps there (T25
+# with L15). A gate whose registers are reached from an input port with less
+# than input_setup_room of setup at SS gets delay buffers in front of its
+# clock pin, one for each eco_delay_step short. The move is cut short where
+# its registers would stand more than port_late after the mean.
+set input_setup_room 20.0
 set port_late 30.0
-set setup_room 10.0
 set hold_room 5.0
+set setup_room 60.0
+set mend_buffer BUFx2_ASAP7_75t_R
 set inputs [get_ports {cap_tready err_tready xtrig_in[*]}]
-set outputs [get_ports {cap_tdata[*] cap_tuser[*] cap_tid[*] cap_tlast cap_tvalid err_tdata[*] err_tvalid xtrig_out[*]}]
 
-# The port registers as sign-off counts them, with the scan ports' chain ends
-# among them (the slot register of run T21 is the first of a chain). The scan
-# paths are timed for this only, with the enable free.
-proc port_registers {} {
-  global inputs outputs
-  free_scan_enable
-  set ports {}
-  foreach path_end [find_timing_paths -from [concat $inputs [get_ports {scan_in[*]}]] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set ports [get_full_name [[$path_end pin] instance]] 1
-  }
-  foreach path_end [find_timing_paths -to [concat $outputs [get_ports {scan_out[*]}]] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    dict set ports [get_full_name [[lindex [data_pins [$path_end path]] 0] instance]] 1
-  }
-  set_case_analysis 0 [get_ports scan_en]
-  return $ports
+lassign [::clock_arrival::measure clk_core] name pins means
+set mean [sta::time_sta_ui [dict get $means slow]]
+set groups {}
+dict for {pin corners} $pins {
+  set gate [clock_gate_of $pin]
+  if {$gate eq ""} continue
+  dict lappend groups [$gate getName] [list [$pin instance] [sta::time_sta_ui [dict get $corners slow]]]
 }
 
-# Each clock gate's registers as {instance arrival port}, with the mean
-# arrival of all registers (ps at the slow corner).
-proc gate_groups {ports} {
-  lassign [::clock_arrival::measure clk_core] name pins means
-  set groups {}
-  dict for {pin corners} $pins {
-    set gate [clock_gate_of $pin]
-    if {$gate eq ""} continue
-    set register [$pin instance]
-    dict lappend groups [$gate getName] [list $register [sta::time_sta_ui [dict get $corners slow]] [dict exists $ports [get_full_name $register]]]
+set moves {}
+set mends {}
+dict for {gate members} $groups {
+  set data [lmap member $members { [lindex $member 0] find_pin D }]
+  set setup ""
+  foreach path_end [find_timing_paths -from $inputs -to $data -path_delay max -corner slow -group_path_count 1] {
+    set setup [sta::time_sta_ui [$path_end slack]]
   }
-  return [list [sta::time_sta_ui [dict get $means slow]] $groups]
+  if {$setup eq "" || $setup >= $input_setup_room} continue
+  set arrival [mean [lmap member $members { lindex $member 1 }]]
+  set count [expr {int(ceil(($input_setup_room - $setup) / $eco_delay_step))}]
+  while {$count > 0 && $count * $eco_delay_step > $mean + $port_late - $arrival} { incr count -1 }
+  if {$count == 0} continue
+
+  # Hold is read into the data and scan inputs from registers of other
+  # groups alone, since a path within the group moves at both ends. An input
+  # that the move would take under hold_room gets delay buffers of its own
+  # where its setup has setup_room, and the move is dropped where one has not.
+  set own [lmap member $members { get_full_name [lindex $member 0] }]
+  set pins [concat $data [lmap member $members { [lindex $member 0] find_pin SI }]]
+  set shift [expr {$count * $eco_delay_step * $fast_delay_ratio}]
+  set short [dict create]
+  foreach path_end [find_timing_paths -to $pins -path_delay min -corner fast -slack_max [expr {$hold_room + $shift}] \
+    -group_path_count 2000 -endpoint_path_count 4] {
+    set start [lindex [data_pins [$path_end path]] 0]
+    if {![$start is_top_level_port] && [get_full_name [$start instance]] in $own} continue
+    set pin [$path_end pin]
+    set hold [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $short $pin] || $hold < [dict get $short $pin]} { dict set short $pin $hold }
+  }
+  set refused 0
+  set gate_mends {}
+  dict for {pin hold} $short {
+    set buffers [expr {int(ceil(($hold_room + $shift - $hold) / ($eco_delay_step * $fast_delay_ratio)))}]
+    if {[get_property $pin slack_max] < $setup_room + $buffers * $eco_delay_step} { incr refused; continue }
+    lappend gate_mends $pin $buffers
+  }
+  puts [format "Eco: gate %s at %.1f ps (mean %.1f), setup %.1f ps from an input port, %d delay buffers, %d inputs to mend for hold, %d refused" \
+    $gate $arrival $mean $setup $count [expr {[llength $gate_mends] / 2}] $refused]
+  if {$refused} continue
+  lappend moves $gate $count
+  lappend mends {*}$gate_mends
 }
 
-# The first pass brings early port groups to the mean, the second moves
-# groups that miss setup from an input port. Timing is read for every group
-# of a pass before its first buffer goes in.
-set ports [port_registers]
-puts "Eco: [dict size $ports] port registers"
-foreach pass {early setup} {
-  lassign [gate_groups $ports] mean groups
-  set moves {}
-  dict for {gate members} $groups {
-    set arrival [mean [lmap member $members { lindex $member 1 }]]
-    set has_ports [llength [lsearch -all -index 2 $members 1]]
-    set data [lmap member $members { [lindex $member 0] find_pin D }]
-    set want 0.0
-    set setup_miss 0.0
-    if {$pass eq "early"} {
-      if {$has_ports && $arrival < $mean - $port_early} { set want [expr {$mean - $arrival}] }
-    } else {
-      foreach path_end [find_timing_paths -from $inputs -to $data -path_delay max -corner slow -group_path_count 1] {
-        set setup_miss [expr {max(0.0, -[sta::time_sta_ui [$path_end slack]])}]
-      }
-      if {$setup_miss > 0} { set want [expr {($setup_miss + $setup_room) / 0.95}] }
-    }
-    if {$want == 0.0} continue
-    set hold 1e9
-    set from ""
-    foreach path_end [find_timing_paths -to $data -path_delay min -corner fast -group_path_count 1] {
-      set hold [sta::time_sta_ui [$path_end slack]]
-      set from [get_full_name [lindex [data_pins [$path_end path]] 0]]
-    }
-    set limit [expr {min($mean + $port_late - $arrival, ($hold - $hold_room) / $fast_delay_ratio)}]
-    set count [expr {int(round(min($want, $limit) / $eco_delay_step))}]
-    if {$count * $eco_delay_step > $limit} { incr count -1 }
-    set count [expr {max(0, $count)}]
-    puts [format "Eco: %s pass, gate %s at %.1f ps (mean %.1f), setup miss %.1f ps, hold %.1f ps at the fast corner (from %s), %d delay buffers" \
-      $pass $gate $arrival $mean $setup_miss $hold $from $count]
-    if {$count > 0} { lappend moves $gate $count }
-  }
-  # The clock cells are held from the clock stage on, and are freed while
-  # their pins are reconnected.
-  foreach {gate count} $moves {
-    set inst [$block findInst $gate]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    insert_delay clk_eco_delay_${pass}_[$inst getName] $count [$inst findITerm CLK]
-    $inst setDoNotTouch $held
+# HOLD MENDING
+foreach {pin buffers} $mends {
+  for {set index 0} {$index < $buffers} {incr index} {
+    insert_buffer -load_pins $pin -buffer_cell $mend_buffer -buffer_name eco_hold -net_name eco_hold_net
   }
 }
-foreach inst [$block getInsts] {
-  if {[string match clk_eco_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+puts "Eco: [expr {[llength $mends] / 2}] inputs mended for hold"
+
+# The clock cells are held from the clock stage on, and are freed while
+# their pins are reconnected.
+foreach {gate count} $moves {
+  set inst [$block findInst $gate]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  insert_delay clk_eco_delay_[$inst getName] $count [$inst findITerm CLK]
+  $inst setDoNotTouch $held
+}
+if {![llength $moves]} {
+  foreach {from to} {7_vt.odb 8_eco.odb 7_vt.def 8_eco.def 7_vt.v 8_eco.v 6_route.spef 8_eco.spef} {
+    file copy -force $level_dir/results/$from $level_dir/results/$to
+  }
+  puts "Eco: no clock group moved, database copied"
+  exit
 }
 report_stage clock_groups
 
-# REPAIR
-# The clock cells keep their places and sizes. Slew is repaired to the
-# library's limit on the extracted wires, then setup and hold, so that each
-# is judged on the moved clocks.
-repair_design
-repair_timing -setup -setup_margin 0
-
-# Setup is judged above with scan_en held low, as in functional operation.
-# Hold repair sees the shift paths too, with the enable free.
-free_scan_enable
-repair_timing -hold -hold_margin 2
-
 # LEGALIZE
-# Unchanged cells are locked while the new and resized ones are legalized,
-# so that the routed wires of the rest stay valid.
+# Unchanged cells are locked while the new ones are legalized, so that the
+# routed wires of the rest stay valid.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -176,7 +148,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires and is routed again.
+# Every net on a new or moved cell loses its wires and is routed again.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -193,32 +165,34 @@ dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-
-# GLOBAL ROUTE
-# In run E4 the incremental route of 9,910 changed nets had not ended after
-# 25 minutes, and a full global route in its place gave every net new guides,
-# so the detailed router routed the top again from the start. With a few
-# hundred changed nets the incremental route takes seconds.
 global_route -end_incremental -congestion_iterations 5 -allow_congestion
 report_stage eco_global_route
 
 # DETAILED ROUTE
-eco_detailed_route $level_dir/reports/eco_drc.rpt
-write_db $level_dir/results/6_eco_unfilled.odb
+# The router reads the other wires back as they stand, and reports spacing
+# findings among them that it does not clear (run E10 on the partition).
+# Sign-off's DRC deck and LVS trace judge the result.
+detailed_route_again $level_dir/reports/eco_drc.rpt
+write_db $level_dir/results/8_eco_unfilled.odb
 
 # FILL
+# The clock delay buffers are held once they have their supplies, since
+# global_connect passes over held cells.
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 check_supplies legal
+foreach inst [$block getInsts] {
+  if {[string match clk_eco_delay* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
-write_db $level_dir/results/6_eco.odb
-write_def $level_dir/results/6_eco.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/6_eco.v
+write_db $level_dir/results/8_eco.odb
+write_def $level_dir/results/8_eco.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/8_eco.v
 
 # REPORTS
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/results/6_eco.spef
-read_spef $level_dir/results/6_eco.spef
+write_spef $level_dir/results/8_eco.spef
+read_spef $level_dir/results/8_eco.spef
 report_placed_timing $level_dir/reports

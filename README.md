@@ -9,46 +9,47 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-![lea_top of revision A routed and filled, run T25](runs/top_final_a.png)
+![lea_top of revision A routed and filled, run T26](runs/top_final_a.png)
 
 This is release 1.1 (see Release below). Both levels of revision A say
-SIGNOFF PASS: the partition of run L15 and the top of run T25, judged with
-L15's views and GDS. Revision A is still not signed off in full, because
-flat timing over both levels misses setup at SS by 12.3 ps, and because no
-`make signoff` from a clean checkout has been run on these scripts. Of
-revision B, the partition (run LB2) passes sign-off, also under the release
-bars, and the top (run TB8) misses setup on one merge link, hold at SS on
-two scan paths and clock slew on 12 pins.
+SIGNOFF PASS: the partition of run L15 and the top of run T26, each an ECO
+of the previous routed database, and flat timing over both levels passes
+in both modes at SS and FF. Revision A is still not signed off as the
+project defines it, because no `make signoff` from a clean checkout of one
+commit has been run on these scripts. Of revision B, the partition (run LB2) passes
+sign-off, also under the release bars, and the top (run TB10) misses setup
+by 37.5 ps on one merge link and clock slew on 12 pins.
 
 ## Targets
 
 Figures come from the sign-off runs of record. L15 is L14, built by the
 stage scripts of commit aa97a9e, with the ECO stage of commit 0487a94 on
 its Vt database, signed off in the checkout of 0487a94. T25 was built by the
-top's route stage of commit 5af5291 on L14's views, and signed off with
-L15's in the checkout of f26600c. LB2 was built by the scripts of commit
-cbf402c and TB8 by the top's route stage of commit f52df20, each on the
+top's route stage of commit 5af5291 on L14's views. T26 is T25 with the
+top's ECO stage of this commit (run E11), signed off with L15's views and
+the scan inputs' south budget. LB2 was built by the scripts of commit
+cbf402c and TB10 by the scripts of commit 88dea9b, each on the
 earlier stages of the runs named in `runs/runs.rst`. `make` would build
 revision A's top again from its floorplan, since L15's views differ from
 L14's by about 0.6 ps, and that run has not been made.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L15); lea_top +4.3 ps (T25); flat -12.3 ps on 25 endpoints (L15 with T25) | lea_lane +81.7 ps (LB2); lea_top -45.0 ps on 1 endpoint, the merge link into the root (TB8) |
-| hold at FF | closes | lea_lane +7.4 ps; lea_top +5.7 ps; flat +1.7 ps, +8.6 ps in `shift` (L15 with T25) | lea_lane +6.5 ps; lea_top passes at FF, -4.5 ps at SS on 2 scan paths |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L15); lea_top +11.2 ps (T26); flat +4.2 ps (L15 with T26) | lea_lane +81.7 ps (LB2); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10) |
+| hold at FF | closes | lea_lane +7.4 ps; lea_top +5.0 ps (T26); flat +1.7 ps, +8.6 ps in `shift` (L15 with T26) | lea_lane +6.5 ps; lea_top passes at FF and SS (TB10) |
 | cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same netlist, proved equivalent |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
 | partition utilization | 50% (A), 55% (B) | 49.91% (L15) | 54.94% (LB2) |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (T25) | 5.896 to 6.040 um (TB8) |
-| SLVT share | at most 25% of cells | lea_lane 0.82%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T26) | 5.896 to 6.040 um (TB10) |
+| SLVT share | at most 25% of cells | lea_lane 0.82%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% (TB10) |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 23.1 ps of the mean clock arrival at SS (limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
-| slew | at most 320 ps | lea_lane 0 pins over, worst 290 ps (L15); lea_top 0 pins over, worst 297 ps (T25) | lea_lane passes; lea_top 0 pins over (TB8) |
-| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 56.5 ps | lea_lane 34.7 ps; lea_top 123.0 ps on 12 pins (TB8) |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 40.0 ps of the mean clock arrival at SS (T26, limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 290 ps (L15); lea_top 0 pins over, worst 297 ps (T26) | lea_lane passes; lea_top 0 pins over (TB10) |
+| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 56.5 ps | lea_lane 34.7 ps; lea_top 123.4 ps on 12 pins (TB10) |
 | static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% | lea_lane 0.33%; lea_top 1.87% |
 | DRC, LVS, routing | clean | clean at both levels | clean at both levels |
 | partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,667 placed with clock, hold and repair buffers (L15) | same netlist |
-| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 53,060 placed (T25) | same netlist |
+| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 53,074 placed (T26) | same netlist |
 
 Utilization, channels, SLVT share and the pin checks come from `make
 check-targets-*`, flat timing from `make flat-timing`, and the rest from
@@ -66,18 +67,18 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`), ending with an ECO stage that splits a detoured branch over the slew limit (run E10); L15 says SIGNOFF PASS, also under the release bars, and its target check passes (`runs/lane_route_a.rst`)
-- top back end to GDS (`make top-final`); T25, judged with L15's views and GDS, says SIGNOFF PASS: setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
+- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (run E11); T26 says SIGNOFF PASS: setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
-- revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB8), with no pin over the slew limit, port skew met, its pins as revision A's and its target check passing
+- revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB10), with no pin over the slew limit, hold met at SS and FF, port skew met, its pins as revision A's and its target check passing
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - no `make signoff` from a clean checkout has been run on these scripts. The records were built stage by stage, and `make` would build revision A's top again from its floorplan on L15's views, which differ from L14's by about 0.6 ps.
-- flat timing on L15 and T25: setup at SS in `func` misses by 12.3 ps on 15 paths from `scan_in` pins into the partitions' scan inputs and by 2.8 ps on 10 paths from `cap_tready` into the readout head. The route stage mends every scan input to 40 ps of hold whatever its functional setup, and the flat session's reference register is clocked 7 ps later than the top's. Hold passes in both modes (T23's -11.6 ps on lane 3's south inputs is closed).
+- flat timing passes on L15 and T26 only because the top's ECO moved the head registers behind `cap_tready` 18 ps later: the flat session counts the partitions' registers in the mean clock arrival, and they come about 7 ps later than the partition's views say. Writing the views with the top's clock slew and the partition's derates allowed for is the fix at the cause, and rebuilds the top from its floorplan.
 - the partition's Liberty views set the partition's own 5% derates aside (`write_timing_model`) and are written with no slew at the clock pin, where the top brings about 40 ps. At FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider; writing the views with the top's clock slew and the derates allowed for is the fix at the cause, and rebuilds the top from its floorplan. The block's views for chip integration are written the same way.
-- revision B's top (TB8): setup -45.0 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Hold misses at SS by 4.5 ps on two scan paths into the output queue, which the route stage mends only at FF, and clock slew reads 123.0 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
-- the top's ECO stage is out of the chain: its detailed routes did not finish (E6 on T17, E9 on T21 with 649 violations left). The partition's ECO routes only the nets that it touches, and the router leaves 160 spacing findings between wires that it reads back (E10), which sign-off's DRC deck and LVS trace pass
+- revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
+- the ECO stages of both levels route only the nets that they touch, and the router leaves findings between the wires that it reads back (160 on E10, 42 on E11), which sign-off's DRC deck and LVS trace pass.
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
@@ -85,10 +86,13 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 ## Release 1.1
 
 Release 1.1 is this commit's scripts with the databases of record named in
-the table. Against release 1.0 it adds the partition's ECO stage, which made
-L15 from L14, and the sign-off of T25 with L15. `signoff run --release` was
-run at every level of both revisions on those databases
-(`runs/release.rst`):
+the table. Against release 1.0 it adds the ECO stages of both levels, which
+made L15 from L14 and T26 from T25, and the south budget on the scan
+inputs. `signoff run --release` was run on the databases below
+(`runs/release.rst`). T26 and TB10 were signed off after those runs, and
+their own release runs have not been made: T26's recorded run says SIGNOFF
+PASS with 29 checks passed, and TB10's says SIGNOFF OPEN with `slack` and
+`clocks` open, which the release bars fail.
 
 | level | run | verdict | fails under the release bars |
 |---|---|---|---|
@@ -111,12 +115,11 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L15 and T25 it built 31 files
-(710 MB), and with `REVISION=B` on LB2 and TB8 31 files (684 MB), every
-handed-off database the one that sign-off judged. The verdicts it copies are
-those of the recorded runs: PASS for L15, T25 and LB2, and FAIL for TB8,
-where a pending row of the run before it, with nothing left under it,
-turned OPEN into FAIL. That row is removed. The chip team's notes are in `doc/integration.rst`.
+refusing a GDS that sign-off did not judge. On L15 and T26 it built 31
+files (710 MB), and with `REVISION=B` on LB2 and TB10 31 files (684 MB),
+every handed-off database the one that sign-off judged. The verdicts it
+copies are those of the recorded runs: PASS for L15, T26 and LB2, and OPEN
+for TB10. The chip team's notes are in `doc/integration.rst`.
 
 ## Tools
 
