@@ -686,6 +686,17 @@ figures of the last full sign-off run of each level, as ``signoff run
      -
      - `top_route_a`_
 
+   * - T26
+     - lea_top
+     - GDS, sign-off (SIGNOFF PASS, 29 checks pass), T25 with E11; flat timing met with L15
+     - +11.2 (sign-off)
+     - 0 (sign-off)
+     - +5.0 (sign-off)
+     - 865 (global route, T22's)
+     - 0 DRC (sign-off)
+     - 8,686
+     - `top_route_a`_
+
    * - TB10
      - lea_top (B)
      - GDS, sign-off, TB8's flow with hold mended at SS too
