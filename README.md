@@ -31,7 +31,8 @@ the scan inputs' south budget. LB2 was built by the scripts of commit
 cbf402c and TB10 by the scripts of commit 88dea9b, each on the
 earlier stages of the runs named in `runs/runs.rst`. `make` would build
 revision A's top again from its floorplan, since L15's views differ from
-L14's by about 0.6 ps, and that run has not been made.
+L14's by about 0.6 ps and the scan inputs' budget changed after T25, and
+that run has not been made.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
