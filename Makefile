@@ -494,22 +494,52 @@ flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_p
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at each
-# level, then the own scripts. It takes hours and runs outside CI. A level that
-# fails sign-off does not stop the rest, and the run fails at the end.
-.PHONY: signoff own-scripts b-own-scripts
+# level, then the own scripts. It takes hours and runs outside CI. A's
+# partition comes first and A's top follows to its clock stage, which writes
+# the top's netlist of record. A's top and revision B then run side by side,
+# at most two stages of $(NUM_CORES) threads at a time, and each level is
+# signed off as soon as it is built, the partition before its top, whose
+# levels check reads the partition's verdict. A level that fails sign-off
+# does not stop the rest, and the run fails at the end. Each level's sign-off
+# log is in build/logs/signoff_LEVEL.log; SIGNOFF_FLAGS=--release applies the
+# release bars.
+.PHONY: signoff signoff-a signoff-b own-scripts b-own-scripts
+SIGNOFF_FLAGS ?=
 
 own-scripts: scan-lane scan-lane-bad scan-top reset-x reset-x-bad check-targets-lane check-targets-top check-targets-bad \
   flat-timing flat-timing-bad
 
+# A level's sign-off never stops its branch: its exit status goes to
+# build/logs/signoff_LEVEL.status, and the signoff target reads all four.
+SIGNOFF_LEVELS := lea_lane lea_top lea_lane_b lea_top_b
+
+define signoff_level
+	@mkdir -p build/logs; rm -f build/logs/signoff_$(1).status; echo "signoff: $(1)"; \
+	signoff run $(SIGNOFF_FLAGS) signoff/$(1).toml > build/logs/signoff_$(1).log 2>&1; \
+	echo $$? > build/logs/signoff_$(1).status; tail -1 build/logs/signoff_$(1).log
+endef
+
 signoff:
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/logs/signoff_$(level).status)
 	$(MAKE) --no-print-directory lane-final lane-views
+	$(MAKE) --no-print-directory top-clock-tree
+	@status=0; \
+	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b || status=1; \
+	$(MAKE) --no-print-directory -k own-scripts b-own-scripts || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  test "$$(cat build/logs/signoff_$$level.status 2>/dev/null)" = 0 || { echo "$$level: sign-off failed or did not run"; status=1; }; \
+	done; exit $$status
+
+signoff-a:
 	$(MAKE) --no-print-directory top-final
+	$(call signoff_level,lea_lane)
+	$(call signoff_level,lea_top)
+
+signoff-b:
 	$(MAKE) --no-print-directory b-lane-final b-lane-views
 	$(MAKE) --no-print-directory b-top-final
-	@status=0; \
-	for level in lea_lane lea_top lea_lane_b lea_top_b; do signoff run signoff/$$level.toml || status=1; done; \
-	$(MAKE) --no-print-directory -k own-scripts b-own-scripts || status=1; \
-	exit $$status
+	$(call signoff_level,lea_lane_b)
+	$(call signoff_level,lea_top_b)
 
 # Revision B's own checks: pins against A at both levels, B's top's global
 # route against the overflow gate, and B's targets.
@@ -650,10 +680,10 @@ handoff-bad: $(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_lane/lea_lane.gds $(H
 # REVISION B
 # Revision B lays out revision A's netlists of record in the lower outline of
 # flow/revision_b.tcl. Its own floorplan and global placement take every pin
-# from A's final database, and from detailed placement on it runs A's stage
-# scripts in its own folders. A's netlists and final databases are named by
-# absolute path, so that make takes them as they stand and does not reach A's
-# stages behind them.
+# from A's database (the partition's final one, the top's from its clock
+# stage), and from detailed placement on it runs A's stage scripts in its own
+# folders. A's netlists and databases are named by absolute path, so that make
+# takes them as they stand and does not reach A's stages behind them.
 LANE_B := build/lea_lane_b
 TOP_B := build/lea_top_b
 PLAN_B := build/revision_b/plan.txt
@@ -662,6 +692,11 @@ A_LANE_NETLIST := $(CURDIR)/$(LANE)/results/3_scan.v
 A_LANE_RECORD := $(CURDIR)/$(LANE)/final.odb
 A_TOP_NETLIST := $(CURDIR)/$(TOP)/results/5_scan.v
 A_TOP_RECORD := $(CURDIR)/$(TOP)/final.odb
+# B's plan and top floorplan read A's top as its clock stage left it, beside
+# the netlist of record that the stage writes. Its outline, partitions and
+# pins stand there as in the final database, which the pin check compares, so
+# B's branch runs beside the rest of A's top.
+A_TOP_OUTLINE := $(CURDIR)/$(TOP)/results/5_clock_tree.odb
 
 .PHONY: b-plan b-lane-floorplan b-lane-global-place b-lane-place b-lane-clock-tree b-lane-route b-lane-final b-lane-views \
   b-lane-early-views b-top-floorplan b-top-global-place b-top-place b-top-clock-tree b-top-route b-top-final \
@@ -669,9 +704,9 @@ A_TOP_RECORD := $(CURDIR)/$(TOP)/final.odb
 
 # PLAN
 $(PLAN_B): flow/revision_b.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.tcl $(COMMON) \
-  $(A_LANE_NETLIST) $(A_LANE_RECORD) $(A_TOP_NETLIST) $(A_TOP_RECORD)
+  $(A_LANE_NETLIST) $(A_LANE_RECORD) $(A_TOP_NETLIST) $(A_TOP_OUTLINE)
 	@mkdir -p $(@D)
-	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_RECORD) TOP_NETLIST=$(A_TOP_NETLIST) TOP_DATABASE=$(A_TOP_RECORD) \
+	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_RECORD) TOP_NETLIST=$(A_TOP_NETLIST) TOP_DATABASE=$(A_TOP_OUTLINE) \
 	  $(OPENROAD) flow/revision_b.tcl > $(@D)/plan.log 2>&1 || { tail -5 $(@D)/plan.log; exit 1; }
 	@grep '^Revision B:' $(@D)/plan.log > $@
 	@grep -E '^Revision B: (basis|[a-z_]*fraction_given_up_pct|lane_core_rows|die_rows|[a-z_]*die_height_um|[a-z_]*die_area_um2) ' $@
@@ -779,13 +814,13 @@ b-lane-early-views: $(addprefix $(LANE_B_EARLY)/,$(notdir $(LANE_B_VIEWS)))
 B_VIEWS ?= $(LANE_B)/views
 B_VIEW_FILES := $(addprefix $(B_VIEWS)/,$(notdir $(LANE_B_VIEWS)))
 
-$(TOP_B)/stamps/floorplan: $(PLAN_B) $(A_TOP_NETLIST) $(A_TOP_RECORD) $(B_VIEW_FILES) flow/revision_b/lea_top/floorplan.tcl \
+$(TOP_B)/stamps/floorplan: $(PLAN_B) $(A_TOP_NETLIST) $(A_TOP_OUTLINE) $(B_VIEW_FILES) flow/revision_b/lea_top/floorplan.tcl \
   $(B_OUTLINE) $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/2_floorplan.odb: $(TOP_B)/stamps/floorplan
 	$(call run,$(TOP_B),flow/revision_b/lea_top/floorplan.tcl,floorplan,VIEWS_DIR=$(B_VIEWS) PLAN=$(PLAN_B) \
-	  NETLIST=$(A_TOP_NETLIST) RECORD=$(A_TOP_RECORD))
+	  NETLIST=$(A_TOP_NETLIST) RECORD=$(A_TOP_OUTLINE))
 
 $(TOP_B)/stamps/global_place: $(TOP_B)/results/2_floorplan.odb flow/revision_b/lea_top/global_place.tcl $(TOP_STAGE) FORCE
 	$(call stamp)

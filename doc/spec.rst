@@ -820,8 +820,9 @@ figures below were derived on run T15's. B runs no synthesis,
 no scan swap and no stitching, and its flow keeps the chains of these
 netlists. B's final netlists, with their own clock trees and repair buffers,
 are proved equivalent to A's netlists of record. The figures below come from
-``flow/revision_b.tcl``, which reads those netlists and A's final databases and
-prints each figure on a ``Revision B:`` line.
+``flow/revision_b.tcl``, which reads those netlists, A's final partition and
+A's top as its clock stage left it (outline, partitions and pins as in its
+final database), and prints each figure on a ``Revision B:`` line.
 
 The partition's netlist of record holds 3,618.8 um2 of cells without taps, the
 figure that the floorplan check gives for run L10. At 55% the height formula
@@ -1040,10 +1041,12 @@ scripts in its own folders.
      - A's ``views.tcl``
      - none
 
-Each floorplan reads its level's netlist of record and A's final database of
-that level. It takes its rows from the plan, places the macros or partitions
+Each floorplan reads its level's netlist of record and A's database of that
+level: the partition's final one, and the top's from the clock stage that
+writes its netlist of record, so that B's branch runs beside the rest of A's
+top. It takes its rows from the plan, places the macros or partitions
 by A's rules and stops if one does not come out at A's x, builds A's power
-grid, and copies every signal pin from A's final database with its layer and
+grid, and copies every signal pin from that database with its layer and
 shape, north pins moved down with the edge. A's floorplan scripts run from the
 synthesized netlist to the database in one piece and have no part that can be
 sourced alone, so B's floorplans repeat A's commands for the macros, the

@@ -334,6 +334,8 @@ foreach net {VDD VSS} x0 {11.0 36.0} y0 {15.3 40.3} {
 }
 
 # TOP CELLS
+# The top's database is the one from A's clock stage, which writes the netlist
+# of record; its cells include the clock tree and placement's repair buffers.
 set top_cells [netlist_area $top_db $::env(TOP_NETLIST)]
 set final_cells 0.0
 foreach inst [$top getInsts] {
@@ -345,7 +347,7 @@ set width [um [$top_die dx]]
 set strip_area_a [expr {$width * ($top_height_a - $lane_top_a)}]
 set strip_area [expr {$width * ($top_height - $lane_top)}]
 figure top_cell_area_um2 [format %.1f $top_cells]
-figure top_final_cell_area_um2 [format %.1f $final_cells]
+figure top_clock_stage_cell_area_um2 [format %.1f $final_cells]
 figure strip_area_a_um2 [format %.1f $strip_area_a]
 figure strip_area_um2 [format %.1f $strip_area]
 figure strip_density_a_pct [format %.1f [expr {100 * $final_cells / $strip_area_a}]]
