@@ -955,12 +955,13 @@ b-top-overflow: $(CURDIR)/$(B_ROUTE_LOG)
 	test -n "$$overflow" || { echo "Error: $(B_ROUTE_LOG) holds no congestion report"; exit 1; }; \
 	echo "Check overflow: $$overflow after global routing in $(B_ROUTE_LOG)"; test "$$overflow" -eq 0
 
-# The gate must refuse A's top of record, which ended global routing with 901 overflows (run T18).
+# The gate must refuse A's top, whose first global route has ended with
+# overflows in every run so far (865 in run T22).
 b-top-overflow-bad: $(CURDIR)/$(TOP)/logs/global_route.log
 	@mkdir -p $(B_PINS)
 	@if $(MAKE) --no-print-directory b-top-overflow B_ROUTE_LOG=$(TOP)/logs/global_route.log > $(B_PINS)/overflow_bad.log 2>&1; then \
 	  echo "the overflow gate passed A's top"; exit 1; fi
-	@grep -q '^Check overflow: 901 after global routing' $(B_PINS)/overflow_bad.log || \
+	@grep -q '^Check overflow: [1-9][0-9]* after global routing' $(B_PINS)/overflow_bad.log || \
 	  { echo "the overflow gate failed for another reason"; cat $(B_PINS)/overflow_bad.log; exit 1; }
 	@grep '^Check overflow' $(B_PINS)/overflow_bad.log
 
