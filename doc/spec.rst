@@ -1201,15 +1201,6 @@ west margin into one group. That is the likely cause of the 299.6 ps of
 clock slew on 80 register port loads of revision B's run TB2, whose database
 was not kept to check it.
 
-A buffer of an upper level of the tree that drives registers directly is a
-leaf for this rule, and the builder's dummy loads are not counted as its
-registers. Where none of a leaf's registers is within 30 um, the leaf and its
-dummy loads move to the centre of the first box, and the other boxes get new
-buffers. Revision B's run TB10 had a buffer of the third level 100 um from all
-five of its registers in the root's low queue, with 123 ps of clock slew at
-TT. On TB10's placed database this rule moved 4 such leaves, added 71 buffers
-(52 before), and the latest group before balancing came 20.6 ps earlier.
-
 Balance
 ~~~~~~~
 

@@ -82,7 +82,7 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 # delay goes in front of, and regions maps each group to its region. The
 # first pass stops short of the target, since a buffer's delay is only known
 # once some are in.
-proc balance_clock_groups {measure points regions prefix step} {
+proc balance_clock_groups {measure points regions prefix step {floor 0}} {
   set added 0
   set groups [{*}$measure]
   set natural {}
@@ -92,7 +92,7 @@ proc balance_clock_groups {measure points regions prefix step} {
     if {$buffers == 0} { lappend natural $arrival }
   }
   if {![llength $natural]} { set natural [dict values $groups] }
-  set target [tcl::mathfunc::max {*}$natural]
+  set target [tcl::mathfunc::max $floor {*}$natural]
   foreach pass {1 2 3 4} share {0.8 1.0 1.0 1.0} {
     set members {}
     dict for {key region} $regions {
@@ -132,8 +132,10 @@ proc balance_clock_groups {measure points regions prefix step} {
       if {$count >= 2} { lappend moved [expr {([dict get $after $key] - [dict get $groups $key]) / $count}] }
     }
     # The median, since a buffer that legalization put far from its pin
-    # moves its own group by more.
-    if {[llength $moved]} {
+    # moves its own group by more. A late pass moves few groups by two
+    # buffers or more, and one such group, 30 ps a buffer, once set the
+    # step for every later pass, so fewer than five keep the step as it is.
+    if {[llength $moved] >= 5} {
       set step [lindex [lsort -real $moved] [expr {[llength $moved] / 2}]]
     }
     set values [dict values $after]
@@ -141,7 +143,7 @@ proc balance_clock_groups {measure points regions prefix step} {
       $pass $target $added [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $step]
     set groups $after
   }
-  return [list $added $step $groups]
+  return [list $added $step $groups $target]
 }
 
 # The delay buffers in a row in front of an input pin.

@@ -171,10 +171,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 # (82.6 ps at TT), so they are grouped in boxes no wider and no taller than
 # the reach, since the register port's registers stand in a column in the west
 # margin, and a group holds at most a cluster's count of registers.
-# A buffer of an upper level that drives registers directly is a leaf too: in
-# B's run TB10 one such buffer stood 100 um from all of its registers (123 ps
-# of clock slew at TT). Where none of a leaf's registers is within reach, the
-# leaf and its dummy loads move to the first group instead.
 set leaf_reach 30.0
 
 # Items sorted on one coordinate, cut wherever the span from a run's first
@@ -197,34 +193,21 @@ proc split_span {items index reach} {
 
 set reach [ord::microns_to_dbu $leaf_reach]
 set split_leaves 0
-set moved_leaves 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver NULL
   set sinks {}
-  set dummies {}
-  set upper 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match clkload* [$inst getName]]} {
-      lappend dummies $inst
-    } elseif {[$master isBlock] || [regexp {^(BUF|HB|INV)} [$master getName]]} {
-      set upper 1
-    } else {
-      lappend sinks $iterm
-    }
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend sinks $iterm }
   }
-  if {$driver eq "NULL" || $upper || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  if {$driver eq "NULL" || ![string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
   lassign [[$driver getInst] getLocation] x y
   set far {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] sink_x sink_y
     if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} { lappend far [list $sink_x $sink_y $iterm] }
   }
-  if {[llength $far] == 0} continue
+  if {[llength $far] == 0 || [llength $far] == [llength $sinks]} continue
 
   set groups {}
   foreach column [split_span [lsort -integer -index 0 $far] 0 $reach] {
@@ -238,27 +221,7 @@ foreach net [$block getNets] {
 
   set leaf [$driver getInst]
   set input_net [[$leaf findITerm A] getNet]
-  set move_leaf [expr {[llength $far] == [llength $sinks]}]
   foreach group $groups {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $group {
-      lassign [[$iterm getInst] getLocation] sink_x sink_y
-      set sum_x [expr {$sum_x + $sink_x}]
-      set sum_y [expr {$sum_y + $sink_y}]
-    }
-    set centre_x [expr {$sum_x / [llength $group]}]
-    set centre_y [expr {$sum_y / [llength $group]}]
-    if {$move_leaf} {
-      foreach inst [list $leaf {*}$dummies] {
-        $inst setLocation $centre_x $centre_y
-        $inst setPlacementStatus PLACED
-      }
-      incr moved_leaves
-      set move_leaf 0
-      continue
-    }
-
     # A netlist of record that went through this stage already holds such names.
     set name "clk_far_[incr split_leaves]"
     while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
@@ -269,15 +232,19 @@ foreach net [$block getNets] {
     $far_net setSigType CLOCK
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm Y] connect $far_net
+    set sum_x 0
+    set sum_y 0
     foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      set sum_x [expr {$sum_x + $sink_x}]
+      set sum_y [expr {$sum_y + $sink_y}]
       $iterm disconnect
       $iterm connect $far_net
     }
-    $buffer setLocation $centre_x $centre_y
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
   }
 }
-puts "Clock: $moved_leaves leaf buffers moved to their registers, over $leaf_reach um away"
 puts "Clock: $split_leaves leaf buffers added for registers over $leaf_reach um from their leaf buffer"
 
 # The trunk and the trees are legalized once, so that every later
@@ -317,16 +284,19 @@ proc spread {groups} {
 lassign [clock_points] points regions
 set groups [placed_groups]
 puts "Clock: [dict size $groups] groups from [spread $groups] at the slow corner before balancing"
-lassign [balance_clock_groups placed_groups $points $regions clk_delay $delay_step] added step groups
+lassign [balance_clock_groups placed_groups $points $regions clk_delay $delay_step] added step groups target
 
 # The delay buffers scale less between corners than the partitions' trees,
 # so a top balanced at SS runs early at FF, and the partitions' north inputs
 # lose hold. The top's groups are balanced once more to a target later than
-# the partitions' registers at SS by what brings them level at FF.
+# the partitions' registers at SS by what brings them level at FF. A group
+# with no delay buffer can end the first balance earlier than it started, once
+# its neighbours have their buffers (10 ps for the readout's gates in one
+# trial), so the second balance never aims below the first one's target.
 estimate_parasitics -placement
 set ::partition_bias [partition_bias $fast_delay_ratio]
 if {$::partition_bias > 0} {
-  lassign [balance_clock_groups placed_groups $points $regions clk_delay_fast $step] more step groups
+  lassign [balance_clock_groups placed_groups $points $regions clk_delay_fast $step $target] more step groups
   incr added $more
 }
 set groups [placed_groups]
