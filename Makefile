@@ -496,20 +496,22 @@ flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_p
 # Every level from the committed files to GDS, the sign-off command at each
 # level, then the own scripts. It takes hours and runs outside CI. A's
 # partition comes first and A's top follows to its clock stage, which writes
-# the top's netlist of record. A's top and revision B then run side by side,
-# at most two stages of $(NUM_CORES) threads at a time, and each level is
-# signed off as soon as it is built, the partition before its top, whose
-# levels check reads the partition's verdict. A level that fails sign-off
-# does not stop the rest, and the run fails at the end. Each level's sign-off
-# log is in build/logs/signoff_LEVEL.log; SIGNOFF_FLAGS=--release applies the
-# release bars.
-.PHONY: signoff signoff-a signoff-b own-scripts b-own-scripts
+# the top's netlist of record. From there revision A and revision B run side
+# by side, at most three jobs at a time: a flow stage of each revision, and a
+# sign-off run. A partition is signed off while its top is built, and a top
+# after its partition, since its levels check reads the partition's verdict.
+# Each revision's own scripts follow its top's sign-off. A level that fails
+# sign-off does not stop the rest, and the run fails at the end. Each level's
+# sign-off log is build/logs/signoff_LEVEL.log; SIGNOFF_FLAGS=--release
+# applies the release bars.
+.PHONY: signoff signoff-a signoff-b own-scripts b-own-scripts a-top-built b-lane-built b-top-built \
+  $(addprefix signoff-,lea_lane lea_top lea_lane_b lea_top_b)
 SIGNOFF_FLAGS ?=
 
 own-scripts: scan-lane scan-lane-bad scan-top reset-x reset-x-bad check-targets-lane check-targets-top check-targets-bad \
   flat-timing flat-timing-bad
 
-# A level's sign-off never stops its branch: its exit status goes to
+# A level's sign-off never stops the run: its exit status goes to
 # build/logs/signoff_LEVEL.status, and the signoff target reads all four.
 SIGNOFF_LEVELS := lea_lane lea_top lea_lane_b lea_top_b
 
@@ -520,26 +522,46 @@ define signoff_level
 endef
 
 signoff:
-	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/logs/signoff_$(level).status)
+	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/logs/signoff_$(level).status) build/logs/own_scripts_*.status
 	$(MAKE) --no-print-directory lane-final lane-views
 	$(MAKE) --no-print-directory top-clock-tree
 	@status=0; \
-	$(MAKE) --no-print-directory -j2 -k signoff-a signoff-b || status=1; \
-	$(MAKE) --no-print-directory -k own-scripts b-own-scripts || status=1; \
+	$(MAKE) --no-print-directory -j3 -k signoff-a signoff-b || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  test "$$(cat build/logs/signoff_$$level.status 2>/dev/null)" = 0 || { echo "$$level: sign-off failed or did not run"; status=1; }; \
+	done; \
+	for revision in a b; do \
+	  test "$$(cat build/logs/own_scripts_$$revision.status 2>/dev/null)" = 0 || { echo "own scripts of revision $$revision failed or did not run"; status=1; }; \
 	done; exit $$status
 
-signoff-a:
+a-top-built:
 	$(MAKE) --no-print-directory top-final
+
+b-lane-built:
+	$(MAKE) --no-print-directory b-lane-final b-lane-views
+
+b-top-built: b-lane-built
+	$(MAKE) --no-print-directory b-top-final
+
+signoff-lea_lane:
 	$(call signoff_level,lea_lane)
+
+signoff-lea_top: signoff-lea_lane a-top-built
 	$(call signoff_level,lea_top)
 
-signoff-b:
-	$(MAKE) --no-print-directory b-lane-final b-lane-views
-	$(MAKE) --no-print-directory b-top-final
+signoff-lea_lane_b: b-lane-built
 	$(call signoff_level,lea_lane_b)
+
+signoff-lea_top_b: signoff-lea_lane_b b-top-built
 	$(call signoff_level,lea_top_b)
+
+signoff-a: signoff-lea_top
+	@$(MAKE) --no-print-directory -k own-scripts > build/logs/own_scripts_a.log 2>&1; echo $$? > build/logs/own_scripts_a.status; \
+	grep -E '^(Error|Check|Target|Timing|Miss|Scan|make)' build/logs/own_scripts_a.log | head -40
+
+signoff-b: signoff-lea_top_b
+	@$(MAKE) --no-print-directory -k b-own-scripts > build/logs/own_scripts_b.log 2>&1; echo $$? > build/logs/own_scripts_b.status; \
+	grep -E '^(Error|Check|Target|Timing|Miss|Scan|make)' build/logs/own_scripts_b.log | head -40
 
 # Revision B's own checks: pins against A at both levels, B's top's global
 # route against the overflow gate, and B's targets.

@@ -614,3 +614,66 @@ budget on the scan inputs::
    * - delay buffers for hold
      - 1,894
      - 1,899
+
+Trial C1: far leaves of the upper levels (clock stage only)
+-----------------------------------------------------------
+
+TB10's clock slew sits on the leaves of ``u_root/u_low_queue/head_gclk``.
+CTS left a third-level buffer of that gate's tree, with its dummy load, at
+x = 455 um, while its five registers stand at x = 360 um. The far-register
+rule of the top's clock stage (``flow/lea_top/clock_tree.tcl``, far leaves)
+only looks at buffers named ``clkbuf_leaf_*`` and skips a leaf whose
+registers are all far, so it never saw that net. A check over TB10's clock
+stage database found two such nets of that gate, 104 and 102 um from all of
+their registers::
+
+  clkbuf_3_7__f_u_err_merge\/u_root\/u_low_queue\/head_gclk   sinks  7 far  7 worst 104.3 um
+  clkbuf_3_6__f_u_err_merge\/u_root\/u_low_queue\/head_gclk   sinks  5 far  5 worst 101.8 um
+
+We extended the rule to every tree buffer that drives registers directly,
+left the dummy loads out of the count, and moved a leaf with all of its
+registers out of reach to the first group. The clock stage alone was run on
+TB10's placed database (4 threads) and on the placed database of A's top as
+``make`` builds it now (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - B, rule as built
+     - B, extended
+     - A, rule as built
+     - A, extended
+   * - leaves moved, buffers added
+     - 0, 52
+     - 4, 71
+     - 0, 36
+     - 3, 57
+   * - latest group before balancing (SS)
+     - 631.7 ps
+     - 611.1 ps
+     - 613.8 ps
+     - 604.9 ps
+   * - groups after balancing (SS)
+     - 632.7 to 650.9 ps
+     - 612.4 to 629.7 ps
+     - 617.6 to 636.6 ps
+     - 570.4 to 621.5 ps
+   * - delay buffers
+     - 510
+     - 422
+     - 496
+     - 295
+
+On B every far leaf came within 30.2 um of its registers. On A the readout's
+clock gates, the latest groups with no delay buffer, came 10 ps earlier in
+the first pass once their neighbours had their buffers. The balance kept
+aiming at their old arrival, one group that moved 30 ps a buffer set the
+step for the later passes, and the second balance, which aims at the latest
+group without delay buffers, took its target down to 590.4 ps and removed
+buffers. With those two faults fixed the spread was still 573.9 to 636.8 ps,
+so the extended rule was taken back, and B's clock slew stays open. The two
+fixes stayed in: a pass with fewer than five groups moved by two buffers or
+more keeps the step, and the second balance never aims below the first one's
+target. On A's placed database the clock stage then printed the same lines
+as before them. No run was routed.
