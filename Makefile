@@ -502,8 +502,9 @@ flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_p
 # after its partition, since its levels check reads the partition's verdict.
 # Each revision's own scripts follow its top's sign-off. A level that fails
 # sign-off does not stop the rest, and the run fails at the end. Each level's
-# sign-off log is build/logs/signoff_LEVEL.log; SIGNOFF_FLAGS=--release
-# applies the release bars.
+# sign-off log is build/logs/signoff_LEVEL.log. SIGNOFF_FLAGS=--record
+# writes each level's figures to runs/signoff.csv, which the release bars
+# (release-LEVEL, below) compare with.
 .PHONY: signoff signoff-a signoff-b own-scripts b-own-scripts a-top-built b-lane-built b-top-built \
   $(addprefix signoff-,lea_lane lea_top lea_lane_b lea_top_b)
 SIGNOFF_FLAGS ?=
@@ -562,6 +563,19 @@ signoff-a: signoff-lea_top
 signoff-b: signoff-lea_top_b
 	@$(MAKE) --no-print-directory -k b-own-scripts > build/logs/own_scripts_b.log 2>&1; echo $$? > build/logs/own_scripts_b.status; \
 	grep -E '^(Error|Check|Target|Timing|Miss|Scan|make)' build/logs/own_scripts_b.log | head -40
+
+# RELEASE BARS
+# A level under the release bars, in build/release/LEVEL, after its record
+# has been written (make signoff SIGNOFF_FLAGS=--record): a release compares
+# its figures with runs/signoff.csv, and any item left open fails.
+RELEASE_LEVELS := $(addprefix release-,$(SIGNOFF_LEVELS))
+.PHONY: $(RELEASE_LEVELS)
+
+$(RELEASE_LEVELS): release-%:
+	@mkdir -p build/logs
+	@echo "release: $*"
+	@signoff run --release --out build/release/$* signoff/$*.toml > build/logs/release_$*.log 2>&1; status=$$?; \
+	tail -1 build/logs/release_$*.log; exit $$status
 
 # Revision B's own checks: pins against A at both levels, B's top's global
 # route against the overflow gate, and B's targets.
