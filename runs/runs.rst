@@ -708,9 +708,32 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,410
      - `revision_b`_
 
+   * - C1
+     - lea_top (A and B)
+     - clock stage only, trial: far leaves of the upper levels moved to their registers; taken back
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `revision_b`_
+
+   * - L15 (make signoff)
+     - lea_lane
+     - GDS, sign-off (SIGNOFF PASS), built by ``make signoff`` at f9815bc in a clean clone; final DEF equal to L15's
+     - +39.1 (sign-off)
+     - 0 (sign-off)
+     - +7.4 (sign-off)
+     - 
+     - 0 DRC (sign-off)
+     - 4,459
+     - `clean_run`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
 .. _top_route_a: top_route_a.rst
 .. _top_clock_a: top_clock_a.rst
 .. _revision_b: revision_b.rst
+.. _clean_run: clean_run.rst

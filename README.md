@@ -16,7 +16,9 @@ SIGNOFF PASS: the partition of run L15 and the top of run T26, each an ECO
 of the previous routed database, and flat timing over both levels passes
 in both modes at SS and FF. Revision A is still not signed off as the
 project defines it, because no `make signoff` from a clean checkout of one
-commit has been run on these scripts. Of revision B, the partition (run LB2) passes
+commit has yet finished on these scripts. One was started on commit f9815bc
+(`runs/clean_run.rst`): its partition came out byte for byte as L15 and says
+SIGNOFF PASS, and its top was still being routed when this commit landed. Of revision B, the partition (run LB2) passes
 sign-off, also under the release bars, and the top (run TB10) misses setup
 by 37.5 ps on one merge link and clock slew on 12 pins.
 
@@ -71,14 +73,14 @@ Closed:
 - top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (run E11); T26 says SIGNOFF PASS: setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
 - revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB10), with no pin over the slew limit, hold met at SS and FF, port skew met, its pins as revision A's and its target check passing
-- own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks
+- own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- no `make signoff` from a clean checkout has been run on these scripts. The records were built stage by stage, and `make` would build revision A's top again from its floorplan on L15's views, which differ from L14's by about 0.6 ps.
+- no `make signoff` from a clean checkout has finished on these scripts. The records were built stage by stage, and `make` builds revision A's top again from its floorplan on L15's views. The run on f9815bc rebuilt the partition as L15 (SIGNOFF PASS); its top had reached detailed routing, at -4.0 ps of setup on the last global routes, when this commit landed, and revision B's branch of it was in B's partition.
 - flat timing passes on L15 and T26 only because the top's ECO moved the head registers behind `cap_tready` 18 ps later: the flat session counts the partitions' registers in the mean clock arrival, and they come about 7 ps later than the partition's views say. Writing the views with the top's clock slew and the partition's derates allowed for is the fix at the cause, and rebuilds the top from its floorplan.
 - the partition's Liberty views set the partition's own 5% derates aside (`write_timing_model`) and are written with no slew at the clock pin, where the top brings about 40 ps. At FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider; writing the views with the top's clock slew and the derates allowed for is the fix at the cause, and rebuilds the top from its floorplan. The block's views for chip integration are written the same way.
-- revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, which spans 230 um of B's strip. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
+- revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
 - the ECO stages of both levels route only the nets that they touch, and the router leaves findings between the wires that it reads back (160 on E10, 42 on E11), which sign-off's DRC deck and LVS trace pass.
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
