@@ -9,13 +9,14 @@ run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
 from. The partition of record is now run L15, which has L12's layout with
 some cells of other threshold voltages and one buffer that splits a long
-branch (the ECO run E10), and the top of record is run T26, T25 with two
-head gates moved later by its ECO (run E11). T25 kept T17's pins and clock trunk and added rows of cells in the south
+branch (the ECO run E10), and the top of record is run T27, built with the
+partition by one ``make signoff`` from a clean clone of commit f9815bc. T27
+kept T17's pins and clock trunk and added rows of cells in the south
 margin under the partitions, each south pin's buffer standing in them. Their
 clock and timing figures are in their run records and in the last section,
 and the other tables have not been read again on them. Both levels of
-revision A say SIGNOFF PASS, but no build of the whole design from a clean
-checkout has been signed off, and the last section lists what stays open.
+revision A say SIGNOFF PASS in that run, also under the release bars, and
+the last section lists what stays open.
 
 Outline
 -------
@@ -773,6 +774,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing on T26 with L15 passes setup and hold in both modes at SS and
+Flat timing on T27 with L15 passes setup and hold in both modes at SS and
 FF, so the chains are timed to shift at 100 MHz. Both levels of revision A
-say SIGNOFF PASS (L15 and T26).
+say SIGNOFF PASS (L15 and T27).

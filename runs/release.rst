@@ -14,6 +14,14 @@ on the databases of record of every level of both revisions.
      - verdict
      - what fails
    * - lea_lane
+     - L15, ``make signoff`` at f9815bc
+     - SIGNOFF PASS, 28 checks passed (lock not applicable in the clone)
+     - nothing
+   * - lea_top
+     - T27, ``make signoff`` at f9815bc
+     - SIGNOFF PASS, 29 checks passed (lock not applicable in the clone)
+     - nothing
+   * - lea_lane
      - L15
      - SIGNOFF PASS, 29 checks passed
      - nothing
@@ -53,6 +61,7 @@ on the databases of record of every level of both revisions.
 
 The lines of the top runs, in the order of the table::
 
+    SIGNOFF PASS lea_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
     SIGNOFF PASS lea_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF FAIL lea_top (not signed off): 27 passed; failed: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults

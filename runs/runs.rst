@@ -730,6 +730,17 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 4,459
      - `clean_run`_
 
+   * - T27
+     - lea_top
+     - GDS, sign-off (SIGNOFF PASS), built by ``make signoff`` at f9815bc in a clean clone on L15's views; flat timing, scan shift and target checks met
+     - +7.2 (sign-off)
+     - 0 (sign-off)
+     - +3.6 (sign-off)
+     - 
+     - 0 DRC (sign-off)
+     - 8,840
+     - `clean_run`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -39,6 +39,8 @@ puts "Eco: [dict size $worst] nets with pins over $slew_target ps at SS"
 if {![llength $loads]} {
   foreach {from to} {7_vt.odb 8_eco.odb 7_vt.def 8_eco.def 7_vt.v 8_eco.v 6_route.spef 8_eco.spef} {
     file copy -force $level_dir/results/$from $level_dir/results/$to
+    # A copy keeps its source's date, which make would take as out of date.
+    file mtime $level_dir/results/$to [clock seconds]
   }
   exit
 }

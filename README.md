@@ -9,50 +9,43 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-![lea_top of revision A routed and filled, run T26](runs/top_final_a.png)
+![lea_top of revision A routed and filled, run T27](runs/top_final_a.png)
 
-This is release 1.1 (see Release below). Both levels of revision A say
-SIGNOFF PASS: the partition of run L15 and the top of run T26, each an ECO
-of the previous routed database, and flat timing over both levels passes
-in both modes at SS and FF. Revision A is still not signed off as the
-project defines it, because no `make signoff` from a clean checkout of one
-commit has yet finished on these scripts. One was started on commit f9815bc
-(`runs/clean_run.rst`): its partition came out byte for byte as L15 and says
-SIGNOFF PASS, and its top was still being routed when this commit landed. Of revision B, the partition (run LB2) passes
+This is release 1.2 (see Release below). Revision A is signed off: one
+`make signoff` from a clean clone of commit f9815bc built both of its levels
+from the committed files to GDS, and says SIGNOFF PASS at `lea_lane` and
+`lea_top`, with flat timing, scan shift, four-state and target scripts
+passing (`runs/clean_run.rst`). The partition came out byte for byte as
+L15, and the top as run T27. Of revision B, the partition (run LB2) passes
 sign-off, also under the release bars, and the top (run TB10) misses setup
-by 37.5 ps on one merge link and clock slew on 12 pins.
+by 37.5 ps on one merge link and clock slew on 12 pins. B's branch of the
+same run had reached B's top when this commit landed.
 
 ## Targets
 
-Figures come from the sign-off runs of record. L15 is L14, built by the
-stage scripts of commit aa97a9e, with the ECO stage of commit 0487a94 on
-its Vt database, signed off in the checkout of 0487a94. T25 was built by the
-top's route stage of commit 5af5291 on L14's views. T26 is T25 with the
-top's ECO stage of this commit (run E11), signed off with L15's views and
-the scan inputs' south budget. LB2 was built by the scripts of commit
-cbf402c and TB10 by the scripts of commit 88dea9b, each on the
-earlier stages of the runs named in `runs/runs.rst`. `make` would build
-revision A's top again from its floorplan, since L15's views differ from
-L14's by about 0.6 ps and the scan inputs' budget changed after T25, and
-that run has not been made.
+Revision A's figures come from `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit f9815bc (partition L15, top T27), and revision B's
+from the sign-off runs of record: LB2 was built by the scripts of commit
+cbf402c and TB10 by those of commit 88dea9b, each on the earlier stages of
+the runs named in `runs/runs.rst`.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L15); lea_top +11.2 ps (T26); flat +4.2 ps (L15 with T26) | lea_lane +81.7 ps (LB2); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10) |
-| hold at FF | closes | lea_lane +7.4 ps; lea_top +5.0 ps (T26); flat +1.7 ps, +8.6 ps in `shift` (L15 with T26) | lea_lane +6.5 ps; lea_top passes at FF and SS (TB10) |
+| clock period, WNS at SS | 888.8 ps | lea_lane +39.1 ps (L15); lea_top +7.2 ps (T27); flat +13.0 ps (L15 with T27) | lea_lane +81.7 ps (LB2); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10) |
+| hold at FF | closes | lea_lane +7.4 ps; lea_top +3.6 ps (T27); flat +3.6 ps, +8.6 ps in `shift` (L15 with T27) | lea_lane +6.5 ps; lea_top passes at FF and SS (TB10) |
 | cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same netlist, proved equivalent |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
 | partition utilization | 50% (A), 55% (B) | 49.91% (L15) | 54.94% (LB2) |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (T26) | 5.896 to 6.040 um (TB10) |
-| SLVT share | at most 25% of cells | lea_lane 0.82%; lea_top 3.71% | lea_lane 0.2%; lea_top 6.98% (TB10) |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T27) | 5.896 to 6.040 um (TB10) |
+| SLVT share | at most 25% of cells | lea_lane 0.82%; lea_top 3.81% (T27) | lea_lane 0.2%; lea_top 6.98% (TB10) |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 40.0 ps of the mean clock arrival at SS (T26, limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
-| slew | at most 320 ps | lea_lane 0 pins over, worst 290 ps (L15); lea_top 0 pins over, worst 297 ps (T26) | lea_lane passes; lea_top 0 pins over (TB10) |
-| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 56.5 ps | lea_lane 34.7 ps; lea_top 123.4 ps on 12 pins (TB10) |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% | lea_lane 0.33%; lea_top 1.87% |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 41.0 ps of the mean clock arrival at SS (T27, limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 290 ps (L15); lea_top 0 pins over, worst 299 ps (T27) | lea_lane passes; lea_top 0 pins over (TB10) |
+| clock slew | at most 60 ps at TT | lea_lane 34.0 ps; lea_top 51.4 ps (T27) | lea_lane 34.7 ps; lea_top 123.4 ps on 12 pins (TB10) |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.38%; lea_top 1.58% (T27) | lea_lane 0.33%; lea_top 1.87% |
 | DRC, LVS, routing | clean | clean at both levels | clean at both levels |
 | partition size | about 24,000 cells (plan) | 21,534 cells at `EB_ENTRIES` = 16 after synthesis, 30,667 placed with clock, hold and repair buffers (L15) | same netlist |
-| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 53,074 placed (T26) | same netlist |
+| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 55,210 placed (T27) | same netlist |
 
 Utilization, channels, SLVT share and the pin checks come from `make
 check-targets-*`, flat timing from `make flat-timing`, and the rest from
@@ -70,39 +63,42 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`), ending with an ECO stage that splits a detoured branch over the slew limit (run E10); L15 says SIGNOFF PASS, also under the release bars, and its target check passes (`runs/lane_route_a.rst`)
-- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (run E11); T26 says SIGNOFF PASS: setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`)
+- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27, and two on T26 in run E11); T27, built by `make signoff`, says SIGNOFF PASS: setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`, and its target check passes every target. The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`)
+- `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
 - revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB10), with no pin over the slew limit, hold met at SS and FF, port skew met, its pins as revision A's and its target check passing
-- own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on T21's netlist of record), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
+- own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on its clock stage's netlist of record, T27's in the run on f9815bc), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- no `make signoff` from a clean checkout has finished on these scripts. The records were built stage by stage, and `make` builds revision A's top again from its floorplan on L15's views. The run on f9815bc rebuilt the partition as L15 (SIGNOFF PASS); its top had reached detailed routing, at -4.0 ps of setup on the last global routes, when this commit landed, and revision B's branch of it was in B's partition.
-- flat timing passes on L15 and T26 only because the top's ECO moved the head registers behind `cap_tready` 18 ps later: the flat session counts the partitions' registers in the mean clock arrival, and they come about 7 ps later than the partition's views say. Writing the views with the top's clock slew and the partition's derates allowed for is the fix at the cause, and rebuilds the top from its floorplan.
-- the partition's Liberty views set the partition's own 5% derates aside (`write_timing_model`) and are written with no slew at the clock pin, where the top brings about 40 ps. At FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider; writing the views with the top's clock slew and the derates allowed for is the fix at the cause, and rebuilds the top from its floorplan. The block's views for chip integration are written the same way.
+- the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T27 (setup +13.0 ps, hold +3.6 ps), but the views are not fixed at the cause.
 - revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (865 and 854), and DR22 requires none before B's outline is handed off.
 - the ECO stages of both levels route only the nets that they touch, and the router leaves findings between the wires that it reads back (160 on E10, 42 on E11), which sign-off's DRC deck and LVS trace pass.
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is this commit's scripts with the databases of record named in
-the table. Against release 1.0 it adds the ECO stages of both levels, which
-made L15 from L14 and T26 from T25, and the south budget on the scan
-inputs. `signoff run --release` was run on the databases below
-(`runs/release.rst`). T26 and TB10 were signed off after those runs, and
-their own release runs have not been made: T26's recorded run says SIGNOFF
-PASS with 29 checks passed, and TB10's says SIGNOFF OPEN with `slack` and
-`clocks` open, which the release bars fail.
+Release 1.2 is commit f9815bc's scripts, with revision A as its `make
+signoff` built it and revision B's databases of record named in the table.
+Against release 1.1 it schedules `make signoff` by level, so that both
+revisions fit in one run, and fixes two faults of the top's clock balance
+that the clock-stage trial C1 found. `signoff run --release` (`make
+release-LEVEL`) was run on revision A's levels of that run, after their
+record, and earlier on B's databases (`runs/release.rst`). TB10 has had no
+release run of its own: its recorded run says SIGNOFF OPEN with `slack`
+and `clocks` open, which the release bars fail.
 
 | level | run | verdict | fails under the release bars |
 |---|---|---|---|
-| lea_lane | L15 | SIGNOFF PASS, 29 checks passed | none |
-| lea_top | T25 with L15 | SIGNOFF PASS, 30 checks passed | none |
+| lea_lane | L15, `make signoff` at f9815bc | SIGNOFF PASS, 28 checks passed | none |
+| lea_top | T27, `make signoff` at f9815bc | SIGNOFF PASS, 29 checks passed | none |
 | lea_lane, revision B | LB2 | SIGNOFF PASS, 30 checks passed | none |
 | lea_top, revision B | TB8 | SIGNOFF FAIL, 29 checks passed | slack, clocks |
+
+The lock check is not applicable in a clone outside the project's own
+folder, which is why revision A's runs count one check fewer than before.
 
 ## Hand-off
 
@@ -118,11 +114,11 @@ refuses a database or view that differs from the one sign-off judged.
 `make handoff REVISION=B` takes revision B's levels from `build/lea_lane_b`,
 `build/lea_top_b` and `signoff/lea_*_b.toml`. `make handoff-bad` shows the
 abstract check refusing a pin moved to another layer, and the hand-off
-refusing a GDS that sign-off did not judge. On L15 and T26 it built 31
-files (710 MB), and with `REVISION=B` on LB2 and TB10 31 files (684 MB),
-every handed-off database the one that sign-off judged. The verdicts it
-copies are those of the recorded runs: PASS for L15, T26 and LB2, and OPEN
-for TB10. The chip team's notes are in `doc/integration.rst`.
+refusing a GDS that sign-off did not judge. In the clone of the `make
+signoff` run at f9815bc it built 31 files (725 MB) from L15 and T27, and
+with `REVISION=B` on LB2 and TB10 31 files (684 MB), every handed-off
+database the one that sign-off judged. The verdicts it copies are those of
+the recorded runs: PASS for L15, T27 and LB2, and OPEN for TB10. The chip team's notes are in `doc/integration.rst`.
 
 ## Tools
 
