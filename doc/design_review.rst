@@ -241,7 +241,7 @@ in the last column.
        overflow. A's overflow is cleared first.
      - ``make b-top-overflow``, which fails on any overflow left in B's top
        global route and refuses A's T15 log (*open*: it fails on B's run
-       TB5 with 854 overflows, and A's T22 has 865)
+       TB5 with 854 overflows, and A's T27 has 845)
    * - DR23
      - "Shared in proportion" took the partitions' fraction from their die
        height and applied it to the strip's 24 um setting rather than its

@@ -65,7 +65,9 @@ own lines::
   Vt: hold pass 2, 4 endpoints under 5 ps at FF, 5 of 5 cells slower, worst hold 4.7 ps
   Eco: no clock group moved, database copied
 
-Unlike T25, detailed routing left setup 37 ps worse than the last global
+The first global route ended with 845 overflows (T22: 865), so DR22's gate
+would still refuse this outline's routing if it were B's. Unlike T25,
+detailed routing left setup 37 ps worse than the last global
 routes, and the Vt stage took it back by moving 45 cells to SLVT and hold
 by slowing 305 cells. No clock group behind an input port was left under
 20 ps of setup, so the ECO stage changed nothing. Sign-off::

@@ -736,7 +736,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - +7.2 (sign-off)
      - 0 (sign-off)
      - +3.6 (sign-off)
-     - 
+     - 845 (global route)
      - 0 DRC (sign-off)
      - 8,840
      - `clean_run`_
