@@ -18,8 +18,10 @@ from the committed files to GDS, and says SIGNOFF PASS at `lea_lane` and
 passing (`runs/clean_run.rst`). The partition came out byte for byte as
 L15, and the top as run T27. Of revision B, the partition (run LB2) passes
 sign-off, also under the release bars, and the top (run TB10) misses setup
-by 37.5 ps on one merge link and clock slew on 12 pins. B's branch of the
-same run had reached B's top when this commit landed.
+by 37.5 ps on one merge link and clock slew on 12 pins, so the design as
+a whole, which needs both revisions, is not signed off. B's branch of the
+same run rebuilt LB2 byte for byte and had reached B's top when this commit
+landed.
 
 ## Targets
 
