@@ -158,5 +158,11 @@ Vt stage's DEF is byte for byte LB2's, and its sign-off says::
 
   SIGNOFF PASS lea_lane_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
-B's top, laid out from T27's netlist of record, was still being built when
-this record was written, so revision B's top of record stays TB10.
+B's top, laid out from T27's netlist of record (run TB11), was still being
+built when this record was written, so revision B's top of record stays
+TB10. Its first global route ended with 736 overflows (TB10: 854), so
+DR22's gate still refuses it, and setup read -64.2 ps at SS after the clock
+balance on the global routes (TB10: -55.7 ps)::
+
+  Stage global_route: -41.7 ps worst setup slack, -656.3 ps total
+  Stage clock_balance: -64.2 ps worst setup slack, -1456.5 ps total
