@@ -178,7 +178,7 @@ module dec_8b10b (
 
     assign valid_minus[c] = six_minus && fit_minus;
     assign valid_plus[c] = six_plus && fit_plus;
-    assign k_code[c] = six_k28 || (k_x7 && four_alternate7);
+    assign k_code[c] = (six_k28 || (k_x7 && four_alternate7)) && (valid_minus[c] || valid_plus[c]);
     assign byte_value[c] = {(six_k28 && (six == 6'b110000)) ? y_k28_minus : y, x};
     assign ones = 4'(six_ones) + 4'(four_ones);
     assign more_ones[c] = ones > 4'd5;

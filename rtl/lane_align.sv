@@ -142,6 +142,8 @@ module lane_align (
   logic [3:0]  phase_mid;              // phase + 6, modulo 15
   logic [3:0]  word_count;
   logic        slip;
+  logic        slip_held;              // slip waiting for a valid word
+  logic        slip_take;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n || restart) begin
@@ -151,12 +153,25 @@ module lane_align (
     end
   end
 
+  // A slip moves the position in a cycle with a valid word, as at full duty,
+  // so the word after a gap is still aligned at the old position and counted
+  // as the word after the one judged.
+  assign slip_take = (slip || slip_held) && in_valid;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n || restart) begin
+      slip_held <= 1'b0;
+    end else begin
+      slip_held <= (slip || slip_held) && !in_valid;
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (!rst_n || restart) begin
       offset <= 20'd1;
       phase <= 4'd0;
       phase_mid <= 4'd6;
-    end else if (slip) begin
+    end else if (slip_take) begin
       offset <= {offset[18:0], offset[19]};
       if (offset[19]) begin
         phase <= (phase == 4'd14) ? 4'd0 : phase + 4'd1;
