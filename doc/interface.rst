@@ -63,7 +63,7 @@ Top ports
      - in
      - 8
      - clk_core
-     - the SerDes of lane ``k`` is locked
+     - the SerDes of lane ``k`` is locked, and words are ignored while it is low
    * - ``cap_tdata``
      - out
      - 256
@@ -315,7 +315,8 @@ reset does.
 Addresses are byte addresses of 32-bit registers, and the two low bits are
 ignored. Bit 15 selects the lane space, where bits 14 to 12 give the lane and
 bits 11 to 0 the offset. An address that maps no register reads 0 and ignores
-writes, and is acknowledged like any other.
+writes, and is acknowledged like any other. Bits above a register's fields
+read 0 and ignore writes.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -343,7 +344,7 @@ Top registers
      - ``CAP_TRIG_MASK``
      - RW
      - 0
-     - bits 7:0 lane events, bits 15:8 ``xtrig_in`` bits that fire the capture trigger
+     - bits 7:0 lane events and bits 15:8 ``xtrig_in`` bits, whose OR fires the capture trigger once on each rising edge
    * - 0x0010 + 4j
      - ``XTRIG_MAP[j]``
      - RW
@@ -414,7 +415,7 @@ Lane ``k`` is at 0x8000 + 0x1000 k. All counters are 32 bits, saturate at
      - ``CNT_CODE``
      - RO
      - 0
-     - characters with a code error, and 128b/150b blocks with a bad header
+     - characters with a code error, and 128b/150b blocks with a bad header after RS correction
    * - 0x014
      - ``CNT_DISP``
      - RO
@@ -585,6 +586,8 @@ Where requests meet
      - the window keeps the geometry latched at its trigger, and the new value applies from the next trigger
    * - ``LANE_CTRL`` line code change
      - alignment restarts at once, and words in the pipeline finish under the old code
+   * - ``LANE_CTRL`` bits 2 to 5 change
+     - dwords in the pipeline may be handled under the old or the new value. The dword LFSR and the block descrambler's history step while bit 2 is low, so the bit may change inside a frame
    * - capture write and readout on the SRAM port
      - readout has the port while the elastic buffer is less than half full; from half full a full entry is written ahead of the next read. Rows of a window not yet read are never written
    * - error log write and read

@@ -263,9 +263,11 @@ choices, which the RTL and the testbench should share.
 - The idle watermark must be the ``ts_low`` of the stage where a record takes
   its time. A later ``ts_low`` would be above a record still in the
   ``err_tag`` pipeline. The model has no such pipeline.
-- With ``LANE_CTRL`` bit 3 low the stripper keeps every dword and holds its
-  count at 0. What happens to a run in progress when the bit changes is not
-  specified, and the model holds the bit for a whole run.
+- With ``LANE_CTRL`` bit 3 low the stripper keeps every dword, and its hold
+  count still follows the rules (Merzig-LEA specification, section
+  Stripping). The model chooses the bit at reset and keeps it for a whole
+  run, so with the bit low the count changes nothing that the model checks,
+  and the model leaves it at 0.
 
 Left out
 --------

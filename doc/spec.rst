@@ -53,9 +53,9 @@ data and 26 to 29 parity.
 
 The 260 data bits are two blocks of 130 bits. Bits 1:0 of a block are its
 header and bits 129:2 its payload, dword 0 in payload bits 31:0. Header 01
-marks four data dwords, header 10 four primitive dwords, and 00 or 11 is a bad
-header. The dwords of a block with a bad header pass as data, and the block
-counts one code error.
+(bit 0 set, the first bit on the line) marks four data dwords, header 10
+(bit 1 set) four primitive dwords, and 00 or 11 is a bad header. The dwords
+of a block with a bad header pass as data, and the block counts one code error.
 
 The payload is scrambled by the self-synchronizing polynomial
 x^58 + x^39 + 1 over the payload bits in line order, headers skipped and
@@ -74,8 +74,8 @@ the state shifts left by one, and if the output bit is 1 the state is XORed
 with 0xA011. Output bit ``k`` (step ``k``, from 0) is XORed into bit ``k`` of
 the dword. Primitives and junk (data after a CONT) do not step the LFSR, a
 second SOF sets it to 0xFFFF again, and data outside a frame pass unchanged.
-Descrambling can be turned off
-(``LANE_CTRL`` bit 2), which also turns off the 128b/150b descrambler.
+Descrambling can be turned off (``LANE_CTRL`` bit 2), which also turns off the
+128b/150b descrambler, whose history still follows the line.
 
 Primitives
 ~~~~~~~~~~
@@ -184,32 +184,35 @@ Alignment
 ~~~~~~~~~
 
 ``lane_align`` keeps the previous word, so it sees a 40-bit window with the
-previous word in bits 19:0 and the newest in bits 39:20.
+previous word in bits 19:0 and the newest in bits 39:20. The previous word is
+cleared at a restart, so no word from before it can hold a comma or a header.
 
 In 8b/10b it searches a comma (0011111 or 1100000, in line order) at the 20
 start positions whose character ends in the newest word, bits 11 to 30, and
-the first comma in line order wins. The search result is registered, so the
-first comma sets the character phase for the first valid word that arrives two
-or more cycles after the word that holds it (at full duty, the second word
-after it). A comma at another phase moves the phase when two commas in a row
-show the same new phase; a comma at the current phase cancels the candidate.
-Running disparity restarts negative after every phase change. The aligned word is then the two characters
-that end in the newest word, so a character is decoded in the cycle after its
-last bit arrives, at any phase and duty. ``ALIGN`` bits 4:0 give the phase,
-0 to 9.
+the first comma in line order wins. The cleared previous word takes part as
+zeros, so a comma may begin up to two bits before the first word after a
+restart. The search result is registered, so the first comma sets the
+character phase for the first valid word that arrives two or more cycles after
+the word that holds it (at full duty, the second word after it). A comma at
+another phase moves the phase when two commas in a row show the same new
+phase; a comma at the current phase cancels the candidate. Running disparity
+restarts negative after every phase change. The aligned word is then the two
+characters that end in the newest word, so a character is decoded in the cycle
+after its last bit arrives, at any phase and duty. ``ALIGN`` bits 4:0 give the
+phase, 0 to 9.
 
 In 128b/150b the aligner hunts for the codeword boundary over 20 bit offsets
 and 15 word phases. A bad header at the candidate boundary slips it one bit
 later in the line. Eight codewords with good headers in a row give block lock;
 four codewords in a row with a bad header lose it and restart the hunt. A
 codeword is good when both block headers are, and it is judged at its word 6,
-where a slip also takes effect. A codeword goes to the decoder when lock holds
-at its word 0, so the codeword after the eighth good one is the first decoded
-and the four bad ones that lose lock are still decoded. The hunt starts at
-offset 0 of the first valid word after a restart, which is word 0 of the
-first candidate codeword. The previous word is cleared at a restart, so no
-word from before it can hold a comma or a header. ``ALIGN`` bits 8:5 count
-valid words modulo 15 from the restart, taken at word 0 of the codeword.
+where a slip also takes effect. Block lock judges the headers as received,
+before RS correction. A codeword goes to the decoder when lock holds at its
+word 0, so the codeword after the eighth good one is the first decoded and the
+four bad ones that lose lock are still decoded. The hunt starts at offset 0 of
+the first valid word after a restart, which is word 0 of the first candidate
+codeword. ``ALIGN`` bits 8:5 count valid words modulo 15 from the restart,
+taken at word 0 of the codeword.
 
 Alignment is lost when ``ser_lock`` falls, when the lane is disabled and when
 the line code changes. After a line code change the comma search waits 127
@@ -217,10 +220,11 @@ cycles, so the decoder's last blocks leave before the first 8b/10b dword.
 Frame state, junk state, the last primitive and the hold count are kept over a
 loss of alignment, and only a reset clears them.
 
-After alignment, characters before the first K character are dropped, and a
-dword cut short by a K character is dropped. The errors of a dropped character
-are counted but not tagged. A character with a code error decodes as a data
-byte whose value is not specified.
+After alignment and after every phase move, the dword in assembly and the
+characters before the next K character are dropped. A dword cut short by a K
+character is dropped too. The errors of a dropped character are counted but
+not tagged. A character with a code error decodes as a data byte whose value
+is not specified.
 
 Decoding and FEC
 ~~~~~~~~~~~~~~~~
@@ -313,18 +317,20 @@ occupancy proof (``make formal``) shows this at depths 4 and 16, with the
 readout grants and credits free.
 
 A trigger (the ``trig`` input) takes effect when capture is enabled and no
-window is filling or waiting. The row that the next entry goes to becomes the
-trigger row ``t``. With ``CAP_CFG`` giving ``Q`` rows after the trigger and a length of
-``W`` rows, the window is rows ``t+Q-W+1`` to ``t+Q``, modulo 256. It fills
-until row ``t+Q`` is complete and then waits for upload. Rows of a waiting
-window are protected. An entry whose row is protected is refused, its dwords
-counted in ``CNT_CAP_REFUSED``, and the next written row carries bit 28. A
-refused entry does not advance the write row. Each row is released when it has
-been read, and the next trigger is taken once the window's last row has been
-read. With ``W`` under 256, capture goes on in the free rows during the upload.
-With capture off, entries are dropped uncounted, and a filling window resumes
-when capture is turned on again. Rows never written since reset upload what the
-SRAM holds.
+window is filling or waiting. The row that the next entry goes to becomes
+the trigger row ``t``. With ``CAP_CFG`` giving ``Q`` rows after the trigger
+and a length of ``W`` rows, the window is rows ``t+Q-W+1`` to ``t+Q``,
+modulo 256. It fills until row ``t+Q`` is complete and then waits for
+upload. Rows of a waiting window are protected. An entry whose row is
+protected is refused, its dwords counted in ``CNT_CAP_REFUSED``, and the
+next written row carries bit 28. A refused entry does not advance the write
+row. Each row is released when it has been read, and the next trigger is
+taken once the window's last row has been read. With ``W`` under 256,
+capture goes on in the free rows during the upload. With capture off,
+entries are dropped uncounted, and a filling window resumes when capture is
+turned on again. A filling window ends only when it is complete or at a core
+reset. Disabling the lane or a fall of ``ser_lock`` keeps it. Rows never
+written since reset upload what the SRAM holds.
 
 Upload starts from the window's oldest row. The top grants a burst with
 ``cap_grant`` and then sends credits, at most 32; the partition reads one row a
@@ -338,11 +344,11 @@ Error tagging
 ~~~~~~~~~~~~~
 
 Error flags travel with their dwords to ``err_tag``: code and disparity counts
-for each dword, one code error on the first dword of a block with a bad
-header, and the codeword's FEC result on its first dword. A dword's class is
-the first of code, disparity, FEC uncorrectable and FEC corrected that it has.
-Its count is the number of erroneous characters, or of corrected symbols, or 1
-for an uncorrectable codeword.
+for each dword, one code error on the first dword of a block whose header is
+bad after RS correction, and the codeword's FEC result on its first dword. A
+dword's class is the first of code, disparity, FEC uncorrectable and FEC
+corrected that it has. Its count is the number of erroneous characters, or of
+corrected symbols, or 1 for an uncorrectable codeword.
 
 A record opens at an error and takes the timestamp (``ts_low`` when the dword
 reaches the tagging stage), frame number and dword offset of that dword. A
@@ -350,9 +356,10 @@ later dword adds its errors of the record's class to the count if it comes 16
 cycles or fewer after the previous error. The record closes at a count of 63,
 and a dword's excess opens a new record at that dword. It also closes at an
 error of another class, 16 quiet cycles after its last error, and at a
-timestamp boundary. The frame number counts SOFs modulo 512, and dwords before
-the first SOF are frame 0. The SOF dword has offset 0, and the offset counts
-every dword that enters the stripper, removed ones included.
+timestamp boundary. The frame number counts SOFs modulo 512. Dwords before the
+first SOF are frame 0, and the first dword after reset has offset 1. The SOF
+dword has offset 0, and the offset counts every dword that enters the
+stripper, removed ones included.
 
 A closed record goes to the log's write register and then to the 256x64 log.
 Log reads have the port. A record that finds the write register full is
@@ -505,12 +512,12 @@ that completes the erroneous character, to the edge that shows the event on
      - ``xtrig_out`` register in the east margin
 
 ``xtrig_out[j]`` pulses for one cycle on each rising edge of its mapped level,
-so a held ``xtrig_in`` bit or an error burst gives one pulse; ``TOP_CTRL`` bit
-0 bypasses that edge detect. This is 6 of the 8 cycles that the specification
-allows. Because the aligned
-word holds the two characters that end in the newest word, a character is
-checked in the cycle after its own last bit arrives, whichever phase and duty
-the lane has.
+so a held ``xtrig_in`` bit or an error burst gives one pulse. The capture
+trigger is the rising edge of the OR of the ``CAP_TRIG_MASK`` sources in the
+same way, and ``TOP_CTRL`` bit 0 fires it directly. The latency is 6 of the 8
+cycles that the specification allows. Because the aligned word holds the two
+characters that end in the newest word, a character is checked in the cycle
+after its own last bit arrives, whichever phase and duty the lane has.
 
 The sibling analyzer's ``xtrig_in`` is registered in the east margin beside
 its pins and takes one more hop, a register at x = 698 um midway to the

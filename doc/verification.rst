@@ -63,7 +63,7 @@ These checks are always on:
   after another one on the same lane continues that lane's event level and
   gives no pulse of its own.
 - Core reset: ``cap_tvalid``, ``err_tvalid`` and ``xtrig_out`` are low from
-  the fourth edge after ``rst_core_n`` falls until three edges after it rises.
+  the sixth edge after ``rst_core_n`` falls until three edges after it rises.
   These edge numbers and the minimum reset lengths are named constants of
   ``tb/lea_tb_pkg.sv`` (``OUTPUTS_LOW_EDGE``, ``OUTPUTS_RELEASE_EDGES``,
   ``CORE_RESET_CORE_CYCLES`` and the others), set from the interface note,
