@@ -17,7 +17,8 @@ TOP := build/lea_top
 
 .PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-global-route lane-route lane-eco lane-clock-reroute lane-final lane-views top-clock-tree \
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
-        cases model model-test scan-lane scan-lane-bad scan-top reset-x reset-x-bad \
+        cases model model-test scan-lane scan-lane-bad scan-top scan-final-lane scan-final-lane-bad scan-final-top \
+        scan-final-top-bad scan-final-lane-b scan-final-top-b reset-x reset-x-bad \
         signoff-function signoff-function-top signoff-function-lane signoff-early pictures b-top-picture ci ci-serial formal formal-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -341,6 +342,36 @@ scan-lane-bad: $(LANE)/results/3_global_place.odb
 scan-top: $(TOP)/results/5_clock_tree.odb $(LANE)/results/3_global_place.odb
 	tests/scan/run.sh lea_top
 
+# The handed-off netlists, written from each level's final database, with
+# the partition's final netlist inside the top.
+build/%/final.v: build/%/final.odb flow/final_netlist.tcl
+	@DATABASE=$< NETLIST=$@ $(OPENROAD) flow/final_netlist.tcl > $(@D)/logs/final_netlist.log 2>&1 \
+	  || { tail -5 $(@D)/logs/final_netlist.log; exit 1; }
+	@grep '^Netlist:' $(@D)/logs/final_netlist.log
+
+scan-final-lane: $(LANE)/final.v
+	tests/scan/run.sh --final lea_lane
+
+scan-final-top: $(TOP)/final.v $(LANE)/final.v
+	tests/scan/run.sh --final lea_top
+
+scan-final-lane-b: $(LANE_B)/final.v
+	tests/scan/run.sh --final --revision B lea_lane
+
+scan-final-top-b: $(TOP_B)/final.v $(LANE_B)/final.v
+	tests/scan/run.sh --final --revision B lea_top
+
+# The flush of a final netlist must name the swapped chains at both levels.
+scan-final-top-bad: $(TOP)/final.v
+
+scan-final-lane-bad scan-final-top-bad: scan-final-%-bad: $(LANE)/final.v
+	@mkdir -p build/scanshift/logs
+	@if tests/scan/run.sh --bad --final lea_$* > build/scanshift/logs/final_bad_$*.log 2>&1; then \
+	  echo "scan shift passed a swapped chain in the final netlist of lea_$*"; exit 1; fi
+	@grep -q 'shows scan_in\[' build/scanshift/logs/final_bad_$*.log || \
+	  { echo "scan shift of lea_$* failed for another reason"; tail build/scanshift/logs/final_bad_$*.log; exit 1; }
+	@grep -m1 'shows scan_in\[' build/scanshift/logs/final_bad_$*.log
+
 reset-x:
 	tests/reset_x/run.sh
 
@@ -509,8 +540,8 @@ flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_p
   $(addprefix signoff-,lea_lane lea_top lea_lane_b lea_top_b)
 SIGNOFF_FLAGS ?=
 
-own-scripts: scan-lane scan-lane-bad scan-top reset-x reset-x-bad check-targets-lane check-targets-top check-targets-bad \
-  flat-timing flat-timing-bad
+own-scripts: scan-final-lane scan-final-lane-bad scan-final-top scan-final-top-bad reset-x reset-x-bad check-targets-lane \
+  check-targets-top check-targets-bad flat-timing flat-timing-bad
 
 # A level's sign-off never stops the run: its exit status goes to
 # build/logs/signoff_LEVEL.status, and the signoff target reads all four.
@@ -579,7 +610,8 @@ $(RELEASE_LEVELS): release-%:
 
 # Revision B's own checks: pins against A at both levels, B's top's global
 # route against the overflow gate, and B's targets.
-b-own-scripts: b-check-pins b-check-pins-bad b-top-overflow b-top-overflow-bad check-targets-lane-b check-targets-top-b
+b-own-scripts: b-check-pins b-check-pins-bad b-top-overflow b-top-overflow-bad check-targets-lane-b check-targets-top-b \
+  scan-final-lane-b scan-final-top-b
 
 # HAND-OFF VIEWS
 # The views for chip integration, from one revision's final databases and
@@ -645,10 +677,13 @@ $(HANDOFF_LANE_LIBS): $(HANDOFF)/lea_lane/lea_lane_%.lib: $(HANDOFF_LANE)/views/
 $(HANDOFF_LANE_SPEF) &: $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(HANDOFF_LANE_NAME)/parasitics/$(corner).spef)
 	$(call handoff_spef,lea_lane,$(HANDOFF_LANE_NAME))
 
-$(HANDOFF)/lea_lane/lea_lane.v $(HANDOFF)/lea_lane/lea_lane_pins.csv &: $(HANDOFF_LANE)/final.odb $(HANDOFF)/lea_lane/lea_lane.lef \
-  flow/handoff/layout.tcl
+# The netlist is the one that make signoff's scan shift simulation flushed.
+$(HANDOFF)/lea_lane/lea_lane.v: $(HANDOFF_LANE)/final.v
+	$(handoff_copy)
+
+$(HANDOFF)/lea_lane/lea_lane_pins.csv: $(HANDOFF_LANE)/final.odb $(HANDOFF)/lea_lane/lea_lane.lef flow/handoff/layout.tcl
 	$(call handoff_run,flow/handoff/layout.tcl,layout_lea_lane,DATABASE=$(HANDOFF_LANE)/final.odb \
-	  ABSTRACT=$(HANDOFF)/lea_lane/lea_lane.lef NETLIST=$(HANDOFF)/lea_lane/lea_lane.v PINS=$(HANDOFF)/lea_lane/lea_lane_pins.csv)
+	  ABSTRACT=$(HANDOFF)/lea_lane/lea_lane.lef PINS=$(HANDOFF)/lea_lane/lea_lane_pins.csv)
 
 # BLOCK VIEWS
 # Each corner's model is written in a session of its own, with the partitions
@@ -664,10 +699,12 @@ $(HANDOFF)/lea_top/lea_top.gds: $(HANDOFF_TOP)/final.gds
 $(HANDOFF_TOP_SPEF) &: $(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_NAME)/parasitics/$(corner).spef)
 	$(call handoff_spef,lea_top,$(HANDOFF_TOP_NAME))
 
-$(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_top/lea_top.v $(HANDOFF)/lea_top/lea_top_pins.csv &: $(HANDOFF_TOP)/final.odb \
-  flow/handoff/layout.tcl
+$(HANDOFF)/lea_top/lea_top.v: $(HANDOFF_TOP)/final.v
+	$(handoff_copy)
+
+$(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_top/lea_top_pins.csv &: $(HANDOFF_TOP)/final.odb flow/handoff/layout.tcl
 	$(call handoff_run,flow/handoff/layout.tcl,layout_lea_top,DATABASE=$(HANDOFF_TOP)/final.odb WRITE_ABSTRACT=1 \
-	  ABSTRACT=$(HANDOFF)/lea_top/lea_top.lef NETLIST=$(HANDOFF)/lea_top/lea_top.v PINS=$(HANDOFF)/lea_top/lea_top_pins.csv)
+	  ABSTRACT=$(HANDOFF)/lea_top/lea_top.lef PINS=$(HANDOFF)/lea_top/lea_top_pins.csv)
 
 $(HANDOFF_TOP_LIBS): $(HANDOFF)/lea_top/lea_top_%.lib: $(HANDOFF_TOP)/final.odb $(HANDOFF)/lea_lane/lea_lane.lef \
   $(HANDOFF)/lea_lane/lea_lane_%.lib $(HANDOFF)/lea_top/lea_top_%.spef flow/handoff/timing_model.tcl $(TOP_SDC) $(COMMON)
@@ -701,7 +738,7 @@ handoff: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_REPORTS) $(HANDOFF
 handoff-bad: $(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_lane/lea_lane.gds $(HANDOFF_REPORTS) flow/handoff/layout.tcl flow/handoff/results.py
 	@mkdir -p $(HANDOFF_LOGS)/bad
 	@sed '/^  PIN xtrig_out\[0\]$$/,/^  END xtrig_out\[0\]$$/ s/LAYER M4 ;/LAYER M2 ;/' $(HANDOFF)/lea_top/lea_top.lef > $(HANDOFF_LOGS)/bad/lea_top.lef
-	@if DATABASE=$(HANDOFF_TOP)/final.odb ABSTRACT=$(HANDOFF_LOGS)/bad/lea_top.lef NETLIST=$(HANDOFF_LOGS)/bad/lea_top.v \
+	@if DATABASE=$(HANDOFF_TOP)/final.odb ABSTRACT=$(HANDOFF_LOGS)/bad/lea_top.lef \
 	  PINS=$(HANDOFF_LOGS)/bad/lea_top_pins.csv $(HANDOFF_OPENROAD) flow/handoff/layout.tcl > $(HANDOFF_LOGS)/bad/layout.log 2>&1; then \
 	  echo "the abstract check passed a pin on the wrong layer"; exit 1; fi
 	@grep -q '^Error: pin xtrig_out\[0\] has no shape on M4 ' $(HANDOFF_LOGS)/bad/layout.log || \

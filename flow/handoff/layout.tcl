@@ -145,15 +145,6 @@ if {[info exists ::env(WRITE_ABSTRACT)]} {
 }
 check_abstract $::env(ABSTRACT)
 
-# NETLIST
-# Cells without a signal pin (taps, fill, decaps) stay out of the netlist.
-set physical {}
-foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]] {
-  set signals [lmap mterm [$master getMTerms] { expr {[$mterm getSigType] in {POWER GROUND} ? [continue] : $mterm} }]
-  if {![llength $signals]} { lappend physical [$master getName] }
-}
-write_verilog -remove_cells $physical $::env(NETLIST)
-
 # PINS
 set table [open $::env(PINS) w]
 puts $table "instance,pin,direction,side,layer,x_um,y_um"
@@ -192,4 +183,4 @@ foreach instance [lsort -dictionary [dict keys $partitions]] {
   }
 }
 close $table
-puts "Views: $design netlist, [llength [signal_bterms]] die pins and [dict size $partitions] partitions in [file tail $::env(PINS)] ($rows rows)"
+puts "Views: $design, [llength [signal_bterms]] die pins and [dict size $partitions] partitions in [file tail $::env(PINS)] ($rows rows)"

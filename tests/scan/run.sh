@@ -2,15 +2,28 @@
 set -u -o pipefail
 export PYTHONDONTWRITEBYTECODE=1
 
-usage="usage: tests/scan/run.sh [--bad | --cut] lea_lane|lea_top"
+usage="usage: tests/scan/run.sh [--bad | --cut] [--final [--revision B]] lea_lane|lea_top"
 fault=""
-case "${1:-}" in
-  --bad) fault=swap; shift ;;
-  --cut) fault=cut; shift ;;
-esac
+stage=placed
+revision=A
+while [ $# -gt 1 ]; do
+  case "$1" in
+    --bad) fault=swap; shift ;;
+    --cut) fault=cut; shift ;;
+    --final) stage=final; shift ;;
+    --revision) revision="${2:-}"; shift 2 ;;
+    *) echo "$usage" >&2; exit 2 ;;
+  esac
+done
 level="${1:-}"
 case "$level" in
   lea_lane | lea_top) ;;
+  *) echo "$usage" >&2; exit 2 ;;
+esac
+case "$stage/$revision" in
+  placed/A) suffix="" ;;
+  final/A) suffix="" ;;
+  final/B) suffix="_b" ;;
   *) echo "$usage" >&2; exit 2 ;;
 esac
 
@@ -19,8 +32,10 @@ scripts="$root/tests/scan"
 liberty_dir="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM"
 threads=2
 step_limit="${SCAN_STEP_LIMIT:-600}"
-name="$level${fault:+, bad copy with a $fault}"
-work="$root/build/scanshift/${fault:+$fault/}$level"
+name="$level$suffix"
+[ "$stage" = final ] && name+=" final netlist"
+[ -n "$fault" ] && name+=", bad copy with a $fault"
+work="$root/build/scanshift/$stage/${fault:+$fault/}$level$suffix"
 started=$(date +%s)
 failures=()
 
@@ -63,7 +78,9 @@ mkdir -p "$work/logs" "$work/inputs" "$work/models"
 
 # The flow may rewrite its results during a run, so they are copied first.
 # The top's chains are put in the order of its clock tree's leaves when the
-# tree is built, so its netlist of record comes from that stage.
+# tree is built, so its netlist of record comes from that stage. The final
+# netlists are the handed-off ones, with every buffer of the later stages,
+# and keep the chains of revision A's netlists of record.
 for part in $parts; do
   netlist="build/$part/results/3_scan.v"
   chains="build/$part/reports/scan_chains.txt"
@@ -71,11 +88,13 @@ for part in $parts; do
     netlist="build/$part/results/5_scan.v"
     chains="build/$part/reports/scan_chains_clock.txt"
   fi
+  [ "$stage" = final ] && netlist="build/$part$suffix/final.v"
   for file in "$netlist" "$chains"; do
     [ -s "$root/$file" ] || fail "$file is missing"
   done
-  cp "$root/$netlist" "$work/inputs/${part}_3_scan.v"
+  cp "$root/$netlist" "$work/inputs/$part.v"
   cp "$root/$chains" "$work/inputs/${part}_scan_chains.txt"
+  echo "Netlist $part: $netlist"
 done
 
 # CELL MODELS
@@ -105,7 +124,7 @@ trace() {
   local part="$1" label="$2"
   shift 2
   rm -f "$work/$part/chains.json"
-  step "$label" python3 "$scripts/trace.py" --netlist "$work/inputs/${part}_3_scan.v" --top "$part" \
+  step "$label" python3 "$scripts/trace.py" --netlist "$work/inputs/$part.v" --top "$part" \
     --report "$work/inputs/${part}_scan_chains.txt" --models "${models[@]}" --liberty "${sequential[@]}" \
     --out "$work/$part" "$@"
   local status=$?
@@ -134,11 +153,11 @@ fi
 
 # BAD COPY
 if [ -n "$fault" ]; then
-  step break python3 "$scripts/break_chain.py" --netlist "$work/inputs/${level}_3_scan.v" \
+  step break python3 "$scripts/break_chain.py" --netlist "$work/inputs/$level.v" \
     --chains "$work/$level/chains.json" --fault "$fault" --out "$work/inputs/${level}_bad.v" \
     || fail "no bad copy, see $work/logs/break.log"
   cat "$work/logs/break.log"
-  mv "$work/inputs/${level}_bad.v" "$work/inputs/${level}_3_scan.v"
+  mv "$work/inputs/${level}_bad.v" "$work/inputs/$level.v"
   blocks=()
   [ "$level" = lea_top ] && blocks=(--block "lea_lane=$work/lea_lane/chains.json")
   if trace "$level" "trace_bad" "${blocks[@]}"; then
@@ -154,7 +173,7 @@ sim="$work/$level"
 read -r width cycles chains flops < <(python3 -c "import json, sys; s = json.load(open(sys.argv[1])); \
 print(s['width'], s['cycles'], len(s['expected']), s['flops'])" "$sim/chains.json") \
   || fail "$sim/chains.json is unreadable"
-netlists=("$work/inputs/${level}_3_scan.v")
+netlists=("$work/inputs/$level.v")
 [ "$level" = lea_top ] && netlists+=("$work/lea_top/blocks.v")
 step verilate verilator --binary --timing -j "$threads" --build-jobs "$threads" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-PINMISSING -Wno-UNOPTFLAT \
