@@ -14,9 +14,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE
-# The partition routes on M5 and below, and the top owns M6 and up.
+# The partition routes on M5 and below, and the top owns M6 and up. Above M2
+# a quarter of the tracks is kept for the repair below. With 0.3 the first
+# route overflowed 20 gcells over the RAM pair's north corners by up to 4
+# tracks in 10 (run L16).
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M5 0.3
+set_global_routing_layer_adjustment M3-M5 0.25
 global_route -congestion_report_file $level_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage global_route
