@@ -104,6 +104,29 @@ foreach name [list $bank0 $bank1 $error_log $sideband] {
 }
 check_macros
 
+# PIN CHANNELS
+# Every SRAM has all its pins on its middle-facing edge on M4, and about 200
+# wires enter there horizontally. A soft blockage 3 um wide beyond the halo
+# keeps logic out of that channel in global placement and leaves its tracks
+# to the pin wires. Without it the first global route overflowed by the error
+# log's and the sideband's pin edges (run L16).
+set pin_channel 3.0
+foreach name [list $bank0 $bank1 $error_log $sideband] {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set low_y [expr {[ord::dbu_to_microns [$box yMin]] - $macro_halo}]
+  set high_y [expr {[ord::dbu_to_microns [$box yMax]] + $macro_halo}]
+  if {[$inst getOrient] eq "MY"} {
+    set left_x [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+    set right_x [expr {$left_x + $pin_channel}]
+  } else {
+    set right_x [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+    set left_x [expr {$right_x - $pin_channel}]
+  }
+  set blockage [odb::dbBlockage_create $block {*}[lmap value [list $left_x $low_y $right_x $high_y] { ord::microns_to_dbu $value }]]
+  $blockage setSoft
+}
+
 # TAPS
 # Rows are cut at the halo boxes. Every row piece gets a tap at both ends, and
 # taps 25 um apart in between, alternating between rows.
