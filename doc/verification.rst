@@ -125,9 +125,12 @@ two pairs of figures do not compare the benches closely.
        last word of a codeword, with codewords still in the decoder, and locks
        again on a new preamble. Then the ``hunt_150b`` case, whose first
        codewords start 26 to 99 bits after the start of the first valid word,
-       so the block hunt moves through word phases 1 to 4.
+       so the block hunt moves through word phases 1 to 4. Then
+       ``klike_8b10b``, code errors that look like K characters in data
+       dwords, and ``hunt_duty_150b``, block hunts with gaps in
+       ``ser_valid`` (below).
      -
-     - 2.1 s
+     - 4.2 s
    * - ``test=burst``
      - The ``burst_8b10b`` case: a code error on every character of lane 0
        for 5,000 cycles with sparse errors on the other lanes. Other lanes'
@@ -262,6 +265,27 @@ The runs gained these checks against mutants that survived earlier draws:
   ``LANE_STATUS`` bits 1:0, the counters, the records and the uploaded rows
   are compared with the model. A stuck bit of the hunt's word phase leaves
   the lane on a wrong boundary.
+- ``test=errors`` replays ``klike_8b10b``: the 24 code errors whose bit
+  groups look like K characters (six bits 001111 or 110000 with four bits of
+  no K28.y, and the six bits of D.23, D.27, D.29 or D.30 with the other
+  column's K.x.7 four bits), three on each lane, in data dwords of a frame at
+  SAS-3 duty. Each must decode as a data byte, so each lane's window of 15
+  rows from its SOF, which holds the errors and at least 17 dwords after the
+  last one, must match the model, with the records and counters. The RTL
+  before commit 87d9f48 fails it, since it cut the dword short at such a
+  character and shifted the trace after it.
+- ``test=errors`` then replays ``hunt_duty_150b``: block hunts with gaps in
+  ``ser_valid``, from bits 1, 1, 2 and 45 at SATA duty on lanes 0 to 3 and
+  from bits 26, 87, 140 and 236 at SAS-3 duty on lanes 4 to 7. The preamble
+  is of data codewords, so row 0 of each lane's first window is the first
+  decoded codeword. It, ``ALIGN``, ``LANE_STATUS`` and ``CNT_DWORDS`` are
+  compared with the model. The RTL before commit 87d9f48 never locks from
+  bit 1 at SATA duty and locks 1 to 15 codewords early on the lanes from
+  bits 2, 45, 140 and 236. Whether a fault of this kind locks early depends
+  on the data, and the lanes from bits 26 and 87 locked right on that RTL.
+  ``ALIGN`` is the same for a lock whole codewords early, so an early lock
+  shows in the rows and in ``CNT_DWORDS``, and the cycle at which
+  ``LANE_STATUS`` bit 1 rises is not checked.
 - ``test=registers`` reads lane 0's ``LANE_STATUS`` around one record,
   which keeps the log not empty for a short run of cycles. Each read starts at
   a ``clk_reg`` falling edge that lies between 0.35 and 0.45 of the
@@ -509,7 +533,7 @@ Not covered
   can be read to go on hunting from the lost boundary (as the RTL and the
   model do) or to restart the hunt at offset 0 of the next valid word, so no
   case relies on it.
-- 128b/150b at less than full duty, which no case drives.
+- The hunt's word phase wrap from 14 to 0, which no case reaches.
 - A ``TS_LOW`` write in the same cycle as a ``ts_sync`` edge, and entries
   dropped while capture is off, which the bench cannot place in one cycle or
   observe.

@@ -148,3 +148,27 @@ def _error_chars():
 
 
 CODE_ERROR_CHARS = _error_chars()
+
+
+# K-LIKE CODE ERRORS
+# Characters in neither column whose bit groups alone look like a K character:
+# the six bits of K28 (001111 or 110000) with four bits that make no K28.y,
+# and the six bits of D.23, D.27, D.29 or D.30 with the K.x.7 four bits of the
+# other column. A decoder that takes the K flag from the bit groups alone
+# reads them as K characters. There are 24.
+def _k_like_chars():
+    k28_six = (_to_int(SIX_BIT_K28), _to_int(_complement(SIX_BIT_K28)))
+    x7_six = [_to_int(_pick(SIX_BIT[x], negative)) for x in (23, 27, 29, 30) for negative in (True, False)]
+    x7_four = (_to_int(FOUR_BIT_K[7]), _to_int(_complement(FOUR_BIT_K[7])))
+    chosen = []
+    for char in range(1024):
+        if char in COLUMNS[True] or char in COLUMNS[False]:
+            continue
+        six = char & 0x3F
+        four = char >> 6
+        if six in k28_six or (six in x7_six and four in x7_four):
+            chosen.append(char)
+    return tuple(chosen)
+
+
+K_LIKE_ERROR_CHARS = _k_like_chars()

@@ -4,6 +4,7 @@ import shutil
 import sys
 from dataclasses import dataclass, field
 
+import code8b10b
 import lane as lane_model
 import rs_code
 import transmit
@@ -25,6 +26,18 @@ HUNT_STARTS = (87, 26, 93, 53, 99, 60, 80, 79)   # bit of the first codeword fro
 HUNT_PREAMBLE = 132
 HUNT_DWORDS = 200
 HUNT_CYCLES = 2760
+# (duty, bit of the first codeword from the first valid word) of each lane
+HUNT_DUTY_LANES = ((SATA_DUTY, 1), (SATA_DUTY, 1), (SATA_DUTY, 2), (SATA_DUTY, 45),
+                   (SAS3_DUTY, 26), (SAS3_DUTY, 87), (SAS3_DUTY, 140), (SAS3_DUTY, 236))
+HUNT_DUTY_DECODED = 3            # preamble codewords decoded after the lock, so captured
+HUNT_DUTY_DWORDS = 96
+KLIKE_DATA = 126                 # data dwords of each frame, so SOF to EOF fill 16 rows
+KLIKE_ROWS = 15                  # rows of the window that the testbench takes from the SOF
+KLIKE_CYCLES = 840
+KLIKE_FIRST = 90                 # cycle of lane 0's first error
+KLIKE_LANE_STEP = 16             # cycles between the lanes' errors
+KLIKE_ERROR_STEP = 128           # cycles between a lane's errors, eight lane steps
+KLIKE_AFTER = 12                 # dwords that follow the last error in the window, at least
 
 # Folding and ordering margins in cycles between reference cycles.
 NEAR_GAP = 8
@@ -423,6 +436,146 @@ def hunt_150b():
     return Case("hunt_150b", cycles, lanes)
 
 
+def hunt_duty_150b():
+    """Block hunts with gaps in ser_valid: from bit 1 and near it at SATA duty, from later bits at SAS-3 duty.
+
+    The preamble is of data blocks, so the codewords decoded after the lock
+    are kept and the first captured row is the first decoded codeword. Each
+    lane's preamble ends HUNT_DUTY_DECODED codewords after its lock.
+    """
+    lanes = []
+    for k, (duty, start) in enumerate(HUNT_DUTY_LANES):
+        rng = random.Random(9000 + k)
+        traffic = pad_150b(Traffic(rng, 4).mixture(HUNT_DUTY_DWORDS, FRAMES_ONLY))
+        segment = Segment(0, 4 + k, start, traffic, 2 * start + 40, preamble_data=True)
+        candidates = data_codewords(traffic)
+        codeword = min((c for c in candidates if c >= 2 + k % 3), default=None)
+        if codeword is not None:
+            segment.fec_errors[codeword] = fec_pattern(rng, 1 + k % 2, True)
+        lanes.append(LaneSpec(config_150b(), duty, 0, [segment]))
+    case = Case("hunt_duty_150b", 0, lanes)
+
+    # The preamble's codewords are drawn first, so a longer preamble leaves
+    # the hunt as it was. A first build with a long one (the hunt takes 1.2
+    # to 1.5 codewords for each bit it slips) finds the lock.
+    case.cycles = max(hunt_cycles(spec) for spec in lanes)
+    for k, spec in enumerate(lanes):
+        build_lane(case, k, spec)
+        segment = spec.segments[0]
+        position = spec.result.locks[0][2]
+        segment.preamble = (position - segment.offset) // lane_model.CODEWORD_BITS + HUNT_DUTY_DECODED
+    case.cycles = max(hunt_cycles(spec) for spec in lanes)
+    for spec in lanes:
+        spec.segments[0].cycles = case.cycles
+    return case
+
+
+def hunt_cycles(spec):
+    """Cycles for a lane's segment and the tail."""
+    segment = spec.segments[0]
+    codewords = segment.preamble + len(segment.dwords) // 8
+    words = -(-(segment.offset + codewords * lane_model.CODEWORD_BITS) // lane_model.WORD_BITS)
+    return segment.lock_low + -(-words * transmit.DUTY_PERIOD // spec.duty) + 2 + TAIL_CYCLES
+
+
+def klike_8b10b():
+    """Code errors whose bit groups look like K characters, each inside a data dword of a frame.
+
+    The 24 characters go three to a lane, at SAS-3 duty. A frame of
+    KLIKE_DATA data dwords follows the preamble, so every lane keeps 16 rows
+    from its SOF to its EOF. Lane k's error j comes near cycle KLIKE_FIRST +
+    KLIKE_LANE_STEP k + KLIKE_ERROR_STEP j, so records of different lanes
+    are apart, and every error lies in the first KLIKE_ROWS rows with at least
+    KLIKE_AFTER data dwords after it there. A window of those rows fills even
+    on a receiver that loses a few dwords.
+    """
+    chars = code8b10b.K_LIKE_ERROR_CHARS
+    k28_like = [c for c in chars if c & 0x3F in (0b111100, 0b000011)]
+    x7_like = [c for c in chars if c not in k28_like]
+    # lane 0 first: 001111 0001 (abcdei fghj, in line order) and D.23's six bits with 0111
+    k28_like.sort(key=lambda c: c != 0b1000111100)
+    x7_like.sort(key=lambda c: c != 0b1110010111)
+    lanes = []
+    for k in range(LANES):
+        rng = random.Random(9100 + k)
+        traffic = Traffic(rng, 1)
+        traffic.primitive(lane_model.SOF_SAS)
+        traffic.data(KLIKE_DATA, True)
+        traffic.primitive(lane_model.EOF_SAS)
+        traffic.primitive(lane_model.ALIGN, 2)
+        segment = Segment(KLIKE_CYCLES, 4 + k, (3 * k + 1) % 20, traffic.out, PREAMBLE_8B10B)
+        spec = LaneSpec(config_8b10b(), SAS3_DUTY, (4 * k) % 15, [segment], fixed=True)
+        lane_chars = (k28_like[2 * k], x7_like[k], k28_like[2 * k + 1])
+        for j, char in enumerate(lane_chars):
+            index = first_dword_after(spec, KLIKE_CYCLES, KLIKE_FIRST + KLIKE_LANE_STEP * k + KLIKE_ERROR_STEP * j)
+            byte = (k + j + 1) % 4
+            segment.char_errors[index] = [(byte, CODE_ERROR)]
+            segment.error_chars[(index, byte)] = char
+        lanes.append(spec)
+    case = Case("klike_8b10b", KLIKE_CYCLES, lanes)
+    place_chosen_errors(case)
+    for k, spec in enumerate(lanes):
+        last = max(index for index, _ in spec.segments[0].error_chars)
+        # Traffic dword i, the SOF being 0, is kept line i.
+        if 8 * KLIKE_ROWS - (last + 1) < KLIKE_AFTER:
+            raise CaseError(f"klike_8b10b lane {k}: error in dword {last}, too late in the window")
+    return case
+
+
+def first_dword_after(spec, cycles, target):
+    """Index in the traffic of the first dword that ends in cycle target or later (one segment, 8b/10b)."""
+    segment = spec.segments[0]
+    valid = [c for c in range(segment.lock_low, cycles) if transmit.valid_pattern(spec.duty, spec.phase, c)]
+    lead = transmit.lead_bits(segment, False)
+    for index in range(len(segment.dwords)):
+        last_bit = lead + 40 * (segment.preamble + index + 1) - 1
+        if valid[last_bit // lane_model.WORD_BITS] >= target:
+            return index
+    raise CaseError(f"no dword ends after cycle {target}")
+
+
+def place_chosen_errors(case):
+    """Move each chosen code error by as few dwords as it takes to stand clear.
+
+    A character that ends in 0111 or 1000 forms a comma at another phase with
+    a neighbour that starts with 11 or 00, and 111010 does with a character
+    that ends in 0011. An error moves until no such comma lies on its lane and
+    its dword is at least LANE_SEPARATION_8B10B cycles from the errors of the
+    lanes placed before it, in either direction, first later.
+    """
+    taken = []
+    for k, spec in enumerate(case.lanes):
+        segment = spec.segments[0]
+        wanted = sorted(segment.error_chars.items())
+        segment.char_errors.clear()
+        segment.error_chars.clear()
+        for (index, byte), char in wanted:
+            for step in (0, 1, -1, 2, -2, 3, -3):
+                place = index + step
+                if place in segment.char_errors or not segment.dwords[place].in_frame:
+                    continue
+                segment.char_errors[place] = [(byte, CODE_ERROR)]
+                segment.error_chars[(place, byte)] = char
+                ref = chosen_error_cycle(case, k, spec, place)
+                if ref is not None and all(abs(ref - other) >= LANE_SEPARATION_8B10B for other in taken):
+                    break
+                segment.char_errors.pop(place)
+                segment.error_chars.pop((place, byte))
+            else:
+                raise CaseError(f"{case.name} lane {k}: no place near dword {index} for code error {char:010b}")
+        taken += [chosen_error_cycle(case, k, spec, place) for place, _ in segment.error_chars]
+
+
+def chosen_error_cycle(case, k, spec, index):
+    """Cycle of the word that completes the dword of a code error; None if the lane has a stray comma."""
+    rng = random.Random(f"{case.name}/{k}/0")     # as the first attempt of build_lane
+    words = transmit.build_lane(spec.segments, spec.duty, spec.phase, case.cycles, False, rng)
+    if transmit.stray_commas(words, spec.segments):
+        return None
+    result = run_lane(0, spec.config, words)
+    return next(d.ref for d in result.dwords if d.code and dword_index(spec, d)[1] - spec.segments[0].preamble == index)
+
+
 CASE_BUILDERS = [
     sustained_150b,
     prims_8b10b,
@@ -433,6 +586,8 @@ CASE_BUILDERS = [
     lambda: span_case("span_sata", SATA_DUTY, 256, 32),
     nostrip_8b10b,
     hunt_150b,
+    klike_8b10b,
+    hunt_duty_150b,
 ]
 
 

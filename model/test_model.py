@@ -85,6 +85,36 @@ def check_unique(columns):
     assert len(columns[True]) == len(columns[False]) == 268
 
 
+K_LIKE_LINE = [
+    "1100000000", "0011110000", "1100001000", "1000011000", "0100011000", "0010011000", "0001011000", "1100000100",
+    "0011111100", "1100000010", "1100001110", "0011111110", "1100000001", "0011110001", "0011111101", "1100000011",
+    "0011111011", "1110100111", "1101100111", "1011100111", "0111100111", "0011110111", "1100001111", "0011111111",
+]
+
+
+def check_k_like(decode):
+    assert sorted(line_string(c) for c in code8b10b.K_LIKE_ERROR_CHARS) == sorted(K_LIKE_LINE)
+    for negative in (True, False):
+        for char in code8b10b.K_LIKE_ERROR_CHARS:
+            decoded, after = decode(char, negative)
+            assert decoded.code_error and not decoded.is_k, f"{line_string(char)} decodes as K"
+            assert after == code8b10b.disparity_after(char, negative)
+
+
+DECODE_CHAR = code8b10b.decode_char
+
+
+def decode_k_from_groups(char, negative):
+    """The K flag from the six and four bits alone, without the column check."""
+    decoded, after = DECODE_CHAR(char, negative)
+    six = line_string(char)[:6]
+    four = line_string(char)[6:]
+    x7_six = ("111010", "000101", "110110", "001001", "101110", "010001", "011110", "100001")
+    if six in ("001111", "110000") or (six in x7_six and four in ("0111", "1000")):
+        decoded.is_k = True
+    return decoded, after
+
+
 class Test8b10b(unittest.TestCase):
     def test_round_trip(self):
         check_round_trip(code8b10b.encode_char)
@@ -110,6 +140,12 @@ class Test8b10b(unittest.TestCase):
         check_error_detection(code8b10b.decode_char)
         with self.assertRaises(AssertionError):
             check_error_detection(decode_ignoring_disparity)
+
+    def test_k_like_code_errors(self):
+        # A character in neither column decodes as a data byte, never K (specification, Alignment).
+        check_k_like(code8b10b.decode_char)
+        with self.assertRaises(AssertionError):
+            check_k_like(decode_k_from_groups)
 
     def test_decoding_is_unique(self):
         check_unique(code8b10b.COLUMNS)
@@ -443,6 +479,25 @@ class TestGeneratorChecks(unittest.TestCase):
         with self.assertRaises(gen_cases.CaseError):
             gen_cases.check_kinds(span, 0, span.lanes[0])
 
+    def test_k_like_case(self):
+        case = gen_cases.klike_8b10b()
+        spec = case.lanes[0]
+        gen_cases.build_lane(case, 0, spec)
+        self.assertEqual(spec.result.counters.kept, gen_cases.KLIKE_DATA + 2)
+        self.assertEqual(spec.result.counters.code, 3)
+        errors = [d for d in spec.result.dwords if d.code]
+        self.assertEqual([d.primitive for d in errors], [False] * 3)
+        self.assertEqual(sorted(bin(d.mask).count("1") for d in errors), [3, 3, 3])
+
+        # A decoder that reads them as K characters cuts the frame, and the generator refuses the case.
+        decode = code8b10b.decode_char
+        lane_model.code8b10b.decode_char = decode_k_from_groups
+        try:
+            with self.assertRaises(gen_cases.CaseError):
+                gen_cases.build_lane(case, 0, spec)
+        finally:
+            lane_model.code8b10b.decode_char = decode
+
     def test_latency_independence(self):
         case = gen_cases.span_case("span_check", transmit.SATA_DUTY, 256, 32)
         case.lanes = case.lanes[:2]
@@ -593,7 +648,39 @@ def relock_position(extra_bad):
     assert result.locks[1][2] == expected, f"relock at bit {result.locks[1][2]}, not {expected}"
 
 
+def hunt_from_bit_one(duty):
+    """Lock position and first kept dwords of a hunt from bit 1, with a preamble of data blocks.
+
+    The candidate at bit 0 takes the filler bit and the first header bit, 11,
+    so it slips once; eight good codewords from bit 1 follow, and the first
+    decoded codeword is the tenth.
+    """
+    rng = random.Random(duty)
+    traffic = gen_cases.pad_150b(gen_cases.Traffic(rng, 4).mixture(60, gen_cases.FRAMES_ONLY))
+    cycles = 1600 * transmit.DUTY_PERIOD // duty
+    segment = transmit.Segment(cycles, 3, 1, traffic, 12, preamble_data=True)
+    words = transmit.build_lane([segment], duty, 0, cycles, True, rng)
+    result = lane_model.run_lane(0, lane_model.LaneConfig(line_150b=True), words)
+    first = 1 + 9 * lane_model.CODEWORD_BITS
+    assert [lock[2] for lock in result.locks] == [first], f"lock at {result.locks}, not bit {first}"
+    assert result.align == 1, f"ALIGN {result.align:03X}"
+    assert [d.value for d in result.kept[:16]] == [d.value for d in segment.stream[72:88]]
+
+
 class TestBlockLock(unittest.TestCase):
+    def test_hunt_at_every_duty(self):
+        for duty in (transmit.FULL_DUTY, transmit.SAS3_DUTY, transmit.SATA_DUTY):
+            hunt_from_bit_one(duty)
+
+        # A lock after seven good codewords passes one codeword too early.
+        good = lane_model.LOCK_GOOD_CODEWORDS
+        lane_model.LOCK_GOOD_CODEWORDS = 7
+        try:
+            with self.assertRaises(AssertionError):
+                hunt_from_bit_one(transmit.SATA_DUTY)
+        finally:
+            lane_model.LOCK_GOOD_CODEWORDS = good
+
     def test_no_false_lock(self):
         self.assertLessEqual(longest_false_run(range(12)), transmit.FALSE_RUN_LIMIT)
 

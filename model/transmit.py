@@ -41,6 +41,8 @@ class Segment:
     char_errors: dict = field(default_factory=dict)      # dword index: [(byte, kind)]
     fec_errors: dict = field(default_factory=dict)       # codeword index: {symbol: xor}
     header_errors: dict = field(default_factory=dict)    # (codeword index, block): header
+    error_chars: dict = field(default_factory=dict)      # (dword index, byte): character of a code error
+    preamble_data: bool = False                          # 128b/150b preamble of kept data blocks
     # filled by the builder
     stream: list = field(default_factory=list)           # every TxDword sent, in order
     line_dwords: list = field(default_factory=list)      # value on the line before 8b/10b or blocks
@@ -122,23 +124,48 @@ def preamble_primitives(rng):
             return values
 
 
+def zero_tail_block(scrambler, rng):
+    """Plain dwords and line payload of a data block whose scrambled payload ends in 58 zeros.
+
+    A descrambler that starts with zero history after such a block decodes
+    the next one exactly.
+    """
+    free = 128 - 58
+    plain = [rng.getrandbits(1) for _ in range(free)]
+    line = scrambler.scramble(plain)
+    for _ in range(58):
+        # Choosing the plain bit equal to the taps puts a zero on the line.
+        tap = scrambler.taps()
+        plain.append(tap)
+        line += scrambler.scramble([tap])
+    values = [sum(plain[32 * i + k] << k for k in range(32)) for i in range(4)]
+    return values, line
+
+
 def preamble_codeword(scrambler, rng):
     """A primitive block that ends in junk, then a junk block whose scrambled payload ends in 58 zeros."""
     dwords = [TxDword(value, True, True) for value in preamble_primitives(rng)]
     header, payload = _block_bits([d.value for d in dwords], True)
     line0 = scrambler.scramble(payload)
-
-    free = 128 - 58
-    plain = [rng.getrandbits(1) for _ in range(free)]
-    line1 = scrambler.scramble(plain)
-    for _ in range(58):
-        # Choosing the plain bit equal to the taps puts a zero on the line.
-        tap = scrambler.taps()
-        plain.append(tap)
-        line1 += scrambler.scramble([tap])
-    junk = [TxDword(sum(plain[32 * i + k] << k for k in range(32)), False, True) for i in range(4)]
+    values, line1 = zero_tail_block(scrambler, rng)
+    junk = [TxDword(value, False, True) for value in values]
     data = [header & 1, header >> 1] + line0 + [HEADER_DATA & 1, HEADER_DATA >> 1] + line1
     return dwords + junk, data
+
+
+def preamble_data_codeword(scrambler, rng):
+    """Two blocks of data dwords, which are kept, the second with a scrambled payload that ends in 58 zeros.
+
+    Every codeword of such a preamble is captured once the lane decodes it,
+    so the first captured row shows which codeword was decoded first.
+    """
+    first = [rng.getrandbits(32) for _ in range(4)]
+    header, payload = _block_bits(first, False)
+    line0 = scrambler.scramble(payload)
+    second, line1 = zero_tail_block(scrambler, rng)
+    dwords = [TxDword(value, False, True) for value in first + second]
+    data = [header & 1, header >> 1] + line0 + [HEADER_DATA & 1, HEADER_DATA >> 1] + line1
+    return dwords, data
 
 
 def blocks_150b(stream):
@@ -209,7 +236,9 @@ def build_segment_8b10b(segment, available_bits, rng):
     picks = {}
 
     def error_choice(position):
-        picks[position] = choices[rng.randrange(len(choices))]
+        dword, byte = divmod(position, 4)
+        chosen = segment.error_chars.get((dword - segment.preamble, byte))
+        picks[position] = chosen if chosen is not None else choices[rng.randrange(len(choices))]
         return picks[position]
 
     chars = encode_8b10b(segment.line_dwords, stream, shifted, error_choice, negative=False)
@@ -260,7 +289,10 @@ def build_segment_150b(segment, available_bits, rng):
     for _ in range(segment.preamble):
         for _ in range(PREAMBLE_DRAWS):
             history = scrambler.history
-            dwords, data = preamble_codeword(scrambler, rng)
+            if segment.preamble_data:
+                dwords, data = preamble_data_codeword(scrambler, rng)
+            else:
+                dwords, data = preamble_codeword(scrambler, rng)
             codeword_bits = encode_codeword(data, {})
             if guard.extend(codeword_bits, FALSE_RUN_LIMIT):
                 break

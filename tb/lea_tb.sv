@@ -1878,12 +1878,31 @@ module lea_tb;
     run_case("nostrip_8b10b", default_options());
   endtask
 
+  // The klike_8b10b case puts the 24 code errors whose bit groups look like K
+  // characters into data dwords of a frame, three on each lane. Each must
+  // decode as a data byte (specification, Alignment), so each lane's window
+  // of 15 rows from its SOF, which holds the errors and the dwords after
+  // them, must match the model. The hunt_duty_150b case hunts for the block
+  // boundary with gaps in ser_valid, from bit 1 at SATA duty and from later
+  // bits at SAS-3 duty. Its preamble is of data blocks, so row 0 of each
+  // lane's first window is the first decoded codeword. ALIGN, LANE_STATUS and
+  // CNT_DWORDS are compared at the end, as in every replay.
+  localparam int KLIKE_ROWS = 15;
+
   task automatic test_errors();
+    case_options_t options;
     run_case("errors_8b10b", default_options());
     core_reset_only();
     run_case("errors_150b", default_options());
     core_reset_only();
     run_case("hunt_150b", default_options());
+    core_reset_only();
+    options = default_options();
+    options.window_rows = KLIKE_ROWS;
+    options.second_trigger = 1'b0;
+    run_case("klike_8b10b", options);
+    core_reset_only();
+    run_case("hunt_duty_150b", default_options());
   endtask
 
   task automatic test_burst();

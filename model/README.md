@@ -49,6 +49,8 @@ configuration and the line code are fixed for the whole case.
 | ``span_sata`` | 8b/10b, SATA duty | as ``span_full`` |
 | ``nostrip_8b10b`` | 8b/10b, SAS-3 duty | ``LANE_CTRL`` with strip and descramble off, so every dword is kept as received |
 | ``hunt_150b`` | 128b/150b, full duty | the first codeword starts 26 to 99 bits after the start of the first valid word, so the block hunt passes offset 19 into word phases 1 to 4, with a preamble of 132 codewords and one corrected FEC error on each lane |
+| ``klike_8b10b`` | 8b/10b, SAS-3 duty | the 24 code errors whose bit groups look like K characters (six bits 001111 or 110000 with four bits of no K28.y, and the six bits of D.23, D.27, D.29 or D.30 with the other column's K.x.7 four bits), three on each lane, each in a data dword of one frame of 126 data dwords. Every lane keeps 16 rows, and every error lies in the first 15 rows with at least 12 dwords after it there |
+| ``hunt_duty_150b`` | 128b/150b, lanes 0 to 3 at SATA duty, lanes 4 to 7 at SAS-3 duty | block hunts with gaps in ``ser_valid``: the first codeword starts at bit 1, 1, 2 and 45 of the first valid word on lanes 0 to 3, and at bit 26, 87, 140 and 236 on lanes 4 to 7. The preamble is of data codewords, so the first decoded codeword is the first kept row. One corrected FEC error on each lane |
 
 ``tests/cases/index.txt`` lists the case names, one a line.
 
@@ -175,7 +177,7 @@ The expected results rest on these rules of the stimulus.
   In 8b/10b the first character starts at bit ``offset`` of the second valid
   word, so the first comma never lies next to the previous word that the
   receiver clears at the rise. The offset is 0 to 19, except in
-  ``hunt_150b``, and the filler never forms a comma.
+  ``hunt_150b`` and ``hunt_duty_150b``, and the filler never forms a comma.
 - An 8b/10b preamble starts with a lead-in of three dwords: a K28.5 in its
   positive-disparity form (sent from positive running disparity, it leaves the
   line negative) and eleven D10.2. The receiver decodes from the first valid
@@ -199,12 +201,30 @@ The expected results rest on these rules of the stimulus.
   and the preamble lasts 720 cycles. In ``hunt_150b`` the hunt takes 1.2 to
   1.5 codewords for each bit it slips, the last lane locks in cycle 1,932 of
   the case, and the preamble lasts 1,980 cycles.
+- In ``hunt_duty_150b`` each preamble codeword is two blocks of data dwords,
+  the second drawn so that its scrambled payload ends in 58 zero bits, so
+  the first decoded codeword is descrambled exactly as well. These codewords
+  are kept once decoded, and each lane's preamble ends three codewords after
+  the first decoded one, so the first three kept rows come from the preamble
+  and the first row is the first decoded codeword. From bit 1 the candidate
+  at bit 0 reads the filler bit and the first header bit as 11 and slips
+  once, and the tenth codeword is the first decoded, in cycle 510 of the
+  case on lane 0 at SATA duty. Lane 7 (bit 236 at SAS-3 duty) decodes its first codeword, the
+  286th, in cycle 8,048.
 - A code error replaces a data character, or in the burst every character
   of whole dwords, with one that is in neither column
   and is no K character under any decoding (its 6-bit part is
   not 001111 or 110000, and its 4-bit part is not 0111 or 1000). The transmit
   side then carries on with the running disparity of the received
-  character, so each injected character gives exactly one error.
+  character, so each injected character gives exactly one error. In
+  ``klike_8b10b`` the code errors are instead the 24 characters in neither
+  column that do look like K characters by their bit groups
+  (``code8b10b.K_LIKE_ERROR_CHARS``). The generator moves each by as few
+  dwords as it takes until no comma at another phase lies on the lane (a
+  character that ends in 0111 or 1000 forms one with a neighbour that starts
+  with 11 or 00) and its dword is at least 8 cycles from the other lanes'
+  errors. A comma at the character phase, as in 001111 followed by a 1,
+  leaves the phase as it is.
 - A disparity error sends a character from the other column, and the
   transmit side then carries on from that character, so it is exactly one
   error. A byte with one character for both columns passes the error on to
