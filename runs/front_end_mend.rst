@@ -1,0 +1,66 @@
+Front-end mend: the partition laid out again
+============================================
+
+Commit 87d9f48 mends two faults of the partition's front end. The decoder
+took 24 of the 560 ten-bit codes in neither column for K characters, and the
+128b/150b block hunt moved its position in a cycle without a valid word, so
+it skipped offset 1 at SATA duty and locked early at SAS-3 duty. Both mends
+change the partition's netlist, which both revisions share, so both levels of
+both revisions are laid out again from the mended RTL with ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone. The build folder of the earlier
+runs was not available, so an ECO on the routed databases was not an option
+and the whole chain runs from synthesis.
+
+Synthesis and placement
+-----------------------
+
+The mend adds the held slip's register and the column term of the K flag::
+
+  lea_lane: 21,608 cells after synthesis (L15: 21,534), 5,821 scan flops
+  Floorplan: 3631.3 um2 of cells, 5168.4 um2 of halo boxes, 431 rows, die 107.000 x 116.910 um
+
+The floorplan and the partition's utilization stand as in L15.
+
+Run L16: global route overflow by the RAM pair
+----------------------------------------------
+
+Global placement of the new netlist put logic up to the halo of the error
+log's and the sideband's pin edges. The first global route, with a third of
+the tracks above M2 kept for repair, stopped with overflow::
+
+  M2              135136         70353           52.06%             4 /  0 / 17
+  M4              200559         72674           36.24%             4 /  1 / 24
+  M5              183642         53181           28.96%             1 /  2 / 31
+  Total           783192        354177           45.22%             9 /  7 / 77
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report put 20 gcells over capacity (42 tracks in all) at
+x = 35 to 40 um and 65 to 70 um, by the pin edges of the two middle RAMs
+and in the north band above them. Routed again from the same clock-tree
+database, a reserve of 0.25 or 0.2 above M2 finished without overflow, and
+0.4 on M2 with 0.3 above left 23. With 0.25 (commit 1f34b1d) the route
+needed all 50 extra iterations and ended by detours: a select net of the
+elastic buffer, fanout 10 over 47 um, took 85 fF, and the OA211 at its far
+end saw a 2.2 ns slew::
+
+  Stage global_route: -777.8 ps worst setup slack, -13281.5 ps total
+  Stage repair: -348.3 ps worst setup slack, -5852.8 ps total
+  Stage repair2: 8.9 ps worst setup slack, 0.0 ps total
+  Stage repair3: -76.5 ps worst setup slack, -357.2 ps total
+
+The RAM pair blocks M1 to M4, so a horizontal wire can only pass it north or
+south, and every pin wire of the pair enters through the channel in front
+of its pin edge. Placement had filled those channels. The fix (commit
+7a2e302) is a soft blockage 3 um wide beyond the halo in front of every
+SRAM's pin edge, over the SRAM's height, which global placement keeps clear.
+The utilization of the specification, which counts only the halo boxes, is
+unchanged. Built the same way to global route, the first route then needed
+10 extra iterations::
+
+  Stage global_route: -18.1 ps worst setup slack, -18.1 ps total
+  Stage repair: 19.0 ps worst setup slack, 0.0 ps total
+  Stage repair2: 20.9 ps worst setup slack, 0.0 ps total
+  Stage repair3: 20.9 ps worst setup slack, 0.0 ps total
+
+L16 was stopped in its route stage, and ``make signoff`` was started again
+on commit 7a2e302 in the same clone (run L17).

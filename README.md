@@ -11,21 +11,30 @@ capture upload.
 
 ![lea_top of revision A routed and filled, run T27](runs/top_final_a.png)
 
-This is release 1.2 (see Release below). Revision A is signed off: one
-`make signoff` from a clean clone of commit f9815bc built both of its levels
-from the committed files to GDS, and says SIGNOFF PASS at `lea_lane` and
-`lea_top`, with flat timing, scan shift, four-state and target scripts
-passing (`runs/clean_run.rst`). The partition came out byte for byte as
-L15, and the top as run T27. Of revision B, the partition (run LB2) passes
-sign-off, also under the release bars, and the top (run TB10) misses setup
-by 37.5 ps on one merge link and clock slew on 12 pins, so the design as
-a whole, which needs both revisions, is not signed off. B's branch of the
-same run rebuilt LB2 byte for byte and had reached B's top when this commit
-landed.
+The partition's front end was mended at commit 87d9f48: a character with a
+code error no longer decodes as a K character, and the 128b/150b block hunt
+holds a slip until the next valid word, so it locks as specified at SATA and
+SAS-3 duty. The bench covers both (`doc/verification.rst`, `test=errors`).
+The mend changes the partition's netlist, so the layouts below, which are
+of the RTL before it, no longer describe this commit's design, and the
+design is not signed off at this commit. Both revisions are being laid out
+again from the mended RTL by `make signoff` (`runs/front_end_mend.rst`):
+the partition's first attempt (L16) overflowed in global routing by the
+middle RAMs' pin edges, and the floorplan now keeps those pin channels free
+of logic (L17).
+
+Release 1.2 (see Release below) is of the RTL before the mend. There, one
+`make signoff` from a clean clone of commit f9815bc built revision A's
+levels from the committed files to GDS and says SIGNOFF PASS at `lea_lane`
+and `lea_top`, with flat timing, scan shift, four-state and target scripts
+passing (`runs/clean_run.rst`), as L15 and T27. Of revision B, the
+partition (run LB2) passes sign-off, and the top (run TB10) misses setup by
+37.5 ps on one merge link and clock slew on 12 pins.
 
 ## Targets
 
-Revision A's figures come from `make signoff SIGNOFF_FLAGS=--record` in a
+These figures are of the RTL before the front-end mend. Revision A's come
+from `make signoff SIGNOFF_FLAGS=--record` in a
 clean clone of commit f9815bc (partition L15, top T27), and revision B's
 from the sign-off runs of record: LB2 was built by the scripts of commit
 cbf402c and TB10 by those of commit 88dea9b, each on the earlier stages of
@@ -69,10 +78,12 @@ Closed:
 - `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`): run LB2 says SIGNOFF PASS, its pins match revision A's and its target check passes at 54.94%
 - revision B's top routed to GDS from the top's netlist of record (`make b-top-final`, run TB10), with no pin over the slew limit, hold met at SS and FF, port skew met, its pins as revision A's and its target check passing
-- own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on its clock stage's netlist of record, T27's in the run on f9815bc), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
+- own checks: floorplan target check, scan shift simulation (the partition's 16 chains, the top's 145 chains on its clock stage's netlist of record, T27's in the run on f9815bc; `make signoff` now flushes the final netlists instead), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
+- both revisions laid out and signed off from the mended RTL of commit 87d9f48, with the own scripts passing; until then no layout of this commit's netlist is signed off
+- the scan shift simulation of the handed-off final netlists of both levels and both revisions (`make scan-final-*`, in `make signoff`), which has run only on the partition's placed netlist standing in for a final one; the runs of record above flushed the netlists of record from placement and the top's clock stage, without the buffers of the later stages
 - the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T27 (setup +13.0 ps, hold +3.6 ps), but the views are not fixed at the cause.
 - revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (845 on T27, 854 on TB10), and DR22 requires none before B's outline is handed off.
 - the ECO stages of both levels route only the nets that they touch, and the router leaves findings between the wires that it reads back (160 on E10, 42 on E11), which sign-off's DRC deck and LVS trace pass.
