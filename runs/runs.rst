@@ -741,6 +741,17 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,840
      - `clean_run`_
 
+   * - L16
+     - lea_lane
+     - global route, mended RTL of commit 87d9f48; stopped in its route stage
+     - -76.5 (global route, after repair)
+     - -357
+     - 
+     - 77 at 0.3, 0 at 0.25 with detours
+     - 
+     - 
+     - `front_end_mend`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
@@ -748,3 +759,4 @@ figures of the last full sign-off run of each level, as ``signoff run
 .. _top_clock_a: top_clock_a.rst
 .. _revision_b: revision_b.rst
 .. _clean_run: clean_run.rst
+.. _front_end_mend: front_end_mend.rst
