@@ -696,18 +696,26 @@ is high. Chain 128 shifts on ``clk_reg`` and every other chain on
 ``clk_core``, so both clocks pulse. The longest chain holds 696 flip-flops, so
 a load takes 696 shift cycles, 6.96 us at 10 ns.
 
-The scan shift simulation (``tests/scan/run.sh``, ``make scan-lane`` and
-``make scan-top``) traces every chain from its ``scan_in`` through the scan
-inputs to its own ``scan_out`` and counts the inversions. It checks that every
-flip-flop is on a chain and that every scan enable pin, and each partition's
-``scan_en``, is driven from ``scan_en``. It compares the chains with the
-flow's chain report, and then flushes a different pseudo-random pattern
-through every chain with ``scan_en`` high and one clock on each clock port. At
-the top each partition chain is flushed as a shift register of the length and
-inversion that the partition's trace gave. The simulation has no delays, so it
-checks order and connection, and the sign-off's ``shift`` mode checks the
-timing. Its bad case swaps the scan inputs of two chains
-and must fail (``make scan-lane-bad``, in ``make ci``).
+The scan shift simulation (``tests/scan/run.sh``) traces every chain from its
+``scan_in`` through the scan inputs to its own ``scan_out`` and counts the
+inversions. It checks that every flip-flop is on a chain and that every scan
+enable pin, and each partition's ``scan_en``, is driven from ``scan_en``. It
+compares the chains with the chain report of the netlist of record, and then
+flushes a different pseudo-random pattern through every chain with
+``scan_en`` high and one clock on each clock port. At the top each partition
+chain is flushed as a shift register of the length and inversion that the
+partition's trace gave. The simulation has no delays, so it checks order and
+connection, and the sign-off's ``shift`` mode checks the timing.
+
+``make signoff`` runs it on the handed-off netlists, which ``make`` writes
+from each level's final database (``build/LEVEL/final.v``) with every buffer
+of placement, the clock tree, routing, the Vt stage and the ECO stage:
+``make scan-final-lane`` and ``scan-final-top`` for revision A, with the
+partition's final netlist inside the top, and ``scan-final-lane-b`` and
+``scan-final-top-b`` for revision B. Its bad case swaps the scan inputs of
+two chains and must fail, on A's final partition and top (``make
+scan-final-lane-bad``, ``scan-final-top-bad``) and, in ``make ci``, on the
+partition's placed netlist (``make scan-lane-bad``).
 
 .. list-table:: Scan shift simulation of record
    :header-rows: 1
@@ -719,19 +727,20 @@ and must fail (``make scan-lane-bad``, in ``make ci``).
      - flip-flops
      - result
    * - ``lea_lane``
-     - scan-inserted netlist of record, L12
+     - scan-inserted netlist of record of L15's placement (RTL before the mend)
      - 16
      - 5,820
      - passes, 792 cycles
    * - ``lea_top``
-     - netlist of record of T17's clock stage, partitions included
+     - netlist of record of T27's clock stage, partitions included (RTL before the mend)
      - 145
-     - 11,226 of the top's own
-     - passes, 1,456 cycles
+     - 11,234 of the top's own
+     - passes, 1,458 cycles
 
-The simulation runs on the netlists of record from placement and the clock
-stage. The hold buffers that later repair put into the chains are not in
-them.
+Both lines are from the ``make signoff`` run at commit f9815bc, before the
+mend and before the flush moved to the final netlists, so they leave out
+the buffers that the later stages put into the chains. No final netlist of
+either level or revision has been flushed yet.
 
 Open items
 ----------

@@ -64,3 +64,32 @@ unchanged. Built the same way to global route, the first route then needed
 
 L16 was stopped in its route stage, and ``make signoff`` was started again
 on commit 7a2e302 in the same clone (run L17).
+
+Run L17: route, Vt and ECO stages
+---------------------------------
+
+L17 is ``make signoff`` at commit 7a2e302, with the pin channels. Its
+stages up to global route printed the same lines as the trial above, and
+detailed routing ended with no violation after 35 iterations (about 140
+minutes with the bench and CI running beside it)::
+
+  Timing: setup at slow, worst slack 56.9 ps, total negative slack 0.0 ps      (after detailed routing)
+  Timing: hold at fast, worst slack 0.2 ps, total negative slack 0.0 ps
+  Vt: threshold 150 ps, 5915 swapped to LVT, 0 undone, SLVT 0.2%, worst setup 59.2 ps
+  Vt: 6 pins over 300 ps, 3 of 3 drivers to SLVT, worst setup -366.5 ps, SLVT 0.2%
+  Vt: hold pass 1, 12 endpoints under 5 ps at FF, 27 of 27 cells slower, worst hold 5.1 ps
+  Timing: setup at slow, worst slack -409.0 ps, total negative slack -409.0 ps
+
+The negative figures of the Vt stage are not those of its database. Read in
+a session of its own, with the same constraints and the route's parasitics,
+``7_vt.odb`` gives +59.2 ps at SS in every path group (``report_worst_slack``
+and ``report_checks`` agree), so the stage's own timer went wrong after its
+swaps and its last lines must not be taken as the database's figures. The
+cause in the timer was not found.
+
+The ECO stage split one detoured branch (``u_capture/u_bank1/u_ram/wd_in[55]``,
+326 ps at SS) with a buffer halfway along it. Its detailed route then met
+DRT-1231 (a pin without an access point) on scan-enable and scan-input pins
+of nets it had not touched, three times, and destroyed those nets' wires each
+time. The third retry left about 1,400 violations to clear, and the stage
+was still routing when this record was written.

@@ -752,6 +752,17 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 
      - `front_end_mend`_
 
+   * - L17
+     - lea_lane
+     - ECO stage's detailed route, mended RTL with the pin channels (commit 7a2e302)
+     - +59.2 (Vt stage, timed again)
+     - 0
+     - +5.1
+     - 0
+     - 0 (route)
+     - 
+     - `front_end_mend`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
