@@ -91,5 +91,9 @@ The ECO stage split one detoured branch (``u_capture/u_bank1/u_ram/wd_in[55]``,
 326 ps at SS) with a buffer halfway along it. Its detailed route then met
 DRT-1231 (a pin without an access point) on scan-enable and scan-input pins
 of nets it had not touched, three times, and destroyed those nets' wires each
-time. The third retry left about 1,400 violations to clear, and the stage
-was still routing when this record was written.
+time. The fourth route, the last that the stage allows, began with 1,388
+violations and was at 1,251 after its first pass, about two hours into the
+stage, when this record was written. Each retry rebuilds the router's pin
+access and starts over, and each attempt named one new pin, so the split
+of one branch has cost more than the route stage. Why pins that the split
+did not touch lose their access points was not found.
