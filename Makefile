@@ -146,7 +146,7 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 # ECO
 # The last pins over the slew target on the extracted wires, on the database
 # of the Vt stage. Only the nets that it touches are routed again.
-$(LANE)/stamps/eco: $(LANE)/results/7_vt.odb flow/lea_lane/eco.tcl $(LANE_STAGE) FORCE
+$(LANE)/stamps/eco: $(LANE)/results/7_vt.odb flow/lea_lane/eco.tcl flow/route_nets.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE)/results/8_eco.odb: $(LANE)/stamps/eco

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/lea_lane/settings.tcl
+source flow/route_nets.tcl
 set level_dir $::env(LEVEL_DIR)
 
 load_libraries
@@ -111,10 +112,7 @@ global_route -end_incremental
 report_stage eco_global_route
 
 # DETAILED ROUTE
-# A pin beside a moved cell can be left without an access point on a net
-# that was not touched (DRT-1231). Such a net loses its wires too, and the
-# router starts again.
-detailed_route_again $level_dir/reports/eco_drc.rpt
+route_nets_alone [dict keys $changed] $level_dir/reports/eco_drc.rpt
 write_db $level_dir/results/8_eco_unfilled.odb
 
 # FILL

@@ -1,0 +1,51 @@
+# On a routed partition the router's first pass walks the whole die and
+# meets pins without an access point on nets that were not touched
+# (DRT-1231, run L17). Every other net is therefore held as special wiring,
+# shape for shape, while the named nets are routed, and gets its own wires
+# back afterwards. The router then sees only the named nets as work, and the
+# held shapes as obstacles of their own nets.
+proc route_nets_alone {names report} {
+  set block [ord::get_db_block]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $names [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    $net setSpecial
+    if {$wire eq "NULL"} {
+      lappend held [list $net NULL NULL]
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set point [$path_shape cget -point]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { error "route: block via on net [$net getName]" }
+          odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+        } else {
+          set box [$shape getBox]
+          odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+      }
+    }
+    $wire detach
+    lappend held [list $net $wire $swire]
+  }
+  puts "Route: [llength $names] nets to route, [llength $held] held"
+
+  set_thread_count [ord::thread_count]
+  detailed_route -output_drc $report -verbose 1
+
+  foreach item $held {
+    lassign $item net wire swire
+    if {$swire ne "NULL"} { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    if {$wire ne "NULL"} { $wire attach $net }
+  }
+}
