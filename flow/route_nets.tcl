@@ -3,7 +3,9 @@
 # (DRT-1231, run L17). Every other net is therefore held as special wiring,
 # shape for shape, while the named nets are routed, and gets its own wires
 # back afterwards. The router then sees only the named nets as work, and the
-# held shapes as obstacles of their own nets.
+# held shapes as obstacles of their own nets. The held nets lose their global
+# route guides, which the router would otherwise check against pins that a
+# special net does not show it (DRT-0218).
 proc route_nets_alone {names report} {
   set block [ord::get_db_block]
   set path [odb::dbWirePath]
@@ -12,6 +14,7 @@ proc route_nets_alone {names report} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [lsearch -exact $names [$net getName]] >= 0} continue
     set wire [$net getWire]
+    $net clearGuides
     $net setSpecial
     if {$wire eq "NULL"} {
       lappend held [list $net NULL NULL]
