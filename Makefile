@@ -838,25 +838,29 @@ $(LANE_B)/stamps/vt: $(LANE_B)/results/6_route.odb flow/vt_recovery.tcl $(LANE_S
 $(LANE_B)/results/7_vt.odb: $(LANE_B)/stamps/vt
 	$(call run,$(LANE_B),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
 
-$(LANE_B)/stamps/views: $(LANE_B)/results/7_vt.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
+$(LANE_B)/stamps/eco: $(LANE_B)/results/7_vt.odb flow/lea_lane/eco.tcl flow/route_nets.tcl $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/8_eco.odb: $(LANE_B)/stamps/eco
+	$(call run,$(LANE_B),flow/lea_lane/eco.tcl,eco)
+
+$(LANE_B)/stamps/views: $(LANE_B)/results/8_eco.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 LANE_B_VIEWS := $(addprefix $(LANE_B)/views/,lea_lane.lef lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib \
   lea_lane_clock_ss.tcl lea_lane_clock_ff.tcl lea_lane_clock_tt.tcl)
 
-# B's partition had no pin over the ECO's slew target (run LB2), so its
-# views and layout come from the Vt stage.
-LANE_B_VIEW_SOURCE := VIEW_DATABASE=7_vt.odb VIEW_PARASITICS=6_route.spef
+LANE_B_VIEW_SOURCE := VIEW_DATABASE=8_eco.odb VIEW_PARASITICS=8_eco.spef
 
 $(LANE_B_VIEWS) &: $(LANE_B)/stamps/views
 	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss $(LANE_B_VIEW_SOURCE))
 	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff $(LANE_B_VIEW_SOURCE))
 	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt $(LANE_B_VIEW_SOURCE))
 
-$(LANE_B)/final.gds: $(LANE_B)/results/7_vt.odb
-	$(call stream,$(LANE_B),lea_lane)
+$(LANE_B)/final.gds: $(LANE_B)/results/8_eco.odb
+	$(call stream,$(LANE_B),lea_lane,,,8_eco)
 
-$(LANE_B)/final.odb: $(LANE_B)/results/7_vt.odb
+$(LANE_B)/final.odb: $(LANE_B)/results/8_eco.odb
 	cp $< $@
 
 b-lane-floorplan: $(LANE_B)/results/2_floorplan.odb
