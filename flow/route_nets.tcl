@@ -42,6 +42,27 @@ proc route_nets_alone {names report} {
   }
   puts "Route: [llength $names] nets to route, [llength $held] held"
 
+  # The Vt stage's swaps reset the swapped cells' pin access, and a database
+  # with access points on some cells and none on others crashes the router
+  # when it writes them back. Every cell and pin loses its access points, so
+  # the router works them all out again.
+  set masters [dict create]
+  set top_index -1
+  foreach inst [$block getInsts] {
+    set index [$inst getPinAccessIdx]
+    if {$index > $top_index} { set top_index $index }
+    dict set masters [$inst getMaster] 1
+    $inst setPinAccessIdx -1
+  }
+  foreach master [dict keys $masters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index <= $top_index} {incr index} { $mpin clearPinAccess $index }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] { odb::dbAccessPoint_destroy $point }
+
   set_thread_count [ord::thread_count]
   detailed_route -output_drc $report -verbose 1
 
