@@ -280,7 +280,8 @@ $(TOP)/results/6_route.odb: $(TOP)/stamps/detail_route
 # On the Vt stage's database, clock groups behind input ports with little
 # setup are moved later, with hold mended into them, and only the touched
 # nets are routed again (run E11).
-$(TOP)/stamps/eco: $(TOP)/results/7_vt.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/eco: $(TOP)/results/7_vt.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/route_nets.tcl \
+  $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/8_eco.odb: $(TOP)/stamps/eco

@@ -121,15 +121,60 @@ check_placement -verbose
 global_connect
 check_supplies legal
 
+# EXTRACTION
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/results/8_eco.spef
+read_spef $level_dir/results/8_eco.spef
+
+# HOLD BY VT
+# A split takes the long branch off its driver, so the loads left on that
+# driver see an earlier edge (run L17: -2.5 ps at the other capture bank's
+# data pin at FF). Cells on paths short of hold at FF go one flavour slower
+# where they have setup room, as in the Vt stage. A swap keeps the footprint,
+# so the wires and their extraction stand.
+set hold_margin 5.0
+set setup_room 60.0
+
+proc output_slack {inst check} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_$check]
+    if {$slack ne "" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set chosen [dict create]
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [data_pins [$path_end path]] {
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst isDoNotTouch] || [dict exists $chosen $inst]} continue
+      set name [$master getName]
+      if {![regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower] && ![regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower]} continue
+      if {[output_slack $inst max] < $setup_room} continue
+      dict set chosen $inst $slower
+    }
+  }
+  if {![dict size $chosen]} break
+  dict for {inst slower} $chosen { $inst swapMaster [[ord::get_db] findMaster $slower] }
+
+  # The timer is read again from the extraction after every swap, since
+  # the Vt stage's own reading after its swaps was found to disagree with a
+  # fresh session's.
+  read_spef $level_dir/results/8_eco.spef
+  puts [format "Eco: hold pass %d, %d cells one flavour slower, worst hold %.1f ps at FF" \
+    $pass [dict size $chosen] [sta::format_time [sta::worst_slack_cmd min] 3]]
+}
+
 write_db $level_dir/results/8_eco.odb
 write_def $level_dir/results/8_eco.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $level_dir/results/8_eco.v
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/results/8_eco.spef
-read_spef $level_dir/results/8_eco.spef
 report_placed_timing $level_dir/reports
 set over 0
 foreach pin [get_pins -hierarchical -filter "direction == input" *] {

@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/lea_top/settings.tcl
 source flow/lea_top/clock_cells.tcl
+source flow/route_nets.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
 
@@ -171,10 +172,7 @@ global_route -end_incremental -congestion_iterations 5 -allow_congestion
 report_stage eco_global_route
 
 # DETAILED ROUTE
-# The router reads the other wires back as they stand, and reports spacing
-# findings among them that it does not clear (run E10 on the partition).
-# Sign-off's DRC deck and LVS trace judge the result.
-detailed_route_again $level_dir/reports/eco_drc.rpt
+route_nets_alone [dict keys $changed] $level_dir/reports/eco_drc.rpt
 write_db $level_dir/results/8_eco_unfilled.odb
 
 # FILL
