@@ -146,7 +146,7 @@ $(LANE)/results/6_route.odb: $(LANE)/stamps/route
 # ECO
 # The last pins over the slew target on the extracted wires, on the database
 # of the Vt stage. Only the nets that it touches are routed again.
-$(LANE)/stamps/eco: $(LANE)/results/7_vt.odb flow/lea_lane/eco.tcl flow/route_nets.tcl $(LANE_STAGE) FORCE
+$(LANE)/stamps/eco: $(LANE)/results/7_vt.odb flow/lea_lane/eco.tcl flow/route_nets.tcl flow/extract_spef.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE)/results/8_eco.odb: $(LANE)/stamps/eco
@@ -839,7 +839,7 @@ $(LANE_B)/stamps/vt: $(LANE_B)/results/6_route.odb flow/vt_recovery.tcl $(LANE_S
 $(LANE_B)/results/7_vt.odb: $(LANE_B)/stamps/vt
 	$(call run,$(LANE_B),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_lane SOURCE_STAGE=6_route)
 
-$(LANE_B)/stamps/eco: $(LANE_B)/results/7_vt.odb flow/lea_lane/eco.tcl flow/route_nets.tcl $(LANE_STAGE) FORCE
+$(LANE_B)/stamps/eco: $(LANE_B)/results/7_vt.odb flow/lea_lane/eco.tcl flow/route_nets.tcl flow/extract_spef.tcl $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE_B)/results/8_eco.odb: $(LANE_B)/stamps/eco

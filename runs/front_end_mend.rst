@@ -91,9 +91,45 @@ The ECO stage split one detoured branch (``u_capture/u_bank1/u_ram/wd_in[55]``,
 326 ps at SS) with a buffer halfway along it. Its detailed route then met
 DRT-1231 (a pin without an access point) on scan-enable and scan-input pins
 of nets it had not touched, three times, and destroyed those nets' wires each
-time. The fourth route, the last that the stage allows, began with 1,388
-violations and was at 1,251 after its first pass, about two hours into the
-stage, when this record was written. Each retry rebuilds the router's pin
-access and starts over, and each attempt named one new pin, so the split
-of one branch has cost more than the route stage. Why pins that the split
-did not touch lose their access points was not found.
+time. Each attempt walked the whole die (17 minutes for the first pass, with
+about 1,000 findings among wires that the route stage had left clean), and
+the fourth and last was stopped at 1,247 findings when the session ended.
+
+The database explains both faults. After the Vt stage, 31,571 instances
+still carried the route's pin access and 27,495 had none, since
+``swapMaster`` clears it on every swapped cell. With such a mixed catalog the
+router works out access for part of the die and reads the rest, and one
+trial (the held-net route below, without the fix) routed to no finding and
+then crashed with signal 11 in ``dbITerm::setAccessPoint`` while writing
+access points back. The ECO route (``flow/route_nets.tcl``, commits 3f93fb7
+to c31bbb2) now:
+
+- clears the pin access of every cell, pin and port, so the router works it
+  all out again;
+- holds every net that the ECO did not change as special wiring, shape for
+  shape, without its route guides, so the router routes only the changed
+  nets and sees the rest as obstacles;
+- gives the held nets their own wires back afterwards.
+
+The split then took 2 minutes of detailed routing and 260 seconds for the
+whole stage, with no finding::
+
+  Route: 2 nets to route, 30114 held
+  [INFO DRT-0199]   Number of violations = 0.
+
+Taking the long branch off the driver of ``eb_data[55]`` left its other
+load, the same data pin of capture bank 0, 2.5 ps short of hold at FF. The
+ECO stage now ends with the Vt stage's hold step (cells on paths short of
+5 ps at FF go one flavour slower where they have 60 ps of setup), and reads
+the extraction again after each pass, since the Vt stage's timer was found
+to disagree with a fresh session after its swaps::
+
+  Eco: hold pass 1, 5 cells one flavour slower, worst hold -0.2 ps at FF
+  Eco: hold pass 2, 5 cells one flavour slower, worst hold 5.1 ps at FF
+  Timing: setup at slow, worst slack 59.3 ps, total negative slack 0.0 ps
+  Timing: hold at fast, worst slack 5.1 ps, total negative slack 0.0 ps
+  Eco: 0 pins over 300 ps at SS after routing, worst setup 59.3 ps
+
+The top's ECO stage routes its changed nets the same way, and revision B's
+partition now runs the ECO stage too, which copies the Vt database when no
+pin is over the slew target.

@@ -122,9 +122,15 @@ global_connect
 check_supplies legal
 
 # EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/results/8_eco.spef
+# The extractor rewrites every net's wires in the database as ordered paths,
+# and KLayout streams some of those paths short of their ends (run L17: 6 nm
+# of M2 missing from the GDS where a path ended on a 3 nm stub). The filled
+# database is therefore extracted in a session of its own, and this one keeps
+# the router's wires for the hold step and the files written after it.
+write_db $level_dir/results/8_eco_filled.odb
+set ::env(EXTRACT_DATABASE) $level_dir/results/8_eco_filled.odb
+set ::env(EXTRACT_SPEF) $level_dir/results/8_eco.spef
+exec openroad -exit -no_init -threads [ord::thread_count] flow/extract_spef.tcl > $level_dir/logs/eco_extract.log 2>@1
 read_spef $level_dir/results/8_eco.spef
 
 # HOLD BY VT
