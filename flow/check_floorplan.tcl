@@ -3,6 +3,7 @@ source flow/lea_lane/settings.tcl
 
 # TARGETS
 set target_width 107.0
+set target_rows 430                    ;# revision A's frozen outline
 set target_utilization 0.50
 set target_halo 2.0
 set target_inset 2.0
@@ -69,7 +70,8 @@ lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 # The settings are revision A's. Revision B's partition takes its rows from
 # its plan, and its size is held to its own utilization below.
 set problems {}
-foreach {name value target} [list die_width $die_width $target_width utilization $utilization $target_utilization \
+foreach {name value target} [list die_width $die_width $target_width core_rows $core_rows $target_rows \
+    utilization $utilization $target_utilization \
     macro_halo $macro_halo $target_halo macro_inset $macro_inset $target_inset ram_gap $ram_gap $target_gap] {
   if {$value != $target} { lappend problems "$name is $value, not $target" }
 }
@@ -178,7 +180,12 @@ set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set placeable [expr {$core_area - $halo_area}]
 set measured [expr {$cell_area / $placeable}]
 set rows [expr {($core_y1 - $core_y0) / $row_height}]
-set needed [expr {int(ceil(($cell_area / $target_utilization + $halo_area) / ($core_x1 - $core_x0) / $row_height))}]
+# Revision A keeps its frozen rows. Revision B's rows are the fewest that hold
+# its utilization.
+set needed $target_rows
+if {[info exists ::env(TARGET_UTILIZATION)]} {
+  set needed [expr {int(ceil(($cell_area / $target_utilization + $halo_area) / ($core_x1 - $core_x0) / $row_height))}]
+}
 puts [format "Check size: die %.3f x %.3f um, %d core rows, %.1f um2 of cells over %.1f um2, utilization %.2f%%" \
   [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {round($rows)}] $cell_area $placeable [expr {100 * $measured}]]
 if {abs(($die_x1 - $die_x0) - $target_width) > 0.001} { lappend problems "die width [expr {$die_x1 - $die_x0}] um" }
@@ -187,7 +194,10 @@ foreach {name height} [list core [expr {$core_y1 - $core_y0}] die [expr {$die_y1
   if {abs($count - round($count)) > 0.001} { lappend problems "$name height $height um is not whole rows" }
 }
 if {round($rows) != $needed} { lappend problems "[expr {round($rows)}] core rows where the target needs $needed" }
-if {$measured > $target_utilization} { lappend problems "utilization [format %.4f $measured] over $target_utilization" }
+# The target is stated in whole percent.
+if {abs($measured - $target_utilization) >= 0.005} {
+  lappend problems "utilization [format %.2f%% [expr {100 * $measured}]] is not [expr {round(100 * $target_utilization)}]%"
+}
 verdict size $problems
 
 # PINS

@@ -12,11 +12,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 source flow/scan_swap.tcl
 
 # SIZE
-# The core takes whole rows, enough for the target utilization of the
-# scan-inserted cells outside the macros' halo boxes. The macros below keep
-# their halo boxes apart, so the union of the boxes is their sum. Rows are whole
-# sites, a little narrower than the die. The die has a spare row at the south
-# and north edges, since pdngen drops the vias of a rail on the die's edge.
+# The core takes the frozen outline's rows. Rows are whole sites, a little
+# narrower than the die. The die has a spare row at the south and north
+# edges, since pdngen drops the vias of a rail on the die's edge. The macros
+# below keep their halo boxes apart, so the union of the boxes is their sum.
 set block [ord::get_db_block]
 set cell_area 0.0
 set halo_area 0.0
@@ -31,11 +30,12 @@ foreach inst [$block getInsts] {
   }
 }
 set core_width [expr {floor($die_width / $site_width) * $site_width}]
-set rows [expr {int(ceil(($cell_area / $utilization + $halo_area) / $core_width / $row_height))}]
+set rows $core_rows
 set core_top [expr {($rows + 1) * $row_height}]
 set die_height [expr {($rows + 2) * $row_height}]
-puts [format "Floorplan: %.1f um2 of cells, %.1f um2 of halo boxes, %d rows, die %.3f x %.3f um" \
-  $cell_area $halo_area $rows $die_width $die_height]
+puts [format "Floorplan: %.1f um2 of cells, %.1f um2 of halo boxes, %d rows, die %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $halo_area $rows $die_width $die_height \
+  [expr {100 * $cell_area / ($core_width * $rows * $row_height - $halo_area)}]]
 
 set record [open $level_dir/reports/floorplan.txt w]
 puts $record "cell_area_um2 [format %.3f $cell_area]"

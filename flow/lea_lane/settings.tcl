@@ -1,5 +1,8 @@
 # FLOORPLAN
+# Revision A's outline was frozen with the RTL at 107 x 116.64 um, 430 core
+# rows and a spare row at the south and north edges.
 set die_width 107.0
+set core_rows 430
 set utilization 0.50
 set macro_halo 2.0
 set macro_inset 2.0
