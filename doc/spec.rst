@@ -1477,12 +1477,14 @@ the 60 ps that the plan estimated. The two cross-trigger hops still pass at SS:
 RTL freeze
 ----------
 
-The RTL is frozen at commit a9f9b13, the last commit that changed ``rtl/``.
-Both levels are placed and clocked from it, and the partition is routed from
-it. From here on a change to ``rtl/`` needs a reason from a report, a review
-finding or a failing test, and its commit message names that reason. The
-revision B netlist is the scan-inserted netlist of record of revision A and
-is not synthesized again.
+The RTL was frozen at commit a9f9b13. Since then a change to ``rtl/`` needs
+a reason from a report, a review finding or a failing test, and its commit
+message names that reason. The changes below followed, and the last commit
+that changed ``rtl/`` is 87d9f48, the front-end mend. That mend changed the
+partition's netlist, so both levels are synthesized again from the RTL of
+87d9f48 and both revisions are laid out again from it. Revision B runs no
+synthesis of its own: its netlists are revision A's scan-inserted netlists of
+record from that synthesis.
 
 Changes after the freeze:
 
@@ -1533,3 +1535,16 @@ Changes after the freeze:
        east input register ``u_xtrig/in_q`` missed setup into the matrix
        registers by 47.5 ps on 11 endpoints, over 436 um. The lane events'
        two hops are unchanged (Cross-trigger).
+   * - The decoder flags a character as K only when it fits a column, so a
+       character with a code error decodes as a data byte. A block-hunt slip
+       that meets no valid word in its cycle waits for the next valid word,
+       so the word count and the offset move only with valid words.
+     - Two faults against Alignment. A code error with the bit groups of a
+       K character (24 of the 560 codes in neither column) was decoded as
+       K28.0, K28.3, K28.4 or K28.7, cut its dword short and shifted the
+       trace by a byte up to the next K character. With gaps in
+       ``ser_valid`` the hunt judged one word twice and skipped offset 1, so
+       a lane whose first codeword starts at bit 1 never locked at SATA
+       duty, and at SAS-3 duty lock came 1 to 35 codewords early. The
+       testbench's ``klike_8b10b`` and ``hunt_duty_150b`` cases fail on the
+       RTL before the mend.
