@@ -6,6 +6,30 @@
 # held shapes as obstacles of their own nets. The held nets lose their global
 # route guides, which the router would otherwise check against pins that a
 # special net does not show it (DRT-0218).
+# The router's patches of a wire, as layer and box. The path iterator
+# passes over them.
+proc wire_patches {wire} {
+  set rects {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} { lappend rects $index }
+  }
+  set patches {}
+  if {![llength $rects]} { return $patches }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op != $odb::dbWireDecoder_RECT} continue
+    set rects [lassign $rects index]
+    lassign [$decoder getPoint] x y
+    lassign [lmap offset {0 1 2 3} { $wire getData [expr {$index + $offset}] }] x0 y0 x1 y1
+    lappend patches [list [$decoder getLayer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+  }
+  if {[llength $rects]} { error "route: [llength $rects] patches of net [[$wire getNet] getName] not decoded" }
+  return $patches
+}
+
 proc route_nets_alone {names report} {
   set block [ord::get_db_block]
   set path [odb::dbWirePath]
@@ -31,11 +55,20 @@ proc route_nets_alone {names report} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} { error "route: block via on net [$net getName]" }
           odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+          foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] ne "ROUTING"} continue
+            odb::dbSBox_create $swire $layer [expr {[$point getX] + [$box xMin]}] [expr {[$point getY] + [$box yMin]}] \
+              [expr {[$point getX] + [$box xMax]}] [expr {[$point getY] + [$box yMax]}] NONE
+          }
         } else {
           set box [$shape getBox]
           odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
         }
       }
+    }
+    foreach patch [wire_patches $wire] {
+      odb::dbSBox_create $swire {*}$patch NONE
     }
     $wire detach
     lappend held [list $net $wire $swire]
