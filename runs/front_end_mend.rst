@@ -133,3 +133,66 @@ to disagree with a fresh session after its swaps::
 The top's ECO stage routes its changed nets the same way, and revision B's
 partition now runs the ECO stage too, which copies the Vt database when no
 pin is over the slew target.
+
+Sign-off of L17 and the frozen outline
+--------------------------------------
+
+The partition's sign-off was run by hand on L17's final database of commit
+1fa2612, whose ECO stage extracted in its own session before writing the
+database. It failed four checks::
+
+  FAIL  routing      5 of 16 items passed
+        fail rules/Min_Area/M2: 7540 ...
+        fail rules/Corner_Spacing/M3: 1938 ...
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+  FAIL  lvs          6 of 7 items passed
+        fail gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 70.674 5.553 um
+  FAIL  drc          2 of 8 items passed
+  FAIL  goals        0 of 1 items passed
+        fail die_area_um2: 12509 (at most 12481)
+
+The first three come from the extraction: it rewrites every wire as ordered
+paths and drops the router's patches. Commit 8cbb900 moved the extraction
+into a session of its own, so the ECO database keeps the router's wires.
+Sign-off's routing check then reads the Vt database clean (6 of 6 items) and
+the ECO database with two findings, both between a wire of the split and a
+held clock net::
+
+  fail rules/Corner_Spacing/M3: 1 ... clknet_3_4__leaf_u_descramble/history_gate and u_capture/u_bank1/eco_split_net19143 at 75.663 51.630 um
+  fail rules/Corner_Spacing/M4: 1 ... clknet_0_u_elastic_buf/g_entry[1].g_dword[3].gclk and eb_data[55] at 32.300 47.556 um
+
+The router had reported none. The held wiring was copied with OpenDB's
+path iterator, which passes over the router's patches (42,753 of them on
+18,906 nets), so the M4 finding lay against a patch that the router did not
+see. The M3 finding lay against the enclosure of a held via, which the
+router did not space its new via from. The held wiring now also carries
+each patch and each via's metal enclosures as boxes (commit 54a4741). Tried
+on L17's Vt database, the ECO route then worked off 16 findings to none::
+
+  Route: 2 nets to route, 30114 held
+  [INFO DRT-0199]   Number of violations = 16.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  Eco: hold pass 2, 5 cells one flavour slower, worst hold 5.1 ps at FF
+  Eco: 0 pins over 300 ps at SS after routing, worst setup 59.3 ps
+
+and sign-off's routing check passes on its database (6 of 6 items). Two
+other ways were tried and dropped. With the 3,641 nets within 2 um of the
+split's guides left as ordinary nets, and with every net ordinary (an
+incremental route of the whole die after the pin access was cleared), the
+router stopped on DRT-1231 at a scan-enable pin of an untouched flip-flop
+(``u_elastic_buf/g_entry[15]...time_low[9]`` and ``u_lane_in/in_lock``).
+
+The fourth is the floorplan. It took the fewest rows that hold 50%, and the
+mend's 6 um2 of cells asked for a 431st row, so the partition grew to 107 x
+116.91 um and the top to 922 x 143.1 um (131938 um2 against 131690). Revision
+A keeps the outline frozen with the RTL, so the floorplan now takes its 430
+rows from the settings, and the floorplan check holds A to them and reads
+the utilization to the whole percent in which it is stated::
+
+  Check size: die 107.000 x 116.640 um, 430 core rows, 3631.3 um2 of cells over 7251.3 um2, utilization 50.08%
+  Check size: pass
+
+With a target of 49% the check fails (430 rows where the target needs 436,
+and 50.08% is not 49%). Run L18 is ``make signoff`` on that floorplan
+(commit 48e9103).

@@ -754,8 +754,8 @@ figures of the last full sign-off run of each level, as ``signoff run
 
    * - L17
      - lea_lane
-     - ECO stage's detailed route, mended RTL with the pin channels (commit 7a2e302)
-     - +59.2 (Vt stage, timed again)
+     - final and sign-off by hand (commit 1fa2612), mended RTL with the pin channels; fails routing, DRC and LVS (wires of the ECO stage's extraction) and the die area goal (431 rows)
+     - +59.3 (ECO stage)
      - 0
      - +5.1
      - 0
