@@ -176,7 +176,8 @@ on L17's Vt database, the ECO route then worked off 16 findings to none::
   Eco: hold pass 2, 5 cells one flavour slower, worst hold 5.1 ps at FF
   Eco: 0 pins over 300 ps at SS after routing, worst setup 59.3 ps
 
-and sign-off's routing check passes on its database (6 of 6 items). Two
+and sign-off's routing, LVS and DRC checks pass on its database and the
+GDS streamed from its DEF (6 of 6, 7 of 7 and 3 of 3 items). Two
 other ways were tried and dropped. With the 3,641 nets within 2 um of the
 split's guides left as ordinary nets, and with every net ordinary (an
 incremental route of the whole die after the pin access was cleared), the
