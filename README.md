@@ -21,7 +21,10 @@ design is not signed off at this commit. Both revisions are being laid out
 again from the mended RTL by `make signoff` (`runs/front_end_mend.rst`):
 the partition's first attempt (L16) overflowed in global routing by the
 middle RAMs' pin edges, and the floorplan now keeps those pin channels free
-of logic (L17).
+of logic. The second (L17) routed clean, but its floorplan took a 431st row
+for the mend's extra cells and so grew both dies past revision A's outline.
+The floorplan now keeps A's frozen outline of 430 rows, where the mended
+netlist reads 50.08% utilization, and L18 is laid out on it.
 
 Release 1.2 (see Release below) is of the RTL before the mend. There, one
 `make signoff` from a clean clone of commit f9815bc built revision A's
@@ -86,7 +89,7 @@ Open (`signoff/pending` lists the sign-off misses with their figures):
 - the scan shift simulation of the handed-off final netlists of both levels and both revisions (`make scan-final-*`, in `make signoff`), which has run only on the partition's placed netlist standing in for a final one; the runs of record above flushed the netlists of record from placement and the top's clock stage, without the buffers of the later stages
 - the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T27 (setup +13.0 ps, hold +3.6 ps), but the views are not fixed at the cause.
 - revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (845 on T27, 854 on TB10), and DR22 requires none before B's outline is handed off.
-- the ECO stages of both levels route only the nets that they touch, and the router leaves findings between the wires that it reads back (160 on E10, 42 on E11), which sign-off's DRC deck and LVS trace pass.
+- the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`). An ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`).
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
