@@ -19,7 +19,7 @@ TOP := build/lea_top
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
         cases model model-test scan-lane scan-lane-bad scan-top scan-final-lane scan-final-lane-bad scan-final-top \
         scan-final-top-bad scan-final-lane-b scan-final-top-b reset-x reset-x-bad \
-        signoff-function signoff-function-top signoff-function-lane signoff-early pictures b-top-picture ci ci-serial formal formal-bad FORCE
+        signoff-function signoff-function-top signoff-function-lane signoff-early pictures lane-picture top-picture b-top-picture ci ci-serial formal formal-bad FORCE
 .DELETE_ON_ERROR:
 
 all: lane-synth lane-place check-floorplan top-synth top-place
@@ -410,7 +410,10 @@ pictures: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_place.odb
 	ODB=$(TOP)/results/4_detail_place.odb PNG=$(TOP)/reports/placed.png RESOLUTION=1.0 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
-# The routed top drawn from its GDS, all layers.
+# The routed levels drawn from their GDS, all layers.
+lane-picture: $(LANE)/final.gds
+	$(PYTHON_EXE) flow/gds_picture.py $< runs/lane_final_a.png 600 654
+
 top-picture: $(TOP)/final.gds
 	$(PYTHON_EXE) flow/gds_picture.py $< runs/top_final_a.png 2340 380
 

@@ -663,7 +663,7 @@ chains.
    * - 16 in each partition, 128 in all
      - ``[16k+15:16k]`` for ``u_lane`` k
      - ``clk_core``
-     - 364, or 363 in four chains
+     - 364, or 363 in three chains
      - south edge under the partition, M5
    * - 1
      - ``[128]``
@@ -681,10 +681,10 @@ chains.
      - 696
      - east margin, x = 911.904 to 920.124, ``scan_in`` on M5 and ``scan_out`` on M3
 
-The partition's chains come from L12 (``build/lea_lane/reports/scan_chains.txt``)
+The partition's chains come from L18 (``build/lea_lane/reports/scan_chains.txt``)
 and the top's from T17's clock stage
 (``build/lea_top/reports/scan_chains_clock.txt``).
-The 32 partition chains of 363 come out inverted at ``scan_out``, and the
+The 24 partition chains of 363 come out inverted at ``scan_out``, and the
 others straight. The shift simulation
 lists each chain's length, inversion and first and last flip-flop in
 ``build/scanshift/lea_top/chains.txt``.
@@ -727,20 +727,22 @@ partition's placed netlist (``make scan-lane-bad``).
      - flip-flops
      - result
    * - ``lea_lane``
-     - scan-inserted netlist of record of L15's placement (RTL before the mend)
+     - final netlist of L18 (``build/lea_lane/final.v``), mended RTL
      - 16
-     - 5,820
-     - passes, 792 cycles
+     - 5,821
+     - passes, 792 cycles; the bad case fails at cycle 371
    * - ``lea_top``
      - netlist of record of T27's clock stage, partitions included (RTL before the mend)
      - 145
      - 11,234 of the top's own
      - passes, 1,458 cycles
 
-Both lines are from the ``make signoff`` run at commit f9815bc, before the
-mend and before the flush moved to the final netlists, so they leave out
-the buffers that the later stages put into the chains. No final netlist of
-either level or revision has been flushed yet.
+The partition's line is L18's handed-off netlist with every buffer of its
+later stages. The top's line is from the ``make signoff`` run at commit
+f9815bc, before the mend and before the flush moved to the final netlists,
+so it leaves out the buffers that the top's later stages put into the
+chains. The final netlists of revision A's top and of revision B have not
+been flushed yet.
 
 Open items
 ----------

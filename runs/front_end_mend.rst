@@ -197,3 +197,69 @@ the utilization to the whole percent in which it is stated::
 With a target of 49% the check fails (430 rows where the target needs 436,
 and 50.08% is not 49%). Run L18 is ``make signoff`` on that floorplan
 (commit 48e9103).
+
+Run L18: the partition on the frozen outline
+--------------------------------------------
+
+L18 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+48e9103, whose ECO stage ran with the scripts of commit 54a4741. Global
+route needed 11 extra iterations and ended without overflow. Detailed
+routing took 32 iterations and 3 h 16 min on 8 threads, with the bench and
+CI running beside it for part of that time::
+
+  Stage global_route: -13.8 ps worst setup slack, -15.5 ps total
+  Stage repair3: 14.3 ps worst setup slack, 0.0 ps total
+  [INFO DRT-0199]   Number of violations = 0.
+  Timing: setup at slow, worst slack 0.2 ps, total negative slack 0.0 ps      (after detailed routing)
+  Timing: hold at fast, worst slack -0.6 ps, total negative slack -1.3 ps
+  Vt: threshold 150 ps, 5902 swapped to LVT, 0 undone, SLVT 0.4%, worst setup 0.3 ps
+  Vt: hold pass 1, 20 endpoints under 5 ps at FF, 42 of 42 cells slower, worst hold 5.1 ps
+  Timing: setup at slow, worst slack 77.4 ps, total negative slack 0.0 ps
+  Eco: 0 nets with pins over 300.0 ps at SS
+
+The Vt stage's timer again printed a setup figure after its swaps that its
+database does not give (-457.7 ps, where sign-off reads +77.4 ps). No pin
+was over 300 ps, so the ECO stage copied the Vt database.
+``signoff run --record`` at commit 54a4741 then said::
+
+  SIGNOFF PASS lea_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition sign-off, L15 (RTL before the mend) and L18
+   :header-rows: 1
+
+   * - figure
+     - L15
+     - L18
+   * - setup at SS
+     - +39.1 ps
+     - +77.4 ps
+   * - hold at FF
+     - +7.4 ps
+     - +6.3 ps
+   * - worst slew at SS
+     - 290 ps
+     - 264 ps
+   * - clock slew at TT
+     - 34.0 ps
+     - 28.9 ps
+   * - port registers from the mean clock arrival at SS
+     - 
+     - 34.9 ps (limit 44.4)
+   * - static IR drop
+     - 0.38%
+     - 0.31%
+   * - cells after synthesis, placed
+     - 21,534, 30,667
+     - 21,604, 30,441
+   * - utilization, SLVT share
+     - 49.91%, 0.82%
+     - 50.08%, 0.40%
+   * - wire length
+     - 183,194 um
+     - 180,718 um
+
+The scan shift simulation of L18's final netlist passes on all 16 chains
+(5,821 flip-flops, 792 cycles), and its bad case, two chains' scan inputs
+swapped, fails at cycle 371 as it must. The target check passes (SLVT
+0.40%, utilization 50.08%, macro placement). The lines of revision A's top
+and of revision B on this partition are still to run.

@@ -763,6 +763,17 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 
      - `front_end_mend`_
 
+   * - L18
+     - lea_lane
+     - sign-off, SIGNOFF PASS (recorded); mended RTL on revision A's frozen outline (commit 48e9103, ECO stage of 54a4741 with no pin to split)
+     - +77.4 (sign-off)
+     - 0
+     - +6.3 (sign-off)
+     - 0
+     - 0 DRC (sign-off)
+     - 4,435 (sign-off)
+     - `front_end_mend`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

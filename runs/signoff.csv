@@ -4,18 +4,18 @@ lea_lane,bench_line_rate_pct,100
 lea_lane,bench_sustained_end_ns,16448
 lea_lane,bench_sustained_start_ns,1024
 lea_lane,bench_xtrig_latency_cycles,6
-lea_lane,cell_area_um2,4459.4
+lea_lane,cell_area_um2,4435.12
 lea_lane,core_area_um2,12419.7
 lea_lane,die_area_um2,12480.5
 lea_lane,excepted_endpoints,0
 lea_lane,exceptions,2
-lea_lane,hold_slack_ns,0.007422
+lea_lane,hold_slack_ns,0.006339
 lea_lane,period_ns,0.8888
-lea_lane,power_mw,26.3166
-lea_lane,setup_slack_ns,0.039077
-lea_lane,synth_cells,21534
-lea_lane,timed_endpoints,25146
-lea_lane,wire_length_um,183194
+lea_lane,power_mw,26.3159
+lea_lane,setup_slack_ns,0.07744
+lea_lane,synth_cells,21604
+lea_lane,timed_endpoints,25150
+lea_lane,wire_length_um,180718
 lea_lane_b,bench_cycles,18543
 lea_lane_b,bench_line_rate_pct,100
 lea_lane_b,bench_sustained_end_ns,16448
