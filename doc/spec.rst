@@ -1484,7 +1484,10 @@ that changed ``rtl/`` is 87d9f48, the front-end mend. That mend changed the
 partition's netlist, so both levels are synthesized again from the RTL of
 87d9f48 and both revisions are laid out again from it. Revision B runs no
 synthesis of its own: its netlists are revision A's scan-inserted netlists of
-record from that synthesis.
+record from that synthesis. The partition's is the netlist written in the
+global placement of run L18, whose layout is signed off. The top's is written
+in the clock stage of revision A's top, which has not yet been laid out from
+the mended RTL.
 
 Changes after the freeze:
 
