@@ -251,8 +251,8 @@ in the last column.
      - We read the requirement as a share of height: the partitions and the
        strip each give up the same fraction of their height as built in A
        (116.64 and 24.19 um). The generator prints that basis and both
-       fractions, and the die is rounded up to whole rows (502 rows, 922 x
-       135.54 um).
+       fractions, and the die is rounded up to whole rows (503 rows, 922 x
+       135.81 um, on the mended netlist).
      - ``flow/revision_b.tcl`` (its figures in the specification, Floorplan,
        Revision B)
    * - DR24

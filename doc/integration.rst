@@ -24,9 +24,8 @@ Outline
 The block is a row of eight partitions (``lea_lane``, placed as ``u_lane0`` to
 ``u_lane7``) along the south edge, under a strip of the top's own logic along
 the north edge (Merzig-LEA specification, Floorplan). Revision A is built.
-Of revision B the partition is built and signed off (run LB2), at the planned
-107 x 110.43 um, and the top is not, so for revision B the table gives the
-planned figures.
+Revision B is planned again on the mended netlist, which needs one more row
+at 55%, so for revision B the table gives the planned figures.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -39,15 +38,15 @@ planned figures.
    * - die
      - 922 x 142.83 um
      - 922 x 143.99 um
-     - 922 x 135.54 um (502 rows)
+     - 922 x 135.81 um (503 rows)
    * - north edge and north pins, y
      - 142.83 um
      - 143.99 um
-     - 135.54 um
+     - 135.81 um
    * - partition height
      - 116.64 um die, 430 core rows
      - 117.99 um core, 437 rows
-     - 110.43 um die, 407 core rows
+     - 110.70 um die, 408 core rows
    * - partition width
      - 107 um
      - 107 um
@@ -272,11 +271,10 @@ margin.
 The plan for revision B keeps the south, west and east pins in their places. The west and
 east pins stay between 60 and 105 um from the south edge, below the strip. The
 north pins keep their order and x positions and move down with the north edge,
-from y = 142.83 um to the planned 135.54 um (Merzig-LEA specification,
+from y = 142.83 um to the planned 135.81 um (Merzig-LEA specification,
 Floorplan, Revision B). The revision B figures come from
-``flow/revision_b.tcl`` on revision A's netlists of record, and B's
-floorplans and global placements have been run from them, but B has not been
-routed.
+``flow/revision_b.tcl`` on revision A's netlists of record of the mended
+RTL (runs L18 and T29). B has not been laid out from them yet.
 
 Power
 -----

@@ -819,11 +819,9 @@ Revision B
 Revision B gives the trace-memory controller a full-length strip along the
 north edge and keeps the rest of revision A. It takes revision A's netlists of
 record as they are: the partition's scan-inserted netlist, written after scan
-stitching in global placement (the same netlist in runs L10 to L12), and the
-top's, written in A's clock stage with its chains in the order of the clock
-tree's leaves. The top's netlist of record changed with the ``xtrig_in`` hop
-(RTL freeze), so B's top is laid out from that of A's run T19, while the
-figures below were derived on run T15's. B runs no synthesis,
+stitching in global placement (run L18), and the top's, written in A's
+clock stage with its chains in the order of the clock tree's leaves (run
+T29). The figures below were derived on those runs. B runs no synthesis,
 no scan swap and no stitching, and its flow keeps the chains of these
 netlists. B's final netlists, with their own clock trees and repair buffers,
 are proved equivalent to A's netlists of record. The figures below come from
@@ -831,55 +829,55 @@ are proved equivalent to A's netlists of record. The figures below come from
 A's top as its clock stage left it (outline, partitions and pins as in its
 final database), and prints each figure on a ``Revision B:`` line.
 
-The partition's netlist of record holds 3,618.8 um2 of cells without taps, the
-figure that the floorplan check gives for run L10. At 55% the height formula
-gives (3,618.8 / 0.55 + 5,168.4) / 107 = 109.79 um, or 406.6 rows, so the core
-takes 407 rows and the die 409. Over the core's 106.974 um of whole sites, less
-the halo boxes, the placeable area is 6,587.0 um2 and the utilization 54.9%.
+The partition's netlist of record holds 3,631.3 um2 of cells without taps, the
+figure that the floorplan check gives for run L18. At 55% the height formula
+gives (3,631.3 / 0.55 + 5,168.4) / 107 = 110.01 um, or 407.4 rows, so the core
+takes 408 rows and the die 410. Over the core's 106.974 um of whole sites, less
+the halo boxes, the placeable area is 6,615.9 um2 and the utilization 54.9%.
 
 .. list-table:: Partition
    :header-rows: 1
    :widths: 40 30 30
 
    * - item
-     - revision A (run L10)
+     - revision A (run L18)
      - revision B
    * - cell area
-     - 3,618.8 um2
-     - 3,618.8 um2
+     - 3,631.3 um2
+     - 3,631.3 um2
    * - core
      - 107 x 116.10 um (430 rows)
-     - 107 x 109.89 um (407 rows)
+     - 107 x 110.16 um (408 rows)
    * - die
      - 107 x 116.64 um
-     - 107 x 110.43 um
+     - 107 x 110.70 um
    * - placeable area
      - 7,251.3 um2
-     - 6,587.0 um2
+     - 6,615.9 um2
    * - utilization
-     - 49.9%
+     - 50.1%
      - 54.9%
    * - capture banks, lower edge
      - y = 30.336 um
-     - y = 24.144 um
+     - y = 24.384 um
    * - error log and sideband RAMs, lower edge
      - y = 52.368 um
-     - y = 46.128 um
+     - y = 46.416 um
    * - band above the RAM pair's halo boxes
      - 20.00 um
-     - 20.03 um
+     - 20.01 um
    * - band below the capture banks' halo boxes
      - 28.07 um
-     - 21.87 um
+     - 22.11 um
 
 The macros keep their x positions, which depend only on the core's width, and
 follow A's rules in y. The capture banks stand 2 um inside the north edge and
 the RAM pair 22 um, each rounded down to the M4 pitch of their pins. The band
 between the RAM pair's halo boxes and the north edge keeps its 20 um and does
-not shrink, because it carries the same 511 pins as in A. The 6.21 um that the
+not shrink, because it carries the same 511 pins as in A. The 5.94 um that the
 partition gives up comes out of the logic under the macros. The band under the
-capture banks drops from 28.07 to 21.87 um, and the column under the RAM pair
-from 50.10 to 43.86 um.
+capture banks drops from 28.07 to 22.11 um, and the column under the RAM pair
+from 50.10 to 44.15 um.
 
 The 511 north pins (385 on M5, 126 on M3) keep their x and layer. The banks and
 the M5 straps do not move in x, so every pin stays between the banks' halo
@@ -913,17 +911,17 @@ because of the straps' via stacks.
      - 803
      - 408
 
-The partitions give up 116.64 - 110.43 = 6.21 um, or 23 rows, which is 5.32%
+The partitions give up 116.64 - 110.70 = 5.94 um, or 22 rows, which is 5.09%
 of their height. The strip gives up the same fraction of its own height, and
 that height is the 24.19 um that the strip has in A between the partitions'
 north edge and the die's, not its setting of 24 um, since A's die was rounded
-up to whole rows (design review, DR23). Its share is 24.19 x 6.21 / 116.64 =
-1.29 um, which leaves 22.90 um. The south margin of 2 um stays with the south
-pins. As in A, the die is rounded up to whole rows: 2 + 110.43 + 22.90 =
-135.33 um takes 502 rows (135.54 um), where A's die has 529 rows (142.83 um).
-The rounding gives the strip 0.21 um back, so it stands 23.11 um above the
-partitions and gives up 4.47% of its height. B thus gives up 7.29 um (27 rows)
-along the whole north edge, 5.10% of A's die height, 6.21 um from the
+up to whole rows (design review, DR23). Its share is 24.19 x 5.94 / 116.64 =
+1.23 um, which leaves 22.96 um. The south margin of 2 um stays with the south
+pins. As in A, the die is rounded up to whole rows: 2 + 110.70 + 22.96 =
+135.66 um takes 503 rows (135.81 um), where A's die has 529 rows (142.83 um).
+The rounding gives the strip 0.15 um back, so it stands 23.11 um above the
+partitions and gives up 4.47% of its height. B thus gives up 7.02 um (26 rows)
+along the whole north edge, 4.92% of A's die height, 5.94 um from the
 partitions and 1.08 um from the strip. ``flow/revision_b.tcl`` prints this
 basis and the fractions of both levels on its ``basis`` and ``*_fraction_*``
 lines.
@@ -933,29 +931,29 @@ lines.
    :widths: 40 30 30
 
    * - item
-     - revision A (run T15)
+     - revision A (run T29)
      - revision B
    * - die
      - 922 x 142.83 um (529 rows)
-     - 922 x 135.54 um (502 rows)
+     - 922 x 135.81 um (503 rows)
    * - die area
      - 131,689 um2
-     - 124,968 um2
+     - 125,217 um2
    * - partitions' north edge
      - y = 118.64 um
-     - y = 112.43 um
+     - y = 112.70 um
    * - strip above the partitions
      - 24.19 um, 22,303 um2
      - 23.11 um, 21,307 um2
-   * - top's cells, netlist of record (run T17)
-     - 8,100 um2 (36.3% of the strip)
-     - 8,100 um2 (38.0% of the strip)
-   * - top's cells, final database (run T17)
-     - 8,268 um2 (37.1% of the strip)
+   * - top's cells, netlist of record
+     - 8,148 um2 (36.5% of the strip)
+     - 8,148 um2 (38.2% of the strip)
+   * - top's cells after the clock stage
+     - 8,272 um2 (37.1% of the strip)
      - 38.8% of the strip at A's area
    * - M6 tracks over the partitions
      - 1,822
-     - 1,725
+     - 1,729
    * - M2, M4 and M6 tracks in the strip
      - 671, 503 and 377
      - 641, 481 and 361
@@ -975,7 +973,7 @@ north pins keep their order and x on the moved edge:
      - as in A
    * - partition, north
      - 511
-     - A's x on the edge at y = 110.43 um, 6.21 um lower
+     - A's x on the edge at y = 110.70 um, 5.94 um lower
    * - die, south
      - 466
      - as in A, under the partitions' pins
@@ -987,13 +985,13 @@ north pins keep their order and x on the moved edge:
      - as in A, 61.44 to 103.65 um from the south edge
    * - die, north
      - 362
-     - A's x (426.10 to 495.96 um) on the edge at y = 135.54 um, 7.29 um lower
+     - A's x (426.10 to 495.96 um) on the edge at y = 135.81 um, 7.02 um lower
 
 The partitions keep their origins, x = 11.952 to 802.944 um on the 0.144 um
 step and y = 2 um, so their pins stay on the top's M3 and M5 tracks. North pins
 of both levels are vertical M3 and M5 pins, which need only their x on a track,
 and both north edges stay on whole rows. The highest side pin ends at
-104.76 um, 7.67 um under the partitions' north edge, so the east and west pins
+104.76 um, 7.94 um under the partitions' north edge, so the east and west pins
 stay below the strip.
 
 The power grid keeps its layers, widths and pitches. Vertical straps (M5, M7
@@ -1005,13 +1003,13 @@ y = 15.3, 65.3 and 115.3 um for VDD and 40.3 and 90.3 um for VSS, and the next
 rows (VSS at 140.3 um, VDD at 165.3 um) fit a 16 um pad on neither die. So all
 three VDD rows and both VSS rows remain, with 57 and 36 bumps and 300 and 192
 feed points, and the top's sign-off sources are the same as in A. Inside the
-partition the M5 straps carry the same current over a span 6.21 um shorter, so
+partition the M5 straps carry the same current over a span 5.94 um shorter, so
 we expect no more drop there than in A. That is an estimate until B's IR-drop
 check has run.
 
 The top's cells take about a third of the strip in both revisions, against 67%
 of the 12 um strip that did not route (DR15), so placement has room. Routing
-is tighter. M6 is the only horizontal layer over the partitions and has 5.3%
+is tighter. M6 is the only horizontal layer over the partitions and has 5.1%
 fewer tracks across them, and the strip loses 4 rows. A's top routed with an
 overflow of 930 left after five extra iterations of global routing (run T15),
 so the top's routing is where B is most likely to need work. B's outline is
@@ -1484,10 +1482,9 @@ that changed ``rtl/`` is 87d9f48, the front-end mend. That mend changed the
 partition's netlist, so both levels are synthesized again from the RTL of
 87d9f48 and both revisions are laid out again from it. Revision B runs no
 synthesis of its own: its netlists are revision A's scan-inserted netlists of
-record from that synthesis. The partition's is the netlist written in the
-global placement of run L18, whose layout is signed off. The top's is written
-in the clock stage of revision A's top, which has not yet been laid out from
-the mended RTL.
+record from that synthesis, written in the global placement of run L18 for
+the partition, whose layout is signed off, and in the clock stage of run T29
+for the top.
 
 Changes after the freeze:
 

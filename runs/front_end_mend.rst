@@ -263,3 +263,27 @@ The scan shift simulation of L18's final netlist passes on all 16 chains
 swapped, fails at cycle 371 as it must. The target check passes (SLVT
 0.40%, utilization 50.08%, macro placement). The lines of revision A's top
 and of revision B on this partition are still to run.
+
+Revision A's top and revision B on L18
+--------------------------------------
+
+The same ``make signoff`` went on to A's top (run T29) on L18's views. Its
+floorplan keeps A's outline, 922 x 142.83 um, and its clock stage balanced
+the groups from 619.7 to 639.1 ps at SS with 504 delay buffers::
+
+  Timing: setup at slow, worst slack -111.9 ps, total negative slack -24227.9 ps
+  Timing: hold at fast, worst slack 9.7 ps, total negative slack 0.0 ps
+
+The top's route stage repairs setup on the global routes, as on T27. From
+T29's clock stage, ``flow/revision_b.tcl`` planned revision B again. The
+mended partition needs 408 rows at 55%, one more than before, so B gives up
+5.94 um from the partitions and 7.02 um in all::
+
+  Revision B: lane_core_rows 408
+  Revision B: lane_die_area_um2 11844.900
+  Revision B: die_rows 503
+  Revision B: die_area_um2 125216.820
+
+B's partition (run LB4) is laid out from that plan. Runs T28 and LB3, on
+L17's views and outline, were stopped in their route and clock stages and
+decided nothing.

@@ -774,6 +774,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 4,435 (sign-off)
      - `front_end_mend`_
 
+   * - T29
+     - lea_top
+     - clock tree, on L18's views (``make signoff`` of L18 went on to it)
+     - -111.9 (clock tree)
+     - -24,228
+     - +9.7
+     - 
+     - 
+     - 8,272 (clock tree)
+     - `front_end_mend`_
+
+   * - LB4
+     - lea_lane, revision B
+     - floorplan on the outline planned from L18 and T29: 408 rows, 107 x 110.70 um, 54.9%
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `front_end_mend`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -135,7 +135,7 @@ text = ["end else if (pending_valid) begin"]
 reason = "a marker waits in the pending register only while the write register holds an item, so the write register's branch above always comes first"
 
 # REVISION B OUTLINE
-# 107 x 110.43 um, the figure lane_die_area_um2 of flow/revision_b.tcl (11,816.01 um2)
+# 107 x 110.70 um, the figure lane_die_area_um2 of flow/revision_b.tcl (11,844.90 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 11817
+max = 11845

@@ -275,7 +275,7 @@ text = ["end else if (pending_valid) begin"]
 reason = "a marker waits in the pending register only while the write register holds an item, so the write register's branch above always comes first"
 
 # REVISION B OUTLINE
-# 922 x 135.54 um, the figure die_area_um2 of flow/revision_b.tcl (124,967.88 um2)
+# 922 x 135.81 um, the figure die_area_um2 of flow/revision_b.tcl (125,216.82 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 124968
+max = 125217

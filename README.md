@@ -85,7 +85,7 @@ Closed:
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- revision A's top on L18, and both levels of revision B, laid out and signed off from the mended RTL of commit 87d9f48, with flat timing and the own scripts passing; until then the design is not signed off at this commit. `make signoff` runs them all; revision B's outline will be derived again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407, so B's die area goals in `signoff/lea_lane_b.toml` and `signoff/lea_top_b.toml` still give the earlier outline
+- revision A's top on L18, and both levels of revision B, laid out and signed off from the mended RTL of commit 87d9f48, with flat timing and the own scripts passing; until then the design is not signed off at this commit. `make signoff` runs them all. Revision B's outline is planned again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407: 107 x 110.70 um for the partition and 922 x 135.81 um for the die (specification, Revision B), and B's die area goals follow it
 - the scan shift simulation of the handed-off final netlists (`make scan-final-*`, in `make signoff`) has run on revision A's partition (L18's `build/lea_lane/final.v`, passing, with its bad case refused), and not yet on A's top or on revision B
 - the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T27 (setup +13.0 ps, hold +3.6 ps), but the views are not fixed at the cause.
 - revision B's top (TB10): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's global route stage rebuilds its database from DEF to get round a database fault of its clock balance (TB3, TB4). The first global route of both revisions' tops ends with overflows (845 on T27, 854 on TB10), and DR22 requires none before B's outline is handed off.
