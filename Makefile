@@ -258,11 +258,14 @@ $(TOP)/results/5_clock_tree.odb: $(TOP)/stamps/clock_tree
 	$(call run,$(TOP),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(LANE)/views)
 
 $(TOP)/stamps/global_route: $(TOP)/results/5_clock_tree.odb flow/lea_top/global_route.tcl flow/lea_top/clock_cells.tcl \
-  $(LANE_VIEWS) $(TOP_STAGE) FORCE
+  flow/lea_top/rebuild.tcl $(LANE_VIEWS) $(TOP_STAGE) FORCE
 	$(call stamp)
 
+# The database is rebuilt from its DEF after this stage (see the script).
 $(TOP)/results/6_0_global_route.odb: $(TOP)/stamps/global_route
 	$(call run,$(TOP),flow/lea_top/global_route.tcl,global_route,VIEWS_DIR=$(LANE)/views)
+	$(call run,$(TOP),flow/lea_top/rebuild.tcl,rebuild_write,VIEWS_DIR=$(LANE)/views REBUILD_STEP=write)
+	$(call run,$(TOP),flow/lea_top/rebuild.tcl,rebuild_read,VIEWS_DIR=$(LANE)/views REBUILD_STEP=read)
 
 $(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
@@ -924,14 +927,14 @@ $(TOP_B)/results/5_clock_tree.odb: $(TOP_B)/stamps/clock_tree
 	$(call run,$(TOP_B),flow/lea_top/clock_tree.tcl,clock_tree,VIEWS_DIR=$(B_VIEWS) KEEP_SCAN_ORDER=1)
 
 $(TOP_B)/stamps/global_route: $(TOP_B)/results/5_clock_tree.odb flow/lea_top/global_route.tcl flow/lea_top/clock_cells.tcl \
-  flow/revision_b/rebuild.tcl $(B_VIEW_FILES) $(TOP_STAGE) FORCE
+  flow/lea_top/rebuild.tcl $(B_VIEW_FILES) $(TOP_STAGE) FORCE
 	$(call stamp)
 
-# B's database is rebuilt from its DEF after this stage (see the script).
+# The database is rebuilt from its DEF after this stage (see the script).
 $(TOP_B)/results/6_0_global_route.odb: $(TOP_B)/stamps/global_route
 	$(call run,$(TOP_B),flow/lea_top/global_route.tcl,global_route,VIEWS_DIR=$(B_VIEWS))
-	$(call run,$(TOP_B),flow/revision_b/rebuild.tcl,rebuild_write,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=write)
-	$(call run,$(TOP_B),flow/revision_b/rebuild.tcl,rebuild_read,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=read)
+	$(call run,$(TOP_B),flow/lea_top/rebuild.tcl,rebuild_write,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=write)
+	$(call run,$(TOP_B),flow/lea_top/rebuild.tcl,rebuild_read,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=read)
 
 $(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
 	$(call stamp)

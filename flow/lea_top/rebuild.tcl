@@ -5,14 +5,15 @@ set database $level_dir/results/6_0_global_route.odb
 set def $level_dir/results/6_0_global_route.def
 set held_list $level_dir/results/6_0_global_route.held
 
-# The database of B's global route stage is written to DEF and read back into
+# The database of the global route stage is written to DEF and read back into
 # a new database before the route stage. Once the clock balance of that stage
-# has taken delay buffers in and out of B's flat netlist, a database that
-# gets two more cells is written in a form that cannot be read back (an odb
-# assertion on an MTerm index in the block's stream), and the route stage's
-# timing engine stopped on a segmentation fault (run TB3). A database rebuilt
-# from its DEF takes new cells and reads back cleanly; a plain write and read
-# of the odb file does not clear the fault.
+# has taken delay buffers in and out of the flat netlist, a database that
+# gets more cells is written in a form that cannot be read back (an odb
+# assertion on an MTerm index in the block's stream, B's run TB3), or the
+# route stage stops on a segmentation fault when the resizer creates its
+# first repeater (TB3, and A's run T29). A database rebuilt from its DEF takes
+# new cells and reads back cleanly; a plain write and read of the odb file
+# does not clear the fault.
 if {$::env(REBUILD_STEP) eq "write"} {
   read_db $database
   write_def $def
