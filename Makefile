@@ -14,11 +14,13 @@ LANE_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('desi
 COMMON := flow/common.tcl
 LANE := build/lea_lane
 TOP := build/lea_top
+LANE_B := build/lea_lane_b
+TOP_B := build/lea_top_b
 
 .PHONY: all lane-synth lane-floorplan lane-global-place lane-place lane-clock-tree lane-global-route lane-route lane-eco lane-clock-reroute lane-final lane-views top-clock-tree \
         top-synth top-floorplan top-place check-floorplan check-floorplan-bad ci-flow \
         cases model model-test scan-lane scan-lane-bad scan-top scan-final-lane scan-final-lane-bad scan-final-top \
-        scan-final-top-bad scan-final-lane-b scan-final-top-b reset-x reset-x-bad \
+        scan-final-top-bad scan-final-lane-b scan-final-top-b scan-final-lane-b-bad scan-final-top-b-bad reset-x reset-x-bad \
         signoff-function signoff-function-top signoff-function-lane signoff-early pictures lane-picture top-picture b-top-picture ci ci-serial formal formal-bad FORCE
 .DELETE_ON_ERROR:
 
@@ -367,6 +369,7 @@ scan-final-top-b: $(TOP_B)/final.v $(LANE_B)/final.v
 
 # The flush of a final netlist must name the swapped chains at both levels.
 scan-final-top-bad: $(TOP)/final.v
+scan-final-top-b-bad: $(TOP_B)/final.v
 
 scan-final-lane-bad scan-final-top-bad: scan-final-%-bad: $(LANE)/final.v
 	@mkdir -p build/scanshift/logs
@@ -375,6 +378,14 @@ scan-final-lane-bad scan-final-top-bad: scan-final-%-bad: $(LANE)/final.v
 	@grep -q 'shows scan_in\[' build/scanshift/logs/final_bad_$*.log || \
 	  { echo "scan shift of lea_$* failed for another reason"; tail build/scanshift/logs/final_bad_$*.log; exit 1; }
 	@grep -m1 'shows scan_in\[' build/scanshift/logs/final_bad_$*.log
+
+scan-final-lane-b-bad scan-final-top-b-bad: scan-final-%-b-bad: $(LANE_B)/final.v
+	@mkdir -p build/scanshift/logs
+	@if tests/scan/run.sh --bad --final --revision B lea_$* > build/scanshift/logs/final_bad_$*_b.log 2>&1; then \
+	  echo "scan shift passed a swapped chain in the final netlist of revision B's lea_$*"; exit 1; fi
+	@grep -q 'shows scan_in\[' build/scanshift/logs/final_bad_$*_b.log || \
+	  { echo "scan shift of revision B's lea_$* failed for another reason"; tail build/scanshift/logs/final_bad_$*_b.log; exit 1; }
+	@grep -m1 'shows scan_in\[' build/scanshift/logs/final_bad_$*_b.log
 
 reset-x:
 	tests/reset_x/run.sh
@@ -441,7 +452,7 @@ TOP_FINAL ?= $(TOP)/final.odb
 TARGET_INPUTS := flow/check_targets.tcl flow/check_floorplan.tcl flow/lea_lane/settings.tcl $(COMMON)
 parasitics_dir = $(if $(wildcard build/signoff/$(1)/parasitics/SS.spef),PARASITICS_DIR=build/signoff/$(1)/parasitics)
 
-.PHONY: check-targets-lane check-targets-lane-b check-targets-top check-targets-top-b check-targets-bad flat-timing flat-timing-bad flat-timing-placed
+.PHONY: check-targets-lane check-targets-lane-b check-targets-top check-targets-top-b check-targets-bad flat-timing flat-timing-b flat-timing-bad flat-timing-placed
 
 check-targets-lane: $(LANE_FINAL) $(LANE)/reports/check_floorplan.txt $(TARGET_INPUTS)
 	@mkdir -p $(SCRIPTS)/lane
@@ -478,22 +489,29 @@ check-targets-bad: $(TOP_FINAL) $(LANE_VIEWS) $(TARGET_INPUTS) flow/bad_targets.
 # FLAT_DIR; flat-timing-placed lays out the placed levels the same way.
 FLAT_DIR ?= build/signoff
 FLAT_STAGE ?= final
+FLAT_LANE ?= lea_lane
+FLAT_TOP ?= lea_top
+FLAT_OUT ?= flat
 STA := sta -no_init -no_splash -exit -threads $(NUM_CORES)
 
 define flat_session
 MODE=$(1) CORNER=$(2) STAGE=$(FLAT_STAGE) REPORT_DIR=$(3) \
-  LANE_NETLIST=$(FLAT_DIR)/lea_lane/layout/final.v TOP_NETLIST=$(FLAT_DIR)/lea_top/layout/final.v \
-  LANE_SPEF=$(4)/$(2).spef TOP_SPEF=$(FLAT_DIR)/lea_top/parasitics/$(2).spef \
+  LANE_NETLIST=$(FLAT_DIR)/$(FLAT_LANE)/layout/final.v TOP_NETLIST=$(FLAT_DIR)/$(FLAT_TOP)/layout/final.v \
+  LANE_SPEF=$(4)/$(2).spef TOP_SPEF=$(FLAT_DIR)/$(FLAT_TOP)/parasitics/$(2).spef \
   $(STA) flow/flat_timing.tcl > $(3).log 2>&1
 endef
 
 flat-timing: flow/flat_timing.tcl $(COMMON) constraints/lea_top.func.sdc constraints/lea_top.shift.sdc constraints/lea_top.ports.sdc
-	@mkdir -p $(SCRIPTS)/flat
+	@mkdir -p $(SCRIPTS)/$(FLAT_OUT)
 	@status=0; \
 	for mode in func shift; do for corner in SS FF; do \
-	  $(call flat_session,$$mode,$$corner,$(SCRIPTS)/flat/$${mode}_$$corner,$(FLAT_DIR)/lea_lane/parasitics) || status=1; \
-	  grep -E '^(Error|Timing|Miss)' $(SCRIPTS)/flat/$${mode}_$$corner.log; \
+	  $(call flat_session,$$mode,$$corner,$(SCRIPTS)/$(FLAT_OUT)/$${mode}_$$corner,$(FLAT_DIR)/$(FLAT_LANE)/parasitics) || status=1; \
+	  grep -E '^(Error|Timing|Miss)' $(SCRIPTS)/$(FLAT_OUT)/$${mode}_$$corner.log; \
 	done; done; exit $$status
+
+# Revision B's levels, as their sign-off wrote them.
+flat-timing-b:
+	@$(MAKE) --no-print-directory flat-timing FLAT_LANE=lea_lane_b FLAT_TOP=lea_top_b FLAT_OUT=flat_b
 
 # The flat run must stop on a missing partition SPEF, and on one cut after its
 # first hundred nets, before it reports any slack.
@@ -616,9 +634,11 @@ $(RELEASE_LEVELS): release-%:
 	tail -1 build/logs/release_$*.log; exit $$status
 
 # Revision B's own checks: pins against A at both levels, B's top's global
-# route against the overflow gate, and B's targets.
+# route against the overflow gate, B's targets, the scan shift of B's final
+# netlists and flat timing across B's levels. The four-state reset check runs
+# on the RTL that both revisions share, with A's scripts.
 b-own-scripts: b-check-pins b-check-pins-bad b-top-overflow b-top-overflow-bad check-targets-lane-b check-targets-top-b \
-  scan-final-lane-b scan-final-top-b
+  scan-final-lane-b scan-final-lane-b-bad scan-final-top-b scan-final-top-b-bad flat-timing-b
 
 # HAND-OFF VIEWS
 # The views for chip integration, from one revision's final databases and
@@ -764,8 +784,6 @@ handoff-bad: $(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_lane/lea_lane.gds $(H
 # stage), and from detailed placement on it runs A's stage scripts in its own
 # folders. A's netlists and databases are named by absolute path, so that make
 # takes them as they stand and does not reach A's stages behind them.
-LANE_B := build/lea_lane_b
-TOP_B := build/lea_top_b
 PLAN_B := build/revision_b/plan.txt
 B_OUTLINE := flow/revision_b/outline.tcl
 A_LANE_NETLIST := $(CURDIR)/$(LANE)/results/3_scan.v
