@@ -269,13 +269,13 @@ $(TOP)/results/6_0_global_route.odb: $(TOP)/stamps/global_route
 	$(call run,$(TOP),flow/lea_top/rebuild.tcl,rebuild_write,VIEWS_DIR=$(LANE)/views REBUILD_STEP=write)
 	$(call run,$(TOP),flow/lea_top/rebuild.tcl,rebuild_read,VIEWS_DIR=$(LANE)/views REBUILD_STEP=read)
 
-$(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/route: $(TOP)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl flow/lea_top/parasitics.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/6_1_global_route.odb: $(TOP)/stamps/route
 	$(call run,$(TOP),flow/lea_top/route.tcl,route,VIEWS_DIR=$(LANE)/views)
 
-$(TOP)/stamps/detail_route: $(TOP)/results/6_1_global_route.odb flow/lea_top/detail_route.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/detail_route: $(TOP)/results/6_1_global_route.odb flow/lea_top/detail_route.tcl flow/lea_top/parasitics.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/6_route.odb: $(TOP)/stamps/detail_route
@@ -285,7 +285,7 @@ $(TOP)/results/6_route.odb: $(TOP)/stamps/detail_route
 # On the Vt stage's database, clock groups behind input ports with little
 # setup are moved later, with hold mended into them, and only the touched
 # nets are routed again (run E11).
-$(TOP)/stamps/eco: $(TOP)/results/7_vt.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/route_nets.tcl \
+$(TOP)/stamps/eco: $(TOP)/results/7_vt.odb $(LANE_VIEWS) flow/lea_top/eco.tcl flow/lea_top/clock_cells.tcl flow/route_nets.tcl flow/lea_top/parasitics.tcl \
   $(TOP_STAGE) FORCE
 	$(call stamp)
 
@@ -293,11 +293,12 @@ $(TOP)/results/8_eco.odb: $(TOP)/stamps/eco
 	$(call run,$(TOP),flow/lea_top/eco.tcl,eco,VIEWS_DIR=$(LANE)/views)
 
 # The top's Vt recovery times the partitions by their views.
-$(TOP)/stamps/vt: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
+$(TOP)/stamps/vt: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/vt_recovery.tcl flow/lea_top/vt_recovery.tcl flow/lea_top/parasitics.tcl \
+  $(TOP_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(TOP)/results/7_vt.odb: $(TOP)/stamps/vt
-	$(call run,$(TOP),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
+	$(call run,$(TOP),flow/lea_top/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
 
 # The partitions come in as the partition's own GDS, under its abstract.
 $(TOP)/final.gds: $(TOP)/results/8_eco.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
@@ -449,7 +450,7 @@ ci:
 SCRIPTS := build/scripts
 LANE_FINAL ?= $(LANE)/final.odb
 TOP_FINAL ?= $(TOP)/final.odb
-TARGET_INPUTS := flow/check_targets.tcl flow/check_floorplan.tcl flow/lea_lane/settings.tcl $(COMMON)
+TARGET_INPUTS := flow/check_targets.tcl flow/lea_top/parasitics.tcl flow/check_floorplan.tcl flow/lea_lane/settings.tcl $(COMMON)
 parasitics_dir = $(if $(wildcard build/signoff/$(1)/parasitics/SS.spef),PARASITICS_DIR=build/signoff/$(1)/parasitics)
 
 .PHONY: check-targets-lane check-targets-lane-b check-targets-top check-targets-top-b check-targets-bad flat-timing flat-timing-b flat-timing-bad flat-timing-placed
@@ -954,23 +955,24 @@ $(TOP_B)/results/6_0_global_route.odb: $(TOP_B)/stamps/global_route
 	$(call run,$(TOP_B),flow/lea_top/rebuild.tcl,rebuild_write,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=write)
 	$(call run,$(TOP_B),flow/lea_top/rebuild.tcl,rebuild_read,VIEWS_DIR=$(B_VIEWS) REBUILD_STEP=read)
 
-$(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl $(TOP_STAGE) FORCE
+$(TOP_B)/stamps/route: $(TOP_B)/results/6_0_global_route.odb flow/lea_top/route.tcl flow/lea_top/clock_cells.tcl flow/lea_top/parasitics.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/6_1_global_route.odb: $(TOP_B)/stamps/route
 	$(call run,$(TOP_B),flow/lea_top/route.tcl,route,VIEWS_DIR=$(B_VIEWS))
 
-$(TOP_B)/stamps/detail_route: $(TOP_B)/results/6_1_global_route.odb flow/lea_top/detail_route.tcl $(TOP_STAGE) FORCE
+$(TOP_B)/stamps/detail_route: $(TOP_B)/results/6_1_global_route.odb flow/lea_top/detail_route.tcl flow/lea_top/parasitics.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/6_route.odb: $(TOP_B)/stamps/detail_route
 	$(call run,$(TOP_B),flow/lea_top/detail_route.tcl,detail_route,VIEWS_DIR=$(B_VIEWS))
 
-$(TOP_B)/stamps/vt: $(TOP_B)/results/6_route.odb $(B_VIEW_FILES) flow/vt_recovery.tcl $(TOP_SDC) $(COMMON) FORCE
+$(TOP_B)/stamps/vt: $(TOP_B)/results/6_route.odb $(B_VIEW_FILES) flow/vt_recovery.tcl flow/lea_top/vt_recovery.tcl flow/lea_top/parasitics.tcl \
+  $(TOP_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/7_vt.odb: $(TOP_B)/stamps/vt
-	$(call run,$(TOP_B),flow/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(B_VIEWS))
+	$(call run,$(TOP_B),flow/lea_top/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(B_VIEWS))
 
 # B's top ends at the Vt stage. The ECO stage moves clock groups for flat
 # timing across A's levels (run E11), and has not been run on B.

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/lea_top/parasitics.tcl
 
 # TARGETS
 set slvt_limit 0.25

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/lea_top/parasitics.tcl
 set corner $::env(CORNER)
 set views $::env(VIEWS_DIR)
 

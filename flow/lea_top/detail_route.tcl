@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/lea_top/parasitics.tcl
 source flow/lea_top/settings.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/lea_top/parasitics.tcl
 source flow/lea_top/settings.tcl
 source flow/lea_top/clock_cells.tcl
 source flow/route_nets.tcl

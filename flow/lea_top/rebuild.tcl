@@ -31,6 +31,7 @@ load_libraries {slow SS fast FF} [list $views/lea_lane.lef] \
   [dict create slow $views/lea_lane_ss.lib fast $views/lea_lane_ff.lib]
 read_def $def
 set block [ord::get_db_block]
+
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -43,6 +44,20 @@ foreach name [split [string trim [read $file]] \n] {
   incr held
 }
 close $file
+
+# NAMES
+# Names that the clock tree builder made from hierarchical net names hold
+# escaped slashes, unlike every other name of the flat database. They are
+# given plain slashes, so that SPEF written from this database reads back
+# (see flow/lea_top/parasitics.tcl).
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] < 0} continue
+  if {![$object rename [string map {"\\/" /} $name]]} { error "rebuild: $name can't be renamed" }
+  incr renamed
+}
+
 check_placement -verbose
 write_db $database
-puts "Route: database rebuilt from DEF, [llength [$block getInsts]] cells, $held held"
+puts "Route: database rebuilt from DEF, [llength [$block getInsts]] cells, $held held, $renamed names with plain slashes"
