@@ -287,3 +287,47 @@ mended partition needs 408 rows at 55%, one more than before, so B gives up
 B's partition (run LB4) is laid out from that plan. Runs T28 and LB3, on
 L17's views and outline, were stopped in their route and clock stages and
 decided nothing.
+
+T29's route stage: a database fault and SPEF that did not read back
+--------------------------------------------------------------------
+
+T29's route stage stopped twice on a segmentation fault, in the first
+``repair_design`` of the stage, as the resizer created its first repeater::
+
+  Route: 5 gates of port registers clocked later
+  Signal 11 received
+   2# odb::dbTable<odb::_dbInst, 128u>::create() in /usr/local/bin/openroad.bin
+   4# odb::dbInsertBuffer::checkAndCreateBuffer() in /usr/local/bin/openroad.bin
+
+This is the fault that B's top met in TB3, after the global route stage's
+clock balance has taken delay buffers in and out of the netlist, and that
+B gets round by rebuilding the stage's database from its DEF. A's top had
+gone through the same stage without it up to T27. Both tops now end the
+global route stage with that rebuild (``flow/lea_top/rebuild.tcl``), and the
+route stage then ran through.
+
+The rebuilt database is flat, and its hold repair went wrong. Hold mending
+found 5,847 endpoints under their margin after the repair had met it, put in
+8,869 delay buffers in four rounds and left hold at -15.8 ps and setup at
+-57.6 ps on the global routes (T27: 1,898 buffers, hold +6.1 ps, setup
+-4.0 ps). The stage's log shows why: each SPEF that the stage wrote and read
+back gave a thousand warnings before their limit cut them off::
+
+  [WARNING STA-1648] build/lea_top/results/6_0_repair_slow.spef line 9495, instance u_reg_port/hold\[24\]$_DFF_P_:SI not found.
+
+``read_spef`` walks a name down the hierarchy at each slash. A flat database
+has no module ``u_reg_port``, so every cell of the top's own logic is missed,
+although its whole name is in the database. On the rebuilt database,
+``report_parasitic_annotation`` after reading a placement SPEF found 40,560
+of 50,917 drivers unannotated, against 672 on the hierarchical clock stage
+database, so the repairs worked on the placement estimate under the SPEF.
+The run was stopped in detailed routing. On a flat database the top's stages
+now read each SPEF with ``|`` as the hierarchy separator, so that names are
+looked up whole (``flow/lea_top/parasitics.tcl``), and the rebuild gives the
+clock tree's names plain slashes in place of escaped ones, which the SPEF
+writer drops. Both together leave the same 672 drivers unannotated as the
+hierarchical database, with no warning.
+
+B's top database is flat from its floorplan on, so its route, detailed
+route, Vt and ECO stages have read their SPEF the same way since TB3. This
+was found by reasoning from T29 and was not measured on a B database.
