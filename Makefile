@@ -42,7 +42,7 @@ define run
 	@start=$$(date +%s); \
 	LEVEL_DIR=$(1) $(4) $(OPENROAD) $(2) > $(1)/logs/$(3).log 2>&1; status=$$?; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" >> $(1)/reports/run_times.txt; \
-	grep -E '^(Error|Floorplan|Scan|Stage|Timing|Check|Views|Vt|Clock|Eco|Route)' $(1)/logs/$(3).log; \
+	grep -E '^(Error|Floorplan|Scan|Stage|Timing|Check|Views|Vt|Clock|Eco|Route|Repair)' $(1)/logs/$(3).log; \
 	exit $$status
 endef
 
@@ -797,7 +797,7 @@ A_TOP_RECORD := $(CURDIR)/$(TOP)/final.odb
 # B's branch runs beside the rest of A's top.
 A_TOP_OUTLINE := $(CURDIR)/$(TOP)/results/5_clock_tree.odb
 
-.PHONY: b-plan b-lane-floorplan b-lane-global-place b-lane-place b-lane-clock-tree b-lane-route b-lane-final b-lane-views \
+.PHONY: b-plan b-lane-floorplan b-lane-global-place b-lane-place b-lane-clock-tree b-lane-route b-lane-repair b-lane-final b-lane-views \
   b-lane-early-views b-top-floorplan b-top-global-place b-top-place b-top-clock-tree b-top-route b-top-final \
   b-check-pins b-check-pins-lane b-check-pins-top b-check-pins-bad b-top-overflow b-top-overflow-bad b-handoff
 
@@ -870,23 +870,32 @@ $(LANE_B)/stamps/eco: $(LANE_B)/results/7_vt.odb flow/lea_lane/eco.tcl flow/rout
 $(LANE_B)/results/8_eco.odb: $(LANE_B)/stamps/eco
 	$(call run,$(LANE_B),flow/lea_lane/eco.tcl,eco)
 
-$(LANE_B)/stamps/views: $(LANE_B)/results/8_eco.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
+# B's partition only: the router's markers on the ECO stage's nets are
+# routed again (see the script).
+$(LANE_B)/stamps/repair: $(LANE_B)/results/8_eco.odb flow/lea_lane/marker_repair.tcl flow/route_nets.tcl flow/extract_spef.tcl \
+  $(LANE_STAGE) FORCE
+	$(call stamp)
+
+$(LANE_B)/results/9_repair.odb: $(LANE_B)/stamps/repair
+	$(call run,$(LANE_B),flow/lea_lane/marker_repair.tcl,marker_repair)
+
+$(LANE_B)/stamps/views: $(LANE_B)/results/9_repair.odb flow/lea_lane/views.tcl $(LANE_SDC) $(COMMON) FORCE
 	$(call stamp)
 
 LANE_B_VIEWS := $(addprefix $(LANE_B)/views/,lea_lane.lef lea_lane_ss.lib lea_lane_ff.lib lea_lane_tt.lib \
   lea_lane_clock_ss.tcl lea_lane_clock_ff.tcl lea_lane_clock_tt.tcl)
 
-LANE_B_VIEW_SOURCE := VIEW_DATABASE=8_eco.odb VIEW_PARASITICS=8_eco.spef
+LANE_B_VIEW_SOURCE := VIEW_DATABASE=9_repair.odb VIEW_PARASITICS=9_repair.spef
 
 $(LANE_B_VIEWS) &: $(LANE_B)/stamps/views
 	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ss,VIEW_CORNER=ss $(LANE_B_VIEW_SOURCE))
 	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_ff,VIEW_CORNER=ff $(LANE_B_VIEW_SOURCE))
 	$(call run,$(LANE_B),flow/lea_lane/views.tcl,views_tt,VIEW_CORNER=tt $(LANE_B_VIEW_SOURCE))
 
-$(LANE_B)/final.gds: $(LANE_B)/results/8_eco.odb
-	$(call stream,$(LANE_B),lea_lane,,,8_eco)
+$(LANE_B)/final.gds: $(LANE_B)/results/9_repair.odb
+	$(call stream,$(LANE_B),lea_lane,,,9_repair)
 
-$(LANE_B)/final.odb: $(LANE_B)/results/8_eco.odb
+$(LANE_B)/final.odb: $(LANE_B)/results/9_repair.odb
 	cp $< $@
 
 b-lane-floorplan: $(LANE_B)/results/2_floorplan.odb
@@ -894,6 +903,7 @@ b-lane-global-place: $(LANE_B)/results/3_global_place.odb
 b-lane-place: $(LANE_B)/results/4_detail_place.odb
 b-lane-clock-tree: $(LANE_B)/results/5_clock_tree.odb
 b-lane-route: $(LANE_B)/results/6_route.odb
+b-lane-repair: $(LANE_B)/results/9_repair.odb
 b-lane-final: $(LANE_B)/final.odb $(LANE_B)/final.gds
 b-lane-views: $(LANE_B_VIEWS)
 

@@ -331,3 +331,76 @@ hierarchical database, with no warning.
 B's top database is flat from its floorplan on, so its route, detailed
 route, Vt and ECO stages have read their SPEF the same way since TB3. This
 was found by reasoning from T29 and was not measured on a B database.
+
+T29 to sign-off
+---------------
+
+With the SPEF read back, T29's route stage met setup and hold on the global
+routes with 1,422 hold buffers (T27: 1,898). The first global route ended
+with 941 overflows (T27: 845). Detailed routing took 2 h 27 min on 8 threads and
+ended with no violation, 44.2 ps short of setup at SS; the Vt stage took it
+back and the ECO stage found nothing to do::
+
+  Stage hold_mending: 5.7 ps worst setup slack, 0.0 ps total
+  Timing: 1422 delay buffers for hold, worst hold slack 9.5 ps
+  [INFO DRT-0199]   Number of violations = 0.
+  Timing: setup at slow, worst slack -44.2 ps, total negative slack -199.4 ps      (after detailed routing)
+  Timing: hold at fast, worst slack -3.5 ps, total negative slack -6.3 ps
+  Vt: threshold 150 ps, 10505 swapped to LVT, 0 undone, SLVT 3.0%, worst setup -44.2 ps
+  Timing: setup at slow, worst slack 10.7 ps, total negative slack 0.0 ps       (after the Vt stage)
+  Timing: hold at fast, worst slack 5.1 ps, total negative slack 0.0 ps
+  Stage routed: 15.4 ps worst setup slack, 0.0 ps total
+  Eco: 0 inputs mended for hold
+
+The Vt stage's setup passes print -853.1 ps, a figure that its database does
+not give, as the partition's Vt stage does (L18). ``signoff run --record
+signoff/lea_top.toml`` on the final database, built by ``make`` at commit
+a88f9ff, said::
+
+  SIGNOFF PASS lea_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+and ``make own-scripts`` at commit f01bd41 passed: the scan shift of the
+final netlists of both levels (16 chains at the partition, 145 at the top
+with L18's final netlist in each partition, 1,458 cycles), each bad case
+refused, the four-state reset check, the target checks at both levels and
+the flat timing of L18 in T29.
+
+.. list-table:: Top sign-off, T27 (RTL before the mend) and T29
+   :header-rows: 1
+
+   * - figure
+     - T27
+     - T29
+   * - setup at SS
+     - +7.2 ps
+     - +15.4 ps
+   * - hold at FF
+     - +3.6 ps
+     - +4.2 ps
+   * - worst slew at SS
+     - 299 ps
+     - 311 ps
+   * - clock slew at TT
+     - 51.4 ps
+     - 56.0 ps
+   * - port registers from the mean clock arrival at SS
+     - 41.0 ps
+     - 24.8 ps (limit 44.4)
+   * - static IR drop
+     - 1.58%
+     - 1.58%
+   * - SLVT share
+     - 3.81%
+     - 3.34%
+   * - placed cells, cell area
+     - 55,210, 8,840 um2
+     - 52,407, 8,630 um2
+   * - wire length
+     - 826,227 um
+     - 821,171 um
+   * - flat timing, setup at SS and hold at FF (func)
+     - +13.0 ps, +3.6 ps
+     - +15.4 ps, +2.3 ps
+   * - flat timing, hold in shift at SS and FF
+     - +8.6 ps at FF
+     - +24.8 ps, +9.8 ps

@@ -324,10 +324,43 @@ estimate_parasitics -placement
 report_stage clock_tree
 
 # ELECTRICAL REPAIR
+# legalize_delay_buffers holds every cell that drives a clock net. In run
+# TB13, repair_design put a buffer (fanout21964) on a clone of a gated clock
+# net, which was then held where the repair had put it, off the row's sites,
+# and the stage stopped on the placement check. A buffer that the repair puts
+# on a clock net is legalized on its own, with every other cell held.
+proc clock_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        dict set drivers $inst 1
+        break
+      }
+    }
+  }
+  return $drivers
+}
+set tree_drivers [clock_drivers]
 estimate_parasitics -placement
 repair_clock_nets
 repair_design
 legalize_delay_buffers $legal_displacement 1
+set repair_drivers {}
+foreach inst [dict keys [clock_drivers]] {
+  if {![dict exists $tree_drivers $inst] && [$inst getPlacementStatus] eq "PLACED"} { lappend repair_drivers $inst }
+}
+if {[llength $repair_drivers]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $repair_drivers $inst] >= 0} continue
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  detailed_placement -max_displacement $legal_displacement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  puts "Clock: [llength $repair_drivers] repair buffers on clock nets legalized: [join [lmap inst $repair_drivers { $inst getName }] {, }]"
+}
 
 # CLOCK CELLS
 # In run T8, setup repair resized cells of the balanced clock network, which
