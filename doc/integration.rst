@@ -7,16 +7,15 @@ specification) and the interface note (Merzig-LEA interface), and we do not
 repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
-from. The partition of record is now run L15, which has L12's layout with
-some cells of other threshold voltages and one buffer that splits a long
-branch (the ECO run E10), and the top of record is run T27, built with the
-partition by one ``make signoff`` from a clean clone of commit f9815bc. T27
-kept T17's pins and clock trunk and added rows of cells in the south
-margin under the partitions, each south pin's buffer standing in them. Their
-clock and timing figures are in their run records and in the last section,
-and the other tables have not been read again on them. Both levels of
-revision A say SIGNOFF PASS in that run, also under the release bars, and
-the last section lists what stays open.
+from. The partition of record is now run L18, of the RTL with the mended front
+end, on the same outline, and the top of record is run T29, built on L18's
+views. T29's floorplan comes from the same scripts and top netlist as that of
+T27, the top of release 1.2, which kept T17's pins and clock trunk and added
+rows of cells in the south margin under the partitions, each south pin's
+buffer standing in them. Their clock and timing figures are in their run
+records and in the last section, and the other tables have not been read
+again on them. Both levels of revision A say SIGNOFF PASS (L18 and T29),
+and the last section lists what stays open.
 
 Outline
 -------
@@ -680,7 +679,7 @@ chains.
      - east margin, x = 911.904 to 920.124, ``scan_in`` on M5 and ``scan_out`` on M3
 
 The partition's chains come from L18 (``build/lea_lane/reports/scan_chains.txt``)
-and the top's from T17's clock stage
+and the top's from T29's clock stage
 (``build/lea_top/reports/scan_chains_clock.txt``).
 The 24 partition chains of 363 come out inverted at ``scan_out``, and the
 others straight. The shift simulation
@@ -730,17 +729,14 @@ partition's placed netlist (``make scan-lane-bad``).
      - 5,821
      - passes, 792 cycles; the bad case fails at cycle 371
    * - ``lea_top``
-     - netlist of record of T27's clock stage, partitions included (RTL before the mend)
+     - final netlist of T29 (``build/lea_top/final.v``), with L18's final netlist in each partition, mended RTL
      - 145
      - 11,234 of the top's own
-     - passes, 1,458 cycles
+     - passes, 1,458 cycles; the bad case fails at cycle 704
 
-The partition's line is L18's handed-off netlist with every buffer of its
-later stages. The top's line is from the ``make signoff`` run at commit
-f9815bc, before the mend and before the flush moved to the final netlists,
-so it leaves out the buffers that the top's later stages put into the
-chains. The final netlists of revision A's top and of revision B have not
-been flushed yet.
+Both lines are revision A's handed-off netlists, with every buffer of their
+later stages, from ``make own-scripts`` at commit f01bd41. The final
+netlists of revision B have not been flushed yet.
 
 Open items
 ----------
@@ -765,11 +761,13 @@ rest in the README (Status).
      - T23 with L14
      - Top clock tree and routing, revision A, Run T23
    * - revision B
-     - the partition passes sign-off (LB2). The top (TB8) is routed from the
-       top's netlist of record and misses setup by 45.0 ps at SS on one
-       endpoint of the merge link into the root, hold at SS by 4.5 ps on two
-       scan paths, and clock slew at TT (123.0 ps on 12 pins). Its first
-       global route ends with 854 overflows.
+     - on the RTL before the mend, the partition passes sign-off (LB2). The
+       top (TB8) is routed from the top's netlist of record and misses
+       setup by 45.0 ps at SS on one endpoint of the merge link into the
+       root, hold at SS by 4.5 ps on two scan paths, and clock slew at TT
+       (123.0 ps on 12 pins). Its first global route ends with 854
+       overflows. Revision B on the mended RTL (LB4, TB14) is not signed
+       off yet.
      - LB2, TB8
      - ``signoff/pending``
    * - marker numbers
@@ -783,6 +781,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing on T27 with L15 passes setup and hold in both modes at SS and
+Flat timing on T29 with L18 passes setup and hold in both modes at SS and
 FF, so the chains are timed to shift at 100 MHz. Both levels of revision A
-say SIGNOFF PASS (L15 and T27).
+say SIGNOFF PASS (L18 and T29).

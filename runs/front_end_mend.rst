@@ -404,3 +404,54 @@ the flat timing of L18 in T29.
    * - flat timing, hold in shift at SS and FF
      - +8.6 ps at FF
      - +24.8 ps, +9.8 ps
+
+LB4 and TB13: revision B on the mended netlist
+----------------------------------------------
+
+B's partition (LB4) was routed on the outline planned from L18 and T29; its
+route stage took 3 h 19 min. Its ECO stage split two loads over the slew
+target and routed the four nets on them with every other net held::
+
+  Eco: u_elastic_buf/g_entry[9].g_dword[1].data[28]$_DFF_P_/SI at 412 ps, buffer eco_split1 at (21.8, 62.8) um
+  Eco: fanout2370/A at 301 ps, buffer eco_split2 at (53.1, 66.7) um
+  Route: 4 nets to route, 31560 held
+  Eco: 0 pins over 300 ps at SS after routing, worst setup 30.5 ps
+
+``signoff run --record signoff/lea_lane_b.toml`` on that database passed
+every check but one::
+
+  FAIL  routing      5 of 6 items passed
+          fail rules/Corner_Spacing/M3: 1 in build/signoff/lea_lane_b/routing/violations.txt: net2343 and u_elastic_buf/_03441_ at 34.227 68.103 um
+
+``net2343`` is a net of the ECO stage, and ``u_elastic_buf/_03441_`` a held
+net. The corner of the M3 enclosure of the ECO's new VIA34 on ``net2343`` lies
+18 nm across and 8 nm up from that of a VIA23 of the held net, and the router reported no violation
+against the held wiring, although the held via's enclosure was among its
+boxes. The router's checker, run on the ECO database in a box around the
+ECO nets, finds the same marker and nothing else. Leaving the held net
+ordinary with its wires and no guides, and routing it with ``net2343``,
+made the router's first pass take minutes for each tenth of the die and was
+stopped. B's partition now ends with a marker repair stage
+(``flow/lea_lane/marker_repair.tcl``): it runs the router's checker over the
+box of each net on an ECO buffer, takes the nets of every marker that names
+one of them out of their wires, gives them guides from a global route and
+routes them again with every other net held, until no such marker is left.
+A's partition does not run it, since L18's ECO database had no marker.
+
+B's top (TB13) was built on LB4's ECO views. Its clock stage stopped on the
+placement check::
+
+  Clock: 1925 clock buffers and gates held in place while repair buffers were legalized
+  [WARNING DPL-0006] Site aligned check failed (1).
+   fanout21964
+  [ERROR DPL-0033] detailed placement checks failed.
+
+``repair_design`` had put ``fanout21964`` on
+``clonenet_1_u_err_merge/u_root/u_low_queue/head_gclk``, a clone of a gated
+clock net, to drive 21 of its loads. The buffer drives a clock net, so both
+legalizations that follow hold it in place as a cell of the clock tree, and
+it stayed where the repair had put it, off the row's sites. The clock stage
+now legalizes any buffer that the repair puts on a clock net, with every
+other cell held. A's clock stage has no such buffer: run again with the
+change, it wrote a database and a netlist of record identical byte for byte
+to T29's.

@@ -776,19 +776,30 @@ figures of the last full sign-off run of each level, as ``signoff run
 
    * - T29
      - lea_top
-     - clock tree, on L18's views (``make signoff`` of L18 went on to it)
-     - -111.9 (clock tree)
-     - -24,228
-     - +9.7
-     - 
-     - 
-     - 8,272 (clock tree)
+     - GDS, sign-off (SIGNOFF PASS), on L18's views, built by ``make`` at a88f9ff (the clock stage by the ``make signoff`` of L18); flat timing, scan shift of the final netlists, four-state and target checks met
+     - +15.4 (sign-off); -111.9 at the clock stage
+     - 0 (sign-off)
+     - +4.2 (sign-off)
+     - 941 (global route)
+     - 0 DRC (sign-off)
+     - 8,630
      - `front_end_mend`_
 
    * - LB4
      - lea_lane, revision B
-     - floorplan on the outline planned from L18 and T29: 408 rows, 107 x 110.70 um, 54.9%
+     - GDS on the outline planned from L18 and T29: 408 rows, 107 x 110.70 um; sign-off of the ECO database failed on one M3 corner spacing marker (routing), every other check passed; the marker repair stage routes its two nets again
+     - +30.5 (sign-off, ECO database)
+     - 0
+     - +6.8
      - 
+     - 1 marker (sign-off, ECO database)
+     - 4,518
+     - `front_end_mend`_
+
+   * - TB13
+     - lea_top, revision B
+     - clock stage on LB4's ECO views; stopped on the placement check, a repair buffer on a clone of a gated clock net held off its sites
+     - -58.6 (clock stage, after its setup repair)
      - 
      - 
      - 
