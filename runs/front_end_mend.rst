@@ -428,15 +428,17 @@ net. The corner of the M3 enclosure of the ECO's new VIA34 on ``net2343`` lies
 18 nm across and 8 nm up from that of a VIA23 of the held net, and the router reported no violation
 against the held wiring, although the held via's enclosure was among its
 boxes. The router's checker, run on the ECO database in a box around the
-ECO nets, finds the same marker and nothing else. Leaving the held net
-ordinary with its wires and no guides, and routing it with ``net2343``,
-made the router's first pass take minutes for each tenth of the die and was
-stopped. B's partition now ends with a marker repair stage
-(``flow/lea_lane/marker_repair.tcl``): it runs the router's checker over the
-box of each net on an ECO buffer, takes the nets of every marker that names
-one of them out of their wires, gives them guides from a global route and
-routes them again with every other net held, until no such marker is left.
-A's partition does not run it, since L18's ECO database had no marker.
+ECO nets, finds the same marker and nothing else. Two ways of routing the held net again were tried in
+scratch runs and stopped: with its wires and no guides, and with guides
+from a global route of the whole partition, each routed together with
+``net2343``. In both the router's passes took minutes for each tenth of the
+die and came to 193 and 397 violations. B's partition now ends with a
+marker repair stage (``flow/lea_lane/marker_repair.tcl``): it runs the
+router's checker over the box of each net on an ECO buffer, and for every
+marker that names one of them routes that ECO net again on its ECO guides,
+with every other net held and an obstruction on the marker's layer over the
+marker's box grown by 50 nm, which it takes out afterwards, until no such
+marker is left. A's partition does not run it, since L18's ECO database had no marker.
 
 B's top (TB13) was built on LB4's ECO views. Its clock stage stopped on the
 placement check::

@@ -79,27 +79,49 @@ proc eco_markers {report} {
   return $markers
 }
 
-# Guides for the nets to be routed again come from a global route of the
-# whole partition, since the ECO stage's route cleared those of held nets.
+# Each ECO net of a marker loses its wires and is routed again on the guides
+# of the ECO stage, with every other net held as before. The router does not
+# see the marker against the held wiring, so while it routes, an obstruction
+# on the marker's layer covers the marker's box grown by the keep-out on
+# every side, and it is taken out afterwards. A held net keeps its wires.
+# Routing the held net of LB4's marker again with its wires and no guides,
+# or with guides from a global route of the whole partition, made the
+# router's passes take minutes for each tenth of the die with hundreds of
+# violations, and both trials were stopped.
+set keep_out 0.05
 set round 0
 set markers [eco_markers $level_dir/reports/repair_drc_0.rpt]
 while {[llength $markers]} {
   incr round
+  if {$round > 3} { error "repair: [llength $markers] markers left after three rounds" }
+  set names {}
+  set obstructions {}
   foreach marker $markers {
     lassign $marker type nets place
     puts "Repair: round $round, $type between [join $nets { and }] at $place"
+    if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $place - x0 y0 x1 y1 layer_name]} {
+      error "repair: marker place '$place' not read"
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "repair: no layer $layer_name" }
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+      [expr {round(($x0 - $keep_out) * $units)}] [expr {round(($y0 - $keep_out) * $units)}] \
+      [expr {round(($x1 + $keep_out) * $units)}] [expr {round(($y1 + $keep_out) * $units)}]]
+    foreach name $nets {
+      if {[dict exists $eco_nets $name]} { lappend names $name }
+    }
   }
-  if {$round > 3} { error "repair: [llength $markers] markers left after three rounds" }
-  set names [lsort -unique [concat {*}[lmap marker $markers { lindex $marker 1 }]]]
+  set names [lsort -unique $names]
   # The fill comes out for the route and goes back after it, as in the ECO
   # stage.
   remove_fillers
-  global_route -allow_congestion
   foreach name $names {
     set net [$block findNet $name]
+    if {[llength [$net getGuides]] == 0} { error "repair: net $name has no guides" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
   route_nets_alone $names $level_dir/reports/repair_route_$round.rpt
+  foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
