@@ -428,8 +428,8 @@ net. The corner of the M3 enclosure of the ECO's new VIA34 on ``net2343`` lies
 18 nm across and 8 nm up from that of a VIA23 of the held net, and the router reported no violation
 against the held wiring, although the held via's enclosure was among its
 boxes. The router's checker, run on the ECO database in a box around the
-ECO nets, finds the same marker and nothing else. Two ways of routing the held net again were tried in
-scratch runs and stopped: with its wires and no guides, and with guides
+ECO nets, finds the same marker and nothing else. Two ways of routing the held net again were tried and
+stopped: with its wires and no guides, and with guides
 from a global route of the whole partition, each routed together with
 ``net2343``. In both the router's passes took minutes for each tenth of the
 die and came to 193 and 397 violations. B's partition now ends with a
