@@ -89,6 +89,15 @@ proc eco_markers {report} {
 # router's passes take minutes for each tenth of the die with hundreds of
 # violations, and both trials were stopped.
 set keep_out 0.05
+
+# On this database the router's first pass counts about 400 violations
+# away from the net that it routes (on LB4: 189 at 30% of the die, 397 at
+# the end), which it cannot mend on held wiring, and its later passes went
+# on without a change; the ECO stage's route of the Vt database had none.
+# The route is therefore held to its first pass, and the router's checker
+# then judges the ECO nets' boxes as before. The rest is left to sign-off.
+rename detailed_route detailed_route_all_passes
+proc detailed_route {args} { detailed_route_all_passes {*}$args -droute_end_iter 1 }
 set round 0
 set markers [eco_markers $level_dir/reports/repair_drc_0.rpt]
 while {[llength $markers]} {
