@@ -438,7 +438,23 @@ router's checker over the box of each net on an ECO buffer, and for every
 marker that names one of them routes that ECO net again on its ECO guides,
 with every other net held and an obstruction on the marker's layer over the
 marker's box grown by 50 nm, which it takes out afterwards, until no such
-marker is left. A's partition does not run it, since L18's ECO database had no marker.
+marker is left. A's partition does not run it, since L18's ECO database had
+no marker. On LB4 it took one round::
+
+  Repair: round 1, Corner Spacing between net2343 and u_elastic_buf\/_03441_ at (34.2180, 68.0990) - (34.2360, 68.1070) on Layer M3
+  Route: 1 nets to route, 31563 held
+  [INFO DRT-0199]   Number of violations = 350.
+  Repair: no marker on the ECO nets after 1 rounds
+  Repair: worst setup 30.7 ps, worst hold 7.6 ps
+
+On this database the router's passes count violations away from the net
+that it routes, which the ECO stage's route of the Vt database did not: 397
+after the first pass and 350 after the second, all Metal Spacing, 295 on
+M2, 54 on M1 and 1 on M3, each between a held clock net (a gated clock of
+the elastic buffer or its tree) and a supply or signal net. Held nets are
+not routed again, so the stage stops the router after its second pass
+(``-droute_end_iter 1``), and the stage takes about an hour. Sign-off's
+routing check reads the whole partition afresh.
 
 B's top (TB13) was built on LB4's ECO views. Its clock stage stopped on the
 placement check::

@@ -90,12 +90,13 @@ proc eco_markers {report} {
 # violations, and both trials were stopped.
 set keep_out 0.05
 
-# On this database the router's first pass counts about 400 violations
-# away from the net that it routes (on LB4: 189 at 30% of the die, 397 at
-# the end), which it cannot mend on held wiring, and its later passes went
-# on without a change; the ECO stage's route of the Vt database had none.
-# The route is therefore held to its first pass, and the router's checker
-# then judges the ECO nets' boxes as before. The rest is left to sign-off.
+# On this database the router's passes count hundreds of violations away
+# from the net that it routes (on LB4: 397 after the first pass and 350
+# after the second, all Metal Spacing at held clock nets), which it cannot
+# mend on held wiring; the ECO stage's route of the Vt database had none.
+# The route therefore ends after the router's second pass (iteration 1), and
+# the router's checker then judges the ECO nets' boxes as before. The rest
+# is left to sign-off.
 rename detailed_route detailed_route_all_passes
 proc detailed_route {args} { detailed_route_all_passes {*}$args -droute_end_iter 1 }
 set round 0
