@@ -439,7 +439,8 @@ marker that names one of them routes that ECO net again on its ECO guides,
 with every other net held and an obstruction on the marker's layer over the
 marker's box grown by 50 nm, which it takes out afterwards, until no such
 marker is left. A's partition does not run it, since L18's ECO database had
-no marker. On LB4 it took one round::
+no marker. On LB4 it ran with the script of commit ed8f2a0, which differs
+from the current one only in a comment, and took one round::
 
   Repair: round 1, Corner Spacing between net2343 and u_elastic_buf\/_03441_ at (34.2180, 68.0990) - (34.2360, 68.1070) on Layer M3
   Route: 1 nets to route, 31563 held
