@@ -36,7 +36,10 @@ report_stage repair_design
 
 # SETUP REPAIR
 # Hold waits for the clock tree, since the clocks are still ideal here.
-repair_timing -setup -setup_margin 0
+# Gates are not cloned: on run TB13 the repair cloned a clock gate of the
+# root's low queue, and the clock stage of TB14 found the clone's registers
+# unclocked and stopped on its constraint check.
+repair_timing -setup -setup_margin 0 -skip_gate_cloning
 
 # SOUTH PORT BUFFERS
 # The repair takes some port buffers off their pins or moves them along long
