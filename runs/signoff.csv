@@ -21,18 +21,18 @@ lea_lane_b,bench_line_rate_pct,100
 lea_lane_b,bench_sustained_end_ns,16448
 lea_lane_b,bench_sustained_start_ns,1024
 lea_lane_b,bench_xtrig_latency_cycles,6
-lea_lane_b,cell_area_um2,4469.54
-lea_lane_b,core_area_um2,11755.4
-lea_lane_b,die_area_um2,11816
+lea_lane_b,cell_area_um2,4517.72
+lea_lane_b,core_area_um2,11784.3
+lea_lane_b,die_area_um2,11844.9
 lea_lane_b,excepted_endpoints,0
 lea_lane_b,exceptions,2
-lea_lane_b,hold_slack_ns,0.006493
+lea_lane_b,hold_slack_ns,0.006819
 lea_lane_b,period_ns,0.8888
-lea_lane_b,power_mw,26.2745
-lea_lane_b,setup_slack_ns,0.081671
-lea_lane_b,synth_cells,21534
-lea_lane_b,timed_endpoints,25146
-lea_lane_b,wire_length_um,179602
+lea_lane_b,power_mw,26.3637
+lea_lane_b,setup_slack_ns,0.030677
+lea_lane_b,synth_cells,21604
+lea_lane_b,timed_endpoints,25150
+lea_lane_b,wire_length_um,187550
 lea_top,bench_cycles,18543
 lea_top,bench_line_rate_pct,100
 lea_top,bench_sustained_end_ns,16448
