@@ -474,3 +474,37 @@ now legalizes any buffer that the repair puts on a clock net, with every
 other cell held. A's clock stage has no such buffer: run again with the
 change, it wrote a database and a netlist of record identical byte for byte
 to T29's.
+
+LB4's sign-off, TB14 and TB15
+-----------------------------
+
+On the repaired database ``signoff run --record signoff/lea_lane_b.toml``
+said::
+
+  PASS  routing      6 of 6 items passed
+  SIGNOFF PASS lea_lane_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+with setup +30.7 ps at SS, hold +6.8 ps at FF, worst slew 294 ps, clock slew
+45.8 ps at TT, port registers within 35.9 ps of the mean clock arrival and
+IR drop 0.30%. B's partition scripts pass on it: the target check (SLVT
+0.93%, utilization 54.89% against B's 55%, macro placement), the pin check
+against A (566 die pins) and the scan shift simulation of its final netlist
+(16 chains, 792 cycles), whose bad case fails at cycle 371.
+
+B's top (TB14) then ran its clock stage on LB4's repaired views. The repair
+buffer ``fanout21964`` was legalized, and the stage stopped on its
+constraint check::
+
+  Clock: 1 repair buffers on clock nets legalized: fanout21964
+  Error: Warning: There are 22 unclocked register/latch pins.
+    u_err_merge/u_root/u_low_queue/head_data[0]$_DFF_P_/CLK
+  Error: Warning: There are 69 unconstrained endpoints.
+    clone_1_u_err_merge/u_root/u_low_queue/u_head_gate/u_icg/ENA
+
+The setup repair of B's detailed placement stage (TB13's, which TB14 kept)
+had cloned the clock gate ``u_head_gate/u_icg`` of the root's low queue
+(``Cloned 1 instances``), and the clock stage leaves the clone's 22
+registers without a clock. A's placement cloned nothing. The top's setup
+repair at detailed placement now runs with ``-skip_gate_cloning``; A's
+detailed placement stage, run again with it, wrote a database identical
+byte for byte to T29's. TB15 is B's top from that stage on.

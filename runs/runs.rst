@@ -787,12 +787,12 @@ figures of the last full sign-off run of each level, as ``signoff run
 
    * - LB4
      - lea_lane, revision B
-     - GDS on the outline planned from L18 and T29: 408 rows, 107 x 110.70 um; sign-off of the ECO database failed on one M3 corner spacing marker (routing), every other check passed; the marker repair stage routes its two nets again
-     - +30.5 (sign-off, ECO database)
+     - GDS and sign-off (SIGNOFF PASS) on the outline planned from L18 and T29: 408 rows, 107 x 110.70 um, 54.89%; sign-off of the ECO database had failed on one M3 corner spacing marker, which the marker repair stage took out; target, pin and final-netlist scan shift checks met
+     - +30.7 (sign-off)
      - 0
      - +6.8
      - 
-     - 1 marker (sign-off, ECO database)
+     - 0 DRC (sign-off); 1 marker on the ECO database
      - 4,518
      - `front_end_mend`_
 
@@ -800,6 +800,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      - lea_top, revision B
      - clock stage on LB4's ECO views; stopped on the placement check, a repair buffer on a clone of a gated clock net held off its sites
      - -58.6 (clock stage, after its setup repair)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `front_end_mend`_
+
+   * - TB14
+     - lea_top, revision B
+     - clock stage on LB4's repaired views, with repair buffers on clock nets legalized; stopped on the constraint check, 22 registers behind a clock gate that TB13's placement had cloned unclocked
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `front_end_mend`_
+
+   * - TB15
+     - lea_top, revision B
+     - from detailed placement, with no gate cloning in its setup repair; in progress
+     - 
      - 
      - 
      - 
