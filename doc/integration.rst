@@ -733,10 +733,16 @@ partition's placed netlist (``make scan-lane-bad``).
      - 145
      - 11,234 of the top's own
      - passes, 1,458 cycles; the bad case fails at cycle 704
+   * - ``lea_lane``, revision B
+     - final netlist of LB4 (``build/lea_lane_b/final.v``), mended RTL
+     - 16
+     - 5,821
+     - passes, 792 cycles; the bad case fails at cycle 371
 
-Both lines are revision A's handed-off netlists, with every buffer of their
-later stages, from ``make own-scripts`` at commit f01bd41. The final
-netlists of revision B have not been flushed yet.
+The first two lines are revision A's handed-off netlists, with every buffer
+of their later stages, from ``make own-scripts`` at commit f01bd41, and the
+third is B's partition after its marker repair stage. The final netlist of
+revision B's top has not been flushed yet.
 
 Open items
 ----------
