@@ -45,7 +45,8 @@ built by `make` in a clean clone brought up to commit a88f9ff, whose
 content stamps kept each stage that the scripts of that commit leave
 unchanged, then `signoff run --record` and `make own-scripts` (scan shift,
 four-state, targets, flat timing) at commit f01bd41. The clock stage of
-commit 6b3514c gives T29's clock stage database byte for byte.
+commit 6b3514c and the detailed placement stage of commit e25d7a0 give
+T29's databases of those stages byte for byte.
 Revision B's partition is run LB4, of the mended RTL, on B's outline
 planned from L18 and T29: built by `make` in the same clone through its ECO
 stage at commit a88f9ff, and then, at commit 6b3514c with the marker repair
