@@ -767,14 +767,14 @@ rest in the README (Status).
      - T23 with L14
      - Top clock tree and routing, revision A, Run T23
    * - revision B
-     - on the RTL before the mend, the partition passes sign-off (LB2). The
-       top (TB8) is routed from the top's netlist of record and misses
-       setup by 45.0 ps at SS on one endpoint of the merge link into the
-       root, hold at SS by 4.5 ps on two scan paths, and clock slew at TT
-       (123.0 ps on 12 pins). Its first global route ends with 854
-       overflows. Revision B on the mended RTL (LB4, TB14) is not signed
-       off yet.
-     - LB2, TB8
+     - on the mended RTL the partition says SIGNOFF PASS (LB4). B's top has
+       not been laid out to the end on it. The last finished layout of B's
+       top is TB10, of the RTL before the mend, which holds both front-end
+       faults. It misses setup by 37.5 ps at SS on one endpoint of the merge
+       link into the root and clock slew at TT (123.4 ps on 12 pins), and
+       its first global route ends with 854 overflows. Revision B is not
+       signed off.
+     - LB4, TB10
      - ``signoff/pending``
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp

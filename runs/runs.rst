@@ -820,10 +820,10 @@ figures of the last full sign-off run of each level, as ``signoff run
 
    * - TB15
      - lea_top, revision B
-     - from detailed placement, with no gate cloning in its setup repair; in progress
+     - detailed placement, with no gate cloning in its setup repair; stopped in its clock stage, and its databases were lost with the build folder
+     - -19.5 (detailed placement)
      - 
-     - 
-     - 
+     - -8.0 (ideal clocks)
      - 
      - 
      - 

@@ -21,11 +21,15 @@ mended RTL: the partition (run L18, on A's frozen outline at 50.08%
 utilization) and the top (run T29, with L18 inside) say SIGNOFF PASS
 (recorded), and the own scripts pass on them: the scan shift simulation of
 both levels' final netlists with their bad cases, the four-state reset
-check, the target checks and flat timing of L18 in T29. Revision B is laid
-out again from the same netlist: its partition (run LB4) says SIGNOFF PASS
-and passes its target check, pin check and final-netlist scan shift, and
-its top (run TB15) is being built, so neither revision B nor the design as
-a whole is signed off at this commit.
+check, the target checks and flat timing of L18 in T29. Revision B's
+partition on the mended RTL (run LB4) says SIGNOFF PASS and passes its
+target check, pin check and final-netlist scan shift.
+
+Revision B's top has not been laid out to the end on the mended netlist.
+Its last finished layout is TB10, of the RTL before the mend, built by the
+scripts of commit 88dea9b, and it holds both faults that the mend removes.
+Revision B is therefore not signed off, A and B do not yet come from one
+netlist, and the design is not signed off.
 
 Release 1.2 (see Release below) is of the RTL before the mend. There, one
 `make signoff` from a clean clone of commit f9815bc built revision A's
@@ -53,24 +57,25 @@ stage at commit a88f9ff, and then, at commit 6b3514c with the marker repair
 script of commit ed8f2a0, its marker repair stage, `signoff run --record`
 and B's partition scripts (targets, scan shift, pins). Revision B's top
 column is of the RTL before the mend, from TB10, built by the scripts of
-commit 88dea9b on the earlier stages of the runs named in `runs/runs.rst`;
-B's top on the mended RTL (run TB15) has not reached sign-off.
+commit 88dea9b on the earlier stages of the runs named in `runs/runs.rst`.
+TB10 holds both faults that the mend removes, and B's top on the mended RTL
+has not been laid out to the end, so that column is not of the design.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +15.4 ps (T29); flat +15.4 ps (L18 with T29) | lea_lane +30.7 ps (LB4); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10) |
-| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.2 ps (T29); flat +2.3 ps, +9.8 ps in `shift` (L18 with T29) | lea_lane +6.8 ps (LB4); lea_top passes at FF and SS (TB10) |
-| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same netlist, proved equivalent |
+| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +15.4 ps (T29); flat +15.4 ps (L18 with T29) | lea_lane +30.7 ps (LB4); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10, before the mend) |
+| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.2 ps (T29); flat +2.3 ps, +9.8 ps in `shift` (L18 with T29) | lea_lane +6.8 ps (LB4); lea_top passes at FF and SS (TB10, before the mend) |
+| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same RTL; LB4 proved equivalent to A's partition, B's top on the mended netlist not built |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
 | partition utilization | 50% (A), 55% (B) | 50.08% (L18, A's frozen outline) | 54.89% (LB4) |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (T29) | 5.896 to 6.040 um (TB10) |
-| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.34% (T29) | lea_lane 0.93% (LB4); lea_top 6.98% (TB10) |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T29) | 5.896 to 6.040 um (TB10, before the mend) |
+| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.34% (T29) | lea_lane 0.93% (LB4); lea_top 6.98% (TB10, before the mend) |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 24.8 ps (T29) of the mean clock arrival at SS (limit 44.4) | met at every port; port registers within 24.7 ps of the mean at SS (TB8) |
-| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 311 ps (T29) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over (TB10) |
-| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 56.0 ps (T29) | lea_lane 45.8 ps (LB4); lea_top 123.4 ps on 12 pins (TB10) |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T29) | lea_lane 0.30% (LB4); lea_top 1.87% (TB10) |
-| DRC, LVS, routing | clean | clean at both levels | clean at both levels |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 24.8 ps (T29) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 24.7 ps of the mean at SS (TB8, before the mend) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 311 ps (T29) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over (TB10, before the mend) |
+| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 56.0 ps (T29) | lea_lane 45.8 ps (LB4); lea_top 123.4 ps on 12 pins (TB10, before the mend) |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T29) | lea_lane 0.30% (LB4); lea_top 1.87% (TB10, before the mend) |
+| DRC, LVS, routing | clean | clean at both levels | lea_lane clean (LB4); lea_top clean (TB10, before the mend) |
 | partition size | about 24,000 cells (plan) | 21,604 cells at `EB_ENTRIES` = 16 after synthesis, 30,441 placed with clock, hold and repair buffers (L18) | same netlist |
 | top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,407 placed (T29) | same netlist |
 
@@ -94,14 +99,13 @@ Closed:
 - revision A on the mended RTL: T29, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T29: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/front_end_mend.rst`)
 - `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`) on the mended RTL: run LB4, ending with the marker repair stage, says SIGNOFF PASS (28 checks), its pins match revision A's, its target check passes at 54.89%, and the scan shift simulation of its final netlist (`build/lea_lane_b/final.v`, 16 chains) passes with its bad case refused (`runs/front_end_mend.rst`)
-- revision B's top, on the RTL before the mend, routed to GDS from the top's netlist of record (`make b-top-final`, run TB10), with no pin over the slew limit, hold met at SS and FF, port skew met, its pins as revision A's and its target check passing
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains on its global placement netlist and the top's 145 chains on its clock stage's netlist of record in CI; the final netlists of both levels in `make signoff`), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- both levels of revision B laid out and signed off from the mended RTL of commit 87d9f48, with B's own scripts passing (pins, overflow gate, targets, scan shift of B's final netlists with their bad cases, flat timing); until then the design is not signed off at this commit. Revision B's outline is planned again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407: 107 x 110.70 um for the partition and 922 x 135.81 um for the die (specification, Revision B), and B's die area goals follow it. B's top on the mended RTL stopped twice in its clock stage: TB13 on a repair buffer on a clock net held off its sites, and TB14 on 22 registers behind a clock gate that the setup repair at detailed placement had cloned. The clock stage now legalizes such buffers and the placement's setup repair clones no gates; both changes give A's databases byte for byte. Run TB15 is B's top on LB4 with both changes
+- revision B's top laid out to the end and signed off from the mended RTL of commit 87d9f48, with B's own scripts passing on it and on LB4 (pins, overflow gate, targets, scan shift of B's final netlists with their bad cases, flat timing). B's last finished top layout is TB10, of the RTL before the mend (scripts of commit 88dea9b), which holds both faults, so revision B and the design are not signed off at this commit. Revision B's outline is planned again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407: 107 x 110.70 um for the partition and 922 x 135.81 um for the die (specification, Revision B), and B's die area goals follow it. B's top on the mended RTL stopped twice in its clock stage: TB13 on a repair buffer on a clock net held off its sites, and TB14 on 22 registers behind a clock gate that the setup repair at detailed placement had cloned. The clock stage now legalizes such buffers and the placement's setup repair clones no gates; both changes give A's databases byte for byte. TB15, B's top on LB4 with both changes, passed detailed placement (setup -19.5 ps and hold -8.0 ps before the tree) and was stopped in its clock stage. The build folder that held its databases and those of L18, T29 and LB4 was then lost, so every level is being built again from the committed files (`runs/runs.rst`)
 - the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T29 (setup +15.4 ps, hold +2.3 ps), but the views are not fixed at the cause.
-- revision B's top on the RTL before the mend (TB10; to be judged again on TB15): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. The first global route of both revisions' tops ends with overflows (941 on T29, 854 on TB10), and DR22 requires none before B's outline is handed off.
+- revision B's top on the RTL before the mend (TB10; to be judged again on B's top on the mended netlist): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. The first global route of both revisions' tops ends with overflows (941 on T29, 854 on TB10), and DR22 requires none before B's outline is handed off.
 - the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T29: -853.1 ps, where sign-off reads +77.4 and +15.4 ps); the stages' closing timing reports and sign-off are read instead
 - the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`). An ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`). On LB4 the router did not see a corner spacing to a held via, which sign-off's routing check found; B's partition then runs a marker repair stage that routes the named ECO net again beside an obstruction, and ends the router after two passes, since on the ECO database it counts 350 Metal Spacing violations at held clock nets that it cannot mend and that sign-off's check does not report. The cause of both is not found, and A's partition does not run the stage.
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
