@@ -8,13 +8,13 @@ repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
 from. The partition of record is now run L18, of the RTL with the mended front
-end, on the same outline, and the top of record is run T29, built on L18's
-views. T29's floorplan comes from the same scripts and top netlist as that of
+end, on the same outline, and the top of record is run T30, built on L18's
+views. T30's floorplan comes from the same scripts and top netlist as that of
 T27, the top of release 1.2, which kept T17's pins and clock trunk and added
 rows of cells in the south margin under the partitions, each south pin's
 buffer standing in them. Their clock and timing figures are in their run
 records and in the last section, and the other tables have not been read
-again on them. Both levels of revision A say SIGNOFF PASS (L18 and T29),
+again on them. Both levels of revision A say SIGNOFF PASS (L18 and T30),
 and the last section lists what stays open.
 
 Outline
@@ -679,7 +679,7 @@ chains.
      - east margin, x = 911.904 to 920.124, ``scan_in`` on M5 and ``scan_out`` on M3
 
 The partition's chains come from L18 (``build/lea_lane/reports/scan_chains.txt``)
-and the top's from T29's clock stage
+and the top's from T30's clock stage
 (``build/lea_top/reports/scan_chains_clock.txt``).
 The 24 partition chains of 363 come out inverted at ``scan_out``, and the
 others straight. The shift simulation
@@ -729,7 +729,7 @@ partition's placed netlist (``make scan-lane-bad``).
      - 5,821
      - passes, 792 cycles; the bad case fails at cycle 371
    * - ``lea_top``
-     - final netlist of T29 (``build/lea_top/final.v``), with L18's final netlist in each partition, mended RTL
+     - final netlist of T30 (``build/lea_top/final.v``), with L18's final netlist in each partition, mended RTL
      - 145
      - 11,234 of the top's own
      - passes, 1,458 cycles; the bad case fails at cycle 704
@@ -740,7 +740,8 @@ partition's placed netlist (``make scan-lane-bad``).
      - passes, 792 cycles; the bad case fails at cycle 371
 
 The first two lines are revision A's handed-off netlists, with every buffer
-of their later stages, from ``make own-scripts`` at commit f01bd41, and the
+of their later stages, from ``make own-scripts`` in the ``make signoff``
+run of commit 2191d22 (T30), and the
 third is B's partition after its marker repair stage. The final netlist of
 revision B's top has not been flushed yet.
 
@@ -787,6 +788,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing on T29 with L18 passes setup and hold in both modes at SS and
+Flat timing on T30 with L18 passes setup and hold in both modes at SS and
 FF, so the chains are timed to shift at 100 MHz. Both levels of revision A
-say SIGNOFF PASS (L18 and T29).
+say SIGNOFF PASS (L18 and T30).

@@ -508,3 +508,107 @@ registers without a clock. A's placement cloned nothing. The top's setup
 repair at detailed placement now runs with ``-skip_gate_cloning``; A's
 detailed placement stage, run again with it, wrote a database identical
 byte for byte to T29's. TB15 is B's top from that stage on.
+
+TB15 and the build folder
+-------------------------
+
+TB15 ran B's detailed placement stage without gate cloning, ending at
+-19.5 ps of setup and -8.0 ps of hold on ideal clocks, and was stopped in its
+clock stage. The build folder that held the databases of L18, T29, LB4 and
+TB15 was lost after that. Databases are not committed, so every level is
+built again from the committed files: ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone of commit 2191d22 with an empty
+build folder.
+
+A's partition came out as L18 again. Each stage printed L18's lines, and
+sign-off wrote L18's 17 recorded figures unchanged, wire length and cell
+area included::
+
+  Stage global_route: -13.8 ps worst setup slack, -15.5 ps total
+  Timing: setup at slow, worst slack 0.2 ps, total negative slack 0.0 ps      (after detailed routing)
+  Vt: threshold 150 ps, 5902 swapped to LVT, 0 undone, SLVT 0.4%, worst setup 0.3 ps
+  Timing: setup at slow, worst slack 77.4 ps, total negative slack 0.0 ps
+  Eco: 0 nets with pins over 300.0 ps at SS
+  SIGNOFF PASS lea_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its detailed routing took 84 minutes on 8 threads with nothing beside it.
+A's top (run T30) printed T29's lines through its clock stage (groups from
+619.7 to 639.1 ps at SS, setup -111.9 ps and hold +9.7 ps after the stage),
+its first global route (941 overflows) and its route stage (1,422 hold
+buffers, worst hold 9.5 ps), and B's plan gave the same outline as before
+(408 partition rows, die 922 x 135.81 um). Detailed routing of T30 took 65
+minutes, with B's partition routing beside it, against T29's 2 h 27 min,
+and ended 6.5 ps further from setup. The stages before it printed the same
+lines, and T29's databases are gone, so whether the router's input or the
+router itself differed is not known. The Vt stage took the difference back
+and the ECO stage found nothing to do::
+
+  Timing: setup at slow, worst slack -50.7 ps, total negative slack -253.5 ps      (after detailed routing)
+  Timing: hold at fast, worst slack -3.6 ps, total negative slack -9.4 ps
+  Vt: threshold 150 ps, 10524 swapped to LVT, 0 undone, SLVT 3.0%, worst setup -50.6 ps
+  Timing: setup at slow, worst slack 6.0 ps, total negative slack 0.0 ps       (after the Vt stage)
+  Timing: hold at fast, worst slack 5.0 ps, total negative slack 0.0 ps
+  Stage routed: 12.8 ps worst setup slack, 0.0 ps total
+  Eco: no clock group moved, database copied
+  SIGNOFF PASS lea_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``make own-scripts`` in the same run passed on L18 and T30: scan shift of
+both final netlists (16 chains in 792 cycles, 145 chains in 1,458 cycles,
+the bad cases failing at cycles 371 and 704), the four-state reset check,
+the target checks of both levels and flat timing.
+
+.. list-table:: A's top, T29 and T30
+   :header-rows: 1
+
+   * - figure
+     - T29
+     - T30
+   * - setup at SS (sign-off)
+     - +15.4 ps
+     - +12.8 ps
+   * - hold at FF (sign-off)
+     - +4.2 ps
+     - +4.2 ps
+   * - flat timing, setup at SS
+     - +15.4 ps
+     - +12.8 ps
+   * - flat timing, hold at FF (func, shift)
+     - +2.3 ps, +9.8 ps
+     - +2.1 ps, +9.0 ps
+   * - worst slew at SS
+     - 311 ps
+     - 313 ps
+   * - clock slew at TT
+     - 56.0 ps
+     - 55.7 ps
+   * - port registers from the mean arrival
+     - 24.8 ps
+     - 24.8 ps
+   * - IR drop
+     - 1.58%
+     - 1.58%
+   * - SLVT share
+     - 3.34%
+     - 3.32%
+   * - wire length
+     - 821,171 um
+     - 821,319 um
+
+T30 is A's top of record from here on.
+
+B's partition came out as LB4 again: its route stage ended without
+violations, its ECO stage split the same two loads, the marker repair stage
+found and took out the same M3 corner spacing on ``net2343`` in one round,
+and ``signoff run --record signoff/lea_lane_b.toml`` said SIGNOFF PASS with
+28 checks and wrote LB4's recorded figures unchanged::
+
+  Eco: u_elastic_buf/g_entry[9].g_dword[1].data[28]$_DFF_P_/SI at 412 ps, buffer eco_split1 at (21.8, 62.8) um
+  Eco: 0 pins over 300 ps at SS after routing, worst setup 30.5 ps
+  Repair: no marker on the ECO nets after 1 rounds
+  Repair: worst setup 30.7 ps, worst hold 7.6 ps
+  SIGNOFF PASS lea_lane_b: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+B's top on it is run TB16, from its floorplan. Its detailed placement
+cloned no gate and ended at -4.8 ps of setup and -8.0 ps of hold on ideal
+clocks, where TB15 had ended at -19.5 ps and -8.0 ps; TB15's databases are
+gone, so the cause of the difference is not known.

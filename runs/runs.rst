@@ -829,6 +829,28 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 
      - `front_end_mend`_
 
+   * - T30
+     - lea_top
+     - GDS, sign-off (SIGNOFF PASS, recorded), on L18 built again in the same ``make signoff`` from a clean clone of 2191d22; flat timing, scan shift of the final netlists, four-state and target checks met; the stages through the route stage print T29's lines
+     - +12.8 (sign-off); -50.7 after detailed routing
+     - 0 (sign-off)
+     - +4.2 (sign-off)
+     - 941 (global route)
+     - 0 DRC (sign-off)
+     - 8,630
+     - `front_end_mend`_
+
+   * - TB16
+     - lea_top, revision B
+     - B's top on B's partition built again in the same run (LB4's stage lines); in progress
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `front_end_mend`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -9,7 +9,7 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-![lea_top of revision A routed and filled, run T29](runs/top_final_a.png)
+![lea_top of revision A routed and filled, run T30](runs/top_final_a.png)
 
 The partition's front end was mended at commit 87d9f48: a character with a
 code error no longer decodes as a K character, and the 128b/150b block hunt
@@ -18,10 +18,10 @@ SAS-3 duty. The bench covers both (`doc/verification.rst`, `test=errors`).
 The mend changes the partition's netlist, so both revisions are laid out
 again from it (`runs/front_end_mend.rst`). Revision A is signed off on the
 mended RTL: the partition (run L18, on A's frozen outline at 50.08%
-utilization) and the top (run T29, with L18 inside) say SIGNOFF PASS
+utilization) and the top (run T30, with L18 inside) say SIGNOFF PASS
 (recorded), and the own scripts pass on them: the scan shift simulation of
 both levels' final netlists with their bad cases, the four-state reset
-check, the target checks and flat timing of L18 in T29. Revision B's
+check, the target checks and flat timing of L18 in T30. Revision B's
 partition on the mended RTL (run LB4) says SIGNOFF PASS and passes its
 target check, pin check and final-netlist scan shift.
 
@@ -41,21 +41,21 @@ partition (run LB2) passes sign-off, and the top (run TB10) misses setup by
 
 ## Targets
 
-Revision A's column is of the mended RTL. The partition is run L18: `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of commit 48e9103, whose
-ECO stage ran with the scripts of commit 54a4741 and found no pin to split,
-then `signoff run --record` at 54a4741. The top is run T29 on L18's views,
-built by `make` in a clean clone brought up to commit a88f9ff, whose
-content stamps kept each stage that the scripts of that commit leave
-unchanged, then `signoff run --record` and `make own-scripts` (scan shift,
-four-state, targets, flat timing) at commit f01bd41. The clock stage of
-commit 6b3514c and the detailed placement stage of commit e25d7a0 give
-T29's databases of those stages byte for byte.
+Revision A's column is of the mended RTL, from one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 2191d22 with an empty
+build folder. Its partition came out as run L18 again, every stage printing
+L18's lines and sign-off writing L18's recorded figures unchanged. Its top
+is run T30 on L18's views, whose stages up to detailed routing printed the
+lines of the earlier top T29, and whose detailed routing gave another
+result (`runs/front_end_mend.rst`); the run's sign-off and `make
+own-scripts` (scan shift, four-state, targets, flat timing) give the
+figures below.
 Revision B's partition is run LB4, of the mended RTL, on B's outline
-planned from L18 and T29: built by `make` in the same clone through its ECO
-stage at commit a88f9ff, and then, at commit 6b3514c with the marker repair
-script of commit ed8f2a0, its marker repair stage, `signoff run --record`
-and B's partition scripts (targets, scan shift, pins). Revision B's top
+planned from A's levels (408 rows). It was first built stage by stage and
+signed off with B's partition scripts (targets, scan shift, pins) passing,
+and the same `make signoff` run built it again, with LB4's stage lines, its
+marker repair of the same marker, and sign-off writing LB4's recorded
+figures unchanged. Revision B's top
 column is of the RTL before the mend, from TB10, built by the scripts of
 commit 88dea9b on the earlier stages of the runs named in `runs/runs.rst`.
 TB10 holds both faults that the mend removes, and B's top on the mended RTL
@@ -63,21 +63,21 @@ has not been laid out to the end, so that column is not of the design.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +15.4 ps (T29); flat +15.4 ps (L18 with T29) | lea_lane +30.7 ps (LB4); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10, before the mend) |
-| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.2 ps (T29); flat +2.3 ps, +9.8 ps in `shift` (L18 with T29) | lea_lane +6.8 ps (LB4); lea_top passes at FF and SS (TB10, before the mend) |
+| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +12.8 ps (T30); flat +12.8 ps (L18 with T30) | lea_lane +30.7 ps (LB4); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10, before the mend) |
+| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.2 ps (T30); flat +2.1 ps, +9.0 ps in `shift` (L18 with T30) | lea_lane +6.8 ps (LB4); lea_top passes at FF and SS (TB10, before the mend) |
 | cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same RTL; LB4 proved equivalent to A's partition, B's top on the mended netlist not built |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
 | partition utilization | 50% (A), 55% (B) | 50.08% (L18, A's frozen outline) | 54.89% (LB4) |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (T29) | 5.896 to 6.040 um (TB10, before the mend) |
-| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.34% (T29) | lea_lane 0.93% (LB4); lea_top 6.98% (TB10, before the mend) |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T30) | 5.896 to 6.040 um (TB10, before the mend) |
+| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.32% (T30) | lea_lane 0.93% (LB4); lea_top 6.98% (TB10, before the mend) |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 24.8 ps (T29) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 24.7 ps of the mean at SS (TB8, before the mend) |
-| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 311 ps (T29) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over (TB10, before the mend) |
-| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 56.0 ps (T29) | lea_lane 45.8 ps (LB4); lea_top 123.4 ps on 12 pins (TB10, before the mend) |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T29) | lea_lane 0.30% (LB4); lea_top 1.87% (TB10, before the mend) |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 24.8 ps (T30) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 24.7 ps of the mean at SS (TB8, before the mend) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 313 ps (T30) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over (TB10, before the mend) |
+| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 55.7 ps (T30) | lea_lane 45.8 ps (LB4); lea_top 123.4 ps on 12 pins (TB10, before the mend) |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T30) | lea_lane 0.30% (LB4); lea_top 1.87% (TB10, before the mend) |
 | DRC, LVS, routing | clean | clean at both levels | lea_lane clean (LB4); lea_top clean (TB10, before the mend) |
 | partition size | about 24,000 cells (plan) | 21,604 cells at `EB_ENTRIES` = 16 after synthesis, 30,441 placed with clock, hold and repair buffers (L18) | same netlist |
-| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,407 placed (T29) | same netlist |
+| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,407 placed (T30) | same netlist |
 
 Utilization, channels, SLVT share and the pin checks come from `make
 check-targets-*`, flat timing from `make flat-timing`, and the rest from
@@ -95,19 +95,20 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`), ending with an ECO stage that splits a detoured branch over the slew target and routes only the nets that it changed (run E10, and L17 in `runs/front_end_mend.rst`); on the mended RTL, L18 says SIGNOFF PASS and its target check and the scan shift simulation of its final netlist pass (`runs/front_end_mend.rst`)
-- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27 or T29, and two on T26 in run E11). The global route stage of both revisions' tops ends by rebuilding its database from DEF, which gets round a database fault that stopped the route stage of T29 and of TB3 with a segmentation fault, and on that flat database each stage reads its SPEF with `|` as the hierarchy separator, so that every driver is annotated (`flow/lea_top/parasitics.tcl`). The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`, `runs/front_end_mend.rst`)
-- revision A on the mended RTL: T29, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T29: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/front_end_mend.rst`)
+- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27, T29 or T30, and two on T26 in run E11). The global route stage of both revisions' tops ends by rebuilding its database from DEF, which gets round a database fault that stopped the route stage of T29 and of TB3 with a segmentation fault, and on that flat database each stage reads its SPEF with `|` as the hierarchy separator, so that every driver is annotated (`flow/lea_top/parasitics.tcl`). The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`, `runs/front_end_mend.rst`)
+- revision A on the mended RTL: T30, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T30: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/front_end_mend.rst`)
 - `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`) on the mended RTL: run LB4, ending with the marker repair stage, says SIGNOFF PASS (28 checks), its pins match revision A's, its target check passes at 54.89%, and the scan shift simulation of its final netlist (`build/lea_lane_b/final.v`, 16 chains) passes with its bad case refused (`runs/front_end_mend.rst`)
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains on its global placement netlist and the top's 145 chains on its clock stage's netlist of record in CI; the final netlists of both levels in `make signoff`), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- revision B's top laid out to the end and signed off from the mended RTL of commit 87d9f48, with B's own scripts passing on it and on LB4 (pins, overflow gate, targets, scan shift of B's final netlists with their bad cases, flat timing). B's last finished top layout is TB10, of the RTL before the mend (scripts of commit 88dea9b), which holds both faults, so revision B and the design are not signed off at this commit. Revision B's outline is planned again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407: 107 x 110.70 um for the partition and 922 x 135.81 um for the die (specification, Revision B), and B's die area goals follow it. B's top on the mended RTL stopped twice in its clock stage: TB13 on a repair buffer on a clock net held off its sites, and TB14 on 22 registers behind a clock gate that the setup repair at detailed placement had cloned. The clock stage now legalizes such buffers and the placement's setup repair clones no gates; both changes give A's databases byte for byte. TB15, B's top on LB4 with both changes, passed detailed placement (setup -19.5 ps and hold -8.0 ps before the tree) and was stopped in its clock stage. The build folder that held its databases and those of L18, T29 and LB4 was then lost, so every level is being built again from the committed files (`runs/runs.rst`)
-- the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T29 (setup +15.4 ps, hold +2.3 ps), but the views are not fixed at the cause.
-- revision B's top on the RTL before the mend (TB10; to be judged again on B's top on the mended netlist): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. The first global route of both revisions' tops ends with overflows (941 on T29, 854 on TB10), and DR22 requires none before B's outline is handed off.
-- the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T29: -853.1 ps, where sign-off reads +77.4 and +15.4 ps); the stages' closing timing reports and sign-off are read instead
+- revision B's top laid out to the end and signed off from the mended RTL of commit 87d9f48, with B's own scripts passing on it and on LB4 (pins, overflow gate, targets, scan shift of B's final netlists with their bad cases, flat timing). B's last finished top layout is TB10, of the RTL before the mend (scripts of commit 88dea9b), which holds both faults, so revision B and the design are not signed off at this commit. Revision B's outline is planned again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407: 107 x 110.70 um for the partition and 922 x 135.81 um for the die (specification, Revision B), and B's die area goals follow it. B's top on the mended RTL stopped twice in its clock stage: TB13 on a repair buffer on a clock net held off its sites, and TB14 on 22 registers behind a clock gate that the setup repair at detailed placement had cloned. The clock stage now legalizes such buffers and the placement's setup repair clones no gates; both changes give A's databases byte for byte. TB15, B's top on LB4 with both changes, passed detailed placement (setup -19.5 ps and hold -8.0 ps before the tree) and was stopped in its clock stage. The build folder that held its databases and those of L18, T29 and LB4 was then lost, and one `make signoff` from a clean clone of commit 2191d22 builds every level again: it gave L18 and LB4 again and A's top T30, each saying SIGNOFF PASS, and B's top on LB4 (run TB16) was past its detailed placement at this commit (`runs/front_end_mend.rst`)
+- the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T30 (setup +12.8 ps, hold +2.1 ps), but the views are not fixed at the cause.
+- revision B's top on the RTL before the mend (TB10; to be judged again on B's top on the mended netlist): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. The first global route of both revisions' tops ends with overflows (941 on T29 and T30, 854 on TB10), and DR22 requires none before B's outline is handed off.
+- the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T30: -852.6 ps, where sign-off reads +77.4 and +12.8 ps); the stages' closing timing reports and sign-off are read instead
 - the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`). An ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`). On LB4 the router did not see a corner spacing to a held via, which sign-off's routing check found; B's partition then runs a marker repair stage that routes the named ECO net again beside an obstruction, and ends the router after two passes, since on the ECO database it counts 350 Metal Spacing violations at held clock nets that it cannot mend and that sign-off's check does not report. The cause of both is not found, and A's partition does not run the stage.
+- A's top built again from the committed files (T30) printed T29's lines through its route stage, but its detailed routing ended 6.5 ps further from setup than T29's; T29's databases are gone, so whether the router's input or the router differed is not known (`runs/front_end_mend.rst`)
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
