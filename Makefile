@@ -562,7 +562,7 @@ flat-timing-placed: $(LANE)/results/4_detail_place.odb $(TOP)/results/4_detail_p
 # sign-off log is build/logs/signoff_LEVEL.log. SIGNOFF_FLAGS=--record
 # writes each level's figures to runs/signoff.csv, which the release bars
 # (release-LEVEL, below) compare with.
-.PHONY: signoff signoff-a signoff-b own-scripts b-own-scripts a-top-built b-lane-built b-top-built \
+.PHONY: signoff signoff-a signoff-b own-scripts b-own-scripts a-lane-built a-top-clock a-top-built b-lane-built b-top-built \
   $(addprefix signoff-,lea_lane lea_top lea_lane_b lea_top_b)
 SIGNOFF_FLAGS ?=
 
@@ -579,12 +579,14 @@ define signoff_level
 	echo $$? > build/logs/signoff_$(1).status; tail -1 build/logs/signoff_$(1).log
 endef
 
+# A's partition is placed first, since B's partition starts from its netlist
+# of record and then runs beside A's routing. B's top also waits for A's clock
+# stage, which writes the top's netlist of record.
 signoff:
 	@rm -f $(foreach level,$(SIGNOFF_LEVELS),build/logs/signoff_$(level).status) build/logs/own_scripts_*.status
-	$(MAKE) --no-print-directory lane-final lane-views
-	$(MAKE) --no-print-directory top-clock-tree
+	$(MAKE) --no-print-directory lane-global-place
 	@status=0; \
-	$(MAKE) --no-print-directory -j3 -k signoff-a signoff-b || status=1; \
+	$(MAKE) --no-print-directory -j4 -k signoff-a signoff-b || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  test "$$(cat build/logs/signoff_$$level.status 2>/dev/null)" = 0 || { echo "$$level: sign-off failed or did not run"; status=1; }; \
 	done; \
@@ -592,16 +594,22 @@ signoff:
 	  test "$$(cat build/logs/own_scripts_$$revision.status 2>/dev/null)" = 0 || { echo "own scripts of revision $$revision failed or did not run"; status=1; }; \
 	done; exit $$status
 
-a-top-built:
+a-lane-built:
+	$(MAKE) --no-print-directory lane-final lane-views
+
+a-top-clock: a-lane-built
+	$(MAKE) --no-print-directory top-clock-tree
+
+a-top-built: a-top-clock
 	$(MAKE) --no-print-directory top-final
 
 b-lane-built:
 	$(MAKE) --no-print-directory b-lane-final b-lane-views
 
-b-top-built: b-lane-built
+b-top-built: b-lane-built a-top-clock
 	$(MAKE) --no-print-directory b-top-final
 
-signoff-lea_lane:
+signoff-lea_lane: a-lane-built
 	$(call signoff_level,lea_lane)
 
 signoff-lea_top: signoff-lea_lane a-top-built
@@ -617,7 +625,7 @@ signoff-a: signoff-lea_top
 	@$(MAKE) --no-print-directory -k own-scripts > build/logs/own_scripts_a.log 2>&1; echo $$? > build/logs/own_scripts_a.status; \
 	grep -E '^(Error|Check|Target|Timing|Miss|Scan|make)' build/logs/own_scripts_a.log | head -40
 
-signoff-b: signoff-lea_top_b
+signoff-b: signoff-lea_top_b a-top-built
 	@$(MAKE) --no-print-directory -k b-own-scripts > build/logs/own_scripts_b.log 2>&1; echo $$? > build/logs/own_scripts_b.status; \
 	grep -E '^(Error|Check|Target|Timing|Miss|Scan|make)' build/logs/own_scripts_b.log | head -40
 
@@ -781,14 +789,19 @@ handoff-bad: $(HANDOFF)/lea_top/lea_top.lef $(HANDOFF)/lea_lane/lea_lane.gds $(H
 # REVISION B
 # Revision B lays out revision A's netlists of record in the lower outline of
 # flow/revision_b.tcl. Its own floorplan and global placement take every pin
-# from A's database (the partition's final one, the top's from its clock
-# stage), and from detailed placement on it runs A's stage scripts in its own
+# from A's database (each level's from the stage that writes its netlist of
+# record), and from detailed placement on it runs A's stage scripts in its own
 # folders. A's netlists and databases are named by absolute path, so that make
 # takes them as they stand and does not reach A's stages behind them.
 PLAN_B := build/revision_b/plan.txt
 B_OUTLINE := flow/revision_b/outline.tcl
 A_LANE_NETLIST := $(CURDIR)/$(LANE)/results/3_scan.v
 A_LANE_RECORD := $(CURDIR)/$(LANE)/final.odb
+# B's partition reads A's partition as its global placement left it, beside
+# the netlist of record. Die, macros, power grid and pins are fixed from the
+# floorplan on and stand there as in the final database, which the pin check
+# compares, so B's partition runs beside A's routing.
+A_LANE_OUTLINE := $(CURDIR)/$(LANE)/results/3_global_place.odb
 A_TOP_NETLIST := $(CURDIR)/$(TOP)/results/5_scan.v
 A_TOP_RECORD := $(CURDIR)/$(TOP)/final.odb
 # B's plan and top floorplan read A's top as its clock stage left it, beside
@@ -803,30 +816,34 @@ A_TOP_OUTLINE := $(CURDIR)/$(TOP)/results/5_clock_tree.odb
 
 # PLAN
 $(PLAN_B): flow/revision_b.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.tcl $(COMMON) \
-  $(A_LANE_NETLIST) $(A_LANE_RECORD) $(A_TOP_NETLIST) $(A_TOP_OUTLINE)
+  $(A_LANE_NETLIST) $(A_LANE_OUTLINE) $(A_TOP_NETLIST) $(A_TOP_OUTLINE)
 	@mkdir -p $(@D)
-	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_RECORD) TOP_NETLIST=$(A_TOP_NETLIST) TOP_DATABASE=$(A_TOP_OUTLINE) \
+	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_OUTLINE) TOP_NETLIST=$(A_TOP_NETLIST) TOP_DATABASE=$(A_TOP_OUTLINE) \
 	  $(OPENROAD) flow/revision_b.tcl > $(@D)/plan.log 2>&1 || { tail -5 $(@D)/plan.log; exit 1; }
 	@grep '^Revision B:' $(@D)/plan.log > $@
 	@grep -E '^Revision B: (basis|[a-z_]*fraction_given_up_pct|lane_core_rows|die_rows|[a-z_]*die_height_um|[a-z_]*die_area_um2) ' $@
 
 b-plan: $(PLAN_B)
 
-# The partition's stages read only the partition's figures of the plan, so a
-# new top of record leaves B's partition standing.
+# The partition's stages read only the partition's figures, which the plan
+# writes from A's partition alone, so B's partition needs no top of A and a
+# new top of record leaves it standing.
 PLAN_B_LANE := build/revision_b/plan_lane.txt
 
-$(PLAN_B_LANE): $(PLAN_B)
-	@grep -E '^Revision B: (lane_|bank_y_um|pair_y_um)' $< > $@.new
+$(PLAN_B_LANE): flow/revision_b.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.tcl $(COMMON) $(A_LANE_NETLIST) $(A_LANE_OUTLINE)
+	@mkdir -p $(@D)
+	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_OUTLINE) $(OPENROAD) flow/revision_b.tcl > $(@D)/plan_lane.log 2>&1 \
+	  || { tail -5 $(@D)/plan_lane.log; exit 1; }
+	@grep -E '^Revision B: (lane_|bank_y_um|pair_y_um)' $(@D)/plan_lane.log > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # LEA_LANE_B
-$(LANE_B)/stamps/floorplan: $(PLAN_B_LANE) $(A_LANE_NETLIST) $(A_LANE_RECORD) flow/revision_b/lea_lane/floorplan.tcl $(B_OUTLINE) \
+$(LANE_B)/stamps/floorplan: $(PLAN_B_LANE) $(A_LANE_NETLIST) $(A_LANE_OUTLINE) flow/revision_b/lea_lane/floorplan.tcl $(B_OUTLINE) \
   $(LANE_STAGE) FORCE
 	$(call stamp)
 
 $(LANE_B)/results/2_floorplan.odb: $(LANE_B)/stamps/floorplan
-	$(call run,$(LANE_B),flow/revision_b/lea_lane/floorplan.tcl,floorplan,PLAN=$(PLAN_B_LANE) NETLIST=$(A_LANE_NETLIST) RECORD=$(A_LANE_RECORD))
+	$(call run,$(LANE_B),flow/revision_b/lea_lane/floorplan.tcl,floorplan,PLAN=$(PLAN_B_LANE) NETLIST=$(A_LANE_NETLIST) RECORD=$(A_LANE_OUTLINE))
 
 $(LANE_B)/stamps/global_place: $(LANE_B)/results/2_floorplan.odb flow/revision_b/lea_lane/global_place.tcl $(LANE_STAGE) FORCE
 	$(call stamp)

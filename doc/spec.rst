@@ -825,9 +825,12 @@ T29). The figures below were derived on those runs. B runs no synthesis,
 no scan swap and no stitching, and its flow keeps the chains of these
 netlists. B's final netlists, with their own clock trees and repair buffers,
 are proved equivalent to A's netlists of record. The figures below come from
-``flow/revision_b.tcl``, which reads those netlists, A's final partition and
-A's top as its clock stage left it (outline, partitions and pins as in its
-final database), and prints each figure on a ``Revision B:`` line.
+``flow/revision_b.tcl``, which reads those netlists, A's partition as its
+global placement left it and A's top as its clock stage left it (outline,
+macros or partitions, power grid and pins as in their final databases), and
+prints each figure on a ``Revision B:`` line. Without the top's inputs it
+prints the partition's figures alone, which are all that B's partition
+reads.
 
 The partition's netlist of record holds 3,631.3 um2 of cells without taps, the
 figure that the floorplan check gives for run L18. At 55% the height formula
@@ -1047,9 +1050,9 @@ scripts in its own folders.
      - none
 
 Each floorplan reads its level's netlist of record and A's database of that
-level: the partition's final one, and the top's from the clock stage that
-writes its netlist of record, so that B's branch runs beside the rest of A's
-top. It takes its rows from the plan, places the macros or partitions
+level from the stage that writes its netlist of record (the partition's
+global placement and the top's clock stage), so that B's partition runs
+beside A's routing and B's top beside the rest of A's top. It takes its rows from the plan, places the macros or partitions
 by A's rules and stops if one does not come out at A's x, builds A's power
 grid, and copies every signal pin from that database with its layer and
 shape, north pins moved down with the edge. A's floorplan scripts run from the

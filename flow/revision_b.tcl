@@ -4,7 +4,12 @@ set lane_utilization 0.55
 source flow/lea_top/settings.tcl
 
 # INPUTS
-foreach variable {LANE_NETLIST LANE_DATABASE TOP_NETLIST TOP_DATABASE} {
+# Without the top's inputs only the partition's figures are written, so that
+# B's partition can start before A's top has its clock stage.
+set with_top [expr {[info exists ::env(TOP_NETLIST)] || [info exists ::env(TOP_DATABASE)]}]
+set inputs {LANE_NETLIST LANE_DATABASE}
+if {$with_top} { lappend inputs TOP_NETLIST TOP_DATABASE }
+foreach variable $inputs {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     error "$variable names no readable file"
   }
@@ -93,11 +98,13 @@ set core_height [expr {$core_rows * $row_height}]
 set core_top [expr {($core_rows + 1) * $row_height}]
 set lane_height [expr {($core_rows + 2) * $row_height}]
 set lane_given_up [expr {$lane_height_a - $lane_height}]
+set fraction [expr {$lane_given_up / $lane_height_a}]
 figure lane_core_rows $core_rows
 figure lane_core_height_um [format %.3f $core_height]
 figure lane_die_height_um [format %.3f $lane_height]
 figure lane_utilization_pct [format %.2f [expr {100 * $cell_area / ($core_width * $core_height - $halo_area)}]]
 figure lane_height_given_up_um [format %.3f $lane_given_up]
+figure lane_fraction_given_up_pct [format %.3f [expr {100 * $fraction}]]
 figure lane_die_area_a_um2 [format %.3f [expr {[um [$lane_die dx]] * $lane_height_a}]]
 figure lane_die_area_um2 [format %.3f [expr {[um [$lane_die dx]] * $lane_height}]]
 
@@ -217,6 +224,7 @@ figure m5_free_tracks_over_pair [llength $pair_tracks]
 figure m5_pin_capacity [capacity M5 $m5_tracks]
 figure m3_pin_capacity [capacity M3 $m3_tracks]
 figure m5_pin_capacity_over_pair [capacity M5 $pair_tracks]
+if {!$with_top} { return }
 
 # TOP OF RECORD
 set top_db [read_database $::env(TOP_DATABASE)]
@@ -236,14 +244,12 @@ if {abs($top_rows_a * $row_height - $top_height_a) > 0.001} {
 set lane_top_a [expr {$south_margin + $lane_height_a}]
 set lane_top [expr {$south_margin + $lane_height}]
 set strip_a [expr {$top_height_a - $lane_top_a}]
-set fraction [expr {$lane_given_up / $lane_height_a}]
 set strip_share [expr {$strip_a * $fraction}]
 set strip_b [expr {$strip_a - $strip_share}]
 set top_rows [expr {int(ceil(($lane_top + $strip_b) / $row_height))}]
 set top_height [expr {$top_rows * $row_height}]
 set strip_built [expr {$top_height - $lane_top}]
 figure basis "each level gives up the same fraction of its height in A, the die rounded up to whole rows"
-figure lane_fraction_given_up_pct [format %.3f [expr {100 * $fraction}]]
 figure strip_height_setting_a_um [format %.3f $strip_height]
 figure strip_height_a_um [format %.3f $strip_a]
 figure strip_share_um [format %.3f $strip_share]
