@@ -815,7 +815,7 @@ A_TOP_OUTLINE := $(CURDIR)/$(TOP)/results/5_clock_tree.odb
   b-check-pins b-check-pins-lane b-check-pins-top b-check-pins-bad b-top-overflow b-top-overflow-bad b-handoff
 
 # PLAN
-$(PLAN_B): flow/revision_b.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.tcl $(COMMON) \
+$(PLAN_B): flow/revision_b.tcl flow/revision_b/plan_top.tcl flow/lea_lane/settings.tcl flow/lea_top/settings.tcl $(COMMON) \
   $(A_LANE_NETLIST) $(A_LANE_OUTLINE) $(A_TOP_NETLIST) $(A_TOP_OUTLINE)
 	@mkdir -p $(@D)
 	@LANE_NETLIST=$(A_LANE_NETLIST) LANE_DATABASE=$(A_LANE_OUTLINE) TOP_NETLIST=$(A_TOP_NETLIST) TOP_DATABASE=$(A_TOP_OUTLINE) \
