@@ -99,7 +99,7 @@ Closed:
 - revision A on the mended RTL: T30, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T30: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/front_end_mend.rst`)
 - `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`) on the mended RTL: run LB4, ending with the marker repair stage, says SIGNOFF PASS (28 checks), its pins match revision A's, its target check passes at 54.89%, and the scan shift simulation of its final netlist (`build/lea_lane_b/final.v`, 16 chains) passes with its bad case refused (`runs/front_end_mend.rst`)
-- own checks: floorplan target check, scan shift simulation (the partition's 16 chains on its global placement netlist and the top's 145 chains on its clock stage's netlist of record in CI; the final netlists of both levels in `make signoff`), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, A's top and revision B side by side once A's top has its clock stage, three jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
+- own checks: floorplan target check, scan shift simulation (the partition's 16 chains on its global placement netlist and the top's 145 chains on its clock stage's netlist of record in CI; the final netlists of both levels in `make signoff`), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, B's partition beside A's levels once A's partition is placed and B's top once A's top has its clock stage, four jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
