@@ -150,7 +150,7 @@ proc spef_name {names token} {
 # A partition's node, renamed into the joined top net. Internal nodes are
 # renumbered past the top's, and the partition's pin becomes the top's node of
 # the instance pin.
-proc lane_node {token lane_net ports inst offset divider} {
+proc lane_node {token lane_net ports inst offset divider lane_divider} {
   if {[string first "$lane_net:" $token] == 0} {
     set index [string range $token [string length "$lane_net:"] end]
     if {[string is digit -strict $index]} { return [list internal [expr {$offset + $index}]] }
@@ -159,6 +159,13 @@ proc lane_node {token lane_net ports inst offset divider} {
   set split [string last : $token]
   if {$split < 0} { error "node $token of $lane_net is neither a pin nor internal" }
   set name [string range $token 0 $split-1]
+  # A partition read back from a flat netlist (revision B) is extracted with
+  # / as its divider and the slashes inside its names escaped. Its names are
+  # brought to the | form first.
+  if {$lane_divider eq "/"} {
+    regsub -all {(^|[^\\])/} $name {\1|} name
+    set name [string map {\\/ /} $name]
+  }
   if {$divider eq "/"} { regsub -all {(^|[^\\])/} $name {\1\\/} name }
   return [list pin $inst$divider$name[string range $token $split end]]
 }
@@ -167,7 +174,7 @@ proc join_boundary {top_path lane_path lanes out_path} {
   set top_units [spef_units $top_path]
   set lane_units [spef_units $lane_path]
   set divider [dict get $top_units DIVIDER]
-  if {[dict get $lane_units DIVIDER] ne $divider} { error "$top_path and $lane_path use different dividers" }
+  set lane_divider [dict get $lane_units DIVIDER]
   set top_cap [expr {[dict get $top_units C_UNIT] / 1e-15}]
   set top_res [dict get $top_units R_UNIT]
   set lane_cap [expr {[dict get $lane_units C_UNIT] / 1e-15}]
@@ -228,12 +235,12 @@ proc join_boundary {top_path lane_path lanes out_path} {
       set top_index $offset
       foreach lane_conn [dict get $lane_record conns] {
         if {[lindex $lane_conn 0] eq "*P"} continue
-        lassign [lane_node [lindex $lane_conn 1] $lane_net $ports $inst 0 $divider] kind name
+        lassign [lane_node [lindex $lane_conn 1] $lane_net $ports $inst 0 $divider $lane_divider] kind name
         lappend conns [join [concat [lindex $lane_conn 0] [list $name] [lindex $lane_conn 2]]]
       }
       foreach cap [dict get $lane_record caps] {
         lassign $cap node value
-        lassign [lane_node $node $lane_net $ports $inst $offset $divider] kind name
+        lassign [lane_node $node $lane_net $ports $inst $offset $divider $lane_divider] kind name
         if {$kind eq "internal"} { set top_index [expr {max($top_index, $name + 1)}]; set name $net:$name }
         lappend caps [list $name [expr {$value * $lane_cap}]]
       }
@@ -241,7 +248,7 @@ proc join_boundary {top_path lane_path lanes out_path} {
         lassign $res node1 node2 value
         set names {}
         foreach node [list $node1 $node2] {
-          lassign [lane_node $node $lane_net $ports $inst $offset $divider] kind name
+          lassign [lane_node $node $lane_net $ports $inst $offset $divider $lane_divider] kind name
           if {$kind eq "internal"} { set top_index [expr {max($top_index, $name + 1)}]; set name $net:$name }
           lappend names $name
         }

@@ -116,6 +116,46 @@ foreach {pin buffers} $mends {
 }
 puts "Eco: [expr {[llength $mends] / 2}] inputs mended for hold"
 
+# PINS OVER THE SLEW TARGET
+# Read on the route stage's extraction. A data pin that detailed routing
+# left over the Vt stage's slew target, behind a driver that the Vt stage
+# could not make faster (run T31: 327 ps at SS on u_reg_port/_1848_/A, 56 um
+# from a scan flop's QN that was SLVT already), gets a buffer of its own
+# halfway along the span, as in the partition's ECO stage. Only the worst
+# load of each net is split off.
+set slew_target 300.0
+set split_buffer BUFx4f_ASAP7_75t_L
+set worst [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  if {[dict exists $worst $net] && [lindex [dict get $worst $net] 1] >= $slew} continue
+  dict set worst $net [list $pin $slew]
+}
+set splits 0
+set units [$block getDbUnitsPerMicron]
+dict for {net load} $worst {
+  lassign $load pin slew
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} { set driver $other }
+  }
+  if {$driver eq ""} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] - load_x load_y
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set x [expr {($load_x + $driver_x) / 2.0 / $units}]
+  set y [expr {($load_y + $driver_y) / 2.0 / $units}]
+  incr splits
+  insert_buffer -buffer_cell $split_buffer -net [$net getName] -load_pins [get_full_name $pin] \
+    -location [list $x $y] -buffer_name eco_split$splits -net_name eco_split_net$splits
+  puts [format "Eco: %s at %.0f ps, buffer eco_split%d at (%.1f, %.1f) um" [get_full_name $pin] $slew $splits $x $y]
+}
+puts "Eco: $splits loads over $slew_target ps at SS split off"
+
 # The clock cells are held from the clock stage on, and are freed while
 # their pins are reconnected.
 foreach {gate count} $moves {
@@ -125,13 +165,13 @@ foreach {gate count} $moves {
   insert_delay clk_eco_delay_[$inst getName] $count [$inst findITerm CLK]
   $inst setDoNotTouch $held
 }
-if {![llength $moves]} {
+if {![llength $moves] && !$splits} {
   foreach {from to} {7_vt.odb 8_eco.odb 7_vt.def 8_eco.def 7_vt.v 8_eco.v 6_route.spef 8_eco.spef} {
     file copy -force $level_dir/results/$from $level_dir/results/$to
     # A copy keeps its source's date, which make would take as out of date.
     file mtime $level_dir/results/$to [clock seconds]
   }
-  puts "Eco: no clock group moved, database copied"
+  puts "Eco: no clock group moved and no load split, database copied"
   exit
 }
 report_stage clock_groups
