@@ -738,12 +738,17 @@ partition's placed netlist (``make scan-lane-bad``).
      - 16
      - 5,821
      - passes, 792 cycles; the bad case fails at cycle 371
+   * - ``lea_top``, revision B
+     - final netlist of TB17 (``build/lea_top_b/final.v``), with LB4's final netlist in each partition, mended RTL
+     - 145
+     - 11,234 of the top's own
+     - passes, 1,458 cycles; the bad case fails at cycle 704
 
 The first two lines are revision A's handed-off netlists, with every buffer
 of their later stages, from ``make own-scripts`` in the ``make signoff``
-run of commit 2191d22 (T30), and the
-third is B's partition after its marker repair stage. The final netlist of
-revision B's top has not been flushed yet.
+run of commit 2191d22 (T30). The last two are revision B's, from ``make
+b-own-scripts`` in the ``make signoff`` run of commit c265043 (LB4 after
+its marker repair stage, and TB17).
 
 Open items
 ----------
@@ -768,15 +773,20 @@ rest in the README (Status).
      - T23 with L14
      - Top clock tree and routing, revision A, Run T23
    * - revision B
-     - on the mended RTL the partition says SIGNOFF PASS (LB4). B's top has
-       not been laid out to the end on it. The last finished layout of B's
-       top is TB10, of the RTL before the mend, which holds both front-end
-       faults. It misses setup by 37.5 ps at SS on one endpoint of the merge
-       link into the root and clock slew at TT (123.4 ps on 12 pins), and
-       its first global route ends with 854 overflows. Revision B is not
-       signed off.
-     - LB4, TB10
+     - on the mended RTL the partition says SIGNOFF PASS (LB4), and B's top
+       (TB17) is laid out to GDS and equivalent to A's netlist of record. It
+       misses setup by 80.1 ps at SS on one endpoint of the merge link into
+       the root and clock slew at TT (118.6 ps on 21 pins), and its first
+       global route ends with 597 overflows. Revision B is not signed off.
+     - LB4, TB17
      - ``signoff/pending``
+   * - top rebuilt
+     - the top's detailed routing does not repeat, and the top built again
+       at the current scripts (T31) fails sign-off on one M3 corner spacing
+       at the net that its ECO stage split for slew. T30 stays the top of
+       record.
+     - T31
+     - README (Status)
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
        boundaries

@@ -612,3 +612,153 @@ B's top on it is run TB16, from its floorplan. Its detailed placement
 cloned no gate and ended at -4.8 ps of setup and -8.0 ps of hold on ideal
 clocks, where TB15 had ended at -19.5 ps and -8.0 ps; TB15's databases are
 gone, so the cause of the difference is not known.
+TB16 reached its route stage, and the build folder was lost again before it
+ended, with every database of that run.
+
+Runs T31 and TB17: every level in one session
+---------------------------------------------
+
+The chain of ``make signoff`` had grown longer than a session: A's
+partition (about 2 h), A's top to its clock stage, B's partition (about
+2.5 h) and B's top (about 3 h) ran one after the other, since B's plan and
+floorplan read A's final partition. Commit a5de07d lets B's partition start
+from A's partition as its global placement left it, beside the netlist of
+record that the same stage writes. Die, macros, power grid and pins are
+fixed from A's floorplan on, so the figures are those of the final database,
+and B's pin check still compares B with A's final database. The plan writes
+the partition's figures alone when it is given no top (commit c265043), and
+they came out as before: 408 rows, a die 110.70 um high, 54.89%.
+``make signoff`` now places A's partition first and runs the levels four
+jobs at a time.
+
+One ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of commit
+c265043 with an empty build folder then built every level, in 4 h 53 min
+from the partition's synthesis. A's partition up to its global placement
+was built by a ``make`` of the same clone at 86c887b, whose scripts for
+those stages are the same, and the stamps kept it.
+A's partition came out as L18 again and B's partition as LB4 again: the same
+stage lines, the same ECO splits and marker, and sign-off writing their
+recorded figures unchanged (SIGNOFF PASS, 27 and 28 checks).
+
+A's top is run T31. Its stages printed T29's and T30's lines through the
+route stage (941 overflows after the first global route, 1,422 hold
+buffers), and its detailed routing gave a third result::
+
+  Timing: setup at slow, worst slack -66.2 ps, total negative slack -275.7 ps      (after detailed routing)
+  Timing: hold at fast, worst slack -0.7 ps, total negative slack -1.8 ps
+  Vt: 7 pins over 300 ps, 3 of 3 drivers to SLVT, worst setup -857.6 ps, SLVT 3.3%
+  Timing: setup at slow, worst slack 8.0 ps, total negative slack 0.0 ps       (after the Vt stage)
+  Eco: no clock group moved, database copied
+  FAIL  electrical   11 of 13 items passed, 327 s
+          fail slew/func/SS: 1 pins over; worst u_reg_port/_1848_/A 0.3274 ns (at most 0.32)
+
+The pin is the far load of a scan flop's QN (``g_forward[2].prev_valid``,
+already SLVT), 56 um away, with a hold buffer as its other load. The Vt
+stage saw it over its 300 ps target but had no faster cell to offer, and
+the top's ECO stage only moved clock groups. The partition's ECO stage has
+split such loads since run E10, so the top's ECO stage now does the same
+(commit 5693676): the worst load of each net over 300 ps at SS gets a
+BUFx4f halfway along the span, and only the changed nets are routed again::
+
+  Eco: u_reg_port/_1848_/A at 327 ps, buffer eco_split1 at (380.8, 122.4) um
+  Eco: 1 loads over 300.0 ps at SS split off
+  Eco: 1 cells more, 2 nets to route again
+  Timing: setup at slow, worst slack 16.8 ps, total negative slack 0.0 ps
+  Timing: hold at fast, worst slack 5.2 ps, total negative slack 0.0 ps
+
+``make top-final`` ran the new ECO stage on T31's Vt database, and
+``signoff run --record signoff/lea_top.toml`` then passed the slew items,
+setup (+16.8 ps) and hold (+4.8 ps), but not the routing and DRC checks::
+
+  FAIL  routing      4 of 5 items passed, 791 s
+          fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: eco_split_net15134 and u_cap_read/stage_beat[959] at 392.571 120.051 um
+  FAIL  drc          3 of 4 items passed, 1504 s
+          fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (392.57, 120.05) in lea_top; stock blocks have none
+  SIGNOFF FAIL lea_top (not signed off): 26 passed; failed: routing, drc; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The split net's via meets a held net's via at a corner, which the router
+did not report against the held wiring. It is the fault that B's partition
+mends in its marker repair stage (LB4). A trial that ran the router's
+checker over the ECO nets' boxes inside the top's ECO stage, as B's marker
+repair stage does in a session of its own, found no marker there, so the
+top has no repair for it yet. T31 is not signed off, and T30 (scripts of commit
+2191d22) stays A's top of record, with its recorded figures kept in
+``runs/signoff.csv``.
+
+B's top is run TB17, on LB4's views, the first of B's tops on the mended
+netlist to reach GDS. Its detailed placement printed TB16's lines (setup
+-4.8 ps, hold -8.0 ps on ideal clocks), and the later stages ran without a
+stop::
+
+  Stage clock_tree: -187.0 ps worst setup slack, -17410.3 ps total
+  Stage clock_balance: -26.3 ps worst setup slack, -506.8 ps total
+  Timing: 2815 delay buffers for hold, worst hold slack 7.0 ps
+  Timing: setup at slow, worst slack -117.4 ps, total negative slack -576.2 ps      (after detailed routing)
+  Vt: 4 pins over 300 ps, 3 of 3 drivers to SLVT, worst setup -80.1 ps, SLVT 6.7%
+  SIGNOFF OPEN lea_top_b (not signed off): 27 passed; open: slack, clocks; not applicable: lock, antenna, rebuilt, faults, record
+
+The first global route ended with 597 overflows (TB10: 854). Detailed
+routing took 85 minutes and ended with no violation. Sign-off passes
+every check but two, equivalence with A's netlist of record, the frozen
+logic, routing, DRC, LVS and IR drop among them. The two open items are the
+misses that TB10 had::
+
+  OPEN  slack        29 of 30 items passed
+          fail setup/func/SS: -0.080101 ns (at least 0), u_err_merge/g_branch[0].u_node/out_valid$_SDFF_PN0_/QN to u_err_merge/u_root/low_first$_DFF_P_/D; 1 of 23422 endpoints miss, by 0.0801 ns in all
+  OPEN  clocks       14 of 16 items passed
+          fail slew/func/TT: 118.56 ps (at most 60), u_err_merge/u_root/u_low_queue/head_data[21]$_DFF_P_/CLK; 21 of 11234 pins over
+
+The merge link misses by more than on TB10. Its path leaves
+``g_branch[0]`` at 815 ps, passes eight repeaters on its way into the
+root's compare logic and arrives at 1,575 ps, every cell on it SLVT after
+the Vt stage. The cause is TB10's: the root's low queue and one of its
+compare gates sit by the lower branch, away from the rest of the root. The
+B top's scripts have not changed since TB10 at those stages, and the
+difference in the miss comes from the new netlist's placement. The clock
+slew sits on the leaves of the same gate's tree in the root's low queue.
+
+.. list-table:: B's top, TB10 and TB17
+   :header-rows: 1
+
+   * - figure
+     - TB10 (RTL before the mend)
+     - TB17 (mended RTL)
+   * - setup at SS (sign-off)
+     - -37.5 ps, 1 endpoint
+     - -80.1 ps, the same endpoint
+   * - hold at FF (sign-off)
+     - passes
+     - +1.5 ps
+   * - clock slew at TT
+     - 123.4 ps on 12 pins
+     - 118.6 ps on 21 pins
+   * - overflow, first global route
+     - 854
+     - 597
+   * - worst slew at SS
+     - under 320 ps
+     - 299 ps
+   * - port registers from the mean arrival (SS)
+     - 24.7 ps (TB8)
+     - 27.8 ps
+   * - IR drop
+     - 1.87%
+     - 1.88%
+   * - SLVT share
+     - 6.98%
+     - 6.67%
+
+B's own scripts on TB17 and LB4 pass but for two. The pin checks of both
+levels, the target checks of both levels and the scan shift of both final
+netlists pass, each bad case refused. The overflow gate fails on 597
+overflows, where DR22 requires none. Flat timing first stopped: B's
+partition is read from a flat netlist, so sign-off extracts it with ``/`` as
+divider, and the script refused to join it to the top's ``|``. It now brings
+the partition's names to the top's form (commit 5693676), every driver is
+annotated, and flat timing of LB4 in TB17 gives the sign-off's figure
+(setup -80.1 ps in ``func`` at SS, hold +1.5 ps at FF), and meets in ``func`` at FF and in ``shift`` at SS and FF.
+
+TB17 is therefore not signed off. It carries neither front-end fault, and
+its final netlists are proved equivalent to A's netlists of record, but
+its setup miss is worse than TB10's, and the design is not signed off.
+

@@ -842,13 +842,35 @@ figures of the last full sign-off run of each level, as ``signoff run
 
    * - TB16
      - lea_top, revision B
-     - B's top on B's partition built again in the same run (LB4's stage lines); in progress
+     - route stage, on B's partition built again in the same run (LB4's stage lines); its databases were lost with the build folder
+     - -4.8 (detailed placement)
+     - 
+     - -8.0 (ideal clocks)
      - 
      - 
      - 
-     - 
-     - 
-     - 
+     - `front_end_mend`_
+
+   * - T31
+     - lea_top
+     - GDS and sign-off on L18 built again in one ``make signoff`` of every level from a clean clone of c265043 (L18 and LB4 again, records unchanged); its detailed routing differed from T29's and T30's, and sign-off failed on one pin's slew (327 ps); with the top's ECO stage of 5693676, which splits that load off, sign-off fails routing and DRC on one M3 corner spacing at the split net
+     - +16.8 (sign-off, after the split); -66.2 after detailed routing
+     - 0 (sign-off)
+     - +4.8 (sign-off)
+     - 941 (global route)
+     - 0 DRC (sign-off)
+     - 8,630
+     - `front_end_mend`_
+
+   * - TB17
+     - lea_top, revision B
+     - GDS and sign-off (SIGNOFF OPEN: slack, clocks) on LB4, in the same run; equivalent to A's netlist of record; B's own scripts pass but for the overflow gate and flat timing's setup at SS
+     - -80.1 (sign-off, 1 endpoint)
+     - -80 (sign-off)
+     - +1.5 (sign-off)
+     - 597 (global route)
+     - 0 DRC (sign-off)
+     - 8,451
      - `front_end_mend`_
 
 .. _lane_place_a: lane_place_a.rst

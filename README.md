@@ -18,18 +18,27 @@ SAS-3 duty. The bench covers both (`doc/verification.rst`, `test=errors`).
 The mend changes the partition's netlist, so both revisions are laid out
 again from it (`runs/front_end_mend.rst`). Revision A is signed off on the
 mended RTL: the partition (run L18, on A's frozen outline at 50.08%
-utilization) and the top (run T30, with L18 inside) say SIGNOFF PASS
-(recorded), and the own scripts pass on them: the scan shift simulation of
-both levels' final netlists with their bad cases, the four-state reset
-check, the target checks and flat timing of L18 in T30. Revision B's
-partition on the mended RTL (run LB4) says SIGNOFF PASS and passes its
-target check, pin check and final-netlist scan shift.
+utilization) and the top (run T30, with L18 inside, built by the scripts of
+commit 2191d22) say SIGNOFF PASS (recorded), and the own scripts pass on
+them: the scan shift simulation of both levels' final netlists with their
+bad cases, the four-state reset check, the target checks and flat timing of
+L18 in T30. Revision B's partition on the mended RTL (run LB4) says SIGNOFF
+PASS and passes its target check, pin check and final-netlist scan shift.
 
-Revision B's top has not been laid out to the end on the mended netlist.
-Its last finished layout is TB10, of the RTL before the mend, built by the
-scripts of commit 88dea9b, and it holds both faults that the mend removes.
-Revision B is therefore not signed off, A and B do not yet come from one
-netlist, and the design is not signed off.
+Revision B's top on the mended netlist is run TB17, on LB4, built to GDS by
+one `make signoff` of every level from a clean clone of commit c265043.
+Its final netlist is proved equivalent to A's netlist of record and it
+carries neither front-end fault, but sign-off leaves two items open: setup
+misses by 80.1 ps at SS on the merge link into the root (TB10, before the
+mend, missed it by 37.5 ps), and clock slew reads 118.6 ps at TT on 21
+pins of the root's low queue. B's overflow gate also fails (597 overflows
+after the first global route). In the same run A's top was built again as
+run T31, whose detailed routing differed from T30's and left one pin at
+327 ps, over the slew limit. The top's ECO stage now splits such a load off
+(commit 5693676), and on T31 the split net then met a held via at a corner
+spacing on M3, which sign-off's routing check fails. Revision B is
+therefore not signed off, the scripts at this commit do not rebuild A's top
+to a pass, and the design is not signed off.
 
 Release 1.2 (see Release below) is of the RTL before the mend. There, one
 `make signoff` from a clean clone of commit f9815bc built revision A's
@@ -55,27 +64,27 @@ planned from A's levels (408 rows). It was first built stage by stage and
 signed off with B's partition scripts (targets, scan shift, pins) passing,
 and the same `make signoff` run built it again, with LB4's stage lines, its
 marker repair of the same marker, and sign-off writing LB4's recorded
-figures unchanged. Revision B's top
-column is of the RTL before the mend, from TB10, built by the scripts of
-commit 88dea9b on the earlier stages of the runs named in `runs/runs.rst`.
-TB10 holds both faults that the mend removes, and B's top on the mended RTL
-has not been laid out to the end, so that column is not of the design.
+figures unchanged. Revision B's top column is run TB17, of the mended RTL, from one `make
+signoff SIGNOFF_FLAGS=--record` in a clean clone of commit c265043, which
+also built L18 and LB4 again with their recorded figures unchanged, and
+from `make b-own-scripts` in it with the flat timing script of commit
+5693676.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +12.8 ps (T30); flat +12.8 ps (L18 with T30) | lea_lane +30.7 ps (LB4); lea_top -37.5 ps on 1 endpoint, the merge link into the root (TB10, before the mend) |
-| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.2 ps (T30); flat +2.1 ps, +9.0 ps in `shift` (L18 with T30) | lea_lane +6.8 ps (LB4); lea_top passes at FF and SS (TB10, before the mend) |
-| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same RTL; LB4 proved equivalent to A's partition, B's top on the mended netlist not built |
+| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +12.8 ps (T30); flat +12.8 ps (L18 with T30) | lea_lane +30.7 ps (LB4); lea_top -80.1 ps on 1 endpoint, the merge link into the root (TB17); flat -80.1 ps (LB4 with TB17) |
+| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.2 ps (T30); flat +2.1 ps, +9.0 ps in `shift` (L18 with T30) | lea_lane +6.8 ps (LB4); lea_top +1.5 ps (TB17); flat +1.5 ps, +8.0 ps in `shift` (LB4 with TB17) |
+| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same RTL; LB4 and TB17 proved equivalent to A's netlists of record |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
 | partition utilization | 50% (A), 55% (B) | 50.08% (L18, A's frozen outline) | 54.89% (LB4) |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (T30) | 5.896 to 6.040 um (TB10, before the mend) |
-| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.32% (T30) | lea_lane 0.93% (LB4); lea_top 6.98% (TB10, before the mend) |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T30) | 5.896 to 6.040 um (TB17) |
+| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.32% (T30) | lea_lane 0.93% (LB4); lea_top 6.67% (TB17) |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 24.8 ps (T30) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 24.7 ps of the mean at SS (TB8, before the mend) |
-| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 313 ps (T30) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over (TB10, before the mend) |
-| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 55.7 ps (T30) | lea_lane 45.8 ps (LB4); lea_top 123.4 ps on 12 pins (TB10, before the mend) |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T30) | lea_lane 0.30% (LB4); lea_top 1.87% (TB10, before the mend) |
-| DRC, LVS, routing | clean | clean at both levels | lea_lane clean (LB4); lea_top clean (TB10, before the mend) |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 24.8 ps (T30) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 27.8 ps of the mean at SS (TB17) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 313 ps (T30) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over, worst 299 ps (TB17) |
+| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 55.7 ps (T30) | lea_lane 45.8 ps (LB4); lea_top 118.6 ps on 21 pins (TB17) |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T30) | lea_lane 0.30% (LB4); lea_top 1.88% (TB17) |
+| DRC, LVS, routing | clean | clean at both levels | clean at both levels (LB4, TB17) |
 | partition size | about 24,000 cells (plan) | 21,604 cells at `EB_ENTRIES` = 16 after synthesis, 30,441 placed with clock, hold and repair buffers (L18) | same netlist |
 | top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,407 placed (T30) | same netlist |
 
@@ -95,7 +104,7 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`), ending with an ECO stage that splits a detoured branch over the slew target and routes only the nets that it changed (run E10, and L17 in `runs/front_end_mend.rst`); on the mended RTL, L18 says SIGNOFF PASS and its target check and the scan shift simulation of its final netlist pass (`runs/front_end_mend.rst`)
-- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27, T29 or T30, and two on T26 in run E11). The global route stage of both revisions' tops ends by rebuilding its database from DEF, which gets round a database fault that stopped the route stage of T29 and of TB3 with a segmentation fault, and on that flat database each stage reads its SPEF with `|` as the hierarchy separator, so that every driver is annotated (`flow/lea_top/parasitics.tcl`). The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`, `runs/front_end_mend.rst`)
+- top back end to GDS (`make top-final`), ending with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27, T29, T30 or T31, and two on T26 in run E11) and, from commit 5693676, splits off a load that detailed routing left over the slew target behind a driver that the Vt stage cannot speed up (one on T31). The global route stage of both revisions' tops ends by rebuilding its database from DEF, which gets round a database fault that stopped the route stage of T29 and of TB3 with a segmentation fault, and on that flat database each stage reads its SPEF with `|` as the hierarchy separator, so that every driver is annotated (`flow/lea_top/parasitics.tcl`). The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`, `runs/front_end_mend.rst`)
 - revision A on the mended RTL: T30, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T30: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/front_end_mend.rst`)
 - `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`) on the mended RTL: run LB4, ending with the marker repair stage, says SIGNOFF PASS (28 checks), its pins match revision A's, its target check passes at 54.89%, and the scan shift simulation of its final netlist (`build/lea_lane_b/final.v`, 16 chains) passes with its bad case refused (`runs/front_end_mend.rst`)
@@ -103,12 +112,12 @@ Closed:
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- revision B's top laid out to the end and signed off from the mended RTL of commit 87d9f48, with B's own scripts passing on it and on LB4 (pins, overflow gate, targets, scan shift of B's final netlists with their bad cases, flat timing). B's last finished top layout is TB10, of the RTL before the mend (scripts of commit 88dea9b), which holds both faults, so revision B and the design are not signed off at this commit. Revision B's outline is planned again from the mended netlist, whose partition needs 408 rows at 55% where the earlier one needed 407: 107 x 110.70 um for the partition and 922 x 135.81 um for the die (specification, Revision B), and B's die area goals follow it. B's top on the mended RTL stopped twice in its clock stage: TB13 on a repair buffer on a clock net held off its sites, and TB14 on 22 registers behind a clock gate that the setup repair at detailed placement had cloned. The clock stage now legalizes such buffers and the placement's setup repair clones no gates; both changes give A's databases byte for byte. TB15, B's top on LB4 with both changes, passed detailed placement (setup -19.5 ps and hold -8.0 ps before the tree) and was stopped in its clock stage. The build folder that held its databases and those of L18, T29 and LB4 was then lost, and one `make signoff` from a clean clone of commit 2191d22 builds every level again: it gave L18 and LB4 again and A's top T30, each saying SIGNOFF PASS, and B's top on LB4 (run TB16) was past its detailed placement at this commit (`runs/front_end_mend.rst`)
+- revision B's top on the mended RTL (TB17, on LB4, `runs/front_end_mend.rst`): laid out to GDS, equivalent to A's netlist of record, and passing every sign-off check but `slack` and `clocks`: setup -80.1 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root, where the root's low queue and one of its compare gates sit by the lower branch, away from the rest of the root, and the path runs through eight repeaters; clock slew 118.6 ps at TT on 21 leaves of one gate's tree in the root's low queue. Both are the misses of TB10 (RTL before the mend: -37.5 ps, 123.4 ps on 12 pins), and the setup miss is worse on TB17. Four attempts on the RTL before the mend missed the merge link (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Moving far leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's own scripts pass on TB17 and LB4 (pins, targets and scan shift of both levels, flat timing but for the merge link) except the overflow gate: the first global route of both revisions' tops ends with overflows (941 on T29, T30 and T31, 597 on TB17), and DR22 requires none before B's outline is handed off. Revision B and the design are not signed off
 - the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T30 (setup +12.8 ps, hold +2.1 ps), but the views are not fixed at the cause.
-- revision B's top on the RTL before the mend (TB10; to be judged again on B's top on the mended netlist): setup -37.5 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root. The root's low queue and one of its compare gates sit by the lower branch, 200 um west of the rest of the root, so the path crosses the strip three times in one cycle. Four attempts have missed it (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Clock slew reads 123.4 ps at TT on 12 leaves of one gate in the root's low queue, where two third-level buffers of the gate's tree stand about 100 um from all of their registers. Moving such leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. The first global route of both revisions' tops ends with overflows (941 on T29 and T30, 854 on TB10), and DR22 requires none before B's outline is handed off.
-- the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T30: -852.6 ps, where sign-off reads +77.4 and +12.8 ps); the stages' closing timing reports and sign-off are read instead
+- A's top built again by the scripts at this commit does not pass: in the run of commit c265043, T31's detailed routing ended at -66.2 ps of setup (T29: -44.2 ps, T30: -50.7 ps, after identical earlier stage lines), and one pin, `u_reg_port/_1848_/A`, stayed at 327 ps at SS, behind a scan flop's QN that was SLVT already. The ECO stage of commit 5693676 splits that load off, and sign-off's routing check then finds a corner spacing on M3 between the split net and a held net's via, which the router did not report. This is the fault that B's partition mends with its marker repair stage; the top has no such stage yet, so `lea_top` fails sign-off on T31 and T30 (scripts of 2191d22) stays A's top of record
+- the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T30: -852.6 ps, TB17: -1,263.1 ps, where sign-off reads +77.4, +12.8 and -80.1 ps); the stages' closing timing reports and sign-off are read instead
 - the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`). An ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`). On LB4 the router did not see a corner spacing to a held via, which sign-off's routing check found; B's partition then runs a marker repair stage that routes the named ECO net again beside an obstruction, and ends the router after two passes, since on the ECO database it counts 350 Metal Spacing violations at held clock nets that it cannot mend and that sign-off's check does not report. The cause of both is not found, and A's partition does not run the stage.
-- A's top built again from the committed files (T30) printed T29's lines through its route stage, but its detailed routing ended 6.5 ps further from setup than T29's; T29's databases are gone, so whether the router's input or the router differed is not known (`runs/front_end_mend.rst`)
+- A's top's detailed routing does not repeat: T29, T30 and T31 printed the same lines through the route stage and ended detailed routing at -44.2, -50.7 and -66.2 ps of setup; the earlier databases are gone, so whether the router's input or the router differed is not known (`runs/front_end_mend.rst`)
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
