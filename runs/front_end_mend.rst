@@ -758,6 +758,10 @@ the partition's names to the top's form (commit 5693676), every driver is
 annotated, and flat timing of LB4 in TB17 gives the sign-off's figure
 (setup -80.1 ps in ``func`` at SS, hold +1.5 ps at FF), and meets in ``func`` at FF and in ``shift`` at SS and FF.
 
+``runs/top_final_b.png`` shows TB17's GDS.
+
+.. image:: top_final_b.png
+
 TB17 is therefore not signed off. It carries neither front-end fault, and
 its final netlists are proved equivalent to A's netlists of record, but
 its setup miss is worse than TB10's, and the design is not signed off.

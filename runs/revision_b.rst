@@ -385,10 +385,7 @@ path runs 250 um from the branch's output register through the root's low
 queue to the root's compare logic. The slew pins were not repaired with the
 wire length limit in B. ``check_targets.tcl`` on TB6's database passes every
 target (SLVT 7.25%). The global route stage did not run again, so its first
-global route keeps TB5's 854 overflows. TB6 is B's top of record, and
-``runs/top_final_b.png`` shows its GDS.
-
-.. image:: top_final_b.png
+global route keeps TB5's 854 overflows. TB6 was B's top of record then.
 
 Run TB7: B's top with T24's route stage
 ---------------------------------------
