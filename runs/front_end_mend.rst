@@ -678,10 +678,15 @@ setup (+16.8 ps) and hold (+4.8 ps), but not the routing and DRC checks::
 
 The split net's via meets a held net's via at a corner, which the router
 did not report against the held wiring. It is the fault that B's partition
-mends in its marker repair stage (LB4). A trial that ran the router's
-checker over the ECO nets' boxes inside the top's ECO stage, as B's marker
-repair stage does in a session of its own, found no marker there, so the
-top has no repair for it yet. T31 is not signed off, and T30 (scripts of commit
+mends in its marker repair stage (LB4). Two trials did not mend it. The
+router's checker, run over the ECO nets' boxes inside the top's ECO stage,
+found no marker there. Run in a session of its own on the ECO database, it
+found this marker (and two more corner spacings between untouched nets,
+which sign-off does not report), and a repair in that session as in B's
+partition's stage, with the split net routed again beside an obstruction,
+stopped in the router's pass on DRT-1231 at the scan-enable pin of an
+untouched register, the fault that made the ECO stages hold every other net
+(run L17). The top therefore has no repair for it yet. T31 is not signed off, and T30 (scripts of commit
 2191d22) stays A's top of record, with its recorded figures kept in
 ``runs/signoff.csv``.
 

@@ -114,7 +114,7 @@ Closed:
 Open (`signoff/pending` lists the sign-off misses with their figures):
 - revision B's top on the mended RTL (TB17, on LB4, `runs/front_end_mend.rst`): laid out to GDS, equivalent to A's netlist of record, and passing every sign-off check but `slack` and `clocks`: setup -80.1 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root, where the root's low queue and one of its compare gates sit by the lower branch, away from the rest of the root, and the path runs through eight repeaters; clock slew 118.6 ps at TT on 21 leaves of one gate's tree in the root's low queue. Both are the misses of TB10 (RTL before the mend: -37.5 ps, 123.4 ps on 12 pins), and the setup miss is worse on TB17. Four attempts on the RTL before the mend missed the merge link (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Moving far leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's own scripts pass on TB17 and LB4 (pins, targets and scan shift of both levels, flat timing but for the merge link) except the overflow gate: the first global route of both revisions' tops ends with overflows (941 on T29, T30 and T31, 597 on TB17), and DR22 requires none before B's outline is handed off. Revision B and the design are not signed off
 - the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T30 (setup +12.8 ps, hold +2.1 ps), but the views are not fixed at the cause.
-- A's top built again by the scripts at this commit does not pass: in the run of commit c265043, T31's detailed routing ended at -66.2 ps of setup (T29: -44.2 ps, T30: -50.7 ps, after identical earlier stage lines), and one pin, `u_reg_port/_1848_/A`, stayed at 327 ps at SS, behind a scan flop's QN that was SLVT already. The ECO stage of commit 5693676 splits that load off, and sign-off's routing check then finds a corner spacing on M3 between the split net and a held net's via, which the router did not report. This is the fault that B's partition mends with its marker repair stage; the top has no such stage yet, so `lea_top` fails sign-off on T31 and T30 (scripts of 2191d22) stays A's top of record
+- A's top built again by the scripts at this commit does not pass: in the run of commit c265043, T31's detailed routing ended at -66.2 ps of setup (T29: -44.2 ps, T30: -50.7 ps, after identical earlier stage lines), and one pin, `u_reg_port/_1848_/A`, stayed at 327 ps at SS, behind a scan flop's QN that was SLVT already. The ECO stage of commit 5693676 splits that load off, and sign-off's routing check then finds a corner spacing on M3 between the split net and a held net's via, which the router did not report. This is the fault that B's partition mends with its marker repair stage; the same repair run on the top's ECO database stopped in the router's pass on DRT-1231 at an untouched scan-enable pin, so the top has no repair yet, `lea_top` fails sign-off on T31, and T30 (scripts of 2191d22) stays A's top of record
 - the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T30: -852.6 ps, TB17: -1,263.1 ps, where sign-off reads +77.4, +12.8 and -80.1 ps); the stages' closing timing reports and sign-off are read instead
 - the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`). An ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`). On LB4 the router did not see a corner spacing to a held via, which sign-off's routing check found; B's partition then runs a marker repair stage that routes the named ECO net again beside an obstruction, and ends the router after two passes, since on the ECO database it counts 350 Metal Spacing violations at held clock nets that it cannot mend and that sign-off's check does not report. The cause of both is not found, and A's partition does not run the stage.
 - A's top's detailed routing does not repeat: T29, T30 and T31 printed the same lines through the route stage and ended detailed routing at -44.2, -50.7 and -66.2 ps of setup; the earlier databases are gone, so whether the router's input or the router differed is not known (`runs/front_end_mend.rst`)
