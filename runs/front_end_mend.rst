@@ -686,7 +686,11 @@ which sign-off does not report), and a repair in that session as in B's
 partition's stage, with the split net routed again beside an obstruction,
 stopped in the router's pass on DRT-1231 at the scan-enable pin of an
 untouched register, the fault that made the ECO stages hold every other net
-(run L17). The top therefore has no repair for it yet. T31 is not signed off, and T30 (scripts of commit
+(run L17). The top therefore has no repair for it yet. ``make own-scripts`` on T31
+with the split passes (scan shift of both final netlists, four-state,
+targets, and flat timing at +16.8 ps of setup and +1.7 ps of hold in
+``func``, each with its bad case), so only the marker stands between T31
+and sign-off. T31 is not signed off, and T30 (scripts of commit
 2191d22) stays A's top of record, with its recorded figures kept in
 ``runs/signoff.csv``.
 
