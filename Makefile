@@ -292,6 +292,15 @@ $(TOP)/stamps/eco: $(TOP)/results/7_vt.odb $(LANE_VIEWS) flow/lea_top/eco.tcl fl
 $(TOP)/results/8_eco.odb: $(TOP)/stamps/eco
 	$(call run,$(TOP),flow/lea_top/eco.tcl,eco,VIEWS_DIR=$(LANE)/views)
 
+# The ECO nets are checked by the router's checker in a session of its own,
+# and those at a marker are routed again around it.
+$(TOP)/stamps/repair: $(TOP)/results/8_eco.odb $(LANE_VIEWS) flow/lea_top/marker_repair.tcl flow/lea_top/marker_check.tcl \
+  flow/lea_top/marker_route.tcl flow/route_nets.tcl flow/extract_spef.tcl flow/lea_top/parasitics.tcl $(TOP_STAGE) FORCE
+	$(call stamp)
+
+$(TOP)/results/9_repair.odb: $(TOP)/stamps/repair
+	$(call run,$(TOP),flow/lea_top/marker_repair.tcl,marker_repair,VIEWS_DIR=$(LANE)/views)
+
 # The top's Vt recovery times the partitions by their views.
 $(TOP)/stamps/vt: $(TOP)/results/6_route.odb $(LANE_VIEWS) flow/vt_recovery.tcl flow/lea_top/vt_recovery.tcl flow/lea_top/parasitics.tcl \
   $(TOP_SDC) $(COMMON) FORCE
@@ -301,16 +310,17 @@ $(TOP)/results/7_vt.odb: $(TOP)/stamps/vt
 	$(call run,$(TOP),flow/lea_top/vt_recovery.tcl,vt_recovery,DESIGN=lea_top SOURCE_STAGE=6_route VIEWS_DIR=$(LANE)/views)
 
 # The partitions come in as the partition's own GDS, under its abstract.
-$(TOP)/final.gds: $(TOP)/results/8_eco.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
-	$(call stream,$(TOP),lea_top,$(CURDIR)/$(LANE)/views/lea_lane.lef,$(CURDIR)/$(LANE)/final.gds,8_eco)
+$(TOP)/final.gds: $(TOP)/results/9_repair.odb $(LANE)/final.gds $(LANE)/views/lea_lane.lef
+	$(call stream,$(TOP),lea_top,$(CURDIR)/$(LANE)/views/lea_lane.lef,$(CURDIR)/$(LANE)/final.gds,9_repair)
 
-$(TOP)/final.odb: $(TOP)/results/8_eco.odb
+$(TOP)/final.odb: $(TOP)/results/9_repair.odb
 	cp $< $@
 
-.PHONY: top-route top-eco top-final
+.PHONY: top-route top-eco top-repair top-final
 top-clock-tree: $(TOP)/results/5_clock_tree.odb
 top-route: $(TOP)/results/6_route.odb
 top-eco: $(TOP)/results/8_eco.odb
+top-repair: $(TOP)/results/9_repair.odb
 top-final: $(TOP)/final.odb $(TOP)/final.gds
 
 top-floorplan: $(TOP)/results/2_floorplan.odb
