@@ -1,15 +1,12 @@
 # MARKER REPAIR: after the ECO stage
 # The ECO stage routes its nets with every other net held as special wiring
 # (flow/route_nets.tcl), and the router does not report a corner spacing
-# between a net that it routes and held wiring. On run T31, and on two runs
-# of the same scripts elsewhere, sign-off found M3 corner spacings at the
-# ECO stage's split nets. The router also keeps its own copy of the design
-# from one command to the next in a session, so its checker, run in the ECO
-# session, still saw the held nets as special wiring and found nothing; and
-# a route run after the checker in one session worked on the checker's copy,
-# in which no net was held, and stopped on a pin of an untouched net
-# (DRT-1231). Each check and each route therefore runs in a session of its
-# own, and this session only passes the database from one to the next.
+# between a net that it routes and held wiring. The router also keeps its
+# own copy of the design from one command to the next in a session: its
+# checker, run after a route, still sees the held nets as special wiring,
+# and a route run after the checker works on a copy in which no net is
+# held. Each check and each route therefore runs in a session of its own,
+# and this session only passes the database from one to the next.
 source flow/common.tcl
 source flow/lea_top/parasitics.tcl
 source flow/lea_top/settings.tcl
