@@ -775,3 +775,137 @@ TB17 is therefore not signed off. It carries neither front-end fault, and
 its final netlists are proved equivalent to A's netlists of record, but
 its setup miss is worse than TB10's, and the design is not signed off.
 
+
+Run T32: the top's marker repair
+--------------------------------
+
+``make signoff`` at commit c1974a7 from a clean checkout failed at
+``lea_top`` on M3 corner spacings, where the pending list names none.
+Run elsewhere, the same scripts gave three::
+
+  lea_top:routing:rules/Corner_Spacing/M3: 3 in build/signoff/lea_top/routing/violations.txt: eco_split_net15134 and u_cap_read/g_west[2].u_stage/net17783 at 403.011 120.717 um, eco_split_net15134 and u_cap_read/stage_beat[986] at 408.303 122.913 um, u_cap_read/stage_beat[683] and u_reg_port/_0024_ at 352.395 122.010 um
+
+Each of them, and T31's single one, touches a net that the top's ECO stage
+routed again: ``eco_split_net15134`` is the load side of its split buffer,
+and ``u_reg_port/_0024_`` the driver side (the scan flop's QN).
+
+The ECO stage routes its nets with every other net held as special wiring
+(``flow/route_nets.tcl``), and the router's own count ended at zero, so the
+router does not report a corner spacing between a net that it routes and
+held wiring. The router also keeps its own copy of the design from one
+command to the next within a session. That explains both failed trials of
+T31. The checker run inside the ECO stage read the router's copy, in which
+the held nets were still special wiring, and found nothing. Run in a new
+session, it read the database, where every net is ordinary wiring again,
+and found the marker. The repair that ran the checker first and then the
+router in one session routed on the checker's copy, in which no net was
+held, and the router met an untouched pin without an access point
+(DRT-1231). B's partition's marker repair stage works the same way, and
+this is where its router counts 397 and 350 Metal Spacing violations at
+held clock nets.
+
+We checked this on B's partition of this run, whose ECO stage printed
+LB4's lines, before the top reached its ECO stage. The ECO database, split
+net ``net2343`` routed again beside an obstruction over its marker, in a
+session that had not run the checker::
+
+  Repair: Corner Spacing between net2343 and u_elastic_buf\/_03441_ at (34.2180, 68.0990) on M3
+  Route: 1 nets to route, 31563 held
+  [INFO DRT-0199]   Number of violations = 3.
+  [INFO DRT-0199]   Number of violations = 0.
+  Repair: 0 markers on ECO nets                     (checker, in a third session)
+
+The same route in the partition's stage, after the checker in its
+session, counted 397 and then 350 violations and was ended after two
+passes. This trial used scratch copies, and B's partition of record is
+still the one that its own stage writes.
+
+The top now ends with a marker repair stage (``flow/lea_top/marker_repair.tcl``,
+commit 550415a), and ``final.odb`` and ``final.gds`` come from it. Each
+round runs the checker over the boxes of the nets on the ECO stage's cells
+in a session of its own, and then, in another session, routes again the
+ECO nets at a marker, with every other net held and an obstruction over
+every marker found so far. It stops when the checker finds no marker on an
+ECO net, and fails after three rounds. A marker between two nets that the
+ECO stage did not touch is left to sign-off.
+
+The run was one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of commit c1974a7 with an empty build folder. While A's partition was in
+its clock stage, the clone was brought to commit 550415a and the outer
+``make`` was stopped, so its jobs went on and each later ``make`` that they
+started read 550415a's Makefile. The run's closing summary was therefore
+not printed, and each level's status file is read instead. A's partition came out as L18 again (SIGNOFF PASS, 27
+checks, record unchanged), and B's partition as LB4 again (SIGNOFF PASS,
+28 checks). A's top is run T32. Its stages printed T29's lines through
+the route stage (941 overflows after the first global route, 1,422 hold
+buffers), and its detailed routing gave a fourth result in 80 minutes::
+
+  Timing: setup at slow, worst slack -53.6 ps, total negative slack -245.7 ps      (after detailed routing)
+  Timing: hold at fast, worst slack -2.1 ps, total negative slack -2.9 ps
+  Vt: 7 pins over 300 ps, 3 of 3 drivers to SLVT, worst setup -848.5 ps, SLVT 3.3%
+  Timing: setup at slow, worst slack 8.7 ps, total negative slack 0.0 ps           (after the Vt stage)
+  Eco: u_reg_port/_1848_/A at 306 ps, buffer eco_split1 at (380.8, 122.4) um
+  Eco: 1 cells more, 2 nets to route again
+  Repair: round 0, 2 ECO nets, 1 markers
+  Repair: Corner Spacing between eco_split_net15134 and u_cap_read/g_west\[2\].u_stage/net17928 at (385.2540, 124.2050) on M3
+  [INFO DRT-0199]   Number of violations = 9.                                      (route of eco_split_net15134)
+  [INFO DRT-0199]   Number of violations = 0.
+  Repair: round 1, 2 ECO nets, 0 markers
+  Timing: setup at slow, worst slack 11.1 ps, total negative slack 0.0 ps
+  Timing: hold at fast, worst slack 5.1 ps, total negative slack 0.0 ps
+
+The repair stage took 6.5 minutes. The ECO stage split the same load as
+on T31, and its split net met a third held net at a corner. The router
+took the split net round the obstruction, and the checker in a new session
+found no marker on either ECO net. ``signoff run --record
+signoff/lea_top.toml`` on T32 then passed every check::
+
+  PASS  slack        30 of 30 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  drc          3 of 3 items passed
+  SIGNOFF PASS lea_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table:: A's top, T30 (scripts of 2191d22) and T32
+   :header-rows: 1
+
+   * - figure
+     - T30
+     - T32
+   * - setup at SS
+     - +12.8 ps
+     - +11.1 ps
+   * - hold at FF
+     - +4.2 ps
+     - +4.8 ps
+   * - worst slew at SS
+     - 313 ps
+     - 294 ps
+   * - clock slew at TT
+     - 55.7 ps
+     - 56.1 ps
+   * - port registers from the mean clock arrival at SS
+     - 24.8 ps
+     - 25.3 ps (limit 44.4)
+   * - static IR drop
+     - 1.58%
+     - 1.58%
+   * - cell area, wire length
+     - 8,630 um2, 821,319 um
+     - 8,630 um2, 821,203 um
+
+``make own-scripts`` in the same run passed on L18 and T32: the scan shift
+of both final netlists (16 and 145 chains, 792 and 1,458 cycles, the bad
+cases failing at cycles 371 and 704), the four-state reset check, the
+target checks (SLVT 3.30% of 52,408 cells at the top, channels 5.896 to
+6.040 um) and flat timing of L18 in T32, with each bad case refused. Flat
+setup is +11.1 ps in ``func`` at SS, and hold +1.4 ps in ``func`` and
++9.8 ps in ``shift`` at FF.
+
+``runs/signoff.csv`` now holds T32's record, and ``runs/top_final_a.png``
+shows T32's GDS.
+
+B's top was not built in this run. Its detailed routing was killed by the
+kernel for want of memory (17 GB) 22 minutes in, when a CI check was
+started beside both tops' detailed routing, and it was not started again.
+TB17 stays B's top of record.

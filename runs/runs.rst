@@ -873,6 +873,17 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,451
      - `front_end_mend`_
 
+   * - T32
+     - lea_top
+     - GDS and sign-off (SIGNOFF PASS, 28 checks) on L18, from a clean clone of c1974a7 brought to 550415a, with the top's new marker repair stage: the ECO stage split the same load as on T31, and the repair routed the split net again round its one M3 corner spacing; its detailed routing gave a fourth result (-53.6 ps); B's top in the same run was killed for want of memory in detailed routing
+     - +11.1 (sign-off); -53.6 after detailed routing
+     - 0 (sign-off)
+     - +4.8 (sign-off)
+     - 941 (global route)
+     - 0 DRC (sign-off)
+     - 8,630
+     - `front_end_mend`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst

@@ -38,19 +38,19 @@ lea_top,bench_line_rate_pct,100
 lea_top,bench_sustained_end_ns,16448
 lea_top,bench_sustained_start_ns,1024
 lea_top,bench_xtrig_latency_cycles,6
-lea_top,cell_area_um2,8629.57
+lea_top,cell_area_um2,8629.68
 lea_top,core_area_um2,130942
 lea_top,die_area_um2,131689
 lea_top,excepted_endpoints,336
 lea_top,exceptions,8
-lea_top,hold_slack_ns,0.004193
+lea_top,hold_slack_ns,0.004768
 lea_top,max_delays_ns,0.8888
 lea_top,period_ns,0.8888
 lea_top,power_mw,220.175
-lea_top,setup_slack_ns,0.01278
+lea_top,setup_slack_ns,0.011143
 lea_top,synth_cells,37121
 lea_top,timed_endpoints,47932
-lea_top,wire_length_um,821319
+lea_top,wire_length_um,821203
 lea_top_b,bench_cycles,18543
 lea_top_b,bench_line_rate_pct,100
 lea_top_b,bench_sustained_end_ns,16448
