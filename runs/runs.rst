@@ -858,7 +858,7 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 0 (sign-off)
      - +4.8 (sign-off)
      - 941 (global route)
-     - 0 DRC (sign-off)
+     - 1 (sign-off, after the split: M3.S.6)
      - 8,630
      - `front_end_mend`_
 
