@@ -241,7 +241,7 @@ $(TOP)/stamps/floorplan: $(TOP)/results/1_synth.v $(LANE_VIEWS) flow/lea_top/flo
 $(TOP)/results/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run,$(TOP),flow/lea_top/floorplan.tcl,floorplan,VIEWS_DIR=$(LANE)/views)
 
-$(TOP)/stamps/global_place: $(TOP)/results/2_floorplan.odb flow/lea_top/global_place.tcl flow/scan_stitch.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/global_place: $(TOP)/results/2_floorplan.odb flow/lea_top/global_place.tcl flow/lea_top/merge_nodes.tcl flow/scan_stitch.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/3_global_place.odb: $(TOP)/stamps/global_place
@@ -962,7 +962,7 @@ $(TOP_B)/results/2_floorplan.odb: $(TOP_B)/stamps/floorplan
 	$(call run,$(TOP_B),flow/revision_b/lea_top/floorplan.tcl,floorplan,VIEWS_DIR=$(B_VIEWS) PLAN=$(PLAN_B) \
 	  NETLIST=$(A_TOP_NETLIST) RECORD=$(A_TOP_OUTLINE))
 
-$(TOP_B)/stamps/global_place: $(TOP_B)/results/2_floorplan.odb flow/revision_b/lea_top/global_place.tcl $(TOP_STAGE) FORCE
+$(TOP_B)/stamps/global_place: $(TOP_B)/results/2_floorplan.odb flow/revision_b/lea_top/global_place.tcl flow/lea_top/merge_nodes.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP_B)/results/3_global_place.odb: $(TOP_B)/stamps/global_place
