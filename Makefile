@@ -241,7 +241,7 @@ $(TOP)/stamps/floorplan: $(TOP)/results/1_synth.v $(LANE_VIEWS) flow/lea_top/flo
 $(TOP)/results/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run,$(TOP),flow/lea_top/floorplan.tcl,floorplan,VIEWS_DIR=$(LANE)/views)
 
-$(TOP)/stamps/global_place: $(TOP)/results/2_floorplan.odb flow/lea_top/global_place.tcl flow/lea_top/merge_nodes.tcl flow/scan_stitch.tcl $(TOP_STAGE) FORCE
+$(TOP)/stamps/global_place: $(TOP)/results/2_floorplan.odb flow/lea_top/global_place.tcl flow/scan_stitch.tcl $(TOP_STAGE) FORCE
 	$(call stamp)
 
 $(TOP)/results/3_global_place.odb: $(TOP)/stamps/global_place

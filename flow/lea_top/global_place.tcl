@@ -1,6 +1,5 @@
 source flow/common.tcl
 source flow/lea_top/settings.tcl
-source flow/lea_top/merge_nodes.tcl
 set level_dir $::env(LEVEL_DIR)
 set views $::env(VIEWS_DIR)
 
@@ -19,9 +18,7 @@ check_constrained open
 # GLOBAL PLACEMENT
 # Cells that global placement leaves over a partition are moved to the nearest row.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-gather_merge_nodes $merge_reach
 detailed_placement -max_displacement $legal_displacement
-report_merge_nodes
 
 # SCAN STITCH
 source flow/scan_stitch.tcl

@@ -19,7 +19,7 @@ check_constrained
 # The chains of the netlist of record stay as they are. Cells that global
 # placement leaves over a partition are moved to the nearest row.
 global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
-gather_merge_nodes $merge_reach
+place_merge_gates $merge_reach $merge_max_pins
 detailed_placement -max_displacement $legal_displacement
 report_merge_nodes
 global_connect
