@@ -8,13 +8,13 @@ repeat them here. The figures are those of revision A, from the partition of
 run L12 and the top of run T17 (Runs), read from their final databases and
 sign-off reports. Each table names the run or file that its figures come
 from. The partition of record is now run L18, of the RTL with the mended front
-end, on the same outline, and the top of record is run T32, built on L18's
-views. T32's floorplan comes from the same scripts and top netlist as that of
+end, on the same outline, and the top of record is run T34, built on L18's
+views. T34's floorplan comes from the same scripts and top netlist as that of
 T27, the top of release 1.2, which kept T17's pins and clock trunk and added
 rows of cells in the south margin under the partitions, each south pin's
 buffer standing in them. Their clock and timing figures are in their run
 records and in the last section, and the other tables have not been read
-again on them. Both levels of revision A say SIGNOFF PASS (L18 and T32),
+again on them. Both levels of revision A say SIGNOFF PASS (L18 and T34),
 and the last section lists what stays open.
 
 Outline
@@ -679,7 +679,7 @@ chains.
      - east margin, x = 911.904 to 920.124, ``scan_in`` on M5 and ``scan_out`` on M3
 
 The partition's chains come from L18 (``build/lea_lane/reports/scan_chains.txt``)
-and the top's from T32's clock stage
+and the top's from T34's clock stage, whose lines are T32's
 (``build/lea_top/reports/scan_chains_clock.txt``).
 The 24 partition chains of 363 come out inverted at ``scan_out``, and the
 others straight. The shift simulation
@@ -729,7 +729,7 @@ partition's placed netlist (``make scan-lane-bad``).
      - 5,821
      - passes, 792 cycles; the bad case fails at cycle 371
    * - ``lea_top``
-     - final netlist of T32 (``build/lea_top/final.v``), with L18's final netlist in each partition, mended RTL
+     - final netlist of T34 (``build/lea_top/final.v``), with L18's final netlist in each partition, mended RTL
      - 145
      - 11,234 of the top's own
      - passes, 1,458 cycles; the bad case fails at cycle 704
@@ -739,16 +739,16 @@ partition's placed netlist (``make scan-lane-bad``).
      - 5,821
      - passes, 792 cycles; the bad case fails at cycle 371
    * - ``lea_top``, revision B
-     - final netlist of TB17 (``build/lea_top_b/final.v``), with LB4's final netlist in each partition, mended RTL
+     - final netlist of TB20 (``build/lea_top_b/final.v``), with LB4's final netlist in each partition, mended RTL
      - 145
      - 11,234 of the top's own
      - passes, 1,458 cycles; the bad case fails at cycle 704
 
 The first two lines are revision A's handed-off netlists, with every buffer
 of their later stages, from ``make own-scripts`` in the ``make signoff``
-run of commit c1974a7 brought to 550415a (T32). The last two are revision B's, from ``make
-b-own-scripts`` in the ``make signoff`` run of commit c265043 (LB4 after
-its marker repair stage, and TB17).
+run of commit ca83df7 (T34). The last two are revision B's, from ``make
+b-own-scripts`` in the same run (LB4 after its marker repair stage, and
+TB20).
 
 Open items
 ----------
@@ -774,17 +774,18 @@ rest in the README (Status).
      - Top clock tree and routing, revision A, Run T23
    * - revision B
      - on the mended RTL the partition says SIGNOFF PASS (LB4), and B's top
-       (TB17) is laid out to GDS and equivalent to A's netlist of record. It
-       misses setup by 80.1 ps at SS on one endpoint of the merge link into
-       the root and clock slew at TT (118.6 ps on 21 pins), and its first
-       global route ends with 597 overflows. Revision B is not signed off.
-     - LB4, TB17
+       (TB20) is laid out to GDS, equivalent to A's netlist of record and
+       meets setup and hold. It misses clock slew at TT (118.7 ps on 4
+       pins), and its first global route ends with 807 overflows. Revision B
+       is not signed off.
+     - LB4, TB20
      - ``signoff/pending``
    * - top rebuilt
-     - the top's detailed routing does not repeat (T29 to T32 ended it at
-       -44.2 to -66.2 ps of setup). The Vt, ECO and marker repair stages
-       closed T32, but a rebuild can leave a miss that they do not mend.
-     - T32
+     - the top's detailed routing does not repeat (T29 to T32 and T34
+       ended it at -44.2 to -66.2 ps of setup). The Vt, ECO and marker
+       repair stages closed T32 and T34, but a rebuild can leave a miss that
+       they do not mend.
+     - T34
      - README (Status)
    * - marker numbers
      - a stalled error stream is limited to fewer than 32,768 timestamp
@@ -797,6 +798,6 @@ rest in the README (Status).
      -
      - README (Status)
 
-Flat timing on T32 with L18 passes setup and hold in both modes at SS and
+Flat timing on T34 with L18 passes setup and hold in both modes at SS and
 FF, so the chains are timed to shift at 100 MHz. Both levels of revision A
-say SIGNOFF PASS (L18 and T32).
+say SIGNOFF PASS (L18 and T34).

@@ -466,6 +466,18 @@ root's output goes to ``err_tdata`` through a buffer of four places. Leaves
 sit above partition pairs, the two middle nodes at the quarter points and the
 root at the centre, so no link is longer than 226 um.
 
+Each link reaches the receiving node's time compare in one cycle: the
+valid bit into the input queue's fill logic, the fill-time multiplexers and
+the 32-bit compares into ``low_first``. Revision B's top placement
+therefore keeps each input's own gates with its queue
+(``flow/lea_top/merge_nodes.tcl``): a gate whose inputs come from one
+queue and from outside the node, or that only passes an outside signal to
+one queue's side, is brought within 50 um of that queue after global
+placement, and a gate of the tree left outside the span of its
+connections goes to them. The link then crosses its distance once, on the
+fill times into the compare. A's top placement does not run it (its root's
+link crosses once as placed).
+
 Readout
 ~~~~~~~
 
@@ -1041,7 +1053,7 @@ scripts in its own folders.
      - ``flow/revision_b/lea_top/floorplan.tcl``
    * - global placement
      - ``flow/revision_b/lea_lane/global_place.tcl``, no stitching
-     - ``flow/revision_b/lea_top/global_place.tcl``, no stitching
+     - ``flow/revision_b/lea_top/global_place.tcl``, no stitching, merge node gates by their inputs (Merge)
    * - detailed placement to GDS
      - A's scripts
      - A's scripts, the clock stage with ``KEEP_SCAN_ORDER``

@@ -884,6 +884,61 @@ figures of the last full sign-off run of each level, as ``signoff run
      - 8,630
      - `front_end_mend`_
 
+   * - T33
+     - lea_top
+     - clock stage and first global route, stopped (commit 935cc5b): every merge node's cells brought within 50 um of the node's logic; the root's low queue came to rest in the readout buffer's crowded centre, and the first global route ended with 8,712 overflows
+     - -100.5 (clock tree)
+     - -19,206 (clock tree)
+     - +9.4 (clock tree)
+     - 8,712 (global route)
+     -
+     -
+     - `merge_link`_
+
+   * - TB18
+     - lea_top, revision B
+     - clock stage, stopped in its global route: whole merge nodes as T33, on T33's netlist of record (-36.3 ps after detailed placement); a trial without the moves showed that B's placement follows A's netlist of record
+     - -93.3 (clock tree)
+     - -21,067 (clock tree)
+     - +9.4 (clock tree)
+     -
+     -
+     -
+     - `merge_link`_
+
+   * - TB19
+     - lea_top, revision B
+     - detailed placement, stopped in the clock stage (commit 9bcff81): merge node gates moved to the median of their connections, once; the link from branch 0 missed by 41.8 ps after detailed placement through two watermark inverters left by the root
+     - -41.8
+     - -41.8
+     - -8.0
+     -
+     -
+     -
+     - `merge_link`_
+
+   * - T34
+     - lea_top
+     - GDS and sign-off (SIGNOFF PASS, 28 checks) on L18, from one ``make signoff`` in a clone of ca83df7 with T32's scripts for A's top; its stages printed T32's lines through the route stage, detailed routing gave a fifth result (-46.8 ps), and the Vt, ECO and marker repair stages closed it (the same split as T32, two markers on the split net routed round); own scripts pass
+     - +15.3 (sign-off); -46.8 after detailed routing
+     - 0 (sign-off)
+     - +4.4 (sign-off)
+     - 941 (global route)
+     - 0 (sign-off)
+     - 8,630
+     - `merge_link`_
+
+   * - TB20
+     - lea_top, revision B
+     - GDS and sign-off (SIGNOFF OPEN: clocks) on LB4, in the same run, with each merge node input's gates brought to its queue (commit ca83df7); the link from branch 0 crosses once; sign-off of record at b7b706f with the setup row removed from the pending list; equivalent to A's netlist of record; B's own scripts pass but for the overflow gate and flat timing at SS (-1.2 ps on one path from partition 1 into leaf 0)
+     - +9.7 (sign-off); -30.8 after detailed routing
+     - 0 (sign-off)
+     - +5.2 (sign-off; +3.5 at SS)
+     - 807 (global route)
+     - 0 (sign-off)
+     - 8,344
+     - `merge_link`_
+
 .. _lane_place_a: lane_place_a.rst
 .. _top_place_a: top_place_a.rst
 .. _lane_route_a: lane_route_a.rst
@@ -892,3 +947,4 @@ figures of the last full sign-off run of each level, as ``signoff run
 .. _revision_b: revision_b.rst
 .. _clean_run: clean_run.rst
 .. _front_end_mend: front_end_mend.rst
+.. _merge_link: merge_link.rst

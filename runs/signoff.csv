@@ -43,11 +43,11 @@ lea_top,core_area_um2,130942
 lea_top,die_area_um2,131689
 lea_top,excepted_endpoints,336
 lea_top,exceptions,8
-lea_top,hold_slack_ns,0.004768
+lea_top,hold_slack_ns,0.004361
 lea_top,max_delays_ns,0.8888
 lea_top,period_ns,0.8888
 lea_top,power_mw,220.175
-lea_top,setup_slack_ns,0.011143
+lea_top,setup_slack_ns,0.015311
 lea_top,synth_cells,37121
 lea_top,timed_endpoints,47932
 lea_top,wire_length_um,821203
@@ -56,16 +56,16 @@ lea_top_b,bench_line_rate_pct,100
 lea_top_b,bench_sustained_end_ns,16448
 lea_top_b,bench_sustained_start_ns,1024
 lea_top_b,bench_xtrig_latency_cycles,6
-lea_top_b,cell_area_um2,8451.17
+lea_top_b,cell_area_um2,8343.83
 lea_top_b,core_area_um2,124469
 lea_top_b,die_area_um2,125217
 lea_top_b,excepted_endpoints,336
 lea_top_b,exceptions,8
-lea_top_b,hold_slack_ns,0.001497
+lea_top_b,hold_slack_ns,0.00348
 lea_top_b,max_delays_ns,0.8888
 lea_top_b,period_ns,0.8888
-lea_top_b,power_mw,220.397
-lea_top_b,setup_slack_ns,-0.080101
+lea_top_b,power_mw,220.392
+lea_top_b,setup_slack_ns,0.009668
 lea_top_b,synth_cells,37121
 lea_top_b,timed_endpoints,47932
-lea_top_b,wire_length_um,798226
+lea_top_b,wire_length_um,802450

@@ -9,7 +9,7 @@ dwords in SRAM and tags every code, disparity and FEC error. The top holds the
 timestamp, the cross-triggers, a time-ordered merge of error records and the
 capture upload.
 
-![lea_top of revision A routed and filled, run T32](runs/top_final_a.png)
+![lea_top of revision A routed and filled, run T34](runs/top_final_a.png)
 
 The partition's front end was mended at commit 87d9f48: a character with a
 code error no longer decodes as a K character, and the 128b/150b block hunt
@@ -18,30 +18,40 @@ SAS-3 duty. The bench covers both (`doc/verification.rst`, `test=errors`).
 The mend changes the partition's netlist, so both revisions are laid out
 again from it (`runs/front_end_mend.rst`). Revision A is signed off on the
 mended RTL: the partition (run L18, on A's frozen outline at 50.08%
-utilization) and the top (run T32, with L18 inside, built by the scripts of
-commit 550415a) say SIGNOFF PASS (recorded), and the own scripts pass on
-them: the scan shift simulation of both levels' final netlists with their
-bad cases, the four-state reset check, the target checks and flat timing of
-L18 in T32. Revision B's partition on the mended RTL (run LB4) says SIGNOFF
-PASS and passes its target check, pin check and final-netlist scan shift.
+utilization) and the top (run T34, with L18 inside) say SIGNOFF PASS
+(recorded), and the own scripts pass on them: the scan shift simulation of
+both levels' final netlists with their bad cases, the four-state reset
+check, the target checks and flat timing of L18 in T34. Revision B's
+partition on the mended RTL (run LB4) says SIGNOFF PASS and passes its
+target check, pin check and final-netlist scan shift.
 
-Revision B's top on the mended netlist is run TB17, on LB4, built to GDS by
-one `make signoff` of every level from a clean clone of commit c265043.
-Its final netlist is proved equivalent to A's netlist of record and it
-carries neither front-end fault, but sign-off leaves two items open: setup
-misses by 80.1 ps at SS on the merge link into the root (TB10, before the
-mend, missed it by 37.5 ps), and clock slew reads 118.6 ps at TT on 21
-pins of the root's low queue. B's overflow gate also fails (597 overflows
-after the first global route). Revision B is therefore not signed off, and
-the design is not signed off.
+Revision B's top is run TB20, on LB4, from the same netlist of record as
+A's top. Its global placement now keeps each merge node input's own gates
+with that input's queue (`flow/lea_top/merge_nodes.tcl`, commit ca83df7),
+so the link from `g_branch[0]` into the root crosses its 215 um once in its
+cycle, where on TB17 it crossed three times and missed setup by 80.1 ps
+(`runs/merge_link.rst`). TB20 meets setup at SS (+9.7 ps) and hold at
+every corner (+5.2 ps at FF, +3.5 ps at SS), and sign-off's `slack` check passes with its pending row removed.
+It is equivalent to A's netlist of record. One sign-off item stays open:
+clock slew reads 118.7 ps at TT on 4 pins of the root's low queue (limit
+60 ps; TB17: 118.6 ps on 21 pins, TB10: 123.4 ps on 12 pins). B's overflow
+gate also fails (807 overflows after the first global route; TB17: 597,
+TB10: 854), and flat timing of LB4 in TB20 misses setup at SS by 1.2 ps
+on one path into leaf 0, which sign-off on the partition's views reads
+met. Revision B is therefore not signed off, and the design is not signed
+off.
 
-A's top is run T32, built by `make signoff` from a clean clone. Its ECO
-stage splits off a load that detailed routing left over the slew target
-(commit 5693676), and its marker repair stage (commit 550415a) then finds
-the M3 corner spacing that the split net's route met and routes that net
-again round it, so sign-off's routing and DRC checks pass. B's top was not
-built in that run (its detailed routing was killed for want of memory), and
-TB17 stays B's top of record.
+Both tops of record come from one `make signoff SIGNOFF_FLAGS=--record` in
+a clone of commit ca83df7, with L18 and LB4 kept by their stamps from the
+run of T32 (their scripts are unchanged, and their sign-off ran again with
+the recorded figures unchanged). A's top scripts are those of T32; its
+stages printed T32's lines through the route stage, and its detailed
+routing gave another result (-46.8 ps), which the Vt, ECO and marker
+repair stages closed. B's top sign-off of record was run again after the
+pending row was removed (commit b7b706f). The earlier tries at the merge
+link in this run (whole nodes brought together, commit 935cc5b, and gates
+moved to their connections in one pass, commit 9bcff81) were stopped and
+are recorded in `runs/merge_link.rst`.
 
 Release 1.2 (see Release below) is of the RTL before the mend. There, one
 `make signoff` from a clean clone of commit f9815bc built revision A's
@@ -53,46 +63,36 @@ partition (run LB2) passes sign-off, and the top (run TB10) misses setup by
 
 ## Targets
 
-Revision A's column is of the mended RTL, from one `make signoff
-SIGNOFF_FLAGS=--record` in a clean clone of commit c1974a7 with an empty
-build folder, brought to commit 550415a while its partition was in the
-clock stage, so that the tops' stages ran from 550415a (the commits after
-it change only comments and documents). Its partition came
-out as run L18 again, every stage printing L18's lines and sign-off writing
-L18's recorded figures unchanged. Its top is run T32 on L18's views, whose
-stages up to detailed routing printed the lines of the earlier tops T29 to
-T31, and whose detailed routing gave another result
-(`runs/front_end_mend.rst`, Run T32); the run's sign-off and `make
-own-scripts` (scan shift, four-state, targets, flat timing) give the
-figures below.
-Revision B's partition is run LB4, of the mended RTL, on B's outline
-planned from A's levels (408 rows). It was first built stage by stage and
-signed off with B's partition scripts (targets, scan shift, pins) passing,
-and the same `make signoff` run built it again, with LB4's stage lines, its
-marker repair of the same marker, and sign-off writing LB4's recorded
-figures unchanged. Revision B's top column is run TB17, of the mended RTL, from one `make
-signoff SIGNOFF_FLAGS=--record` in a clean clone of commit c265043, which
-also built L18 and LB4 again with their recorded figures unchanged, and
-from `make b-own-scripts` in it with the flat timing script of commit
-5693676.
+Both columns are of the mended RTL, from one `make signoff
+SIGNOFF_FLAGS=--record` in a clone of commit ca83df7 whose build folder
+held the levels of the run of T32 (`runs/merge_link.rst`). A's partition
+(L18) and B's partition (LB4) were kept by their stamps, since their
+scripts and inputs did not change, and sign-off wrote their recorded
+figures unchanged. Revision A's top is run T34 on L18's views, built by
+T32's scripts: its stages printed T32's lines through the route stage,
+and its detailed routing gave another result. Revision B's top is run
+TB20 on LB4's views, with the merge node placement of commit ca83df7; its
+sign-off of record ran again at commit b7b706f, with the pending row of
+its setup miss removed. The own scripts (`make own-scripts`, `make
+b-own-scripts`) ran in the same build.
 
 | target | specification | revision A | revision B |
 |---|---|---|---|
-| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +11.1 ps (T32); flat +11.1 ps (L18 with T32) | lea_lane +30.7 ps (LB4); lea_top -80.1 ps on 1 endpoint, the merge link into the root (TB17); flat -80.1 ps (LB4 with TB17) |
-| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.8 ps (T32); flat +1.4 ps, +9.8 ps in `shift` (L18 with T32) | lea_lane +6.8 ps (LB4); lea_top +1.5 ps (TB17); flat +1.5 ps, +8.0 ps in `shift` (LB4 with TB17) |
-| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same RTL; LB4 and TB17 proved equivalent to A's netlists of record |
+| clock period, WNS at SS | 888.8 ps | lea_lane +77.4 ps (L18); lea_top +15.3 ps (T34); flat +15.3 ps (L18 with T34) | lea_lane +30.7 ps (LB4); lea_top +9.7 ps (TB20); flat -1.2 ps on 1 path, leaf 0's link from partition 1 (LB4 with TB20), open |
+| hold at FF | closes | lea_lane +6.3 ps (L18); lea_top +4.4 ps (T34); flat +0.7 ps, +9.8 ps in `shift` (L18 with T34) | lea_lane +6.8 ps (LB4); lea_top +5.2 ps, +3.5 ps at SS (TB20); flat +5.2 ps, +7.9 ps in `shift` (LB4 with TB20) |
+| cross-trigger latency | at most 8 cycles | 6 cycles (bench `test=workload`) | same RTL; LB4 and TB20 proved equivalent to A's netlists of record |
 | line rate, sustained workload | 100% | 100% (bench `test=workload`) | same netlist |
 | partition utilization | 50% (A), 55% (B) | 50.08% (L18, A's frozen outline) | 54.89% (LB4) |
-| channels between partitions | at most 12 um | 5.896 to 6.040 um (T32) | 5.896 to 6.040 um (TB17) |
-| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.30% (T32) | lea_lane 0.93% (LB4); lea_top 6.67% (TB17) |
+| channels between partitions | at most 12 um | 5.896 to 6.040 um (T34) | 5.896 to 6.040 um (TB20) |
+| SLVT share | at most 25% of cells | lea_lane 0.40% (L18); lea_top 3.33% (T34) | lea_lane 0.93% (LB4); lea_top 6.56% (TB20) |
 | setup / hold uncertainty | 27 / 8 ps | in the constraints of both levels, checked by sign-off | as A |
-| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 25.3 ps (T32) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 27.8 ps of the mean at SS (TB17) |
-| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 294 ps (T32) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over, worst 299 ps (TB17) |
-| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 56.1 ps (T32) | lea_lane 45.8 ps (LB4); lea_top 118.6 ps on 21 pins (TB17) |
-| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T32) | lea_lane 0.30% (LB4); lea_top 1.88% (TB17) |
-| DRC, LVS, routing | clean | clean at both levels | clean at both levels (LB4, TB17) |
+| port budgets | south 320, north 400, east 480, register 2,000 ps | met at every port of both levels; port registers within 34.9 ps (L18) and 26.0 ps (T34) of the mean clock arrival at SS (limit 44.4) | lea_lane met at every port (LB4); lea_top met at every port, port registers within 32.6 ps of the mean at SS (TB20) |
+| slew | at most 320 ps | lea_lane 0 pins over, worst 264 ps (L18); lea_top 0 pins over, worst 296 ps (T34) | lea_lane 0 pins over, worst 294 ps (LB4); lea_top 0 pins over, worst 293 ps (TB20) |
+| clock slew | at most 60 ps at TT | lea_lane 28.9 ps (L18); lea_top 56.1 ps (T34) | lea_lane 45.8 ps (LB4); lea_top 118.7 ps on 4 pins (TB20), open |
+| static IR drop | 3% per rail (1.0% in the partition) | lea_lane 0.31% (L18); lea_top 1.58% (T34) | lea_lane 0.30% (LB4); lea_top 1.88% (TB20) |
+| DRC, LVS, routing | clean | clean at both levels | clean at both levels (LB4, TB20) |
 | partition size | about 24,000 cells (plan) | 21,604 cells at `EB_ENTRIES` = 16 after synthesis, 30,441 placed with clock, hold and repair buffers (L18) | same netlist |
-| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,408 placed (T32) | same netlist |
+| top size | about 11,600 cells (plan) | 37,121 cells after synthesis, 52,408 placed (T34) | same netlist, 49,284 placed (TB20) |
 
 Utilization, channels, SLVT share and the pin checks come from `make
 check-targets-*`, flat timing from `make flat-timing`, and the rest from
@@ -110,19 +110,20 @@ Closed:
 - elastic buffer occupancy proof at depths 4 and 16 (DR2, `make formal`, in CI with its bad case)
 - constraints for both levels and both modes, with the partition's hold budget on inputs from top registers (15 ps)
 - partition back end to GDS and views for each corner in a session of its own (`make lane-final lane-views`), ending with an ECO stage that splits a detoured branch over the slew target and routes only the nets that it changed (run E10, and L17 in `runs/front_end_mend.rst`); on the mended RTL, L18 says SIGNOFF PASS and its target check and the scan shift simulation of its final netlist pass (`runs/front_end_mend.rst`)
-- top back end to GDS (`make top-final`), with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27 and T29 to T32, and two on T26 in run E11) and, from commit 5693676, splits off a load that detailed routing left over the slew target behind a driver that the Vt stage cannot speed up (one on T31 and T32), and then a marker repair stage (`flow/lea_top/marker_repair.tcl`) that runs the router's checker over the ECO nets in a session of its own and routes a net at a marker again round it in another (one marker on T32). The global route stage of both revisions' tops ends by rebuilding its database from DEF, which gets round a database fault that stopped the route stage of T29 and of TB3 with a segmentation fault, and on that flat database each stage reads its SPEF with `|` as the hierarchy separator, so that every driver is annotated (`flow/lea_top/parasitics.tcl`). The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`, `runs/front_end_mend.rst`)
-- revision A on the mended RTL: T32, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T32: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/front_end_mend.rst`)
+- top back end to GDS (`make top-final`), with an ECO stage that moves the clock groups behind input ports with little setup (it moved none on T27 and T29 to T34, and two on T26 in run E11) and, from commit 5693676, splits off a load that detailed routing left over the slew target behind a driver that the Vt stage cannot speed up (one on T31, T32 and T34), and then a marker repair stage (`flow/lea_top/marker_repair.tcl`) that runs the router's checker over the ECO nets in a session of its own and routes a net at a marker again round it in another (one marker on T32, two on the same net on T34). The global route stage of both revisions' tops ends by rebuilding its database from DEF, which gets round a database fault that stopped the route stage of T29 and of TB3 with a segmentation fault, and on that flat database each stage reads its SPEF with `|` as the hierarchy separator, so that every driver is annotated (`flow/lea_top/parasitics.tcl`). The route stage repairs on the global routes' parasitics, mends slew again on the last global routes, moves early port groups and mends hold at the partition edges (`runs/top_route_a.rst`, `runs/clean_run.rst`, `runs/front_end_mend.rst`)
+- revision A on the mended RTL: T34, with L18 inside, says SIGNOFF PASS (28 checks): setup and hold at every corner in both modes, slew, capacitance, clock slew, port skew, routing, LVS, DRC, IR drop and `levels`; `make own-scripts` passes on L18 and T34: the scan shift simulation of the final netlists (`build/lea_lane/final.v`, 16 chains, and `build/lea_top/final.v` with it in every partition, 145 chains), each with its bad case refused, the four-state reset check, the target checks of both levels and flat timing in both modes at SS and FF (`runs/merge_link.rst`)
 - `make signoff` from a clean clone of f9815bc: SIGNOFF PASS at `lea_lane` and `lea_top`, flat timing met in both modes at SS and FF, scan shift through every chain of both levels, the four-state reset check and the target checks passing, each with its bad case (`runs/clean_run.rst`)
 - revision B's partition (`make b-lane-final b-lane-views`) on the mended RTL: run LB4, ending with the marker repair stage, says SIGNOFF PASS (28 checks), its pins match revision A's, its target check passes at 54.89%, and the scan shift simulation of its final netlist (`build/lea_lane_b/final.v`, 16 chains) passes with its bad case refused (`runs/front_end_mend.rst`)
+- revision B's top placement keeps each merge node input's own gates (fill logic, fill-time multiplexers, their select and the watermark inverters) with that input's queue (`flow/lea_top/merge_nodes.tcl`), so the merge link from `g_branch[0]` into the root crosses its distance once; TB20 meets setup at SS (+9.7 ps) and hold (+5.2 ps at FF, +3.5 ps at SS), and sign-off's `slack` check passes with its pending row removed (`runs/merge_link.rst`)
 - own checks: floorplan target check, scan shift simulation (the partition's 16 chains on its global placement netlist and the top's 145 chains on its clock stage's netlist of record in CI; the final netlists of both levels in `make signoff`), four-state reset check (DR6), target check and flat timing (`make check-targets-*`, `make flat-timing`, each with a bad case); `make signoff` runs the whole chain of both revisions with B's pin, overflow and target checks, B's partition beside A's levels once A's partition is placed and B's top once A's top has its clock stage, four jobs at a time, each level signed off as soon as it is built (`SIGNOFF_FLAGS=--record` writes the record), and `make release-LEVEL` applies the release bars afterwards
 - hand-off views of both revisions: `make handoff` (below)
 
 Open (`signoff/pending` lists the sign-off misses with their figures):
-- revision B's top on the mended RTL (TB17, on LB4, `runs/front_end_mend.rst`): laid out to GDS, equivalent to A's netlist of record, and passing every sign-off check but `slack` and `clocks`: setup -80.1 ps at SS on 1 endpoint, the merge link from `g_branch[0]` into the root, where the root's low queue and one of its compare gates sit by the lower branch, away from the rest of the root, and the path runs through eight repeaters; clock slew 118.6 ps at TT on 21 leaves of one gate's tree in the root's low queue. Both are the misses of TB10 (RTL before the mend: -37.5 ps, 123.4 ps on 12 pins), and the setup miss is worse on TB17. Four attempts on the RTL before the mend missed the merge link (TB6, TB7, TB8, and TB9, which gathered the root into a fence and was stopped in its route stage when 97 hold buffers could not enter the fence). Moving far leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's own scripts pass on TB17 and LB4 (pins, targets and scan shift of both levels, flat timing but for the merge link) except the overflow gate: the first global route of both revisions' tops ends with overflows (941 on T29 to T32, 597 on TB17), and DR22 requires none before B's outline is handed off. Revision B and the design are not signed off
-- the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T32 (setup +11.1 ps, hold +1.4 ps), but the views are not fixed at the cause.
-- the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T32: -848.5 ps, TB17: -1,263.1 ps, where sign-off reads +77.4, +11.1 and -80.1 ps); the stages' closing timing reports and sign-off are read instead
-- the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`), since an ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`). The router does not report a corner spacing between a net that it routes and held wiring, and it keeps its own copy of the design through a session, so only its checker in a new session finds such a marker (LB4, T31, T32). The top's marker repair stage checks and routes in separate sessions. B's partition's marker repair stage still runs its checker and its router in one session, so its router works on the checker's copy, in which no net is held, and counts 350 Metal Spacing violations that sign-off does not report; it ends the router after two passes, and LB4 passes sign-off. A's partition has needed no repair (L18).
-- A's top's detailed routing does not repeat: T29 to T32 printed the same lines through the route stage and ended detailed routing at -44.2, -50.7, -66.2 and -53.6 ps of setup; the earlier databases are gone, so whether the router's input or the router differed is not known (`runs/front_end_mend.rst`). On T32 the Vt, ECO and repair stages closed what detailed routing left, but a rebuild can leave a miss that they do not mend, such as a marker between two nets that the ECO stage did not touch
+- revision B's top on the mended RTL (TB20, on LB4, `runs/merge_link.rst`): laid out to GDS, equivalent to A's netlist of record, and passing every sign-off check but `clocks`: clock slew 118.7 ps at TT (limit 60) on 4 leaves of one gate's tree in the root's low queue, the miss of TB10 (123.4 ps on 12 pins) and TB17 (118.6 ps on 21 pins). Moving far leaves to their registers in the clock stage (trial C1, `runs/revision_b.rst`) brought them within 30 um on B but upset the balance of A's clock stage, so it was taken back. B's own scripts pass on TB20 and LB4 (pins, targets and scan shift of both levels, and flat timing but for one path) except the overflow gate and that path: flat timing of LB4 in TB20 misses setup at SS by 1.2 ps from partition 1's `err_valid` register into leaf 0's `low_first`, which sign-off on the partition's views reads met (the views gap below). The overflow gate: the first global route of both revisions' tops ends with overflows (941 on T29 to T34, 807 on TB20, 597 on TB17, 854 on TB10), and DR22 requires none before B's outline is handed off. Revision B and the design are not signed off
+- the partition's views count its registers about 7 ps earlier than flat timing does, since `write_timing_model` leaves the partition's own 5% derates out, and they are written with no slew at the clock pin, where the top brings about 40 ps; at FF they hold the partition's inputs 17.6 ps short of its netlist. The top's route stage mends those paths 18 ps wider, and flat timing meets on T34 (setup +15.3 ps, hold +0.7 ps), but the views are not fixed at the cause, and on TB20 flat timing misses setup by 1.2 ps on a path out of partition 1 that sign-off on the views reads met.
+- the Vt stages' timer prints setup figures after their swaps that the databases do not give (L18: -457.7 ps, T34: -851.5 ps, TB20: -872.5 ps, where sign-off reads +77.4, +15.3 and +9.7 ps); the stages' closing timing reports and sign-off are read instead
+- the ECO stages of both levels route only the nets that they touch, holding every other net as special wiring with its patches and via enclosures (`flow/route_nets.tcl`), since an ordinary incremental route of the Vt stage's database stops on DRT-1231 at pins of untouched nets (`runs/front_end_mend.rst`). The router does not report a corner spacing between a net that it routes and held wiring, and it keeps its own copy of the design through a session, so only its checker in a new session finds such a marker (LB4, T31, T32, T34). The top's marker repair stage checks and routes in separate sessions. B's partition's marker repair stage still runs its checker and its router in one session, so its router works on the checker's copy, in which no net is held, and counts 350 Metal Spacing violations that sign-off does not report; it ends the router after two passes, and LB4 passes sign-off. A's partition has needed no repair (L18).
+- A's top's detailed routing does not repeat: T29 to T32 and T34 printed the same lines through the route stage and ended detailed routing at -44.2, -50.7, -66.2, -53.6 and -46.8 ps of setup; the earlier databases are gone, so whether the router's input or the router differed is not known (`runs/front_end_mend.rst`, `runs/merge_link.rst`). On T32 and T34 the Vt, ECO and repair stages closed what detailed routing left, but a rebuild can leave a miss that they do not mend, such as a marker between two nets that the ECO stage did not touch
 - one mutant survives at the top (a register-return bit that only a counter past 2^31 sets), and the partition's `rs_chien` survivor is shown equivalent by a proof run by hand (`doc/verification.rst`)
 - 16-bit marker numbers limit a stalled error stream to fewer than 32,768 timestamp boundaries (`doc/spec.rst`, Merge)
 - the top's own logic is 3.2 times the plan's size, mostly the merge queues, the readout buffer and the readout stages
