@@ -4,10 +4,11 @@ B's merge link into the root
 Run TB17, B's top on the mended netlist, missed setup at SS by 80.1 ps on
 the merge link from ``u_err_merge/g_branch[0]`` into
 ``u_err_merge/u_root/low_first`` (TB10, before the mend: 37.5 ps). This
-record holds the runs that went after it. All of them ran in one clone of
+record holds the runs that went after it. The runs ran in one clone of
 the repository at 8 threads, with L18 and LB4 kept from the run of T32 by
 their stamps (their scripts did not change), and each run's lines are
-quoted from its logs.
+quoted from its logs. The trials named below ran on copies of their
+databases, at 4 or 5 threads.
 
 The path
 --------
@@ -29,7 +30,7 @@ crossed the distance three times in its cycle::
   wire16389, rebuffer21751, split        x = 463, 360
   u_root/_1183_ (fill-time multiplexer)  x = 360 um     511 ps
   wire16196, wire16194                   x = 399, 517
-  u_root/_1858_ (compare) to low_first   x = 550 um     842 ps, slack -1.9 ps after detailed placement
+  u_root/_1858_ (compare) to low_first   by the root    842 ps, slack -1.9 ps after detailed placement
 
 A's top (T32's scripts) places its root's low queue by the lower branch too
 (median x = 342.6 um against 551.7 um), but there the multiplexers and their
@@ -66,9 +67,10 @@ Two more trials on A's placement read the same way. Bringing only the
 nodes' own logic (not their queues) within 50 um took the root's fill-time
 multiplexers from the queue to the root, and the link fell from +142.5 to
 +35.7 ps after detailed placement (328 overflows). Spreading the far cells
-over the node's 100 um gave 1,088 overflows. The root cannot take its
-queue at its side of the centre, and the part that must stay together is
-each input's own logic with its queue, not the whole node.
+over the node's 100 um gave 1,088 overflows. The strip has no room for
+the root's low queue beside the root, by the centre, and the part that
+must stay together is each input's own logic with its queue, not the whole
+node.
 
 T33 also showed that B's placement follows A's netlist of record, which
 A's clock stage writes. B's top on T33's netlist (TB18, stopped in its
